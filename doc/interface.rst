@@ -1,0 +1,339 @@
+Etesian-DIR interface
+=====================
+
+Etesian-DIR is the directory cache of a memory home agent. This page gives
+everything that can be seen at the ports and registers of ``dir_top`` and of
+its bank partition ``dir_bank``: the signals, the formats, the order of
+transfers and the outcome wherever two requests meet on one address or
+resource. The pipeline and the floorplan are in the specification.
+
+All times are in cycles of ``core_clk`` unless a port belongs to the ring.
+Cycle 0 of a request is the cycle in which ``trk_req_valid`` and
+``trk_req_ready`` are both high.
+
+Ports of dir_top
+----------------
+
+====================  =====  =====  ==========  ================================================
+Port                  Dir    Bits   Clock       Use
+====================  =====  =====  ==========  ================================================
+core_clk              in     1                  core clock, 800 MHz
+core_rst_n            in     1      async       core reset, active low
+ring_clk              in     1                  register ring clock, 100 MHz, asynchronous
+ring_rst_n            in     1      async       ring reset, active low
+trk_req_valid         in     1      core_clk    request valid
+trk_req_ready         out    1      core_clk    request ready, driven from a flop
+trk_req_data          in     64     core_clk    request, format below
+trk_rsp_valid         out    1      core_clk    response valid, driven from a flop
+trk_rsp_ready         in     1      core_clk    response ready
+trk_rsp_data          out    48     core_clk    response, format below
+mem_cmd_valid         out    1      core_clk    command to the memory controller
+mem_cmd_write         out    1      core_clk    1 for a write (victim), 0 for a read (fetch)
+mem_cmd_addr          out    28     core_clk    directory line address (request address bits 31:4)
+mem_cmd_slot          out    6      core_clk    line-buffer slot of the command
+mem_cmd_credit        in     1      core_clk    returns one command credit
+mem_wr_valid          out    1      core_clk    write data beat
+mem_wr_data           out    256    core_clk    write data, beat 0 then beat 1
+mem_rd_valid          in     1      core_clk    read data beat
+mem_rd_slot           in     6      core_clk    slot of the read command that the beat answers
+mem_rd_beat           in     1      core_clk    0 for entries 0 to 7, 1 for entries 8 to 15
+mem_rd_data           in     256    core_clk    read data
+ring_in_valid         in     1      ring_clk    packet from the previous ring node
+ring_in_ready         out    1      ring_clk    driven from a flop
+ring_in_data          in     48     ring_clk    packet, format below
+ring_out_valid        out    1      ring_clk    packet to the next ring node, from a flop
+ring_out_ready        in     1      ring_clk
+ring_out_data         out    48     ring_clk
+scan_en               in     1                  scan shift enable, 0 in functional mode
+test_mode             in     1                  clock gates open, 0 in functional mode
+scan_in               in     40                 scan chain inputs
+scan_out              out    40                 scan chain outputs, tied low in the RTL
+====================  =====  =====  ==========  ================================================
+
+The tracker ports are on the west edge, the memory ports on the east edge,
+and the ring, scan and test ports on the south edge. Scan chains are numbered
+as follows: bits 8b+7 to 8b serve bank b (``u_bank0`` to ``u_bank3``), bits
+38 to 32 the top's core domain and bit 39 the ring domain. Every chain lies in
+one clock domain and holds at most 1,200 flops. In shift mode (``scan_en`` 1,
+``test_mode`` 1) both clocks run at 100 MHz.
+
+Request format
+--------------
+
+=======  ========  ==============================================================
+Bits     Field     Meaning
+=======  ========  ==============================================================
+63:62    op        0 lookup, 1 update, 2 hint, 3 reserved (treated as a hint)
+61:54    id        returned in the response
+53:22    address   memory line address (32 bits)
+21:0     new       for an update: state (21:20), presence (19:4), owner (3:0)
+=======  ========  ==============================================================
+
+Within the address, bits 3:0 select the entry in its directory line, bits 5:4
+the bank, bits 11:6 the set and bits 31:12 are the tag. The directory line
+address is address bits 31:4.
+
+An entry has 26 data bits, stored with 6 check bits of a (32,26) Hsiao
+SEC-DED code as a 32-bit code word:
+
+=======  ==========  ===============================================
+Bits     Field       Meaning
+=======  ==========  ===============================================
+31:26    check       check bits
+25:22    reserved    written as zero
+21:20    state       0 I, 1 S, 2 M/E, 3 reserved
+19:4     presence    one bit per node
+3:0      owner       owning node
+=======  ==========  ===============================================
+
+Check code
+----------
+
+Entries and tags use one (32,26) Hsiao SEC-DED code. Data bit j (0 to 25) has
+the column c(j) below, and check bit i is the XOR of the data bits whose column
+has bit i set. The columns are the 20 weight-3 vectors of six bits followed by
+the six weight-5 vectors, each group in increasing order of its bit positions.
+
+=======  ========================
+Check    Data bits covered (mask)
+=======  ========================
+0        26'h1f003ff
+1        26'h2f0fc0f
+2        26'h3771c71
+3        26'h3bb6592
+4        26'h3ddaaa4
+5        26'h3eed348
+=======  ========================
+
+The syndrome is the stored check bits XOR the check bits computed from the
+stored data. A zero syndrome is a clean word. A syndrome of odd weight is a
+single error, corrected: weight 1 names a check bit, weight 3 or 5 the data bit
+with that column. A nonzero syndrome of even weight is uncorrectable. An
+entry's code word is {check, data} with the check bits in 31:26.
+
+A tag code word in a 64x28 tag macro holds the 20-bit tag in bits 19:0, two
+spare bits (21:20) written as zero, and the six check bits in 27:22, computed
+over the 26 data bits {4'b0, spare, tag}.
+
+Response format
+---------------
+
+=======  ========  ==================================================================
+Bits     Field     Meaning
+=======  ========  ==================================================================
+47:40    id        the request's id
+39:38    op        the request's op
+37:36    status    0 ok, 1 corrected, 2 uncorrectable, 3 unused
+35:10    entry     26 data bits of the entry (before the update, for an update)
+9        fetched   1 when the line was fetched from memory for this request
+8:7      bank      bank that answered (address bits 5:4)
+6:3      index     entry index (address bits 3:0)
+2:0      reserved  zero
+=======  ========  ==================================================================
+
+Every lookup and every update gets exactly one response. A hint gets none.
+
+Register ring packet
+--------------------
+
+=======  ========  ===============================================================
+Bits     Field     Meaning
+=======  ========  ===============================================================
+47       response  0 for a request, 1 for a response
+46       write     1 for a write
+45:44    status    in a response: 0 ok, 1 error (core domain in reset), 2 no such
+                   register; 0 in a request
+43:40    node      ring node number; this block is node ``RING_NODE`` (default 4)
+39:32    register  byte address of a 32-bit register (bits 1:0 zero)
+31:0     data      write data in a request, read data in a response
+=======  ========  ===============================================================
+
+A request whose node is this block's is answered: the node performs the access
+and sends the response packet downstream in its place. Every other packet,
+responses included, is passed downstream unchanged, in order.
+
+Registers
+---------
+
+=========  ===============  ======  ===============================================
+Address    Name             Access  Content
+=========  ===============  ======  ===============================================
+0x00       ID               RO      0x45444952
+0x04       CONTROL          RW      bit 0: hints enabled (reset 1); bits 2:1: tag
+                                    fault injection (0 none, 1 one bit, 2 two bits)
+0x08       SCRATCH          RW      32 bits, reset 0
+0x0C       RESPONSES        RO      responses sent, wraps at 2^32
+0x10       FETCHED          RO      responses with the fetched flag set
+0x14       CORRECTED        RW0C    responses with status corrected; a write clears
+0x18       UNCORRECTABLE    RW0C    responses with status uncorrectable; a write clears
+=========  ===============  ======  ===============================================
+
+The registers are in the core domain and are reset by ``core_rst_n`` only. A
+read of an address not listed answers status 2 with data zero; a write to it
+changes nothing and also answers status 2. A write to a read-only register
+answers status 0 and changes nothing.
+
+With tag fault injection set to 1 or 2, every fill in every bank writes its
+tag code word with bit 0, or bits 0 and 1, inverted. It exists to test the tag
+check.
+
+Tracker channel
+---------------
+
+The request and response channels are valid/ready channels. A transfer takes
+place in a cycle in which valid and ready are both high. Once valid is high, it
+stays high and the data stay stable until the transfer. ``trk_req_ready`` and
+``trk_rsp_valid`` come from flops.
+
+The block accepts a request every cycle while every bank's queue has room.
+Responses from different banks can leave out of order and are told apart by
+their id. Requests to one line are answered in the order in which they were
+accepted. A hit (a lookup or update whose line is present, with no other
+request to the same bank in the cycles around it) has ``trk_rsp_valid`` high in
+cycle 9.
+
+A lookup returns the entry. An update writes the new state, presence and owner
+(reserved bits zero) and returns the entry as it was before. A hint fetches its
+line when the line is neither present nor being fetched. A hint is dropped when
+its line is present or pending, when the bank's miss table is full or has no
+way left in the set, when a fill or victim credit is lacking, when hints are
+disabled in CONTROL, or when op is 3.
+
+Memory channel
+--------------
+
+A command is sent only while the block holds a command credit. The block holds
+``MEM_CREDITS`` (8) credits after a core reset, spends one on each command and
+gets one back for each cycle in which ``mem_cmd_credit`` is high. A write
+command is followed by its two write beats, beat 0 (entries 0 to 7 in bits
+255:0 as entry 0 in bits 31:0) then beat 1, on ``mem_wr_valid``. Beats follow
+the order of the write commands and may come in the command's cycle or later,
+with idle cycles between them. A read command is answered by two read beats,
+tagged with its slot, in either order and at any time; beats of different reads
+may interleave. The block accepts a read beat in every cycle. The controller
+keeps a read behind every earlier write to the same line, and must not send a
+beat for a slot with no outstanding read.
+
+Victims are written to memory in the order in which the banks evicted them. A
+fetch (a read) of a directory line that is still queued as a victim waits until
+that victim's write command has been sent.
+
+Reset
+-----
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain.
+
+A ``core_rst_n`` reset clears the cache (every line invalid, dirty data
+dropped), the miss tables, the line buffer, the credits and the registers. It
+also resets the controller's and the tracker's channel logic, so the
+controller's command credits restart at ``MEM_CREDITS`` and no beat of an
+earlier command arrives afterwards. While the core domain is in reset,
+``trk_req_ready``, ``trk_rsp_valid``, ``mem_cmd_valid`` and ``mem_wr_valid``
+are low and read beats are ignored. ``trk_req_ready`` rises no earlier than
+six cycles after ``core_rst_n`` rises, and a request accepted in its first
+cycle is served normally (a miss, since the cache is empty).
+
+A ``ring_rst_n`` reset resets the ring node alone. The core domain keeps
+running, and its registers keep their values. While the ring domain is in reset
+``ring_in_ready`` and ``ring_out_valid`` are low. A packet accepted in the first
+cycle in which ``ring_in_ready`` is high again is handled normally.
+
+While the core domain is in reset, a ring request for this node is answered
+with status 1 and is not performed. A request that the node has taken when the
+core reset is asserted is also answered with status 1 and is not performed,
+even if the core reset ends before the answer leaves.
+
+Where requests meet
+-------------------
+
+================================  ===============================================================
+Case                              Outcome
+================================  ===============================================================
+Same entry, back to back          Each request sees the result of every earlier one in acceptance
+                                  order, at any gap. Two updates both take effect in order.
+Same 64-bit word (entries 2m and  As for one entry. An update never changes its neighbour entry,
+2m+1)                             except that a correctable error in the neighbour is corrected.
+Same line, one absent             Exactly one fetch. Later requests chain behind the first and
+                                  are answered in acceptance order after the fill, with fetched 1.
+More than four requests chained   The fifth and later wait and are answered after the chained
+on one fetch                      four, in acceptance order.
+Same set, different lines         Independent. A line that is evicted is written back if dirty.
+Hint then request to the line     The request chains on the hint's fetch; fetched 1.
+Full miss table                   The missing request and every younger request of that bank wait
+                                  until an entry frees. Nothing is lost or reordered for a line.
+Every way of a set reserved       As a full miss table.
+No fill or victim credit          As a full miss table; the request is retried when a credit
+                                  returns, whether or not a fill is outstanding.
+Line-buffer slots                 Fills and victims share 64 slots; each bank holds 8 fill and 8
+                                  victim credits, so a bank never waits for another bank's slots.
+Fetch of a line queued as victim  The read is sent after the victim's write; it returns the
+                                  victim's data.
+Request to a line being evicted   It waits until the victim has left the bank, then misses and
+                                  fetches the line after the write.
+Response back-pressure            Requests keep being accepted while the banks have response
+                                  credits; then ``trk_req_ready`` falls. No response is lost.
+Command credits exhausted         Fetches and victims queue in the line buffer; the banks park
+                                  misses once their fill or victim credits run out.
+Reset of the core domain alone    Outstanding requests are dropped without responses. The ring
+                                  answers status 1 meanwhile.
+Reset of the ring domain alone    Tracker and memory traffic go on unaffected.
+Access in the first cycle after   Served normally.
+a reset ends
+Correctable entry error           Status 1, corrected data. A lookup leaves the stored word as it
+                                  is; an update writes the word back corrected.
+Uncorrectable entry error         Status 2, entry as read. An update writes its new entry and keeps
+                                  the neighbour's stored bits unchanged.
+Correctable tag error             The tag is rewritten corrected and the request replays; the
+                                  response is ordinary.
+Uncorrectable tag of a valid way  The way is invalidated and its line dropped, dirty or not. The
+                                  request is answered with status 2 and entry zero; a hint is
+                                  dropped. Tags of invalid ways are not checked.
+================================  ===============================================================
+
+Ports of dir_bank
+-----------------
+
+Every port of the bank is registered on the bank side and on the top side.
+Nothing crosses the boundary combinationally, so transfers between top and
+bank use credits rather than ready signals.
+
+=============  ====  ====  =================================================================
+Port           Dir   Bits  Use
+=============  ====  ====  =================================================================
+core_clk       in    1     bank clock; the bank gates its own tree at the root
+core_rst_n     in    1     synchronized core reset, active low, sampled on the clock
+wake           in    1     a request, fill or credit for this bank is on its way
+req_valid      in    1     request from the top's queue for this bank
+req_data       in    62    op 61:60, id 59:52, tag 51:32, set 31:26, index 25:22, new 21:0
+req_credit     out   1     one request buffer entry freed (4 after reset)
+rsp_valid      out   1     response
+rsp_data       out   43    id 42:35, op 34:33, status 32:31, entry 30:5, fetched 4, index 3:0
+rsp_credit     in    1     one response credit returned (8 after reset)
+fetch_valid    out   1     fetch of a line into the line buffer
+fetch_data     out   30    tag 29:10, set 9:4, miss entry 3:0
+fill_credit    in    1     one fill credit returned (8 after reset)
+fill_valid     in    1     fill of a fetched line
+fill_entry     in    4     miss entry that the fill answers
+fill_data      in    512   entry 0 in bits 31:0 to entry 15 in bits 511:480
+fill_done      out   1     the fill register is free for the next fill (1 credit after reset)
+victim_valid   out   1     dirty line evicted
+victim_line    out   26    tag 25:6, set 5:0
+victim_data    out   512   as fill_data
+victim_credit  in    1     one victim credit returned (8 after reset)
+tag_inject     in    2     tag fault injection from CONTROL
+scan_en        in    1
+test_mode      in    1
+scan_in        in    8
+scan_out       out   8     tied low in the RTL
+=============  ====  ====  =================================================================
+
+The bank sends a fetch only while it holds a fill credit, and a victim only
+while it holds a victim credit. The top returns a fill credit when it has sent
+the fill and freed its slot, and a victim credit when the victim's second
+write beat has been sent. The top sends a fill to a bank only while it holds
+that bank's single fill-register credit, which ``fill_done`` returns.
+
+A bank never sends a fetch for a line in the cycle in which, or before, it
+sends that line as a victim, and the top compares each fetch with every victim
+that it has taken, so a fetch never overtakes a victim of the same line.

@@ -1,0 +1,20 @@
+// Directory data: one 64-bit word (two entries) per {way, set}
+module sram_data (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_ram (
+    .clk    (clk),
+    .ce_in  (ce),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// Reset synchronizer: asserts at once, releases two edges after the input rises
+module sync_reset (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst_n_sync
+);
+
+  logic meta;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      rst_n_sync <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      rst_n_sync <= meta;
+    end
+  end
+
+endmodule

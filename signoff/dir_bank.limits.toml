@@ -1,0 +1,27 @@
+# dir_bank: one bank partition of the directory cache, placed four times at the top
+kind = "block"
+kit = "asap7"
+cells = 48000                  # ceiling: twice the 24,000 cells planned per bank
+
+[limits]
+ir_drop_pct = 1.0              # the bank's share of the 3% per rail; the top keeps 2.0
+
+[routing]
+top_layer = "M5"               # banks route to M5, the top routes over them on M6 and M7
+
+[power]
+# SRAM power taken for IR drop, each macro active every cycle
+macro_mw = { fakeram_256x64 = 2.0, fakeram7_64x28 = 0.5 }
+
+# Clocks: functional mode at 800 MHz, scan shift at 100 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]

@@ -1,0 +1,25 @@
+// Behavioral model of the fakeram7_64x28 macro: single port, read data valid in the cycle after a read
+module fakeram7_64x28 (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [5:0] addr_in,
+  input  logic [27:0] wd_in,
+  output logic [27:0] rd_out
+);
+
+  logic [27:0] mem [0:63];
+
+  // Read data is defined only after a read; a write or an idle cycle leaves X
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
