@@ -46,14 +46,14 @@ ring_out_ready        in     1      ring_clk
 ring_out_data         out    48     ring_clk
 scan_en               in     1                  scan shift enable, 0 in functional mode
 test_mode             in     1                  clock gates open, 0 in functional mode
-scan_in               in     40                 scan chain inputs
-scan_out              out    40                 scan chain outputs, tied low in the RTL
+scan_in               in     44                 scan chain inputs
+scan_out              out    44                 scan chain outputs, tied low in the RTL
 ====================  =====  =====  ==========  ================================================
 
 The tracker ports are on the west edge, the memory ports on the east edge,
 and the ring, scan and test ports on the south edge. Scan chains are numbered
 as follows: bits 8b+7 to 8b serve bank b (``u_bank0`` to ``u_bank3``), bits
-38 to 32 the top's core domain and bit 39 the ring domain. Every chain lies in
+42 to 32 the top's core domain and bit 43 the ring domain. Every chain lies in
 one clock domain and holds at most 1,200 flops. In shift mode (``scan_en`` 1,
 ``test_mode`` 1) both clocks run at 100 MHz.
 
@@ -142,8 +142,8 @@ Bits     Field     Meaning
 47       response  0 for a request, 1 for a response
 46       write     1 for a write
 45:44    status    in a response: 0 ok, 1 error (core domain in reset), 2 no such
-                   register; 0 in a request
-43:40    node      ring node number; this block is node ``RING_NODE`` (default 4)
+                   register, and 0 in a request
+43:40    node      ring node number (this block is node ``RING_NODE``, default 4)
 39:32    register  byte address of a 32-bit register (bits 1:0 zero)
 31:0     data      write data in a request, read data in a response
 =======  ========  ===============================================================
@@ -164,12 +164,12 @@ Address    Name             Access  Content
 0x08       SCRATCH          RW      32 bits, reset 0
 0x0C       RESPONSES        RO      responses sent, wraps at 2^32
 0x10       FETCHED          RO      responses with the fetched flag set
-0x14       CORRECTED        RW0C    responses with status corrected; a write clears
-0x18       UNCORRECTABLE    RW0C    responses with status uncorrectable; a write clears
+0x14       CORRECTED        RW0C    responses with status corrected, cleared by a write
+0x18       UNCORRECTABLE    RW0C    responses with status uncorrectable, cleared by a write
 =========  ===============  ======  ===============================================
 
 The registers are in the core domain and are reset by ``core_rst_n`` only. A
-read of an address not listed answers status 2 with data zero; a write to it
+read of an address not listed answers status 2 with data zero. A write to it
 changes nothing and also answers status 2. A write to a read-only register
 answers status 0 and changes nothing.
 
@@ -205,14 +205,14 @@ Memory channel
 A command is sent only while the block holds a command credit. The block holds
 ``MEM_CREDITS`` (8) credits after a core reset, spends one on each command and
 gets one back for each cycle in which ``mem_cmd_credit`` is high. A write
-command is followed by its two write beats, beat 0 (entries 0 to 7 in bits
-255:0 as entry 0 in bits 31:0) then beat 1, on ``mem_wr_valid``. Beats follow
-the order of the write commands and may come in the command's cycle or later,
-with idle cycles between them. A read command is answered by two read beats,
-tagged with its slot, in either order and at any time; beats of different reads
-may interleave. The block accepts a read beat in every cycle. The controller
-keeps a read behind every earlier write to the same line, and must not send a
-beat for a slot with no outstanding read.
+command is followed by its two write beats on ``mem_wr_valid``, beat 0 (entries
+0 to 7, with entry 0 in bits 31:0) and then beat 1. Beats follow the order of
+the write commands and may come in the command's cycle or later, with idle
+cycles between them. A read command is answered by two read beats, tagged with
+its slot, in either order and at any time, and beats of different reads may
+interleave. The block accepts a read beat in every cycle. The controller keeps
+a read behind every earlier write to the same line, and must not send a beat
+for a slot with no outstanding read.
 
 Victims are written to memory in the order in which the banks evicted them. A
 fetch (a read) of a directory line that is still queued as a victim waits until
@@ -259,21 +259,22 @@ Same line, one absent             Exactly one fetch. Later requests chain behind
 More than four requests chained   The fifth and later wait and are answered after the chained
 on one fetch                      four, in acceptance order.
 Same set, different lines         Independent. A line that is evicted is written back if dirty.
-Hint then request to the line     The request chains on the hint's fetch; fetched 1.
+Hint then request to the line     The request chains on the hint's fetch, with fetched 1.
 Full miss table                   The missing request and every younger request of that bank wait
                                   until an entry frees. Nothing is lost or reordered for a line.
 Every way of a set reserved       As a full miss table.
-No fill or victim credit          As a full miss table; the request is retried when a credit
+No fill or victim credit          As a full miss table. The request is retried when a credit
                                   returns, whether or not a fill is outstanding.
-Line-buffer slots                 Fills and victims share 64 slots; each bank holds 8 fill and 8
-                                  victim credits, so a bank never waits for another bank's slots.
-Fetch of a line queued as victim  The read is sent after the victim's write; it returns the
+Line-buffer slots                 Fills and victims share 64 slots. Each bank has 8 fill slots
+                                  and up to 8 queued victims, so a bank never waits for another
+                                  bank's slots.
+Fetch of a line queued as victim  The read is sent after the victim's write and returns the
                                   victim's data.
 Request to a line being evicted   It waits until the victim has left the bank, then misses and
                                   fetches the line after the write.
 Response back-pressure            Requests keep being accepted while the banks have response
-                                  credits; then ``trk_req_ready`` falls. No response is lost.
-Command credits exhausted         Fetches and victims queue in the line buffer; the banks park
+                                  credits, and then ``trk_req_ready`` falls. No response is lost.
+Command credits exhausted         Fetches and victims queue in the line buffer, and the banks park
                                   misses once their fill or victim credits run out.
 Reset of the core domain alone    Outstanding requests are dropped without responses. The ring
                                   answers status 1 meanwhile.
@@ -281,13 +282,13 @@ Reset of the ring domain alone    Tracker and memory traffic go on unaffected.
 Access in the first cycle after   Served normally.
 a reset ends
 Correctable entry error           Status 1, corrected data. A lookup leaves the stored word as it
-                                  is; an update writes the word back corrected.
+                                  is, and an update writes the word back corrected.
 Uncorrectable entry error         Status 2, entry as read. An update writes its new entry and keeps
                                   the neighbour's stored bits unchanged.
-Correctable tag error             The tag is rewritten corrected and the request replays; the
+Correctable tag error             The tag is rewritten corrected and the request replays. The
                                   response is ordinary.
 Uncorrectable tag of a valid way  The way is invalidated and its line dropped, dirty or not. The
-                                  request is answered with status 2 and entry zero; a hint is
+                                  request is answered with status 2 and entry zero, and a hint is
                                   dropped. Tags of invalid ways are not checked.
 ================================  ===============================================================
 
@@ -301,7 +302,7 @@ bank use credits rather than ready signals.
 =============  ====  ====  =================================================================
 Port           Dir   Bits  Use
 =============  ====  ====  =================================================================
-core_clk       in    1     bank clock; the bank gates its own tree at the root
+core_clk       in    1     bank clock, gated by the bank at the root of its tree
 core_rst_n     in    1     synchronized core reset, active low, sampled on the clock
 wake           in    1     a request, fill or credit for this bank is on its way
 req_valid      in    1     request from the top's queue for this bank
@@ -313,14 +314,16 @@ rsp_credit     in    1     one response credit returned (8 after reset)
 fetch_valid    out   1     fetch of a line into the line buffer
 fetch_data     out   30    tag 29:10, set 9:4, miss entry 3:0
 fill_credit    in    1     one fill credit returned (8 after reset)
-fill_valid     in    1     fill of a fetched line
+fill_valid     in    1     one beat of a fill of a fetched line
 fill_entry     in    4     miss entry that the fill answers
-fill_data      in    512   entry 0 in bits 31:0 to entry 15 in bits 511:480
+fill_beat      in    1     0 for entries 0 to 7, 1 for entries 8 to 15
+fill_data      in    256   entry 8k in bits 31:0 to entry 8k+7 in bits 255:224 of beat k
 fill_done      out   1     the fill register is free for the next fill (1 credit after reset)
-victim_valid   out   1     dirty line evicted
+victim_valid   out   1     one beat of a dirty line evicted
 victim_line    out   26    tag 25:6, set 5:0
-victim_data    out   512   as fill_data
-victim_credit  in    1     one victim credit returned (8 after reset)
+victim_beat    out   1     as fill_beat
+victim_data    out   256   as fill_data
+victim_credit  in    1     one victim credit returned (1 after reset)
 tag_inject     in    2     tag fault injection from CONTROL
 scan_en        in    1
 test_mode      in    1
@@ -330,9 +333,18 @@ scan_out       out   8     tied low in the RTL
 
 The bank sends a fetch only while it holds a fill credit, and a victim only
 while it holds a victim credit. The top returns a fill credit when it has sent
-the fill and freed its slot, and a victim credit when the victim's second
-write beat has been sent. The top sends a fill to a bank only while it holds
+the fill and freed its slot. A bank holds one victim credit after reset, and
+the top returns it once the victim has left the top's capture register for a
+line-buffer slot and fewer than eight of that bank's victims are queued for
+memory. The top sends a fill to a bank only while it holds
 that bank's single fill-register credit, which ``fill_done`` returns.
+
+Fills and victims cross the boundary as two 256-bit beats, beat 0 first, so
+that the bank's data-path band and the top's M6 over the east banks carry half
+the wires. The two beats of a fill can be apart by idle cycles, but no other
+fill for that bank comes between them. The bank sends the two beats of a
+victim in consecutive cycles. The bank writes a fill to its macros only once
+both beats are in.
 
 A bank never sends a fetch for a line in the cycle in which, or before, it
 sends that line as a victim, and the top compares each fetch with every victim
