@@ -3,10 +3,12 @@
 // cycle 4, is decided (hit, chain, allocate or park) and ECC-checked in cycle 5,
 // and is merged with the newest copy of its word, modified and answered in
 // cycle 6. Fills, victim reads and tag rewrites take the same issue slot.
+// Fills and victims cross the pins as two 256-bit beats, beat 0 for the north
+// data macros 0 to 3 and beat 1 for the south macros 4 to 7.
 module dir_bank
   import bank_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 8
+  parameter int MISS_ENTRIES = 12
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -301,6 +303,7 @@ module dir_bank
   logic [ENTRIES-1:0]       pending_entries;
   logic                     pending;
   logic [3:0]               pending_index;
+  logic                     pending_closed;
   logic                     free_found;
   logic [3:0]               free_index;
   logic                     credit_ok;
@@ -552,7 +555,8 @@ module dir_bank
   // while a victim read or fill is held by the scoreboard, so that the holding
   // buffer drains instead of being kept busy by more reads. A victim read
   // waits while the previous one is in the tag stage, because the victim
-  // register needs two cycles at the pins.
+  // register needs two cycles at the pins. That takes more than one victim
+  // credit to happen, and keeps the register safe if the credits grow.
   assign request_turn = slot_free && !rewrite_pending && !victim_ready && !fill_ready;
   assign issue_rewrite = slot_free && rewrite_pending;
   assign issue_victim = slot_free && !rewrite_pending && victim_ready && !hazard_any && !b1_victim_valid;
@@ -833,6 +837,7 @@ module dir_bank
   assign pending_entries = b2_match & miss_valid;
   assign pending = pending_entries != '0;
   assign pending_index = first_entry(pending_entries);
+  assign pending_closed = miss_filled[pending_index[ENTRY_BITS-1:0]] || miss_count[pending_index] == 3'd4;
   assign free_found = ~miss_valid != '0;
   assign free_index = first_entry(~miss_valid);
 
@@ -871,11 +876,19 @@ module dir_bank
     if (b2_request_valid) begin
       if (chain_dropped) begin
         answer_error = 1'b1;
-      end else if (b2_tag_uncorrectable != 4'd0) begin
+      end else if (b2_tag_uncorrectable != 4'd0 && (from_chain || !pending)) begin
         invalidate = 1'b1;
         invalidate_ways = b2_tag_uncorrectable;
         answer_error = !is_hint;
         drop_chain = from_chain && b2_tag_uncorrectable[replay_way];
+      end else if (b2_tag_uncorrectable != 4'd0) begin
+        // Older requests of a pending line wait on its entry, so an error
+        // answer now would overtake them. The line is being fetched and so is
+        // in no corrupt way, and the request goes on as for a pending line.
+        invalidate = 1'b1;
+        invalidate_ways = b2_tag_uncorrectable;
+        park = !is_hint && pending_closed;
+        append = !is_hint && !park;
       end else if (b2_tag_corrected != 4'd0) begin
         park = !is_hint;
         schedule_rewrite = !is_hint;
@@ -886,7 +899,7 @@ module dir_bank
       end else if (from_chain) begin
         park = 1'b1;
       end else if (pending) begin
-        park = !is_hint && (miss_filled[pending_index[ENTRY_BITS-1:0]] || miss_count[pending_index] == 3'd4);
+        park = !is_hint && pending_closed;
         append = !is_hint && !park;
       end else if (free_found && choose_found && credit_ok) begin
         allocate = 1'b1;
