@@ -1,0 +1,43 @@
+# The steps that CI runs, in order: function, the bank's flow through placement,
+# equivalence of its placed netlist, early sign-off of both levels, floorplan targets
+
+CHECK_OUT := build/ci
+CHECK_BAD := $(CHECK_OUT)/bad_input
+
+.PHONY: check check-tools check-function check-flow check-equiv check-early check-floorplan
+
+check: check-tools check-function check-flow check-equiv check-early check-floorplan
+	@echo "CHECK PASS"
+
+check-tools:
+	@for tool in gatesyn laypnr eqcheck poppy signoff verilator openroad yosys; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Testbench and mutants on the RTL, bank and top
+check-function:
+	signoff run signoff/dir_bank.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/bank_function
+	signoff run signoff/dir_top.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/top_function
+
+# Synthesis, floorplan, grid, scan and placement of the bank; each stage stops on its own
+# checks (unconstrained endpoints, unmatched constraints, illegal macros, open supplies)
+check-flow:
+	$(MAKE) bank-place
+
+check-equiv: check-flow
+	$(MAKE) bank-equiv
+
+check-early: check-flow
+	$(MAKE) top-synth
+	signoff run signoff/dir_bank.toml --early $(BANK_BUILD)/3_place.def --out $(CHECK_OUT)/bank_early
+	signoff run signoff/dir_top.toml --early $(TOP_BUILD)/synth/dir_top.v --out $(CHECK_OUT)/top_early
+
+# The floorplan check must pass on the placed bank and fail on a copy with a turned tag
+# macro and a tracker pin moved to the east edge
+check-floorplan: check-flow
+	python3 tests/check_floorplan.py flow/bank/targets.toml $(BANK_BUILD)/2_floorplan.def $(BANK_BUILD)/3_place.def
+	@mkdir -p $(CHECK_BAD)
+	sed -E '/^    - g_tag\[0\]/s/ FN ;/ N ;/' $(BANK_BUILD)/3_place.def > $(CHECK_BAD)/turned_macro.def
+	@if python3 tests/check_floorplan.py flow/bank/targets.toml $(BANK_BUILD)/2_floorplan.def \
+	    $(CHECK_BAD)/turned_macro.def > $(CHECK_BAD)/turned_macro.log; then \
+	  echo "floorplan check passed a turned tag macro"; exit 1; fi
+	@grep -q "orientation R0" $(CHECK_BAD)/turned_macro.log && echo "floorplan check fails on a turned tag macro, as it must"

@@ -1,0 +1,137 @@
+# dir_top: synthesis (gatesyn) and layout stages (laypnr) through placement, included by
+# the top Makefile after flow_bank.mk
+#
+# Every stage writes a database and a DEF, and starts from the one before it. A stage runs
+# again only when the content of its inputs changes: each has a stamp that holds a hash of
+# its files and settings, and the stamp is rewritten only when that hash changes.
+
+TOP_BUILD ?= build/top
+TOP_PLATFORM ?= /opt/orfs/flow/platforms/asap7
+TOP_THREADS ?= 4
+TOP_VT ?= L R SL
+TOP_SDC ?= constraints/dir_top.sdc
+TOP_RTL ?= rtl/bank_pkg.sv rtl/dir_top.sv $(sort $(wildcard rtl/top_*.sv)) rtl/clock_gate.sv \
+           rtl/sram_line.sv $(sort $(wildcard rtl/sync_*.sv))
+# The bank is a black box, read only for its ports
+TOP_BANK_RTL ?= rtl/dir_bank.sv $(filter-out rtl/bank_pkg.sv,$(sort $(wildcard rtl/bank_*.sv))) \
+                rtl/sram_tag.sv rtl/sram_data.sv
+TOP_BANK_LEF ?= build/bank/views/dir_bank.lef
+TOP_BANK_LIB ?= build/bank/views/dir_bank_ss.lib
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+TOP_FLOW := flow/top
+TOP_SYNTH := $(TOP_BUILD)/synth
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_REPORTS := $(TOP_BUILD)/reports
+
+top_env = PLATFORM_DIR=$(TOP_PLATFORM) RESULTS_DIR=$(TOP_BUILD) NETLIST=$(TOP_SYNTH)/dir_top_layout.v \
+          SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB)
+top_views = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_FLOW)/slow_corner.tcl
+
+# $(call top_stamp,files,settings): rewrite the target only if the hash of both changed
+define top_stamp
+	@mkdir -p $(@D) $(TOP_LOGS) $(TOP_REPORTS)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# $(call top_laypnr,script,log): one layout session, timed
+define top_laypnr
+	@echo "laypnr $(1) > $(2)"
+	@start=$$(date +%s); \
+	  $(top_env) $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit $(1) > $(2) 2>&1; status=$$?; \
+	  echo "run time $$(( $$(date +%s) - start )) s" >> $(2); \
+	  tail -n 3 $(2); exit $$status
+endef
+
+.PHONY: top-synth top-floorplan top-place top-timing top-groute top-pictures top-early top-all top-force
+
+top-all: top-timing top-groute top-pictures
+top-synth: $(TOP_SYNTH)/dir_top_layout.v
+top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
+top-place: $(TOP_BUILD)/3_2_place.odb
+top-timing: $(TOP_REPORTS)/3_3_timing_summary.txt
+top-groute: $(TOP_REPORTS)/4_groute_m6.txt
+top-pictures: $(TOP_REPORTS)/2_1_floorplan.png $(TOP_REPORTS)/3_2_place.png
+
+# Synthesis
+$(TOP_SYNTH)/synth.stamp: top-force
+	$(call top_stamp,$(TOP_RTL) $(TOP_BANK_RTL) tools/synth.tcl $(TOP_SDC),$(TOP_VT) $(TOP_PLATFORM) $(shell $(GATESYN) --version))
+
+$(TOP_SYNTH)/dir_top.v: $(TOP_SYNTH)/synth.stamp
+	@echo "gatesyn dir_top > $(TOP_LOGS)/1_synth.log"
+	@start=$$(date +%s); \
+	  $(GATESYN) tools/synth.tcl top=dir_top out=$(TOP_SYNTH) sdc=$(TOP_SDC) blackbox=dir_bank \
+	    vt='$(TOP_VT)' threads=$(TOP_THREADS) platform=$(TOP_PLATFORM) -- $(TOP_RTL) $(TOP_BANK_RTL) \
+	    > $(TOP_LOGS)/1_synth.log 2>&1; status=$$?; \
+	  echo "run time $$(( $$(date +%s) - start )) s" >> $(TOP_LOGS)/1_synth.log; \
+	  grep -E 'FLOW-04[0-2]|ERROR' $(TOP_LOGS)/1_synth.log; exit $$status
+
+# gatesyn writes the black box with its MISS_ENTRIES override (OUT-019), which the layout
+# reader refuses. The bank's views are built at that same value.
+$(TOP_SYNTH)/dir_top_layout.v: $(TOP_SYNTH)/dir_top.v
+	sed -E 's/^(  dir_bank) #\(\.MISS_ENTRIES\([^)]*\)\) /\1 /' $< > $@
+	@test $$(grep -c '^  dir_bank u_bank[0-3] ' $@) -eq 4 || { echo "expected four dir_bank instances in $@"; exit 1; }
+
+# Floorplan, after the bank's slow view (which brings its abstract with it)
+$(TOP_BUILD)/floorplan.stamp: $(TOP_SYNTH)/dir_top_layout.v $(TOP_BANK_LIB) top-force
+	$(call top_stamp,$(TOP_SYNTH)/dir_top_layout.v $(TOP_SDC) $(top_views) $(TOP_FLOW)/floorplan.tcl,$(TOP_PLATFORM) $(shell $(LAYPNR) -version))
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
+	$(call top_laypnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_LOGS)/2_1_floorplan.log)
+
+# Scan flops
+$(TOP_BUILD)/scan_swap.stamp: $(TOP_BUILD)/2_1_floorplan.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/2_1_floorplan.odb $(top_views) $(TOP_FLOW)/scan_swap.tcl,)
+
+$(TOP_BUILD)/2_2_scan_swap.odb: $(TOP_BUILD)/scan_swap.stamp
+	$(call top_laypnr,$(TOP_FLOW)/scan_swap.tcl,$(TOP_LOGS)/2_2_scan_swap.log)
+
+# Power grid
+$(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/2_2_scan_swap.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/2_2_scan_swap.odb $(top_views) $(TOP_FLOW)/pdn.tcl,)
+
+$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/pdn.stamp
+	$(call top_laypnr,$(TOP_FLOW)/pdn.tcl,$(TOP_LOGS)/2_3_pdn.log)
+
+# First placement and scan chains
+$(TOP_BUILD)/scan_stitch.stamp: $(TOP_BUILD)/2_3_pdn.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/2_3_pdn.odb $(TOP_SDC) $(top_views) $(TOP_FLOW)/scan_stitch.tcl,)
+
+$(TOP_BUILD)/3_1_scan_stitch.odb: $(TOP_BUILD)/scan_stitch.stamp
+	$(call top_laypnr,$(TOP_FLOW)/scan_stitch.tcl,$(TOP_LOGS)/3_1_scan_stitch.log)
+
+# Placement
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/3_1_scan_stitch.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/3_1_scan_stitch.odb $(TOP_SDC) $(top_views) $(TOP_FLOW)/place.tcl,)
+
+$(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/place.stamp
+	$(call top_laypnr,$(TOP_FLOW)/place.tcl,$(TOP_LOGS)/3_2_place.log)
+
+# Placed timing at the slow corner
+$(TOP_BUILD)/timing.stamp: $(TOP_BUILD)/3_2_place.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/3_2_place.odb $(TOP_SDC) $(top_views) $(TOP_FLOW)/timing.tcl,)
+
+$(TOP_REPORTS)/3_3_timing_summary.txt: $(TOP_BUILD)/timing.stamp
+	$(call top_laypnr,$(TOP_FLOW)/timing.tcl,$(TOP_LOGS)/3_3_timing.log)
+
+# Global route trial, with M6 over the banks
+$(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/3_2_place.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/3_2_place.odb $(TOP_SDC) $(top_views) $(TOP_FLOW)/groute_trial.tcl,)
+
+$(TOP_REPORTS)/4_groute_m6.txt: $(TOP_BUILD)/groute.stamp
+	$(call top_laypnr,$(TOP_FLOW)/groute_trial.tcl,$(TOP_LOGS)/4_groute_trial.log)
+
+# Pictures, drawn by OpenROAD from the DEF
+$(TOP_REPORTS)/%.png: $(TOP_BUILD)/%.odb $(TOP_FLOW)/picture.tcl
+	@mkdir -p $(TOP_REPORTS)
+	$(top_env) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/$*.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/$*_picture.log 2>&1
+
+# Constraints and taps before routing, in both modes
+top-early: $(TOP_BUILD)/3_2_place.odb
+	signoff run signoff/dir_top.toml --early $(TOP_BUILD)/3_2_place.def --out $(TOP_BUILD)/early
+
+top-force:

@@ -1,0 +1,65 @@
+# Testbench runs: four-state in poppy, two-state in Verilator as sign-off builds it
+
+SIM_BUILD ?= build/sim
+SIM_DESIGN ?= designs/dir_top.json
+SIM_PLATFORM ?= /opt/orfs/flow/platforms/asap7
+SIM_CELLS ?= $(SIM_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_SEED ?= 1
+SIM_PERIOD ?= 1.25
+SIM_THREADS ?= 4
+SIM_INIT ?= random:$(SIM_SEED)
+POPPY ?= poppy
+VERILATOR ?= verilator
+
+.PHONY: sim sim-verilator sim-%
+
+# File list and runs, both read from the design's description
+$(SIM_BUILD)/dir_tb.f: $(SIM_DESIGN)
+	@mkdir -p $(SIM_BUILD)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+	  print("\n".join(["+incdir+" + i for i in b["inc"]] + d["files"] + b["files"]))' $< > $@
+
+$(SIM_BUILD)/runs.txt: $(SIM_DESIGN)
+	@mkdir -p $(SIM_BUILD)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< > $@
+
+# One run: $(call sim_poppy,plusargs); the log is named after the plusargs
+define sim_poppy
+name=$$(echo "$(1)" | tr -d '+' | tr ' ' ','); \
+$(POPPY) sim -nospecify -initreg $(SIM_INIT) --threads $(SIM_THREADS) -v $(SIM_CELLS) -f $(SIM_BUILD)/dir_tb.f \
+  --top dir_tb --seed $(SIM_SEED) $(1) +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/$$name.log 2>&1; \
+if [ "$$(tail -n 1 $(SIM_BUILD)/$$name.log)" = "BENCH PASS" ]; then echo "PASS $$name"; \
+else echo "FAIL $$name ($(SIM_BUILD)/$$name.log)"; exit 1; fi
+endef
+
+sim: $(SIM_BUILD)/dir_tb.f $(SIM_BUILD)/runs.txt
+	@status=0; while read -r args; do \
+	  ( $(call sim_poppy,$$args) ) || status=1; \
+	done < $(SIM_BUILD)/runs.txt; exit $$status
+
+# sim-collide runs every entry whose test is collide
+sim-%: $(SIM_BUILD)/dir_tb.f $(SIM_BUILD)/runs.txt
+	@status=0; found=0; while read -r args; do \
+	  case " $$args " in *" +test=$* "*) found=1; ( $(call sim_poppy,$$args) ) || status=1;; esac; \
+	done < $(SIM_BUILD)/runs.txt; \
+	if [ $$found = 0 ]; then ( $(call sim_poppy,+test=$*) ) || status=1; fi; exit $$status
+
+# Two-state build with the options that sign-off uses; the clock gate cell gets a small model
+$(SIM_BUILD)/cells/ICGx1_ASAP7_75t_R.sv:
+	@mkdir -p $(@D)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	  '  logic open;' '  always_latch if (!CLK) open = ENA | SE;' '  assign GCLK = CLK & open;' 'endmodule' > $@
+
+$(SIM_BUILD)/verilator/dir_tb: $(SIM_BUILD)/dir_tb.f $(SIM_BUILD)/cells/ICGx1_ASAP7_75t_R.sv \
+                               $(wildcard rtl/*.sv sim/*.sv model/*.sv tb/*.sv tb/*.svh)
+	$(VERILATOR) --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module dir_tb -Mdir $(SIM_BUILD)/verilator -o dir_tb \
+	  $(SIM_BUILD)/cells/ICGx1_ASAP7_75t_R.sv -f $(SIM_BUILD)/dir_tb.f
+
+sim-verilator: $(SIM_BUILD)/verilator/dir_tb $(SIM_BUILD)/runs.txt
+	@status=0; while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  $(SIM_BUILD)/verilator/dir_tb $$args +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/verilator/$$name.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(SIM_BUILD)/verilator/$$name.log; then echo "PASS $$name"; \
+	  else echo "FAIL $$name ($(SIM_BUILD)/verilator/$$name.log)"; status=1; fi; \
+	done < $(SIM_BUILD)/runs.txt; exit $$status
