@@ -1,0 +1,72 @@
+# dir_bank, scan shift mode (times in ps, loads in fF)
+
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+} else {
+    set_clock_transition 30 [get_clocks core_clk]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their own delays take 10% either way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+
+# shift mode: every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+# shift mode: every clock gate is open
+set_case_analysis 1 [get_ports test_mode]
+
+# Port electricals. The timing views are written without the driving cell, which would
+# otherwise be counted into every arc of the model.
+if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets: the top's share of each cycle, counted from the mean clock arrival at the
+# bank's registers, as derived in Bank port budgets. Functional ports keep their
+# functional budgets; scan data come from the die's south pins through the top at 100 MHz
+# and get most of the cycle.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# tracker side, west edge: steering and merge registers up to 175 um away
+set west_inputs [get_ports {req_valid req_data[*] rsp_credit}]
+set west_outputs [get_ports {req_credit rsp_valid rsp_data[*]}]
+set_input_delay {*}$outside -max 450 $west_inputs
+set_input_delay {*}$outside -min 30 $west_inputs
+set_output_delay {*}$outside -max 450 $west_outputs
+set_output_delay {*}$outside -min -20 $west_outputs
+
+# line-buffer side, east edge: 256-bit beats up to 200 um long, over the east banks
+set east_inputs [get_ports {fill_valid fill_beat fill_entry[*] fill_data[*] fill_credit victim_credit}]
+set east_outputs [get_ports {fetch_valid fetch_data[*] fill_done victim_valid victim_beat victim_line[*] victim_data[*]}]
+set_input_delay {*}$outside -max 550 $east_inputs
+set_input_delay {*}$outside -min 30 $east_inputs
+set_output_delay {*}$outside -max 550 $east_outputs
+set_output_delay {*}$outside -min -20 $east_outputs
+
+# centre channel, south edge
+# wake gets less, because it enables the root clock gate, whose clock leads the registers'
+# mean by the whole tree; tag_inject comes from the ring node's CONTROL register.
+set_input_delay {*}$outside -max 450 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 30 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 300 [get_ports wake]
+set_input_delay {*}$outside -min 30 [get_ports wake]
+set_input_delay {*}$outside -max 650 [get_ports {tag_inject[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {tag_inject[*]}]
+
+# scan and test, south edge
+set_input_delay {*}$outside -max 4000 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {scan_out[*]}]

@@ -1,0 +1,92 @@
+# dir_top scan shift mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# The tester runs both clocks at 100 MHz in shift.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+# Shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Shift: test_mode holds every clock gate open.
+set_case_analysis 1 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The line-buffer macros have a typical view only, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Ports of the core domain
+set core [at_mean_arrival core_clk]
+set core_inputs [get_ports {trk_req_valid trk_req_data[*] trk_rsp_ready
+  mem_cmd_credit mem_rd_valid mem_rd_slot[*] mem_rd_beat mem_rd_data[*]
+  core_rst_n scan_en test_mode}]
+set core_outputs [get_ports {trk_req_ready trk_rsp_valid trk_rsp_data[*]
+  mem_cmd_valid mem_cmd_write mem_cmd_addr[*] mem_cmd_slot[*] mem_wr_valid mem_wr_data[*]}]
+
+# The last scan chain is the ring domain's, the others belong to core_clk.
+set ring_bit [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < $ring_bit} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -max 4000 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+
+# Ports of the ring domain
+set ring [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_out_ready ring_rst_n}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max 4000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 4000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+set_input_delay {*}$ring -max 4000 [get_ports "scan_in\[$ring_bit\]"]
+set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_bit\]"]
+set_output_delay {*}$ring -max 4000 [get_ports "scan_out\[$ring_bit\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_bit\]"]
+
+# Reset paths
+# Both resets are asserted asynchronously and reach only reset synchronizers (core_rst_n
+# one in each domain), so their paths are bounded to one period and the removal side is
+# left to the synchronizers.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Crossings between core_clk and ring_clk
+# Chains never mix the domains, so only the functional inputs of scan flops still see
+# the other clock in shift. They stay bounded to one period, with no hold check, because
+# the two tester clocks have no phase relation.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

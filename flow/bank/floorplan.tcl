@@ -1,0 +1,176 @@
+# Bank floorplan: outline, macros, taps, scan flops, grid and pins
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_verilog $::env(SYNTH_DIR)/dir_bank.v
+link_design dir_bank
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline
+# The core holds the cells and the macros at 54%, with every flop counted at the size of
+# the scan twin that the swap below puts in. Its shape keeps the die at 1.62:1: the die is
+# a 10 um west strip, two banks, the 8 um channel and the 44 um east strip wide, and two
+# banks and the channel high, so 62 + 2w = 1.62 (2h + 8), with w h the bank's area.
+# Height snaps to 2.16 um (an even number of rows) and width up to 0.432 um, so that
+# tracks, sites and rows repeat the same way in every copy of the bank.
+set utilization 0.54
+set die_ratio 1.62
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQN(x[0-9]_ASAP7_75t_[A-Z]+)$} [$master getName] -> suffix]} {
+        set master [[ord::get_db] findMaster SDFH$suffix]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set linear [expr {4 * $die_ratio - 31}]
+set exact_height [expr {(sqrt($linear * $linear + 4 * $die_ratio * $core_area) - $linear) / (2 * $die_ratio)}]
+set height [expr {2.16 * round($exact_height / 2.16)}]
+set width [expr {0.432 * ceil($core_area / $height / 0.432)}]
+puts [format "bank outline %.3f x %.3f um: cells %.1f um2 with scan flops, macros %.1f um2, %.1f%%" \
+          $width $height $cell_area $macro_area \
+          [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Macros by master
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+set tag_macros [macros_of fakeram7_64x28]
+set data_macros [macros_of fakeram_256x64]
+if {[llength $tag_macros] != 4 || [llength $data_macros] != 8} {
+    error "expected 4 tag and 8 data macros, found [llength $tag_macros] and [llength $data_macros]"
+}
+
+# Data macros
+# Two rows of four, flush with the north and south edges, leave the data-path band between
+# them. Each pair stands back to back with its neighbour and shares one pin channel, pins
+# facing: MY on the west side of the channel, R0 on the east. The north row is the same
+# pairing mirrored about x, so that address and control pins, which sit at the top of the
+# macro, face the band in both rows. An east strip is kept for the fill and victim
+# registers and the 580 pins of the line-buffer side.
+set data_width 16.72
+set data_height 42.0
+set channel 10.0
+set east_strip 24.0
+set row_width [expr {4 * $data_width + 2 * $channel}]
+set row_west [expr {$width - $east_strip - $row_width}]
+set columns [list $row_west [expr {$row_west + $data_width + $channel}] \
+                 [expr {$row_west + 2 * $data_width + $channel}] \
+                 [expr {$row_west + 3 * $data_width + 2 * $channel}]]
+set south_orient {MY R0 MY R0}
+set north_orient {R180 MX R180 MX}
+foreach name $data_macros index {0 1 2 3 4 5 6 7} {
+    set column [lindex $columns [expr {$index % 4}]]
+    if {$index < 4} {
+        set y [expr {$height - $data_height}]
+        set orient [lindex $north_orient $index]
+    } else {
+        set y 0
+        set orient [lindex $south_orient [expr {$index % 4}]]
+    }
+    place_macro -macro_name $name -location [list $column $y] -orientation $orient
+}
+
+# Tag macros
+# A column near the west edge, centred on the band, mirrored so that the pins face east
+# to the input registers, the tag compare and the miss table. The gap to the west edge
+# lets tracker wires pass the column.
+set tag_width 14.63
+set tag_height 6.0
+set tag_west 6.0
+set tag_south [expr {($height - 4 * $tag_height) / 2.0}]
+foreach name $tag_macros index {0 1 2 3} {
+    place_macro -macro_name $name -location [list $tag_west [expr {$tag_south + $index * $tag_height}]] \
+        -orientation MY
+}
+
+# Keep-outs
+# Rows stop short of every macro, which keeps cells off its pins and its edges.
+set halo_x 1.5
+set halo_y 1.0
+
+# Taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Scan flops, then the grid
+source $::env(FLOW_DIR)/scan_swap.tcl
+source $::env(FLOW_DIR)/pdn.tcl
+
+# Pins
+# Each side is filled in bus order, so that the top's wiring meets every bank alike. Pins
+# on the west and east edges are on M4, those on the south edge on M5, which passes over
+# the south macros.
+proc place_side {side names first last layer} {
+    set count [llength $names]
+    set step [expr {($last - $first) / max(1, $count)}]
+    set position [expr {$first + $step / 2.0}]
+    set width $::width
+    foreach name $names {
+        switch $side {
+            west  { set location [list 0 $position] }
+            east  { set location [list $width $position] }
+            south { set location [list $position 0] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+}
+proc bus {name high {low 0}} {
+    set bits {}
+    for {set bit $high} {$bit >= $low} {incr bit -1} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# tracker side, requests to the north of the tag column and responses to the south
+place_side west [concat req_valid [bus req_data 61] req_credit] [expr {$height / 2 + 2}] $height M4
+place_side west [concat rsp_valid [bus rsp_data 42] rsp_credit] 0 [expr {$height / 2 - 2}] M4
+
+# line-buffer side: fill and victim bits interleaved over the middle of the edge, where the
+# band takes them in, with the fill and fetch controls to the north and the victim's to the
+# south
+set data_bits {}
+for {set bit 255} {$bit >= 0} {incr bit -1} {
+    lappend data_bits "fill_data\[$bit\]" "victim_data\[$bit\]"
+}
+set fill_controls [concat fill_valid fill_beat [bus fill_entry 3] fill_credit fill_done fetch_valid [bus fetch_data 29]]
+set victim_controls [concat victim_valid victim_beat [bus victim_line 25] victim_credit]
+place_side east $victim_controls 0 [expr {0.1 * $height}] M4
+place_side east $data_bits [expr {0.1 * $height}] [expr {0.9 * $height}] M4
+place_side east $fill_controls [expr {0.9 * $height}] $height M4
+
+# south edge: clock, reset and wake in the middle, where all four banks meet the centre
+# channel alike; a scan chain's ports at each eighth
+place_side south {tag_inject[1] tag_inject[0] scan_en core_rst_n core_clk wake test_mode} \
+    [expr {$width / 2 - 6}] [expr {$width / 2 + 6}] M5
+for {set chain 0} {$chain < 8} {incr chain} {
+    set centre [expr {($chain + 0.5) * $width / 8}]
+    if {abs($centre - $width / 2) < 8} {
+        set centre [expr {$centre + ($centre < $width / 2 ? -8 : 8)}]
+    }
+    place_side south [list "scan_in\[$chain\]" "scan_out\[$chain\]"] [expr {$centre - 1}] [expr {$centre + 1}] M5
+}
+
+# Database
+write_db $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def

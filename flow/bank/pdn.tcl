@@ -1,0 +1,23 @@
+# Bank power grid up to M5, whose straps are the supply pins for the top
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5
+# There are no M4 straps in the rows: they blocked the via stacks from the rails to M5
+# (PDN-0179), and M4 is the only wide horizontal signal layer in the bank.
+define_pdn_grid -name bank -voltage_domains CORE -pins M5
+add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
+
+# SRAM supply stripes on M4, joined by the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+    -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

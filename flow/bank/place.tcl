@@ -1,0 +1,25 @@
+# Global and detailed placement, with the scan chains stitched in between
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# First placement, only to order the chains
+set density 0.6
+global_placement -density $density
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Placement
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+global_placement -timing_driven -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# Database
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
