@@ -1,0 +1,79 @@
+{
+  "top": "dir_bank",
+  "files": [
+    "rtl/bank_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_tag.sv",
+    "rtl/sram_data.sv",
+    "rtl/bank_ecc_decode.sv",
+    "rtl/bank_ecc_encode.sv",
+    "rtl/bank_line_state.sv",
+    "rtl/bank_miss_table.sv",
+    "rtl/bank_req_buffer.sv",
+    "rtl/bank_retry_queue.sv",
+    "rtl/bank_write_buffer.sv",
+    "rtl/dir_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dir_tb",
+    "files": [
+      "rtl/sync_bit.sv",
+      "rtl/sync_reset.sv",
+      "rtl/sram_line.sv",
+      "rtl/top_counter.sv",
+      "rtl/top_fifo.sv",
+      "rtl/top_reset.sv",
+      "rtl/top_steer.sv",
+      "rtl/top_merge.sv",
+      "rtl/top_registers.sv",
+      "rtl/top_ring_node.sv",
+      "rtl/top_line_buffer.sv",
+      "rtl/top_mem_channel.sv",
+      "rtl/dir_top.sv",
+      "sim/fakeram7_64x28.sv",
+      "sim/fakeram_256x64.sv",
+      "sim/fakeram7_64x256.sv",
+      "model/dir_ref_pkg.sv",
+      "tb/dir_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dir_ref_pkg.sv",
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {
+    "figure": "bench_accepted_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
