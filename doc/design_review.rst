@@ -1,0 +1,248 @@
+Etesian-DIR design review
+=========================
+
+Before any design work, the plan was reviewed by readers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets, and reported only
+faults that they could show with a failing case. Every fault was fixed in the
+plan, which the specification now carries, and no requirement was eased.
+
+Each high and medium finding names its own test. ``+test=NAME`` is a run of
+the top-level testbench, ``make model`` runs the protocol models, and the
+flow runs are named where a finding is physical. In the status column,
+"passed" means that every testbench run named in the row passed in the
+bench check of the top's sign-off configuration, which ran all eleven runs
+in the simulator on the RTL of commit d65fd13. The protocol models, the
+idle-power run and the flow runs named here have not been run yet, and are
+marked planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Two updates to entries 2m and 2m+1 of one line, a cycle apart. The
+       second read the shared word before the first had reached the write
+       buffer and wrote the old neighbour back, so the first update was
+       lost. A lookup just behind an update saw the old entry.
+     - high
+     - The modify stage takes the newest copy of the word from B4, then the
+       write buffer, which keeps its word after writing it, then the macro
+       read.
+     - ``+test=review`` (one entry and one word, gaps of 1 to 3 cycles,
+       against the reference model), ``+test=collide``, ``make model``
+     - testbench passed, model planned
+   * - 2
+     - Two requests to an absent line in consecutive cycles. The second
+       checked the miss table before the first had allocated, so the line
+       was fetched twice, filled into two ways of one set, and answered out
+       of order.
+     - high
+     - The pending check also compares with the allocating requests one and
+       two stages ahead.
+     - ``+test=review`` (lookup then lookup, hint then lookup, expecting one
+       memory read and answers in order), ``+test=collide``, ``make model``
+     - testbench passed, model planned
+   * - 3
+     - Two misses to one set soon after reset both took invalid way 0. The
+       second fill overwrote the first line and its chained updates without
+       a writeback.
+     - high
+     - Victim choice takes the first invalid way that no miss entry
+       reserves, else the least recently used unreserved way.
+     - ``+test=review`` (two, then five, misses to one set within the fill
+       latency after reset), ``make model``
+     - testbench passed, model planned
+   * - 4
+     - A miss that could not allocate (fifth line in a set with four ways
+       reserved, all miss entries in use, no fill credit) had no defined
+       action, and holding it in place blocked the replays that would have
+       freed it.
+     - high
+     - Park it, with the younger requests behind it, in a retry queue. Hold
+       the bank input, let fills and replays pass, retry, and drop hints.
+     - ``+test=review``, ``+test=backpressure`` (full miss table and every
+       way of a set reserved, slow memory), ``make model``
+     - testbench passed, model planned
+   * - 5
+     - Updates to two words of one macro, then lookups of that macro every
+       cycle. The write buffer never drained and the second word had nowhere
+       to go. With the response channel held off, responses already past the
+       bank input had no place either.
+     - high
+     - A scoreboard at the bank input holds a request where the buffer must
+       drain first, and every request reserves a response credit there.
+     - ``+test=review`` (that sequence, 20 lookups, read-back),
+       ``+test=backpressure`` (50-cycle response hold-off in mid-traffic)
+     - passed
+   * - 6
+     - An update to dirty line V waited in a write buffer while reads kept it
+       there. V was evicted and L filled into its way, so lookups of L
+       returned V's word, which was later written over L.
+     - high
+     - The victim read takes the newest words and clears the buffered words
+       of its {way, set}, hits to V stop once it is chosen, the read waits
+       for updates in flight, and the fill clears the buffer too.
+     - ``+test=review`` (update V, then a fill into its way at gaps of 0 to 8
+       cycles, with and without steady reads of the macro, checking write
+       beats and lookups of L)
+     - passed
+   * - 7
+     - An idle bank's root clock gate stayed closed through a core reset, so
+       its valid bits survived and the first lookup after reset hit stale
+       data.
+     - high
+     - Reset opens every root gate, and the synchronized reset is held for at
+       least four cycles after the gates open.
+     - ``+test=core_reset`` and ``+test=review`` (fill a bank, idle it,
+       pulse the reset, look the line up in the first cycle after: a miss)
+     - passed
+   * - 8
+     - Response credits returned to a bank while its clock was gated were
+       lost, and its next request deadlocked the channel. Victim credits
+       failed the same way.
+     - high
+     - Every credit counter runs on the ungated clock, and a returning credit
+       wakes its bank.
+     - ``+test=backpressure`` (1,000 rounds of burst, response hold-off and
+       long idle, every counter back to its reset value, every request
+       answered once), ``+test=review`` (100 rounds)
+     - passed
+   * - 9
+     - The 148 x 109 um bank at 54% left 0.058 um2 per logic cell, below any
+       real average. The top's own utilization was 80% or 28% depending on
+       how the banks were counted.
+     - high
+     - Size the bank from its synthesized area at 54%, and report the top's
+       own and the whole die's utilization beside the bank's. The first
+       synthesis led to banks of 162.4 x 116.6 um.
+     - Flow runs of the bank and the top to global placement with the
+       floorplan check, and the die-area goal at RTL freeze
+     - planned
+   * - 10
+     - About 1,070 nets of each west bank's fill and victim buses cross the
+       east bank on M6. With stock power straps they needed about 100% of the
+       tracks.
+     - medium
+     - One fill bus per row of banks, top power over the banks on M7 with
+       only via landings on M6, and fills and victims in two 256-bit beats,
+       which the bank's first placement made necessary.
+     - Top global route run, recording overflow and M6 use over ``u_bank1``
+       and ``u_bank3``
+     - planned
+   * - 11
+     - About 5,000 capture flops at the bank and top boundaries stayed
+       clocked while idle, which put idle power at 15 to 16% of full load.
+     - medium
+     - A clock gate for each wide capture group, enabled by the valid that
+       comes with its data.
+     - Idle-power run at TT on the activity of ``+test=workload`` followed by
+       ``+test=idle`` (2,000 idle cycles)
+     - planned
+   * - 12
+     - A register write taken as the core reset was asserted could be done
+       after release yet answered with an error. A tag with an ECC error in
+       the one-cycle compare had no outcome.
+     - low
+     - The write is answered with an error and not done. Tags are compared as
+       read, and a request with a bad tag replays after the corrected tag is
+       written back.
+     - ``+test=review`` and ``+test=core_reset`` (ring write in the cycle the
+       reset is asserted), ``+test=ecc`` (fill with an injected tag error)
+     - passed
+
+Second review
+-------------
+
+A later review worked six more cases through the plan. All six held against
+the plan, and each is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 30 22 12
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Update A, update B (another line in the same macro), a request to
+       another macro, then a lookup of A, one a cycle. A is written to the
+       macro just as B enters the buffer, after the lookup read the macro, so
+       the lookup finds A in neither B4 nor the buffer and returns the old
+       entry. An update of A's neighbour there writes the old A back.
+     - The word that an update pushes out of the buffer is kept for one more
+       cycle in a displaced register, a bypass source after the buffer. Fills
+       and victim reads clear it.
+     - ``+test=review`` (that sequence, ending with a lookup and with an
+       update of the neighbour, then read-back), ``+test=collide``
+     - passed
+   * - 2
+     - Line X is clean in the way that a miss to Y reserves. An update hits X
+       during the fetch and sets it dirty, and Y's fill then overwrites it, so
+       memory keeps the old X. An update already past the tag stage when X is
+       judged clean does the same.
+     - A clean victim's valid bit is cleared when its way is reserved. An
+       update marks its line dirty in its tag stage, so a victim judged a
+       cycle later is dirty, and a victim read waits for any update of its
+       way still in flight.
+     - ``+test=review`` (updates of X while its way is refilled),
+       ``make model``
+     - testbench passed, model planned
+   * - 3
+     - Y takes the way of dirty line X. A lookup of X one cycle later misses
+       and fetches it, and the fetch reaches the top before X's victim data,
+       so the read overtakes the write and caches the old X.
+     - A request to a line under eviction is parked until the victim has
+       left the bank. A fetch never leaves the bank before a victim of the
+       same line, and the top compares each fetch with every victim it has
+       taken.
+     - ``+test=review`` (lookups of X one to four cycles after the miss,
+       memory model answering in command order), ``make model``
+     - testbench passed, model planned
+   * - 4
+     - All victim credits are in use, the fills come back while the
+       controller withholds command credits, and the next miss parks for a
+       victim credit. The credits return but nothing retries it, and the bank
+       hangs with its input held.
+     - Parked requests are also retried when a fill or victim credit
+       returns, a miss entry frees or a victim leaves the bank.
+     - ``+test=review`` and ``+test=backpressure`` (command credits withheld
+       while fills return), ``make model``
+     - testbench passed, model planned
+   * - 5
+     - An update of entry 0 checks only entry 0, so B4 carries a flipped bit
+       of entry 1. A lookup of entry 1 forwarded from B4 gets a wrong entry
+       with status ok, and a two-bit error is also reported ok. The write
+       buffer forwards the same way.
+     - Both entries of every word read are checked and corrected. Words in
+       B4, the buffer and the displaced register are held as they will be
+       stored, with a flag on any uncorrectable entry, whose stored bits are
+       kept.
+     - ``+test=review`` and ``+test=ecc`` (memory returns a line with one,
+       then two, flipped bits in one entry, then an update of its neighbour
+       and lookups of the entry at gaps of 1 to 3 cycles)
+     - passed
+   * - 6
+     - A request to a set whose tag has two flipped bits waits for a
+       correction that can never come. Invalid ways were checked too, and the
+       tag macros hold random words at power-up, so most sets would hang the
+       first request. With this code 31 of the 64 syndromes are
+       uncorrectable, so about 93% of random four-way sets hold such a tag.
+     - Only valid ways are checked. An uncorrectable valid tag invalidates
+       the way and drops its line, and the request is answered uncorrectable
+       with entry zero, unless its own line is being fetched, when it keeps
+       its place behind the older requests of that line. A hint is dropped.
+     - ``+test=review`` and ``+test=ecc`` (tag fault injection of two bits),
+       ``+test=core_reset`` (tag macros not cleared at power-up)
+     - passed

@@ -1,0 +1,1704 @@
+Etesian-DIR specification
+=========================
+
+The design
+----------
+
+A memory home agent keeps the coherence state of every 64-byte memory line
+in DRAM, beside the data, and reads it on every coherent request. Etesian-DIR
+is a cache of that directory. It holds recently used directory entries on
+chip, so that most lookups and updates of the tracker are answered in a few
+cycles instead of a DRAM access, and it prefetches directory lines on hints.
+A processor has eight of these caches, one per memory controller. The scheme
+follows the directory cache that sits in front of the in-memory coherence
+tags of a large ccNUMA server ("ccNUMA architecture as implemented by Sun
+Microsystems", section "Cache coherence"), and the entries follow the
+snoop-filter entries of a scalable server chipset, which hold a presence
+vector with one bit per node, the state M/E, S or I, and ECC bits ("Intel 870
+scalable server components", sections "Scalability Port Switch" and "Error
+detection and handling"). That chipset also interleaves its snoop filter over
+four units by address, as we do with our banks.
+
+The block is ``dir_top``. It contains four copies of the hardened bank
+partition ``dir_bank`` (``u_bank0`` to ``u_bank3``) and the top's own logic:
+steering and response merge on the tracker side, a 64-line buffer and the
+memory-channel logic on the memory side, and a node of the register ring.
+Each bank is four-way set associative with 64 sets, so it holds 256
+directory lines of 16 entries. The whole block holds 1,024 directory lines,
+which cover 16,384 memory lines (1 MiB of memory).
+
+The tracker sends three kinds of request, one per cycle at most:
+
+* A lookup returns the entry of one memory line.
+* An update writes a new state, presence vector and owner into the entry and
+  returns the entry as it was.
+* A hint asks for the directory line to be fetched into the cache ahead of
+  use. It gets no response.
+
+Take a lookup of memory line address ``0x0001_2345``. Bits 3:0 give entry 5
+of its directory line, bits 5:4 give bank 0, bits 11:6 give set 13, and bits
+31:12 give the tag ``0x00012``. The directory line address is ``0x0001234``.
+Bank 0 reads the four tags of set 13, finds the line in one way, and reads
+data macro 2, which holds entries 4 and 5 of every line. Entry 5 is checked,
+formatted and returned to the tracker nine cycles after the request was
+accepted. If no way holds the line, the bank allocates a miss entry, the top
+reads the directory line from memory into its line buffer, and the bank
+writes it into the chosen way and then replays the lookup.
+
+The ports, formats, registers and everything that can be seen at them are
+given in the Etesian-DIR interface. This document describes how the block
+produces that behaviour, how it is built and how big it is. Figures marked
+"estimate" rest on the planned cell counts or on the SRAM macros'
+typical-only Liberty, and are replaced as synthesis and extraction give real
+ones.
+
+Formats
+-------
+
+The request, response, entry, check code, tag code word, ring packet and the
+bank's port formats are defined in the Etesian-DIR interface (sections
+"Request format", "Check code", "Response format", "Register ring packet" and
+"Ports of dir_bank"). Three internal layouts are added here.
+
+Data macro m of a bank holds entries 2m and 2m+1 of every line, at address
+{way, set} (way in address bits 7:6). The 64-bit word is {entry 2m+1, entry
+2m}, each a 32-bit code word, which is exactly bits 64m+63 to 64m of the
+512-bit line with entry 0 in bits 31:0. Beat 0 of a fill or a victim
+therefore carries the words of macros 0 to 3 and beat 1 those of macros 4 to
+7, each unchanged.
+
+Line-buffer macro 0 holds beat 0 (entries 0 to 7) and macro 1 holds beat 1
+(entries 8 to 15) of every slot, at address slot. The 256 bits have the
+layout of ``mem_rd_data`` and ``mem_wr_data``.
+
+A miss entry holds the line (tag and set), the reserved way, whether a
+dirty victim must leave that way first and the victim's tag, whether the
+fill has arrived, and a chain of up to four requests, each with its op, id,
+index and new entry data, in arrival order. An entry allocated by a hint
+starts with an empty chain.
+
+Bank pipeline
+-------------
+
+Hit path
+^^^^^^^^
+
+The hit path is fixed cycle by cycle. Cycle 0 is the cycle of the transfer
+on the tracker channel. Every register below captures at the end of the
+cycle on its line, and the work listed is done in that cycle.
+
+=====  =====================  =============================================================
+Cycle  Register at its end    Work in the cycle
+=====  =====================  =============================================================
+0      T0 (top input)         port to flop
+1      T1 (top steer)         bank select, per-bank credit check and queue
+2      B0 (request buffer)    flight from the top to the bank's pins
+3      B1 (tag stage)         issue: choose the work, set to the tag macros, miss match
+4      B2 (decision stage)    tag compare, {way, set} to one data macro, tag check
+5      B3 (modify stage)      decision, data macro output, check and correct both entries
+6      B4 (output stage)      newest-word bypass, update and encode, response
+7      T2 (top merge)         four bank responses to one
+8      T3 (top output)        ``trk_rsp_valid`` is high in cycle 9
+=====  =====================  =============================================================
+
+We name the bank's stages by the cycle that a request spends in each: the
+issue (cycle 3), the tag stage (cycle 4), the decision stage (cycle 5), the
+modify stage (cycle 6) and the output stage (cycle 7). ``rsp_valid`` and
+``rsp_data`` come straight from the output stage, so a hit that finds the
+request buffer empty is answered at the bank's pins in cycle 7 and leaves
+the top in cycle 9, one cycle inside the bound of 10.
+
+Every output pulse of the bank comes from a flop. All but ``victim_valid``
+last one cycle:
+
+================  ==========================================================
+Output            High in the cycle after
+================  ==========================================================
+``req_credit``    a request leaves the request buffer for the tag stage
+``rsp_valid``     its request's modify stage (cycle 7 for a hit)
+``fetch_valid``   an allocation in the decision stage
+``victim_valid``  a victim read in the decision stage, and in the next cycle
+                  (``victim_beat`` 0, then 1)
+``fill_done``     the cycle in which the fill is written
+================  ==========================================================
+
+The pipeline never stalls behind the issue. Every hold happens at the issue,
+and a request that cannot finish in the decision stage is taken out of the
+pipeline (parked) rather than held there. Because the stages behind the issue
+always advance, the scoreboard and the pending check below can count cycles
+exactly.
+
+Issue
+^^^^^
+
+One operation leaves the issue per cycle. The sources, highest priority
+first, are:
+
+1. a tag rewrite after a correctable tag error,
+2. a victim read of a dirty line,
+3. a fill,
+4. a replay of a request chained on a fill,
+5. a parked request from the retry queue,
+6. the oldest request in the request buffer.
+
+A source goes when no higher one is able to go. Requests (sources 4 to 6)
+also wait while a victim read or a fill is ready but held by the scoreboard,
+so that the buffer it waits for can drain, and a replay that is held keeps
+retries and new requests back. Which request source is next is decided from
+flops alone, so that its set index reaches the tag macros early. The cycle
+after a fill issues is left empty, because the fill writes its tag in that
+cycle. A victim read does not issue in the cycle after another one, because
+each victim occupies the victim pins for two cycles. When a second victim
+read is ready then, that cycle stays empty too. With the single victim credit
+of the interface a second victim cannot be read that early, but the rule
+keeps the victim register safe if the bank is given more credits.
+
+A request reads all four tag macros at its set, and so does a hint. A lookup
+or update taken from the request buffer reserves a response credit at the
+issue and waits while the bank holds none. The bank holds eight, one for
+each place in the top's response queue for that bank, so a response never
+waits inside the bank. Retries and replays already hold their credit. When a
+request leaves the request buffer, ``req_credit`` is high in the next cycle.
+In the same cycle the line {tag, set} is compared with every miss entry, and
+the match vector goes with the request.
+
+Tag stage
+^^^^^^^^^
+
+The four tag code words arrive 218 ps after the edge. Each is compared with
+the request's tag, and only ways whose valid bit is set can match. The
+matching way forms the data-macro address {way, set} for macro index[3:1],
+and that macro's chip enable is the match itself. Nothing else sits in this
+path. The tag check of all four words runs beside the compare and is only
+registered.
+
+An update that matches a way marks the line dirty at the end of this cycle,
+so that a victim judged in the next cycle already sees it. The stage also
+reads the valid, dirty and LRU bits of its set as they will be after this
+edge's writes, and the reserved and stopped ways of the set, so that the
+decision stage needs no second look-up.
+
+Decision stage
+^^^^^^^^^^^^^^
+
+The data macro's word arrives and both of its entries are checked and
+corrected, whichever one the request wants. The request then gets exactly
+one outcome. The rules apply in this order, and a hint is dropped wherever a
+lookup or update would be parked:
+
+==============================================================  ===============================================
+Condition                                                       Outcome
+==============================================================  ===============================================
+replay of a chain whose line was dropped                        answered status 2, entry zero
+uncorrectable tag in a valid way, line not pending or a replay  those ways are invalidated, answered status 2,
+                                                                entry zero (hint dropped)
+uncorrectable tag in a valid way, line pending (no replay)      those ways are invalidated, then chained or
+                                                                parked by the pending rules below
+a valid way of the set holds a correctable tag                  parked, corrected tag rewritten (hint dropped
+                                                                without a rewrite)
+match on a way stopped for a dirty victim                       parked until the victim leaves
+match on an unreserved way                                      hit, goes on to the modify stage (hint dropped)
+match on a reserved way, or no match                            treated as a miss, rules below
+replay without a hit                                            parked (not expected to happen)
+line pending, entry still waiting, chain below four             chained (hint dropped)
+line pending, entry filled or chain full                        parked until the fill and its replays end
+line absent, entry, way and credits available                   entry allocated, fetch sent
+line absent, anything lacking                                   parked
+==============================================================  ===============================================
+
+A match on a reserved way belongs to a line that has just been chosen as a
+clean victim, so the line is already gone. Allocation needs a free miss
+entry, an unreserved way, a fill credit, and a victim credit when the chosen
+way holds a dirty line. The LRU tree is updated for every request that
+matches a way here, parked or not, since it only guides replacement. A
+request that parked on a full chain hits when it is retried, so its fetched
+flag is 0.
+
+Modify and output stages
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A request reads its macro before the updates just ahead of it have written
+their words, so the modify stage takes the newest copy of its 64-bit word, by
+this rank:
+
+1. the output stage, when it holds an update of the same {macro, way, set},
+2. the write buffer of that macro, when it holds the word,
+3. the word displaced from that buffer in the previous cycle,
+4. the word read from the macro, checked and corrected in the decision
+   stage.
+
+Forwarded words have been written back, so a corrected entry in them reports
+status 0 from then on, while an uncorrectable entry keeps status 2 through a
+flag that travels with the word. A lookup answers the selected entry. An
+update answers the entry as it was, encodes {4'b0000, new state, presence,
+owner} into its half of the word, and keeps the other half as selected. The
+neighbour is therefore written back corrected when it had a single error,
+and with its stored bits unchanged when it was uncorrectable. Answers with
+status 2 from the decision stage carry entry zero and change nothing.
+
+The output stage drives ``rsp_valid`` and ``rsp_data`` in the format of the
+Etesian-DIR interface (section "Ports of dir_bank"). The fetched flag is 1
+for a request answered from a replay of its chain. An update's word moves
+into the write buffer of its macro at the next edge.
+
+Write buffer and scoreboard
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each data macro has a one-word write buffer with its {way, set}, the word and
+an uncorrectable flag per entry. The buffer writes its word into the macro in
+any cycle in which the tag stage holds no lookup or update of that macro, no
+fill and no victim read. The macro's chip enable is low in a cycle with
+neither a read nor such a write. After the write the word stays in the
+buffer as a bypass source until the next update of that macro replaces it.
+The replaced word is kept for one more cycle in a displaced-word register,
+one for the whole bank, since only one word enters the buffers per cycle.
+
+A read that starts in cycle t sees every write up to edge t+1 and reaches
+the modify stage in cycle t+2. A word written later is either still in the
+buffer then, or was replaced at edge t+2 and is the displaced word. One cycle
+of displaced word is therefore enough, provided that a word is never
+replaced before it has been written. For example, take update A, update B
+(another line, same macro), a request to another macro and a lookup of A,
+accepted in cycles 0 to 3. A is written at the end of cycle 8 as B enters
+the buffer, and the lookup read the macro at the end of cycle 7, so in its
+modify stage (cycle 9) only the displaced register still holds A.
+
+The scoreboard at the issue guarantees that no word is replaced unwritten.
+An update in the modify stage in cycle t enters its buffer at edge t+2, so
+the buffer must not hold an unwritten word in cycle t+1, or must write it in
+cycle t+1. The rule is this. In cycle t the issue holds any operation that
+reads macro m in cycle t+1 (a lookup or update of macro m, a fill or a victim
+read) when the modify stage holds an update of macro m and the buffer of
+macro m will hold an unwritten word in cycle t+1, either because the output
+stage holds an update of macro m, or because the buffer holds an unwritten
+word that is not written in cycle t.
+
+A held operation loses one cycle. Back-to-back updates to one macro, or an
+update followed by reads of that macro every cycle, therefore cost at most
+one cycle each. Other macros are not affected.
+
+A fill clears every buffered and displaced copy of its {way, set}, so that
+no word of the old line is forwarded to the new one or written over it. A
+victim read does the same, which saves the write of a dead word.
+
+Miss table
+^^^^^^^^^^
+
+The miss table has ``MISS_ENTRIES`` entries (8 by default, 8 to 16
+accepted, 12 in the plan).
+
+================  ====  ===========================================================
+Field             Bits  Meaning
+================  ====  ===========================================================
+valid             1     entry in use
+tag, set          26    line being fetched
+way               2     way reserved for the fill
+victim pending    1     a dirty victim is in this way and has not left the bank
+victim issued     1     its victim read has been issued
+victim tag        20    tag of that victim
+filled            1     the fill has been written and the chain is replaying
+count             3     requests chained, 0 to 4
+chain             4x36  op, id, index and new entry of each chained request
+================  ====  ===========================================================
+
+An entry reserves its way from allocation until its fill is written. A way
+is stopped while it is reserved and its dirty victim has not left. The entry
+number goes out with the fetch (``fetch_data`` bits 3:0) and returns with
+the fill. ``fetch_valid`` is high in the cycle after the allocation, and the
+fill credit is spent then.
+
+The line match at the issue sees the table as it is then, but two requests
+ahead may still allocate before this one decides: the one in the tag stage
+and the one in the decision stage. Instead of comparing with those two
+directly, the match vector is corrected at each allocation. When the
+decision stage allocates entry e, the requests in the tag stage and at the
+issue get bit e set exactly when their line equals the allocated one. Every
+change of an entry's line happens at an allocation, so the vector that
+reaches the decision stage is exact once it is qualified with the entry's
+valid bit. For example, two lookups of an absent line in cycles 3 and 4 send
+one fetch, and the second is chained behind the first.
+
+Victim choice
+^^^^^^^^^^^^^
+
+The victim is the first invalid way that no entry reserves, else the least
+recently used of the unreserved ways. The LRU tree has three bits per set.
+Bit 0 points at the less recently used half (0 for ways 0 and 1), bit 1 at
+the less recently used of ways 0 and 1 (0 for way 0), and bit 2 likewise for
+ways 2 and 3. Using way w turns every bit on its path away from w. When the
+half that bit 0 points at has no unreserved way, the other half is taken,
+and within a half a reserved way gives way to its partner. With no
+unreserved way the request is parked. The tree is reset to zero and is
+updated by fills and by tag-stage matches.
+
+A clean victim is dropped at allocation: its valid bit is cleared at that
+edge. Its line is then simply absent, and a later request to it misses and
+fetches it again, which is safe because memory holds the same entries. A
+dirty victim stays valid until its line is read out, and its way is stopped
+until the victim leaves the bank (see below). Requests that match a stopped
+way are parked until then.
+
+Dirty victims
+^^^^^^^^^^^^^
+
+A victim read issues in the cycle after its allocation unless the scoreboard
+holds it. It reads all eight data macros at {way, set} in its tag stage. In
+the decision stage each word is replaced by its buffered or displaced copy
+when one exists, and the line with {victim tag, set} goes into the victim
+register. The register is split by row, like the macros. Its north half
+holds macros 0 to 3 (entries 0 to 7) and is sent as beat 0, and its south
+half holds macros 4 to 7 (entries 8 to 15) and is sent as beat 1.
+``victim_beat`` selects the half that drives ``victim_data``, so the two
+beats go out in the two cycles after the decision, with ``victim_line`` held
+in both. The victim credit was spent at allocation, so a victim costs one
+credit for its two beats.
+
+=====  ==========================================================================
+Cycle  Victim of a line decided in cycle t
+=====  ==========================================================================
+t      decision stage, words merged with the write buffer
+t+1    beat 0 on the pins, valid bit clear, way still stopped, retry event
+t+2    beat 1 on the pins, the earliest decision that misses on the line
+t+3    earliest fetch of the same line
+=====  ==========================================================================
+
+The valid bit is cleared at the edge that loads the victim register, but the
+way stays stopped, and the fill of its entry stays held, for one cycle more,
+until beat 0 is on the pins. A request that read its tags before the valid
+bit was cleared therefore still finds the way stopped, is parked, and is
+retried by the victim leaving. Without that extra cycle, a request in the tag
+stage in cycle t would miss in cycle t+1 and send its fetch in cycle t+2,
+together with beat 1. With it, the bank sends a fetch for the line no earlier
+than the cycle after beat 1, so the top has the whole victim before it sees
+the fetch.
+
+No update of the victim line is before the write buffer when its read reaches
+the decision stage. The requests behind the allocating one are stopped at the
+decision stage, so no update of the line commits after it. An update that
+committed before it was in the modify stage or later when the line was
+allocated, so it has reached the write buffer before the victim read, which
+issues no earlier than the next cycle, reaches the decision stage. Entries are
+not corrected on this path. Words go out as stored, so a stored error reaches
+memory unchanged and is found again at the next fill.
+
+A request to the line now misses and fetches it. Its fetch leaves the bank
+after the victim, and the top holds a fetch behind any victim of the same
+line, so the read returns the evicted data.
+
+Fills and replays
+^^^^^^^^^^^^^^^^^
+
+A fill arrives as two beats, beat 0 first, which may be apart by idle
+cycles. The fill register is split by row like the victim register. Beat 0
+(``fill_beat`` 0, entries 0 to 7) goes into the north half, which feeds
+macros 0 to 3, and beat 1 into the south half, which feeds macros 4 to 7. The
+entry number is taken from beat 0 only, since beat 0 always comes first.
+Beat 1 sets the fill-waiting flag, so a fill never issues with one half
+missing. It issues once its entry's victim has left the bank, no other chain
+is replaying, and no scoreboard hold applies to any macro. The cycle after it
+issues, it writes the tag macro of its way (the encoded tag, with the fault
+injection of CONTROL) and all eight data macros, sets the valid bit, clears
+the dirty bit, makes the way most recently used, clears any buffered word of
+its {way, set}, and ends the reservation. ``fill_done`` is high in the
+following cycle, and the top can then send beat 0 of the next fill.
+
+At the same edge the entry's chain is copied into a replay buffer, together
+with a request that chains on the entry in that very cycle. After that edge
+no request can join the entry, because a request that finds it filled is
+parked. The chained requests then issue one per cycle from the cycle after
+the tag write, in arrival order and ahead of retries and new requests. They
+read the new tag and the new data and are answered with the fetched flag
+set. The entry is released when its last replay has passed the decision
+stage, or at once when the chain is empty (a hint).
+
+A request that read its tags before the fill was written reaches the
+decision stage no later than the fill's write cycle, and then still finds
+the entry waiting, so it is chained. Every later request reads the new tag.
+
+Retry queue
+^^^^^^^^^^^
+
+A lookup or update that the decision stage cannot finish is parked together
+with every younger request between the issue and the decision stage, which
+keeps the order per line. Parked requests from the request buffer go into the
+retry queue in age order. Requests that came from the queue stay in it,
+since an entry leaves the queue only when it passes the decision stage, and
+replays stay in their replay buffer. Issue from the queue and from the
+replay buffer is rewound to their oldest unfinished request. While the queue
+holds a request that has not been issued, the request buffer does not issue,
+which holds the bank's input.
+
+The queue is retried from its head, in order, after any of these events:
+
+* a miss entry is released, after its fill and replays,
+* a fill credit or a victim credit returns,
+* a victim leaves the bank (beat 0 on the pins),
+* a tag rewrite is issued.
+
+An event in the same cycle as a park wins, so a resource that frees while a
+request is deciding is never missed. Note that returning credits must
+trigger a retry on their own, because a bank that is parked for a victim
+credit may have no fill outstanding at all. The queue needs three entries.
+Requests from the request buffer issue only when every queued request has
+issued, so after a park the queue holds at most the three requests that
+were between the issue and the decision stage.
+
+ECC on entries and tags
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Entries and tags use the (32,26) Hsiao code of the Etesian-DIR interface
+(section "Check code"). Data bits 0 to 19 take the twenty columns of weight
+three and bits 20 to 25 the six of weight five, so every odd syndrome is a
+single error and every even nonzero one a double error. A single error is
+corrected wherever it lies, check bits included, so a corrected code word can
+be written back as it is.
+
+Tags use the same code, but the compare uses the tags as read, because it
+must form the data-macro address in one cycle. The tag code word is the entry
+code with data bits 25 to 22 fixed at zero, so a syndrome that points at one
+of those bits is taken as uncorrectable. CONTROL's fault injection 1 inverts
+macro bit 0 of every fill's tag (a single error), and 2 inverts bits 0 and 1
+(a double error). The value 3 acts as 2.
+
+Only ways whose valid bit is set are checked. The tag macros hold random
+words after power-up, and with this code 31 of the 64 syndromes are
+uncorrectable, so nearly every set would otherwise hold one. For a valid
+way:
+
+* A correctable tag parks the request, the corrected word is written back
+  by the next issue slot, and the request is retried from the retry queue or
+  its replay buffer. Its response is ordinary.
+* An uncorrectable tag invalidates that way, whatever line it held and
+  whether or not it was dirty. The request that found it is answered with
+  status 2 and entry zero, and a hint is dropped. The rule is per set, since
+  a corrupt tag may have been any line of it. When the way belongs to a chain
+  that is replaying, the rest of that chain is answered with status 2 and
+  entry zero too, so that every request chained on such a fill gets the same
+  answer. The dropped line's memory copy is stale if it was dirty, and the
+  tracker learns of it only through this status and the UNCORRECTABLE
+  register.
+
+A request whose line is pending in the miss table is the exception. Older
+requests of its line wait in the entry's chain, and an error answer at once
+would overtake them, against the order of answers per line. Its line is
+being fetched, so it was in none of the corrupt ways. The corrupt ways are
+invalidated as usual, and the request chains or parks like any request to a
+pending line. It is answered after the fill from the new tag, normally unless
+that tag is bad too.
+
+Sizes of the bank's tables
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=========================  =========  ==============================================
+Item                       Size       Reason
+=========================  =========  ==============================================
+miss entries               8 (8-16)   ``MISS_ENTRIES``
+chain per entry            4          interface, "More than four requests chained"
+request buffer             4          an entry frees as its request issues, which
+                                      covers the credit loop through the top
+retry queue                3          requests between the issue and the decision
+write buffer               8 words    one per data macro, plus one displaced word
+response credits           8          interface
+fill credits               8          interface
+victim credits             1          interface, one capture register per bank
+                                      at the top
+fill register              1          interface, two 256-bit halves
+victim register            1          two 256-bit halves, one per beat
+=========================  =========  ==============================================
+
+At the default of 8 entries the bank synthesizes to about 22,000 cells and
+5,350 flops, the size nearest the planned 24,000 cells. Of the flops the miss
+table holds 1,600, the write buffer 690, the fill and victim registers 1,060,
+and the valid, dirty and LRU bits 700. Each further entry adds about 200
+flops and 750 cells, most of them in its four chained requests.
+
+Top
+---
+
+The top's own logic sits around the four banks. On the west side it takes
+requests from the tracker, steers each to its bank and merges the four
+streams of responses back into one. On the east side it keeps the 64-slot
+line buffer between the banks and the memory controller, turns fetches into
+read commands and victims into write commands, and sends filled lines back
+to the banks. The register ring node and the register file sit in the
+south-west corner. Everything except the ring node runs on ``core_clk``.
+
+The top talks to a bank only through flops on both sides, so every transfer
+between them uses credits rather than a ready signal. The top holds four
+request credits per bank, each bank holds eight response credits and eight
+fill credits, and each bank starts with one victim credit. The figures below
+assume the interface's widths and ``MEM_CREDITS`` of 8.
+
+Steering and per-bank queues
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+T0 captures ``trk_req_data`` at the end of cycle 0. Its 64 flops have their
+own clock gate, enabled by the transfer, so they are clocked only when a
+request is taken. In cycle 1 the steering logic looks at T0:
+
+* A hint is dropped when CONTROL bit 0 is clear, and op 3 is always dropped,
+  because the interface lists it as a hint that is never fetched.
+* Otherwise address bits 5:4 select the bank, and the request is reformatted
+  to the bank's 62-bit ``req_data`` by leaving those two bits out.
+
+Each bank has a queue of four requests and its own T1 register, which drives
+the bank's ``req_valid`` and ``req_data``. A request goes straight from T0 to
+T1 when the bank's queue is empty and a request credit is available, and
+otherwise joins the queue. The queue's head moves to T1 whenever a credit is
+available. A credit is available when the count is not zero or when a
+``req_credit`` pulse arrived in the previous cycle, so a bank that returns
+its credits promptly can take a request in every cycle. One busy bank never
+holds requests for the others.
+
+``trk_req_ready`` is a flop. It is high in the next cycle only if every queue
+could take two more requests: the one in T0 now and one more accepted in the
+same cycle. It uses each queue's fill level at the end of the cycle, before
+any pop, which keeps the input port and the credit check off its path. With
+addresses spread over the banks the queues stay nearly empty, and the
+sustained workload is accepted at one request per cycle.
+
+Response merge
+^^^^^^^^^^^^^^
+
+A bank's response appears at its pins in cycle 7 of a hit. In that cycle a
+round-robin choice, starting after the last winner, picks one bank for T2.
+Each bank offers the head of its own queue of eight, or its pins when the
+queue is empty, so a lone hit passes the queue without losing a cycle. A bank
+that loses puts its response into its queue. T2 adds the bank number, and T3
+drives ``trk_rsp_valid`` and ``trk_rsp_data`` from flops and holds them until
+``trk_rsp_ready``. A hit therefore leaves in cycle 9.
+
+A bank gets a response credit back (``rsp_credit``) in the cycle after its
+response enters T2. A bank sends a response only with a credit and holds
+eight, so no queue can hold more than eight, and nothing is lost however long
+``trk_rsp_ready`` stays low. The banks stop issuing when their credits run
+out, their request buffers fill, and ``trk_req_ready`` falls.
+
+The response is formed from the bank's 43 bits as follows.
+
+=======  ============================  ==========================
+Bits     Field                         From
+=======  ============================  ==========================
+47:10    id, op, status, entry         ``rsp_data`` 42:5
+9        fetched                       ``rsp_data`` 4
+8:7      bank                          the winning bank's number
+6:3      index                         ``rsp_data`` 3:0
+2:0      reserved                      zero
+=======  ============================  ==========================
+
+Line buffer
+^^^^^^^^^^^
+
+The line buffer holds 64 slots in two ``sram_line`` macros. Macro k holds
+beat k of every slot (entries 8k to 8k+7), and the slot number is the
+address. A slot serves either a fill or a victim. Each bank has eight fill
+slots (its fill credits) and at most eight victims in the line buffer, which
+add up to 64, so a free slot always exists when one is needed and no bank
+waits for another bank's slots.
+
+Slots come from a 64-bit free vector. A victim takes the lowest free slot and
+a fetch the highest. Both can therefore allocate in the same cycle, and they
+never pick the same slot, because the credits leave at least two slots free
+whenever both ask.
+
+=============  ===============================  ===============================
+Use            Taken                            Freed
+=============  ===============================  ===============================
+fill           when its read command is sent    when its second fill beat is
+                                                read
+victim         when its first beat is written   when its second write beat is
+               into the line buffer             read
+=============  ===============================  ===============================
+
+A fill slot records its bank and miss entry when the read command goes out,
+through a clock gate per slot, and two flags record which read beats have
+arrived.
+
+Each macro is single-port and serves one access per cycle, granted in this
+order:
+
+1. the write of a read beat from memory,
+2. the write of a beat of a captured victim, oldest capture first,
+3. the read of a fill beat,
+4. the read of a write beat for memory.
+
+Read beats come first because the memory channel cannot hold them back. Each
+is captured in a register gated by ``mem_rd_valid`` and written in the next
+cycle, into the macro named by ``mem_rd_beat`` at the slot named by
+``mem_rd_slot``. Beats of different reads may interleave freely. A macro's
+chip enable is high only in a cycle with one of these accesses, and a read's
+data is used only in the following cycle.
+
+Victims and victim credits
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A bank sends a victim as two beats in consecutive cycles, beat 0 first, with
+its line (tag and set) on both. Each bank has a capture register of two
+256-bit halves and the line, 538 flops, and each half has its own clock gate,
+enabled by ``victim_valid`` with the matching ``victim_beat``. Beat k is
+written into macro k when that macro is free, so the two halves may go in
+the same cycle or in different cycles, and a victim takes its slot with the
+first of them. When two victims would both take a slot in the same cycle, the
+one on macro 1 waits a cycle, since only one free slot is offered.
+
+Victims are ordered by the arrival of their first beat, and victims whose
+first beats arrive together by bank number. A six-bit age matrix keeps this
+order among the four capture registers, and each macro serves the oldest
+victim that has a beat for it. An older victim therefore never finishes after
+a younger one, and at most one victim finishes per cycle. When its second
+beat is written, the victim joins the victim queue with its line address
+({tag, set, bank}) and slot, and its capture register is free again.
+
+A capture register holds one victim, so a bank must never send a victim
+while its previous one is still being written, and the line buffer can be
+slow to take a victim, because read beats come first and may keep a macro
+busy for many cycles. The victim credits enforce this. A bank holds one
+victim credit after reset. The top counts, for each bank, the credits that
+the bank holds and its victims in the line buffer (from the first beat until
+the second write beat has been read). It returns a victim credit only when
+the bank holds none, its capture register is empty, and it has fewer than
+eight victims in the line buffer. A bank therefore sends its next victim only
+after the previous one is written, and up to eight victims per bank can still
+wait for memory. The top takes the number of credits after reset as the
+parameter ``VICTIM_CREDITS``, which must equal the bank's own. With more than
+one, a bank's first victims could come back to back, and one that arrives
+while the previous one waits for a macro would overwrite it.
+
+Fills
+^^^^^
+
+A fill is ready once both beats of its slot have arrived and its bank's fill
+register is free. The top holds one fill-register credit per bank, spends it
+when the fill's first beat is read and gets it back with ``fill_done``. One
+fill is in progress at a time. It is chosen a cycle ahead among the ready
+slots, lowest slot first, and held until its second beat is read, which keeps
+the 64-slot search off the macros' address and enable. Beat 0 is read from
+macro 0 and beat 1 from macro 1, each when that macro is free, so the two
+beats may be apart by idle cycles, but no other fill comes between them.
+
+A beat leaves two cycles after its read, from a 256-bit register per row of
+banks (``u_bank0`` and ``u_bank1`` share one, ``u_bank2`` and ``u_bank3``
+the other), with the bank's own ``fill_valid``, ``fill_beat`` and
+``fill_entry``. The slot frees when the second beat is read, and the fill
+credit (``fill_credit``) goes back with the second beat.
+
+Memory channel and credits
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A bank's fetches (``fetch_valid`` with tag, set and miss entry) wait in a
+queue of eight per bank, one entry for each fill credit. The queues feed a
+single fetch stage, round robin over the banks. In the stage the fetch's
+line is compared with every victim that has not yet had its write command:
+the four capture registers and the uncommanded entries of the victim queue.
+A matching fetch waits in the stage until that write command has been sent.
+Because a bank never sends a fetch for a line before it sends that line as a
+victim, the victim is always among those compared, and the read follows the
+write, which the controller then orders.
+
+The victim queue has 32 entries, eight for each bank, and three pointers.
+Entries between the command pointer and the write pointer wait for their
+write command, and entries between the beat pointer and the command pointer
+wait for their write beats.
+
+One command goes out per cycle, and only while the top holds a command
+credit. A read (the fetch stage, when it is not held) takes the slot offered
+for fetches. A write (the head of the victim queue) takes its victim's slot.
+When both are ready they take turns. The top starts with ``MEM_CREDITS``
+credits, spends one per command and gets one back for each cycle of
+``mem_cmd_credit``. The command's address is {tag, set, bank}.
+
+Write beats follow the write commands in order. For the victim at the beat
+pointer, beat 0 is read from macro 0 and beat 1 from macro 1, each when its
+macro is free, and each leaves on ``mem_wr_valid`` and ``mem_wr_data`` two
+cycles after its read. The victim's slot frees when beat 1 is read.
+
+Register ring node
+^^^^^^^^^^^^^^^^^^
+
+The node runs on ``ring_clk``. A one-packet buffer takes a packet from the
+ring while it is empty, and ``ring_in_ready`` is a flop that is high exactly
+then. A packet for another node, or any response, moves on to the output
+register unchanged. A request for this node (``RING_NODE``, default 4) is
+turned into its response inside the buffer and then moves on in the same
+way, so packets leave in the order in which they came.
+
+A local access crosses to the core domain through a four-phase handshake:
+
+1. The ring side raises ``access_request``. The address, the write flag and
+   the write data come straight from the packet buffer, which does not
+   change while the request is high.
+2. The core side sees the request through a ``sync_bit``, performs the
+   access once, holds the status and read data in flops, and raises
+   ``access_acknowledge``.
+3. The ring side sees the acknowledge through a ``sync_bit``, waits two more
+   edges, copies the held answer into the packet and lowers the request.
+4. The core side lowers the acknowledge when it sees the request low. The
+   ring side starts no new access until its synchronized acknowledge is low.
+
+A write answers with its own write data and a read with the register's
+value. An address outside the register map answers status 2, with data zero
+for a read.
+
+The ring side follows the core domain's reset through a ``sync_reset`` of
+its own fed by ``core_rst_n`` and a ``sync_bit`` behind it
+(``core_running``). The reset synchronizer catches even a short pulse, and
+the bit synchronizer keeps its asynchronous assertion away from the node's
+logic. ``core_running`` is low from at most two ring edges after
+``core_rst_n`` falls until four ring edges after it rises, long after the
+core domain has left its own reset. These rules then give the behaviour that
+the interface asks for:
+
+* While ``core_running`` is low, a request for this node is answered with
+  status 1 at once and is not performed. A pending access is ended the same
+  way, and its request is lowered.
+* An access starts only three ring edges after its packet was taken, so that
+  a core reset asserted in between has reached ``core_running``.
+* The answer waits two edges after the acknowledge is seen, so that a core
+  reset asserted before the acknowledge was sampled ends the access with
+  status 1.
+* After its own reset the core side takes no access until it has seen the
+  ring side's view (``core_known_up``, the same ``core_running``) go low and
+  then high with no request pending. An access that the node took before the
+  reset, and whose request may still be high when the core domain leaves its
+  reset, is therefore never performed.
+
+Both core-side synchronizers are left without reset, since what they carry
+across a core reset is exactly what this arming needs. The held answer is
+not reset either, so that a core reset never changes it while the ring side
+copies it.
+
+These rules rest on the ring clock being much slower than the core clock (10
+ns against 1.25 ns). The core domain's reset ends at most about 9 ns after
+``core_rst_n`` rises, against at least 30 ns for ``core_running``, and the
+core side sees a change of the request or of ``core_known_up`` within about
+2.5 ns, against the 10 ns before the ring side acts on it.
+
+==========================  ===========  ============  ================================
+Signal                      From         To            Scheme
+==========================  ===========  ============  ================================
+``access_request``          ring         core          two-flop ``sync_bit``
+``core_known_up``           ring         core          two-flop ``sync_bit``
+address, write, write data  ring         core          held while the request is high
+``access_acknowledge``      core         ring          two-flop ``sync_bit``
+status, read data           core         ring          held while the acknowledge is
+                                                       high
+``core_rst_n``              input        ring          ``sync_reset``, then
+                                                       ``sync_bit``
+==========================  ===========  ============  ================================
+
+Registers
+^^^^^^^^^
+
+The register file is in the core domain and is reset by the core reset
+only. CONTROL bit 0 enables hints, and CONTROL bits 2:1 also load a register
+per bank that drives its ``tag_inject``. The four response counters count a
+response in the cycle after it leaves ``trk_rsp`` and are built as two 16-bit
+halves with a registered carry, so that no adder is wider than 16 bits. A
+read adds a carry that is still on its way. A write to CORRECTED or
+UNCORRECTABLE clears it, and a response counted in the same cycle leaves the
+count at 1.
+
+Sizes of the top's storage
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first synthesis of the top alone (banks as boxes, flat, at the slow
+corner) gave 23,130 cells, of which 9,320 are flops. The flops are mostly
+storage that the interface sizes.
+
+=============================  ==========================  =========
+Group                          Size                        Flops
+=============================  ==========================  =========
+victim capture                 4 x (512 + 26)              2,152
+response queues                4 x 8 x 43                  1,376
+victim queue                   32 x 34                     1,088
+request queues and T1          4 x 5 x 62                  1,240
+fetch queues and stage         4 x 8 x 30 + 32             992
+slot state                     64 x 9                      576
+fill rows                      2 x 256 + 20                532
+read beat capture              256 + 7                     263
+write data                     256                         256
+T0, T2, T3                     64 + 45 + 48                157
+registers and counters                                     about 240
+credits, pointers, ring node                               about 450
+=============================  ==========================  =========
+
+This is above the 17,000 cells planned for the top (the ceiling is 34,000),
+because the plan did not count the response queues, the victim queue or the
+fetch queues. About 2,300 cells are inverters behind the flops, whose only
+output is QN.
+
+Memories
+--------
+
+=====================  =====  ========  ================================================
+Macro                  Count  Where     Use
+=====================  =====  ========  ================================================
+``fakeram7_64x28``     16     4 a bank  tag code words of one way, address set
+``fakeram_256x64``     32     8 a bank  entries 2m and 2m+1, address {way, set}
+``fakeram7_64x256``    2      top       line buffer, one beat of each slot, address slot
+=====================  =====  ========  ================================================
+
+All 50 macros are single-port and sit behind the ``sram_tag``, ``sram_data``
+and ``sram_line`` wrappers. Read data is valid only in the cycle after a read,
+and the simulation models give unknown values after a write or an idle
+cycle, so nothing may use a macro's output at any other time. A macro's chip
+enable is low in every cycle in which it is not accessed.
+
+==================  ===========================================  ==========================================
+Macro               Read                                         Written
+==================  ===========================================  ==========================================
+Tag (one way)       every request, replay and retry, at its      a fill (the reserved way) in its tag
+                    issue                                        stage, a tag rewrite at its issue
+Data (macro m)      a lookup or update of entries 2m or 2m+1,    the write buffer at an edge without other
+                    and every victim read, in the tag stage      use, and every fill, in the tag stage
+Line buffer         a write beat (one macro), a fill (both)      a read beat (one macro), a victim (both)
+==================  ===========================================  ==========================================
+
+Valid and dirty bits (256 of each per bank) and the tree bits are flip-flops,
+so that a reset empties the cache at once and no update ever writes a tag
+macro.
+
+Clocks, resets and power
+------------------------
+
+Clocks
+^^^^^^
+
+``core_clk`` runs at 800 MHz (1.25 ns) and ``ring_clk`` at 100 MHz (10 ns),
+asynchronous to each other. The only crossings are the ring node's handshake
+and the reset synchronizers. There is no divided clock. In scan shift both
+clocks run at 100 MHz.
+
+Root clock gates
+^^^^^^^^^^^^^^^^
+
+Each bank gates its whole clock tree at the root with one clock gate. Its
+enable is the OR of three terms:
+
+* ``wake`` from the top, high in every cycle in which a transfer to the bank
+  is on its pins (``req_valid``, ``fill_valid``, ``rsp_credit``,
+  ``fill_credit`` or ``victim_credit``) and while its reset is low,
+* the bank's registered busy flag,
+* the sampled reset being low, so that the gate opens during reset and the
+  gated logic is reset too.
+
+``wake`` comes from a top flop loaded from the next values of those outputs,
+and it goes to the gate's enable straight from the bank's port, because a
+bank whose gate is closed cannot sample anything. The busy flag is set for a
+cycle after any of these: ``wake``, a credit pin, a returned credit, a retry
+event, a request in the request buffer, a retry queue able to issue, a
+replay, a pending tag rewrite, a victim read not yet issued, a waiting fill,
+any pipeline stage, an unwritten word in the write buffer, or an output
+pulse. A bank that waits only for a fill, for credits or for an idle tracker
+is therefore gated, and whatever ends the wait arrives with ``wake``. This
+includes a bank that holds beat 0 of a fill and waits for beat 1, since the
+top raises ``wake`` with every beat.
+
+The top gates three regions at the root, each with one clock gate whose
+enable is the region's activity or the reset.
+
+=============  ===============================================  =====================================
+Region         Enable                                           Contents
+=============  ===============================================  =====================================
+steering       T0 valid, a queue not empty, a ``req_valid``     queue pointers, T1 data
+merge          a ``rsp_valid``, a queue not empty, T2 or T3     queue pointers, T2 and T3 data,
+               valid                                            round-robin pointer
+line buffer    a read beat, a capture register in use, a fill   slot state, age matrix, fetch
+               chosen or in flight, a fetch arriving or         queues, fetch stage, victim queue,
+               queued, the fetch stage, a victim without its    command and read-pipeline data
+               command or beats
+=============  ===============================================  =====================================
+
+Capture clock gates
+^^^^^^^^^^^^^^^^^^^
+
+Wide registers have clock gates of their own, enabled by the valid that
+arrives with their data. In a bank these are:
+
+======================  ===================================
+Register                Enable
+======================  ===================================
+request buffer payload  ``req_valid``
+fill register, north    ``fill_valid`` with ``fill_beat`` 0
+fill register, south    ``fill_valid`` with ``fill_beat`` 1
+victim register         a victim read in the decision stage
+======================  ===================================
+
+At the top they are T0, each victim capture half, the read-beat capture, the
+write data, each row's fill register, T2 and T3, each T1 register, and every
+queue entry, with one gate per entry so that a push writes one entry without
+a multiplexer in front of its flops. The register file has a gate enabled by
+an access, a response leaving or the reset. Where the enable comes from a
+port or a boundary flop in the same cycle as the data, the path ends at the
+gate's latch, whose clock arrives earlier than the flops' by the gated
+subtree. Every clock gate takes ``test_mode`` on its test enable.
+
+What runs while idle
+^^^^^^^^^^^^^^^^^^^^
+
+With no requests the gates close, and only these flops stay on the free
+clock:
+
+* in a bank, the reset sample, the credit counters and the registered credit
+  pulses, the busy flag, the request buffer's pointers, the fill-waiting
+  flag, the retry queue's armed flag, the valid flag of every pipeline stage,
+  and the output pulses ``req_credit``, ``fetch_valid``, ``victim_valid``,
+  ``victim_beat`` and ``fill_done``,
+* at the top, the valid flops (T0, T1, T2, T3, the fetch stage, the capture
+  registers' beat flags, the read and write pipelines), the credit counters
+  and registered credit pulses (request, memory command, fill register and
+  victim credits), the fill choice, the core side of the ring handshake, the
+  reset flops and the ``wake`` flops,
+* the ring domain.
+
+Every credit counter is among them, so that a credit returned to a gated
+bank or region is counted, and a returning credit that can start work raises
+the enable of its bank or region. Tag macros are enabled only by a request's
+read, a fill or a rewrite, and data and line-buffer macros only in a cycle
+with an access. Gating at the flops alone would leave the clock trees and
+about 5,000 capture flops running, which is why the idle target needs both
+the root gates and the capture gates.
+
+Reset sequencing
+^^^^^^^^^^^^^^^^
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer of their own domain (``sync_reset``). Functional flops
+are scan flops without asynchronous reset, so they reset synchronously and
+need clock edges while the reset is held.
+
+``core_rst_n`` passes through a ``sync_reset``, and a count then holds the
+functional reset low for four more edges. The functional reset is the AND of
+the counted flop and the synchronizer's output, so the first edge after
+``core_rst_n`` falls already resets every flop, and no port takes a transfer
+after it. Every root clock gate is open while the reset is low, so the gated
+logic sees at least four reset edges however short the pulse. The sequence
+after ``core_rst_n`` rises is this:
+
+====  ===============================================================
+Edge  Event
+====  ===============================================================
+2     the synchronizer releases
+6     the count reaches four
+7     the functional reset rises
+8     the banks' ``core_rst_n`` flops rise, ``wake`` falls and
+      ``trk_req_ready`` rises
+====  ===============================================================
+
+Each bank's ``core_rst_n`` comes from its own flop, and ``wake`` is high while
+it is low, so the bank's gate is open through its reset. The bank samples
+it with one flop on ``core_clk``, and every functional flop of the bank uses
+that sample as a synchronous reset. After a reset every line is invalid, the
+miss table, write buffer, queues and pipeline are empty, and the bank holds 8
+response, 8 fill and 1 victim credit. A request accepted in the first cycle
+of ``trk_req_ready`` reaches the bank well after the bank has left its
+reset, and is served as a miss. Read beats and credits that arrive during
+the reset are ignored, since their flops are held in reset.
+
+The macros are not reset. Tag, data and line-buffer contents are used only
+after a fill, a victim or a read beat has written them, and the tag check
+looks only at valid ways.
+
+``ring_rst_n`` passes through its own ``sync_reset`` and resets only the
+ring node.
+
+Each reset alone
+^^^^^^^^^^^^^^^^
+
+A core reset alone empties the cache (dirty lines are dropped), the miss
+tables, the queues, the line buffer, the credits and the registers. The
+tracker's and the controller's channel logic are reset with it, so credits
+restart on both sides and no beat of an earlier command arrives afterwards.
+While it lasts, ``trk_req_ready``, ``trk_rsp_valid``, ``mem_cmd_valid`` and
+``mem_wr_valid`` are low, read beats are ignored, and the ring node answers
+status 1. Requests outstanding at the reset get no response. A request
+accepted in the first cycle of ``trk_req_ready`` is served normally, as a
+miss.
+
+A ring reset alone clears the ring node. The core domain runs on, and its
+registers keep their values. ``ring_in_ready`` and ``ring_out_valid`` are
+low during the reset. The core side of an access in progress finishes the
+handshake on its own: a write that the core side had already seen is
+performed, and its answer is lost. After the reset the node raises no
+request until it has seen the acknowledge low. A packet taken in the first
+cycle of ``ring_in_ready`` is handled normally.
+
+Scan
+----
+
+Scan uses mux-D flops (SDFH). They have only a QN output and no asynchronous
+reset, which is why functional flops reset synchronously. Flops are swapped
+for scan flops after the floorplan and the chains are stitched by location
+after the first global placement, so ``scan_out`` is tied low in the RTL.
+
+There are 44 chains, numbered as in the Etesian-DIR interface (section
+"Ports of dir_top"): eight per bank, eleven for the top's core domain and one
+for the ring domain. A chain never mixes the two clock domains, holds at most
+1,200 flops, and never ends on a synchronizer's first stage. Reset
+synchronizers keep their asynchronous reset and stay off the chains. In
+shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open, and
+both clocks run at 100 MHz. ``scan_en`` gets its own buffer tree.
+
+The chain counts follow from the first synthesis. A bank has about 5,350
+flops at its default of 8 miss entries, under 700 a chain. The top has 9,320
+flops, nearly all in the core domain, in its response queues, victim capture
+registers, row fill registers, request and fetch queues and slot state. They
+would not fit the seven chains of 1,200 (8,400 places) that were first
+planned, and eleven chains take about 850 each. The top's scan ports are
+placed after stitching, each on the south-edge track nearest its chain's
+end, because a port placed before stitching left one chain's last stage 76
+ps short in shift mode.
+
+Floorplan and clocking
+----------------------
+
+Die and partitions
+^^^^^^^^^^^^^^^^^^
+
+The die holds the four banks as a 2 by 2 block, a west strip for the
+tracker logic and the ring node, and an east strip for the line buffer and
+the memory channel. The banks' outline sets almost everything else, so the
+floorplan script reads it from the bank's abstract and derives the die from
+it. The figures here are for the first bank abstract (162.432 by 116.64 um)
+and the RTL with fills and victims in two beats.
+
+Bank corners sit on a grid of 0.432 um in x, which is a whole number of sites
+(0.054 um) and of M5 pitches (0.048 um), so that every bank pin on M5 meets
+one of the top's tracks. The script then moves each bank by less than one
+pitch so that its M4 pins meet the top's M4 tracks too, which matters for
+the mirrored south banks.
+
+============================  ==========  =============================================
+Part                          Width (um)  Reason
+============================  ==========  =============================================
+west strip                    10.368      10 um on the 0.432 um grid
+``u_bank0``, ``u_bank2``      162.432     bank abstract
+vertical channel              8.208       8 um on the 0.432 um grid
+``u_bank1``, ``u_bank3``      162.432     bank abstract
+east strip                    70.0        router capacity beside the macros
+die                           413.478     sum, on the site grid
+============================  ==========  =============================================
+
+In y the die is two bank heights and an 8 um centre channel, rounded up to
+whole rows of 0.27 um: 116.64 + 8.10 + 116.64 = 241.38 um. The banks stand
+flush with the north and south edges. The die is therefore 413.5 by 241.4
+um, 1.71:1, longer than the 1.6:1 that the requirements ask for, because of
+the east strip (see "Sizes and margins"). Both channels stay under the 12 um
+limit. The north banks (``u_bank0`` west, ``u_bank1`` east) are placed R0
+and the south banks (``u_bank2`` west, ``u_bank3`` east) MX. With the origin
+at the south-west corner:
+
+=======================  ==================  ==================
+Region                   x (um)              y (um)
+=======================  ==================  ==================
+west strip               0 to 10.4           0 to 241.4
+``u_bank2`` (MX)         10.4 to 172.8       0 to 116.6
+``u_bank0`` (R0)         10.4 to 172.8       124.7 to 241.4
+vertical channel         172.8 to 181.0      0 to 241.4
+``u_bank3`` (MX)         181.0 to 343.4      0 to 116.6
+``u_bank1`` (R0)         181.0 to 343.4      124.7 to 241.4
+horizontal channel       10.4 to 343.4       116.6 to 124.7
+east strip               343.4 to 413.5      0 to 241.4
+=======================  ==================  ==================
+
+::
+
+   +------+-----------------+--+-----------------+--------+
+   | west | u_bank0  R0     |  | u_bank1  R0     | east   |
+   | strip| trk pins W      |  | trk pins W      | strip  |
+   |      | fill/victim E   |  | fill/victim E   | line   |
+   | trk_ +-----------------+  +-----------------+ buffer |
+   | pins |   horizontal channel: clock, reset,  | mem_   |
+   |      +-----------------+  +-----------------+ pins   |
+   |      | u_bank2  MX     |  | u_bank3  MX     |        |
+   | ring |                 |  |                 |        |
+   +------+-----------------+--+-----------------+--------+
+     ring_, scan and test pins south, core_clk enters
+     below the vertical channel
+
+Each bank has its tracker pins on its west edge and its fill, victim and
+fetch pins on its east edge. Its clock, reset, wake, tag-injection and scan
+pins sit on its own south edge, which faces the horizontal channel in both
+orientations because MX turns the south banks over. The fill, victim and
+fetch pins take about half of the east edge (see "Sizes and margins") and
+are centred on it, and the line buffer stands across the die's centre line,
+between the two rows.
+
+Inside a bank
+^^^^^^^^^^^^^
+
+Every macro has its signal pins on its west edge on M4, blocks M1 to M4, and
+takes power on M4 straps. The four tag macros stand in a column about 6 um in
+from the bank's west edge, in the band between the data-macro rows, placed MY
+so that their pins face east towards the compare logic, the miss table and the
+victim choice. The input registers and the request buffer sit between them
+and the west edge. Spare cells for the late change are placed beside the tag
+column.
+
+The eight data macros stand in two rows of four along the north and south
+edges. They are paired, MY to the west and R0 to the east, so that both
+pins of a pair face one shared channel of about 10 um, which also holds the
+hold buffers on the macro inputs. A data-path band runs west to east
+between the rows (32.6 um in the first abstract, 27 um in the plan). It
+holds B2 to B4, the bypass and the ECC logic. The fill and victim registers
+are split by row, and each half stands beside the row of macros that it
+serves.
+
+Line buffer and east strip
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The two line-buffer macros stand one above the other on the centre line,
+flush with the east edge, placed R0 so that their pins face the banks. The
+remaining 37 um of the strip carries the registers between the macros and
+the banks' fill and victim pins, and the wires between them, which fan out
+over the whole height of the die. The strip is sized by the router, not by
+cell area, so its ends north and south of the macros stay partly empty. The
+read-beat pins are north of the macros and the command and write-beat pins
+south of them. The macros block only M1 to M4, so wires pass over them on
+M5 to M7.
+
+Layers
+^^^^^^
+
+=========  ===================================================================
+Layer      Use
+=========  ===================================================================
+M1, M2     cell rails
+M1 to M5   bank signals, and the bank's supply straps and pins on M5
+M2 to M7   top signals, and over the banks on M6 and M7 only
+M7         top supply straps over the banks, landing on the banks' M5 straps
+M8, M9     top power mesh, fed from bumps
+=========  ===================================================================
+
+Power grid
+^^^^^^^^^^
+
+Inside a bank, followpin rails on M1 and M2 join M5 straps at a 5.4 um
+pitch, which are also the bank's supply pins. The macros' M4 straps connect
+to the M5 straps above them. The bank has no M4 straps of its own. They
+were tried and dropped, because they blocked the via stacks from the rails up
+to M5 and took tracks from M4, the bank's main horizontal routing layer.
+
+At the top the grid is this:
+
+=========  ===============================================  ==========================
+Layer      Top's own area                                   Over a bank
+=========  ===============================================  ==========================
+M1, M2     rails along the rows                             none (the bank's own)
+M5         straps, 5.4 um pitch, joined to the rails        the bank's supply pins
+M6         straps, 10.8 um pitch                            via landings only
+M7         straps, 10.8 um pitch                            straps on the bank's M5
+                                                            straps, every other pair
+M8, M9     mesh, 1.6 um straps, 10 um pitch per net         same mesh
+=========  ===============================================  ==========================
+
+The mesh is fed from bumps every 50 um on each rail, the ground bumps 25 um
+right of and above the power ones, the pattern centred on the die with every
+bump at least 12 um inside the edge. The mesh pitch of 10 um puts one strap
+of each net under the middle of every bump. For sign-off each bump is five
+feed points 3 um apart on that M9 strap under its 16 um pad, which makes 32
+bumps and 160 points on each rail for this die. Over the banks only via
+landings are left on M6, so nearly all of M6 there is free for the top's
+signals (see "Sizes and margins").
+
+Clock trunk
+^^^^^^^^^^^
+
+``core_clk`` enters at the south edge below the vertical channel (x about
+176 um) and runs about 121 um up the channel on M7 to the die centre. There it
+branches along the horizontal channel to the four bank clock pins, which sit
+near the inner corners of the banks, and to the top's regions. Each bank's
+tree starts at its root gate behind its clock pin. The top's branches are
+balanced against the banks' insertion delay so that the boundary registers
+on either side of every partition port see nearly the same clock.
+``ring_clk`` enters on the south edge near the ring node and stays in the
+south-west corner.
+
+Sizes and margins
+-----------------
+
+Bank outline
+^^^^^^^^^^^^
+
+The macros set the bank's height and most of its area. From the macros' LEF
+sizes:
+
+===================  =====  ===============  ==========
+Macro                Count  Size (um)        Area (um2)
+===================  =====  ===============  ==========
+``fakeram7_64x28``   4      14.63 x 6.0      351.1
+``fakeram_256x64``   8      16.72 x 42.0     5,617.9
+total                                        5,969.0
+===================  =====  ===============  ==========
+
+The height is two rows of data macros and the band between them, and the
+rest of the area follows from the cells. At 54% utilization the bank's area
+is (cell area + 5,969.0) / 0.54.
+
+The plan's outline, 155 x 111 um (17,205 um2, a band of 27 um), was an
+estimate. It left 0.54 x 17,205 - 5,969.0 = 3,321.7 um2 for 24,000 cells, or
+0.138 um2 a cell, which was optimistic.
+
+Synthesis of the RTL with fills and victims in two beats (cell counts at
+``MISS_ENTRIES`` 8, 12 and 16, at the slow corner, before the scan swap,
+port buffers and repair) gives the cell area. The scan swap then replaces
+every flop with an SDFH flop, which adds 1.35 x 0.27 - 1.08 x 0.27 = 0.0729
+um2 a flop if they are all of size x1 (estimate).
+
+==============  ======  =====  ===========  ===========  ==========  ============
+``MISS_``       Cells   Flops  Synthesized  After scan   Area at     On 162.432 x
+``ENTRIES``                    (um2)        swap (um2)   54% (um2)   116.64 um
+==============  ======  =====  ===========  ===========  ==========  ============
+8 (default)     22,023  5,352  3,290.9      3,681.1      17,871      50.9%
+12 (plan)       25,281  6,156  3,738.6      4,187.4      18,808      53.6%
+16              28,554  6,960  4,201.0      4,708.4      19,773      56.4%
+==============  ======  =====  ===========  ===========  ==========  ============
+
+The first RTL, with 512-bit buses, was about 150 um2 larger at each size
+(3,904.9 um2 at 12 entries). The bank's views that the top's floorplan uses
+are 162.432 by 116.64 um (18,946 um2, a band of 32.6 um), sized for 12
+entries at 54%. The last column is (after-swap area + 5,969.0) / 18,946,
+so the 8-entry default leaves the bank at 50.9%, and the plan's 155 by 111
+um would have put a 12-entry bank at 59.0%. The bank's own flow now derives
+the outline from its netlist, and on the two-beat RTL it gave 164.160 by
+114.480 um at 54.0% (55.2% after placement). The top's figures in this
+document are still for the first abstract. Each further 100 um2 of cells
+adds 100 / 0.54 = 185 um2 to the bank, about 1.6 um of width at 116.64 um.
+
+Die outline and the top's utilization
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The die width is the west strip, two banks, the channel and the east strip,
+and its height is two banks and the channel:
+
+=====================  ===========================  =====================================
+Outline                Plan (estimate)              Top floorplan, first bank abstract
+=====================  ===========================  =====================================
+bank                   155 x 111 um                 162.432 x 116.64 um
+die width              10 + 155 + 8 + 155 + 44      10.368 + 162.432 + 8.208 + 162.432
+                       = 372 um                     + 70.0 = 413.478 um
+die height             111 + 8 + 111 = 230 um       116.64 + 8.10 + 116.64 = 241.38 um
+ratio                  1.62                         1.71
+=====================  ===========================  =====================================
+
+With the planned bank but the 70 um east strip the die would be 398.8 by
+230.6 um. The plan's east strip was the line-buffer macro's width, 33.25 um,
+plus a pin channel of 8.75 um and a margin of 2 um. The top's global route
+showed that this is too narrow, because the wires that converge on the
+macros' data pins run short of vertical tracks beside and over the macros.
+
+==========  ==================  ========================================
+East strip  RTL                 Router shortfall (tracks), by placement
+==========  ==================  ========================================
+44 um       512-bit buses       141,000 and 143,000
+54 um       512-bit buses       18,000 and 22,000
+60 um       512-bit buses       43 to 93,000 over four placements
+70 um       512-bit buses       0 to 25,000 over three placements
+44 um       two 256-bit beats   67,000 and 74,000
+54 um       two 256-bit beats   24,000 to 41,000 over four placements
+70 um       two 256-bit beats   0
+==========  ==================  ========================================
+
+The strip is 70 um, and the die's ratio rises from 1.62 to 1.71. The area
+is shared out as follows after the top's placement:
+
+=====================================  ==========  ============
+Item                                   Area (um2)  Share
+=====================================  ==========  ============
+die                                    99,805
+banks (four)                           75,784      75.9% of die
+line-buffer macros (two)               3,112       3.1% of die
+top's own rows (strips and channels)   19,216      19.3% of die
+top's cells after placement            5,725       29.8% of rows
+taps                                   180         0.9% of rows
+whole die, cells, macros and banks     84,801      85.0% of die
+=====================================  ==========  ============
+
+The bank keeps its own figure of 54% inside its outline. The top's own rows
+are at 29.8%, because the strips and channels are sized by wires rather than
+by cells.
+
+M6 over the east banks
+^^^^^^^^^^^^^^^^^^^^^^
+
+Over a bank the top routes on M6 (west to east) and M7 (north to south)
+only. M6 has a pitch of 0.064 um (ASAP7 technology LEF), so a bank 116.64 um
+tall has 1,822 M6 tracks across it. The top's power leaves only via landings
+on M6 there, a stack from each M7 strap down to the bank's M5 strap every
+5.4 um. The landings of one height line up across the bank and block about
+one track in 84, so about 1,800 tracks are free. Stock straps on M6 would
+have taken 0.736 um of every 4.32 um, or 17% of them.
+
+Everything that a west bank has on its east edge crosses its east neighbour.
+From the interface's bank ports, with fills and victims in two 256-bit beats,
+that is 580 nets: ``fill_data`` (256, shared with the east bank),
+``victim_data`` (256), ``victim_line`` (26), ``fetch_data`` (30),
+``fill_entry`` (4), and ``fill_valid``, ``fill_beat``, ``fill_credit``,
+``fill_done``, ``victim_valid``, ``victim_beat``, ``victim_credit`` and
+``fetch_valid`` (8). That is 32% of the free tracks before any other top
+wire, against 1,090 (59%) with the 512-bit buses that the plan first had.
+The top's global route at placement measured this:
+
+==================  ===========  ============  ==========  ==============  ===========
+RTL                 Bank         Crossing      M6 use      Fullest eighth  Shortfall
+==================  ===========  ============  ==========  ==============  ===========
+512-bit buses       ``u_bank1``  800 to 1,090  65 to 85%   76 to 98%       0 to 5,100
+512-bit buses       ``u_bank3``  725 to 980    63 to 85%   75 to 98%       0 to 4,600
+two 256-bit beats   ``u_bank1``  522           41.5%       50.3%           0
+two 256-bit beats   ``u_bank3``  449           38.6%       56.4%           0
+==================  ===========  ============  ==========  ==============  ===========
+
+The rows with 512-bit buses cover six placements with east strips of 60 and
+70 um. A crossing net has global-route guides over at least nine tenths of
+the bank's width. M6 use is the guides' length over the bank divided by its
+tracks times its width, so it includes wires that turn over the bank. With
+the full buses the east strip's shortage spilled onto M6 over the east
+banks, which then overflowed in some placements. With the beats M6 over the
+banks is well inside its capacity.
+
+The same pins stand on the bank's east edge on M4 (pitch 0.048 um). At one
+pin on every second track the 580 pins need 580 x 0.096 = 55.7 um of the
+edge, about half of it, where the 1,090 of the 512-bit buses needed 104.6
+um.
+
+The crossing wires themselves are short in time. The longest, about 190 um
+on M6 (11.9 ohm and 0.176 fF per um in the platform's RC table), has a
+distributed delay of 0.38 x 2.25 kohm x 33.5 fF = 29 ps, and no repeater is
+needed over the banks.
+
+Horizontal wiring in the bank's band
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Inside a bank the data macros block M1 to M4 over both rows, and M5, the
+bank's top layer, runs north to south. Every wire that runs west to east
+therefore has to pass through the band between the rows, on M2 (pitch 0.036
+um) or M4 (pitch 0.048 um). That is 27.8 + 20.8 = 48.6 tracks per um of band
+height, or 36.5 after the router's reserve, and the band's own cells use part
+of it.
+
+The fill and victim data (1,024 nets with 512-bit buses), the words read from
+the macros and the write-buffer words all run along the band. In the bank's
+first placement (12 miss entries, 512-bit buses, a band of 28.3 um) about
+1,450 nets crossed it, 51 a um of band height, against 36.5 tracks a um. The
+global route at placement had 27% of the bank over capacity, and up to 326%
+at the band's east end. Trial placements of the same run showed 16% over with
+a 41 um band, 11% with 50 um, and none with 63 um.
+
+The 256-bit beats halve the fill and victim wires, to about 940 crossing
+nets, because each half of the fill and victim registers serves one row of
+macros (macros 0 to 3 in the north row take beat 0, macros 4 to 7 in the
+south row beat 1) and can stand beside it. That is 33 nets a um at 28.3 um
+and 29 at the current 32.6 um, 91% and 79% of the tracks before the band's
+own wiring. The bank's placement with the two-beat RTL bears this out: the
+band is no longer crowded. The crowded global-route cells (about 1,460, with
+20% of the bank over capacity) now sit on both sides of the pin channel of
+the east pair of macros, which is still open.
+
+IR drop
+^^^^^^^
+
+The limit is 3% of the 0.7 V supply per rail, 21 mV. Because the drops of
+the two levels add, it is split: 1.0% (7 mV) inside a bank, from its M5
+supply pins to any cell or macro, and 2.0% (14 mV) at the top, from the bumps
+to the bank pins and to the top's own cells. Each macro is taken as active
+every cycle.
+
+=========  ===============================  ==========  ==========
+Level      Macros                           Power (mW)  At 0.7 V
+=========  ===============================  ==========  ==========
+bank       8 x 2 mW + 4 x 0.5 mW            18          25.7 mA
+top        2 x 2 mW                         4           5.7 mA
+die        4 x 18 + 4                       76          108.6 mA
+=========  ===============================  ==========  ==========
+
+The current of a bank's cells flows from the bumps through the mesh, the
+top's M7 straps and via stacks to the bank's M5 straps, and from there
+through the bank's own grid, which is why the two drops add. The bank's
+share is measured with its M5 pins as the source.
+
+A first estimate at the top's placement, with 43 mW in each bank, 2 mW in
+each line-buffer macro and the top's cells at an activity of 0.2 (195 mW in
+all), gave an average drop of 5.6 mV. At the top's own cells it was 10.1 mV
+for 99% of them and 14.1 mV at the worst one, beside the centre line in the
+east strip. That is at the top's 2% with no margin. The estimate puts each
+bank's current into one point, which makes the drop at that point (57 to 62
+mV) meaningless and pulls the mesh around it down, so the true figure should
+be lower. Wider M8 and M9 straps, or more bumps, are the remedies if
+sign-off confirms it. The bank's own drop has not been analysed yet.
+
+Hit latency
+^^^^^^^^^^^
+
+Counting the registers of the hit path from the transfer in cycle 0: T0 and
+T1 in the top (2), B0 at the bank's pins (1), B1 and B2 beside the tag and
+data macros' input latches (2), B3 and B4 (2), and T2 and T3 in the top (2).
+That is 9 registers, so ``trk_rsp_valid`` is high in cycle 9, one cycle
+inside the bound of 10. Every partition port is registered on both sides,
+and the boundary costs nothing extra because T1 and T2 are the top's side
+and B0 and B4 the bank's. A hit that finds requests ahead of it in its
+bank's queue, request buffer or the merge waits there, which is the
+contention that the bound leaves out.
+
+Tag compare in one cycle
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+In cycle 4 the tag macros' outputs are compared with the request's tag, the
+hit way is encoded, and {way, set} must reach the data macros' address pins
+before the next edge. The macros' Liberty gives 218 ps from clock to output
+and 50 ps of setup on every input.
+
+========================================  =========
+Item                                      ps
+========================================  =========
+period                                    1,250
+setup uncertainty                         -35
+tag macro clock to output                 -218
+data macro address setup                  -50
+left for compare, encode, mux and wires   947
+========================================  =========
+
+The compare is 20 XNORs and a 21-input AND per way (with the valid bit),
+then a 4-to-2 encode and the address mux, about eight gate levels. The
+farthest data macro's pin channel is about 100 um from the tag column. Both
+fit in 947 ps with a wide margin at typical speed. The macro figures are the
+same at every corner because the macros' Liberty is typical only, so the
+figure is an estimate until the slow-corner analysis is done. The same
+Liberty asks for 50 ps of hold on every macro input, so a path into a macro
+needs 60 ps or more with the 10 ps hold uncertainty, and the pin channels
+hold the buffers for that.
+
+Cycle 5 has the same shape: 1,250 - 35 - 218 = 997 ps less the flop setup for
+the word select and two ECC checks and corrections.
+
+In the bank's placement with the two-beat RTL (slow corner, ideal clocks),
+the worst setup slack was +23 to +89 ps depending on the placement draw. The
+tightest path was not the tag compare but the modify stage's bypass: the
+match of B3's {macro, way, set} against the write buffers, the choice of the
+newest word and the update into B4.
+
+Port budgets
+^^^^^^^^^^^^
+
+The top's ports are budgeted with input and output delays that belong to the
+neighbour, and every port goes straight to or from a flop.
+
+==========  ===========  =======  ==========================================
+Ports       Period (ns)  Budget   Left inside the block
+==========  ===========  =======  ==========================================
+``trk_``    1.25         450 ps   1,250 - 450 - 35 = 765 ps less flop timing
+``mem_``    1.25         650 ps   1,250 - 650 - 35 = 565 ps less flop timing
+``ring_``   10           4 ns     10 - 4 - 0.035 = 5.965 ns less flop timing
+==========  ===========  =======  ==========================================
+
+The tightest is ``mem_rd_valid``, which enables the read-data capture gate in
+the same cycle. That path ends at the gate's latch, whose clock comes earlier
+than the capture flops' by the gated subtree (about 100 ps, estimate), so
+about 400 ps remain for the wire from the east-edge pin. The capture gates
+therefore sit at the east edge beside the ``mem_`` pins, and the T0 gate at
+the west edge beside ``trk_req_valid``.
+
+Bank port budgets
+^^^^^^^^^^^^^^^^^
+
+Every port of ``dir_bank`` is registered on both sides, so each path between
+a bank and the top is one full cycle (1,250 ps) shared between the two
+levels. The budget is the top's share: from the mean clock arrival at the
+bank's registers to the data at the bank pin for an input, or from the bank
+pin to the far register's capture edge less its setup for an output. The
+bank keeps the rest, less 35 ps of setup uncertainty. The bank needs little
+of the cycle at its pins, because an input goes through a port buffer to its
+capture register or clock gate and an output leaves a register through a
+port buffer, about 60 to 150 ps at the slow corner. The top therefore gets
+most of the cycle, and more where its wires are longest.
+
+The top's share is built from these estimates at SS (0.63 V, 100 C) with the
+5% derate. The clock offset assumes that the top balances its tree to the
+latency in the bank's timing views.
+
+==========================================  =========
+Item                                        Delay
+==========================================  =========
+clock to output of a top register (LVT)     75 ps
+repeated M6 or M7 wire, per 100 um          55 ps
+clock offset, top register to bank mean     40 ps
+setup of a top capture register             35 ps
+==========================================  =========
+
+=====================  ============================================  =======  =======  ==========
+Group (edge)           Ports                                         In max   Out max  Top needs
+=====================  ============================================  =======  =======  ==========
+tracker (west)         req_valid, req_data, rsp_credit in;           450 ps   450 ps   215 ps
+                       req_credit, rsp_valid, rsp_data out
+line buffer (east)     fill and victim credits, fill beats in;       550 ps   550 ps   260 to
+                       fetches, fill_done, victim beats out                             320 ps
+reset (south)          core_rst_n                                    450 ps            180 ps
+wake (south)           wake                                          300 ps            180 ps
+register ring (south)  tag_inject                                    650 ps            310 ps
+test (south)           scan_en, test_mode, scan_in in; scan_out out  450 ps   450 ps
+=====================  ============================================  =======  =======  ==========
+
+Every input has a minimum delay of 30 ps and every output -20 ps. The input
+minimum is the fastest clock to output of a top register at FF (about 18 ps)
+with its port buffer and a few um of wire, so the top must not deliver a bit
+earlier than 30 ps after the bank's mean clock arrival. The output minimum
+leaves the top's capture register its hold time behind at least 30 ps of its
+own input wiring.
+
+The groups are derived as follows.
+
+* Tracker. The steering and merge registers sit in the west strip, and the
+  far bank's west pins are about 175 um away (the strip, one bank and the
+  channel). The top needs 75 + 100 + 40 = 215 ps on an input and 100 + 35 +
+  40 = 175 ps on an output. The budget of 450 ps leaves the bank 765 ps from
+  pin to register, which ``req_valid`` needs, because it enables the request
+  capture gate, whose clock arrives ahead of the mean by the depth of the
+  tree behind it.
+* Line buffer. The fill and victim buses run 150 to 200 um from the line
+  buffer to the west banks and cross the east banks on M6. With 60 ps for
+  detours the top needs 75 + 110 + 40 + 60 = 285 ps (about 320 ps at 200 um).
+  The budget is 550 ps, and the bank keeps 665 ps for its fill and victim
+  registers, which stand at the east end of the band next to these pins.
+* Reset. ``core_rst_n`` comes from the top's reset flops near the mouth of
+  the centre channel and is registered at the bank's south pin, so 450 ps is
+  ample for 100 to 190 um of wire.
+* Wake. ``wake`` drives the enable of the root clock gate through one OR
+  gate. The gate's clock arrives ahead of the registers' mean by the whole
+  tree behind it (150 to 250 ps once the tree is built), so wake gets 300 ps,
+  and the top should place its wake flops near the bank's clock pin in the
+  centre channel.
+* Register ring. ``tag_inject`` comes from CONTROL in the south-west corner,
+  up to about 350 um from the far bank. It changes only on a register write,
+  but it is a core-domain path and is timed as one, with 650 ps for the top.
+* Test. ``scan_en`` and ``test_mode`` come from the die's south pins. They are
+  held at 0 by case analysis in functional sign-off and at 1 in shift
+  sign-off. The layout flow times them at 450 ps, so that the scan enable gets
+  its buffer tree to about 6,000 scan flops and shift paths get hold repair.
+  In shift mode (10 ns) scan data have 4,000 ps on each side.
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R``, the top's port-side buffer, and
+outputs see 10 fF: about 50 um of M6 (0.18 fF per um) and one buffer input
+before the top's first repeater. The timing views are written without the
+driving cell, so that it is not counted into every arc of the model. The
+bank's sign-off configuration holds these figures as its port entries.
+
+Idle power
+^^^^^^^^^^
+
+Idle power is the standard-cell power at TT, 0.7 V and 25 C, with the clock
+running and no request for 2,000 cycles, and it must be at most 15% of the
+power under the sustained workload. Of about 31,000 flops (estimate), only
+about 100 stay clocked while idle, plus the root and capture gates, the clock
+trunk up to them, and the ring domain at an eighth of the core clock rate.
+Leakage does not fall with the clock, so the idle figure is set mostly by
+leakage, and the SLVT share (at most 32% of cells) matters here as well as for
+timing. SLVT cells are used only where a path needs them.
+
+Protocol models
+---------------
+
+The ordering and replay rules of this block are model-checked before the RTL
+is written, at the smallest size at which requests collide. There are two
+models, both run by ``make model``:
+
+* a message model of the tracker, the banks, the line buffer and the memory
+  controller, in which a message that a state does not expect is an error,
+* a pipeline model of one bank, cycle by cycle, with its miss table, write
+  buffers, displaced register, scoreboard and retry queue, and only the
+  stalls and bypasses given in this document.
+
+Both check ownership of the line, the data returned and written back, the
+order of answers for one line, and freedom from deadlock. Neither model had
+been run when this version was written, so no finding is recorded here yet.
+Their findings, the choices their writer had to make, and what they leave
+out will be given here, and each counterexample becomes a directed test.
+
+Late change
+-----------
+
+After the first sign-off, victim choice is to skip also a way whose line
+still has updates chained behind a queued writeback. It lands as an ECO in
+each bank beside the tag macros, using the spare cells placed there, with the
+outline, the pins and the macro placement kept. The changed instances must
+stay under 3% of the bank's.
+
+Targets
+-------
+
+Each measured figure names the run that gave it. "Bench check" is the bench
+group of the top's sign-off configuration, which ran the eleven testbench
+runs in the simulator on the RTL of commit d65fd13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 16 22 16
+
+   * - Target
+     - Limit
+     - Design figure
+     - Measured by
+     - Measured
+   * - setup in ``func`` and ``shift``, each bank in context, the top, flat
+     - slack 0 or more at SS, 0.63 V, 100 C, 35 ps uncertainty, OCV
+     -
+     - sign-off timing, flat timing script
+     - not yet measured
+   * - hold in ``func`` and ``shift``, as above
+     - slack 0 or more at SS and FF, 10 ps uncertainty
+     -
+     - sign-off timing, flat timing script
+     - not yet measured
+   * - throughput
+     - one request per cycle sustained (1,000 per 1,000 cycles)
+     - one per cycle
+     - ``+test=workload``
+     - 999 per 1,000 cycles, bench check (misses the target)
+   * - hit latency without contention
+     - at most 10 cycles
+     - 9 cycles
+     - ``+test=latency``
+     - 9 cycles, bench check
+   * - utilization of each bank at the floorplan
+     - 54%
+     - 50.9% at 8 entries on 162.432 x 116.64 um (estimate)
+     - floorplan check
+     - 54.0% on 164.160 x 114.480 um, bank flow on the two-beat RTL (not
+       yet the floorplan check)
+   * - channels between partitions
+     - at most 12 um
+     - 8 um
+     - floorplan check
+     - 8.208 um and 8.10 um in the top's floorplan (not yet the floorplan
+       check)
+   * - SLVT share
+     - at most 32% of cells
+     -
+     - cell count of the routed design
+     - not yet measured (1.3% of a bank's cells after placement, bank flow
+       on the two-beat RTL)
+   * - static IR drop per rail
+     - 3% (1.0% bank, 2.0% top)
+     -
+     - sign-off power grid
+     - not yet measured (first estimate at the top's placement: 14.1 mV, 2.0%,
+       at the worst top cell)
+   * - idle power against full load
+     - at most 15%
+     -
+     - idle-power run on ``+test=workload`` and ``+test=idle``
+     - not yet measured
+   * - cells
+     - 24,000 a bank and 17,000 at the top, planned
+     -
+     - synthesis
+     - 22,023 a bank at 8 miss entries (two-beat RTL) and 23,130 at the
+       top, synthesis before scan and repair
+   * - ECO changed instances
+     - under 3% of the bank's
+     -
+     - ECO sign-off
+     - not yet measured
+
+The throughput falls one request in 1,000 cycles short of the target in the
+bench check. In the workload run the banks' inputs stall about 8 cycles in
+3,000 behind fill replays and bursts of requests to one bank, which fill that
+bank's queue and drop ``trk_req_ready``. This is still open.
