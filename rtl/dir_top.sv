@@ -89,8 +89,9 @@ module dir_top #(
   logic buffer_clk;
 
   // Line buffer to memory channel
-  logic [3:0]       capture_pending;
   logic [3:0][25:0] capture_line;
+  logic [3:0]       capture_pending_next;
+  logic [3:0][25:0] capture_line_next;
   logic             victim_push;
   logic [27:0]      victim_push_address;
   logic [5:0]       victim_push_slot;
@@ -199,8 +200,9 @@ module dir_top #(
     .mem_rd_data        (mem_rd_data),
     .mem_wr_valid       (mem_wr_valid),
     .mem_wr_data        (mem_wr_data),
-    .capture_pending    (capture_pending),
     .capture_line       (capture_line),
+    .capture_pending_next(capture_pending_next),
+    .capture_line_next  (capture_line_next),
     .victim_push        (victim_push),
     .victim_push_address(victim_push_address),
     .victim_push_slot   (victim_push_slot),
@@ -225,8 +227,9 @@ module dir_top #(
     .rst_n              (rst_n),
     .fetch_valid        (fetch_valid),
     .fetch_data         (fetch_data),
-    .capture_pending    (capture_pending),
     .capture_line       (capture_line),
+    .capture_pending_next(capture_pending_next),
+    .capture_line_next  (capture_line_next),
     .victim_push        (victim_push),
     .victim_push_address(victim_push_address),
     .victim_push_slot   (victim_push_slot),

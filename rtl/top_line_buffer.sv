@@ -39,8 +39,9 @@ module top_line_buffer #(
   output logic [255:0]      mem_wr_data,
 
   // Memory channel side
-  output logic [3:0]        capture_pending,
   output logic [3:0][25:0]  capture_line,
+  output logic [3:0]        capture_pending_next,
+  output logic [3:0][25:0]  capture_line_next,
   output logic              victim_push,
   output logic [27:0]       victim_push_address,
   output logic [5:0]        victim_push_slot,
@@ -66,6 +67,7 @@ module top_line_buffer #(
 
   // Victim capture
   logic [3:0][1:0]        capture_present;
+  logic [3:0]             capture_pending;
   logic [3:0][1:0]        capture_written;
   logic [3:0][1:0][255:0] capture_data;
   logic [3:0][5:0]        capture_slot;
@@ -201,6 +203,8 @@ module top_line_buffer #(
     end
 
     assign capture_pending[bank] = capture_present[bank][0];
+    assign capture_pending_next[bank] = capture_done[bank] ? victim_first_beat[bank] : (capture_present[bank][0] || victim_first_beat[bank]);
+    assign capture_line_next[bank] = victim_first_beat[bank] ? victim_line[bank] : line;
 
     always_ff @(posedge buffer_clk) begin
       if (!rst_n || capture_done[bank]) begin
@@ -319,12 +323,14 @@ module top_line_buffer #(
 
   // A fill is chosen among the slots with both beats in whose bank's fill
   // register is free, and is held until its second beat is read. The choice is
-  // registered to keep the slot search off the macros' address and enable. A
-  // slot finishing now drops out, and beats and fill_done arriving now count
-  // one cycle later.
+  // registered to keep the slot search off the macros' address and enable.
+  // Beats and fill_done arriving now count one cycle later. The slot of the
+  // fill in progress is left out whether or not it finishes now, because the
+  // choice is loaded only when it does, and this keeps the macro arbitration
+  // off the 64-slot search.
   always_comb begin
     for (int slot = 0; slot < 64; slot++) begin
-      fill_ready_next[slot] = (slot_beats[slot] == 2'b11) && !(fill_finish && (fill_slot == 6'(slot))) && fill_register_free[slot_bank[slot]];
+      fill_ready_next[slot] = (slot_beats[slot] == 2'b11) && !(fill_candidate && (fill_slot == 6'(slot))) && fill_register_free[slot_bank[slot]];
     end
     fill_first = fill_ready_next & ~(fill_ready_next - 64'd1);
     fill_slot_next = 6'd0;

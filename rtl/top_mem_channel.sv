@@ -2,8 +2,10 @@
 // through a fetch stage, where the line is compared with every victim that has not
 // yet had its write command: the victims still in capture registers and those in
 // the victim queue. A matching fetch waits there until that write command is out.
-// Victims leave the queue in the order in which they were written, each as a write
-// command and later two write beats. Commands spend the controller's credits.
+// The comparison is made a cycle ahead, on the next state of the stage and of the
+// victims, so the stage's blocked flag is a flop. Victims leave the queue in the
+// order in which they were written, each as a write command and later two write
+// beats. Commands spend the controller's credits.
 module top_mem_channel #(
   parameter int MEM_CREDITS = 8
 ) (
@@ -17,8 +19,9 @@ module top_mem_channel #(
   input  logic [3:0][29:0] fetch_data,
 
   // Line buffer side
-  input  logic [3:0]       capture_pending,
   input  logic [3:0][25:0] capture_line,
+  input  logic [3:0]       capture_pending_next,
+  input  logic [3:0][25:0] capture_line_next,
   input  logic             victim_push,
   input  logic [27:0]      victim_push_address,
   input  logic [5:0]       victim_push_slot,
@@ -54,7 +57,13 @@ module top_mem_channel #(
   logic [25:0]      stage_line;
   logic [3:0]       stage_entry;
   logic [27:0]      stage_address;
+  logic             stage_load;
+  logic [1:0]       stage_bank_next;
+  logic [25:0]      stage_line_next;
+  logic [27:0]      stage_address_next;
   logic             stage_blocked;
+  logic             stage_blocked_next;
+  logic             push_match;
   logic             stage_clk;
   logic             command_clk;
 
@@ -63,6 +72,8 @@ module top_mem_channel #(
   logic [31:0][27:0] victim_address;
   logic [31:0][5:0]  victim_slot;
   logic [31:0]       victim_uncommanded;
+  logic [31:0]       victim_uncommanded_next;
+  logic [31:0]       victim_written;
   logic [5:0]        write_pointer;
   logic [5:0]        command_pointer;
   logic [5:0]        beat_pointer;
@@ -139,13 +150,33 @@ module top_mem_channel #(
 
   assign stage_address = {stage_line, stage_bank};
 
-  // A fetch waits while its line is a victim without a write command
+  // A fetch waits while its line is a victim without a write command. The flag
+  // is computed for the next cycle from the fetch then in the stage, the capture
+  // registers' next state and the victim queue after this cycle's push and
+  // command. A victim pushed now comes from the capture register of its bank,
+  // so its line is compared there rather than after the push multiplexer.
+  assign stage_load = |pop;
+  assign stage_bank_next = stage_load ? next_bank : stage_bank;
+  assign stage_line_next = stage_load ? queue_head[next_bank][29:4] : stage_line;
+  assign stage_address_next = {stage_line_next, stage_bank_next};
+
   always_comb begin
-    stage_blocked = capture_pending[stage_bank] && (capture_line[stage_bank] == stage_line);
+    push_match = (victim_push_address[1:0] == stage_bank_next) && (capture_line[stage_bank_next] == stage_line_next);
+    stage_blocked_next = capture_pending_next[stage_bank_next] && (capture_line_next[stage_bank_next] == stage_line_next);
     for (int entry = 0; entry < 32; entry++) begin
-      if (victim_uncommanded[entry] && (victim_address[entry] == stage_address)) begin
-        stage_blocked = 1'b1;
+      if (victim_uncommanded_next[entry] && (victim_written[entry] ? push_match : (victim_address[entry] == stage_address_next))) begin
+        stage_blocked_next = 1'b1;
       end
+    end
+  end
+
+  // Runs on the free clock, like the stage's valid flag, because capture
+  // registers fill while the region's clock may be stopped
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      stage_blocked <= 1'b0;
+    end else begin
+      stage_blocked <= stage_blocked_next;
     end
   end
 
@@ -197,6 +228,14 @@ module top_mem_channel #(
   end
 
   // Victim queue
+  always_comb begin
+    for (int entry = 0; entry < 32; entry++) begin
+      victim_written[entry] = victim_push && (write_pointer[4:0] == 5'(entry));
+      victim_uncommanded_next[entry] = (victim_uncommanded[entry] || victim_written[entry])
+                                     && !(issue_victim && (command_pointer[4:0] == 5'(entry)));
+    end
+  end
+
   always_ff @(posedge buffer_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -205,13 +244,12 @@ module top_mem_channel #(
       beat_half <= 1'b0;
       victim_uncommanded <= '0;
     end else begin
+      victim_uncommanded <= victim_uncommanded_next;
       if (victim_push) begin
         write_pointer <= write_pointer + 6'd1;
-        victim_uncommanded[write_pointer[4:0]] <= 1'b1;
       end
       if (issue_victim) begin
         command_pointer <= command_pointer + 6'd1;
-        victim_uncommanded[command_pointer[4:0]] <= 1'b0;
       end
       if (beat_grant) begin
         beat_half <= !beat_half;
@@ -230,7 +268,7 @@ module top_mem_channel #(
 
     clock_gate u_entry_gate (
       .clk        (buffer_clk),
-      .enable     (victim_push && (write_pointer[4:0] == 5'(entry))),
+      .enable     (victim_written[entry]),
       .test_enable(test_mode),
       .gated_clk  (entry_clk)
     );

@@ -1,8 +1,8 @@
 // Request steering. A request is captured at T0, then steered at T1 by address
 // bits 5:4 into its bank's output register, straight from T0 when the bank's queue
 // is empty and a request credit is left, else through a queue of four. Ready is
-// registered, so it falls while any queue could not take both the request in T0
-// and one more accepted in the same cycle.
+// registered, so it falls while a queue, at its fill level of the next cycle and
+// with the request being accepted now, could not take one more.
 module top_steer (
   input  logic             core_clk,
   input  logic             steer_clk,
@@ -43,6 +43,8 @@ module top_steer (
   logic [3:0]       queued;
   logic [3:0][61:0] queue_head;
   logic [3:0][2:0]  queue_count;
+  logic [3:0][2:0]  queue_next;
+  logic [3:0]       arriving;
   logic [3:0]       room;
 
   assign accept = trk_req_valid && trk_req_ready;
@@ -98,10 +100,12 @@ module top_steer (
       .count    (queue_count[bank])
     );
 
-    // Room for the request entering T0 now and one more behind it, whatever
-    // their banks. Pops are not counted, which keeps the input port and the
-    // credit check off this path.
-    assign room[bank] = target[bank] ? (queue_count[bank] <= 3'd1) : (queue_count[bank] <= 3'd2);
+    // Room for one more request, whatever its bank, after the push and pop of
+    // this cycle and the request accepted now. The input port is decoded here
+    // rather than taken from T0 a cycle later, which saves a slot of margin.
+    assign queue_next[bank] = queue_count[bank] + 3'(push[bank]) - 3'(pop[bank]);
+    assign arriving[bank] = accept && (trk_req_data[27:26] == 2'(bank));
+    assign room[bank] = arriving[bank] ? (queue_next[bank] <= 3'd2) : (queue_next[bank] <= 3'd3);
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
