@@ -36,7 +36,8 @@ check-early: check-flow
 check-floorplan: check-flow
 	python3 tests/check_floorplan.py flow/bank/targets.toml $(BANK_BUILD)/2_floorplan.def $(BANK_BUILD)/3_place.def
 	@mkdir -p $(CHECK_BAD)
-	sed -E '/^    - g_tag\[0\]/s/ FN ;/ N ;/' $(BANK_BUILD)/3_place.def > $(CHECK_BAD)/turned_macro.def
+	sed -E '/^    - g_tag\\\[0\\\]/s/ FN ;$$/ N ;/' $(BANK_BUILD)/3_place.def > $(CHECK_BAD)/turned_macro.def
+	@cmp -s $(BANK_BUILD)/3_place.def $(CHECK_BAD)/turned_macro.def && { echo "bad input not made"; exit 1; } || true
 	@if python3 tests/check_floorplan.py flow/bank/targets.toml $(BANK_BUILD)/2_floorplan.def \
 	    $(CHECK_BAD)/turned_macro.def > $(CHECK_BAD)/turned_macro.log; then \
 	  echo "floorplan check passed a turned tag macro"; exit 1; fi
