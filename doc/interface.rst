@@ -307,7 +307,7 @@ core_rst_n     in    1     synchronized core reset, active low, sampled on the c
 wake           in    1     a request, fill or credit for this bank is on its way
 req_valid      in    1     request from the top's queue for this bank
 req_data       in    62    op 61:60, id 59:52, tag 51:32, set 31:26, index 25:22, new 21:0
-req_credit     out   1     one request buffer entry freed (4 after reset)
+req_credit     out   1     one request buffer entry freed (6 after reset)
 rsp_valid      out   1     response
 rsp_data       out   43    id 42:35, op 34:33, status 32:31, entry 30:5, fetched 4, index 3:0
 rsp_credit     in    1     one response credit returned (8 after reset)

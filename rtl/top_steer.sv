@@ -111,7 +111,7 @@ module top_steer (
       if (!rst_n) begin
         req_valid[bank] <= 1'b0;
         credit_returned[bank] <= 1'b0;
-        credits[bank] <= 3'd4;
+        credits[bank] <= 3'd6;
       end else begin
         req_valid[bank] <= issue[bank];
         credit_returned[bank] <= req_credit[bank];

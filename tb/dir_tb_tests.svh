@@ -66,6 +66,30 @@
     release_core_reset();
   endtask
 
+  // Ring writes taken at several distances before a core reset of several lengths are never performed
+  task automatic ring_write_reset_sweep();
+    int ticket;
+    int status;
+    logic [31:0] value;
+    int lengths[3];
+
+    note("TEST ring writes taken 1 to 26 ns before core resets of 2, 8 and 30 cycles");
+    lengths = '{2, 8, 30};
+    for (int offset = 1; offset <= 26; offset += 5)
+      foreach (lengths[i]) begin
+        reset_offset_ns = real'(offset);
+        ticket = ring_send(1'b1, REG_SCRATCH, 32'h5c00_0000 | 32'(offset * 256 + lengths[i]), 1'b1);
+        while (core_rst_n === 1'b1)
+          step();
+        step(lengths[i]);
+        release_core_reset();
+        ring_wait(ticket, status, value);
+        ring_read(REG_SCRATCH, value);
+        step(random.range(5, 30));
+      end
+    reset_offset_ns = 1.0;
+  endtask
+
   // A ring write to SCRATCH is taken by the node, and the core reset follows in that ring cycle.
   // A lookup of the given address waits through the reset and returns its serial number.
   task automatic core_reset_with_ring_write(int cycles, logic [31:0] address, output int serial);
@@ -145,86 +169,134 @@
     logic [31:0] others[$];
     logic [31:0] base;
     int m;
+    int step_gap;
 
     note("TEST finding 1: updates and lookups to entries 2m and 2m+1, and to one entry twice, at gaps 1 to 3");
-    for (int i = 0; i < 4; i++) begin
-      lines.push_back(fresh_address(0, 1 + i));
-      others.push_back(fresh_address(1, 1 + i));
-    end
-    read_back(lines);
-    read_back(others);
-    for (int filled = 0; filled < 2; filled++)
-      for (int gap = 1; gap <= 3; gap++)
-        for (int pattern = 0; pattern < 6; pattern++) begin
-          base = {line_of(lines[random.range(0, 3)]), 4'd0};
-          m = random.range(0, 7);
-          void'(update(base | 32'(2 * m)));
-          // The gap is either idle or filled with requests to another bank
-          if (filled == 1)
-            for (int g = 1; g < gap; g++)
-              void'(lookup({line_of(others[random.range(0, 3)]), 4'(random.range(0, 15))}));
-          case (pattern)
-            0: void'(update(base | 32'(2 * m + 1), filled == 1 ? 1 : gap));
-            1: void'(lookup(base | 32'(2 * m + 1), filled == 1 ? 1 : gap));
-            2: void'(update(base | 32'(2 * m), filled == 1 ? 1 : gap));
-            3: void'(lookup(base | 32'(2 * m), filled == 1 ? 1 : gap));
-            4: begin
-              void'(update(base | 32'(2 * m + 1), filled == 1 ? 1 : gap));
-              void'(update(base | 32'(2 * m), gap));
-              void'(lookup(base | 32'(2 * m + 1), gap));
-            end
-            default: begin
-              void'(lookup(base | 32'(2 * m + 1), filled == 1 ? 1 : gap));
-              void'(update(base | 32'(2 * m + 1), gap));
-              void'(update(base | 32'(2 * m), gap));
-            end
-          endcase
-          step(12);
-          void'(lookup(base | 32'(2 * m)));
-          void'(lookup(base | 32'(2 * m + 1)));
-          drain();
-        end
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 4; i++) begin
+        lines.push_back(fresh_address(b, 1 + i));
+        others.push_back(fresh_address((b + 1) % 4, 5 + i));
+        void'(lookup(lines[lines.size() - 1]));
+        void'(lookup(others[others.size() - 1]));
+      end
+    drain();
+    for (int b = 0; b < 4; b++)
+      for (int filled = 0; filled < 2; filled++)
+        for (int gap = 1; gap <= 3; gap++)
+          for (int pattern = 0; pattern < 6; pattern++) begin
+            base = {line_of(lines[4 * b + random.range(0, 3)]), 4'd0};
+            m = random.range(0, 7);
+            step_gap = filled == 1 ? 1 : gap;
+            void'(update(base | 32'(2 * m)));
+            // The gap is either idle or filled with requests to another bank
+            if (filled == 1)
+              for (int g = 1; g < gap; g++)
+                void'(lookup({line_of(others[4 * b + random.range(0, 3)]), 4'(random.range(0, 15))}));
+            case (pattern)
+              0: void'(update(base | 32'(2 * m + 1), step_gap));
+              1: void'(lookup(base | 32'(2 * m + 1), step_gap));
+              2: void'(update(base | 32'(2 * m), step_gap));
+              3: void'(lookup(base | 32'(2 * m), step_gap));
+              4: begin
+                void'(update(base | 32'(2 * m + 1), step_gap));
+                void'(update(base | 32'(2 * m), gap));
+                void'(lookup(base | 32'(2 * m + 1), gap));
+              end
+              default: begin
+                void'(lookup(base | 32'(2 * m + 1), step_gap));
+                void'(update(base | 32'(2 * m + 1), gap));
+                void'(update(base | 32'(2 * m), gap));
+              end
+            endcase
+            step(12);
+            void'(lookup(base | 32'(2 * m)));
+            void'(lookup(base | 32'(2 * m + 1)));
+            drain(20000, 4);
+          end
   endtask
 
   task automatic finding_2();
     logic [31:0] address;
+    logic [31:0] lines[$];
     int serials[$];
 
     note("TEST finding 2: a second request to a missing line one to three cycles later chains on the first fetch");
-    for (int gap = 1; gap <= 3; gap++) begin
-      address = fresh_address(2, 10 + gap);
+    for (int b = 0; b < 4; b++)
+      for (int gap = 1; gap <= 3; gap++) begin
+        address = fresh_address(b, 10 + gap);
+        void'(lookup(address, 1, 1));
+        void'(lookup(address | 32'd1, gap, 1));
+        drain(20000, 4);
+        expect_reads("lookup then lookup", line_of(address), 1);
+
+        address = fresh_address(b, 20 + gap);
+        void'(hint(address));
+        void'(lookup(address | 32'd7, gap, 1));
+        drain(20000, 4);
+        expect_reads("hint then lookup", line_of(address), 1);
+
+        address = fresh_address(b, 24 + gap, 4);
+        void'(update(address, 1, 1));
+        void'(update(address, gap, 1));
+        void'(lookup(address, gap, 1));
+        drain(20000, 4);
+        expect_reads("update then update", line_of(address), 1);
+      end
+
+    // Chains on every miss entry of every bank, twice, so that each entry is used again after a
+    // full chain
+    set_memory(100, 150);
+    for (int round = 0; round < 2; round++) begin
       serials.delete();
-      serials.push_back(lookup(address, 1, 1));
-      serials.push_back(lookup(address | 32'd1, gap, 1));
-      drain();
-      expect_reads("lookup then lookup", line_of(address), 1);
-
-      address = fresh_address(2, 20 + gap);
-      void'(hint(address));
-      serials.push_back(lookup(address | 32'd7, gap, 1));
-      drain();
-      expect_reads("hint then lookup", line_of(address), 1);
-
-      address = fresh_address(3, 20 + gap, 4);
-      void'(update(address, 1, 1));
-      void'(update(address, gap, 1));
-      void'(lookup(address, gap, 1));
-      drain();
-      expect_reads("update then update", line_of(address), 1);
+      lines.delete();
+      for (int i = 0; i < 16; i++)
+        for (int b = 0; b < 4; b++) begin
+          address = fresh_address(b, 32 + i, i);
+          lines.push_back(address);
+          serials.push_back(lookup(address, 1, 1));
+          for (int k = 1; k < 4; k++)
+            serials.push_back(lookup(address | 32'(k), 1, 1));
+        end
+      drain(40000);
+      foreach (serials[i])
+        expect_fetched("request chained on a busy miss table", serials[i], 1);
+      foreach (lines[i])
+        expect_reads("chains on every miss entry", line_of(lines[i]), 1);
     end
 
+    // A later request finds a pending line through the miss table alone, for the line in
+    // each of the first seven miss entries. Seven waiting misses leave one response credit.
+    set_memory(150, 150);
+    for (int entry = 0; entry < 7; entry++) begin
+      lines.delete();
+      for (int i = 0; i < 7; i++)
+        for (int b = 0; b < 4; b++) begin
+          lines.push_back(fresh_address(b, 48 + i, i));
+          void'(lookup(lines[lines.size() - 1]));
+        end
+      step(20);
+      for (int b = 0; b < 4; b++)
+        void'(lookup(lines[4 * entry + b] | 32'd6, 1, 1));
+      drain(40000, 4);
+      foreach (lines[i])
+        expect_reads("a request through the miss table", line_of(lines[i]), 1);
+    end
+    set_memory(20, 40);
+
     // More than four requests on one fetch
-    address = fresh_address(1, 30);
-    serials.delete();
-    for (int i = 0; i < 8; i++)
-      if (i % 3 == 1)
-        serials.push_back(update(address | 32'(i % 2)));
-      else
-        serials.push_back(lookup(address | 32'(i % 2)));
-    drain();
-    expect_reads("eight requests to one missing line", line_of(address), 1);
-    for (int i = 0; i < 4; i++)
-      expect_fetched("chained request", serials[i], 1);
+    for (int b = 0; b < 4; b++) begin
+      address = fresh_address(b, 30);
+      serials.delete();
+      for (int i = 0; i < 8; i++)
+        if (i % 3 == 1)
+          serials.push_back(update(address | 32'(i % 2)));
+        else
+          serials.push_back(lookup(address | 32'(i % 2)));
+      drain(20000, 4);
+      expect_reads("eight requests to one missing line", line_of(address), 1);
+      for (int i = 0; i < 4; i++)
+        expect_fetched("chained request", serials[i], 1);
+    end
   endtask
 
   task automatic finding_3();
@@ -254,19 +326,21 @@
       present.push_back(fresh_address(b, 62));
     read_back(present);
     set_memory(200, 300);
-    for (int i = 0; i < 17; i++) begin
-      misses.push_back(fresh_address(2, 30 + i, i % 16));
-      if (i % 2 == 0)
-        void'(lookup(misses[i]));
-      else
-        void'(update(misses[i]));
-    end
+    for (int i = 0; i < 17; i++)
+      for (int b = 0; b < 4; b++) begin
+        misses.push_back(fresh_address(b, 30 + i, i % 16));
+        if (i % 2 == 0)
+          void'(lookup(misses[misses.size() - 1]));
+        else
+          void'(update(misses[misses.size() - 1]));
+      end
     for (int i = 0; i < 8; i++)
       void'(update({line_of(present[i % 4]), 4'(i)}));
-    for (int i = 0; i < 5; i++) begin
-      misses.push_back(fresh_address(3, 12, i));
-      void'(update(misses[misses.size() - 1]));
-    end
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 5; i++) begin
+        misses.push_back(fresh_address(b, 12, i));
+        void'(update(misses[misses.size() - 1]));
+      end
     void'(lookup(misses[0] | 32'd3));
     drain(40000);
     set_memory(20, 40);
@@ -280,30 +354,31 @@
     int m;
 
     note("TEST finding 5: updates to two words of one macro, then lookups that read the macro every cycle");
-    a = fresh_address(1, 40);
-    b = fresh_address(1, 41);
-    readers.push_back(a);
-    readers.push_back(b);
-    for (int i = 0; i < 8; i++)
-      readers.push_back(fresh_address(1, 42 + i));
-    for (int i = 0; i < readers.size(); i++)
-      void'(lookup(readers[i]));
-    drain();
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 8; n++) begin
+      a = fresh_address(n % 4, 40);
+      b = fresh_address(n % 4, 41);
+      readers.delete();
+      for (int i = 0; i < 8; i++) begin
+        readers.push_back(fresh_address(n % 4, 42 + i));
+        void'(lookup(readers[i]));
+      end
+      void'(lookup(a));
+      void'(lookup(b));
+      drain(20000, 4);
       m = random.range(0, 7);
       void'(update(a | 32'(2 * m)));
-      void'(update(b | 32'(2 * m + n % 2)));
+      void'(update(b | 32'(2 * m + n / 4)));
       for (int i = 0; i < 20; i++)
-        void'(lookup({line_of(readers[2 + random.range(0, 7)]), 4'(2 * m + random.range(0, 1))}));
+        void'(lookup({line_of(readers[random.range(0, 7)]), 4'(2 * m + random.range(0, 1))}));
       void'(lookup(a | 32'(2 * m)));
-      void'(lookup(b | 32'(2 * m + n % 2)));
-      drain();
+      void'(lookup(b | 32'(2 * m + n / 4)));
+      drain(20000, 4);
     end
 
     // Response credits under a hold-off
     holdoff_until = cycle + 50;
     for (int i = 0; i < 60; i++)
-      void'(lookup({line_of(readers[random.range(0, 9)]), 4'(random.range(0, 15))}));
+      void'(lookup({line_of(readers[random.range(0, 7)]), 4'(random.range(0, 15))}));
     drain();
   endtask
 
@@ -314,39 +389,44 @@
     logic [31:0] v;
     int m;
     int set;
+    int bank;
 
     note("TEST finding 6: an updated line evicted at gaps 0 to 8, with and without reads of its macro");
     set_memory(15, 25);
-    for (int i = 0; i < 6; i++)
-      readers.push_back(fresh_address(2, 50 + i));
-    read_back(readers);
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 6; i++) begin
+        readers.push_back(fresh_address(b, 50 + i));
+        void'(lookup(readers[readers.size() - 1]));
+      end
+    drain();
     for (int reading = 0; reading < 2; reading++)
       for (int gap = 0; gap <= 8; gap++) begin
+        bank = (gap + reading) % 4;
         set = 20 + 9 * reading + gap;
         victims.delete();
         fills.delete();
         for (int i = 0; i < 4; i++) begin
-          victims.push_back(fresh_address(2, set));
-          fills.push_back(fresh_address(2, set));
+          victims.push_back(fresh_address(bank, set));
+          fills.push_back(fresh_address(bank, set));
           void'(lookup(victims[i]));
         end
-        drain();
+        drain(20000, 4);
         v = victims[random.range(0, 3)];
         m = random.range(0, 7);
         void'(update(v | 32'(2 * m)));
         for (int i = 0; i < 4; i++) begin
           void'(lookup(fills[i], i == 0 ? gap + 1 : 1));
           if (reading == 1)
-            void'(lookup({line_of(readers[random.range(0, 5)]), 4'(2 * m + random.range(0, 1))}));
+            void'(lookup({line_of(readers[6 * bank + random.range(0, 5)]), 4'(2 * m + random.range(0, 1))}));
         end
         if (reading == 1)
           for (int i = 0; i < 20; i++)
-            void'(lookup({line_of(readers[random.range(0, 5)]), 4'(2 * m + random.range(0, 1))}));
+            void'(lookup({line_of(readers[6 * bank + random.range(0, 5)]), 4'(2 * m + random.range(0, 1))}));
         drain();
         void'(lookup(v | 32'(2 * m)));
         for (int i = 0; i < 4; i++)
           void'(lookup(fills[i] | 32'(2 * m)));
-        drain();
+        drain(20000, 4);
       end
     set_memory(20, 40);
   endtask
@@ -401,35 +481,42 @@
   // ---------------------------------------------------------------------------
 
   task automatic case_1();
+    logic [31:0] pool[$];
     logic [31:0] a;
     logic [31:0] b;
     logic [31:0] c;
-    int m;
+    int gap;
 
     note("TEST second review case 1: an update displaced from the write buffer by another update to its macro");
-    a = fresh_address(1, 20);
-    b = fresh_address(1, 21);
-    c = fresh_address(1, 22);
-    void'(lookup(a));
-    void'(lookup(b));
-    void'(lookup(c));
-    drain();
-    for (int gap = 1; gap <= 3; gap++)
-      for (int last = 0; last < 2; last++) begin
-        m = random.range(0, 7);
-        void'(update(a | 32'(2 * m)));
-        void'(update(b | 32'(2 * m), gap));
-        void'(lookup(c | 32'(2 * ((m + 1) % 8)), gap));
-        if (last == 0)
-          void'(lookup(a | 32'(2 * m), gap));
-        else
-          void'(update(a | 32'(2 * m + 1), gap));
-        step(15);
-        void'(lookup(a | 32'(2 * m)));
-        void'(lookup(a | 32'(2 * m + 1)));
-        void'(lookup(b | 32'(2 * m)));
-        drain();
+    for (int bank = 0; bank < 4; bank++) begin
+      pool.delete();
+      for (int i = 0; i < 4; i++) begin
+        pool.push_back(fresh_address(bank, 20));
+        void'(lookup(pool[i]));
       end
+      c = fresh_address(bank, 21);
+      void'(lookup(c));
+      drain(20000, 4);
+      for (int m = 0; m < 8; m++)
+        for (int way = 0; way < 4; way++)
+          for (int n = 0; n < 4; n++) begin
+            gap = n < 2 ? 1 : random.range(2, 3);
+            a = pool[way];
+            b = pool[(way + random.range(1, 3)) % 4];
+            void'(update(a | 32'(2 * m)));
+            void'(update(b | 32'(2 * m), gap));
+            void'(lookup(c | 32'(2 * ((m + 1) % 8)), gap));
+            if (n % 2 == 0)
+              void'(lookup(a | 32'(2 * m), gap));
+            else
+              void'(update(a | 32'(2 * m + 1), gap));
+            step(12);
+            void'(lookup(a | 32'(2 * m)));
+            void'(lookup(a | 32'(2 * m + 1)));
+            void'(lookup(b | 32'(2 * m)));
+            drain(20000, 4);
+          end
+    end
   endtask
 
   task automatic case_2();
@@ -438,29 +525,29 @@
     int set;
 
     note("TEST second review case 2: updates to a clean line chosen as victim");
-    for (int delay = 0; delay < 4; delay++) begin
+    for (int delay = 0; delay < 8; delay++) begin
       set = 40 + delay;
       clean.delete();
       misses.delete();
       for (int i = 0; i < 4; i++) begin
-        clean.push_back(fresh_address(3, set, i));
-        misses.push_back(fresh_address(3, set, i));
+        clean.push_back(fresh_address(delay % 4, set, i));
+        misses.push_back(fresh_address(delay % 4, set, i));
       end
       set_memory(20, 40);
       for (int i = 0; i < 4; i++)
         void'(lookup(clean[i]));
-      drain();
+      drain(20000, 4);
       set_memory(100, 120);
       for (int i = 0; i < 4; i++)
         void'(lookup(misses[i]));
       // Updates to the clean lines follow while their ways are being refilled
       for (int i = 0; i < 4; i++)
-        void'(update(clean[i] | 32'(2 * i), i == 0 ? 1 + 3 * delay : 1));
+        void'(update(clean[i] | 32'(2 * i), i == 0 ? 1 + 2 * (delay / 4) + delay % 4 : 1));
       drain();
       set_memory(20, 40);
       for (int i = 0; i < 4; i++)
         void'(lookup(clean[i] | 32'(2 * i)));
-      drain();
+      drain(20000, 4);
     end
   endtask
 
@@ -470,22 +557,25 @@
     int set;
 
     note("TEST second review case 3: a lookup of a dirty line just chosen as victim");
-    for (int gap = 1; gap <= 4; gap++) begin
-      set = 50 + gap;
-      dirty.delete();
-      for (int i = 0; i < 4; i++) begin
-        dirty.push_back(fresh_address(0, set, i));
-        void'(update(dirty[i]));
-        void'(update(dirty[i] | 32'd8));
+    for (int bank = 0; bank < 4; bank++)
+      for (int gap = 1; gap <= 4; gap++) begin
+        set = 50 + gap;
+        dirty.delete();
+        for (int i = 0; i < 4; i++) begin
+          dirty.push_back(fresh_address(bank, set, i));
+          void'(update(dirty[i]));
+          void'(update(dirty[i] | 32'd8));
+        end
+        drain(20000, 4);
+        miss = fresh_address(bank, set);
+        void'(lookup(miss));
+        for (int i = 0; i < 4; i++)
+          void'(lookup(dirty[i], i == 0 ? gap : 1));
+        drain();
+        foreach (dirty[i])
+          void'(lookup(dirty[i] | 32'd8));
+        drain(20000, 4);
       end
-      drain();
-      miss = fresh_address(0, set);
-      void'(lookup(miss));
-      for (int i = 0; i < 4; i++)
-        void'(lookup(dirty[i], i == 0 ? gap : 1));
-      drain();
-      read_back(dirty);
-    end
   endtask
 
   // Victims held in the top while the bank has no fill outstanding
@@ -553,22 +643,27 @@
   task automatic case_5();
     logic [31:0] address;
     code_t flips;
+    int word;
+    int n;
 
     note("TEST second review case 5: the neighbour of an updated entry with one and two bit errors, forwarded at gaps 1 to 3");
+    n = 0;
     for (int bits = 1; bits <= 2; bits++)
       for (int gap = 1; gap <= 3; gap++)
         for (int neighbour = 0; neighbour < 2; neighbour++) begin
-          address = fresh_address(1, 50 + gap, 0);
+          address = fresh_address(n % 4, 50 + gap, 0);
+          word = random.range(0, 7);
+          n++;
           flips = bits == 1 ? (32'd1 << random.range(0, 31)) : (32'd1 << random.range(0, 25)) | (32'd1 << random.range(26, 31));
-          memory.inject(line_of(address), 4 + neighbour, flips);
-          void'(lookup(address | 32'd9));
-          drain();
-          void'(update(address | 32'(4 + (neighbour ^ 1))));
-          void'(lookup(address | 32'(4 + neighbour), gap));
-          void'(lookup(address | 32'(4 + neighbour), 1));
-          drain();
-          void'(lookup(address | 32'(4 + neighbour)));
-          drain();
+          memory.inject(line_of(address), 2 * word + neighbour, flips);
+          void'(lookup(address | 32'(2 * ((word + 1) % 8))));
+          drain(20000, 4);
+          void'(update(address | 32'(2 * word + (neighbour ^ 1))));
+          void'(lookup(address | 32'(2 * word + neighbour), gap));
+          void'(lookup(address | 32'(2 * word + neighbour), 1));
+          drain(20000, 4);
+          void'(lookup(address | 32'(2 * word + neighbour)));
+          drain(20000, 4);
         end
   endtask
 
@@ -595,6 +690,213 @@
       void'(lookup(address | 32'd1));
       drain();
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Victim choice, check code and flow
+  // ---------------------------------------------------------------------------
+
+  // Way of the tree's victim after every way was touched in the given order. The root points
+  // away from the last way touched, and each pair points away from its last way touched.
+  function automatic int tree_victim(int order[4]);
+    int last;
+    int position[4];
+
+    for (int i = 0; i < 4; i++)
+      position[order[i]] = i;
+    last = order[3];
+    if (last >= 2)
+      return position[0] < position[1] ? 0 : 1;
+    return position[2] < position[3] ? 2 : 3;
+  endfunction
+
+  // Needs an empty cache: lines fill ways 0 to 3 of each set in the order of their misses
+  task automatic victim_choice();
+    logic [31:0] lines[$];
+    logic [31:0] address;
+    int order[4];
+    int expected[int];
+    int swap;
+    int k;
+    int set_index;
+    int found;
+
+    note("TEST victim choice: first invalid way, then the tree's least recently used way, in every set");
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 64; set++)
+        for (int w = 0; w < 4; w++) begin
+          lines.push_back(fresh_address(b, set, w));
+          void'(update(lines[lines.size() - 1]));
+        end
+    drain(40000);
+
+    // Touch the four ways of each set in a random order
+    for (int n = 0; n < 256; n++) begin
+      for (int i = 0; i < 4; i++)
+        order[i] = i;
+      for (int i = 3; i > 0; i--) begin
+        k = random.range(0, i);
+        swap = order[i];
+        order[i] = order[k];
+        order[k] = swap;
+      end
+      for (int i = 0; i < 4; i++)
+        void'(lookup(lines[4 * n + order[i]] | 32'd9));
+      expected[n] = 4 * n + tree_victim(order);
+    end
+    drain(40000);
+
+    // One miss in each set; its dirty victim shows in the write command
+    memory.written_lines.delete();
+    for (int n = 0; n < 256; n++) begin
+      address = fresh_address(n / 64, n % 64);
+      void'(lookup(address));
+    end
+    drain(40000);
+    for (int n = 0; n < 256; n++) begin
+      found = 0;
+      foreach (memory.written_lines[i])
+        if (memory.written_lines[i] == line_of(lines[expected[n]]))
+          found++;
+      if (found != 1)
+        fail($sformatf("victim choice: bank %0d set %0d did not evict its least recently used line %h (written %0d times)",
+                       n / 64, n % 64, line_of(lines[expected[n]]), found));
+    end
+    expect_equal("victim writes after one miss in every set", memory.written_lines.size(), 256);
+  endtask
+
+  // Single errors in every bit of entries of both parities, in every bank
+  task automatic error_sweep();
+    logic [31:0] address;
+    logic [31:0] doubles[$];
+
+    note("TEST error sweep: single errors in every code word bit of even and odd entries, in every bank");
+    for (int b = 0; b < 4; b++)
+      for (int parity = 0; parity < 2; parity++)
+        for (int group = 0; group < 4; group++) begin
+          address = fresh_address(b, 16 + 2 * group + parity);
+          for (int k = 0; k < 8; k++)
+            memory.inject(line_of(address), 2 * k + parity, 32'd1 << (8 * group + k));
+          for (int e = 0; e < 16; e++)
+            void'(lookup({line_of(address), 4'(e)}));
+          for (int k = 0; k < 8; k++)
+            void'(update({line_of(address), 4'(2 * k + 1 - parity)}));
+          for (int e = 0; e < 16; e++)
+            void'(lookup({line_of(address), 4'(e)}));
+        end
+    drain();
+
+    note("TEST error sweep: double errors kept by updates of the neighbour, in every bank");
+    for (int b = 0; b < 4; b++) begin
+      address = fresh_address(b, 26);
+      doubles.push_back(address);
+      for (int e = 0; e < 16; e++)
+        memory.inject(line_of(address), e, (32'd1 << random.range(0, 15)) | (32'd1 << random.range(16, 31)));
+      for (int e = 0; e < 16; e++)
+        void'(lookup({line_of(address), 4'(e)}));
+      for (int k = 0; k < 8; k++)
+        void'(update({line_of(address), 4'(2 * k + random.range(0, 1))}));
+    end
+    drain();
+    read_back(doubles);
+  endtask
+
+  // Lines evicted dirty and looked up again while their victims wait for command credits
+  task automatic refetch_queued_victims();
+    logic [31:0] dirty[$];
+    logic [31:0] misses[$];
+    int reads_before;
+    longint start;
+
+    note("TEST fetch of lines queued as victims, with command credits given one at a time");
+    set_memory(10, 20, 1, 4);
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 4; i++) begin
+        dirty.push_back(fresh_address(b, 60, i));
+        void'(update(dirty[dirty.size() - 1]));
+      end
+    drain();
+    memory.withhold = 1'b1;
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 4; i++) begin
+        misses.push_back(fresh_address(b, 60, i));
+        void'(lookup(misses[misses.size() - 1]));
+      end
+    step(30);
+    foreach (dirty[i])
+      void'(lookup(dirty[i] | 32'd1));
+    start = cycle;
+    while (outstanding_count > 0 || offers.size() > 0 || presenting) begin
+      if (memory.block_credits == 0 && memory.credit_due.size() == 0 && random.chance(20))
+        memory.give_credit(cycle + 1);
+      step();
+      if (cycle - start > 20000) begin
+        fail("fetch of queued victims: requests still waiting");
+        break;
+      end
+    end
+    memory.release_credits(cycle);
+    drain();
+    read_back(dirty);
+  endtask
+
+  // Hits in every cycle never fill a bank's queue
+  task automatic hit_stream();
+    longint stalled_start;
+    line_t line;
+
+    note("TEST hit stream: lookups in every cycle to one bank and then to all banks, trk_req_ready never falls");
+    for (int b = 0; b <= 4; b++) begin
+      drain(20000, 10);
+      for (int i = 0; i < 300; i++) begin
+        line = working[random.range(0, working.size() - 1)];
+        if (b < 4)
+          line[1:0] = 2'(b);
+        void'(lookup({line, 4'(random.range(0, 15))}));
+      end
+      step(2);
+      stalled_start = stalled_cycles;
+      while (offers.size() > 0)
+        step();
+      if (stalled_cycles != stalled_start)
+        fail($sformatf("hit stream to %s: trk_req_ready low in %0d cycles", b < 4 ? $sformatf("bank %0d", b) : "all banks",
+                       stalled_cycles - stalled_start));
+    end
+    drain();
+  endtask
+
+  // Back-to-back accesses to the node among heavy traffic for other nodes
+  task automatic ring_stress();
+    int tickets[$];
+    int status;
+    logic [31:0] value;
+    logic [7:0] register;
+
+    note("TEST ring stress: accesses to the node back to back among packets for other nodes");
+    ring_background_percent = 60;
+    ring_ready_percent = 50;
+    for (int i = 0; i < 120; i++) begin
+      case (random.range(0, 5))
+        0: register = REG_ID;
+        1: register = REG_SCRATCH;
+        2: register = REG_CONTROL;
+        3: register = REG_RESPONSES;
+        4: register = REG_FETCHED;
+        default: register = 8'(4 * random.range(7, 63));
+      endcase
+      if (register == REG_SCRATCH && random.chance(50))
+        tickets.push_back(ring_send(1'b1, register, random.next()));
+      else if (register == REG_CONTROL && random.chance(30))
+        tickets.push_back(ring_send(1'b1, register, 32'd1));
+      else
+        tickets.push_back(ring_send(1'b0, register, '0));
+      if (random.chance(30))
+        step(random.range(1, 40));
+    end
+    foreach (tickets[i])
+      ring_wait(tickets[i], status, value);
+    ring_background_percent = 5;
+    ring_ready_percent = 80;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -803,6 +1105,7 @@
     drain();
 
     finding_7();
+    ring_write_reset_sweep();
     run_traffic(TRAFFIC_WORKLOAD, 300);
   endtask
 
@@ -815,6 +1118,7 @@
     set_memory(20, 50, 2, 8);
     build_working_set(32);
     preload(working);
+    ring_stress();
     ring_background_percent = 30;
     ring_write(REG_SCRATCH, 32'h2468_ace0);
     traffic = TRAFFIC_WORKLOAD;
@@ -864,14 +1168,22 @@
     build_working_set(32);
     preload(working);
 
+    hit_stream();
+
     note("TEST response hold-off of 50 cycles in mid-traffic");
     traffic = TRAFFIC_WORKLOAD;
     step(300);
-    ready_fell = 1'b0;
     holdoff_until = cycle + 50;
-    step(50);
+    step(350);
+
+    // The banks' response credits, request buffers and the top's queues hold
+    // fewer than 150 requests, so a longer hold-off must stop the channel
+    note("TEST response hold-off of 150 cycles in mid-traffic");
+    ready_fell = 1'b0;
+    holdoff_until = cycle + 150;
+    step(150);
     if (!ready_fell)
-      fail("trk_req_ready stayed high through a 50-cycle response hold-off");
+      fail("trk_req_ready stayed high through a 150-cycle response hold-off");
     step(300);
     drain();
 
@@ -901,6 +1213,7 @@
     read_back(lines);
 
     case_4(3);
+    refetch_queued_victims();
     slot_sharing();
 
     note("TEST slow credits and memory under traffic");
@@ -953,6 +1266,8 @@
     drain();
     read_back_line(address);
 
+    error_sweep();
+
     note("TEST counters: read and clear");
     ring_read(REG_CORRECTED, value);
     ring_read(REG_UNCORRECTABLE, value);
@@ -997,6 +1312,9 @@
   endtask
 
   task automatic test_review();
+    victim_choice();
+    core_reset_pulse(10);
+    step(20);
     finding_3();
     finding_1();
     finding_2();
