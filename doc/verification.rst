@@ -32,7 +32,10 @@ known when its request is accepted. An update writes its entry with the
 reserved bits zero. It rewrites the neighbouring entry of its 64-bit word
 (2m+1 for 2m, and 2m for 2m+1) corrected when that entry has a correctable
 error, and leaves an uncorrectable neighbour as it was. A lookup changes
-nothing. After a core reset every line holds what memory holds.
+nothing. After a core reset every line holds what memory holds. Where a test
+has injected a two-bit tag fault, the next lookup or update of the line
+expects status 2 with entry zero, changes nothing, and the line again holds
+what memory holds.
 
 The check code is built from its definition in Etesian-DIR interface, Check
 code: the weight-3 columns, then the weight-5 columns. Every run compares the
@@ -59,36 +62,48 @@ Checks
 
 These checks run in every cycle of every run.
 
-==============================  ===============================================================
-Item                            Fails when
-==============================  ===============================================================
-Response                        Its id has no outstanding lookup or update, it overtakes an
-                                earlier request to its line, or its op, status, entry, bank,
-                                index or reserved bits differ from the model
-Fetched flag                    It is 1 and no read of the line was sent since the last
-                                response of the line with the flag 0, or it is 0 and the line
-                                was not read from memory since the core reset
-Channel rules                   ``trk_rsp_valid`` or ``ring_out_valid`` falls, or the data
-                                change, before the transfer
-Unanswered request              A lookup or update waits 20,000 cycles
-Memory command                  It is sent without a credit, reuses a slot whose read or write
-                                beats are outstanding, or fetches a line whose read is
-                                outstanding
-Write beat                      No write command waits for it
-Victim write and fetch          The data break the bound of the reference model above
-Ring packet                     A packet for another node or a response changes on its way, or
-                                packets leave out of order
-Ring response                   Its status or read data differ from the register model
-                                (counters within the counts at the request and at the answer)
-Core reset                      ``trk_req_ready``, ``trk_rsp_valid``, ``mem_cmd_valid`` or
-                                ``mem_wr_valid`` is high from the second falling edge after the
-                                reset is asserted, or ``trk_req_ready`` is high within five
-                                cycles of the release
-Ring reset                      ``ring_in_ready`` or ``ring_out_valid`` is high from the second
-                                ring cycle of the reset
-Unknown value                   A valid, ready or credit output is unknown after the reset has
-                                acted, or the data of a transfer hold an unknown bit
-==============================  ===============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Fails when
+   * - Response
+     - Its id has no outstanding lookup or update, it overtakes an earlier request
+       to its line, or its op, status, entry, bank, index or reserved bits differ
+       from the model
+   * - Fetched flag
+     - It is 1 and no read of the line was sent since the last response of the
+       line with the flag 0, or it is 0 and the line was not read from memory
+       since the core reset
+   * - Channel rules
+     - ``trk_rsp_valid`` or ``ring_out_valid`` falls, or the data change, before
+       the transfer
+   * - Unanswered request
+     - A lookup or update waits 20,000 cycles
+   * - Memory command
+     - It is sent without a credit, reuses a slot whose read or write beats are
+       outstanding, or fetches a line whose read is outstanding
+   * - Write beat
+     - No write command waits for it
+   * - Victim write and fetch
+     - The data break the bound of the reference model above
+   * - Ring packet
+     - A packet for another node or a response changes on its way, or packets
+       leave out of order
+   * - Ring response
+     - Its status or read data differ from the register model (counters within the
+       counts at the request and at the answer)
+   * - Core reset
+     - ``trk_req_ready``, ``trk_rsp_valid``, ``mem_cmd_valid`` or ``mem_wr_valid``
+       is high from the second falling edge after the reset is asserted, or
+       ``trk_req_ready`` is high within five cycles of the release
+   * - Ring reset
+     - ``ring_in_ready`` or ``ring_out_valid`` is high from the second ring cycle
+       of the reset
+   * - Unknown value
+     - A valid, ready or credit output is unknown after the reset has acted, or
+       the data of a transfer hold an unknown bit
 
 At the end of every run the bench waits until the block is idle, reads every
 register and compares the counters exactly.
@@ -101,78 +116,146 @@ Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
 review findings and the second review's cases are those of Etesian-DIR design
 review.
 
-================  ======================================================================  =====================================
-Run               What it does                                                            Covers
-================  ======================================================================  =====================================
-workload          384 working lines, then a request offered in every cycle: lookups and  Throughput, power activity,
-                  updates, bursts of updates to one 64-bit word, hints on a stream of     ``FIGURE accepted_per_kcycle``
-                  new lines, misses that evict dirty lines, a few reserved ops. The
-                  figure is measured over 3,000 cycles
-latency           64 isolated hits (lookups and updates, every bank, some after 400      Hit latency of 9,
-                  idle cycles), each checked for fetched 0 and ``trk_rsp_valid`` in      ``FIGURE hit_latency_cycles``
-                  cycle 9
-idle              Traffic, 2,000 cycles without requests, traffic. Any memory command or  Idle power window, ``FIGURE
-                  response in the window fails                                            idle_start_ns`` and ``idle_end_ns``
-core_reset        A ring write taken as the core reset is asserted in mid-traffic, ring   Reset of the core domain alone,
-                  accesses during the reset (status 1), junk read beats, a lookup in the  access in the first cycle after it,
-                  first cycle of ``trk_req_ready``, a two-cycle reset pulse, and          finding 7, finding 12
-                  finding 7
-ring_reset        A ring reset in mid-traffic with ring reads in flight, a ring read      Reset of the ring domain alone
-                  presented through the reset and taken in its first ready cycle
-backpressure      A 50-cycle response hold-off in mid-traffic, 20 misses to one bank     Response back-pressure, full miss
-                  with 300-cycle memory, six lines in one set, second review case 4,     table, every way reserved, line-buffer
-                  eight 1,500-cycle fills of one bank beside fills of another, slow      slots, command credits exhausted,
-                  credits, and 1,000 rounds of burst, hold-off and idle                   finding 8, case 4
-ecc               One and two bit errors in entries and check bits of a line, updates     Correctable and uncorrectable entry
-                  of their neighbours, eviction and fetch, counters read and cleared,     and tag errors, cases 5 and 6
-                  tag fault injection of one and two bits, cases 5 and 6
-review            Findings 1 to 8 and 12, cases 1 to 6, hint rules and register rules     Design review, same entry, same word,
-                                                                                          same line, hints, registers
-collide           Random traffic on eleven lines in four sets with random gaps, ready,    Every outcome where requests meet,
-                  hold-offs, memory latency and credit withholding (``+seed`` 1 to 3)     at random
-================  ======================================================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
 
-The directed cases of the review run, in order:
+   * - Run
+     - What it does
+     - Covers
+   * - workload
+     - 384 working lines, then a request offered in every cycle: lookups and
+       updates, bursts of updates to one 64-bit word, hints on a stream of new
+       lines, misses that evict dirty lines, a few reserved ops. The figure is
+       measured over 3,000 cycles
+     - Throughput, power activity, ``FIGURE accepted_per_kcycle``
+   * - latency
+     - 64 isolated hits (lookups and updates, every bank, some after 400 idle
+       cycles), each checked for fetched 0 and ``trk_rsp_valid`` in cycle 9
+     - Hit latency of 9, ``FIGURE hit_latency_cycles``
+   * - idle
+     - Traffic, 2,000 cycles without requests, traffic. Any memory command or
+       response in the window fails
+     - Idle power window, ``FIGURE idle_start_ns`` and ``idle_end_ns``
+   * - core_reset
+     - A ring write taken as the core reset is asserted in mid-traffic, ring
+       accesses during the reset (status 1), junk read beats, a lookup in the
+       first cycle of ``trk_req_ready``, a two-cycle reset pulse, finding 7, and
+       ring writes taken 1 to 26 ns before core resets of 2, 8 and 30 cycles
+       (status 1, never performed)
+     - Reset of the core domain alone, access in the first cycle after it, finding
+       7, finding 12
+   * - ring_reset
+     - Node accesses back to back among heavy ring traffic, a ring reset in
+       mid-traffic with ring reads in flight, a ring read presented through the
+       reset and taken in its first ready cycle, then hits until the counters pass
+       65,536
+     - Reset of the ring domain alone, ring order, counter carries
+   * - backpressure
+     - Lookups in every cycle to one bank and to all banks with
+       ``trk_req_ready`` never low, response hold-offs of 50 and 150 cycles in
+       mid-traffic (``trk_req_ready`` must fall in the second), 20 misses to one bank with 300-cycle memory, six lines in
+       one set, second review case 4, lines evicted dirty and looked up again
+       while command credits come one at a time, eight 1,500-cycle fills of one
+       bank beside fills of another, slow credits, and 1,000 rounds of burst,
+       hold-off and idle
+     - Request rate, response back-pressure, full miss table, every way
+       reserved, fetch of a line queued as victim, line-buffer slots, command
+       credits exhausted, finding 8, case 4
+   * - ecc
+     - One and two bit errors in entries and check bits of a line, updates of
+       their neighbours, eviction and fetch, a single error in every bit of even
+       and odd entries of every bank, counters read and cleared, tag fault
+       injection of one and two bits (also under a chain of lookups), cases 5 and
+       6
+     - Correctable and uncorrectable entry and tag errors, cases 5 and 6
+   * - review
+     - Victim choice in every set, findings 1 to 8 and 12, cases 1 to 6, hint
+       rules and register rules
+     - Design review, victim choice, same entry, same word, same line, hints,
+       registers
+   * - collide
+     - Random traffic on eleven lines in four sets, a fifth of their entries
+       starting with bit errors, with random gaps, ready, hold-offs, memory
+       latency and credit withholding (``+seed`` 1 to 3)
+     - Every outcome where requests meet, at random
 
-=============  =====================================================================================
-Item           Test
-=============  =====================================================================================
-Finding 1      Update of entry 2m followed by an update or lookup of 2m or 2m+1 at gaps of 1, 2 and
-               3 cycles, idle or filled with requests to another bank, then read back
-Finding 2      Lookup then lookup, hint then lookup and update then update to one absent line at
-               gaps of 1 to 3, with exactly one memory read; eight requests on one fetch, the first
-               four answered with fetched 1
-Finding 3      Two and then five updates of new lines of one set within the fill latency, first in
-               the run, then read back
-Finding 4      17 misses to one bank and five to one set with 200 to 300-cycle memory, behind them
-               hits of every bank
-Finding 5      Updates to two words of one data macro, 20 lookups of that macro, read back, then a
-               50-cycle hold-off under 60 lookups
-Finding 6      An updated line of a full set evicted by four misses starting 1 to 9 cycles later,
-               with and without lookups of its macro in every cycle, then the line looked up again
-Finding 7      A line updated in a bank that then idles 400 cycles, a 20-cycle core reset, the line
-               looked up in the first cycle after release (fetched 1, data from memory)
-Finding 8      100 rounds of burst, hold-off and idle (1,000 in the backpressure run)
-Finding 12     A ring write taken as the core reset is asserted (status 1, not performed), and a
-               fill with a one-bit tag error followed by ordinary hits
-Case 1         Update A, update B of the same macro, a request to another macro, then a lookup or
-               an update of the other entry of A, at gaps 1 to 3
-Case 2         A full set of clean lines, four misses that take every way, and updates of the clean
-               lines during the fetches, looked up again afterwards
-Case 3         A miss that evicts a dirty line, followed 1 to 4 cycles later by lookups of every line
-               of the set
-Case 4         Nine sets of dirty lines; the block spends its command credits on reads of another
-               bank, eight dirty misses get one credit at a time until every fetch is out, the fills
-               return, a ninth dirty miss follows and the credits come back 300 cycles later
-Case 5         A one or two bit error in entry 4 or 5 of a word, an update of the other entry, and a
-               lookup of the erroneous one 1 to 3 cycles later
-Case 6         A fill with a two-bit tag error by a hint, then a lookup or an update of the line
-               (status 2, entry zero, line dropped) and a lookup that fetches it again
-Hints          A reserved op and a hint with hints disabled fetch nothing; three hints and a late
-               hint to one line fetch it once
-Registers      ID after a write, unlisted and unaligned addresses (status 2, data zero), writes to
-               counters, clearing CORRECTED and UNCORRECTABLE, SCRATCH and CONTROL
-=============  =====================================================================================
+The directed cases of the review run, in order. Cases that involve the bank
+run in every bank, because a fault can sit in one copy only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Test
+   * - Victim choice
+     - Right after reset, four dirty lines in every set of every bank, their ways
+       looked up in a random order, and one miss in each set. The dirty victim
+       written to memory must be the way that the 3-bit tree gives (the root
+       points away from the last way looked up, each pair away from its own last
+       way)
+   * - Finding 1
+     - Update of entry 2m followed by an update or lookup of 2m or 2m+1 at gaps of
+       1, 2 and 3 cycles, idle or filled with requests to another bank, then read
+       back
+   * - Finding 2
+     - Lookup then lookup, hint then lookup and update then update to one absent
+       line at gaps of 1 to 3, with exactly one memory read. Chains of four
+       requests on every miss entry, twice, all answered with fetched 1. A
+       later request to the line of each of the first seven miss entries, which
+       finds the line through the miss table alone. Eight requests on one
+       fetch, the first four answered with fetched 1
+   * - Finding 3
+     - Two and then five updates of new lines of one set within the fill latency,
+       first in the run, then read back
+   * - Finding 4
+     - 17 misses to one bank and five to one set with 200 to 300-cycle memory,
+       behind them hits of every bank
+   * - Finding 5
+     - Updates to two words of one data macro, 20 lookups of that macro, read
+       back, then a 50-cycle hold-off under 60 lookups
+   * - Finding 6
+     - An updated line of a full set evicted by four misses starting 1 to 9 cycles
+       later, with and without lookups of its macro in every cycle, then the line
+       looked up again
+   * - Finding 7
+     - A line updated in a bank that then idles 400 cycles, a 20-cycle core reset,
+       the line looked up in the first cycle after release (fetched 1, data from
+       memory)
+   * - Finding 8
+     - 100 rounds of burst, hold-off and idle (1,000 in the backpressure run)
+   * - Finding 12
+     - A ring write taken as the core reset is asserted (status 1, not performed),
+       and a fill with a one-bit tag error followed by ordinary hits
+   * - Case 1
+     - Update A, update B of the same macro, a request to another macro, then a
+       lookup or an update of the other entry of A, at gaps 1 to 3
+   * - Case 2
+     - A full set of clean lines, four misses that take every way, and updates of
+       the clean lines during the fetches, looked up again afterwards
+   * - Case 3
+     - A miss that evicts a dirty line, followed 1 to 4 cycles later by lookups of
+       every line of the set
+   * - Case 4
+     - Nine sets of dirty lines; the block spends its command credits on reads of
+       another bank, eight dirty misses get one credit at a time until every fetch
+       is out, the fills return, a ninth dirty miss follows and the credits come
+       back 300 cycles later
+   * - Case 5
+     - A one or two bit error in entry 4 or 5 of a word, an update of the other
+       entry, and a lookup of the erroneous one 1 to 3 cycles later
+   * - Case 6
+     - A fill with a two-bit tag error by a hint, then a lookup or an update of
+       the line (status 2, entry zero, line dropped) and a lookup that fetches it
+       again
+   * - Hints
+     - A reserved op and a hint with hints disabled fetch nothing; three hints and
+       a late hint to one line fetch it once
+   * - Registers
+     - ID after a write, unlisted and unaligned addresses (status 2, data zero),
+       writes to counters, clearing CORRECTED and UNCORRECTABLE, SCRATCH and
+       CONTROL
 
 Running the bench
 -----------------
@@ -180,7 +263,7 @@ Running the bench
 ``make sim`` runs every entry of ``designs/dir_top.json`` in the four-state
 simulator, with memories and registers started at random values, and
 ``make sim-NAME`` runs the entries of one test (``make sim-collide`` runs all
-three seeds). ``make sim-verilator`` builds the bench two-state as sign-off
+three seeds). ``make sim-twostate`` builds the bench two-state as sign-off
 does and runs every entry. Logs go to ``build/sim``. The commands themselves
 are in ``tools/sim.mk``. ``+trace`` prints every transfer.
 
@@ -201,7 +284,13 @@ What is not checked
   and beyond the eight fill credits.
 * Case 4 reaches its state only if the top sends fetches ahead of queued
   victims. The run prints how many of the eight victims were still held when
-  the ninth miss came.
+  the ninth miss came. The top takes fetches and victims in turn, so only one
+  is held, and a bank's retry on a returning victim credit is exercised by
+  back-to-back dirty misses instead (a bank holds one victim credit).
+* A request that finds its line pending through the miss table alone is
+  checked for miss entries 0 to 6 only. Seven waiting misses leave a bank one
+  response credit, so a later request cannot reach a line in entry 7 or above
+  before its fill.
 * A dirty line dropped for an uncorrectable tag cannot be made, because
   fault injection corrupts a tag only at a fill. The dropped lines are clean.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held off

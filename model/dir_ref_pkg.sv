@@ -421,10 +421,12 @@ package dir_ref_pkg;
     int latency_max;
     int slow_bank;
     int slow_latency;
+    int line_latency[line_t];
     int read_commands;
     int write_commands;
     int reads_of[line_t];
     int writes_of[line_t];
+    line_t written_lines[$];
     string errors[$];
 
     function new(longint seed);
@@ -476,7 +478,11 @@ package dir_ref_pkg;
       end
     endfunction
 
+    // One withheld credit goes back now
     function void give_credit(longint now);
+      if (owed == 0)
+        return;
+      owed--;
       credit_due.push_back(now);
     endfunction
 
@@ -505,6 +511,10 @@ package dir_ref_pkg;
         r.due[first] = r.issue + latency_min;
       if (int'(r.line[1:0]) == slow_bank) begin
         r.due[first] = r.issue + slow_latency;
+        r.due[1 - first] = r.due[first] + 1;
+      end
+      if (line_latency.exists(r.line)) begin
+        r.due[first] = r.issue + line_latency[r.line];
         r.due[1 - first] = r.due[first] + 1;
       end
     endfunction
@@ -540,6 +550,7 @@ package dir_ref_pkg;
         write_number++;
         writes.push_back(w);
         write_commands++;
+        written_lines.push_back(line);
         if (!writes_of.exists(line))
           writes_of[line] = 0;
         writes_of[line]++;
@@ -601,6 +612,8 @@ package dir_ref_pkg;
           credit_due.delete(i);
           credit = 1'b1;
           block_credits++;
+          if (block_credits > MEM_CREDITS)
+            errors.push_back("controller model returned more credits than commands");
           break;
         end
 

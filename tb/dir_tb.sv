@@ -8,7 +8,7 @@ module dir_tb;
   localparam logic [31:0] ID_VALUE = 32'h4544_4952;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RESET_SETTLE_NS = 80.0;
-  localparam real WATCHDOG_NS = 2_000_000.0;
+  localparam real WATCHDOG_NS = 500_000.0;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h04;
@@ -586,14 +586,14 @@ module dir_tb;
   endfunction
 
   // Wait until every request is answered and the memory channel has settled
-  task automatic drain(int limit = 20000);
+  task automatic drain(int limit = 20000, int settle = 60);
     longint start;
     int calm;
 
     traffic = TRAFFIC_NONE;
     start = cycle;
     calm = 0;
-    while (calm < 60) begin
+    while (calm < settle) begin
       step();
       calm = core_idle() ? calm + 1 : 0;
       if (cycle - start > limit) begin
@@ -718,8 +718,10 @@ module dir_tb;
   endfunction
 
   // A ring write taken by the node is followed at once by a core reset
+  real reset_offset_ns;
+
   always @(core_reset_event) begin
-    #(RING_PERIOD_NS / 2.0 + 1.0);
+    #(RING_PERIOD_NS / 2.0 + reset_offset_ns);
     assert_core_reset();
   end
 
@@ -1191,6 +1193,7 @@ module dir_tb;
     ring_ticket_next = 0;
     control_value = 32'd1;
     scratch_value = 32'd0;
+    reset_offset_ns = 1.0;
     for (int i = 0; i < 2; i++) begin
       clear_low[i] = 0;
       clear_high[i] = 0;
