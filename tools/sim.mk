@@ -11,7 +11,7 @@ SIM_INIT ?= random:$(SIM_SEED)
 POPPY ?= poppy
 VERILATOR ?= verilator
 
-.PHONY: sim sim-verilator sim-%
+.PHONY: sim sim-twostate sim-%
 
 # File list and runs, both read from the design's description
 $(SIM_BUILD)/dir_tb.f: $(SIM_DESIGN)
@@ -56,7 +56,7 @@ $(SIM_BUILD)/verilator/dir_tb: $(SIM_BUILD)/dir_tb.f $(SIM_BUILD)/cells/ICGx1_AS
 	  --top-module dir_tb -Mdir $(SIM_BUILD)/verilator -o dir_tb \
 	  $(SIM_BUILD)/cells/ICGx1_ASAP7_75t_R.sv -f $(SIM_BUILD)/dir_tb.f
 
-sim-verilator: $(SIM_BUILD)/verilator/dir_tb $(SIM_BUILD)/runs.txt
+sim-twostate: $(SIM_BUILD)/verilator/dir_tb $(SIM_BUILD)/runs.txt
 	@status=0; while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  $(SIM_BUILD)/verilator/dir_tb $$args +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/verilator/$$name.log 2>&1; \
