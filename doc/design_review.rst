@@ -12,9 +12,10 @@ the top-level testbench, ``make model`` runs the protocol models, and the
 flow runs are named where a finding is physical. In the status column,
 "passed" means that every testbench run named in the row passed in the
 bench check of the top's sign-off configuration, which ran all eleven runs
-in the simulator on the RTL of commit d65fd13. The protocol models, the
-idle-power run and the flow runs named here have not been run yet, and are
-marked planned.
+in the simulator on the RTL of commit 4664a81, or, for finding 10, in the
+top's global route after placement on the second bank abstract. The
+protocol models, the idle-power run and the floorplan check have not been
+run yet, and are marked planned.
 
 First review
 ------------
@@ -82,7 +83,8 @@ First review
      - A scoreboard at the bank input holds a request where the buffer must
        drain first, and every request reserves a response credit there.
      - ``+test=review`` (that sequence, 20 lookups, read-back),
-       ``+test=backpressure`` (50-cycle response hold-off in mid-traffic)
+       ``+test=backpressure`` (response hold-offs of 50 and 150 cycles in
+       mid-traffic)
      - passed
    * - 6
      - An update to dirty line V waited in a write buffer while reads kept it
@@ -123,8 +125,8 @@ First review
        how the banks were counted.
      - high
      - Size the bank from its synthesized area at 54%, and report the top's
-       own and the whole die's utilization beside the bank's. The first
-       synthesis led to banks of 162.4 x 116.6 um.
+       own and the whole die's utilization beside the bank's. The routed
+       bank is 140.4 x 133.9 um at 53.9%, shaped for its band's routing.
      - Flow runs of the bank and the top to global placement with the
        floorplan check, and the die-area goal at RTL freeze
      - planned
@@ -138,7 +140,8 @@ First review
        which the bank's first placement made necessary.
      - Top global route run, recording overflow and M6 use over ``u_bank1``
        and ``u_bank3``
-     - planned
+     - passed: 42.4% and 32.8% of M6 used over ``u_bank1`` and
+       ``u_bank3``, no shortfall (global route of the placed top)
    * - 11
      - About 5,000 capture flops at the bank and top boundaries stayed
        clocked while idle, which put idle power at 15 to 16% of full load.
@@ -218,7 +221,8 @@ the plan, and each is fixed in the specification.
      - Parked requests are also retried when a fill or victim credit
        returns, a miss entry frees or a victim leaves the bank.
      - ``+test=review`` and ``+test=backpressure`` (command credits withheld
-       while fills return), ``make model``
+       while fills return, which with one victim credit per bank holds one
+       victim rather than eight), ``make model``
      - testbench passed, model planned
    * - 5
      - An update of entry 0 checks only entry 0, so B4 carries a flipped bit

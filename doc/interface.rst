@@ -63,7 +63,7 @@ Request format
 =======  ========  ==============================================================
 Bits     Field     Meaning
 =======  ========  ==============================================================
-63:62    op        0 lookup, 1 update, 2 hint, 3 reserved (treated as a hint)
+63:62    op        0 lookup, 1 update, 2 hint, 3 reserved (dropped, no response)
 61:54    id        returned in the response
 53:22    address   memory line address (32 bits)
 21:0     new       for an update: state (21:20), presence (19:4), owner (3:0)
@@ -150,7 +150,9 @@ Bits     Field     Meaning
 
 A request whose node is this block's is answered: the node performs the access
 and sends the response packet downstream in its place. Every other packet,
-responses included, is passed downstream unchanged, in order.
+responses included, is passed downstream unchanged, in order. The response
+to a write carries the write data, and a refused access (status 1 or 2)
+carries data zero.
 
 Registers
 ---------
@@ -160,12 +162,12 @@ Address    Name             Access  Content
 =========  ===============  ======  ===============================================
 0x00       ID               RO      0x45444952
 0x04       CONTROL          RW      bit 0: hints enabled (reset 1); bits 2:1: tag
-                                    fault injection (0 none, 1 one bit, 2 two bits)
+                                    fault injection (0 none, 1 one bit, 2 or 3 two bits)
 0x08       SCRATCH          RW      32 bits, reset 0
 0x0C       RESPONSES        RO      responses sent, wraps at 2^32
 0x10       FETCHED          RO      responses with the fetched flag set
-0x14       CORRECTED        RW0C    responses with status corrected, cleared by a write
-0x18       UNCORRECTABLE    RW0C    responses with status uncorrectable, cleared by a write
+0x14       CORRECTED        RW      responses with status corrected, cleared by any write
+0x18       UNCORRECTABLE    RW      responses with status uncorrectable, cleared by any write
 =========  ===============  ======  ===============================================
 
 The registers are in the core domain and are reset by ``core_rst_n`` only. A
@@ -196,7 +198,8 @@ A lookup returns the entry. An update writes the new state, presence and owner
 (reserved bits zero) and returns the entry as it was before. A hint fetches its
 line when the line is neither present nor being fetched. A hint is dropped when
 its line is present or pending, when the bank's miss table is full or has no
-way left in the set, when a fill or victim credit is lacking, when hints are
+way left in the set, when a fill or victim credit is lacking, when its set
+holds a tag with an error (the tag is not rewritten for a hint), when hints are
 disabled in CONTROL, or when op is 3.
 
 Memory channel
@@ -234,7 +237,10 @@ are low and read beats are ignored. ``trk_req_ready`` rises no earlier than
 six cycles after ``core_rst_n`` rises, and a request accepted in its first
 cycle is served normally (a miss, since the cache is empty).
 
-A ``ring_rst_n`` reset resets the ring node alone. The core domain keeps
+A ``ring_rst_n`` reset resets the ring node alone. An access that the core
+side has already taken when the ring reset is asserted may still be performed,
+and its answer is lost; software must not reset the ring with an access of
+this node outstanding. The core domain keeps
 running, and its registers keep their values. While the ring domain is in reset
 ``ring_in_ready`` and ``ring_out_valid`` are low. A packet accepted in the first
 cycle in which ``ring_in_ready`` is high again is handled normally.
@@ -257,7 +263,9 @@ Same 64-bit word (entries 2m and  As for one entry. An update never changes its 
 Same line, one absent             Exactly one fetch. Later requests chain behind the first and
                                   are answered in acceptance order after the fill, with fetched 1.
 More than four requests chained   The fifth and later wait and are answered after the chained
-on one fetch                      four, in acceptance order.
+on one fetch                      four, in acceptance order, with fetched 0. A request that
+                                  waits for a response credit until after the fill also has
+                                  fetched 0.
 Same set, different lines         Independent. A line that is evicted is written back if dirty.
 Hint then request to the line     The request chains on the hint's fetch, with fetched 1.
 Full miss table                   The missing request and every younger request of that bank wait
@@ -288,8 +296,12 @@ Uncorrectable entry error         Status 2, entry as read. An update writes its 
 Correctable tag error             The tag is rewritten corrected and the request replays. The
                                   response is ordinary.
 Uncorrectable tag of a valid way  The way is invalidated and its line dropped, dirty or not. The
-                                  request is answered with status 2 and entry zero, and a hint is
-                                  dropped. Tags of invalid ways are not checked.
+                                  request is answered with status 2 and entry zero (an update is
+                                  not performed), and a hint is dropped. A request whose own line
+                                  is being fetched keeps its place in that line's chain instead.
+                                  If the replay of a chain finds such a tag, every chained request
+                                  may be answered with status 2, or normally after a new fetch;
+                                  the order is free. Tags of invalid ways are not checked.
 ================================  ===============================================================
 
 Ports of dir_bank
@@ -304,7 +316,7 @@ Port           Dir   Bits  Use
 =============  ====  ====  =================================================================
 core_clk       in    1     bank clock, gated by the bank at the root of its tree
 core_rst_n     in    1     synchronized core reset, active low, sampled on the clock
-wake           in    1     a request, fill or credit for this bank is on its way
+wake           in    1     high while a request, fill or credit for this bank is on its pins, and in reset
 req_valid      in    1     request from the top's queue for this bank
 req_data       in    62    op 61:60, id 59:52, tag 51:32, set 31:26, index 25:22, new 21:0
 req_credit     out   1     one request buffer entry freed (6 after reset)

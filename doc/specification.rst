@@ -284,8 +284,8 @@ victim read does the same, which saves the write of a dead word.
 Miss table
 ^^^^^^^^^^
 
-The miss table has ``MISS_ENTRIES`` entries (8 by default, 8 to 16
-accepted, 12 in the plan).
+The miss table has ``MISS_ENTRIES`` entries (12 by default, 8 to 16
+accepted).
 
 ================  ====  ===========================================================
 Field             Bits  Meaning
@@ -492,10 +492,12 @@ Sizes of the bank's tables
 =========================  =========  ==============================================
 Item                       Size       Reason
 =========================  =========  ==============================================
-miss entries               8 (8-16)   ``MISS_ENTRIES``
+miss entries               12 (8-16)  ``MISS_ENTRIES``
 chain per entry            4          interface, "More than four requests chained"
-request buffer             4          an entry frees as its request issues, which
-                                      covers the credit loop through the top
+request buffer             6          interface. Four entries covered the credit
+                                      loop through the top, but lost 2 cycles in
+                                      3,000 of the sustained workload while the
+                                      bank served victims, fills and replays.
 retry queue                3          requests between the issue and the decision
 write buffer               8 words    one per data macro, plus one displaced word
 response credits           8          interface
@@ -506,11 +508,12 @@ fill register              1          interface, two 256-bit halves
 victim register            1          two 256-bit halves, one per beat
 =========================  =========  ==============================================
 
-At the default of 8 entries the bank synthesizes to about 22,000 cells and
-5,350 flops, the size nearest the planned 24,000 cells. Of the flops the miss
-table holds 1,600, the write buffer 690, the fill and victim registers 1,060,
-and the valid, dirty and LRU bits 700. Each further entry adds about 200
-flops and 750 cells, most of them in its four chained requests.
+At the default of 12 entries the bank synthesizes to about 25,400 cells and
+6,280 flops, against the planned 24,000 cells, and 8 entries give about
+23,000 cells. Of the flops the miss table holds 2,400, the write buffer 690,
+the fill and victim registers 1,060, the valid, dirty and LRU bits 700, and
+the request buffer 370. Each entry adds or saves about 200 flops and 600
+cells, most of them in its four chained requests.
 
 Top
 ---
@@ -524,10 +527,11 @@ to the banks. The register ring node and the register file sit in the
 south-west corner. Everything except the ring node runs on ``core_clk``.
 
 The top talks to a bank only through flops on both sides, so every transfer
-between them uses credits rather than a ready signal. The top holds four
-request credits per bank, each bank holds eight response credits and eight
-fill credits, and each bank starts with one victim credit. The figures below
-assume the interface's widths and ``MEM_CREDITS`` of 8.
+between them uses credits rather than a ready signal. The top holds six
+request credits per bank, one for each place in the bank's request buffer,
+each bank holds eight response credits and eight fill credits, and each bank
+starts with one victim credit. The figures below assume the interface's widths
+and ``MEM_CREDITS`` of 8.
 
 Steering and per-bank queues
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -551,11 +555,32 @@ its credits promptly can take a request in every cycle. One busy bank never
 holds requests for the others.
 
 ``trk_req_ready`` is a flop. It is high in the next cycle only if every queue
-could take two more requests: the one in T0 now and one more accepted in the
-same cycle. It uses each queue's fill level at the end of the cycle, before
-any pop, which keeps the input port and the credit check off its path. With
-addresses spread over the banks the queues stay nearly empty, and the
-sustained workload is accepted at one request per cycle.
+can take one more request, of any bank, on top of its fill level in the next
+cycle and the request accepted in this cycle. The next fill level is the
+count after this cycle's push and pop, both of which come from flops (T0,
+the credit counter and the registered credit pulse). The request accepted
+now is decoded from ``trk_req_data`` bits 27:26 (address bits 5:4) with
+``trk_req_valid`` and ``trk_req_ready``, so only its own bank pays for it. A
+bank has room when its next fill level plus that request comes to three or
+less. A request that will be dropped as a hint is still counted, which only
+costs margin.
+
+The queue can never overflow. Take a request accepted in cycle c for bank b.
+It is in T0 in cycle c+1 and, at worst, is pushed at the end of that cycle.
+Ready in cycle c was computed in cycle c-1 from the fill level of cycle c and
+the request accepted in c-1, which is the only request that can be pushed at
+the end of cycle c. The fill level at the start of c+1 is therefore at most
+that sum, at most 3, and the push at the end of c+1 leaves at most 4. With no
+request accepted in c nothing is pushed in c+1, and pops only help.
+
+With addresses spread over the banks the queues stay nearly empty, and the
+top accepts one request per cycle as long as no bank runs out of request
+credits. A bank serves victims, fills and replays ahead of new requests, and
+one that holds new requests back for several cycles can use up its request
+credits and then the top's four queue entries. ``trk_req_ready`` then falls
+until the bank returns a credit. With four credits a bank this happened on
+the sustained workload once in about 3,000 cycles, for two cycles, so the
+request buffer and the credits were raised to six.
 
 Response merge
 ^^^^^^^^^^^^^^
@@ -672,8 +697,12 @@ register is free. The top holds one fill-register credit per bank, spends it
 when the fill's first beat is read and gets it back with ``fill_done``. One
 fill is in progress at a time. It is chosen a cycle ahead among the ready
 slots, lowest slot first, and held until its second beat is read, which keeps
-the 64-slot search off the macros' address and enable. Beat 0 is read from
-macro 0 and beat 1 from macro 1, each when that macro is free, so the two
+the 64-slot search off the macros' address and enable. The search leaves out
+the slot of the fill in progress whenever there is one, not only when its
+second beat is read in this cycle. The result is loaded only in that cycle or
+when no fill is in progress, so the choice is the same, and the macro
+arbitration stays out of the search. Beat 0 is read from macro 0 and beat 1
+from macro 1, each when that macro is free, so the two
 beats may be apart by idle cycles, but no other fill comes between them.
 
 A beat leaves two cycles after its read, from a 256-bit register per row of
@@ -694,6 +723,25 @@ A matching fetch waits in the stage until that write command has been sent.
 Because a bank never sends a fetch for a line before it sends that line as a
 victim, the victim is always among those compared, and the read follows the
 write, which the controller then orders.
+
+The comparison is made one cycle ahead and its result (``stage_blocked``) is
+a flop, so that the command choice and everything behind it (the command
+credit, the slot allocation and the 64 slot clock gates) start from flops.
+The flop is loaded with the comparison of the fetch that will be in the stage
+in the next cycle (the queue head chosen now, or the fetch already there)
+against the state that the victims will have then:
+
+* each capture register's line and pending flag after this cycle's victim
+  beats and any finished victim,
+* the victim queue's uncommanded entries after this cycle's push and write
+  command.
+
+A victim pushed into the queue in this cycle comes from the capture register
+of its bank, so its line is compared there rather than after the push
+multiplexer, which keeps the victim arbitration short in front of the
+compare. The flag runs on the free clock, since a capture register can fill
+while the region's clock is stopped. The stage behaves at the ports exactly
+as it did with the compare inside the stage.
 
 The victim queue has 32 entries, eight for each bank, and three pointers.
 Entries between the command pointer and the write pointer wait for their
@@ -851,7 +899,7 @@ Tag (one way)       every request, replay and retry, at its      a fill (the res
                     issue                                        stage, a tag rewrite at its issue
 Data (macro m)      a lookup or update of entries 2m or 2m+1,    the write buffer at an edge without other
                     and every victim read, in the tag stage      use, and every fill, in the tag stage
-Line buffer         a write beat (one macro), a fill (both)      a read beat (one macro), a victim (both)
+Line buffer         a write beat or a fill beat (one macro)      a read beat or a victim beat (one macro)
 ==================  ===========================================  ==========================================
 
 Valid and dirty bits (256 of each per bank) and the tree bits are flip-flops,
@@ -944,8 +992,9 @@ clock:
   flag, the retry queue's armed flag, the valid flag of every pipeline stage,
   and the output pulses ``req_credit``, ``fetch_valid``, ``victim_valid``,
   ``victim_beat`` and ``fill_done``,
-* at the top, the valid flops (T0, T1, T2, T3, the fetch stage, the capture
-  registers' beat flags, the read and write pipelines), the credit counters
+* at the top, the valid flops (T0, T1, T2, T3, the fetch stage and its
+  blocked flag, the capture registers' beat flags, the read and write
+  pipelines), the credit counters
   and registered credit pulses (request, memory command, fill register and
   victim credits), the fill choice, the core side of the ring handshake, the
   reset flops and the ``wake`` flops,
@@ -1039,8 +1088,8 @@ synchronizers keep their asynchronous reset and stay off the chains. In
 shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open, and
 both clocks run at 100 MHz. ``scan_en`` gets its own buffer tree.
 
-The chain counts follow from the first synthesis. A bank has about 5,350
-flops at its default of 8 miss entries, under 700 a chain. The top has 9,320
+The chain counts follow from the first synthesis. A bank has about 6,160
+flops at its default of 12 miss entries, 766 to 770 a chain after stitching. The top has 9,320
 flops, nearly all in the core domain, in its response queues, victim capture
 registers, row fill registers, request and fetch queues and slot state. They
 would not fit the seven chains of 1,200 (8,400 places) that were first
@@ -1059,8 +1108,10 @@ The die holds the four banks as a 2 by 2 block, a west strip for the
 tracker logic and the ring node, and an east strip for the line buffer and
 the memory channel. The banks' outline sets almost everything else, so the
 floorplan script reads it from the bank's abstract and derives the die from
-it. The figures here are for the first bank abstract (162.432 by 116.64 um)
-and the RTL with fills and victims in two beats.
+it. The figures here are for the second bank abstract (164.16 by 114.48 um)
+and the RTL with fills and victims in two beats. The bank has since been
+reshaped to 140.400 by 133.920 um for its own routing (see "Horizontal wiring
+in the bank's band"), which the top's floorplan has not taken yet.
 
 Bank corners sit on a grid of 0.432 um in x, which is a whole number of sites
 (0.054 um) and of M5 pitches (0.048 um), so that every bank pin on M5 meets
@@ -1068,37 +1119,36 @@ one of the top's tracks. The script then moves each bank by less than one
 pitch so that its M4 pins meet the top's M4 tracks too, which matters for
 the mirrored south banks.
 
-============================  ==========  =============================================
+============================  ==========  ============================================
 Part                          Width (um)  Reason
-============================  ==========  =============================================
+============================  ==========  ============================================
 west strip                    10.368      10 um on the 0.432 um grid
-``u_bank0``, ``u_bank2``      162.432     bank abstract
+``u_bank0``, ``u_bank2``      164.160     bank abstract
 vertical channel              8.208       8 um on the 0.432 um grid
-``u_bank1``, ``u_bank3``      162.432     bank abstract
-east strip                    70.0        router capacity beside the macros
-die                           413.478     sum, on the site grid
-============================  ==========  =============================================
+``u_bank1``, ``u_bank3``      164.160     bank abstract
+east strip                    44.0        line-buffer macro (33.25 um) and pin channel
+die                           390.906     sum, on the site grid
+============================  ==========  ============================================
 
 In y the die is two bank heights and an 8 um centre channel, rounded up to
-whole rows of 0.27 um: 116.64 + 8.10 + 116.64 = 241.38 um. The banks stand
-flush with the north and south edges. The die is therefore 413.5 by 241.4
-um, 1.71:1, longer than the 1.6:1 that the requirements ask for, because of
-the east strip (see "Sizes and margins"). Both channels stay under the 12 um
-limit. The north banks (``u_bank0`` west, ``u_bank1`` east) are placed R0
-and the south banks (``u_bank2`` west, ``u_bank3`` east) MX. With the origin
-at the south-west corner:
+whole rows of 0.27 um: 114.48 + 8.10 + 114.48 = 237.06 um. The banks stand
+flush with the north and south edges. The die is therefore 390.9 by 237.1
+um, 1.65:1. Both channels stay under the 12 um limit. The north banks
+(``u_bank0`` west, ``u_bank1`` east) are placed R0 and the south banks
+(``u_bank2`` west, ``u_bank3`` east) MX. With the origin at the south-west
+corner:
 
 =======================  ==================  ==================
 Region                   x (um)              y (um)
 =======================  ==================  ==================
-west strip               0 to 10.4           0 to 241.4
-``u_bank2`` (MX)         10.4 to 172.8       0 to 116.6
-``u_bank0`` (R0)         10.4 to 172.8       124.7 to 241.4
-vertical channel         172.8 to 181.0      0 to 241.4
-``u_bank3`` (MX)         181.0 to 343.4      0 to 116.6
-``u_bank1`` (R0)         181.0 to 343.4      124.7 to 241.4
-horizontal channel       10.4 to 343.4       116.6 to 124.7
-east strip               343.4 to 413.5      0 to 241.4
+west strip               0 to 10.4           0 to 237.1
+``u_bank2`` (MX)         10.4 to 174.5       0 to 114.5
+``u_bank0`` (R0)         10.4 to 174.5       122.6 to 237.1
+vertical channel         174.5 to 182.7      0 to 237.1
+``u_bank3`` (MX)         182.7 to 346.9      0 to 114.5
+``u_bank1`` (R0)         182.7 to 346.9      122.6 to 237.1
+horizontal channel       10.4 to 346.9       114.5 to 122.6
+east strip               346.9 to 390.9      0 to 237.1
 =======================  ==================  ==================
 
 ::
@@ -1119,42 +1169,59 @@ east strip               343.4 to 413.5      0 to 241.4
 Each bank has its tracker pins on its west edge and its fill, victim and
 fetch pins on its east edge. Its clock, reset, wake, tag-injection and scan
 pins sit on its own south edge, which faces the horizontal channel in both
-orientations because MX turns the south banks over. The fill, victim and
-fetch pins take about half of the east edge (see "Sizes and margins") and
-are centred on it, and the line buffer stands across the die's centre line,
-between the two rows.
+orientations because MX turns the south banks over. The line buffer stands
+across the die's centre line, between the two rows.
 
 Inside a bank
 ^^^^^^^^^^^^^
 
 Every macro has its signal pins on its west edge on M4, blocks M1 to M4, and
-takes power on M4 straps. The four tag macros stand in a column about 6 um in
-from the bank's west edge, in the band between the data-macro rows, placed MY
-so that their pins face east towards the compare logic, the miss table and the
-victim choice. The input registers and the request buffer sit between them
-and the west edge. Spare cells for the late change are placed beside the tag
-column.
+takes power on M4 straps.
 
-The eight data macros stand in two rows of four along the north and south
-edges. They are paired, MY to the west and R0 to the east, so that both
-pins of a pair face one shared channel of about 10 um, which also holds the
-hold buffers on the macro inputs. A data-path band runs west to east
-between the rows (32.6 um in the first abstract, 27 um in the plan). It
-holds B2 to B4, the bypass and the ECC logic. The fill and victim registers
-are split by row, and each half stands beside the row of macros that it
-serves.
+The eight data macros stand in two rows of four, flush with the north and
+south edges, and leave the data-path band between them. Each pair stands
+back to back with its neighbour and shares one pin channel, MY on the west
+side of the channel and R0 on the east. The north row is the same pairing
+mirrored about x (R180 and MX), so that the address and control pins, which
+sit at the top of the macro, face the band in both rows. The channels are 14
+um wide, because each carries the pin wires of four macros and the hold
+buffers on their inputs, and at 10 um the mouths of the east channel did not
+route. Soft blockages keep global placement out of the channels, and rows
+stop 1.5 um (x) and 1.0 um (y) short of every macro. A 24 um strip at the
+bank's east edge holds the fill and victim registers and takes the 580 pins
+of the line-buffer side.
+
+The four tag macros stand in a column 6 um in from the bank's west edge,
+centred on the band, placed MY so that their pins face east to the input
+registers, the tag compare and the miss table. The gap to the west edge lets
+the tracker's wires pass the column. The tag macros stand two rows (0.54 um)
+apart, because the wire of ``rd_out[0]``, 48 nm above a macro's lower edge,
+broke the spacing to the obstruction of a macro abutting below. Spare cells
+for the late change are placed beside the tag column.
+
+The band holds B2 to B4, the bypass and the ECC logic. Its height is what
+is left between the rows (30.5 um in the second abstract, 27 um in the plan).
+
+The pins are placed by group. On the west edge, on M4, the requests stand
+north of the tag column and the responses south of it. On the east edge, on
+M4, the fill and victim data bits are interleaved over the middle 80% of the
+edge, where the band takes them in, with the fill and fetch controls to the
+north and the victim's controls to the south. On the south edge, on M5, the
+clock, reset, wake, tag-injection, scan-enable and test pins stand in the
+middle, where all four banks meet the centre channel alike, and each scan
+chain's ports stand at its own eighth of the edge.
 
 Line buffer and east strip
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The two line-buffer macros stand one above the other on the centre line,
-flush with the east edge, placed R0 so that their pins face the banks. The
-remaining 37 um of the strip carries the registers between the macros and
-the banks' fill and victim pins, and the wires between them, which fan out
-over the whole height of the die. The strip is sized by the router, not by
-cell area, so its ends north and south of the macros stay partly empty. The
-read-beat pins are north of the macros and the command and write-beat pins
-south of them. The macros block only M1 to M4, so wires pass over them on
+The two line-buffer macros (33.25 by 46.8 um) stand one above the other on
+the centre line, flush with the east edge, placed R0 so that their pins face
+the banks. The 10.75 um between their pins and the east banks' pin edge
+carries the registers of the fill and victim paths and their wires, which
+fan out over the whole height of the die. The memory pins stand on the east
+edge north and south of the macros, read beats to the north and commands and
+write beats to the south, so that their wires reach the macros' pin side
+from both ends. The macros block only M1 to M4, so wires pass over them on
 M5 to M7.
 
 Layers
@@ -1192,12 +1259,12 @@ M7         straps, 10.8 um pitch                            straps on the bank's
 M8, M9     mesh, 1.6 um straps, 10 um pitch per net         same mesh
 =========  ===============================================  ==========================
 
-The mesh is fed from bumps every 50 um on each rail, the ground bumps 25 um
-right of and above the power ones, the pattern centred on the die with every
-bump at least 12 um inside the edge. The mesh pitch of 10 um puts one strap
-of each net under the middle of every bump. For sign-off each bump is five
-feed points 3 um apart on that M9 strap under its 16 um pad, which makes 32
-bumps and 160 points on each rail for this die. Over the banks only via
+The mesh is fed from bumps with 16 um pads. Power bumps stand on a 50 um
+grid centred on the die, with the outer ones at least 12 um inside its edge,
+and ground bumps in the middle of each square of that grid. The mesh pitch
+of 10 um puts one strap of each net under the middle of every bump. For
+sign-off each bump is five feed points 3 um apart on that M9 strap under its
+pad, with 40 power and 28 ground bumps on this die. Over the banks only via
 landings are left on M6, so nearly all of M6 there is free for the top's
 signals (see "Sizes and margins").
 
@@ -1205,7 +1272,7 @@ Clock trunk
 ^^^^^^^^^^^
 
 ``core_clk`` enters at the south edge below the vertical channel (x about
-176 um) and runs about 121 um up the channel on M7 to the die centre. There it
+178.6 um) and runs about 118.5 um up the channel on M7 to the die centre. There it
 branches along the horizontal channel to the four bank clock pins, which sit
 near the inner corners of the banks, and to the top's regions. Each bank's
 tree starts at its root gate behind its clock pin. The top's branches are
@@ -1213,6 +1280,12 @@ balanced against the banks' insertion delay so that the boundary registers
 on either side of every partition port see nearly the same clock.
 ``ring_clk`` enters on the south edge near the ring node and stays in the
 south-west corner.
+
+The top's first clock-tree run, on the placed bank views, gave ``core_clk``
+9,227 sinks behind 852 buffers, with a latency of 399 to 415 ps and a skew of
+15.6 ps. The bank's clock pins came within 0.6 to 6.4 ps of the mean of the
+top's registers, with the bank's own tree not yet in its views. ``ring_clk``
+has 113 sinks behind 31 buffers and a latency of 279 ps.
 
 Sizes and margins
 -----------------
@@ -1246,24 +1319,30 @@ every flop with an SDFH flop, which adds 1.35 x 0.27 - 1.08 x 0.27 = 0.0729
 um2 a flop if they are all of size x1 (estimate).
 
 ==============  ======  =====  ===========  ===========  ==========  ============
-``MISS_``       Cells   Flops  Synthesized  After scan   Area at     On 162.432 x
-``ENTRIES``                    (um2)        swap (um2)   54% (um2)   116.64 um
+``MISS_``       Cells   Flops  Synthesized  After scan   Area at     On 164.160 x
+``ENTRIES``                    (um2)        swap (um2)   54% (um2)   114.480 um
 ==============  ======  =====  ===========  ===========  ==========  ============
-8 (default)     22,023  5,352  3,290.9      3,681.1      17,871      50.9%
-12 (plan)       25,281  6,156  3,738.6      4,187.4      18,808      53.6%
-16              28,554  6,960  4,201.0      4,708.4      19,773      56.4%
+8               22,023  5,352  3,290.9      3,681.1      17,871      51.3%
+12 (default)    25,281  6,156  3,738.6      4,187.4      18,808      54.0%
+16              28,554  6,960  4,201.0      4,708.4      19,773      56.8%
 ==============  ======  =====  ===========  ===========  ==========  ============
 
 The first RTL, with 512-bit buses, was about 150 um2 larger at each size
-(3,904.9 um2 at 12 entries). The bank's views that the top's floorplan uses
-are 162.432 by 116.64 um (18,946 um2, a band of 32.6 um), sized for 12
-entries at 54%. The last column is (after-swap area + 5,969.0) / 18,946,
-so the 8-entry default leaves the bank at 50.9%, and the plan's 155 by 111
-um would have put a 12-entry bank at 59.0%. The bank's own flow now derives
-the outline from its netlist, and on the two-beat RTL it gave 164.160 by
-114.480 um at 54.0% (55.2% after placement). The top's figures in this
-document are still for the first abstract. Each further 100 um2 of cells
-adds 100 / 0.54 = 185 um2 to the bank, about 1.6 um of width at 116.64 um.
+(3,904.9 um2 at 12 entries). The bank's floorplan script derives the outline
+from the synthesized netlist, with every flop counted at the size of its
+scan twin, at 54%. It shapes the bank so that the die stays at 1.62:1, from
+62 + 2w = 1.62 (2h + 8) with w x h the bank's area, and snaps the height to
+2.16 um (an even number of rows) and the width up to 0.432 um, so that
+tracks, sites and rows repeat the same way in every copy of the bank. On the
+two-beat RTL it gave 164.160 by 114.480 um (18,793 um2, a band of 30.5 um)
+at 54.0% (55.2% after placement), and this is the second abstract that the
+top's floorplan uses. The bank has since moved to 140.400 by 133.920 um at
+53.9% for its routing (see "Horizontal wiring in the bank's band"), which the
+top's floorplan has not taken yet. The last column is (after-swap area
++ 5,969.0) / 18,793, so the outline fits the 12-entry default at 54%, and
+8 entries would leave the bank at 51.3%. The plan's 155 by 111 um would have
+put a 12-entry bank at 59.0%. Each further 100 um2 of cells adds 100 / 0.54
+= 185 um2 to the bank, about 1.6 um of width at 114.48 um.
 
 Die outline and the top's utilization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1272,61 +1351,49 @@ The die width is the west strip, two banks, the channel and the east strip,
 and its height is two banks and the channel:
 
 =====================  ===========================  =====================================
-Outline                Plan (estimate)              Top floorplan, first bank abstract
+Outline                Plan (estimate)              Top floorplan, second bank abstract
 =====================  ===========================  =====================================
-bank                   155 x 111 um                 162.432 x 116.64 um
-die width              10 + 155 + 8 + 155 + 44      10.368 + 162.432 + 8.208 + 162.432
-                       = 372 um                     + 70.0 = 413.478 um
-die height             111 + 8 + 111 = 230 um       116.64 + 8.10 + 116.64 = 241.38 um
-ratio                  1.62                         1.71
+bank                   155 x 111 um                 164.16 x 114.48 um
+die width              10 + 155 + 8 + 155 + 44      10.368 + 164.16 + 8.208 + 164.16
+                       = 372 um                     + 44.0 = 390.906 um
+die height             111 + 8 + 111 = 230 um       114.48 + 8.10 + 114.48 = 237.06 um
+ratio                  1.62                         1.65
 =====================  ===========================  =====================================
 
-With the planned bank but the 70 um east strip the die would be 398.8 by
-230.6 um. The plan's east strip was the line-buffer macro's width, 33.25 um,
-plus a pin channel of 8.75 um and a margin of 2 um. The top's global route
-showed that this is too narrow, because the wires that converge on the
-macros' data pins run short of vertical tracks beside and over the macros.
+The east strip is the line-buffer macro's width, 33.25 um, plus a pin
+channel of 10.75 um. The top's global route finds enough tracks there. Wider
+strips of 50 and 54 um also routed clean and gave no better timing, since
+the slack moved more between placements (13 to 117 ps) than with the
+strip's width, so the plan's 44 um stands. (An earlier set of trials had
+asked for 70 um, but its congestion came from scan chains stitched in the
+wrong order, which zigzagged over the die's height.)
 
-==========  ==================  ========================================
-East strip  RTL                 Router shortfall (tracks), by placement
-==========  ==================  ========================================
-44 um       512-bit buses       141,000 and 143,000
-54 um       512-bit buses       18,000 and 22,000
-60 um       512-bit buses       43 to 93,000 over four placements
-70 um       512-bit buses       0 to 25,000 over three placements
-44 um       two 256-bit beats   67,000 and 74,000
-54 um       two 256-bit beats   24,000 to 41,000 over four placements
-70 um       two 256-bit beats   0
-==========  ==================  ========================================
-
-The strip is 70 um, and the die's ratio rises from 1.62 to 1.71. The area
-is shared out as follows after the top's placement:
+The area is shared out as follows after the top's placement:
 
 =====================================  ==========  ============
 Item                                   Area (um2)  Share
 =====================================  ==========  ============
-die                                    99,805
-banks (four)                           75,784      75.9% of die
-line-buffer macros (two)               3,112       3.1% of die
-top's own rows (strips and channels)   19,216      19.3% of die
-top's cells after placement            5,725       29.8% of rows
-taps                                   180         0.9% of rows
-whole die, cells, macros and banks     84,801      85.0% of die
+die                                    92,668
+banks (four)                           75,172      81.1% of die
+line-buffer macros (two)               3,112       3.4% of die
+top's own rows (strips and channels)   12,704      13.7% of die
+top's cells after placement            5,917       46.6% of rows
+taps                                   164         1.3% of rows
+whole die, cells, macros and banks     84,365      91.0% of die
 =====================================  ==========  ============
 
-The bank keeps its own figure of 54% inside its outline. The top's own rows
-are at 29.8%, because the strips and channels are sized by wires rather than
-by cells.
+The bank keeps its own figure of 54% inside its outline, and the top's own
+rows are at 46.6%.
 
 M6 over the east banks
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Over a bank the top routes on M6 (west to east) and M7 (north to south)
-only. M6 has a pitch of 0.064 um (ASAP7 technology LEF), so a bank 116.64 um
-tall has 1,822 M6 tracks across it. The top's power leaves only via landings
+only. M6 has a pitch of 0.064 um (ASAP7 technology LEF), so a bank 114.48 um
+tall has 1,788 M6 tracks across it. The top's power leaves only via landings
 on M6 there, a stack from each M7 strap down to the bank's M5 strap every
 5.4 um. The landings of one height line up across the bank and block about
-one track in 84, so about 1,800 tracks are free. Stock straps on M6 would
+one track in 84, so about 1,767 tracks are free. Stock straps on M6 would
 have taken 0.736 um of every 4.32 um, or 17% of them.
 
 Everything that a west bank has on its east edge crosses its east neighbour.
@@ -1335,31 +1402,30 @@ that is 580 nets: ``fill_data`` (256, shared with the east bank),
 ``victim_data`` (256), ``victim_line`` (26), ``fetch_data`` (30),
 ``fill_entry`` (4), and ``fill_valid``, ``fill_beat``, ``fill_credit``,
 ``fill_done``, ``victim_valid``, ``victim_beat``, ``victim_credit`` and
-``fetch_valid`` (8). That is 32% of the free tracks before any other top
-wire, against 1,090 (59%) with the 512-bit buses that the plan first had.
-The top's global route at placement measured this:
+``fetch_valid`` (8). That is 33% of the free tracks before any other top
+wire, against 1,090 (62%) with the 512-bit buses that the plan first had.
+The global route of the placed top gives this:
 
-==================  ===========  ============  ==========  ==============  ===========
-RTL                 Bank         Crossing      M6 use      Fullest eighth  Shortfall
-==================  ===========  ============  ==========  ==============  ===========
-512-bit buses       ``u_bank1``  800 to 1,090  65 to 85%   76 to 98%       0 to 5,100
-512-bit buses       ``u_bank3``  725 to 980    63 to 85%   75 to 98%       0 to 4,600
-two 256-bit beats   ``u_bank1``  522           41.5%       50.3%           0
-two 256-bit beats   ``u_bank3``  449           38.6%       56.4%           0
-==================  ===========  ============  ==========  ==============  ===========
+=============  ========  ======  ==============  =========
+Bank           Crossing  M6 use  Fullest eighth  Shortfall
+=============  ========  ======  ==============  =========
+``u_bank1``    545       42.4%   52.1%           0
+``u_bank3``    434       32.8%   43.2%           0
+``u_bank0``    72        5.2%    10.3%           0
+``u_bank2``    77        6.3%    9.8%            0
+=============  ========  ======  ==============  =========
 
-The rows with 512-bit buses cover six placements with east strips of 60 and
-70 um. A crossing net has global-route guides over at least nine tenths of
-the bank's width. M6 use is the guides' length over the bank divided by its
-tracks times its width, so it includes wires that turn over the bank. With
-the full buses the east strip's shortage spilled onto M6 over the east
-banks, which then overflowed in some placements. With the beats M6 over the
-banks is well inside its capacity.
+A crossing net has global-route guides over at least nine tenths of the
+bank's width. M6 use is the guides' length over the bank divided by its
+tracks times its width, so it includes wires that turn over the bank. The
+whole top uses 22.5% of the router's capacity, with no shortfall on any
+layer. The 512-bit buses were never measured validly, because the runs made
+with them also had the misordered scan chains.
 
 The same pins stand on the bank's east edge on M4 (pitch 0.048 um). At one
 pin on every second track the 580 pins need 580 x 0.096 = 55.7 um of the
-edge, about half of it, where the 1,090 of the 512-bit buses needed 104.6
-um.
+edge, about half of its 114.48 um, where the 1,090 of the 512-bit buses
+needed 104.6 um.
 
 The crossing wires themselves are short in time. The longest, about 190 um
 on M6 (11.9 ohm and 0.176 fF per um in the platform's RC table), has a
@@ -1391,8 +1457,19 @@ south row beat 1) and can stand beside it. That is 33 nets a um at 28.3 um
 and 29 at the current 32.6 um, 91% and 79% of the tracks before the band's
 own wiring. The bank's placement with the two-beat RTL bears this out: the
 band is no longer crowded. The crowded global-route cells (about 1,460, with
-20% of the bank over capacity) now sit on both sides of the pin channel of
-the east pair of macros, which is still open.
+20% of the bank over capacity) now sit along the pin channels.
+
+The bank's first real global route, after its clock tree, confirmed the
+congestion on the second abstract (164.160 by 114.480 um, a 30 um band): 19%
+of the bank asked for more than detailed routing can fill, up to 200%, with
+about 800 nets crossing the band at x = 100 um against about 900 derated
+tracks before any local wiring. The outline was therefore derived for a die
+of 1.25:1 instead of 1.62:1, which gives a bank of 140.400 by 133.920 um at
+53.9% with a 50 um band. Global routing then lacked 5,970 tracks (10% of the
+bank), and with 14 um pin channels, soft blockages in them and the tag
+macros two rows apart, detailed routing closed with no violation. The die
+that follows is about 343.4 by 275.9 um (1.24:1), far from the 1.6:1 that
+the requirements ask for. This trade is still open.
 
 IR drop
 ^^^^^^^
@@ -1416,15 +1493,25 @@ top's M7 straps and via stacks to the bank's M5 straps, and from there
 through the bank's own grid, which is why the two drops add. The bank's
 share is measured with its M5 pins as the source.
 
-A first estimate at the top's placement, with 43 mW in each bank, 2 mW in
-each line-buffer macro and the top's cells at an activity of 0.2 (195 mW in
-all), gave an average drop of 5.6 mV. At the top's own cells it was 10.1 mV
-for 99% of them and 14.1 mV at the worst one, beside the centre line in the
-east strip. That is at the top's 2% with no margin. The estimate puts each
-bank's current into one point, which makes the drop at that point (57 to 62
-mV) meaningless and pulls the mesh around it down, so the true figure should
-be lower. Wider M8 and M9 straps, or more bumps, are the remedies if
-sign-off confirms it. The bank's own drop has not been analysed yet.
+A first estimate at the top's placement used 43 mW in each bank, 2 mW in
+each line-buffer macro and the top's cells at an activity of 0.2, 194 mW in
+all:
+
+===================================  =============  ==============
+Top's own cells                      Banks at 0 mW  Banks at 43 mW
+===================================  =============  ==============
+median drop                          2.6 mV         4.0 mV
+99% of cells under                   4.7 mV         5.7 mV
+worst cell (root gate in channel)    10.5 mV        12.2 mV
+===================================  =============  ==============
+
+The estimate puts each bank's current into one point, which makes the drop
+at that point (about 93 mV) meaningless and pulls the mesh around it down, so
+the right-hand column is pessimistic. Even so every cell of the top stays
+under its 14 mV. The worst one is a root clock gate in the horizontal channel
+between the banks, where wider M8 and M9 straps are the remedy if sign-off
+finds less margin. The bank's own drop has not
+been analysed yet.
 
 Hit latency
 ^^^^^^^^^^^
@@ -1474,7 +1561,13 @@ In the bank's placement with the two-beat RTL (slow corner, ideal clocks),
 the worst setup slack was +23 to +89 ps depending on the placement draw. The
 tightest path was not the tag compare but the modify stage's bypass: the
 match of B3's {macro, way, set} against the write buffers, the choice of the
-newest word and the update into B4.
+newest word and the update into B4. The top's placement with the second bank
+abstract and its slow-corner view met setup by 78.5 ps. After the clock
+trees, global routing and repair, still on the placed bank views, it met
+setup at SS by 22.2 ps and hold by 35.8 ps at SS and 9.1 ps at FF. At
+placement it had 14 slew misses, 9 of them on the nets of bank output pins,
+where the bank's views give transitions of 320 to 560 ps, which is still
+open.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -1524,18 +1617,19 @@ clock offset, top register to bank mean     40 ps
 setup of a top capture register             35 ps
 ==========================================  =========
 
-=====================  ============================================  =======  =======  ==========
-Group (edge)           Ports                                         In max   Out max  Top needs
-=====================  ============================================  =======  =======  ==========
-tracker (west)         req_valid, req_data, rsp_credit in;           450 ps   450 ps   215 ps
-                       req_credit, rsp_valid, rsp_data out
-line buffer (east)     fill and victim credits, fill beats in;       550 ps   550 ps   260 to
-                       fetches, fill_done, victim beats out                             320 ps
-reset (south)          core_rst_n                                    450 ps            180 ps
-wake (south)           wake                                          300 ps            180 ps
-register ring (south)  tag_inject                                    650 ps            310 ps
-test (south)           scan_en, test_mode, scan_in in; scan_out out  450 ps   450 ps
-=====================  ============================================  =======  =======  ==========
+=====================  =====================================================  =======  =======  ==========
+Group (edge)           Ports                                                  In max   Out max  Top needs
+=====================  =====================================================  =======  =======  ==========
+tracker (west)         ``req_valid``, ``req_data``, ``rsp_credit`` (in),      450 ps   450 ps   215 ps
+                       ``req_credit``, ``rsp_valid``, ``rsp_data`` (out)
+line buffer (east)     fill beats and credits (in), fetches, ``fill_done``    550 ps   550 ps   260 to
+                       and victim beats (out)                                                   320 ps
+reset (south)          ``core_rst_n``                                         450 ps            180 ps
+wake (south)           ``wake``                                               300 ps            180 ps
+register ring (south)  ``tag_inject``                                         650 ps            310 ps
+test (south)           ``scan_en``, ``test_mode``, ``scan_in`` (in),          450 ps   450 ps
+                       ``scan_out`` (out)
+=====================  =====================================================  =======  =======  ==========
 
 Every input has a minimum delay of 30 ps and every output -20 ps. The input
 minimum is the fastest clock to output of a top register at FF (about 18 ps)
@@ -1596,21 +1690,32 @@ timing. SLVT cells are used only where a path needs them.
 Protocol models
 ---------------
 
-The ordering and replay rules of this block are model-checked before the RTL
-is written, at the smallest size at which requests collide. There are two
-models, both run by ``make model``:
+The ordering and replay rules of this block are model-checked at the
+smallest size at which requests collide. There are two Murphi models, run by
+``make model``:
 
-* a message model of the tracker, the banks, the line buffer and the memory
-  controller, in which a message that a state does not expect is an error,
-* a pipeline model of one bank, cycle by cycle, with its miss table, write
-  buffers, displaced register, scoreboard and retry queue, and only the
-  stalls and bypasses given in this document.
+* A message model of the tracker, one bank, the top and the memory
+  controller, in which a message that a state does not expect is an error.
+  It has 2 ways, 3 lines, 2 miss entries with chains of 2, 4 requests, a
+  queue depth of 2, 2 response credits, 1 fill credit, 1 victim credit and 1
+  command credit, and it starts from any legal cache content.
+* A pipeline model of one bank, cycle by cycle, with its miss table, write
+  buffers, displaced word, scoreboard and retry queue, and only the stalls and
+  bypasses given in this document. It has 2 ways, 3 lines, 2 data macros of
+  two entries each, 2 miss entries with chains of 2, 3 requests, a queue
+  depth of 1, 2 fill credits and 1 victim credit, and it can start with one
+  tag or entry error in the memories.
 
 Both check ownership of the line, the data returned and written back, the
-order of answers for one line, and freedom from deadlock. Neither model had
-been run when this version was written, so no finding is recorded here yet.
-Their findings, the choices their writer had to make, and what they leave
-out will be given here, and each counterexample becomes a directed test.
+order of answers for one line, and freedom from deadlock. Each review fix
+that a model covers is a switch in it, which brings back the rule as the
+plan first had it, and the check must fail when it is switched off. Compared with
+the design, the models leave out the other banks, two of the four ways, all
+but two of the miss entries and of the eight data macros, the third and
+fourth request of a chain, and the widths of the data. No run of either model
+has been recorded yet, so their findings, the choices their writer had to
+make and the counterexamples that become directed tests are still to be
+entered here.
 
 Late change
 -----------
@@ -1626,7 +1731,7 @@ Targets
 
 Each measured figure names the run that gave it. "Bench check" is the bench
 group of the top's sign-off configuration, which ran the eleven testbench
-runs in the simulator on the RTL of commit d65fd13.
+runs in the simulator on the RTL of commit 4664a81 (request buffers of six).
 
 .. list-table::
    :header-rows: 1
@@ -1641,17 +1746,22 @@ runs in the simulator on the RTL of commit d65fd13.
      - slack 0 or more at SS, 0.63 V, 100 C, 35 ps uncertainty, OCV
      -
      - sign-off timing, flat timing script
-     - not yet measured
+     - bank: +180 ps in ``func`` at SS and +5.58 ns in ``shift``, partial
+       sign-off of the routed bank (140.400 x 133.920 um). Top and flat: not
+       yet measured (top after global routing on placed bank views: +22.2 ps
+       in ``func``)
    * - hold in ``func`` and ``shift``, as above
      - slack 0 or more at SS and FF, 10 ps uncertainty
      -
      - sign-off timing, flat timing script
-     - not yet measured
+     - bank: +8.3 ps at FF in both modes, partial sign-off of the routed
+       bank. Top and flat: not yet measured (top after global routing on
+       placed bank views: +9.1 ps at FF in ``func``)
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
      - one per cycle
      - ``+test=workload``
-     - 999 per 1,000 cycles, bench check (misses the target)
+     - 1,000 per 1,000 cycles, bench check (999 with four request credits)
    * - hit latency without contention
      - at most 10 cycles
      - 9 cycles
@@ -1659,16 +1769,16 @@ runs in the simulator on the RTL of commit d65fd13.
      - 9 cycles, bench check
    * - utilization of each bank at the floorplan
      - 54%
-     - 50.9% at 8 entries on 162.432 x 116.64 um (estimate)
+     - 54.0% at 12 entries on 164.160 x 114.480 um
      - floorplan check
-     - 54.0% on 164.160 x 114.480 um, bank flow on the two-beat RTL (not
-       yet the floorplan check)
+     - 53.9% at the floorplan on 140.400 x 133.920 um, bank flow, and 56.9%
+       in the partial sign-off of the routed bank
    * - channels between partitions
      - at most 12 um
      - 8 um
      - floorplan check
-     - 8.208 um and 8.10 um in the top's floorplan (not yet the floorplan
-       check)
+     - 8.208 um and 8.10 um in the top's floorplan on the second bank
+       abstract (not yet the floorplan check)
    * - SLVT share
      - at most 32% of cells
      -
@@ -1679,8 +1789,8 @@ runs in the simulator on the RTL of commit d65fd13.
      - 3% (1.0% bank, 2.0% top)
      -
      - sign-off power grid
-     - not yet measured (first estimate at the top's placement: 14.1 mV, 2.0%,
-       at the worst top cell)
+     - not yet measured (first estimate at the top's placement: 10.5 to
+       12.2 mV, 1.5 to 1.7%, at the worst top cell)
    * - idle power against full load
      - at most 15%
      -
@@ -1690,7 +1800,7 @@ runs in the simulator on the RTL of commit d65fd13.
      - 24,000 a bank and 17,000 at the top, planned
      -
      - synthesis
-     - 22,023 a bank at 8 miss entries (two-beat RTL) and 23,130 at the
+     - 25,281 a bank at 12 miss entries (two-beat RTL) and 23,130 at the
        top, synthesis before scan and repair
    * - ECO changed instances
      - under 3% of the bank's
@@ -1698,7 +1808,9 @@ runs in the simulator on the RTL of commit d65fd13.
      - ECO sign-off
      - not yet measured
 
-The throughput falls one request in 1,000 cycles short of the target in the
-bench check. In the workload run the banks' inputs stall about 8 cycles in
-3,000 behind fill replays and bursts of requests to one bank, which fill that
-bank's queue and drop ``trk_req_ready``. This is still open.
+With four request credits per bank the throughput fell one request in 1,000
+cycles short of the target. In the workload run a bank that serves victims,
+fills and replays ahead of new requests sometimes used up its credits and the
+top's queue for it, and ``trk_req_ready`` fell for about two cycles in 3,000
+(see "Steering and per-bank queues"). With six the bench check accepts 1,000
+requests in 1,000 cycles.
