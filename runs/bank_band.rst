@@ -34,11 +34,30 @@ those wires in the band and over the east banks, and it cut the bank's
 capture registers by 256 flops. The top writes each beat straight into its
 half of the line buffer, since the buffer already has one macro per half.
 
-Still open. The two-beat bank is 19% over capacity at placement, now along
-both sides of the two pin channels rather than in the band. This may be how
-the global router counts pin access at the macros' edges; the first detailed
-route will tell. If it is real, the next steps are wider pin channels or
-fewer cells in them.
+At the first real global route after the clock tree, the 19% proved real:
+horizontal overflow over the whole band east of x = 80 um, and vertical at the
+mouths of both pin channels. Three changes then made the bank route with no
+violation left: 14 um pin channels, soft placement blockages over the
+channels beside the macros (which keep logic out, so that only hold and clock
+buffers land there), and a taller outline. We ran the final flow at three die
+ratios, from which the bank's outline is derived (same cells, same 54%):
 
-Figures from the bank flow's trial routes (``build/bank/``), not from a
-sign-off run.
+==========  ====================  ====================  ===================
+Die ratio   Bank outline          Global route          Detailed route
+==========  ====================  ====================  ===================
+1.62        about 164 x 114 um    12,999 tracks short,  not run (stopped)
+                                  17% of the bank
+1.45        about 152 x 123 um    13,459 tracks short,  not run (stopped)
+                                  worst 200%
+1.25        140.4 x 133.9 um      about 2,400 short,    0 violations
+                                  10% of the bank
+==========  ====================  ====================  ===================
+
+We took 1.25. The die then comes to about 1.24:1 against the requirements'
+"about 1.6:1", which stays open with this cause: in a bank at 1.6:1 the band
+between the macro rows is too low for the wires that must cross it on M2 and
+M4. Lowering the crossing further would need the bank's read and write
+multiplexers split per pin channel in the RTL.
+
+Figures from the bank flow's runs in ``build/bank/``, ``build/probe162/bank/``
+and ``build/probe145/bank/`` (global route reports), not from a sign-off run.
