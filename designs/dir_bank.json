@@ -57,7 +57,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=backpressure",
+      "+test=ecc",
+      "+test=review",
+      "+test=collide +seed=1",
+      "+test=collide +seed=2",
+      "+test=collide +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
