@@ -8,7 +8,7 @@
 module dir_bank
   import bank_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 12
+  parameter int MISS_ENTRIES = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
