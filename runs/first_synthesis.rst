@@ -32,9 +32,24 @@ MISS_ENTRIES  cells   flops   cell area um2
 16            28,428  6,960   4,198.4
 ============  ======  ======  ==============
 
-On the RTL that goes forward, 12 entries come nearest (4.8% over, against
-7.2% under for 8), so ``MISS_ENTRIES`` is 12, the planned value, as the
-bank's default. The top instantiates the bank without overriding it, so all
+On that RTL 12 entries came nearest (4.8% over, against 7.2% under for 8).
+The bank's request buffer then grew from four to six entries, because the
+sustained workload lost two cycles in 3,000 with four (see the design's
+throughput in the run table), and the counts moved once more
+(``tools/synth.tcl`` on the RTL with six request entries):
+
+============  ======  ======
+MISS_ENTRIES  cells   flops
+============  ======  ======
+8             22,994  5,478
+12            25,391  6,282
+============  ======  ======
+
+Eight entries come nearest (4.2% under, against 5.8% over for 12), as they
+did at the first synthesis, so ``MISS_ENTRIES`` is 8 as the bank's default.
+Note also that a bank holds eight response credits, and seven misses waiting
+on fills already hold seven of them, so entries past eight would serve only
+hints. The top instantiates the bank without overriding the parameter, so all
 four copies are the one hardened block.
 
 The top's own logic came to 22,639 cells and 9,782 flops in its first
