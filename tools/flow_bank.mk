@@ -1,4 +1,4 @@
-# dir_bank synthesis (gatesyn) and layout (laypnr) up to placement
+# dir_bank synthesis (gatesyn) and layout (laypnr) to the routed database, GDS and views
 
 BANK_BUILD ?= build/bank
 BANK_PLATFORM ?= /opt/orfs/flow/platforms/asap7
@@ -17,6 +17,8 @@ BANK_LOGS := $(BANK_BUILD)/logs
 BANK_REPORTS := $(BANK_BUILD)/reports
 BANK_VIEWS := $(BANK_BUILD)/views
 BANK_CORNERS := ss tt ff
+BANK_REPAIR_CORNERS := SS FF
+BANK_FINAL := $(BANK_BUILD)/final
 
 bank_env = PLATFORM_DIR=$(BANK_PLATFORM) FLOW_DIR=$(BANK_FLOW) RESULTS_DIR=$(BANK_BUILD) SYNTH_DIR=$(BANK_SYNTH) \
            REPORTS_DIR=$(BANK_REPORTS) VIEWS_DIR=$(BANK_VIEWS) SDC_FILE=$(BANK_SDC) \
@@ -41,16 +43,20 @@ define bank_laypnr
 	  tail -n 3 $(2); exit $$status
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-views bank-pictures bank-counts bank-early bank-all
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-gds bank-reports bank-timing bank-views bank-pictures bank-counts bank-early bank-all
 .PHONY: bank-force
 
-bank-all: bank-timing bank-views bank-pictures
+bank-all: bank-timing bank-gds bank-reports bank-views bank-pictures
 bank-synth: $(BANK_SYNTH)/dir_bank.v
 bank-floorplan: $(BANK_BUILD)/2_floorplan.odb
 bank-place: $(BANK_BUILD)/3_place.odb
+bank-cts: $(BANK_BUILD)/4_cts.odb
+bank-route: $(BANK_FINAL)/dir_bank.odb
+bank-gds: $(BANK_FINAL)/dir_bank.gds
+bank-reports: $(foreach corner,ss ff,$(BANK_REPORTS)/6_route_timing_$(corner).txt)
 bank-timing: $(BANK_REPORTS)/3_place_timing.txt
 bank-views: $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/dir_bank_$(corner).lib)
-bank-pictures: $(BANK_REPORTS)/2_floorplan.png $(BANK_REPORTS)/3_place.png
+bank-pictures: $(BANK_REPORTS)/2_floorplan.png $(BANK_REPORTS)/3_place.png $(BANK_REPORTS)/4_cts.png $(BANK_REPORTS)/6_final.png
 
 # Synthesis
 $(BANK_SYNTH)/synth.stamp: bank-force
@@ -81,24 +87,56 @@ $(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/place.stamp
 
 # Placed timing
 $(BANK_BUILD)/timing.stamp: $(BANK_BUILD)/3_place.odb bank-force
-	$(call bank_stamp,$(BANK_BUILD)/3_place.odb $(BANK_SDC) $(BANK_FLOW)/libraries.tcl $(BANK_FLOW)/timing.tcl,$(BANK_VT))
+	$(call bank_stamp,$(BANK_BUILD)/3_place.odb $(BANK_SDC) $(BANK_FLOW)/libraries.tcl $(BANK_FLOW)/timing.tcl $(BANK_FLOW)/scan_enable.tcl,$(BANK_VT))
 
 $(BANK_REPORTS)/3_place_timing.txt: $(BANK_BUILD)/timing.stamp
 	$(call bank_laypnr,$(BANK_FLOW)/timing.tcl,$(BANK_LOGS)/3_place_timing.log)
 
-# Views for the top, one corner a session, from the placed database for now
-$(BANK_BUILD)/views.stamp: $(BANK_BUILD)/3_place.odb bank-force
-	$(call bank_stamp,$(BANK_BUILD)/3_place.odb $(BANK_SDC) $(BANK_FLOW)/libraries.tcl $(BANK_FLOW)/views.tcl,$(BANK_VT))
+# Clock tree, with setup and hold repaired at both corners
+$(BANK_BUILD)/cts.stamp: $(BANK_BUILD)/3_place.odb bank-force
+	$(call bank_stamp,$(BANK_BUILD)/3_place.odb $(BANK_SDC) $(addprefix $(BANK_FLOW)/,libraries.tcl cts.tcl),$(BANK_VT) $(BANK_REPAIR_CORNERS))
+
+$(BANK_BUILD)/4_cts.odb: $(BANK_BUILD)/cts.stamp
+	$(call bank_laypnr,$(BANK_FLOW)/cts.tcl,$(BANK_LOGS)/4_cts.log,CORNERS='$(BANK_REPAIR_CORNERS)')
+
+# Global and detailed routing, fill and supply check
+$(BANK_BUILD)/route.stamp: $(BANK_BUILD)/4_cts.odb bank-force
+	$(call bank_stamp,$(BANK_BUILD)/4_cts.odb $(BANK_SDC) $(addprefix $(BANK_FLOW)/,libraries.tcl route.tcl),$(BANK_VT) $(BANK_REPAIR_CORNERS))
+
+$(BANK_FINAL)/dir_bank.odb: $(BANK_BUILD)/route.stamp
+	$(call bank_laypnr,$(BANK_FLOW)/route.tcl,$(BANK_LOGS)/5_route.log,CORNERS='$(BANK_REPAIR_CORNERS)')
+
+# Routed timing in functional mode, one corner a session
+$(BANK_BUILD)/report.stamp: $(BANK_FINAL)/dir_bank.odb bank-force
+	$(call bank_stamp,$(BANK_FINAL)/dir_bank.odb $(BANK_SDC) $(BANK_FLOW)/libraries.tcl $(BANK_FLOW)/report.tcl $(BANK_FLOW)/scan_enable.tcl,$(BANK_VT))
+
+$(BANK_REPORTS)/6_route_timing_%.txt: $(BANK_BUILD)/report.stamp
+	$(call bank_laypnr,$(BANK_FLOW)/report.tcl,$(BANK_LOGS)/6_route_timing_$*.log,CORNER=$(shell echo $* | tr a-z A-Z) SIGNOFF_MODE=func)
+
+# GDS, streamed by KLayout from the final DEF
+$(BANK_FINAL)/dir_bank.gds: $(BANK_FINAL)/dir_bank.odb $(BANK_FLOW)/gds.py
+	@echo "klayout gds.py > $(BANK_LOGS)/6_gds.log"
+	@klayout -zz -rd def_file=$(BANK_FINAL)/dir_bank.def -rd out=$@ -rd platform=$(BANK_PLATFORM) \
+	  -r $(BANK_FLOW)/gds.py > $(BANK_LOGS)/6_gds.log 2>&1; status=$$?; tail -n 1 $(BANK_LOGS)/6_gds.log; exit $$status
+
+# Views for the top, one corner a session, from the routed database
+$(BANK_BUILD)/views.stamp: $(BANK_FINAL)/dir_bank.odb bank-force
+	$(call bank_stamp,$(BANK_FINAL)/dir_bank.odb $(BANK_SDC) $(BANK_FLOW)/libraries.tcl $(BANK_FLOW)/views.tcl,$(BANK_VT))
 
 $(BANK_VIEWS)/dir_bank_%.lib: $(BANK_BUILD)/views.stamp
 	@mkdir -p $(BANK_VIEWS)
-	$(call bank_laypnr,$(BANK_FLOW)/views.tcl,$(BANK_LOGS)/4_views_$*.log,CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SOURCE=3_place)
+	$(call bank_laypnr,$(BANK_FLOW)/views.tcl,$(BANK_LOGS)/7_views_$*.log,CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SOURCE=final/dir_bank)
 
 # Pictures, drawn by OpenROAD from the DEF
 $(BANK_REPORTS)/%.png: $(BANK_BUILD)/%.odb $(BANK_FLOW)/picture.tcl
 	@mkdir -p $(BANK_REPORTS)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(BANK_PLATFORM) DEF_FILE=$(BANK_BUILD)/$*.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_init -exit $(BANK_FLOW)/picture.tcl > $(BANK_LOGS)/$*_picture.log 2>&1
+
+$(BANK_REPORTS)/6_final.png: $(BANK_FINAL)/dir_bank.odb $(BANK_FLOW)/picture.tcl
+	@mkdir -p $(BANK_REPORTS)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(BANK_PLATFORM) DEF_FILE=$(BANK_FINAL)/dir_bank.def IMAGE_FILE=$@ \
+	  $(OPENROAD) -no_init -exit $(BANK_FLOW)/picture.tcl > $(BANK_LOGS)/6_final_picture.log 2>&1
 
 # Cell counts at the accepted sizes of the miss table
 bank-counts: $(foreach entries,8 12 16,$(BANK_BUILD)/counts/miss_$(entries)/synth_counts.txt)

@@ -1,5 +1,5 @@
-# dir_top: synthesis (gatesyn) and layout stages (laypnr) through placement, included by
-# the top Makefile after flow_bank.mk
+# dir_top: synthesis (gatesyn), layout stages (laypnr) to the routed database and the GDS
+# merge, included by the top Makefile after flow_bank.mk
 #
 # Every stage writes a database and a DEF, and starts from the one before it. A stage runs
 # again only when the content of its inputs changes: each has a stamp that holds a hash of
@@ -17,6 +17,8 @@ TOP_BANK_RTL ?= rtl/dir_bank.sv $(filter-out rtl/bank_pkg.sv,$(sort $(wildcard r
                 rtl/sram_tag.sv rtl/sram_data.sv
 TOP_BANK_LEF ?= build/bank/views/dir_bank.lef
 TOP_BANK_LIB ?= build/bank/views/dir_bank_ss.lib
+TOP_BANK_FAST_LIB ?= build/bank/views/dir_bank_ff.lib
+TOP_BANK_GDS ?= build/bank/final/dir_bank.gds
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -25,10 +27,13 @@ TOP_FLOW := flow/top
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_REPAIR_CORNERS ?= SS FF
 
 top_env = PLATFORM_DIR=$(TOP_PLATFORM) RESULTS_DIR=$(TOP_BUILD) NETLIST=$(TOP_SYNTH)/dir_top_layout.v \
-          SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB)
+          SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) BANK_FAST_LIB=$(TOP_BANK_FAST_LIB)
 top_views = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_FLOW)/slow_corner.tcl
+top_corner_views = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) $(TOP_FLOW)/corners.tcl
 
 # $(call top_stamp,files,settings): rewrite the target only if the hash of both changed
 define top_stamp
@@ -37,24 +42,29 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-# $(call top_laypnr,script,log): one layout session, timed
+# $(call top_laypnr,script,log[,variables]): one layout session, timed
 define top_laypnr
 	@echo "laypnr $(1) > $(2)"
 	@start=$$(date +%s); \
-	  $(top_env) $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit $(1) > $(2) 2>&1; status=$$?; \
+	  $(top_env) $(3) $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit $(1) > $(2) 2>&1; status=$$?; \
 	  echo "run time $$(( $$(date +%s) - start )) s" >> $(2); \
 	  tail -n 3 $(2); exit $$status
 endef
 
-.PHONY: top-synth top-floorplan top-place top-timing top-groute top-pictures top-early top-all top-force
+.PHONY: top-synth top-floorplan top-place top-timing top-groute top-pictures top-early top-all top-force \
+        top-cts top-route top-gds top-final-timing top-partial
 
-top-all: top-timing top-groute top-pictures
+top-all: top-timing top-groute top-final-timing top-gds top-pictures
 top-synth: $(TOP_SYNTH)/dir_top_layout.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_2_place.odb
 top-timing: $(TOP_REPORTS)/3_3_timing_summary.txt
 top-groute: $(TOP_REPORTS)/4_groute_m6.txt
-top-pictures: $(TOP_REPORTS)/2_1_floorplan.png $(TOP_REPORTS)/3_2_place.png
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_FINAL)/dir_top.odb
+top-gds: $(TOP_FINAL)/dir_top.gds
+top-final-timing: $(TOP_REPORTS)/6_timing_ss.txt $(TOP_REPORTS)/6_timing_ff.txt
+top-pictures: $(TOP_REPORTS)/2_1_floorplan.png $(TOP_REPORTS)/3_2_place.png $(TOP_REPORTS)/5_2_route.png
 
 # Synthesis
 $(TOP_SYNTH)/synth.stamp: top-force
@@ -119,10 +129,54 @@ $(TOP_REPORTS)/3_3_timing_summary.txt: $(TOP_BUILD)/timing.stamp
 
 # Global route trial, with M6 over the banks
 $(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/3_2_place.odb top-force
-	$(call top_stamp,$(TOP_BUILD)/3_2_place.odb $(TOP_SDC) $(top_views) $(TOP_FLOW)/groute_trial.tcl,)
+	$(call top_stamp,$(TOP_BUILD)/3_2_place.odb $(TOP_SDC) $(top_views) $(TOP_FLOW)/groute_trial.tcl $(TOP_FLOW)/m6_usage.tcl,)
 
 $(TOP_REPORTS)/4_groute_m6.txt: $(TOP_BUILD)/groute.stamp
 	$(call top_laypnr,$(TOP_FLOW)/groute_trial.tcl,$(TOP_LOGS)/4_groute_trial.log)
+
+# Clock trees and repair at both corners
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_2_place.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/3_2_place.odb $(TOP_SDC) $(top_corner_views) $(TOP_FLOW)/cts.tcl,$(TOP_REPAIR_CORNERS))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
+	$(call top_laypnr,$(TOP_FLOW)/cts.tcl,$(TOP_LOGS)/4_cts.log,CORNERS='$(TOP_REPAIR_CORNERS)')
+
+# Global route, repair on its parasitics, M6 over the banks
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(top_corner_views) $(addprefix $(TOP_FLOW)/,route.tcl m6_usage.tcl) tools/top_route_hook.tcl,$(TOP_REPAIR_CORNERS))
+
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/route.stamp
+	$(call top_laypnr,$(TOP_FLOW)/route.tcl,$(TOP_LOGS)/5_1_global_route.log,CORNERS='$(TOP_REPAIR_CORNERS)' ROUTE_HOOK=tools/top_route_hook.tcl)
+
+# Detailed route, fill and the supply check
+$(TOP_BUILD)/detail_route.stamp: $(TOP_BUILD)/5_1_global_route.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/detail_route.tcl,)
+
+$(TOP_FINAL)/dir_top.odb: $(TOP_BUILD)/detail_route.stamp
+	@mkdir -p $(TOP_FINAL)
+	$(call top_laypnr,$(TOP_FLOW)/detail_route.tcl,$(TOP_LOGS)/5_2_route.log)
+
+# Routed timing, one corner a session, with extracted wires
+$(TOP_BUILD)/final_timing.stamp: $(TOP_FINAL)/dir_top.odb top-force
+	$(call top_stamp,$(TOP_FINAL)/dir_top.odb $(TOP_SDC) $(top_corner_views) $(TOP_FLOW)/final_timing.tcl,)
+
+$(TOP_REPORTS)/6_timing_%.txt: $(TOP_BUILD)/final_timing.stamp
+	$(call top_laypnr,$(TOP_FLOW)/final_timing.tcl,$(TOP_LOGS)/6_timing_$*.log,CORNERS=$(shell echo $* | tr a-z A-Z))
+
+# GDS: the top's DEF streamed with the cells' and the bank's layouts. The line-buffer
+# macros have no layout in the platform and keep their LEF abstract, as in the bank's GDS.
+$(TOP_BUILD)/gds.stamp: $(TOP_FINAL)/dir_top.odb top-force
+	$(call top_stamp,$(TOP_FINAL)/dir_top.def $(TOP_BANK_LEF) $(wildcard $(TOP_BANK_GDS)) $(TOP_FLOW)/merge_gds.py,$(TOP_PLATFORM) $(TOP_BANK_GDS))
+
+$(TOP_FINAL)/dir_top.gds: $(TOP_BUILD)/gds.stamp
+	@echo "klayout merge_gds.py > $(TOP_LOGS)/6_gds.log"
+	@PLATFORM_DIR=$(TOP_PLATFORM) DEF=$(TOP_FINAL)/dir_top.def BANK_LEF=$(TOP_BANK_LEF) BANK_GDS=$(TOP_BANK_GDS) \
+	  GDS=$@ klayout -zz -r $(TOP_FLOW)/merge_gds.py > $(TOP_LOGS)/6_gds.log 2>&1; status=$$?; \
+	  tail -n 3 $(TOP_LOGS)/6_gds.log; exit $$status
+
+# Sign-off of the routed top without the decks, function and power
+top-partial: $(TOP_FINAL)/dir_top.odb
+	signoff run signoff/dir_top.toml --only slack,electrical,clocks,placement,routing,grid --out $(TOP_BUILD)/so_partial
 
 # Pictures, drawn by OpenROAD from the DEF
 $(TOP_REPORTS)/%.png: $(TOP_BUILD)/%.odb $(TOP_FLOW)/picture.tcl
