@@ -10,13 +10,17 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Outline
 # The core holds the cells and the macros at 54%, with every flop counted at the size of
-# the scan twin that the swap below puts in. Its shape keeps the die at 1.62:1: the die is
-# a 10 um west strip, two banks, the 8 um channel and the 44 um east strip wide, and two
-# banks and the channel high, so 62 + 2w = 1.62 (2h + 8), with w h the bank's area.
+# the scan twin that the swap below puts in. Its shape sets the die's: the die is a 10 um
+# west strip, two banks, the 8 um channel and the 44 um east strip wide, and two banks and
+# the channel high, so 62 + 2w = r (2h + 8), with w h the bank's area.
+# The die is 1.25:1 rather than 1.62:1 because the band between the macro rows is the
+# only way across the bank on M2 and M4. At 1.62 the band was 30 um high and global
+# routing lacked 31,000 tracks there (19% of the die over capacity); at 1.25 it is 50 um
+# and lacks 6,000, which detailed routing closes.
 # Height snaps to 2.16 um (an even number of rows) and width up to 0.432 um, so that
 # tracks, sites and rows repeat the same way in every copy of the bank.
 set utilization 0.54
-set die_ratio 1.62
+set die_ratio 1.25
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -61,22 +65,27 @@ if {[llength $tag_macros] != 4 || [llength $data_macros] != 8} {
 
 # Data macros
 # Two rows of four, flush with the north and south edges, leave the data-path band between
-# them. Each pair stands back to back with its neighbour and shares one pin channel, pins
-# facing: MY on the west side of the channel, R0 on the east. The north row is the same
-# pairing mirrored about x, so that address and control pins, which sit at the top of the
-# macro, face the band in both rows. An east strip is kept for the fill and victim
-# registers and the 580 pins of the line-buffer side.
+# them. The west pair stands back to back and shares one pin channel (MY west of it, R0
+# east of it). The third column faces east into the second channel, and the fourth faces
+# east too, onto the strip that holds the fill, victim and write-buffer registers and the
+# 580 pins of the line-buffer side. Faced west, the fourth column's 512 data wires had to
+# cross the band over that column to reach those registers, and global routing lacked
+# 6,700 tracks there. The north row is mirrored about x, so that address and control pins,
+# which sit at the top of the macro, face the band in both rows.
+# The channels are 14 um wide: each carries the pin wires of up to four macros and the
+# hold buffers on their inputs, and at 10 um the second one's mouths kept 920 routing
+# violations.
 set data_width 16.72
 set data_height 42.0
-set channel 10.0
+set channel 14.0
 set east_strip 24.0
 set row_width [expr {4 * $data_width + 2 * $channel}]
 set row_west [expr {$width - $east_strip - $row_width}]
 set columns [list $row_west [expr {$row_west + $data_width + $channel}] \
                  [expr {$row_west + 2 * $data_width + $channel}] \
                  [expr {$row_west + 3 * $data_width + 2 * $channel}]]
-set south_orient {MY R0 MY R0}
-set north_orient {R180 MX R180 MX}
+set south_orient {MY R0 MY MY}
+set north_orient {R180 MX R180 R180}
 foreach name $data_macros index {0 1 2 3 4 5 6 7} {
     set column [lindex $columns [expr {$index % 4}]]
     if {$index < 4} {
@@ -96,9 +105,12 @@ foreach name $data_macros index {0 1 2 3 4 5 6 7} {
 set tag_width 14.63
 set tag_height 6.0
 set tag_west 6.0
-set tag_south [expr {($height - 4 * $tag_height) / 2.0}]
+# The macros stand two rows apart: rd_out[0] lies 48 nm above a macro's lower edge, and
+# its wire broke the spacing to the obstruction of an abutting macro below.
+set tag_pitch [expr {$tag_height + 0.54}]
+set tag_south [expr {($height - 4 * $tag_pitch + 0.54) / 2.0}]
 foreach name $tag_macros index {0 1 2 3} {
-    place_macro -macro_name $name -location [list $tag_west [expr {$tag_south + $index * $tag_height}]] \
+    place_macro -macro_name $name -location [list $tag_west [expr {$tag_south + $index * $tag_pitch}]] \
         -orientation MY
 }
 
@@ -106,6 +118,23 @@ foreach name $tag_macros index {0 1 2 3} {
 # Rows stop short of every macro, which keeps cells off its pins and its edges.
 set halo_x 1.5
 set halo_y 1.0
+
+# Pin channels
+# Soft blockages keep global placement out of the channels beside the macros, and out of
+# a 6 um lane beside the fourth column's pins, so that the pin wires and the hold buffers
+# that detailed placement puts there have room. Without them the placer filled the
+# channels with flops and muxes, and their mouths did not route.
+set pin_lane 6.0
+set lanes [list [expr {$row_west + $data_width}] $channel \
+               [expr {$row_west + 3 * $data_width + $channel}] $channel \
+               [expr {$row_west + 4 * $data_width + 2 * $channel}] $pin_lane]
+foreach {x lane_width} $lanes {
+    foreach {y0 y1} [list 0 $data_height [expr {$height - $data_height}] $height] {
+        set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y0 * $dbu)}] \
+                          [expr {round(($x + $lane_width) * $dbu)}] [expr {round($y1 * $dbu)}]]
+        $blockage setSoft
+    }
+}
 
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -65,29 +65,8 @@ foreach flavour {L R SL} {
 puts $channel [format "utilization %.1f%% (placed cells and macros over the core of %.1f um2)" \
                    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $core_area]
 
-# scan enable tree: buffers and the largest fanout behind the port
-set nets [list [$block findNet scan_en]]
-set buffers 0
-set largest 0
-set scan_pins 0
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    set largest [expr {max($largest, [llength $loads])}]
-    foreach term $loads {
-        set master [[$term getInst] getMaster]
-        if {[string match SDFH* [$master getName]]} {
-            incr scan_pins
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-            incr buffers
-            foreach output [[$term getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-            }
-        }
-    }
-}
-puts $channel "scan_en reaches $scan_pins scan flops through $buffers buffers, largest fanout $largest"
+source $::env(FLOW_DIR)/scan_enable.tcl
+puts $channel $scan_enable_summary
 close $channel
 
 if {[dict get $counts SL] > 0.32 * [dict get $counts cells]} {

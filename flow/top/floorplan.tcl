@@ -120,7 +120,9 @@ set line_instances [lsort [lmap inst [$block getInsts] {
 }]]
 set line_x [expr {floor(($die_width - $line_width) / $site_width + 1e-6) * $site_width}]
 set centre_y [expr {$die_height / 2}]
-set line_gap 0
+# Two rows apart: abutted, the lower macro's top supply bar and obstruction left the
+# upper one's corner pin (rd_out[0]) with no clean access on M4.
+set line_gap [expr {2 * $row_height}]
 place_on_track [lindex $line_instances 0] $line_x [expr {$centre_y + $line_gap / 2}] R0
 place_on_track [lindex $line_instances 1] $line_x [expr {$centre_y - $line_gap / 2 - $line_height}] R0
 
@@ -150,6 +152,22 @@ foreach name $line_instances {
   create_blockage -region [list [expr {[microns [$box xMin]] - 4.0}] [microns [$box yMin]] \
     [microns [expr {$row_end - $end_cap}]] [microns [$box yMax]]]
 }
+
+# A column of taps can fall into that keep-out, depending on the die's width. Those taps
+# go, since the end caps a few microns away serve the same rows.
+set removed 0
+foreach blockage [$block getBlockages] {
+  set keep_out [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap_master} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$keep_out xMin] || [$box xMin] >= [$keep_out xMax] ||
+        [$box yMax] <= [$keep_out yMin] || [$box yMin] >= [$keep_out yMax]} continue
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "floorplan: $removed taps removed from the keep-out before the line buffer"
 
 # Pins
 # Tracker on the west edge, memory on the east, ring, scan, test and resets on the south.

@@ -84,14 +84,14 @@ proc stitch {flops bit} {
     set previous [[$inst findITerm QN] getNet]
   }
   drive_port "scan_out\[$bit\]" $previous
-  move_pin "scan_in\[$bit\]" [lindex $flops 0]
-  move_pin "scan_out\[$bit\]" [lindex $flops end]
+  move_pin "scan_in\[$bit\]" [lindex [[lindex $flops 0] getLocation] 0]
+  move_pin "scan_out\[$bit\]" [lindex [[lindex $flops end] getLocation] 0]
 }
 
 # The top's scan ports were placed before their chains existed. Each moves to the free
-# M5 track of the south edge nearest to its chain's first or last flop, where no bank
-# covers M5, clear of the other pins and of the supply straps there.
-proc move_pin {name inst} {
+# M5 track of the south edge nearest to x, where no bank covers M5, clear of the other
+# pins and of the supply straps there.
+proc move_pin {name x} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
   set tracks [$grid getGridX]
@@ -117,7 +117,6 @@ proc move_pin {name inst} {
       }
     }
   }
-  set x [lindex [$inst getLocation] 0]
   set nearest [expr {round(double($x - $origin) / $step)}]
   for {set offset 0} {$offset < 20000} {incr offset} {
     foreach index [list [expr {$nearest + $offset}] [expr {$nearest - $offset}]] {
@@ -165,17 +164,8 @@ if {$shared} { error "scan_stitch: $shared flops are clocked by both core_clk an
 set core_count [llength $core_flops]
 set chain_length [expr {($core_count + $core_chains - 1) / $core_chains}]
 
-# Chains longer than the limit are still stitched, so that layout can go on, and the
-# excess is written to the chain report, which the scan check reads.
-set excess {}
-if {$chain_length > $chain_limit} {
-  lappend excess "core chains of $chain_length flops"
-}
-if {[llength $ring_flops] > $chain_limit} {
-  lappend excess "a ring chain of [llength $ring_flops] flops"
-}
-foreach line $excess {
-  puts "scan_stitch: over the limit of $chain_limit: $line"
+if {$chain_length > $chain_limit || [llength $ring_flops] > $chain_limit} {
+  error "scan_stitch: $core_count core flops in $core_chains chains and [llength $ring_flops] ring flops exceed $chain_limit a chain"
 }
 
 set report [open $results/scan_chains.txt w]
@@ -186,11 +176,50 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 stitch $ring_flops $ring_bit
 puts $report "scan_in\[$ring_bit\] ring_clk [llength $ring_flops]"
-foreach line $excess {
-  puts $report "over the limit of $chain_limit: $line"
-}
 close $report
 puts "scan_stitch: $core_count core flops in $core_chains chains of at most $chain_length, [llength $ring_flops] ring flops"
+
+# South-edge pins on the supply straps
+# The floorplan places the pins before the power grid exists, and some of the south
+# edge's M5 pins landed on or beside an M5 strap (shorts and end-of-line spacing at
+# detailed route). Each such pin moves to the nearest clear track.
+proc strap_spans {} {
+  set spans {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box yMin] > 1000 || [[$box getTechLayer] getName] ne "M5"} continue
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $spans
+}
+
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set straps [strap_spans]
+set crowded {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] != 0 || [[$box getTechLayer] getName] ne "M5"} continue
+      foreach span $straps {
+        lassign $span low high
+        if {[$box xMax] > $low - 2 * $step && [$box xMin] < $high + 2 * $step} {
+          lappend crowded [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]]
+          break
+        }
+      }
+    }
+  }
+}
+foreach entry $crowded {
+  move_pin {*}$entry
+}
+set moved [llength $crowded]
+puts "scan_stitch: $moved south-edge pins moved off the supply straps"
 
 # Bank chains
 # Each bank's chains run on consecutive bits from its number times its chain count. Any

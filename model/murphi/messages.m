@@ -14,8 +14,8 @@ const
   VERSIONS: 6;
   UP_DEPTH: FILL_CREDITS + VICTIM_CREDITS;
 
-  -- Rules under test. Setting one to false brings back the rule as the
-  -- plan first had it, and the check must then fail.
+  -- Rules under test. Setting one to false takes the rule out, and the
+  -- check must then fail.
   FIX_VICTIM_CHOICE: true;
   FIX_CLEAN_VICTIM: true;
   FIX_EVICTING_LINE: true;
@@ -141,23 +141,14 @@ var
   beats: array [Entry] of ReadBeat;
   beatCount: 0..ENTRIES;
   mem: array [Line] of Version;
+  finished: boolean;
 
 
 -- Cache lookups
 
-function Present(l: Line): boolean;
-begin
-  return exists w: Way do way[w].valid & !way[w].evicting & way[w].line = l end;
-end;
-
 function Evicting(l: Line): boolean;
 begin
   return exists w: Way do way[w].valid & way[w].evicting & way[w].line = l end;
-end;
-
-function Pending(l: Line): boolean;
-begin
-  return exists e: Entry do miss[e].busy & miss[e].line = l end;
 end;
 
 function Reserved(w: Way): boolean;
@@ -204,7 +195,7 @@ begin
 end;
 
 
--- Victim choice, both as planned and as first written
+-- Victim choice
 
 function ChooseWay(var chosen: Way): boolean;
 begin
@@ -244,6 +235,16 @@ var
   e: Entry;
 begin
   l := req[id].line;
+
+  -- A request to a line under eviction waits until the victim has left.
+  if FIX_EVICTING_LINE & Evicting(l) then
+    if req[id].op = Hint then
+      DropHint(id);
+    else
+      Park(id);
+    end;
+    return;
+  end;
 
   -- hit
   for v: Way do
@@ -439,6 +440,7 @@ startstate "cache content"
   owed := 0;
   undefine beats;
   beatCount := 0;
+  finished := false;
 end;
 end;
 
@@ -502,7 +504,6 @@ end;
 rule "bank takes a request"
   inputCount > 0 & !parked
   & (req[input[0]].op = Hint | rspCredits > 0)
-  & !(FIX_EVICTING_LINE & Evicting(req[input[0]].line))
 ==>
 var
   id: Id;
@@ -523,7 +524,6 @@ end;
 
 rule "bank retries the parked request"
   parked & retry
-  & !(FIX_EVICTING_LINE & Evicting(req[parkedId].line))
 ==>
 var
   id: Id;
@@ -549,6 +549,9 @@ begin
   way[w].valid := false;
   way[w].evicting := false;
   way[w].dirty := false;
+  if parked then
+    retry := true;
+  end;
 end;
 end;
 
@@ -770,10 +773,13 @@ begin
   cmdCredits := cmdCredits + 1;
 end;
 
+-- The toggle keeps the final state from looking like a deadlock to the
+-- checker, which flags every state whose rules all leave it unchanged.
 rule "all requests answered"
   Quiet()
 ==>
 begin
+  finished := !finished;
 end;
 
 

@@ -14,8 +14,11 @@ const
   VICTIM_CREDITS: 1;
   VALUES: REQUESTS + 2;
 
-  -- Rules under test. Setting one to false brings back the rule as the
-  -- plan first had it, and the check must then fail.
+  -- one tag or entry error in the memories at the start
+  FAULTS: false;
+
+  -- Rules under test. Setting one to false takes the rule out, and the
+  -- check must then fail.
   FIX_B4_BYPASS: true;
   FIX_PENDING_AHEAD: true;
   FIX_VICTIM_CHOICE: true;
@@ -27,7 +30,10 @@ const
   FIX_UPDATE_IN_FLIGHT: true;
   FIX_EVICTING_LINE: true;
   FIX_CREDIT_RETRY: true;
+  FIX_ENTRY_CHECK: true;
+  FIX_TAG_CHECK: true;
   FIX_FILL_CLOSES_CHAIN: true;
+  FIX_REPLAYS_GO_ON: true;
 
   -- pipeline stages, by the register that holds the op during the cycle
   B0: 0;
@@ -45,12 +51,25 @@ type
   Id: 0..REQUESTS-1;
   Value: 0..VALUES-1;
   StageIndex: B0..B4;
-  Word: array [Half] of Value;
-  LineData: array [Macro] of Word;
   Op: enum { Lookup, Update, Hint };
-  Kind: enum { Request, Fill, Victim };
+  Kind: enum { Request, Fill, Victim, TagFix };
   Content: enum { Empty, Clean, Dirty };
+  Injected: enum { NoFault, TagSingle, TagDouble, EntrySingle, EntryDouble };
   MissState: enum { Waiting, Filling, Replaying };
+
+  -- Silent is a word re-encoded from bits that were never corrected, so
+  -- its check bits match and nothing downstream can see the error.
+  Fault: enum { Good, Single, Double, Silent };
+
+  Cell: record
+    value: Value;
+    fault: Fault;
+  end;
+
+  Word: array [Half] of Cell;
+  LineData: array [Macro] of Word;
+  Values: array [Macro] of array [Half] of Value;
+  Flags: array [Macro] of array [Half] of boolean;
 
   TrackerRequest: record
     live: boolean;
@@ -59,6 +78,7 @@ type
     macro: Macro;
     half: Half;
     expect: Value;
+    poisoned: boolean;
   end;
 
   Stage: record
@@ -70,8 +90,9 @@ type
     pending: boolean;
     hit: boolean;
     stop: boolean;
+    tagError: boolean;
     way: Way;
-    answer: Value;
+    answer: Cell;
     word: Word;
     lineData: LineData;
   end;
@@ -110,14 +131,19 @@ type
     -- tracker, memory and the reference values
     issued: 0..REQUESTS;
     req: array [Id] of TrackerRequest;
-    latest: array [Line] of LineData;
-    committed: array [Line] of LineData;
+    latest: array [Line] of Values;
+    committed: array [Line] of Values;
+    poisonedLatest: array [Line] of Flags;
+    poisoned: array [Line] of Flags;
+    lost: array [Line] of boolean;
     memory: array [Line] of LineData;
     input: array [0..QUEUE_DEPTH-1] of Id;
     inputCount: 0..QUEUE_DEPTH;
 
     -- tags, flags and data macros
     tag: array [Way] of Line;
+    tagFault: array [Way] of Fault;
+    tagFix: array [Way] of boolean;
     valid: array [Way] of boolean;
     dirty: array [Way] of boolean;
     evicting: array [Way] of boolean;
@@ -158,9 +184,16 @@ begin
   return s.valid & s.kind = Request;
 end;
 
-function IsUpdate(var b: Bank; var s: Stage): boolean;
+-- A park takes the requests behind it out of the pipeline, except replays,
+-- which are older than anything that can park.
+function Flushed(var s: Stage): boolean;
 begin
-  return s.valid & s.kind = Request & b.req[s.id].op = Update;
+  return s.valid & s.kind = Request & (!FIX_REPLAYS_GO_ON | !s.replay);
+end;
+
+function IsWrite(var b: Bank; var s: Stage): boolean;
+begin
+  return s.valid & s.kind = Request & b.req[s.id].op = Update & s.hit;
 end;
 
 function Reserved(var b: Bank; w: Way): boolean;
@@ -193,30 +226,59 @@ begin
 end;
 
 
--- Tag compare, as the tag stage does it
+-- Entry check code
 
-procedure Compare(var b: Bank; l: Line; var hit: boolean; var stop: boolean;
-                  var way: Way);
+function Corrected(x: Cell): Cell;
+var
+  y: Cell;
 begin
-  hit := false;
-  stop := false;
-  for w: Way do
-    if b.valid[w] & b.tag[w] = l then
-      if b.evicting[w] then
-        stop := FIX_EVICTING_LINE;
-      else
-        hit := true;
-        way := w;
+  y := x;
+  if x.fault = Single then
+    y.fault := Good;
+  end;
+  return y;
+end;
+
+function Encoded(x: Cell): Cell;
+var
+  y: Cell;
+begin
+  y := x;
+  if x.fault = Single | (x.fault = Double & !FIX_ENTRY_CHECK) then
+    undefine y.value;
+    y.fault := Silent;
+  end;
+  return y;
+end;
+
+-- Does a copy of the line hold the newest data?
+function Holds(var b: Bank; l: Line; var d: LineData): boolean;
+begin
+  if b.lost[l] then
+    return true;
+  end;
+  for m: Macro do
+    for h: Half do
+      if b.poisoned[l][m][h] then
+        if d[m][h].fault != Double then
+          return false;
+        end;
+      elsif d[m][h].fault = Double | d[m][h].fault = Silent
+            | d[m][h].value != b.committed[l][m][h] then
+        return false;
       end;
     end;
   end;
+  return true;
 end;
 
+
 -- A request ahead that missed and will allocate an entry for the line
+
 function Allocating(var b: Bank; var s: Stage; hit: boolean; stop: boolean;
-                    l: Line): boolean;
+                    tagError: boolean; l: Line): boolean;
 begin
-  return IsRequest(s) & b.req[s.id].line = l & !hit & !stop & !s.pending;
+  return IsRequest(s) & b.req[s.id].line = l & !hit & !stop & !tagError & !s.pending;
 end;
 
 
@@ -226,20 +288,18 @@ end;
 
 function DrainNeeded(var b: Bank; m: Macro; busyNow: boolean): boolean;
 begin
-  return IsUpdate(b, b.pipe[B3]) & b.req[b.pipe[B3].id].macro = m
-         & ((IsUpdate(b, b.pipe[B4]) & b.req[b.pipe[B4].id].macro = m)
+  return IsWrite(b, b.pipe[B3]) & b.req[b.pipe[B3].id].macro = m
+         & ((IsWrite(b, b.pipe[B4]) & b.req[b.pipe[B4].id].macro = m)
             | (b.buffer[m].valid & b.buffer[m].undrained & busyNow));
 end;
 
 -- Updates that have passed the tag stage and will write the way
 function UpdateToWay(var b: Bank; w: Way; tagHit: boolean; tagWay: Way): boolean;
 begin
-  if IsUpdate(b, b.pipe[TAG]) & tagHit & tagWay = w then
+  if IsRequest(b.pipe[TAG]) & b.req[b.pipe[TAG].id].op = Update & tagHit & tagWay = w then
     return true;
   end;
-  return exists i: DATA..B4 do
-    IsUpdate(b, b.pipe[i]) & b.pipe[i].hit & b.pipe[i].way = w
-  end;
+  return exists i: DATA..B4 do IsWrite(b, b.pipe[i]) & b.pipe[i].way = w end;
 end;
 
 
@@ -247,7 +307,7 @@ end;
 
 function Newest(var b: Bank; m: Macro; w: Way; read: Word): Word;
 begin
-  if FIX_B4_BYPASS & IsUpdate(b, b.pipe[B4])
+  if FIX_B4_BYPASS & IsWrite(b, b.pipe[B4])
      & b.req[b.pipe[B4].id].macro = m & b.pipe[B4].way = w then
     return b.pipe[B4].word;
   end;
@@ -286,7 +346,7 @@ end;
 
 -- Response check at B4
 
-procedure Answer(var b: Bank; id: Id; value: Value);
+procedure Answer(var b: Bank; id: Id; x: Cell; tagError: boolean);
 var
   l: Line;
 begin
@@ -299,7 +359,21 @@ begin
       error "response overtakes an earlier request to its line";
     end;
   end;
-  if value != b.req[id].expect then
+
+  -- After an uncorrectable tag the tracker no longer knows the line.
+  if tagError then
+    b.lost[l] := true;
+  elsif x.fault = Silent then
+    error "response carries corrupted data with status ok";
+  elsif x.fault = Single then
+    error "response carries an uncorrected entry with status ok";
+  elsif x.fault = Double then
+    if !b.req[id].poisoned then
+      error "uncorrectable status for an entry that was rewritten";
+    end;
+  elsif b.req[id].poisoned then
+    error "entry with an uncorrectable error answered as good";
+  elsif !b.lost[l] & x.value != b.req[id].expect then
     error "response carries stale data";
   end;
   Finish(b, id);
@@ -321,14 +395,15 @@ var
   e: Entry;
   tagHit: boolean;
   tagStop: boolean;
+  tagError: boolean;
   tagWay: Way;
   busy: array [Macro] of boolean;
   toB3: boolean;
   holdData: boolean;
   park: boolean;
   holdB0: boolean;
-  closing: boolean;
   freeB0: boolean;
+  closing: boolean;
   trigger: boolean;
   found: boolean;
   dirtyVictim: boolean;
@@ -342,30 +417,61 @@ begin
   holdData := false;
   for x: Macro do busy[x] := false; end;
 
-  -- tag compare of the request in the tag stage
+  -- tag compare and tag check of the request in the tag stage
   tagHit := false;
   tagStop := false;
+  tagError := false;
   undefine tagWay;
-  if IsRequest(c.pipe[TAG]) then
-    Compare(c, c.req[c.pipe[TAG].id].line, tagHit, tagStop, tagWay);
+  s := c.pipe[TAG];
+  if IsRequest(s) then
+    l := c.req[s.id].line;
+    for v: Way do
+      if (c.valid[v] | !FIX_TAG_CHECK) & c.tagFault[v] = Single then
+        tagStop := true;
+        b.tagFix[v] := true;
+      elsif (c.valid[v] | !FIX_TAG_CHECK) & c.tagFault[v] = Double then
+        if FIX_TAG_CHECK then
+          tagError := true;
+          b.lost[c.tag[v]] := true;
+          b.valid[v] := false;
+          b.dirty[v] := false;
+          undefine b.tag[v];
+        else
+          tagStop := true;
+        end;
+      end;
+    end;
+    for v: Way do
+      if !tagStop & c.valid[v] & c.tagFault[v] = Good & c.tag[v] = l then
+        if c.evicting[v] then
+          tagStop := FIX_EVICTING_LINE;
+        else
+          tagHit := true;
+          tagWay := v;
+        end;
+      end;
+    end;
+    tagError := tagError & !tagStop;
+    tagHit := tagHit & !tagError;
   end;
 
   -- B4: response, buffered update and victim write
   s := c.pipe[B4];
-  if s.valid & s.kind = Request then
+  if IsRequest(s) then
     id := s.id;
     l := c.req[id].line;
-    if c.req[id].op = Update then
+    if IsWrite(c, s) then
       if !c.valid[s.way] | c.tag[s.way] != l then
         error "update lands on a line that is no longer cached";
       end;
       b.dirty[s.way] := true;
-      b.committed[l][c.req[id].macro][c.req[id].half] := s.word[c.req[id].half];
+      b.committed[l][c.req[id].macro][c.req[id].half] := s.word[c.req[id].half].value;
+      b.poisoned[l][c.req[id].macro][c.req[id].half] := false;
     end;
-    Answer(b, id, s.answer);
+    Answer(b, id, s.answer, s.tagError);
   elsif s.valid & s.kind = Victim then
     l := c.tag[s.way];
-    if s.lineData != c.committed[l] then
+    if !Holds(c, l, s.lineData) then
       error "victim carries stale data";
     end;
     if Pending(c, l) then
@@ -381,15 +487,19 @@ begin
     trigger := true;
   end;
 
-  -- B3: newest word, update and response
+  -- B3: newest word, update, re-encode and response
   s := c.pipe[B3];
   next := s;
-  if s.valid & s.kind = Request then
+  if IsRequest(s) & s.hit then
     m := c.req[s.id].macro;
     next.word := Newest(c, m, s.way, s.word);
     next.answer := next.word[c.req[s.id].half];
     if c.req[s.id].op = Update then
-      next.word[c.req[s.id].half] := c.req[s.id].expect + 1;
+      for h: Half do
+        next.word[h] := Encoded(next.word[h]);
+      end;
+      next.word[c.req[s.id].half].value := c.req[s.id].expect + 1;
+      next.word[c.req[s.id].half].fault := Good;
     end;
   elsif s.valid & s.kind = Victim then
     for x: Macro do
@@ -400,17 +510,25 @@ begin
   end;
   b.pipe[B4] := next;
 
-  -- DATA: hits go on, misses chain, allocate or park
+  -- DATA: entry check, hits go on, misses chain, allocate or park
   s := c.pipe[DATA];
+  next := s;
   toB3 := false;
-  if s.valid & s.kind = Request then
+  if IsRequest(s) then
     id := s.id;
     l := c.req[id].line;
-    if s.hit then
+    if s.hit | s.tagError then
       if c.req[id].op = Hint then
         Finish(b, id);
       else
-        b.lru := Other(s.way);
+        if s.hit then
+          b.lru := Other(s.way);
+          for h: Half do
+            if FIX_ENTRY_CHECK | h = c.req[id].half then
+              next.word[h] := Corrected(s.word[h]);
+            end;
+          end;
+        end;
         toB3 := true;
       end;
     elsif s.stop then
@@ -466,7 +584,7 @@ begin
           b.victimCredits := b.victimCredits - 1;
           b.evicting[w] := true;
         elsif c.valid[w] & FIX_CLEAN_VICTIM then
-          if c.memory[c.tag[w]] != c.committed[c.tag[w]] then
+          if !Holds(c, c.tag[w], c.memory[c.tag[w]]) then
             error "clean victim dropped while memory is stale";
           end;
           b.valid[w] := false;
@@ -484,7 +602,7 @@ begin
     toB3 := true;
   end;
   if toB3 then
-    b.pipe[B3] := s;
+    b.pipe[B3] := next;
   else
     undefine b.pipe[B3];
     b.pipe[B3].valid := false;
@@ -493,9 +611,10 @@ begin
   -- TAG: data macro read or fill write
   s := c.pipe[TAG];
   tagOut := s;
-  if s.valid & s.kind = Request then
+  if IsRequest(s) then
     tagOut.hit := tagHit;
     tagOut.stop := tagStop;
+    tagOut.tagError := tagError;
     if tagHit then
       tagOut.way := tagWay;
       if c.req[s.id].op != Hint then
@@ -507,7 +626,7 @@ begin
   elsif s.valid & s.kind = Fill then
     w := s.way;
     l := c.miss[s.entry].line;
-    if c.fill.lineData != c.committed[l] then
+    if !Holds(c, l, c.fill.lineData) then
       error "fill carries stale data";
     end;
     for x: Macro do
@@ -546,7 +665,7 @@ begin
         buffer.valid := false;
       end;
     end;
-    if IsUpdate(c, c.pipe[B4]) & c.req[c.pipe[B4].id].macro = x then
+    if IsWrite(c, c.pipe[B4]) & c.req[c.pipe[B4].id].macro = x then
       if buffer.valid & buffer.way != c.pipe[B4].way then
         if buffer.undrained then
           error "write buffer overwrote an undrained word";
@@ -565,14 +684,13 @@ begin
     b.buffer[x] := buffer;
   end;
 
-  -- park the DATA request with the younger requests behind it, but let
-  -- replays go on so that they stay ahead of the retries
+  -- park the DATA request with the younger requests behind it
   flushCount := 0;
   if park then
     flushed[0] := c.pipe[DATA].id;
     flushCount := 1;
     for i: B0..TAG do
-      if IsRequest(c.pipe[TAG - i]) & !c.pipe[TAG - i].replay then
+      if Flushed(c.pipe[TAG - i]) then
         flushed[flushCount] := c.pipe[TAG - i].id;
         flushCount := flushCount + 1;
       end;
@@ -594,12 +712,12 @@ begin
   -- hold at B0 for the scoreboard, a victim's updates or a full DATA stage
   s := c.pipe[B0];
   holdB0 := holdData;
-  if s.valid & s.kind = Request then
+  if IsRequest(s) then
     if FIX_SCOREBOARD & c.req[s.id].op != Hint
        & DrainNeeded(c, c.req[s.id].macro, busy[c.req[s.id].macro]) then
       holdB0 := true;
     end;
-  elsif s.valid then
+  elsif s.valid & s.kind != TagFix then
     if FIX_SCOREBOARD & exists x: Macro do DrainNeeded(c, x, busy[x]) end then
       holdB0 := true;
     end;
@@ -607,7 +725,7 @@ begin
       holdB0 := true;
     end;
   end;
-  if park & IsRequest(s) & !s.replay then
+  if park & Flushed(s) then
     freeB0 := true;
   else
     freeB0 := !s.valid | !holdB0;
@@ -616,7 +734,7 @@ begin
   -- TAG to DATA, B0 to TAG
   if holdData then
     b.pipe[DATA] := c.pipe[DATA];
-  elsif park & IsRequest(c.pipe[TAG]) & !c.pipe[TAG].replay then
+  elsif park & Flushed(c.pipe[TAG]) then
     undefine b.pipe[DATA];
     b.pipe[DATA].valid := false;
   else
@@ -624,22 +742,29 @@ begin
   end;
   if holdData then
     b.pipe[TAG] := c.pipe[TAG];
-  elsif s.valid & !holdB0 & !(park & IsRequest(s) & !s.replay) then
+  elsif s.valid & s.kind = TagFix & !holdB0 then
+    b.tagFault[s.way] := Good;
+    trigger := true;
+    undefine b.pipe[TAG];
+    b.pipe[TAG].valid := false;
+  elsif s.valid & !holdB0 & !(park & Flushed(s)) then
     next := s;
     if s.kind = Request then
       l := c.req[s.id].line;
       next.pending := Pending(c, l)
         | (FIX_PENDING_AHEAD
-           & (Allocating(c, c.pipe[TAG], tagHit, tagStop, l)
-              | Allocating(c, c.pipe[DATA], c.pipe[DATA].hit, c.pipe[DATA].stop, l)));
+           & (Allocating(c, c.pipe[TAG], tagHit, tagStop, tagError, l)
+              | Allocating(c, c.pipe[DATA], c.pipe[DATA].hit, c.pipe[DATA].stop,
+                           c.pipe[DATA].tagError, l)));
     elsif s.kind = Fill then
       if c.valid[s.way] & c.dirty[s.way] then
         error "fill overwrites a dirty line";
       end;
-      if c.valid[s.way] & c.memory[c.tag[s.way]] != c.committed[c.tag[s.way]] then
+      if c.valid[s.way] & !Holds(c, c.tag[s.way], c.memory[c.tag[s.way]]) then
         error "fill overwrites a clean line while memory is stale";
       end;
       b.tag[s.way] := c.miss[s.entry].line;
+      b.tagFault[s.way] := Good;
     end;
     b.pipe[TAG] := next;
   else
@@ -647,10 +772,18 @@ begin
     b.pipe[TAG].valid := false;
   end;
 
-  -- load B0: victim read, fill, replay, retry, new request
+  -- load B0: tag write-back, victim read, fill, replay, retry, new request
   if freeB0 then
     undefine next;
     next.valid := false;
+    for v: Way do
+      if !next.valid & c.tagFix[v] then
+        next.valid := true;
+        next.kind := TagFix;
+        next.way := v;
+        b.tagFix[v] := false;
+      end;
+    end;
     for v: Way do
       if !next.valid & c.evicting[v] & !c.victimStarted[v] then
         next.valid := true;
@@ -679,6 +812,7 @@ begin
         b.miss[f].next := c.miss[f].next + 1;
       end;
     end;
+
     -- A request that enters behind a fill can hit the new line ahead of
     -- older requests that chain a cycle later, so only replays enter until
     -- the fill has passed the tag stage.
@@ -717,8 +851,7 @@ begin
   for f: Entry do
     if b.miss[f].busy & b.miss[f].state = Replaying & b.miss[f].next = b.miss[f].count
        & !(exists i: B0..DATA do
-             b.pipe[i].valid & b.pipe[i].kind = Request & b.pipe[i].replay
-             & b.pipe[i].entry = f end) then
+             IsRequest(b.pipe[i]) & b.pipe[i].replay & b.pipe[i].entry = f end) then
       undefine b.miss[f];
       b.miss[f].busy := false;
       trigger := true;
@@ -740,15 +873,31 @@ begin
        & bank.inputCount = 0 & bank.retryCount = 0 & !bank.fill.valid
        & (forall i: StageIndex do !bank.pipe[i].valid end)
        & (forall e: Entry do !bank.miss[e].busy end)
-       & (forall w: Way do !bank.evicting[w] end)
+       & (forall w: Way do !bank.evicting[w] & !bank.tagFix[w] end)
        & (forall m: Macro do !bank.buffer[m].valid | !bank.buffer[m].undrained end)
        & bank.victimReturns = 0;
+end;
+
+function Stored(l: Line): boolean;
+var
+  d: LineData;
+begin
+  for w: Way do
+    if bank.valid[w] & bank.tag[w] = l then
+      for m: Macro do
+        d[m] := bank.data[m][w];
+      end;
+      return Holds(bank, l, d);
+    end;
+  end;
+  return Holds(bank, l, bank.memory[l]);
 end;
 
 
 -- Start from any legal cache content, with empty pipeline and buffers
 
-ruleset first: Content; second: Content; a: Line; b: Line; older: Way do
+ruleset first: Content; second: Content; a: Line; b: Line; older: Way;
+        injected: Injected; faultWay: Way; faultMacro: Macro; faultHalf: Half do
 startstate "cache content"
   undefine bank;
   bank.issued := 0;
@@ -756,11 +905,15 @@ startstate "cache content"
     bank.req[i].live := false;
   end;
   for l: Line do
+    bank.lost[l] := false;
     for m: Macro do
       for h: Half do
         bank.latest[l][m][h] := 0;
         bank.committed[l][m][h] := 0;
-        bank.memory[l][m][h] := 0;
+        bank.poisonedLatest[l][m][h] := false;
+        bank.poisoned[l][m][h] := false;
+        bank.memory[l][m][h].value := 0;
+        bank.memory[l][m][h].fault := Good;
       end;
     end;
   end;
@@ -771,6 +924,8 @@ startstate "cache content"
     bank.dirty[w] := false;
     bank.evicting[w] := false;
     bank.victimStarted[w] := false;
+    bank.tagFault[w] := Good;
+    bank.tagFix[w] := false;
   end;
   if first != Empty then
     bank.valid[0] := true;
@@ -786,23 +941,47 @@ startstate "cache content"
     if bank.valid[w] then
       for m: Macro do
         for h: Half do
+          bank.data[m][w][h].fault := Good;
           if bank.dirty[w] then
-            bank.data[m][w][h] := 1;
+            bank.data[m][w][h].value := 1;
             bank.latest[bank.tag[w]][m][h] := 1;
             bank.committed[bank.tag[w]][m][h] := 1;
           else
-            bank.data[m][w][h] := 0;
+            bank.data[m][w][h].value := 0;
           end;
         end;
       end;
     end;
   end;
   bank.lru := older;
+
+  -- Tags of invalid ways hold whatever the macro woke up with. A double
+  -- entry error goes into a dirty line only, where no other copy exists.
+  if FAULTS then
+    switch injected
+    case TagSingle:
+      bank.tagFault[faultWay] := Single;
+    case TagDouble:
+      bank.tagFault[faultWay] := Double;
+    case EntrySingle:
+      if bank.valid[faultWay] then
+        bank.data[faultMacro][faultWay][faultHalf].fault := Single;
+      end;
+    case EntryDouble:
+      if bank.dirty[faultWay] then
+        bank.data[faultMacro][faultWay][faultHalf].fault := Double;
+        undefine bank.data[faultMacro][faultWay][faultHalf].value;
+        bank.poisonedLatest[bank.tag[faultWay]][faultMacro][faultHalf] := true;
+        bank.poisoned[bank.tag[faultWay]][faultMacro][faultHalf] := true;
+      end;
+    else
+    end;
+  end;
+
   for m: Macro do
     bank.buffer[m].valid := false;
     bank.displaced[m].valid := false;
   end;
-
   for e: Entry do
     bank.miss[e].busy := false;
   end;
@@ -822,18 +1001,19 @@ end;
 end;
 
 
--- Clock, with what the tracker and the top do in the cycle
-
--- The top may send a fill and return a victim credit in any cycle. The
--- fill credit comes back with the fill, because the top returns it once
--- the fill has left its slot.
+-- Clock, with what the top does in the cycle. The top may send a fill and
+-- return a victim credit in any cycle. The fill credit comes back with the
+-- fill, because the top returns it once the fill has left its slot.
 
 function FillReady(e: Entry): boolean;
 begin
   return bank.miss[e].busy & bank.miss[e].state = Waiting & !bank.fill.valid;
 end;
 
-procedure Top(fill: boolean; e: Entry; credit: boolean);
+ruleset fill: boolean; e: Entry; credit: boolean do
+rule "clock"
+  (fill ? FillReady(e) : e = 0) & (!credit | bank.victimReturns > 0)
+==>
 begin
   if fill then
     bank.fill.valid := true;
@@ -849,9 +1029,17 @@ begin
   if FIX_CREDIT_RETRY & (fill | credit) & bank.retryCount > 0 then
     bank.retryEnabled := true;
   end;
+  Step(bank);
+end;
 end;
 
-procedure Send(op: Op; l: Line; m: Macro; h: Half);
+
+-- Tracker, between clock edges
+
+ruleset op: Op; l: Line; m: Macro; h: Half do
+rule "tracker sends a request"
+  bank.issued < REQUESTS & bank.inputCount < QUEUE_DEPTH
+==>
 var
   id: Id;
 begin
@@ -863,36 +1051,20 @@ begin
     bank.req[id].macro := m;
     bank.req[id].half := h;
     bank.req[id].expect := bank.latest[l][m][h];
+    bank.req[id].poisoned := bank.poisonedLatest[l][m][h];
   end;
   if op = Update then
     bank.latest[l][m][h] := bank.latest[l][m][h] + 1;
+    bank.poisonedLatest[l][m][h] := false;
   end;
   bank.input[bank.inputCount] := id;
   bank.inputCount := bank.inputCount + 1;
   bank.issued := bank.issued + 1;
 end;
-
-ruleset fill: boolean; e: Entry; credit: boolean do
-rule "clock"
-  (fill ? FillReady(e) : e = 0) & (!credit | bank.victimReturns > 0)
-==>
-begin
-  Top(fill, e, credit);
-  Step(bank);
-end;
 end;
 
-ruleset op: Op; l: Line; m: Macro; h: Half do
-rule "tracker sends a request"
-  bank.issued < REQUESTS & bank.inputCount < QUEUE_DEPTH
-==>
-begin
-  Send(op, l, m, h);
-end;
-end;
-
--- Idle at the end. The toggle keeps the final state from looking like a
--- deadlock to the checker, which flags any state whose rules all stutter.
+-- The toggle keeps the final state from looking like a deadlock to the
+-- checker, which flags every state whose rules all leave it unchanged.
 rule "all requests answered"
   Quiet()
 ==>
@@ -919,15 +1091,5 @@ invariant "only valid lines are dirty"
 invariant "no update is lost when the bank is idle"
   !Quiet()
   | forall l: Line do
-      bank.committed[l] = bank.latest[l]
-      & ((exists w: Way do bank.valid[w] & bank.tag[w] = l end)
-         ? (forall w: Way do
-              !bank.valid[w] | bank.tag[w] != l
-              | (forall m: Macro do
-                   (bank.buffer[m].valid & bank.buffer[m].way = w
-                    & bank.buffer[m].undrained
-                      ? bank.buffer[m].word : bank.data[m][w]) = bank.committed[l][m]
-                 end)
-            end)
-         : bank.memory[l] = bank.committed[l])
+      (bank.lost[l] | bank.committed[l] = bank.latest[l]) & Stored(l)
     end;
