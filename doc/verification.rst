@@ -50,6 +50,14 @@ a read finds in memory, once every earlier write to its line has its beats,
 must meet the same bound. A fetch that overtakes the write of a dirty copy
 therefore fails as it is sent, before any lookup returns stale data.
 
+A line is written back only when dirty. The model counts the updates
+accepted for each line, and a write whose data equal what memory already
+holds fails when no update of the line was accepted since its previous write
+command (or since the core reset). Both conditions are needed. An update
+accepted while the old copy of its line is still leaving is applied to the
+next copy, so the count alone would blame a legal write, and an update may by
+chance write back the value that memory holds.
+
 The memory model starts every line as a hash of its address, coded as valid
 code words with the reserved bits zero. It returns a command credit 2 to 8
 cycles after each command unless a test withholds it, answers each read
@@ -87,7 +95,8 @@ These checks run in every cycle of every run.
    * - Write beat
      - No write command waits for it
    * - Victim write and fetch
-     - The data break the bound of the reference model above
+     - The data break the bound of the reference model above, or a write
+       carries a clean line
    * - Ring packet
      - A packet for another node or a response changes on its way, or packets
        leave out of order
@@ -166,12 +175,13 @@ review.
      - One and two bit errors in entries and check bits of a line, updates of
        their neighbours, eviction and fetch, a single error in every bit of even
        and odd entries of every bank, counters read and cleared, tag fault
-       injection of one and two bits (also under a chain of lookups), cases 5 and
-       6
+       injection of one and two bits (also under a chain of lookups), the tag
+       rewrite in every way, a correctable tag met as a fill issues, an
+       uncorrectable tag beside a line being fetched, cases 5 and 6
      - Correctable and uncorrectable entry and tag errors, cases 5 and 6
    * - review
-     - Victim choice in every set, findings 1 to 8 and 12, cases 1 to 6, hint
-       rules and register rules
+     - Victim choice in every set, after touches and after fills alone,
+       findings 1 to 8 and 12, cases 1 to 6, hint rules and register rules
      - Design review, victim choice, same entry, same word, same line, hints,
        registers
    * - collide
@@ -180,8 +190,9 @@ review.
        latency and credit withholding (``+seed`` 1 to 3)
      - Every outcome where requests meet, at random
 
-The directed cases of the review run, in order. Cases that involve the bank
-run in every bank, because a fault can sit in one copy only.
+The directed cases of the review run, in order, and the three tag cases that
+the ecc run adds. Cases that involve the bank run in every bank, because a
+fault can sit in one copy only.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +206,13 @@ run in every bank, because a fault can sit in one copy only.
        written to memory must be the way that the 3-bit tree gives (the root
        points away from the last way looked up, each pair away from its own last
        way)
+   * - Victim choice after fills
+     - After a core reset, four hints to new lines of every set of every bank,
+       whose reads return 16 cycles apart in a random order, so that only the
+       fills have touched the tree. A miss then evicts the way that the tree
+       gives, which is checked by looking up the other three (fetched 0) and
+       then the victim (fetched 1). Four more misses evict the clean set, and
+       no write may follow
    * - Finding 1
      - Update of entry 2m followed by an update or lookup of 2m or 2m+1 at gaps of
        1, 2 and 3 cycles, idle or filled with requests to another bank, then read
@@ -233,7 +251,9 @@ run in every bank, because a fault can sit in one copy only.
        lookup or an update of the other entry of A, at gaps 1 to 3
    * - Case 2
      - A full set of clean lines, four misses that take every way, and updates of
-       the clean lines during the fetches, looked up again afterwards
+       the clean lines during the fetches, looked up again afterwards. Four more
+       misses then empty the set, and the updated entries are read back from
+       memory
    * - Case 3
      - A miss that evicts a dirty line, followed 1 to 4 cycles later by lookups of
        every line of the set
@@ -249,6 +269,21 @@ run in every bank, because a fault can sit in one copy only.
      - A fill with a two-bit tag error by a hint, then a lookup or an update of
        the line (status 2, entry zero, line dropped) and a lookup that fetches it
        again
+   * - Tag rewrite
+     - (ecc run) A fill with a one-bit tag error into every way of every bank,
+       twice, with tags whose check bits are complements. The replay parks, the
+       corrected tag is written back, and a later lookup hits
+   * - Rewrite beside a fill
+     - (ecc run) A hint leaves a correctable tag in a set whose other line is
+       being fetched, and a lookup of the hinted line is offered at 21 offsets
+       from the fetch's last read beat, in every bank. At one of them it meets
+       the fill as the fill issues. The lookup must hit (fetched 0)
+   * - Bad tag beside a pending line
+     - (ecc run) In every bank, one line is fetched with a chain of one and
+       another with a full chain, both for 1,500 cycles. A hint fills a third
+       way with a two-bit tag error, and a lookup of each pending line follows.
+       The first joins its chain (fetched 1), the second is parked and hits
+       after the fill (fetched 0)
    * - Hints
      - A reserved op and a hint with hints disabled fetch nothing; three hints and
        a late hint to one line fetch it once
@@ -266,6 +301,62 @@ simulator, with memories and registers started at random values, and
 three seeds). ``make sim-twostate`` builds the bench two-state as sign-off
 does and runs every entry. Logs go to ``build/sim``. The commands themselves
 are in ``tools/sim.mk``. ``+trace`` prints every transfer.
+
+Mutation check
+--------------
+
+The sign-off mutation check of the bank changes one bit of the bank's RTL at
+a time and runs every run on it. The draw gave these results before and
+after the clean write check and the directed tests of victim choice after
+fills, the tag rewrite, the rewrite beside a fill and the bad tag beside a
+pending line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Draw
+     - Bar
+     - Before
+     - After
+   * - All modules
+     - 26 of 30
+     - 25
+     - 28
+   * - Control logic
+     - 14 of 20
+     - 14
+     - 18
+
+Four survivors are left. Three of them cannot reach a port:
+
+* Bit 1 of the bypass that clears a valid bit in the tag stage's view of its
+  set. The request behind finds the cleared way reserved (a clean or dirty
+  victim), or finds the same uncorrectable tag (a dropped way) and then
+  chooses no victim at all, so the stale bit is never used.
+* A victim read issued beside a tag rewrite. The two use different macros,
+  so this only moves the victim one cycle earlier.
+* The fill hold read from another miss entry's victim flag. An entry's
+  victim leaves the bank about four cycles after its allocation, long before
+  its own fill comes back through memory, so the wrong flag can only delay a
+  fill by a cycle or two.
+
+The fourth, way 1 never reported as stopped for a dirty victim, can be seen.
+A request that matches the victim in its last cycles then misses instead of
+parking, and with a clean way to take it sends its fetch ahead of the
+victim's first beat. Case 3 does not reach it, because its victim is always
+way 0 and every other way of the set is dirty, so the request waits for the
+victim credit. A case 3 with its victim in every way, beside clean lines,
+would reach it.
+
+The top's mutation check, whose draw takes bank mutants in any of the four
+copies, catches 27 of 30 (bar 26) and 16 of 20 in control logic (bar 14)
+with the same runs.
+
+An earlier draw also held the reset value of a miss entry's victim-issued
+flag. That flag is read only while the entry's victim is pending, and the
+allocation that sets the pending flag also clears it, so it cannot reach a
+port either.
 
 What is not checked
 -------------------

@@ -180,6 +180,8 @@ package dir_ref_pkg;
     longint last_hit_accept;
     bit read_outstanding;
     int reads;
+    int updates;
+    int updates_at_write;
 
     function new(image_t image);
       versions.push_back(image);
@@ -192,6 +194,8 @@ package dir_ref_pkg;
       last_hit_accept = -1;
       read_outstanding = 1'b0;
       reads = 0;
+      updates = 0;
+      updates_at_write = 0;
     endfunction
 
     function image_t current();
@@ -258,6 +262,7 @@ package dir_ref_pkg;
         if (other_status == STATUS_CORRECTED)
           image[neighbour*32 +: 32] = ecc_encode(other);
         r.versions.push_back(image);
+        r.updates++;
       end
       return r.newest();
     endfunction
@@ -335,6 +340,24 @@ package dir_ref_pkg;
         r.written = v;
     endfunction
 
+    // Whether an update was accepted since the previous write command of the line
+    function bit updated_since_write(line_t line);
+      line_record r;
+      bit updated;
+
+      r = record(line);
+      updated = r.updates != r.updates_at_write;
+      r.updates_at_write = r.updates;
+      return updated;
+    endfunction
+
+    // A clean line is never written back. Data equal to memory's, with no update
+    // since the line's previous write, can only come from a clean copy.
+    function void check_clean(line_t line, image_t image, image_t stored, bit updated);
+      if (image == stored && !updated)
+        errors.push_back($sformatf("victim write of line %h, which had no update since it was filled: a clean line was written back", line));
+    endfunction
+
     // A fetch must not overtake the write of a dirty copy
     function void check_fetch(line_t line, image_t image, int floor);
       line_record r;
@@ -390,6 +413,7 @@ package dir_ref_pkg;
     image_t image;
     int floor;
     int number;
+    bit updated;
   endclass
 
   class read_record;
@@ -546,6 +570,7 @@ package dir_ref_pkg;
         w.beats = 0;
         w.image = '0;
         w.floor = directory.begin_memory_op(line);
+        w.updated = directory.updated_since_write(line);
         w.number = write_number;
         write_number++;
         writes.push_back(w);
@@ -591,6 +616,7 @@ package dir_ref_pkg;
       if (w.beats < 2)
         return;
       directory.check_write(w.line, w.image, w.floor);
+      directory.check_clean(w.line, w.image, view(w.line), w.updated);
       directory.end_memory_op(w.line);
       dram[w.line] = w.image;
       void'(writes.pop_front());

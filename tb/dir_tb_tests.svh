@@ -548,6 +548,14 @@
       for (int i = 0; i < 4; i++)
         void'(lookup(clean[i] | 32'(2 * i)));
       drain(20000, 4);
+
+      // Four more misses empty the set, so the updates are read back from memory
+      for (int i = 0; i < 4; i++)
+        void'(lookup(fresh_address(delay % 4, set)));
+      drain(20000, 4);
+      for (int i = 0; i < 4; i++)
+        void'(lookup(clean[i] | 32'(2 * i), 1, 1));
+      drain(20000, 4);
     end
   endtask
 
@@ -763,6 +771,274 @@
                        n / 64, n % 64, line_of(lines[expected[n]]), found));
     end
     expect_equal("victim writes after one miss in every set", memory.written_lines.size(), 256);
+  endtask
+
+  // Needs an empty cache. Four hints fill ways 0 to 3 of a set and return in a
+  // random order. A hint has no chain, so no replay touches its way after the
+  // fill, and the tree holds the fills' order alone.
+  task automatic fill_order_choice();
+    logic [31:0] lines[4][4];
+    int order[4][4];
+    int victim[4];
+    int swap;
+    int k;
+    int writes_before;
+    longint start;
+    bit waiting;
+
+    note("TEST victim choice after fills alone: four hints returning in a random order, then a miss, in every set");
+    set_memory(20, 40);
+    for (int set = 0; set < 64; set++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < 4; i++)
+          order[b][i] = i;
+        for (int i = 3; i > 0; i--) begin
+          k = random.range(0, i);
+          swap = order[b][i];
+          order[b][i] = order[b][k];
+          order[b][k] = swap;
+        end
+        for (int w = 0; w < 4; w++)
+          lines[b][w] = fresh_address(b, set, w);
+        for (int i = 0; i < 4; i++)
+          memory.line_latency[line_of(lines[b][order[b][i]])] = 40 + 16 * i + 4 * b;
+        for (int w = 0; w < 4; w++)
+          void'(hint(lines[b][w]));
+      end
+
+      // Every fill written before the miss decides
+      start = cycle;
+      waiting = 1'b1;
+      while (waiting) begin
+        step();
+        waiting = memory.outstanding() != 0 || offers.size() != 0 || presenting;
+        for (int b = 0; b < 4; b++)
+          for (int w = 0; w < 4; w++)
+            if (reads_of(line_of(lines[b][w])) == 0)
+              waiting = 1'b1;
+        if (cycle - start > 2000) begin
+          fail($sformatf("fill order: hints of set %0d not all fetched", set));
+          return;
+        end
+      end
+      step(30);
+
+      for (int b = 0; b < 4; b++) begin
+        victim[b] = tree_victim(order[b]);
+        void'(lookup(fresh_address(b, set), 1, 1));
+      end
+      drain(20000, 4);
+
+      // The kept lines hit, the victim is fetched again
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < 4; w++)
+          if (w != victim[b])
+            void'(lookup(lines[b][w] | 32'(random.range(0, 15)), 1, 0));
+      for (int b = 0; b < 4; b++)
+        void'(lookup(lines[b][victim[b]] | 32'(random.range(0, 15)), 1, 1));
+      drain(20000, 4);
+
+      // Four misses take every way of the clean set, and nothing is written
+      writes_before = memory.write_commands;
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 4; i++)
+          void'(lookup(fresh_address(b, set), 1, 1));
+      drain(20000, 4);
+      expect_equal($sformatf("fill order: memory writes after evicting the clean lines of set %0d", set),
+                   memory.write_commands - writes_before, 0);
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < 4; w++)
+          memory.line_latency.delete(line_of(lines[b][w]));
+    end
+  endtask
+
+  // A fresh address whose tag code has the given check bits
+  function automatic logic [31:0] address_with_check(int bank, int set, logic [5:0] check);
+    logic [19:0] tag;
+
+    for (int i = 0; i < 4096; i++) begin
+      tag = fresh_tag();
+      if (ecc_check({6'd0, tag}) == check)
+        break;
+    end
+    return make_address(tag, 6'(set), 2'(bank), 4'd0);
+  endfunction
+
+  // Wait until every line of the list has been sent to memory, or also returned
+  task automatic wait_reads(logic [31:0] lines[$], bit returned, string what);
+    longint start;
+    bit waiting;
+    line_record record;
+
+    start = cycle;
+    waiting = 1'b1;
+    while (waiting) begin
+      step();
+      waiting = offers.size() != 0 || presenting;
+      foreach (lines[i]) begin
+        record = model.record(line_of(lines[i]));
+        if (reads_of(line_of(lines[i])) == 0 || (returned && record.read_outstanding))
+          waiting = 1'b1;
+      end
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: lines not fetched", what));
+        return;
+      end
+    end
+  endtask
+
+  // A fill with a one-bit tag error into every way of every bank. Each way gets two
+  // tags whose check bits are complements, so the rewritten word has each check bit
+  // at both values.
+  task automatic tag_rewrite_ways();
+    logic [31:0] faulty[$];
+    logic [31:0] address;
+    logic [5:0] check;
+    int set;
+
+    note("TEST tag rewrite in every way of every bank");
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 4; w++)
+        for (int k = 0; k < 2; k++) begin
+          set = 36 + 2 * w + k;
+          for (int i = 0; i < w; i++)
+            void'(lookup(fresh_address(b, set, i)));
+        end
+    drain(20000, 4);
+    ring_write(REG_CONTROL, 32'd3);
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 4; w++) begin
+        check = 6'(random.next());
+        for (int k = 0; k < 2; k++) begin
+          address = address_with_check(b, 36 + 2 * w + k, k == 0 ? check : ~check);
+          faulty.push_back(address);
+          void'(lookup(address | 32'(w), 1, 1));
+        end
+      end
+    drain(20000, 4);
+    ring_write(REG_CONTROL, 32'd1);
+    foreach (faulty[i])
+      void'(lookup(faulty[i] | 32'd9, 1, 0));
+    drain(20000, 4);
+  endtask
+
+  // A request finds a correctable tag in the cycle that a fill of its set issues,
+  // so the rewrite must wait for the fill's tag write. The fill's arrival at the
+  // bank is not seen at the ports, so the lookup is swept over 21 cycles around
+  // the last read beat.
+  task automatic rewrite_beside_fill();
+    int sets[$];
+    logic [31:0] fetched[$];
+    logic [31:0] hinted[$];
+    longint target[$];
+    bit sent[$];
+    int latency;
+    int slot;
+    bit waiting;
+    line_record record;
+
+    note("TEST a correctable tag found as a fill of its set issues, at 21 offsets in every bank");
+    for (int s = 0; s < 12; s++)
+      sets.push_back(s);
+    for (int s = 27; s < 36; s++)
+      sets.push_back(s);
+    set_memory(20, 40);
+    ring_write(REG_CONTROL, 32'd3);
+    for (int round = 0; round < 7; round++) begin
+      fetched.delete();
+      hinted.delete();
+      target.delete();
+      sent.delete();
+      for (int b = 0; b < 4; b++)
+        for (int j = 0; j < 3; j++) begin
+          fetched.push_back(fresh_address(b, sets[3 * round + j]));
+          memory.line_latency[line_of(fetched[fetched.size() - 1])] = 160 + 40 * j + 10 * b;
+          void'(lookup(fetched[fetched.size() - 1], 1, 1));
+        end
+      wait_reads(fetched, 1'b0, "rewrite beside a fill");
+      foreach (fetched[i]) begin
+        hinted.push_back(fresh_address(int'(fetched[i][5:4]), int'(fetched[i][11:6])));
+        void'(hint(hinted[i]));
+      end
+      wait_reads(hinted, 1'b1, "rewrite beside a fill");
+      step(20);
+
+      // Lookups of the hinted lines, each at its offset from its set's last read beat
+      foreach (fetched[i]) begin
+        slot = 3 * round + i % 3;
+        latency = memory.line_latency[line_of(fetched[i])];
+        record = model.record(line_of(fetched[i]));
+        target.push_back(record.last_read_issue + latency + 1 + slot - 10);
+        sent.push_back(1'b0);
+      end
+      waiting = 1'b1;
+      while (waiting) begin
+        waiting = 1'b0;
+        foreach (hinted[i])
+          if (!sent[i]) begin
+            if (cycle + 1 >= target[i]) begin
+              void'(lookup(hinted[i] | 32'd3, 1, 0));
+              sent[i] = 1'b1;
+            end else
+              waiting = 1'b1;
+          end
+        step();
+      end
+      drain(20000, 4);
+      foreach (fetched[i])
+        memory.line_latency.delete(line_of(fetched[i]));
+    end
+    ring_write(REG_CONTROL, 32'd1);
+  endtask
+
+  // An uncorrectable tag appears in the set of a line that is being fetched. A
+  // request to the line with room in its chain joins it, and one whose chain is
+  // full is parked, in both cases after the bad way is dropped.
+  task automatic bad_tag_beside_pending();
+    logic [31:0] open_line[4];
+    logic [31:0] full_line[4];
+    logic [31:0] lines[$];
+    logic [31:0] bad[$];
+    line_record record;
+
+    note("TEST an uncorrectable tag in the set of a line being fetched, with its chain open and with it full");
+    for (int b = 0; b < 4; b++) begin
+      open_line[b] = fresh_address(b, 44);
+      full_line[b] = fresh_address(b, 44);
+      memory.line_latency[line_of(open_line[b])] = 1500;
+      memory.line_latency[line_of(full_line[b])] = 1500;
+      lines.push_back(open_line[b]);
+      lines.push_back(full_line[b]);
+      void'(lookup(open_line[b], 1, 1));
+      for (int i = 0; i < 4; i++)
+        void'(lookup(full_line[b] | 32'(i), 1, 1));
+    end
+    while (offers.size() != 0 || presenting)
+      step();
+    step(20);
+    ring_write(REG_CONTROL, 32'd5);
+    for (int b = 0; b < 4; b++) begin
+      bad.push_back(fresh_address(b, 44));
+      void'(hint(bad[b]));
+    end
+    while (offers.size() != 0 || presenting)
+      step();
+    step(100);
+    ring_write(REG_CONTROL, 32'd1);
+    foreach (lines[i]) begin
+      record = model.record(line_of(lines[i]));
+      if (reads_of(line_of(lines[i])) != 1 || !record.read_outstanding)
+        fail("bad tag beside a pending line: the line is not being fetched when the requests come");
+    end
+    for (int b = 0; b < 4; b++) begin
+      void'(lookup(open_line[b] | 32'd5, 1, 1));
+      void'(lookup(full_line[b] | 32'd5, 1, 0));
+    end
+    drain(20000, 4);
+    foreach (bad[i])
+      expect_reads("a hint filled with an uncorrectable tag", line_of(bad[i]), 1);
+    foreach (lines[i])
+      memory.line_latency.delete(line_of(lines[i]));
   endtask
 
   // Single errors in every bit of entries of both parities, in every bank
@@ -1306,6 +1582,10 @@
     ring_write(REG_CONTROL, 32'd1);
     read_back_line(missed);
 
+    tag_rewrite_ways();
+    rewrite_beside_fill();
+    bad_tag_beside_pending();
+
     note("TEST tag fault injection of two bits");
     case_6();
     case_5();
@@ -1313,6 +1593,9 @@
 
   task automatic test_review();
     victim_choice();
+    core_reset_pulse(10);
+    step(20);
+    fill_order_choice();
     core_reset_pulse(10);
     step(20);
     finding_3();
