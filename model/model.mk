@@ -26,9 +26,9 @@ FAULT_VARIANTS := $(addprefix $(MODEL_BUILD)/variants/pipeline_faults-,$(FAULT_R
 .PHONY: model model-variants model-tools
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
-model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_RUNS)))
+model: model-tools $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_RUNS)))
 
-model-variants: $(addsuffix .fail,$(MESSAGE_VARIANTS) $(PIPELINE_VARIANTS) $(FAULT_VARIANTS))
+model-variants: model-tools $(addsuffix .fail,$(MESSAGE_VARIANTS) $(PIPELINE_VARIANTS) $(FAULT_VARIANTS))
 
 model-tools:
 	@command -v $(RUMUR) > /dev/null || { echo "rumur not found, install the Debian package rumur" >&2; exit 1; }
@@ -82,7 +82,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 
 # A variant passes when the verifier finds the error that the rule prevents.
 $(MODEL_BUILD)/variants/%.fail: $(MODEL_BUILD)/variants/%.verifier
-	if $< > $(MODEL_BUILD)/variants/$*.log 2>&1; then \
+	@if $< > $(MODEL_BUILD)/variants/$*.log 2>&1; then \
 		echo "$*: no counterexample, so the rule is not needed at this size" >&2; exit 1; fi
 	grep -q 'error(s) found' $(MODEL_BUILD)/variants/$*.log
 	grep -A 2 'error trace for the error' $(MODEL_BUILD)/variants/$*.log | tail -n 1 | sed 's/^[[:space:]]*//' > $@
