@@ -264,6 +264,23 @@ def main():
             print(f"PASS {rule['master']}: {len(found)} placed, orientations {orients}")
         passed &= rule_passed
 
+    # Macros inside the die and clear of one another
+    die = [value / placed["dbu"] for value in placed["die"]]
+    boxes = {name: macro_box(c, sizes) for name, c in placed["components"].items()
+             if any(fnmatch.fnmatch(c[0], p) for p in targets["keepout"]["macros"])}
+    illegal = [name for name, box in boxes.items()
+               if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] + 1e-6 or box[3] > die[3] + 1e-6]
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                illegal.append(f"{first} over {second}")
+    if illegal:
+        passed &= fail(f"{len(illegal)} illegal macros, e.g. {illegal[0]}")
+    else:
+        print(f"PASS {len(boxes)} macros inside the die, none overlapping")
+
     # Keep-outs around macros
     keepout = targets["keepout"]["min_um"]
     macro_boxes = [macro_box(c, sizes) for c in placed["components"].values()

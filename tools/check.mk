@@ -18,10 +18,12 @@ check-function:
 	signoff run signoff/dir_bank.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/bank_function
 	signoff run signoff/dir_top.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/top_function
 
-# Synthesis, floorplan, grid, scan and placement of the bank; each stage stops on its own
-# checks (unconstrained endpoints, unmatched constraints, illegal macros, open supplies)
+# Synthesis, floorplan, grid, scan and placement of the bank, and its placed timing; the
+# stages stop on an open supply (floorplan), an illegal placement (place) and on a
+# constraint that matches nothing or an unconstrained endpoint (timing); the floorplan
+# check below stops on a macro that overlaps another or leaves the die
 check-flow:
-	$(MAKE) bank-place
+	$(MAKE) bank-timing
 
 check-equiv: check-flow
 	$(MAKE) bank-equiv

@@ -21,3 +21,8 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# Every supply pin on the grid, each net in one piece, before any cell is placed
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
