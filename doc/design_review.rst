@@ -14,8 +14,13 @@ flow runs are named where a finding is physical. In the status column,
 bench check of the top's sign-off configuration, which ran all eleven runs
 in the simulator on the RTL of commit 4664a81, or, for finding 10, in the
 top's global route after placement on the second bank abstract. The
-protocol models, the idle-power run and the floorplan check have not been
-run yet, and are marked planned.
+protocol models have run since: ``make model`` finds no error in either
+model, and each of the 22 variants with one rule switched off finds a
+counterexample (Etesian-DIR specification, "Protocol models"). Where a row
+names ``make model``, "passed" therefore also means that the variant
+without the row's fix failed. The models also cover findings 5 and 6 and
+second-review cases 1, 5 and 6. The idle-power run and the floorplan check
+have not been run yet, and are marked planned.
 
 First review
 ------------
@@ -41,7 +46,7 @@ First review
        read.
      - ``+test=review`` (one entry and one word, gaps of 1 to 3 cycles,
        against the reference model), ``+test=collide``, ``make model``
-     - testbench passed, model planned
+     - passed, testbench and ``make model``
    * - 2
      - Two requests to an absent line in consecutive cycles. The second
        checked the miss table before the first had allocated, so the line
@@ -52,7 +57,7 @@ First review
        two stages ahead.
      - ``+test=review`` (lookup then lookup, hint then lookup, expecting one
        memory read and answers in order), ``+test=collide``, ``make model``
-     - testbench passed, model planned
+     - passed, testbench and ``make model``
    * - 3
      - Two misses to one set soon after reset both took invalid way 0. The
        second fill overwrote the first line and its chained updates without
@@ -62,7 +67,7 @@ First review
        reserves, else the least recently used unreserved way.
      - ``+test=review`` (two, then five, misses to one set within the fill
        latency after reset), ``make model``
-     - testbench passed, model planned
+     - passed, testbench and ``make model``
    * - 4
      - A miss that could not allocate (fifth line in a set with four ways
        reserved, all miss entries in use, no fill credit) had no defined
@@ -73,7 +78,7 @@ First review
        the bank input, let fills and replays pass, retry, and drop hints.
      - ``+test=review``, ``+test=backpressure`` (full miss table and every
        way of a set reserved, slow memory), ``make model``
-     - testbench passed, model planned
+     - passed, testbench and ``make model``
    * - 5
      - Updates to two words of one macro, then lookups of that macro every
        cycle. The write buffer never drained and the second word had nowhere
@@ -125,11 +130,14 @@ First review
        how the banks were counted.
      - high
      - Size the bank from its synthesized area at 54%, and report the top's
-       own and the whole die's utilization beside the bank's. The routed
-       bank is 140.4 x 133.9 um at 53.9%, shaped for its band's routing.
+       own and the whole die's utilization beside the bank's. The bank is
+       now 136.9 x 131.8 um at 54.0% (``MISS_ENTRIES`` 8), derived at a die
+       ratio of 1.25 because the outline for 1.62 could not be routed (run
+       record "Bank data-path band"). The die comes to 336.5 x 271.6 um,
+       1.24:1, which misses the outline of about 1.6:1.
      - Flow runs of the bank and the top to global placement with the
        floorplan check, and the die-area goal at RTL freeze
-     - planned
+     - planned, die outline missed (Etesian-DIR specification, Targets)
    * - 10
      - About 1,070 nets of each west bank's fill and victim buses cross the
        east bank on M6. With stock power straps they needed about 100% of the
@@ -201,7 +209,7 @@ the plan, and each is fixed in the specification.
        way still in flight.
      - ``+test=review`` (updates of X while its way is refilled),
        ``make model``
-     - testbench passed, model planned
+     - passed, testbench and ``make model``
    * - 3
      - Y takes the way of dirty line X. A lookup of X one cycle later misses
        and fetches it, and the fetch reaches the top before X's victim data,
@@ -212,7 +220,7 @@ the plan, and each is fixed in the specification.
        taken.
      - ``+test=review`` (lookups of X one to four cycles after the miss,
        memory model answering in command order), ``make model``
-     - testbench passed, model planned
+     - passed, testbench and ``make model``
    * - 4
      - All victim credits are in use, the fills come back while the
        controller withholds command credits, and the next miss parks for a
@@ -223,7 +231,7 @@ the plan, and each is fixed in the specification.
      - ``+test=review`` and ``+test=backpressure`` (command credits withheld
        while fills return, which with one victim credit per bank holds one
        victim rather than eight), ``make model``
-     - testbench passed, model planned
+     - passed, testbench and ``make model``
    * - 5
      - An update of entry 0 checks only entry 0, so B4 carries a flipped bit
        of entry 1. A lookup of entry 1 forwarded from B4 gets a wrong entry

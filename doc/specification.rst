@@ -284,7 +284,7 @@ victim read does the same, which saves the write of a dead word.
 Miss table
 ^^^^^^^^^^
 
-The miss table has ``MISS_ENTRIES`` entries (12 by default, 8 to 16
+The miss table has ``MISS_ENTRIES`` entries (8 by default, 8 to 16
 accepted).
 
 ================  ====  ===========================================================
@@ -415,18 +415,40 @@ A request that read its tags before the fill was written reaches the
 decision stage no later than the fill's write cycle, and then still finds
 the entry waiting, so it is chained. Every later request reads the new tag.
 
+Two rules keep a fill in step with the requests of its line:
+
+* Once a fill has issued, only replays may issue until the fill has passed
+  the tag stage. A request issued just ahead of the fill read the old tags
+  and chains on the entry only in the cycle after the fill issued, and a
+  request issued just behind the fill would read the new tag and could be
+  answered ahead of it. The bank keeps the rule
+  by leaving the cycle after a fill issues empty and by issuing replays
+  ahead of retries and new requests.
+* A fill waits in the fill register until the dirty victim of its way has
+  been read out. Memory may answer a fetch at once, and a fill written
+  earlier would overwrite a victim that still waits for an update in
+  flight. The bank keeps the rule because a fill issues only once its
+  entry's victim has left the bank, which is later than the read.
+
 Retry queue
 ^^^^^^^^^^^
 
 A lookup or update that the decision stage cannot finish is parked together
-with every younger request between the issue and the decision stage, which
-keeps the order per line. Parked requests from the request buffer go into the
-retry queue in age order. Requests that came from the queue stay in it,
-since an entry leaves the queue only when it passes the decision stage, and
-replays stay in their replay buffer. Issue from the queue and from the
-replay buffer is rewound to their oldest unfinished request. While the queue
-holds a request that has not been issued, the request buffer does not issue,
-which holds the bank's input.
+with every younger request between the issue and the decision stage that
+came from the request buffer or the retry queue, which keeps the order per
+line. Parked requests from the request buffer go into the retry queue in age
+order. Requests that came from the queue stay in it, since an entry leaves
+the queue only when it passes the decision stage, and a replay that parks
+stays in its replay buffer. Issue from the queue and from the replay buffer
+is rewound to their oldest unfinished request. While the queue holds a
+request that has not been issued, the request buffer does not issue, which
+holds the bank's input.
+
+A park must not flush the replays behind it. Those replays were chained
+before the fill was written, so they are older than any request of their
+line that can park, and a replay moved into the retry queue would be answered
+after the next replay of its own line. This rule is checked by the
+testbench's ``+test=models`` run.
 
 The queue is retried from its head, in order, after any of these events:
 
@@ -492,7 +514,7 @@ Sizes of the bank's tables
 =========================  =========  ==============================================
 Item                       Size       Reason
 =========================  =========  ==============================================
-miss entries               12 (8-16)  ``MISS_ENTRIES``
+miss entries               8 (8-16)   ``MISS_ENTRIES``
 chain per entry            4          interface, "More than four requests chained"
 request buffer             6          interface. Four entries covered the credit
                                       loop through the top, but lost 2 cycles in
@@ -508,12 +530,16 @@ fill register              1          interface, two 256-bit halves
 victim register            1          two 256-bit halves, one per beat
 =========================  =========  ==============================================
 
-At the default of 12 entries the bank synthesizes to about 25,400 cells and
-6,280 flops, against the planned 24,000 cells, and 8 entries give about
-23,000 cells. Of the flops the miss table holds 2,400, the write buffer 690,
-the fill and victim registers 1,060, the valid, dirty and LRU bits 700, and
-the request buffer 370. Each entry adds or saves about 200 flops and 600
-cells, most of them in its four chained requests.
+With six request entries the bank synthesizes to 22,994 cells and 5,478
+flops at 8 miss entries and to 25,391 cells and 6,282 flops at 12, against
+the planned 24,000 cells (run record "First synthesis and the size of the
+miss table"). Eight entries come nearest, so ``MISS_ENTRIES`` is 8. More
+would serve little but hints, because seven misses waiting on fills already
+hold seven of the bank's eight response credits. Each entry adds about 200
+flops and 600 cells, most of them in its four chained requests. Of the flops
+at 8 entries the miss table holds about 1,600, the write buffer 690, the fill
+and victim registers 1,060, the valid, dirty and LRU bits 700, and the
+request buffer about 370.
 
 Top
 ---
@@ -1088,8 +1114,8 @@ synchronizers keep their asynchronous reset and stay off the chains. In
 shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open, and
 both clocks run at 100 MHz. ``scan_en`` gets its own buffer tree.
 
-The chain counts follow from the first synthesis. A bank has about 6,160
-flops at its default of 12 miss entries, 766 to 770 a chain after stitching. The top has 9,320
+The chain counts follow from the first synthesis. A bank has 5,478 flops
+at its default of 8 miss entries, about 685 a chain. The top has 9,320
 flops, nearly all in the core domain, in its response queues, victim capture
 registers, row fill registers, request and fetch queues and slot state. They
 would not fit the seven chains of 1,200 (8,400 places) that were first
@@ -1108,10 +1134,12 @@ The die holds the four banks as a 2 by 2 block, a west strip for the
 tracker logic and the ring node, and an east strip for the line buffer and
 the memory channel. The banks' outline sets almost everything else, so the
 floorplan script reads it from the bank's abstract and derives the die from
-it. The figures here are for the second bank abstract (164.16 by 114.48 um)
-and the RTL with fills and victims in two beats. The bank has since been
-reshaped to 140.400 by 133.920 um for its own routing (see "Horizontal wiring
-in the bank's band"), which the top's floorplan has not taken yet.
+it. The figures here are for the current bank, 136.944 by 131.760 um at 8
+miss entries, which is shaped for a die of 1.25:1 because its band did not
+route at 1.62:1 (see "Horizontal wiring in the bank's band"). The top's
+floorplan is being redone for this bank, so the figures measured on the top
+further on are from the earlier bank of 164.16 by 114.48 um (the second bank
+abstract), where they say so.
 
 Bank corners sit on a grid of 0.432 um in x, which is a whole number of sites
 (0.054 um) and of M5 pitches (0.048 um), so that every bank pin on M5 meets
@@ -1123,17 +1151,18 @@ the mirrored south banks.
 Part                          Width (um)  Reason
 ============================  ==========  ============================================
 west strip                    10.368      10 um on the 0.432 um grid
-``u_bank0``, ``u_bank2``      164.160     bank abstract
+``u_bank0``, ``u_bank2``      136.944     bank abstract
 vertical channel              8.208       8 um on the 0.432 um grid
-``u_bank1``, ``u_bank3``      164.160     bank abstract
+``u_bank1``, ``u_bank3``      136.944     bank abstract
 east strip                    44.0        line-buffer macro (33.25 um) and pin channel
-die                           390.906     sum, on the site grid
+die                           336.474     sum, on the site grid
 ============================  ==========  ============================================
 
 In y the die is two bank heights and an 8 um centre channel, rounded up to
-whole rows of 0.27 um: 114.48 + 8.10 + 114.48 = 237.06 um. The banks stand
-flush with the north and south edges. The die is therefore 390.9 by 237.1
-um, 1.65:1. Both channels stay under the 12 um limit. The north banks
+whole rows of 0.27 um: 131.76 + 8.10 + 131.76 = 271.62 um. The banks stand
+flush with the north and south edges. The die is therefore 336.5 by 271.6
+um, 1.24:1, well short of the 1.6:1 that the requirements ask for (see
+"Targets"). Both channels stay under the 12 um limit. The north banks
 (``u_bank0`` west, ``u_bank1`` east) are placed R0 and the south banks
 (``u_bank2`` west, ``u_bank3`` east) MX. With the origin at the south-west
 corner:
@@ -1141,14 +1170,14 @@ corner:
 =======================  ==================  ==================
 Region                   x (um)              y (um)
 =======================  ==================  ==================
-west strip               0 to 10.4           0 to 237.1
-``u_bank2`` (MX)         10.4 to 174.5       0 to 114.5
-``u_bank0`` (R0)         10.4 to 174.5       122.6 to 237.1
-vertical channel         174.5 to 182.7      0 to 237.1
-``u_bank3`` (MX)         182.7 to 346.9      0 to 114.5
-``u_bank1`` (R0)         182.7 to 346.9      122.6 to 237.1
-horizontal channel       10.4 to 346.9       114.5 to 122.6
-east strip               346.9 to 390.9      0 to 237.1
+west strip               0 to 10.4           0 to 271.6
+``u_bank2`` (MX)         10.4 to 147.3       0 to 131.8
+``u_bank0`` (R0)         10.4 to 147.3       139.9 to 271.6
+vertical channel         147.3 to 155.5      0 to 271.6
+``u_bank3`` (MX)         155.5 to 292.5      0 to 131.8
+``u_bank1`` (R0)         155.5 to 292.5      139.9 to 271.6
+horizontal channel       10.4 to 292.5       131.8 to 139.9
+east strip               292.5 to 336.5      0 to 271.6
 =======================  ==================  ==================
 
 ::
@@ -1200,7 +1229,8 @@ broke the spacing to the obstruction of a macro abutting below. Spare cells
 for the late change are placed beside the tag column.
 
 The band holds B2 to B4, the bypass and the ECC logic. Its height is what
-is left between the rows (30.5 um in the second abstract, 27 um in the plan).
+is left between the rows, 47.8 um (30.5 um in the second abstract and 27
+um in the plan).
 
 The pins are placed by group. On the west edge, on M4, the requests stand
 north of the tag column and the responses south of it. On the east edge, on
@@ -1272,7 +1302,7 @@ Clock trunk
 ^^^^^^^^^^^
 
 ``core_clk`` enters at the south edge below the vertical channel (x about
-178.6 um) and runs about 118.5 um up the channel on M7 to the die centre. There it
+151.4 um) and runs about 135.8 um up the channel on M7 to the die centre. There it
 branches along the horizontal channel to the four bank clock pins, which sit
 near the inner corners of the banks, and to the top's regions. Each bank's
 tree starts at its root gate behind its clock pin. The top's branches are
@@ -1281,11 +1311,12 @@ on either side of every partition port see nearly the same clock.
 ``ring_clk`` enters on the south edge near the ring node and stays in the
 south-west corner.
 
-The top's first clock-tree run, on the placed bank views, gave ``core_clk``
-9,227 sinks behind 852 buffers, with a latency of 399 to 415 ps and a skew of
-15.6 ps. The bank's clock pins came within 0.6 to 6.4 ps of the mean of the
-top's registers, with the bank's own tree not yet in its views. ``ring_clk``
-has 113 sinks behind 31 buffers and a latency of 279 ps.
+The top's first clock-tree run, on the placed views of the second bank
+abstract, gave ``core_clk`` 9,227 sinks behind 852 buffers, with a latency
+of 399 to 415 ps and a skew of 15.6 ps. The bank's clock pins came within
+0.6 to 6.4 ps of the mean of the top's registers, with the bank's own tree
+not yet in its views. ``ring_clk`` has 113 sinks behind 31 buffers and a
+latency of 279 ps.
 
 Sizes and margins
 -----------------
@@ -1312,37 +1343,44 @@ The plan's outline, 155 x 111 um (17,205 um2, a band of 27 um), was an
 estimate. It left 0.54 x 17,205 - 5,969.0 = 3,321.7 um2 for 24,000 cells, or
 0.138 um2 a cell, which was optimistic.
 
-Synthesis of the RTL with fills and victims in two beats (cell counts at
-``MISS_ENTRIES`` 8, 12 and 16, at the slow corner, before the scan swap,
-port buffers and repair) gives the cell area. The scan swap then replaces
-every flop with an SDFH flop, which adds 1.35 x 0.27 - 1.08 x 0.27 = 0.0729
-um2 a flop if they are all of size x1 (estimate).
+Synthesis gives the cell area (at the slow corner, before the scan swap,
+port buffers and repair). The scan swap then replaces every flop with an
+SDFH flop, which adds 1.35 x 0.27 - 1.08 x 0.27 = 0.0729 um2 a flop if they
+are all of size x1 (estimate). With fills and victims in two beats and a
+request buffer of four, the three accepted sizes of the miss table gave
+this:
 
-==============  ======  =====  ===========  ===========  ==========  ============
-``MISS_``       Cells   Flops  Synthesized  After scan   Area at     On 164.160 x
-``ENTRIES``                    (um2)        swap (um2)   54% (um2)   114.480 um
-==============  ======  =====  ===========  ===========  ==========  ============
-8               22,023  5,352  3,290.9      3,681.1      17,871      51.3%
-12 (default)    25,281  6,156  3,738.6      4,187.4      18,808      54.0%
-16              28,554  6,960  4,201.0      4,708.4      19,773      56.8%
-==============  ======  =====  ===========  ===========  ==========  ============
+==============  ======  =====  ===========  ===========  ==========
+``MISS_``       Cells   Flops  Synthesized  After scan   Area at
+``ENTRIES``                    (um2)        swap (um2)   54% (um2)
+==============  ======  =====  ===========  ===========  ==========
+8               22,023  5,352  3,290.9      3,681.1      17,871
+12              25,281  6,156  3,738.6      4,187.4      18,808
+16              28,554  6,960  4,201.0      4,708.4      19,773
+==============  ======  =====  ===========  ===========  ==========
 
 The first RTL, with 512-bit buses, was about 150 um2 larger at each size
-(3,904.9 um2 at 12 entries). The bank's floorplan script derives the outline
-from the synthesized netlist, with every flop counted at the size of its
-scan twin, at 54%. It shapes the bank so that the die stays at 1.62:1, from
-62 + 2w = 1.62 (2h + 8) with w x h the bank's area, and snaps the height to
-2.16 um (an even number of rows) and the width up to 0.432 um, so that
-tracks, sites and rows repeat the same way in every copy of the bank. On the
-two-beat RTL it gave 164.160 by 114.480 um (18,793 um2, a band of 30.5 um)
-at 54.0% (55.2% after placement), and this is the second abstract that the
-top's floorplan uses. The bank has since moved to 140.400 by 133.920 um at
-53.9% for its routing (see "Horizontal wiring in the bank's band"), which the
-top's floorplan has not taken yet. The last column is (after-swap area
-+ 5,969.0) / 18,793, so the outline fits the 12-entry default at 54%, and
-8 entries would leave the bank at 51.3%. The plan's 155 by 111 um would have
-put a 12-entry bank at 59.0%. Each further 100 um2 of cells adds 100 / 0.54
-= 185 um2 to the bank, about 1.6 um of width at 114.48 um.
+(3,904.9 um2 at 12 entries). The request buffer of six brought the bank to
+22,994 cells and 5,478 flops at the default of 8 entries.
+
+The bank's floorplan script derives the outline from the synthesized
+netlist, with every flop counted at the size of its scan twin, at 54%. It
+shapes the bank for a die ratio r, from 62 + 2w = r (2h + 8) with w x h the
+bank's area, and snaps the height to 2.16 um (an even number of rows) and
+the width up to 0.432 um, so that tracks, sites and rows repeat the same way
+in every copy of the bank. The ratio is 1.25 rather than the plan's 1.62,
+because at 1.62 the band between the macro rows is too low for the wires
+that cross the bank (see "Horizontal wiring in the bank's band").
+
+At 8 entries the netlist holds 3,772.1 um2 of cells with its flops counted
+as scan flops, so the bank needs (3,772.1 + 5,969.0) / 0.54 = 18,039 um2.
+The ratio of 1.25 gives a height of 131.0 um, which snaps to 131.760 um,
+and the width then rounds up to 136.944 um. The bank is therefore 136.944
+by 131.760 um (18,044 um2, a band of 47.8 um) at 54.0%. For comparison, at
+1.62 the script gave 164.160 by 114.480 um for the 12-entry RTL (the second
+abstract), and the plan's 155 by 111 um would have put a 12-entry bank at
+59.0%. Each further 100 um2 of cells adds 100 / 0.54 = 185 um2 to the bank,
+about 1.4 um of width at 131.76 um.
 
 Die outline and the top's utilization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1350,15 +1388,22 @@ Die outline and the top's utilization
 The die width is the west strip, two banks, the channel and the east strip,
 and its height is two banks and the channel:
 
-=====================  ===========================  =====================================
-Outline                Plan (estimate)              Top floorplan, second bank abstract
-=====================  ===========================  =====================================
-bank                   155 x 111 um                 164.16 x 114.48 um
-die width              10 + 155 + 8 + 155 + 44      10.368 + 164.16 + 8.208 + 164.16
-                       = 372 um                     + 44.0 = 390.906 um
-die height             111 + 8 + 111 = 230 um       114.48 + 8.10 + 114.48 = 237.06 um
-ratio                  1.62                         1.65
-=====================  ===========================  =====================================
+===========  ================  =======================  =======================
+Outline      Plan (estimate)   Second bank abstract     Current bank
+===========  ================  =======================  =======================
+bank         155 x 111 um      164.16 x 114.48 um       136.944 x 131.76 um
+die width    10 + 155 + 8      10.368 + 164.16 + 8.208  10.368 + 136.944 + 8.208
+             + 155 + 44        + 164.16 + 44.0          + 136.944 + 44.0
+             = 372 um          = 390.906 um             = 336.474 um
+die height   111 + 8 + 111     114.48 + 8.10 + 114.48   131.76 + 8.10 + 131.76
+             = 230 um          = 237.06 um              = 271.62 um
+ratio        1.62              1.65                     1.24
+===========  ================  =======================  =======================
+
+Die widths are rounded up to the site grid. The second abstract's column
+is the top's floorplan on which the measurements below were made, and the
+last column is what the floorplan script derives for the current bank, for
+which the top's floorplan is being redone.
 
 The east strip is the line-buffer macro's width, 33.25 um, plus a pin
 channel of 10.75 um. The top's global route finds enough tracks there. Wider
@@ -1368,7 +1413,8 @@ strip's width, so the plan's 44 um stands. (An earlier set of trials had
 asked for 70 um, but its congestion came from scan chains stitched in the
 wrong order, which zigzagged over the die's height.)
 
-The area is shared out as follows after the top's placement:
+The area was shared out as follows after the top's placement on the second
+bank abstract:
 
 =====================================  ==========  ============
 Item                                   Area (um2)  Share
@@ -1383,17 +1429,19 @@ whole die, cells, macros and banks     84,365      91.0% of die
 =====================================  ==========  ============
 
 The bank keeps its own figure of 54% inside its outline, and the top's own
-rows are at 46.6%.
+rows are at 46.6%. On the current bank the die is 91,393 um2 and the four
+banks take 72,175 um2 of it (79.0%), and the top's own share is to be
+measured again on its new floorplan.
 
 M6 over the east banks
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Over a bank the top routes on M6 (west to east) and M7 (north to south)
-only. M6 has a pitch of 0.064 um (ASAP7 technology LEF), so a bank 114.48 um
-tall has 1,788 M6 tracks across it. The top's power leaves only via landings
+only. M6 has a pitch of 0.064 um (ASAP7 technology LEF), so a bank 131.76 um
+tall has 2,058 M6 tracks across it. The top's power leaves only via landings
 on M6 there, a stack from each M7 strap down to the bank's M5 strap every
 5.4 um. The landings of one height line up across the bank and block about
-one track in 84, so about 1,767 tracks are free. Stock straps on M6 would
+one track in 84, so about 2,034 tracks are free. Stock straps on M6 would
 have taken 0.736 um of every 4.32 um, or 17% of them.
 
 Everything that a west bank has on its east edge crosses its east neighbour.
@@ -1402,9 +1450,10 @@ that is 580 nets: ``fill_data`` (256, shared with the east bank),
 ``victim_data`` (256), ``victim_line`` (26), ``fetch_data`` (30),
 ``fill_entry`` (4), and ``fill_valid``, ``fill_beat``, ``fill_credit``,
 ``fill_done``, ``victim_valid``, ``victim_beat``, ``victim_credit`` and
-``fetch_valid`` (8). That is 33% of the free tracks before any other top
-wire, against 1,090 (62%) with the 512-bit buses that the plan first had.
-The global route of the placed top gives this:
+``fetch_valid`` (8). That is 29% of the free tracks before any other top
+wire, against 1,090 (54%) with the 512-bit buses that the plan first had.
+The global route of the top, placed on the second bank abstract (1,767 free
+tracks), gave this:
 
 =============  ========  ======  ==============  =========
 Bank           Crossing  M6 use  Fullest eighth  Shortfall
@@ -1424,7 +1473,7 @@ with them also had the misordered scan chains.
 
 The same pins stand on the bank's east edge on M4 (pitch 0.048 um). At one
 pin on every second track the 580 pins need 580 x 0.096 = 55.7 um of the
-edge, about half of its 114.48 um, where the 1,090 of the 512-bit buses
+edge, 42% of its 131.76 um, where the 1,090 of the 512-bit buses
 needed 104.6 um.
 
 The crossing wires themselves are short in time. The longest, about 190 um
@@ -1454,7 +1503,7 @@ The 256-bit beats halve the fill and victim wires, to about 940 crossing
 nets, because each half of the fill and victim registers serves one row of
 macros (macros 0 to 3 in the north row take beat 0, macros 4 to 7 in the
 south row beat 1) and can stand beside it. That is 33 nets a um at 28.3 um
-and 29 at the current 32.6 um, 91% and 79% of the tracks before the band's
+and 29 at 32.6 um, 91% and 79% of the tracks before the band's
 own wiring. The bank's placement with the two-beat RTL bears this out: the
 band is no longer crowded. The crowded global-route cells (about 1,460, with
 20% of the bank over capacity) now sit along the pin channels.
@@ -1463,13 +1512,20 @@ The bank's first real global route, after its clock tree, confirmed the
 congestion on the second abstract (164.160 by 114.480 um, a 30 um band): 19%
 of the bank asked for more than detailed routing can fill, up to 200%, with
 about 800 nets crossing the band at x = 100 um against about 900 derated
-tracks before any local wiring. The outline was therefore derived for a die
-of 1.25:1 instead of 1.62:1, which gives a bank of 140.400 by 133.920 um at
-53.9% with a 50 um band. Global routing then lacked 5,970 tracks (10% of the
-bank), and with 14 um pin channels, soft blockages in them and the tag
-macros two rows apart, detailed routing closed with no violation. The die
-that follows is about 343.4 by 275.9 um (1.24:1), far from the 1.6:1 that
-the requirements ask for. This trade is still open.
+tracks before any local wiring. A die ratio of 1.45 still left the bank
+13,459 tracks short. The outline was therefore derived for a die of 1.25:1
+instead of 1.62:1, which gave a bank of 140.400 by 133.920 um at 53.9% with
+a 50 um band for the 12-entry RTL. Global routing then lacked 5,970 tracks
+(10% of the bank), and with 14 um pin channels, soft blockages in them and
+the tag macros two rows apart, detailed routing closed with no violation
+(run record "Bank data-path band"). The current bank, at 8 entries and with
+a request buffer of six, is derived at the same ratio and comes to 136.944
+by 131.760 um at 54.0% with a 47.8 um band.
+
+The die that follows is 336.5 by 271.6 um (1.24:1), so the outline of about
+1.6:1 that the requirements ask for is missed (see "Targets"). A bank
+shaped for 1.6:1 would need far fewer wires across its band, for example
+with the read and write multiplexers split per pin channel in the RTL.
 
 IR drop
 ^^^^^^^
@@ -1690,32 +1746,279 @@ timing. SLVT cells are used only where a path needs them.
 Protocol models
 ---------------
 
-The ordering and replay rules of this block are model-checked at the
-smallest size at which requests collide. There are two Murphi models, run by
-``make model``:
+The ordering and replay rules of this block are model-checked with two
+Murphi models at the smallest size at which requests collide. ``make model``
+generates each verifier with rumur (4 threads, stuttering deadlock
+detection) and runs the message model, the pipeline model and the pipeline
+model with one injected memory error. Each must end with "No error found",
+and the target fails when rumur is not installed. Every model checks
+ownership (a line in one way at most, one miss entry per line), data (every
+answer and every copy written to memory is the newest), the order of answers
+for one line, exactly one answer per lookup and update, and freedom from
+deadlock.
 
-* A message model of the tracker, one bank, the top and the memory
-  controller, in which a message that a state does not expect is an error.
-  It has 2 ways, 3 lines, 2 miss entries with chains of 2, 4 requests, a
-  queue depth of 2, 2 response credits, 1 fill credit, 1 victim credit and 1
-  command credit, and it starts from any legal cache content.
-* A pipeline model of one bank, cycle by cycle, with its miss table, write
-  buffers, displaced word, scoreboard and retry queue, and only the stalls and
-  bypasses given in this document. It has 2 ways, 3 lines, 2 data macros of
-  two entries each, 2 miss entries with chains of 2, 3 requests, a queue
-  depth of 1, 2 fill credits and 1 victim credit, and it can start with one
-  tag or entry error in the memories.
+Each rule that a model depends on is a constant in it. ``make
+model-variants`` runs every model once more with one of these constants
+switched off, and each such variant must find a counterexample, which shows
+that the rule is needed and gives a directed test for it.
 
-Both check ownership of the line, the data returned and written back, the
-order of answers for one line, and freedom from deadlock. Each review fix
-that a model covers is a switch in it, which brings back the rule as the
-plan first had it, and the check must fail when it is switched off. Compared with
-the design, the models leave out the other banks, two of the four ways, all
-but two of the miss entries and of the eight data macros, the third and
-fourth request of a chain, and the widths of the data. No run of either model
-has been recorded yet, so their findings, the choices their writer had to
-make and the counterexamples that become directed tests are still to be
-entered here.
+Message model
+^^^^^^^^^^^^^
+
+The message model holds the tracker, one bank, the top and the memory
+controller, with every message between them in an ordered channel, and a
+message that its receiver does not expect is an error. The bank serves one
+request at a time, atomically. A dirty victim is marked at allocation and
+read out by a separate step, so that every order of victim read, fetch,
+fill and memory command is explored. The top keeps victims in a queue that
+drains in order and sends a fetch only when no queued victim has its line.
+The controller performs commands in any order except that nothing passes an
+earlier write to the same line, and credits return at any later time. A run
+starts from every legal cache content, with each way empty, clean or dirty.
+
+It leaves out the other three banks, which share only the memory channel
+and are kept apart by their own credits, the line buffer's slot numbers, the
+two beats of a fill, a victim or a write (one message each), entry and tag
+errors, and the pipeline's timing.
+
+Pipeline model
+^^^^^^^^^^^^^^
+
+The pipeline model is one bank, one rule firing per clock cycle, with its
+tags, valid and dirty bits, data macros, write buffers, displaced word,
+scoreboard, miss table and retry queue, and only the stalls and bypasses
+given in this document. Its stages are named by the register that holds the
+operation: ``B0`` is the issue, ``TAG`` the tag stage, ``DATA`` the decision
+stage, and ``B3`` and ``B4`` the modify and output stages. Fills, victim
+reads and tag rewrites pass through the same stages as requests. A run
+starts from every legal cache content with an empty pipeline, and the top
+sends a fill in any cycle after the fetch. Besides the checks above, an
+update must find its line still valid in its way when it reaches ``B4``, a
+write buffer must never replace an unwritten word, only valid lines may be
+dirty, and no fetch of a line may be outstanding when that line's victim
+leaves the bank.
+
+The fault run starts with one error in the memories: a single or double
+error in the tag of any way, valid or not, a single error in an entry of a
+valid line, or a double error in an entry of a dirty line. Entries carry a
+fault state through the pipeline, so that a wrong answer with status 0, and
+a corruption re-encoded without correction, are caught.
+
+The pipeline model leaves out the set index (all lines share one set), the
+other banks, the top's pipeline, the memory channel, response credits and
+back-pressure (all of which the message model covers), chains longer than
+two, runs of four or more requests, errors that appear after the start, and
+the tag fault injection of CONTROL.
+
+Sizes and results
+^^^^^^^^^^^^^^^^^
+
+==========================  ========  ========  ==========
+Item                        Messages  Pipeline  Faults
+==========================  ========  ========  ==========
+lines, all in one set       3         3         3
+ways                        2         2         2
+data macros                           2         2
+miss entries                2         2         2
+requests in a chain         2         2         2
+requests in a run           4         3         2
+top's request queue         1         1         1
+response credits            2
+fill credits                1         2         2
+victim credits              1         1         1
+memory command credits      2
+injected errors                                 1
+==========================  ========  ========  ==========
+
+Lines, data macros and the two entries of a word are symmetric, and requests
+are any mix of lookup, update and hint. Compared with the design, the models
+leave out two of the four ways, all but two of the miss entries and of the
+eight data macros, the third and fourth request of a chain, and the widths
+of the data, which is a version number per line or entry. ``make model``
+measured this on the 15-core machine:
+
+====================  ===========  ===========  ========
+Run                   States       Rules fired  Time
+====================  ===========  ===========  ========
+message model         5,594,180    23,120,171   153 s
+pipeline model        6,016,283    12,620,747   70 s
+fault run             1,214,389    2,188,882    13 s
+====================  ===========  ===========  ========
+
+Generating and compiling the three verifiers adds about 40 s each, and the
+whole target took about 6 minutes. The pipeline model at four requests and
+the fault run at three were stopped after 600 s with tens of millions of
+states explored and the queue still growing, so both were cut to the sizes
+above. Every one of the 22 variants found its counterexample, in about 21
+minutes for all of them.
+
+Choices made in the models
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Writing the models forced some choices that this document had left open.
+Three of them are new rules of the pipeline, and the models found them:
+
+* Once a fill has issued, only replays may issue until it has passed the tag
+  stage (see "Fills and replays").
+* A park must not flush the replays behind it (see "Retry queue").
+* A fill waits until the dirty victim of its way has been read out (see
+  "Fills and replays").
+
+The others follow rules that this document already gives, or simplify them
+where the difference does not matter:
+
+* The scoreboard is the minimal one of "Write buffer and scoreboard", and it
+  compares macros, not ways. A scoreboard that held whenever two updates of
+  a macro were in flight would hide the need for the displaced word.
+* A request to a line under eviction parks and is retried when the victim
+  leaves, and then fetches the line behind the victim. A hint to such a line
+  is dropped.
+* The retry events are those of "Retry queue". The message model shows that
+  a returning fill credit must retry too, since the top may return it after
+  the fill has been written and its replays are done.
+* A miss entry is freed when its fill and its last replay have passed the
+  decision stage, so that its way stays reserved until then.
+* When a request ahead that was to allocate its line drops out instead (a
+  hint without resources), the request behind it finds no entry in the
+  decision stage and allocates itself.
+* The model sets the dirty bit when an update's word enters the write
+  buffer, and judges a victim dirty when an update of it is in any stage
+  from the tag stage on. This is equivalent to marking it in the tag stage.
+* In the model the fill writes its tag at the end of its issue cycle and
+  replays may issue directly behind it. The bank's empty cycle after a fill
+  is stricter and keeps the same order.
+* An uncorrectable tag, the victim's words going out as stored, and the
+  check of both entries of every word follow "ECC on entries and tags" and
+  "Dirty victims".
+
+Counterexamples
+^^^^^^^^^^^^^^^
+
+Each variant and the rule that it takes out are listed below, with the
+length of the trace in steps (the start state and every rule fired, which in
+the pipeline model is a clock cycle or an accepted request). Each case is
+written as a directed test at the ports for the testbench's ``+test=models``
+run. Because the search runs in four threads, a rerun may report another
+trace of the same length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 22 8
+
+   * - Rule taken out
+     - Counterexample
+     - Design rule
+     - Steps
+   * - message model, victim choice
+     - Two misses to a set with one invalid way both reserve it, and the
+       second fill overwrites the first line and its update.
+     - "Victim choice", review finding 3
+     - 18
+   * - message model, clean victim
+     - An update hits a clean line whose way is reserved, and the fill then
+       overwrites it, so memory keeps the old line.
+     - "Victim choice", second review case 2
+     - 11
+   * - message model, line under eviction
+     - A request to a dirty victim's line misses and fetches it before the
+       victim is read out, so the fill carries the old line.
+     - "Dirty victims", second review case 3
+     - 19
+   * - message model, retry on credits
+     - A miss parks for the only fill credit, which the top returns after the
+       fill. Nothing retries it and the bank hangs.
+     - "Retry queue", second review case 4
+     - 14
+   * - message model, fetch behind victim
+     - The top sends a line's read while its write is still in the victim
+       queue, and memory returns the old line.
+     - "Memory channel and credits"
+     - 20
+   * - message model, fill after victim
+     - A fill arrives before the dirty victim of its way is read and
+       overwrites it.
+     - "Fills and replays" (new)
+     - 9
+   * - message model, controller order
+     - The controller performs a read ahead of an earlier write to the same
+       line.
+     - Etesian-DIR interface, "Memory channel". The testbench's memory model
+       must keep this order.
+     - 22
+   * - pipeline model, output-stage bypass
+     - A lookup one cycle behind an update of the same entry takes the
+       macro's word and returns the old entry.
+     - "Modify and output stages", review finding 1
+     - 10
+   * - pipeline model, pending check ahead
+     - Lookups of an absent line one cycle apart both allocate, in two ways.
+     - "Miss table", review finding 2
+     - 8
+   * - pipeline model, victim choice
+     - Two misses reserve the same invalid way, and an update replayed into
+       the first line lands after the second fill has rewritten the tag.
+     - "Victim choice", review finding 3
+     - 14
+   * - pipeline model, park
+     - A lookup that finds the chain full is held in the decision stage,
+       holds the fill behind it, and the bank hangs.
+     - "Retry queue", review finding 4
+     - 9
+   * - pipeline model, scoreboard
+     - Updates of two lines in one macro and a lookup leave a buffered word
+       no cycle to be written before the next one replaces it.
+     - "Write buffer and scoreboard", review finding 5
+     - 11
+   * - pipeline model, victim read
+     - A victim read takes the macro's word while an update of the line is
+       still in the modify stage, and the update is lost.
+     - "Dirty victims", review finding 6
+     - 13
+   * - pipeline model, displaced word
+     - Update A, update B of the same macro, then a lookup of A, which finds
+       A's word neither in the output stage nor in the buffer.
+     - "Write buffer and scoreboard", second review case 1
+     - 13
+   * - pipeline model, clean victim
+     - An update hits a clean line after its way has been reserved, and the
+       fill writes the way while the update is in the output stage.
+     - "Victim choice", second review case 2
+     - 11
+   * - pipeline model, update in flight
+     - An update already past the tag stage when its line is judged clean
+       writes a line that is gone.
+     - "Tag stage", second review case 2
+     - 10
+   * - pipeline model, line under eviction
+     - A request to a dirty victim's line fetches it, and the fill enters
+       while the victim is still in the modify stage.
+     - "Dirty victims", second review case 3
+     - 12
+   * - pipeline model, retry on credits
+     - A miss parks for the victim credit, the credit returns, and nothing
+       retries it.
+     - "Retry queue", second review case 4
+     - 22
+   * - pipeline model, fill closes the chain
+     - A lookup issued behind a fill reads the new tag and is answered ahead
+       of an older lookup that chains a cycle later.
+     - "Fills and replays" (new)
+     - 15
+   * - pipeline model, replays go on
+     - A lookup parks on a full chain while the first replay is behind it.
+       The replay is flushed and answered after the second.
+     - "Retry queue" (new)
+     - 16
+   * - fault run, entry check
+     - An update corrects only its own entry and writes the neighbour's
+       single error back with valid check bits.
+     - "ECC on entries and tags", second review case 5
+     - 10
+   * - fault run, tag check
+     - A request stops on a double error in an invalid way's tag and waits
+       for a rewrite that cannot correct it.
+     - "ECC on entries and tags", second review case 6
+     - 7
 
 Late change
 -----------
@@ -1769,16 +2072,25 @@ runs in the simulator on the RTL of commit 4664a81 (request buffers of six).
      - 9 cycles, bench check
    * - utilization of each bank at the floorplan
      - 54%
-     - 54.0% at 12 entries on 164.160 x 114.480 um
+     - 54.0% at 8 entries on 136.944 x 131.760 um
      - floorplan check
-     - 53.9% at the floorplan on 140.400 x 133.920 um, bank flow, and 56.9%
-       in the partial sign-off of the routed bank
+     - 54.0% at the floorplan on 136.944 x 131.760 um, bank flow (56.9% in
+       the partial sign-off of the earlier routed bank of 140.400 x 133.920
+       um)
    * - channels between partitions
      - at most 12 um
      - 8 um
      - floorplan check
      - 8.208 um and 8.10 um in the top's floorplan on the second bank
        abstract (not yet the floorplan check)
+   * - die outline
+     - a rectangle of about 1.6:1, long west to east
+     - 1.24:1, 336.474 x 271.620 um
+     - top floorplan
+     - missed, 1.24:1. The bank's band between the macro rows does not
+       route when the bank is shaped for 1.62:1 (run record "Bank
+       data-path band"), so the bank is shaped for 1.25:1. The top's
+       floorplan is being redone for the new bank.
    * - SLVT share
      - at most 32% of cells
      -
@@ -1800,8 +2112,8 @@ runs in the simulator on the RTL of commit 4664a81 (request buffers of six).
      - 24,000 a bank and 17,000 at the top, planned
      -
      - synthesis
-     - 25,281 a bank at 12 miss entries (two-beat RTL) and 23,130 at the
-       top, synthesis before scan and repair
+     - 22,994 a bank at 8 miss entries (request buffer of six) and 23,130
+       at the top, synthesis before scan and repair
    * - ECO changed instances
      - under 3% of the bank's
      -
