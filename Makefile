@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all views test ci model sim signoff clean
+.PHONY: all views test ci model sim signoff signoff-bank signoff-top clean
 
 all: views
 
@@ -13,6 +13,16 @@ include $(wildcard tools/*.mk)
 
 # Hand-off views of both levels
 views: bank-all top-all
+
+# Every level from a clean checkout to GDS, then the full sign-off of each, one at a time;
+# the bank's run must pass before the top's can count it
+signoff: signoff-top
+
+signoff-bank: bank-all
+	signoff run signoff/dir_bank.toml
+
+signoff-top: signoff-bank top-all
+	signoff run signoff/dir_top.toml
 
 # The test command that CI runs
 test ci:

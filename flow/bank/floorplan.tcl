@@ -15,8 +15,9 @@ set dbu [$block getDbUnitsPerMicron]
 # the channel high, so 62 + 2w = r (2h + 8), with w h the bank's area.
 # The die is 1.25:1 rather than 1.62:1 because the band between the macro rows is the
 # only way across the bank on M2 and M4. At 1.62 the band was 30 um high and global
-# routing lacked 31,000 tracks there (19% of the die over capacity); at 1.25 it is 50 um
-# and lacks 6,000, which detailed routing closes.
+# routing lacked 31,000 tracks there (19% of the die over capacity). At 1.25 it is about
+# 48 um, and with the channels and lanes below global routing lacks about 2,200 tracks,
+# which detailed routing closes.
 # Height snaps to 2.16 um (an even number of rows) and width up to 0.432 um, so that
 # tracks, sites and rows repeat the same way in every copy of the bank.
 set utilization 0.54
