@@ -90,8 +90,8 @@ proc stitch {flops bit} {
 
 # The top's scan ports were placed before their chains existed. Each moves to the free
 # M5 track of the south edge nearest to x, where no bank covers M5, clear of the other
-# pins and of the supply straps there.
-proc move_pin {name x} {
+# pins (unless over_pins is set) and of the supply straps there.
+proc move_pin {name x {over_pins 0}} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
   set tracks [$grid getGridX]
@@ -99,7 +99,7 @@ proc move_pin {name x} {
   set step [expr {[lindex $tracks 1] - $origin}]
   set taken {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getName] eq $name} continue
+    if {[$bterm getName] eq $name || $over_pins} continue
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[$box yMin] == 0 && [[$box getTechLayer] getName] eq "M5"} {
@@ -200,8 +200,21 @@ proc strap_spans {} {
 set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
 set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 set straps [strap_spans]
+
+# The clock pin goes first and keeps to the mouth of the vertical channel: it takes the
+# nearest track there that is clear of the straps, and the pins that then crowd it move
+# like the rest.
+proc pin_box {name} {
+  lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0
+}
+set clock_box [pin_box core_clk]
+move_pin core_clk [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}] 1
+set clock_box [pin_box core_clk]
+lappend straps [list [$clock_box xMin] [$clock_box xMax]]
+
 set crowded {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getName] eq "core_clk"} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[$box yMin] != 0 || [[$box getTechLayer] getName] ne "M5"} continue
@@ -219,7 +232,8 @@ foreach entry $crowded {
   move_pin {*}$entry
 }
 set moved [llength $crowded]
-puts "scan_stitch: $moved south-edge pins moved off the supply straps"
+puts "scan_stitch: core_clk at [ord::dbu_to_microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]] um;\
+  $moved south-edge pins moved off the supply straps and the clock pin"
 
 # Bank chains
 # Each bank's chains run on consecutive bits from its number times its chain count. Any
