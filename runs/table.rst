@@ -8,18 +8,33 @@ hold is not meaningful. Overflow is the global router's, at placement or at
 global routing. DRC counts are the router's own markers; none of these runs
 was routed in detail.
 
-=====================  ========  ==============  ========  =======  ======  ==============  =====  ==============================
-Run                    Level     Stage           WNS ps    TNS ps   Hold    Overflow        DRC    Area
-=====================  ========  ==============  ========  =======  ======  ==============  =====  ==============================
-bank 512-bit buses     dir_bank  placement       +179      0        n/a     27% of bank     n/a    outline 162.9 x 114.5 um, 54%
-bank two-beat, 12      dir_bank  placement       +37.8     0        n/a     19% of bank     n/a    164.2 x 114.5 um, 54.0% (55.2%
-                                                                                                   placed), 25,163 cells
-top, bank v2 views     dir_top   placement       +78.5     0        n/a     0 (22.5% used)  n/a    die 390.9 x 237.1 um; top rows
-                                                                                                   46.6%, die 91.0%
-=====================  ========  ==============  ========  =======  ======  ==============  =====  ==============================
+=========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
+Run                        Level     Stage           WNS ps    TNS ps   Hold ps   Overflow         DRC    Area
+=========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
+bank 512-bit buses         dir_bank  placement       +179      0        n/a       27% of bank      n/a    162.9 x 114.5 um, 54%
+bank two-beat, 12 entries  dir_bank  placement       +37.8     0        n/a       19% of bank      n/a    164.2 x 114.5 um, 54.0%
+top, bank v2 views         dir_top   placement       +78.5     0        n/a       0 (22.5% used)   n/a    die 390.9 x 237.1 um
+bank 12 entries, ratio     dir_bank  routed          +172.7    0        +8.4 FF   2,462 short      0      140.4 x 133.9 um
+1.25
+bank 8 entries, CI flow    dir_bank  placement       +123.4    0        n/a       (not routed)     n/a    136.9 x 131.8 um, 54.0%
+                                                                                                          (55.3% placed)
+top, RTL v5, v2 views      dir_top   placement       -15.7     -15.7    n/a       not run          n/a    die 390.9 x 237.1 um
+top, RTL v5, bank run 5    dir_top   placement       +70.1     0        n/a       not run          n/a    die 336.5 x 271.6 um, 89% with
+views                                                                                                     banks and macros
+bank 8 entries, run 5      dir_bank  routed,         +131      0        +7.3      2,237 short      0      136.9 x 131.8 um, 56.9%
+                                     sign-off                                                             placed, 22,994 synth cells
+top run 12, bank run 5     dir_top   routed,         +65.1     0        +6.2 FF   1,674 short      0      die 336.5 x 271.6 um, 44,651
+views                                partial                                                              cells
+                                     sign-off
+=========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
-The bank's figures come from ``build/bank/reports/3_place_timing.txt`` and its
-trial global route; the top's from ``build/top/reports/3_3_timing_summary.txt``
-and ``4_groute_m6.txt`` (M6 over ``u_bank1`` 42.4% and over ``u_bank3`` 32.8%
-of capacity, no overflow). Both trial routes are estimates, not detailed
-routes. The run records beside this table give the causes and fixes.
+Placement rows come from each level's placed-timing report
+(``reports/3_place_timing.txt``, ``reports/3_3_timing_summary.txt``) with
+estimated parasitics; the top's worst placed path with RTL v5 is a bank scan
+output at the top's port. Routed rows come from the sign-off command: the
+bank's full run (27 checks passed, ``record`` then had no row) and the top's
+partial run (placement, grid, routing and slack passed; electrical and clocks
+failed, see the top's run record). Overflow is the global router's shortfall
+of tracks; detailed routing left no marker in the routed rows. The top's M6
+use over ``u_bank1`` and ``u_bank3`` was 36.0% and 33.2% in run 12.
+The run records beside this table give the causes and fixes.

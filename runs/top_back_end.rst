@@ -1,0 +1,351 @@
+Top back end: clock tree, routing, GDS merge and partial sign-off
+===============================================================
+
+The top is taken from the placed database (3_2_place) through the clock trees,
+repair at the slow and fast corners, global and detailed routing, fill and the
+GDS merge. Until the routed bank views exist, every run below uses a snapshot of
+the placed bank views (v2, 164.16 by 114.48 um) in build/top/bank_views, so the
+figures that depend on the bank (clock balance, hold at the bank pins, slew at
+its outputs) are provisional.
+
+Run 1: clock trees (cts.tcl, first version)
+-------------------------------------------
+
+The tree builder balanced the four bank clock pins as sinks with the latency of
+their timing view, which is 0 ps on the placed views. The line-buffer SRAMs were
+taken off the clock net before the tree was built and hung on the nearest leaf
+afterwards.
+
+=========================  =====================================
+Figure                     Value
+=========================  =====================================
+core_clk sinks, buffers    9,227, 852
+core_clk latency, skew     399.0 to 414.6 ps, 15.6 ps (tree)
+ring_clk sinks, buffers    113, 31 (latency 279 ps)
+Bank pins against mean     +0.6 to +6.4 ps
+scan_en tree               9,326 loads, 428 buffers, fanout <= 46
+SS setup / hold            +37.8 / +33.1 ps
+FF setup / hold            +375.2 / +10.0 ps
+Hold buffers               4,718
+=========================  =====================================
+
+Run 2: routing stage, first try (route.tcl)
+-------------------------------------------
+
+Repair on the global-route parasitics ran away. ``repair_design`` reported
+15,854 slew and 3,875 capacitance misses where the placement estimate had
+12, and put in 57,394 buffers. Detailed placement then stopped::
+
+    [INFO RSZ-9972] Found 9516 net(s) into or over blocks that need sharper edges.
+    [INFO RSZ-0038] Inserted 57394 buffers in 36990 nets.
+    [ERROR DPL-0036] Detailed placement failed, 11229 sites short
+
+The cause was the router's own repair of nets that it takes to be exposed to
+crosstalk, most of them running over the banks. No limit of ours asks for that.
+We turned these repairs off in the routing stage (a setting of the router's
+own, kept in tools/top_route_hook.tcl). A fresh global route of the same
+database, timed without any repair, read SS setup -82.9 ps at a clock gate
+enable (u_buffer_gate), so the runaway was not a timing problem.
+
+=========================  ===========  ===========
+Figure                     Run 2        Run 3
+=========================  ===========  ===========
+Buffers from repair_design 57,394       210
+SS setup after GR repair   -2,556.7 ps  +22.2 ps
+SS hold after GR repair    n/a          +35.8 ps
+FF hold after GR repair    n/a          +9.1 ps
+=========================  ===========  ===========
+
+Run 4: routed bank views (bank outline 140.40 by 133.92 um)
+-----------------------------------------------------------
+
+At 16:41 the bank wrote views from its routed database, with a new outline.
+We took a snapshot of them and of the bank's GDS into build/top/bank_views and
+ran the top again from synthesis. The floorplan follows the abstract, so the die
+became 343.386 by 275.940 um.
+
+Before that run, a detailed route of the old floorplan (probe, 300 s) had left
+16 markers in two places. South-edge pins that the floorplan places before the
+power grid sat on or beside M5 straps::
+
+    violation type: Short
+        srcs: net:scan_out[26] net:VSS
+        bbox = (351.4560, 0.0000) - (351.4800, 0.0840) on Layer M5
+
+and the upper line-buffer macro's corner pin rd_out[0] could not be reached
+cleanly because the lower macro abutted it (Short with the lower macro's
+obstruction at y 118.61). scan_stitch.tcl now moves every south-edge M5 pin that
+crowds a strap to the nearest clear track (13 pins in this run), and the
+floorplan puts the two macros two rows apart. Detailed routing of run 4 then
+ended with no marker in 104 s.
+
+The clock tree balanced the banks against the latency that their views give
+(max_clock_tree_path 260.4 ps at SS, at the smallest slew of the table):
+
+=========  ===========  ==========  ================  ==============
+Bank       Pin (ps)     Inside      Bank registers    Against mean
+=========  ===========  ==========  ================  ==============
+u_bank0    159.0        260.4       419.4             -10.1
+u_bank1    153.8        260.4       414.1             -15.3
+u_bank2    158.7        260.4       419.1             -10.4
+u_bank3    154.5        260.4       414.9             -14.6
+=========  ===========  ==========  ================  ==============
+
+The mean late arrival at the top's 9,223 core_clk registers was 429.5 ps
+(421.8 to 466.1). scan_en reached its 9,326 loads through 450 buffers, with a
+largest fanout of 47.
+
+Our own routed report (final_timing.tcl) first read setup +109.8 ps at SS and
+hold -53.0 ps at FF, but it had timed the design with no wires at all. The
+extraction reaches the timer only through a SPEF file, which the script did not
+write and read back::
+
+    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
+
+final_timing.tcl now writes and reads a SPEF for its corner. The figures of this
+run are therefore sign-off's (partial run 1, below).
+
+Partial sign-off run 1 (build/top/so_partial, on run 4)
+--------------------------------------------------------
+
+=============  =======  =====================================================
+Check          Verdict  Detail
+=============  =======  =====================================================
+placement      PASS     4 of 4
+grid           PASS     7 of 7
+routing        PASS     6 of 6
+electrical     FAIL     slew: 157 pins at SS, 60 at TT, 40 at FF; one
+                        capacitance miss (_26884_/Y, 46.19 fF against 46.08)
+slack          FAIL     setup func SS -275.4 ps (2 ends); hold func FF
+                        -13.0 ps (9 ends), TT -2.1 ps (2 ends); the same in
+                        shift
+=============  =======  =====================================================
+
+Two causes stand behind almost all of it. The worst setup path, the worst slew
+(rebuffer5573/A, 0.79 ns) and the capacitance miss are one net: an INVx1 in the
+line buffer drives write data pin wd_in[68] of the upper macro through a 46 fF
+detour::
+
+    fail setup/func/SS: -0.27536 ns (at least 0), u_line_buffer.capture_written[2]$_DFFE_PP_/QN to u_line_buffer.g_macro[0].u_sram.u_ram/wd_in[68]
+    fail slew/func/SS: 157 pins over; worst rebuffer5573/A 0.7895 ns (at most 0.32), _26884_/Y 0.7416 ns (at most 0.32)
+
+It came from the global router's last incremental pass, which found an overflow
+of 19,306 over the adjusted capacity after the first repair and rerouted round
+the mouths of the macros (routed estimate SS setup -235.0 ps, FF hold -21.8 ps
+afterwards). The other slew misses are the bank's own outputs, whose view gives
+0.33 to 0.47 ns at any load (u_bank3/fetch_data[6] 0.4727 ns at TT).
+
+Run 5 added a hold-only second round with a margin of 20 ps, chosen from the
+wireless report. It put in 5,884 more hold buffers and left SS setup at -30.5 ps
+on the routed estimate. We stopped it during detailed routing, since the margin
+had been read off a wrong figure.
+
+Run 6 repeats the whole repair (electrical, setup with 5 ps, hold with 5 ps) on
+the rerouted design before the final incremental pass.
+
+Runs 6 to 8: the last incremental pass of the global router
+------------------------------------------------------------
+
+Run 6 repeated the whole repair on the rerouted design. After extraction (now
+through a SPEF) it met hold at both corners but missed setup at SS, because the
+last incremental pass rerouted once more round the overflow that the first pass
+had left::
+
+    [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 18962. Rerouting them with the nets around the congestion, in up to 50 passes.
+    [INFO GRT-9010] 4750 gcell edges exceed the adjusted capacity by 6188 tracks; all have free tracks.
+
+That overflow is counted against the capacity that the layer adjustment of 0.25
+leaves (the platform's value, which route.tcl had taken over). Every edge still
+had free tracks, and the detailed router of run 4 had cleared the same kind of
+guides in 104 s. The global-route trial of the placement flow had no adjustment
+and routed clean. Run 7 (build/top/run7) and run 8 (build/top, the same scripts)
+therefore route globally without it.
+
+==============================  ==========  ==========  ==========
+Figure                          Run 4       Run 6       Run 7/8
+==============================  ==========  ==========  ==========
+GR overflow after repair        3,412       6,188       0
+GR SS setup / FF hold (ps)      -235 / -22  -80 / +5    +50 / +11
+Extracted SS setup (ps)         -275 (SO)   -118.5      see below
+Extracted FF hold (ps)          -13 (SO)    +3.0        see below
+M6 usage u_bank1 / u_bank3      41.8/32.7%  n/a         36.4/29.7%
+M6 fullest eighth u_bank1/3     54.1/44.6%  n/a         46.9/33.7%
+M6 overflow u_bank1 / u_bank3   886/69 adj  n/a         0 / 0
+Nets crossing u_bank1 / u_bank3 585/481     n/a         581/481
+==============================  ==========  ==========  ==========
+
+(SO: partial sign-off run 1; adj: over the adjusted capacity.)
+
+The detailed router could not clear the guides of run 7/8, which leave no
+tracks in hand: 123,075 markers after its first pass and 16,316 after 720 s,
+against none after 104 s with the adjustment. Both runs were stopped, and
+route.tcl went back to the adjustment of 0.25 (run 9, which repeats run 6
+exactly: the same figures at every stage).
+
+Partial sign-off run 2 (build/top/so_partial_run6, on run 6)
+------------------------------------------------------------
+
+=============  =======  =====================================================
+Check          Verdict  Detail
+=============  =======  =====================================================
+placement      PASS     4 of 4; 39,518 cells, 6,549.9 um2, 89.8% of the die
+grid           PASS     7 of 7
+routing        PASS     6 of 6; 890,705 um of wire, 523,381 vias, no marker
+slack          FAIL     41 of 42; setup func SS -96.1 ps, one end
+electrical     FAIL     slew only: 124 pins at SS, 50 at TT, 32 at FF
+clocks         FAIL     14 of 16; clock-pin slew at TT 82.4 ps (limit 60),
+                        15 pins
+=============  =======  =====================================================
+
+Hold is met in every mode and corner (worst +2.2 ps at FF, +14.5 ps at TT,
++24.7 ps at SS). Setup is met at TT (+267.3 ps) and FF (+367.2 ps). The one
+setup miss is the fetch stage's victim compare in the memory channel, the path
+that has been the top's longest since synthesis::
+
+    fail setup/func/SS: -0.096065 ns (at least 0), u_mem_channel.g_bank[1].u_queue.read_pointer[0]$_DFFE_PP_/QN to u_mem_channel.stage_blocked$_DFF_P_/D
+
+It is some 25 cells deep and loses about 100 ps to routed wires against the
+global-route estimate. Of the 124 slew misses at SS, 51 are the banks' own
+outputs (fetch_data 37, rsp_data 12, victim_data 2; worst u_bank2/fetch_data[6]
+0.495 ns against 0.32) and 48 the inputs of the buffers that they drive. About
+25 are the top's own, up to 0.386 ns, none at FF. Port skew is 30.1 ps against
+62.5 and the clock latency 418 ps.
+
+The bank's views changed again at 17:37 (outline 136.944 by 131.76 um), and
+sign-off reads them from build/bank/views. A partial run on run 9 against those
+new views failed to extract (the top's wires no longer met the bank's pins)::
+
+    [WARNING ODB-0395] cannot order _09338_
+    [ERROR STA-1670] .../parasitics/SS.spef line 899180, syntax error
+
+Run 10 takes a snapshot of the new views and runs the top again from the
+floorplan.
+
+Run 10: bank views of 17:37 (outline 136.944 by 131.76 um)
+----------------------------------------------------------
+
+The die became 331.9 by 271.6 um. Placement stopped at first, because a column of
+taps (every 24.948 um from the west edge) now fell into the 4 um keep-out in
+front of the line-buffer macros::
+
+    [WARNING DPL-9532] 12 of them are fixed and lie under a placement blockage, first TAP_TAPCELL_ROW_491_1_5951.
+    [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+The floorplan now removes taps inside that keep-out (12 here); the end caps of
+the same rows stand 2.7 um away.
+
+=================================  ===============  ===============
+Figure                             Run 6/9          Run 10
+=================================  ===============  ===============
+Bank outline (um)                  140.40 x 133.92  136.944 x 131.76
+core_clk register mean (SS, ps)    429.5            509.5
+Bank registers against mean (ps)   -10.1 to -15.3   -17.3 to -28.0
+GR overflow (adjusted), whole die  6,188            1,133
+M6 usage u_bank1 / u_bank3         41.8 / 33.1%     35.3 / 33.5%
+M6 fullest eighth u_bank1 / 3      54.8 / 46.0%     49.0 / 42.5%
+M6 overflow u_bank1 / u_bank3      1,564 / 226      29 / 2
+Nets crossing u_bank1 / u_bank3    585 / 481        540 / 485
+Detailed route                     0 in 176 s       0 in 34 s
+Own report SS setup / hold (ps)    -118.5 / +19.8   +10.2 / +20.1
+Own report FF setup / hold (ps)    +351.2 / +3.0    +337.0 / +5.0
+Slew misses, own report SS / FF    127 / n.a.       58 / 16
+=================================  ===============  ===============
+
+The M6 figures are from the router's guides (m6_usage.tcl) and count overflow
+over the adjusted capacity. With the real capacity both east banks have
+tracks to spare, and the detailed router left no marker.
+
+Partial sign-off run 4 (build/top/so_partial, on run 10)
+--------------------------------------------------------
+
+placement, grid, routing and slack passed (slack 42 of 42: setup and hold met in
+both modes at SS, TT and FF). electrical failed on slew alone: 59 pins at SS, 24
+at TT and 16 at FF. Of the 59, 29 are the banks' own outputs (rsp_data 21,
+victim_line 8; worst u_bank0/rsp_data[31] 0.428 ns against 0.32) and 28 the
+inputs of the buffers they drive. Three are the top's own, at SS only
+(rebuffer7935/A 0.361 ns, _27169_/Y 0.357 ns, rebuffer2950/A 0.356 ns).
+
+Reading the routed picture of run 10 we found core_clk at x = 296.2 um on the
+south edge, beside u_bank3 in the east strip, not at the mouth of the vertical
+channel (151.4 um). The new pass that moves south-edge pins off the M5 straps
+had moved it, because the channel's one strap pair stands at its centre and the
+other pins that the floorplan put into the channel mouth took the clear tracks.
+The clock pin now goes first, to the nearest track of its channel that is clear
+of the straps (151.308 um), and the pins that crowd it move instead (run 12).
+
+Run 12 and partial sign-off run 5 (build/top/so_partial)
+---------------------------------------------------------
+
+With the clock pin back in the channel mouth, the top registers' mean late
+arrival fell from 509.5 to 433.9 ps, and the banks' registers stand 11.1 to 12.5
+ps ahead of it (pin 149.9 to 151.3 ps plus 271.5 ps inside, at the smallest slew
+of the view's table, so a few picoseconds nearer in fact).
+
+=====================================  ==================================
+Figure (run 12)                        Value
+=====================================  ==================================
+Die                                    336.474 x 271.620 um
+scan_en tree                           9,326 loads, 456 buffers, fanout <= 44
+GR overflow (adjusted capacity)        1,674 tracks, die; u_bank1 48, u_bank3 19
+M6 usage u_bank1 / u_bank3             36.0% / 33.2% (fullest eighth 49.2% / 40.4%)
+Nets crossing u_bank1 / u_bank3 on M6  551 / 483
+Detailed route                         0 markers, 40 s
+Own report SS setup / hold             +43.1 / +19.5 ps
+Own report FF setup / hold             +364.3 / -12.3 ps (trk_rsp_data ports)
+=====================================  ==================================
+
+Sign-off, partial run 5:
+
+=============  =======  =====================================================
+Check          Verdict  Detail
+=============  =======  =====================================================
+placement      PASS     4 of 4
+grid           PASS     7 of 7
+routing        PASS     6 of 6
+slack          PASS     42 of 42, both modes, SS, TT and FF
+electrical     FAIL     slew: 59 pins at SS, 26 at TT, 16 at FF
+=============  =======  =====================================================
+
+(The clocks check is given at the end of this section.)
+
+Our own FF report put 10 trk_rsp_data outputs 9 to 12 ps short of hold, where
+sign-off passes them. Our script reads the port budgets against a reference
+register with derates on both sides, which sign-off's own treatment evidently
+does not repeat, so we take sign-off's verdict here but have not traced the
+difference.
+
+Of the 59 slew misses at SS, 56 are the banks' rsp_data (20) and victim_line
+(8) outputs and the 28 buffers they drive; rsp_data reaches 0.428 ns at SS and
+0.389 ns at FF. The top's own are one net at SS, _25169_/Y driving
+load_slew9008/A at 0.548 ns, and _25082_/A at 0.322 ns.
+
+=============  =======  =====================================================
+Check          Verdict  Detail
+=============  =======  =====================================================
+clocks         FAIL     14 of 16; clock-pin slew at TT 77.3 ps against 60,
+                        11 pins (u_line_buffer.capture_present[0] worst)
+=============  =======  =====================================================
+
+Sign-off's figures for run 12: setup +65.1 ps at SS, +267.9 at TT, +366.9 at
+FF; hold +19.0 at SS, +9.7 at TT, +6.2 at FF; clock latency 403.6 ps, skew
+58.5 ps, port skew 38.5 ps (limit 62.5); 44,651 placed cells, 7,016.6 um2, 90.3%
+of the die with the banks; 806,459 um of wire, 496,704 vias, no router marker.
+
+What is still open
+------------------
+
+* Slew at the banks' outputs (rsp_data, victim_line) is the bank's view. We
+  have not tried to hide it with top-side cells, because the view gives these
+  transitions at any load.
+* One net of the top's own (_25169_) misses slew at SS by 0.23 ns, on a wire
+  that the estimate at global route did not show. The flow has no repair after
+  detailed routing.
+* Eleven register clock pins of one leaf in the line buffer reach 77 ps at TT.
+  The global router took the non-default rule off several clock nets in its
+  incremental passes (GRT-0273), and this leaf probably lost its spacing or
+  took a detour. We have not looked at the wire.
+* 44,651 cells against the 34,000 of the limits file (synthesis gave 22,602).
+  13,833 of them are hold buffers, 6,225 of which came at the clock-tree stage,
+  mostly on scan paths and the line-buffer SRAM inputs.
+* Not run here: drc and lvs (the GDS), antenna (the kit has no rules), ir and
+  power, and every function and logic check.
