@@ -67,7 +67,8 @@
       "+test=review",
       "+test=collide +seed=1",
       "+test=collide +seed=2",
-      "+test=collide +seed=3"
+      "+test=collide +seed=3",
+      "+test=models"
     ]
   },
   "spec": "doc/specification.rst",

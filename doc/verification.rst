@@ -63,7 +63,10 @@ code words with the reserved bits zero. It returns a command credit 2 to 8
 cycles after each command unless a test withholds it, answers each read
 with two beats in either order and interleaved with other reads, and keeps a
 read behind every earlier write to its line until that write's beats are in.
-Tests set the read latency (20 to 40 cycles unless stated).
+Tests set the read latency (20 to 40 cycles unless stated), may give one line
+a latency of its own, and may hold the read data of a line until they
+release it. The model numbers the commands, so that a test can see whether a
+line's write went out before its read.
 
 Checks
 ------
@@ -189,6 +192,11 @@ review.
        starting with bit errors, with random gaps, ready, hold-offs, memory
        latency and credit withholding (``+seed`` 1 to 3)
      - Every outcome where requests meet, at random
+   * - models
+     - The counterexamples of the protocol models as directed tests, each from an
+       empty cache after a core reset, with held reads, latency sweeps and
+       withheld credits
+     - The rules that each model variant takes out, listed below
 
 The directed cases of the review run, in order, and the three tag cases that
 the ecc run adds. Cases that involve the bank run in every bank, because a
@@ -292,6 +300,135 @@ fault can sit in one copy only.
        writes to counters, clearing CORRECTED and UNCORRECTABLE, SCRATCH and
        CONTROL
 
+Protocol model cases
+--------------------
+
+The models run prints one ``TEST`` line for each counterexample of the
+message model (M1 to M7) and the pipeline model (P1 to P15). Every case but
+P15's first part starts with a core reset, so the cache is empty, and its
+lines are new lines of set 5 of bank 0. A full set is made by four lookups,
+which fill ways 0 to 3 in order, updates of entry 0 of the lines that must be
+dirty, and lookups of the victim's pair partner and of a way in the other
+pair, which leave the victim least recently used. A request accepted in
+cycle c reaches the bank's issue in cycle c + 3, so the acceptance gaps below
+are the gaps that the models used. The response, order and memory checks of
+every run apply, and each case adds the checks in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Case
+     - Sequence
+     - Added checks
+   * - M1
+     - One way free. Update of C with C's read held, a miss to A 0, 4 or 8
+       cycles after C's read command, C's data released, then A's
+     - C and A both hit afterwards, and C's update comes back from memory after
+       four misses evict the set
+   * - M2
+     - Full clean set, B the victim. Miss to C with its read held, then an update
+       of B, then C's data
+     - The update misses (fetched 1) and is answered while C waits, and B hits
+       afterwards
+   * - M3
+     - Full set, A dirty and the victim, reads answered one cycle after their
+       command. Miss to C, lookup of A 1 to 4 cycles later
+     - A written once, its write command ahead of its read, the lookup fetched 1
+   * - M4
+     - As M3 with B the victim, after every command credit was spent on reads of
+       bank 1 and withheld. One credit goes to C's fetch, B is looked up once C
+       is answered, and the credits come back one every ten cycles
+     - B written once, its write ahead of its read. The run prints whether B's
+       write was still queued when B was looked up (it was)
+   * - M5
+     - M4 with the credits returned back to back and B's read answered one cycle
+       after its command
+     - As M4, which holds the memory model to the read-behind-write order
+   * - M6
+     - Eight hints to new lines of eight sets with their reads held, a ninth miss,
+       then the eight reads released together
+     - The ninth is answered, and the eight lines hit afterwards
+   * - M7
+     - Full set, B dirty and the victim, the other three ways reserved by misses
+       with held reads. Update of B.1, then a miss to C 1 to 3 cycles later,
+       reads answered one cycle after their command
+     - B written once with both updates, C present afterwards, B fetched again
+   * - P1
+     - Update of B.0, then a lookup of B.0 or B.1 at gaps 1 to 3
+     - Fetched 0 throughout
+   * - P2
+     - One way free. Two lookups of C one cycle apart
+     - One read of C, both fetched 1
+   * - P3
+     - One way free. Update of C, a miss to A 3 cycles later, read latency 2 to 8
+     - C and A both hit afterwards
+   * - P4
+     - One way free. Five lookups of C in consecutive cycles, C's read released
+       after the fifth is accepted
+     - One read of C, the first four fetched 1
+   * - P5
+     - A clean and B dirty. Update of A.2m, update of B.2m, lookup of A.2m 4
+       cycles later, for three macros
+     - Both entries read back from the cache and, after eviction, from memory
+   * - P6
+     - Full set, A clean and the victim, B dirty. Miss to C, update of A one cycle
+       later, read latency 1 to 4
+     - A.0 read back. The run prints how often A was written and read
+   * - P7
+     - A dirty, B clean. Update of A.2m, update of B.2m, then a lookup of A.2m two
+       cycles later, or a lookup of another macro and then of A.2m, for every
+       macro
+     - Every entry of A read back from memory after eviction
+   * - P8
+     - Full clean set, A the victim. Miss to C, update of A two cycles later,
+       read latency 1 to 8
+     - The update misses (fetched 1), A hits afterwards
+   * - P9
+     - Full clean set, A the victim. Miss to C with an update of A one cycle
+       behind it, and, with the other ways reserved, an update of A one cycle
+       ahead of the miss
+     - In the second form A is written once and fetched again
+   * - P10
+     - Full set, A dirty and the victim. Miss to C, lookup of A two cycles later,
+       read latency 1 to 7
+     - A's write command ahead of its read, the lookup fetched 1
+   * - P11
+     - Seven sets of dirty lines, command credits spent on bank 1 and withheld,
+       eight misses with dirty victims, each given a credit a few cycles after
+       acceptance. Lookup of B and update of A one cycle apart, credits returned
+       200 cycles later
+     - Everything answered and read back. The run prints how many victims of
+       bank 0 were held in the top
+   * - P12
+     - One way free. Hint of C, lookups of C 3 and 5 cycles later, read latency
+       1 to 14
+     - One read of C, the lookups in order
+   * - P13
+     - One way free. Lookups of C at gaps 2, 1, 1 and 1 after the first, read
+       latency 1 to 14
+     - One read of C, all five in order
+   * - P14
+     - A single error in B.0, and a double error in B.0 of a dirty B, put in
+       memory before B is fetched. Update of B.1, lookup of B.0 one cycle later
+     - Status 1 (corrected) or 2 from the model, and B.0 as written back
+   * - P15
+     - First in the run, a miss in every set of every bank. Then a fill with a
+       one-bit and with a two-bit tag fault by CONTROL, and a lookup of the line
+     - Fetched 1 for every first miss, status 2 and entry zero for the two-bit
+       fault
+
+P14 and P15 were written for errors placed in the macros by a backdoor,
+which the bench cannot use because it never reaches inside ``dut``. P14
+therefore puts the error in memory, and the fill stores the code word as it
+arrived, which leaves the data macro in the state the case needs. P15's
+first form needs a double error in the tag of an invalid way. No port can
+write such a tag, because fault injection acts on fills, and a fill makes its
+way valid. The misses in every set before any fill meet the power-up tags
+instead. In the two-state build these are zero, which is a valid code word,
+and they are random in the four-state simulator and in the gate-level runs,
+where some invalid ways start with a double error.
+
 Running the bench
 -----------------
 
@@ -353,6 +490,11 @@ The top's mutation check, whose draw takes bank mutants in any of the four
 copies, catches 27 of 30 (bar 26) and 16 of 20 in control logic (bar 14)
 with the same runs.
 
+With the models run added, both draws give the same counts and the same
+survivors. Way 1 never reported as stopped survives too, because the models
+cases also evict way 0 or way 1 only beside a dirty or reserved rest of the
+set.
+
 An earlier draw also held the reset value of a miss entry's victim-issued
 flag. That flag is read only while the entry's victim is pending, and the
 allocation that sets the pending flag also clears it, so it cannot reach a
@@ -390,3 +532,16 @@ What is not checked
   checked.
 * That ``trk_req_ready``, ``trk_rsp_valid`` and ``ring_out_valid`` come from
   flops cannot be seen at the ports.
+* P6 and the first form of P9 do not end as the pipeline model expects. The
+  model judges A dirty because an update of A is in the tag stage when the
+  miss chooses A, and writes A back. In the RTL the update reads A's valid
+  bit after the miss has cleared it, misses and fetches A again, and A is
+  never written. The update still reaches A.0, so no data are lost, and the
+  specification asks for the dirty mark only from an update that has passed
+  the tag stage. The tests check the data and print the counts.
+* P11 reaches its state only if the top holds seven victims of bank 0. Giving
+  each fetch its own command credit still lets the top take the queued victim
+  in turn, so the run holds one, as in case 4.
+* M7 and the second form of P9 need the other three ways reserved. Without
+  that, the update ahead of the miss makes its line the most recently used,
+  and the miss chooses another victim.

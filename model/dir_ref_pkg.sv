@@ -446,6 +446,10 @@ package dir_ref_pkg;
     int slow_bank;
     int slow_latency;
     int line_latency[line_t];
+    bit held[line_t];
+    int command_count;
+    int last_write_command[line_t];
+    int last_read_command[line_t];
     int read_commands;
     int write_commands;
     int reads_of[line_t];
@@ -462,6 +466,7 @@ package dir_ref_pkg;
       slow_bank = -1;
       slow_latency = 0;
       withhold = 1'b0;
+      command_count = 0;
       reset();
     endfunction
 
@@ -486,6 +491,7 @@ package dir_ref_pkg;
     endfunction
 
     function void reset();
+      held.delete();
       writes.delete();
       reads.delete();
       credit_due.delete();
@@ -508,6 +514,15 @@ package dir_ref_pkg;
         return;
       owed--;
       credit_due.push_back(now);
+    endfunction
+
+    // Beats of a held line wait until it is released
+    function void hold(line_t line);
+      held[line] = 1'b1;
+    endfunction
+
+    function void release_line(line_t line);
+      held.delete(line);
     endfunction
 
     function int outstanding();
@@ -551,6 +566,11 @@ package dir_ref_pkg;
       if (block_credits <= 0)
         errors.push_back($sformatf("memory command (write %0d, line %h, slot %0d) sent without a credit", write, line, slot));
       block_credits--;
+      command_count++;
+      if (write)
+        last_write_command[line] = command_count;
+      else
+        last_read_command[line] = command_count;
       if (withhold)
         owed++;
       else
@@ -648,7 +668,7 @@ package dir_ref_pkg;
       beat = 1'b0;
       data = '0;
       for (int i = 0; i < reads.size(); i++)
-        if (reads[i].taken && ((!reads[i].sent[0] && reads[i].due[0] <= now) || (!reads[i].sent[1] && reads[i].due[1] <= now)))
+        if (reads[i].taken && !held.exists(reads[i].line) && ((!reads[i].sent[0] && reads[i].due[0] <= now) || (!reads[i].sent[1] && reads[i].due[1] <= now)))
           candidates.push_back(i);
       if (candidates.size() == 0)
         return;

@@ -1238,6 +1238,7 @@ module dir_tb;
       "ecc": test_ecc();
       "review": test_review();
       "collide": test_collide();
+      "models": test_models();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1644,3 +1644,645 @@
     traffic = TRAFFIC_NONE;
     rsp_ready_percent = 100;
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Protocol model counterexamples
+  // ---------------------------------------------------------------------------
+
+  // Every case runs in set 5 of bank 0, from an empty cache after a core reset
+  localparam int CASE_SET = 5;
+
+  logic [31:0] case_ways[4];
+
+  function automatic logic [31:0] case_line();
+    return fresh_address(0, CASE_SET);
+  endfunction
+
+  task automatic case_start(int latency_min = 20, int latency_max = 40);
+    memory.release_credits(cycle);
+    drain(20000, 4);
+    core_reset_pulse(10);
+    step(20);
+    set_memory(latency_min, latency_max);
+  endtask
+
+  task automatic wait_read(logic [31:0] address, int count = 1);
+    longint start;
+
+    start = cycle;
+    while (reads_of(line_of(address)) < count) begin
+      step();
+      if (cycle - start > 3000) begin
+        fail($sformatf("line %h: read command %0d never sent", line_of(address), count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted();
+    while (offers.size() > 0 || presenting)
+      step();
+  endtask
+
+  function automatic void expect_writes(string what, logic [31:0] address, int expected);
+    if (writes_of(line_of(address)) != expected)
+      fail($sformatf("%s: line %h written %0d times to memory, expected %0d", what, line_of(address), writes_of(line_of(address)), expected));
+  endfunction
+
+  function automatic void expect_write_first(string what, logic [31:0] address);
+    line_t line;
+
+    line = line_of(address);
+    if (!memory.last_write_command.exists(line) || !memory.last_read_command.exists(line))
+      fail($sformatf("%s: line %h has no write or no read command", what, line));
+    else if (memory.last_write_command[line] > memory.last_read_command[line])
+      fail($sformatf("%s: the read of line %h was sent before its write", what, line));
+  endfunction
+
+  // Lookups leave three lines in ways 0 to 2 and way 3 invalid
+  task automatic one_way_free();
+    for (int w = 0; w < 3; w++)
+      wait_answered(lookup(case_line() | 32'd14));
+  endtask
+
+  // Four lines in ways 0 to 3, updates of entry 0 make some dirty, and lookups of the
+  // victim's pair partner and of the other pair leave the victim least recently used
+  task automatic set_full(logic [3:0] dirty, int victim);
+    for (int w = 0; w < 4; w++) begin
+      case_ways[w] = case_line();
+      wait_answered(lookup(case_ways[w] | 32'd14));
+    end
+    for (int w = 0; w < 4; w++)
+      if (dirty[w])
+        wait_answered(update(case_ways[w]));
+    wait_answered(lookup(case_ways[victim ^ 1] | 32'd14));
+    wait_answered(lookup(case_ways[victim ^ 2] | 32'd14));
+    step(20);
+  endtask
+
+  // Three misses whose reads are held reserve every way but the victim's, which a lookup made
+  // the most recently used. An update of the victim then leaves it the only choice.
+  logic [31:0] case_reserved[$];
+
+  task automatic reserve_others(int victim);
+    wait_answered(lookup(case_ways[victim] | 32'd14));
+    case_reserved.delete();
+    for (int i = 0; i < 3; i++) begin
+      case_reserved.push_back(case_line());
+      memory.hold(line_of(case_reserved[i]));
+      void'(lookup(case_reserved[i], 1, 1));
+      wait_read(case_reserved[i]);
+    end
+    step(10);
+    expect_writes("ways reserved", case_ways[victim], 0);
+  endtask
+
+  task automatic release_reserved();
+    foreach (case_reserved[i])
+      memory.release_line(line_of(case_reserved[i]));
+  endtask
+
+  // Four misses replace every line of the set
+  task automatic evict_set();
+    for (int i = 0; i < 4; i++)
+      void'(lookup(case_line()));
+    drain(20000, 4);
+  endtask
+
+  task automatic model_m1();
+    logic [31:0] a;
+    logic [31:0] c;
+    int update_c;
+    int lookup_a;
+
+    note("TEST M1: update of an absent line, then a miss after its read command, with one way free");
+    for (int delay = 0; delay < 3; delay++) begin
+      case_start();
+      one_way_free();
+      a = case_line();
+      c = case_line();
+      memory.hold(line_of(c));
+      memory.hold(line_of(a));
+      update_c = update(c, 1, 1);
+      wait_read(c);
+      step(4 * delay);
+      lookup_a = lookup(a, 1, 1);
+      wait_read(a);
+      memory.release_line(line_of(c));
+      wait_answered(update_c, 3000);
+      memory.release_line(line_of(a));
+      wait_answered(lookup_a, 3000);
+      void'(lookup(c, 1, 0));
+      void'(lookup(a, 1, 0));
+      drain(20000, 4);
+      evict_set();
+      void'(lookup(c, 1, 1));
+      drain(20000, 4);
+    end
+  endtask
+
+  task automatic model_m2();
+    logic [31:0] b;
+    logic [31:0] c;
+    int lookup_c;
+    int update_b;
+
+    note("TEST M2: update of a clean victim while the miss that chose it waits for memory");
+    case_start();
+    set_full(4'b0000, 1);
+    b = case_ways[1];
+    c = case_line();
+    memory.hold(line_of(c));
+    lookup_c = lookup(c, 1, 1);
+    wait_read(c);
+    update_b = update(b, 1, 1);
+    wait_answered(update_b, 3000);
+    memory.release_line(line_of(c));
+    wait_answered(lookup_c, 3000);
+    void'(lookup(b, 1, 0));
+    void'(lookup(c, 1, 0));
+    drain(20000, 4);
+  endtask
+
+  task automatic model_m3();
+    logic [31:0] a;
+
+    note("TEST M3: lookup of a dirty victim 1 to 4 cycles behind the miss, reads answered at once");
+    for (int gap = 1; gap <= 4; gap++) begin
+      case_start(1, 1);
+      set_full(4'b0001, 0);
+      a = case_ways[0];
+      void'(lookup(case_line(), 1, 1));
+      void'(lookup(a, gap, 1));
+      drain(20000, 4);
+      expect_writes("M3", a, 1);
+      expect_write_first("M3", a);
+    end
+  endtask
+
+  // The victim's write is held in the top by withheld command credits while its line is fetched again
+  task automatic model_m4(bit burst);
+    logic [31:0] b;
+    logic [31:0] c;
+    int lookup_c;
+    bit queued;
+
+    if (burst)
+      note("TEST M5: as M4, with the withheld credits returned back to back, and the read of B answered at once");
+    else
+      note("TEST M4: fetch of a dirty victim still queued in the top, with credits given one at a time");
+    case_start();
+    set_full(4'b0010, 1);
+    b = case_ways[1];
+    c = case_line();
+
+    // Every command credit is spent on reads of bank 1, and the controller keeps them
+    memory.withhold = 1'b1;
+    for (int i = 0; i < MEM_CREDITS; i++)
+      void'(lookup(fresh_address(1, 10 + i)));
+    drain();
+
+    // One credit, which C's fetch takes ahead of B's victim
+    lookup_c = lookup(c, 1, 1);
+    wait_accepted();
+    memory.give_credit(cycle);
+    wait_answered(lookup_c, 3000);
+    queued = writes_of(line_of(b)) == 0;
+    if (burst)
+      memory.line_latency[line_of(b)] = 1;
+    void'(lookup(b, 1, 1));
+    step(40);
+    if (burst) begin
+      memory.credit_delay_min = 0;
+      memory.credit_delay_max = 0;
+      memory.release_credits(cycle);
+    end else
+      while (memory.owed > 0) begin
+        memory.give_credit(cycle);
+        step(10);
+      end
+    drain(20000, 4);
+    set_memory(20, 40);
+    expect_writes(burst ? "M5" : "M4", b, 1);
+    expect_write_first(burst ? "M5" : "M4", b);
+    note($sformatf("%s: the write of B was %s when B was looked up", burst ? "M5" : "M4", queued ? "still queued" : "already sent"));
+  endtask
+
+  task automatic model_m6();
+    logic [31:0] lines[$];
+    int serial;
+
+    note("TEST M6: eight hints hold every fill credit, a ninth miss parks, the eight fills return in a burst");
+    case_start();
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(fresh_address(0, 20 + i));
+      memory.hold(line_of(lines[i]));
+      void'(hint(lines[i]));
+    end
+    foreach (lines[i])
+      wait_read(lines[i]);
+    serial = lookup(fresh_address(0, 30), 1, 1);
+    step(50);
+    foreach (lines[i])
+      memory.release_line(line_of(lines[i]));
+    wait_answered(serial, 3000);
+    drain();
+    foreach (lines[i])
+      void'(lookup(lines[i], 1, 0));
+    drain(20000, 4);
+  endtask
+
+  task automatic model_m7();
+    logic [31:0] b;
+    logic [31:0] c;
+
+    note("TEST M7: update of a dirty victim's word just ahead of the miss, the other ways reserved, fill at the shortest read latency");
+    for (int gap = 1; gap <= 3; gap++) begin
+      case_start(1, 1);
+      set_full(4'b0010, 1);
+      reserve_others(1);
+      b = case_ways[1];
+      c = case_line();
+      void'(update(b | 32'd1, 1, 0));
+      void'(lookup(c, gap, 1));
+      step(40);
+      release_reserved();
+      drain(20000, 4);
+      expect_writes("M7", b, 1);
+      void'(lookup(c, 1, 0));
+      void'(lookup(b, 1, 1));
+      void'(lookup(b | 32'd1, 1, 1));
+      drain(20000, 4);
+    end
+  endtask
+
+  task automatic model_p1();
+    logic [31:0] b;
+
+    note("TEST P1: update then lookup of one entry and of its neighbour, gaps 1 to 3");
+    case_start();
+    b = case_line();
+    wait_answered(lookup(b | 32'd14));
+    for (int gap = 1; gap <= 3; gap++)
+      for (int neighbour = 0; neighbour < 2; neighbour++) begin
+        void'(update(b, 1, 0));
+        void'(lookup(b | 32'(neighbour), gap, 0));
+        drain(20000, 4);
+      end
+  endtask
+
+  task automatic model_p2();
+    logic [31:0] c;
+
+    note("TEST P2: two lookups of an absent line one cycle apart");
+    case_start();
+    one_way_free();
+    c = case_line();
+    void'(lookup(c, 1, 1));
+    void'(lookup(c, 1, 1));
+    drain(20000, 4);
+    expect_reads("P2", line_of(c), 1);
+  endtask
+
+  task automatic model_p3();
+    logic [31:0] a;
+    logic [31:0] c;
+
+    note("TEST P3: update of an absent line, then a miss to another line 3 cycles later, read latency 2 to 8");
+    for (int latency = 2; latency <= 8; latency++) begin
+      case_start(latency, latency);
+      one_way_free();
+      c = case_line();
+      a = case_line();
+      void'(update(c, 1, 1));
+      void'(lookup(a, 3, 1));
+      drain(20000, 4);
+      void'(lookup(c, 1, 0));
+      void'(lookup(a, 1, 0));
+      drain(20000, 4);
+    end
+  endtask
+
+  task automatic model_p4();
+    logic [31:0] c;
+
+    note("TEST P4: five lookups of an absent line in consecutive cycles, its fill after the fifth");
+    case_start();
+    one_way_free();
+    c = case_line();
+    memory.hold(line_of(c));
+    for (int i = 0; i < 5; i++)
+      void'(lookup(c, 1, i < 4 ? 1 : -1));
+    wait_accepted();
+    step(20);
+    memory.release_line(line_of(c));
+    drain(20000, 4);
+    expect_reads("P4", line_of(c), 1);
+  endtask
+
+  task automatic model_p5();
+    logic [31:0] a;
+    logic [31:0] b;
+
+    note("TEST P5: updates of one macro in two ways, then a lookup of the first 4 cycles later");
+    case_start();
+    for (int m = 0; m < 8; m += 3) begin
+      a = case_line();
+      b = case_line();
+      wait_answered(lookup(a | 32'd14));
+      wait_answered(update(b | 32'd15));
+      step(20);
+      void'(update(a | 32'(2 * m), 1, 0));
+      void'(update(b | 32'(2 * m), 1, 0));
+      void'(lookup(a | 32'(2 * m), 3, 0));
+      drain(20000, 4);
+      void'(lookup(a | 32'(2 * m), 1, 0));
+      void'(lookup(b | 32'(2 * m), 1, 0));
+      drain(20000, 4);
+      evict_set();
+      void'(lookup(a | 32'(2 * m), 1, 1));
+      void'(lookup(b | 32'(2 * m), 1, 1));
+      drain(20000, 4);
+    end
+  endtask
+
+  task automatic model_p6();
+    logic [31:0] a;
+
+    note("TEST P6: update of a clean victim one cycle behind the miss, read latency 1 to 4");
+    for (int latency = 1; latency <= 4; latency++) begin
+      case_start(latency, latency);
+      set_full(4'b0010, 0);
+      a = case_ways[0];
+      void'(lookup(case_line(), 1, 1));
+      void'(update(a, 1));
+      drain(20000, 4);
+      note($sformatf("P6: A written %0d times, read %0d times", writes_of(line_of(a)), reads_of(line_of(a))));
+      void'(lookup(a));
+      drain(20000, 4);
+    end
+  endtask
+
+  task automatic model_p7();
+    logic [31:0] a;
+    logic [31:0] b;
+
+    note("TEST P7: update of A, update of B in the same macro, lookup of A two cycles later, with and without a request between");
+    case_start();
+    a = case_line();
+    b = case_line();
+    wait_answered(update(a | 32'd15));
+    wait_answered(lookup(b | 32'd14));
+    step(20);
+    for (int m = 0; m < 8; m++) begin
+      void'(update(a | 32'(2 * m), 1, 0));
+      void'(update(b | 32'(2 * m), 1, 0));
+      if (m % 2 == 0)
+        void'(lookup(a | 32'(2 * m), 2, 0));
+      else begin
+        void'(lookup(a | 32'(2 * ((m + 1) % 8)), 1, 0));
+        void'(lookup(a | 32'(2 * m), 1, 0));
+      end
+      drain(20000, 4);
+    end
+    evict_set();
+    read_back_line(a);
+  endtask
+
+  task automatic model_p8();
+    logic [31:0] a;
+
+    note("TEST P8: update of a clean victim two cycles behind the miss, read latency 1 to 8");
+    for (int latency = 1; latency <= 8; latency++) begin
+      case_start(latency, latency);
+      set_full(4'b0000, 0);
+      a = case_ways[0];
+      void'(lookup(case_line(), 1, 1));
+      void'(update(a, 2, 1));
+      drain(20000, 4);
+      void'(lookup(a, 1, 0));
+      drain(20000, 4);
+    end
+  endtask
+
+  task automatic model_p9();
+    logic [31:0] a;
+
+    note("TEST P9: update of a clean victim one cycle behind the miss, and one cycle ahead of it with the other ways reserved");
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      case_start();
+      set_full(4'b0000, 0);
+      a = case_ways[0];
+      if (ahead) begin
+        reserve_others(0);
+        void'(update(a, 1, 0));
+        void'(lookup(case_line(), 1, 1));
+        step(40);
+        release_reserved();
+      end else begin
+        void'(lookup(case_line(), 1, 1));
+        void'(update(a, 1));
+      end
+      drain(20000, 4);
+      if (ahead)
+        expect_writes("P9", a, 1);
+      else
+        note($sformatf("P9: A written %0d times, read %0d times", writes_of(line_of(a)), reads_of(line_of(a))));
+      void'(lookup(a, 1, ahead ? 1 : -1));
+      drain(20000, 4);
+    end
+  endtask
+
+  task automatic model_p10();
+    logic [31:0] a;
+
+    note("TEST P10: lookup of a dirty victim two cycles behind the miss, read latency 1 to 7");
+    for (int latency = 1; latency <= 7; latency++) begin
+      case_start(latency, latency);
+      set_full(4'b0001, 0);
+      a = case_ways[0];
+      void'(lookup(case_line(), 1, 1));
+      void'(lookup(a, 2, 1));
+      drain(20000, 4);
+      expect_write_first("P10", a);
+    end
+  endtask
+
+  // Victims of bank 0 are held in the top by withheld command credits, fetches get a credit each
+  task automatic model_p11();
+    logic [31:0] sets[7][4];
+    logic [31:0] misses[$];
+    logic [31:0] a;
+    logic [31:0] b;
+    int lookup_b;
+    int update_a;
+    longint start;
+    int writes_before;
+    int held;
+
+    note("TEST P11: a miss parked for the victim credit of a line with an update behind it, while no fill is outstanding");
+    case_start(10, 20);
+    for (int s = 0; s < 7; s++)
+      for (int w = 0; w < 4; w++) begin
+        sets[s][w] = fresh_address(0, 40 + s);
+        void'(update(sets[s][w]));
+      end
+    drain(20000, 4);
+    set_full(4'b0010, 1);
+    a = case_ways[0];
+    b = case_ways[1];
+    step(20);
+
+    memory.withhold = 1'b1;
+    for (int i = 0; i < MEM_CREDITS; i++)
+      void'(lookup(fresh_address(1, 10 + i)));
+    drain();
+
+    // Each miss gets a credit once its fetch can be in the top, ahead of its victim
+    writes_before = memory.write_commands;
+    for (int s = 0; s < 8; s++) begin
+      misses.push_back(s < 7 ? fresh_address(0, 40 + s) : case_line());
+      void'(lookup(misses[s], 1, 1));
+      wait_accepted();
+      step(8);
+      start = cycle;
+      while (reads_of(line_of(misses[s])) == 0 && cycle - start < 400) begin
+        if (memory.owed > 0 && memory.block_credits == 0 && memory.credit_due.size() == 0)
+          memory.give_credit(cycle);
+        step();
+      end
+    end
+    while (outstanding_count > 0)
+      step();
+    held = 8 - (memory.write_commands - writes_before);
+
+    lookup_b = lookup(b, 1, 1);
+    update_a = update(a, 1);
+    step(200);
+    note($sformatf("P11: %0d victims of bank 0 held in the top, lookup of B %s after 200 cycles", held,
+                   result_status.exists(lookup_b) ? "answered" : "waiting"));
+    memory.release_credits(cycle);
+    drain();
+    for (int s = 0; s < 7; s++)
+      for (int w = 0; w < 4; w++)
+        void'(lookup(sets[s][w]));
+    void'(lookup(a));
+    void'(lookup(b));
+    drain(20000, 4);
+  endtask
+
+  task automatic model_p12();
+    logic [31:0] c;
+
+    note("TEST P12: hint, then lookups of its line 3 and 5 cycles later, read latency 1 to 14");
+    for (int latency = 1; latency <= 14; latency++) begin
+      case_start(latency, latency);
+      one_way_free();
+      c = case_line();
+      void'(hint(c));
+      void'(lookup(c, 3));
+      void'(lookup(c, 2));
+      drain(20000, 4);
+      expect_reads("P12", line_of(c), 1);
+    end
+  endtask
+
+  task automatic model_p13();
+    logic [31:0] c;
+
+    note("TEST P13: five lookups of an absent line at gaps 2, 1, 1 and 1, read latency 1 to 14");
+    for (int latency = 1; latency <= 14; latency++) begin
+      case_start(latency, latency);
+      one_way_free();
+      c = case_line();
+      void'(lookup(c, 1, 1));
+      void'(lookup(c, 2));
+      void'(lookup(c, 1));
+      void'(lookup(c, 1));
+      void'(lookup(c, 1));
+      drain(20000, 4);
+      expect_reads("P13", line_of(c), 1);
+    end
+  endtask
+
+  // The error enters the data macro with the fill, since the bench cannot reach the macro
+  task automatic model_p14();
+    logic [31:0] b;
+
+    note("TEST P14: update of B.1 and lookup of B.0 one cycle later, B.0 with a single error, and with a double error in a dirty line");
+    for (int bits = 1; bits <= 2; bits++) begin
+      case_start();
+      b = case_line();
+      if (bits == 1)
+        memory.inject(line_of(b), 0, 32'd1 << random.range(0, 31));
+      else
+        memory.inject(line_of(b), 0, (32'd1 << random.range(0, 25)) | (32'd1 << random.range(26, 31)));
+      wait_answered(lookup(b | 32'd2));
+      if (bits == 2)
+        wait_answered(update(b | 32'd15));
+      step(20);
+      void'(update(b | 32'd1, 1, 0));
+      void'(lookup(b, 1, 0));
+      drain(20000, 4);
+      evict_set();
+      void'(lookup(b, 1, 1));
+      void'(lookup(b | 32'd1, 1, 1));
+      drain(20000, 4);
+    end
+  endtask
+
+  // Runs first, while the tag macros still hold their power-up contents
+  task automatic model_p15();
+    logic [31:0] address;
+    int serial;
+
+    note("TEST P15: a miss in every set of every bank before any fill, then one and two bit tag faults in a valid way");
+    for (int bank = 0; bank < 4; bank++)
+      for (int set = 0; set < 64; set++)
+        void'(lookup(fresh_address(bank, set), 1, 1));
+    drain();
+
+    for (int bits = 1; bits <= 2; bits++) begin
+      case_start();
+      address = case_line();
+      ring_write(REG_CONTROL, bits == 1 ? 32'd3 : 32'd5);
+      void'(hint(address));
+      wait_fill(line_of(address), 1);
+      ring_write(REG_CONTROL, 32'd1);
+      if (bits == 2)
+        model.expect_tag_fault(line_of(address));
+      serial = lookup(address, 1, 0);
+      drain(20000, 4);
+      if (bits == 2 && (result_status[serial] != 2 || result_entry[serial] != '0))
+        fail("P15: the lookup of a line with an uncorrectable tag was not answered with status 2 and entry zero");
+      void'(lookup(address | 32'd1, 1, bits == 2 ? 1 : 0));
+      drain(20000, 4);
+    end
+  endtask
+
+  task automatic test_models();
+    note("models: counterexamples of the message model (M1 to M7) and the pipeline model (P1 to P15)");
+    model_p15();
+    model_m1();
+    model_m2();
+    model_m3();
+    model_m4(1'b0);
+    model_m4(1'b1);
+    model_m6();
+    model_m7();
+    model_p1();
+    model_p2();
+    model_p3();
+    model_p4();
+    model_p5();
+    model_p6();
+    model_p7();
+    model_p8();
+    model_p9();
+    model_p10();
+    model_p11();
+    model_p12();
+    model_p13();
+    model_p14();
+    set_memory(20, 40);
+  endtask
