@@ -349,3 +349,19 @@ What is still open
   mostly on scan paths and the line-buffer SRAM inputs.
 * Not run here: drc and lvs (the GDS), antenna (the kit has no rules), ir and
   power, and every function and logic check.
+
+Bank output slew, one trial
+---------------------------
+
+The slew misses at the banks' outputs come from inside the bank, not from
+the top's wiring. In the bank's slow view, ``victim_line[10]`` shows 473 ps of
+transition at the smallest load and 42 fF on the pin: its register stands in
+the bank's south-west corner, beside the tag macros that feed it, about 125
+um from its pin on the east edge, and the net carries no repeater. We tried
+``buffer_ports`` with BUFx6f on the bank's outputs (a scratch build, not
+kept): the bank still routed with no violation (SS +148.9 / +11.2 ps), but only
+170 of its 364 outputs took the buffer and ``victim_line[10]`` at the top rose
+to 576 ps. The fix has to bring the output registers to their pins (a
+placement region along the east edge for the fetch, victim and fill-done
+registers, and along the west edge for the response registers) or repeat the
+long nets inside the bank; it is open.
