@@ -1,5 +1,5 @@
 Bank back end: clock tree, routing and sign-off
-==============================================
+===============================================
 
 The bank now goes from the placed database to a routed and filled database,
 its GDS, its views and routed timing reports, in about five minutes from

@@ -14,17 +14,17 @@ them fill and victim data bits.
 
 Trials, each judged at global route:
 
-==========================================================  ================
-Change                                                      Over capacity
-==========================================================  ================
-Plan as drawn, 28 um band, 512-bit buses                    27% of the bank
-Band 41 um                                                  16%
-Band 50 um                                                  11%
-Band 63 um                                                  0
-Data pins on the outer edges over the pin channels          26%
+============================================================================  ===============
+Change                                                                        Over capacity
+============================================================================  ===============
+Plan as drawn, 28 um band, 512-bit buses                                      27% of the bank
+Band 41 um                                                                    16%
+Band 50 um                                                                    11%
+Band 63 um                                                                    0
+Data pins on the outer edges over the pin channels                            26%
 Fill, victim and write-buffer bits fenced into the channels 50%, WNS -137 ps
-Fill and victim as two 256-bit beats, 28 um band            19%, peak 228%
-==========================================================  ================
+Fill and victim as two 256-bit beats, 28 um band                              19%, peak 228%
+============================================================================  ===============
 
 A band of 63 um would break the 54% outline and the die's 1.6:1 shape, so we
 took the plan's own fallback for the top's M6 (design review finding 10) one

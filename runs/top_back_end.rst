@@ -1,5 +1,5 @@
 Top back end: clock tree, routing, GDS merge and partial sign-off
-===============================================================
+=================================================================
 
 The top is taken from the placed database (3_2_place) through the clock trees,
 repair at the slow and fast corners, global and detailed routing, fill and the
@@ -47,14 +47,14 @@ own, kept in tools/top_route_hook.tcl). A fresh global route of the same
 database, timed without any repair, read SS setup -82.9 ps at a clock gate
 enable (u_buffer_gate), so the runaway was not a timing problem.
 
-=========================  ===========  ===========
-Figure                     Run 2        Run 3
-=========================  ===========  ===========
-Buffers from repair_design 57,394       210
-SS setup after GR repair   -2,556.7 ps  +22.2 ps
-SS hold after GR repair    n/a          +35.8 ps
-FF hold after GR repair    n/a          +9.1 ps
-=========================  ===========  ===========
+==========================  ===========  ===========
+Figure                      Run 2        Run 3
+==========================  ===========  ===========
+Buffers from repair_design  57,394       210
+SS setup after GR repair    -2,556.7 ps  +22.2 ps
+SS hold after GR repair     n/a          +35.8 ps
+FF hold after GR repair     n/a          +9.1 ps
+==========================  ===========  ===========
 
 Run 4: routed bank views (bank outline 140.40 by 133.92 um)
 -----------------------------------------------------------
@@ -161,18 +161,18 @@ guides in 104 s. The global-route trial of the placement flow had no adjustment
 and routed clean. Run 7 (build/top/run7) and run 8 (build/top, the same scripts)
 therefore route globally without it.
 
-==============================  ==========  ==========  ==========
-Figure                          Run 4       Run 6       Run 7/8
-==============================  ==========  ==========  ==========
-GR overflow after repair        3,412       6,188       0
-GR SS setup / FF hold (ps)      -235 / -22  -80 / +5    +50 / +11
-Extracted SS setup (ps)         -275 (SO)   -118.5      see below
-Extracted FF hold (ps)          -13 (SO)    +3.0        see below
-M6 usage u_bank1 / u_bank3      41.8/32.7%  n/a         36.4/29.7%
-M6 fullest eighth u_bank1/3     54.1/44.6%  n/a         46.9/33.7%
-M6 overflow u_bank1 / u_bank3   886/69 adj  n/a         0 / 0
-Nets crossing u_bank1 / u_bank3 585/481     n/a         581/481
-==============================  ==========  ==========  ==========
+===============================  ==========  ==========  ==========
+Figure                           Run 4       Run 6       Run 7/8
+===============================  ==========  ==========  ==========
+GR overflow after repair         3,412       6,188       0
+GR SS setup / FF hold (ps)       -235 / -22  -80 / +5    +50 / +11
+Extracted SS setup (ps)          -275 (SO)   -118.5      see below
+Extracted FF hold (ps)           -13 (SO)    +3.0        see below
+M6 usage u_bank1 / u_bank3       41.8/32.7%  n/a         36.4/29.7%
+M6 fullest eighth u_bank1/3      54.1/44.6%  n/a         46.9/33.7%
+M6 overflow u_bank1 / u_bank3    886/69 adj  n/a         0 / 0
+Nets crossing u_bank1 / u_bank3  585/481     n/a         581/481
+===============================  ==========  ==========  ==========
 
 (SO: partial sign-off run 1; adj: over the adjusted capacity.)
 
@@ -235,15 +235,15 @@ The floorplan now removes taps inside that keep-out (12 here); the end caps of
 the same rows stand 2.7 um away.
 
 =================================  ===============  ===============
-Figure                             Run 6/9          Run 10
+Figure                              Run 6/9          Run 10
 =================================  ===============  ===============
 Bank outline (um)                  140.40 x 133.92  136.944 x 131.76
 core_clk register mean (SS, ps)    429.5            509.5
 Bank registers against mean (ps)   -10.1 to -15.3   -17.3 to -28.0
 GR overflow (adjusted), whole die  6,188            1,133
-M6 usage u_bank1 / u_bank3         41.8 / 33.1%     35.3 / 33.5%
+M6 usage u_bank1 / u_bank3          41.8 / 33.1%     35.3 / 33.5%
 M6 fullest eighth u_bank1 / 3      54.8 / 46.0%     49.0 / 42.5%
-M6 overflow u_bank1 / u_bank3      1,564 / 226      29 / 2
+M6 overflow u_bank1 / u_bank3       1,564 / 226      29 / 2
 Nets crossing u_bank1 / u_bank3    585 / 481        540 / 485
 Detailed route                     0 in 176 s       0 in 34 s
 Own report SS setup / hold (ps)    -118.5 / +19.8   +10.2 / +20.1
@@ -287,7 +287,7 @@ Figure (run 12)                        Value
 Die                                    336.474 x 271.620 um
 scan_en tree                           9,326 loads, 456 buffers, fanout <= 44
 GR overflow (adjusted capacity)        1,674 tracks, die; u_bank1 48, u_bank3 19
-M6 usage u_bank1 / u_bank3             36.0% / 33.2% (fullest eighth 49.2% / 40.4%)
+M6 usage u_bank1 / u_bank3              36.0% / 33.2% (fullest eighth 49.2% / 40.4%)
 Nets crossing u_bank1 / u_bank3 on M6  551 / 483
 Detailed route                         0 markers, 40 s
 Own report SS setup / hold             +43.1 / +19.5 ps
