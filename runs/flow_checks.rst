@@ -20,6 +20,9 @@ project's checks there was run once on a bad input and failed, as it must.
    * - One data macro moved onto its neighbour in a copy of the placed DEF
      - ``tests/check_floorplan.py``
      - FAIL, 1 illegal macro
+   * - ``u_bank1`` moved 10 um east in a copy of the routed top's DEF
+     - ``tests/targets.py`` (utilization, channels, SLVT share)
+     - FAIL, vertical channel 18.208 um against at most 12
    * - One AND gate turned into an OR in a copy of the placed netlist
      - equivalence check (``make bank-equiv-selftest``)
      - not equivalent, exit 1
