@@ -137,7 +137,9 @@ First review
        1.24:1, which misses the outline of about 1.6:1.
      - Flow runs of the bank and the top to global placement with the
        floorplan check, and the die-area goal at RTL freeze
-     - planned, die outline missed (Etesian-DIR specification, Targets)
+     - floorplan check passed in CI (54.0%); the top's own area 52.7% and the
+       die 55.6% (``tests/targets.py`` on the routed top); die outline missed
+       (Etesian-DIR specification, Targets)
    * - 10
      - About 1,070 nets of each west bank's fill and victim buses cross the
        east bank on M6. With stock power straps they needed about 100% of the
@@ -148,8 +150,10 @@ First review
        which the bank's first placement made necessary.
      - Top global route run, recording overflow and M6 use over ``u_bank1``
        and ``u_bank3``
-     - passed: 42.4% and 32.8% of M6 used over ``u_bank1`` and
-       ``u_bank3``, no shortfall (global route of the placed top)
+     - passed: 36.0% and 33.2% of M6 used over ``u_bank1`` and
+       ``u_bank3`` in the routed top on the final bank (77 and 72 tracks
+       over the router's reserved capacity, none over the real one), and
+       detailed routing left no marker (run record "Top back end")
    * - 11
      - About 5,000 capture flops at the bank and top boundaries stayed
        clocked while idle, which put idle power at 15 to 16% of full load.

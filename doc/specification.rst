@@ -1464,6 +1464,11 @@ Bank           Crossing  M6 use  Fullest eighth  Shortfall
 ``u_bank2``    77        6.3%    9.8%            0
 =============  ========  ======  ==============  =========
 
+On the final bank (136.9 x 131.8 um) the routed top's global route used 36.0%
+of M6 over ``u_bank1`` (49.2% in its fullest eighth, 551 crossing nets) and
+33.2% over ``u_bank3`` (40.4%, 483 nets), and detailed routing left no marker
+(run record "Top back end", run 12).
+
 A crossing net has global-route guides over at least nine tenths of the
 bank's width. M6 use is the guides' length over the bank divided by its
 tracks times its width, so it includes wires that turn over the bank. The
