@@ -2039,7 +2039,8 @@ Targets
 
 Each measured figure names the run that gave it. "Bench check" is the bench
 group of the top's sign-off configuration, which ran the eleven testbench
-runs in the simulator on the RTL of commit 4664a81 (request buffers of six).
+runs in the simulator on the RTL of commit 4664a81 (request buffers of six);
+the twelve runs of the final testbench give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -2054,17 +2055,16 @@ runs in the simulator on the RTL of commit 4664a81 (request buffers of six).
      - slack 0 or more at SS, 0.63 V, 100 C, 35 ps uncertainty, OCV
      -
      - sign-off timing, flat timing script
-     - bank: +180 ps in ``func`` at SS and +5.58 ns in ``shift``, partial
-       sign-off of the routed bank (140.400 x 133.920 um). Top and flat: not
-       yet measured (top after global routing on placed bank views: +22.2 ps
-       in ``func``)
+     - bank: +131 ps, full sign-off of the routed bank (SIGNOFF PASS, run
+       record "Bank back end"). Top in context: +65.1 ps at SS, partial
+       sign-off of the routed top, run 12. Flat: not yet measured
    * - hold in ``func`` and ``shift``, as above
      - slack 0 or more at SS and FF, 10 ps uncertainty
      -
      - sign-off timing, flat timing script
-     - bank: +8.3 ps at FF in both modes, partial sign-off of the routed
-       bank. Top and flat: not yet measured (top after global routing on
-       placed bank views: +9.1 ps at FF in ``func``)
+     - bank: +7.3 ps, full sign-off of the routed bank. Top in context:
+       +6.2 ps at FF, partial sign-off of the routed top, run 12. Flat: not
+       yet measured
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
      - one per cycle
@@ -2079,35 +2079,36 @@ runs in the simulator on the RTL of commit 4664a81 (request buffers of six).
      - 54%
      - 54.0% at 8 entries on 136.944 x 131.760 um
      - floorplan check
-     - 54.0% at the floorplan on 136.944 x 131.760 um, bank flow (56.9% in
-       the partial sign-off of the earlier routed bank of 140.400 x 133.920
-       um)
+     - 54.0% at the floorplan on 136.944 x 131.760 um (floorplan check in
+       CI), 56.4% routed; the top's own area 52.7% and the die 55.6%
+       (``tests/targets.py`` on the routed top, run 12)
    * - channels between partitions
      - at most 12 um
      - 8 um
      - floorplan check
-     - 8.208 um and 8.10 um in the top's floorplan on the second bank
-       abstract (not yet the floorplan check)
+     - 8.208 um and 8.040 um (``tests/targets.py`` on the routed top, run
+       12)
    * - die outline
      - a rectangle of about 1.6:1, long west to east
      - 1.24:1, 336.474 x 271.620 um
      - top floorplan
      - missed, 1.24:1. The bank's band between the macro rows does not
        route when the bank is shaped for 1.62:1 (run record "Bank
-       data-path band"), so the bank is shaped for 1.25:1. The top's
-       floorplan is being redone for the new bank.
+       data-path band"), so the bank is shaped for 1.25:1, and the top's
+       floorplan follows it.
    * - SLVT share
      - at most 32% of cells
      -
      - cell count of the routed design
-     - not yet measured (1.3% of a bank's cells after placement, bank flow
-       on the two-beat RTL)
+     - 0.9% of 155,059 cells, four banks and the top (``tests/targets.py``
+       on the routed top, run 12)
    * - static IR drop per rail
      - 3% (1.0% bank, 2.0% top)
      -
      - sign-off power grid
-     - not yet measured (first estimate at the top's placement: 10.5 to
-       12.2 mV, 1.5 to 1.7%, at the worst top cell)
+     - bank: 0.57% (3.99 mV), full sign-off of the routed bank. Top: not
+       yet measured (first estimate at the top's placement: 10.5 to 12.2 mV
+       at the worst top cell)
    * - idle power against full load
      - at most 15%
      -
@@ -2117,7 +2118,7 @@ runs in the simulator on the RTL of commit 4664a81 (request buffers of six).
      - 24,000 a bank and 17,000 at the top, planned
      -
      - synthesis
-     - 22,994 a bank at 8 miss entries (request buffer of six) and 23,130
+     - 22,994 a bank at 8 miss entries (request buffer of six) and 22,602
        at the top, synthesis before scan and repair
    * - ECO changed instances
      - under 3% of the bank's
