@@ -63,3 +63,16 @@ sim-twostate: $(SIM_BUILD)/verilator/dir_tb $(SIM_BUILD)/runs.txt
 	  if grep -qx "BENCH PASS" $(SIM_BUILD)/verilator/$$name.log; then echo "PASS $$name"; \
 	  else echo "FAIL $$name ($(SIM_BUILD)/verilator/$$name.log)"; status=1; fi; \
 	done < $(SIM_BUILD)/runs.txt; exit $$status
+
+# Four-state reset check of the top from an unknown start; the same bench without a
+# reset must fail
+reset-check: $(SIM_BUILD)/dir_tb.f
+	@mkdir -p $(SIM_BUILD)/reset
+	python3 -c 'import json; d = json.load(open("$(SIM_DESIGN)")); print("\n".join(d["files"] + ["sim/fakeram7_64x28.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv", "tests/reset_x_tb.sv"]))' > $(SIM_BUILD)/reset/files.f
+	$(POPPY) sim -nospecify --threads $(SIM_THREADS) -v $(SIM_CELLS) -f $(SIM_BUILD)/reset/files.f \
+	  --top reset_x_tb --seed $(SIM_SEED) > $(SIM_BUILD)/reset/reset.log 2>&1
+	@grep -q "RESET CHECK PASS" $(SIM_BUILD)/reset/reset.log && echo "reset check passes"
+	@if $(POPPY) sim -nospecify --threads $(SIM_THREADS) -v $(SIM_CELLS) -f $(SIM_BUILD)/reset/files.f \
+	    --top reset_x_tb --seed $(SIM_SEED) +no_reset > $(SIM_BUILD)/reset/no_reset.log 2>&1; then \
+	  echo "reset check passed without a reset"; exit 1; fi
+	@grep -q "RESET CHECK FAIL" $(SIM_BUILD)/reset/no_reset.log && echo "reset check fails without a reset, as it must"
