@@ -23,6 +23,10 @@ project's checks there was run once on a bad input and failed, as it must.
    * - ``u_bank1`` moved 10 um east in a copy of the routed top's DEF
      - ``tests/targets.py`` (utilization, channels, SLVT share)
      - FAIL, vertical channel 18.208 um against at most 12
+   * - Both resets left deasserted from the unknown start (``+no_reset``)
+     - four-state reset check (``make reset-check``, ``tests/reset_x_tb.sv``)
+     - FAIL, 2,249 unknown samples of the control outputs; with the resets
+       applied the same run passes over 2,000 idle cycles
    * - One AND gate turned into an OR in a copy of the placed netlist
      - equivalence check (``make bank-equiv-selftest``)
      - not equivalent, exit 1
