@@ -76,3 +76,30 @@ reset-check: $(SIM_BUILD)/dir_tb.f
 	    --top reset_x_tb --seed $(SIM_SEED) +no_reset > $(SIM_BUILD)/reset/no_reset.log 2>&1; then \
 	  echo "reset check passed without a reset"; exit 1; fi
 	@grep -q "RESET CHECK FAIL" $(SIM_BUILD)/reset/no_reset.log && echo "reset check fails without a reset, as it must"
+
+# Scan shift through every chain of the routed bank netlist, with the kit's cell models
+# (the threshold flavours are made from the RVT models at run time); the same run with
+# the scan enable held low must fail
+SCAN_BANK_NETLIST ?= build/bank/final/dir_bank.v
+SCAN_CELLS := AO INVBUF OA SEQ SIMPLE
+
+$(SIM_BUILD)/scan/cells.stamp:
+	@mkdir -p $(@D)/cells
+	@for file in $(foreach group,$(SCAN_CELLS),$(wildcard $(SIM_PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v)) \
+	    $(SIM_PLATFORM)/verilog/stdcell/empty.v; do \
+	  base=$$(basename $$file .v); \
+	  for flavour in L R SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(@D)/cells/$${base}_$$flavour.v; done; done
+	@touch $@
+
+scan-shift: $(SIM_BUILD)/scan/cells.stamp $(SCAN_BANK_NETLIST)
+	printf '%s\n' $(SCAN_BANK_NETLIST) sim/fakeram7_64x28.sv sim/fakeram_256x64.sv tests/scan_shift_bank_tb.sv > $(SIM_BUILD)/scan/files.f
+	flops=$$(grep -c '^ *SDFH' $(SCAN_BANK_NETLIST)); \
+	$(POPPY) sim -nospecify --threads $(SIM_THREADS) $(addprefix -v ,$(wildcard $(SIM_BUILD)/scan/cells/*.v)) \
+	  -f $(SIM_BUILD)/scan/files.f --top scan_shift_bank_tb --seed $(SIM_SEED) +scan_flops=$$flops \
+	  > $(SIM_BUILD)/scan/bank.log 2>&1
+	@grep -q "SCAN SHIFT PASS" $(SIM_BUILD)/scan/bank.log && grep "^chain\|scan flops" $(SIM_BUILD)/scan/bank.log
+	@if $(POPPY) sim -nospecify --threads $(SIM_THREADS) $(addprefix -v ,$(wildcard $(SIM_BUILD)/scan/cells/*.v)) \
+	    -f $(SIM_BUILD)/scan/files.f --top scan_shift_bank_tb --seed $(SIM_SEED) +no_shift \
+	    > $(SIM_BUILD)/scan/no_shift.log 2>&1; then echo "scan shift passed with the enable low"; exit 1; fi
+	@echo "scan shift fails with the scan enable held low, as it must"
