@@ -18,7 +18,7 @@ views: bank-all top-all
 # the bank's run must pass before the top's can count it
 signoff: signoff-top
 
-signoff-bank: bank-all reset-check
+signoff-bank: bank-all reset-check scan-shift
 	signoff run signoff/dir_bank.toml
 
 signoff-top: signoff-bank top-all

@@ -27,6 +27,12 @@ project's checks there was run once on a bad input and failed, as it must.
      - four-state reset check (``make reset-check``, ``tests/reset_x_tb.sv``)
      - FAIL, 2,249 unknown samples of the control outputs; with the resets
        applied the same run passes over 2,000 idle cycles
+   * - Scan enable held low while the patterns are shifted (``+no_shift``)
+     - scan shift simulation of the routed bank (``make scan-shift``,
+       ``tests/scan_shift_bank_tb.sv``)
+     - FAIL; with the enable high all eight chains pass, 685 flops in
+       seven and 683 in one, 5,478 in all, equal to the netlist's scan
+       flops, each chain inverting
    * - One AND gate turned into an OR in a copy of the placed netlist
      - equivalence check (``make bank-equiv-selftest``)
      - not equivalent, exit 1
