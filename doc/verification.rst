@@ -264,7 +264,12 @@ fault can sit in one copy only.
        memory
    * - Case 3
      - A miss that evicts a dirty line, followed 1 to 4 cycles later by lookups of
-       every line of the set
+       every line of the set. Then, after a core reset each time and with reads
+       answered in 2 to 8 cycles, a full set of set 5 with one dirty line in way
+       0, 1, 2 or 3 as the victim and clean lines in the other ways. A miss
+       evicts it, and a lookup or an update of the victim follows 1 to 4 cycles
+       later (fetched 1). The victim must be written once, with its write
+       command ahead of its new read, and both entries read back hit
    * - Case 4
      - Nine sets of dirty lines; the block spends its command credits on reads of
        another bank, eight dirty misses get one credit at a time until every fetch
@@ -478,22 +483,29 @@ Four survivors are left. Three of them cannot reach a port:
   its own fill comes back through memory, so the wrong flag can only delay a
   fill by a cycle or two.
 
-The fourth, way 1 never reported as stopped for a dirty victim, can be seen.
-A request that matches the victim in its last cycles then misses instead of
-parking, and with a clean way to take it sends its fetch ahead of the
-victim's first beat. Case 3 does not reach it, because its victim is always
-way 0 and every other way of the set is dirty, so the request waits for the
-victim credit. A case 3 with its victim in every way, beside clean lines,
-would reach it.
+The fourth, way 1 never reported as stopped for a dirty victim, is masked by
+the top. With it, a request for the victim's line that reaches the decision
+stage a few cycles after the miss takes a clean way, and its fetch can leave
+the bank one cycle ahead of the victim's first beat. The victim read has
+priority at issue, so it normally goes out in the cycle after the miss is
+decided. Its first beat is then captured in the top before the fetch reaches
+the fetch stage, which compares the line with every captured victim and
+holds the fetch until the write command is out. Case 3 now evicts a dirty
+victim from every way beside clean lines, and in every variant the write
+command of way 1 still leaves ahead of its read. The fetch could overtake
+the victim only if the victim read were delayed. We tried a held fill
+released 0 to 11 cycles before the miss, in every bank and way, so that the
+fill would issue in the bank as the miss is decided, and the write still went
+out first. That sweep is not part of the bench, and the mutant may not be
+visible at the ports of ``dir_top`` at all.
 
 The top's mutation check, whose draw takes bank mutants in any of the four
 copies, catches 27 of 30 (bar 26) and 16 of 20 in control logic (bar 14)
 with the same runs.
 
 With the models run added, both draws give the same counts and the same
-survivors. Way 1 never reported as stopped survives too, because the models
-cases also evict way 0 or way 1 only beside a dirty or reserved rest of the
-set.
+survivors, and the case 3 variants with a victim in every way change
+neither.
 
 An earlier draw also held the reset value of a miss entry's victim-issued
 flag. That flag is read only while the entry's victim is pending, and the

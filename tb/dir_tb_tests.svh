@@ -562,6 +562,7 @@
   task automatic case_3();
     logic [31:0] dirty[$];
     logic [31:0] miss;
+    logic [31:0] victim;
     int set;
 
     note("TEST second review case 3: a lookup of a dirty line just chosen as victim");
@@ -584,6 +585,28 @@
           void'(lookup(dirty[i] | 32'd8));
         drain(20000, 4);
       end
+
+    // Victim in every way beside clean lines
+    for (int bank = 0; bank < 4; bank++)
+      for (int way = 0; way < 4; way++)
+        for (int gap = 1; gap <= 4; gap++)
+          for (int write = 0; write < 2; write++) begin
+            case_start(2, 8);
+            set_full(4'(1 << way), way, bank);
+            victim = case_ways[way];
+            void'(lookup(case_line(bank), 1, 1));
+            if (write)
+              void'(update(victim | 32'd6, gap, 1));
+            else
+              void'(lookup(victim | 32'd6, gap, 1));
+            drain(20000, 4);
+            void'(lookup(victim, 1, 0));
+            void'(lookup(victim | 32'd6, 1, 0));
+            drain(20000, 4);
+            expect_writes("case 3", victim, 1);
+            expect_write_first("case 3", victim);
+          end
+    set_memory(20, 40);
   endtask
 
   // Victims held in the top while the bank has no fill outstanding
@@ -1654,8 +1677,8 @@
 
   logic [31:0] case_ways[4];
 
-  function automatic logic [31:0] case_line();
-    return fresh_address(0, CASE_SET);
+  function automatic logic [31:0] case_line(int bank = 0);
+    return fresh_address(bank, CASE_SET);
   endfunction
 
   task automatic case_start(int latency_min = 20, int latency_max = 40);
@@ -1707,9 +1730,9 @@
 
   // Four lines in ways 0 to 3, updates of entry 0 make some dirty, and lookups of the
   // victim's pair partner and of the other pair leave the victim least recently used
-  task automatic set_full(logic [3:0] dirty, int victim);
+  task automatic set_full(logic [3:0] dirty, int victim, int bank = 0);
     for (int w = 0; w < 4; w++) begin
-      case_ways[w] = case_line();
+      case_ways[w] = case_line(bank);
       wait_answered(lookup(case_ways[w] | 32'd14));
     end
     for (int w = 0; w < 4; w++)
