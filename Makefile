@@ -24,7 +24,7 @@ signoff-bank: bank-all reset-check scan-shift
 signoff-top: signoff-bank top-all
 	signoff run signoff/dir_top.toml
 	python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def
-	$(MAKE) flat-timing
+	$(MAKE) flat-timing idle-power
 
 # The test command that CI runs
 test ci:
