@@ -2057,14 +2057,16 @@ the twelve runs of the final testbench give the same figures.
      - sign-off timing, flat timing script
      - bank: +131 ps, full sign-off of the routed bank (SIGNOFF PASS, run
        record "Bank back end"). Top in context: +65.1 ps at SS, partial
-       sign-off of the routed top, run 12. Flat: not yet measured
+       sign-off of the routed top, run 12. Flat: +43.1 ps in ``func`` at SS
+       (run record "Flat timing across both levels")
    * - hold in ``func`` and ``shift``, as above
      - slack 0 or more at SS and FF, 10 ps uncertainty
      -
      - sign-off timing, flat timing script
      - bank: +7.3 ps, full sign-off of the routed bank. Top in context:
-       +6.2 ps at FF, partial sign-off of the routed top, run 12. Flat: not
-       yet measured
+       +6.2 ps at FF, partial sign-off of the routed top, run 12. Flat:
+       +5.1 ps at FF in both modes (run record "Flat timing across both
+       levels")
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
      - one per cycle
@@ -2113,7 +2115,8 @@ the twelve runs of the final testbench give the same figures.
      - at most 15%
      -
      - idle-power run on ``+test=workload`` and ``+test=idle``
-     - not yet measured
+     - 3.9% (1.295 mW idle against 33.222 mW), run record "Idle power
+       against full load"
    * - cells
      - 24,000 a bank and 17,000 at the top, planned
      -
