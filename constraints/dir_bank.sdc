@@ -36,6 +36,14 @@ if {![info exists ::writing_views] || !$::writing_views} {
 }
 set_load 10 [all_outputs]
 
+# The layout keeps the outputs' own transition to 200 ps, so that the top's wire to its
+# first cell has the rest of the library's 320 ps. Without it the routed bank drove some
+# outputs at up to 0.56 ns from registers 125 um inside. Sign-off judges the whole net in
+# the top's flat run, so this stands for the layout only.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_max_transition 200 [all_outputs]
+}
+
 # Port budgets: the top's share of each cycle, counted from the mean clock arrival at the
 # bank's registers, as derived in Bank port budgets
 source /opt/signoff/sdc.tcl

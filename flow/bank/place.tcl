@@ -14,6 +14,8 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # Placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -timing_driven -density $density
+source $::env(FLOW_DIR)/../common/spares.tcl
+place_spares spare 3 3 [lindex $thresholds 0]
 estimate_parasitics -placement
 repair_design
 detailed_placement
