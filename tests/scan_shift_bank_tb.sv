@@ -11,7 +11,7 @@ module scan_shift_bank_tb;
   logic [CHAINS-1:0]  scan_out;
   logic [CHAINS-1:0]  sent [CYCLES];
   logic [CHAINS-1:0]  seen [CYCLES];
-  logic [31:0]        lfsr = 32'h1234_5678;
+  logic [31:0]        random_bits;
   int                 flops_total = 0;
   int                 errors = 0;
   logic               scan_en = 1'b1;
@@ -49,19 +49,22 @@ module scan_shift_bank_tb;
 
   always #5.0 core_clk = ~core_clk;
 
-  // Random bits in, every chain at once, sampled just before each edge
+  // Random bits in, every chain at once. Each chain gets its own bits, so that two
+  // chains whose outputs are swapped can't pass as shifted copies of each other.
+  // Inputs change 1 ns after the edge and outputs are strobed at the falling edge.
   initial begin
     if ($test$plusargs("no_shift")) begin
       $display("bad input: scan enable held low");
       scan_en = 1'b0;
     end
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-      scan_in = lfsr[CHAINS-1:0];
+      random_bits = $urandom;
+      scan_in = random_bits[CHAINS-1:0];
       sent[cycle] = scan_in;
       @(negedge core_clk);
       seen[cycle] = scan_out;
       @(posedge core_clk);
+      #1.0;
     end
 
     // Each chain must show its input again after a fixed delay, inverted or not:
@@ -81,7 +84,10 @@ module scan_shift_bank_tb;
       for (int trial = first - 2; trial <= first + 2 && delay < 0; trial++) begin
         if (trial <= 0 || trial > LIMIT)
           continue;
+        // An unknown polarity would make every compare below pass against X
         polarity = seen[trial + 10][chain] ^ sent[10][chain];
+        if ($isunknown(polarity))
+          continue;
         misses = 0;
         for (int cycle = trial + 2; cycle < CYCLES; cycle++) begin
           if (seen[cycle][chain] !== (sent[cycle - trial][chain] ^ polarity))
@@ -89,6 +95,11 @@ module scan_shift_bank_tb;
         end
         if (misses == 0)
           delay = trial;
+      end
+      if (first < 0) begin
+        $display("chain %0d: output never known", chain);
+        errors++;
+        continue;
       end
       if (delay < 0) begin
         $display("chain %0d: data from cycle %0d, but no delay near it repeats the input", chain, first);
@@ -99,7 +110,10 @@ module scan_shift_bank_tb;
       $display("chain %0d: %0d flops, %s", chain, delay, polarity ? "inverted" : "as sent");
     end
     $display("scan flops in chains: %0d", flops_total);
-    if ($value$plusargs("scan_flops=%d", expected) && flops_total != expected) begin
+    if (!$value$plusargs("scan_flops=%d", expected)) begin
+      $display("no +scan_flops given, so the flop count is unchecked");
+      errors++;
+    end else if (flops_total != expected) begin
       $display("the netlist has %0d scan flops, the chains hold %0d", expected, flops_total);
       errors++;
     end
