@@ -3,6 +3,9 @@
 set platform $::env(PLATFORM_DIR)
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
 set bank_views [dict create SS $::env(BANK_LIB) FF $::env(BANK_FAST_LIB)]
+if {[info exists ::env(BANK_TYPICAL_LIB)]} {
+  dict set bank_views TT $::env(BANK_TYPICAL_LIB)
+}
 
 set corner_option {}
 if {[llength $corners] > 1} {

@@ -29,9 +29,6 @@ check_power_grid -net VSS -error_file $reports/5_2_grid_vss.rpt
 
 write_db $results/5_2_route.odb
 write_def $results/5_2_route.def
-write_db $results/final/dir_top.odb
-write_def $results/final/dir_top.def
-write_verilog $results/final/dir_top.v
 
 # Markers that the router left stop the flow here, once the database is written.
 if {[file size $reports/5_2_route_drc.rpt] > 0} {

@@ -19,6 +19,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # east strip from packing tighter than the rest.
 global_placement -timing_driven -routability_driven -skip_initial_place -density 0.6
 
+# Spare gates
+source [file join [file dirname [info script]] .. common spares.tcl]
+place_spares spare 4 3 R
+
 # Repair
 # Setup repair comes before the clock tree here because the fetch stage's compare with
 # 32 queued victims is too deep for one cycle as written, and the wake of a south bank

@@ -1,0 +1,181 @@
+# dir_top ECO on the routed database: the last slew, clock slew and hold misses
+#
+# Detailed routing leaves wires that the global-route estimate did not foresee. This
+# stage times the routed top on extracted wires at SS, TT and FF, mends what misses,
+# and routes only the nets that the edits touched:
+#   * slew and capacitance: repair_design;
+#   * registers' clock pins over 55 ps at TT (sign-off's limit is 60): the leaf buffer
+#     that drives them is swapped for the next larger one;
+#   * setup and hold: repair_timing with small margins.
+# Cells that the edits did not touch are locked during legalization, so that only new
+# and resized cells move. The summary before and after goes to reports/6_eco.txt.
+
+set results $::env(RESULTS_DIR)
+read_db $results/5_2_route.odb
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set reports $results/reports
+set block [ord::get_db_block]
+
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set clock_pin_limit 55
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/${name}.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::results/${name}.spef
+  }
+}
+
+# Register clock pins over the limit at TT, from the slew report
+proc clock_pin_misses {file} {
+  set_max_transition $::clock_pin_limit -clock_path [all_clocks]
+  report_check_types -max_slew -corner TT -violators > $file
+  # back to the library's limits for everything else
+  set_max_transition 1000 -clock_path [all_clocks]
+  set misses {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)/(CLK|clk)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> inst pin slew]} {
+      set cell [get_cells $inst]
+      if {[string match {*DF*} [get_property $cell ref_name]]} {
+        lappend misses [list $inst/$pin $slew]
+      }
+    }
+  }
+  close $channel
+  return $misses
+}
+
+proc summary {step file} {
+  set channel [open $file a]
+  foreach corner $::corners {
+    puts $channel [format "%s: corner %s setup %.1f ps, hold %.1f ps" $step $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  puts $channel [format "%s: %d slew, %d capacitance misses" $step \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $channel [format "%s: %d register clock pins over %d ps at TT" $step \
+    [llength [clock_pin_misses $::reports/6_eco_clock_pins_$step.rpt]] $::clock_pin_limit]
+  close $channel
+  report_check_types -max_slew -max_capacitance -violators > $::reports/6_eco_electrical_$step.rpt
+}
+
+set summary_file $reports/6_eco.txt
+file delete $summary_file
+extract 6_eco_before
+summary before $summary_file
+
+# Cells as routed: master and location
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Edits
+remove_fillers
+global_route -start_incremental
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# A leaf buffer steps up one size a round, while its pins still miss
+set resized 0
+for {set round 0} {$round < 4} {incr round} {
+  set drivers [dict create]
+  foreach miss [clock_pin_misses $reports/6_eco_clock_pins_round$round.rpt] {
+    set pin [lindex $miss 0]
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  set stepped 0
+  dict for {name pin} $drivers {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    set index [lsearch $clock_sizes $master]
+    if {$index < 0 || $index == [llength $clock_sizes] - 1} continue
+    set larger [lindex $clock_sizes [expr {$index + 1}]]
+    replace_cell $inst $larger
+    incr stepped
+    puts "eco: $name $master -> $larger for $pin"
+  }
+  incr resized $stepped
+  if {$stepped == 0} break
+}
+
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 3
+
+# Legalize new and resized cells only
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} continue
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement
+
+# Nets of new, resized and moved cells lose their wires and are routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} continue
+  set changed [expr {![dict exists $before $name]}]
+  if {!$changed} {
+    lassign [dict get $before $name] master location
+    set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+  }
+  if {!$changed} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $touched] new or resized cells ($resized steps of clock buffers), [dict size $nets] nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $reports/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_time_limit 1200 -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement
+global_connect
+check_power_grid -net VDD -error_file $reports/6_eco_grid_vdd.rpt
+check_power_grid -net VSS -error_file $reports/6_eco_grid_vss.rpt
+
+extract 6_eco_after
+summary after $summary_file
+
+file mkdir $results/final
+write_db $results/6_eco.odb
+write_def $results/6_eco.def
+write_db $results/final/dir_top.odb
+write_def $results/final/dir_top.def
+write_verilog $results/final/dir_top.v
+
+if {[file size $reports/6_eco_drc.rpt] > 0} {
+  error "eco: the router left markers, see $reports/6_eco_drc.rpt"
+}
