@@ -1,10 +1,10 @@
-# The steps that CI runs, in order: function, the bank's flow through placement,
+# The steps that CI runs, in order: function with coverage, the bank's flow through placement,
 # equivalence of its placed netlist, early sign-off of both levels, floorplan targets
 
 CHECK_OUT := build/ci
 CHECK_BAD := $(CHECK_OUT)/bad_input
 
-.PHONY: check check-tools check-function check-flow check-equiv check-early check-floorplan
+.PHONY: check check-tools check-function check-function-bank check-function-top check-flow check-equiv check-early check-floorplan
 
 check: check-tools check-function check-flow check-equiv check-early check-floorplan
 	@echo "CHECK PASS"
@@ -13,10 +13,19 @@ check-tools:
 	@for tool in gatesyn laypnr eqcheck poppy signoff verilator openroad yosys; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# Testbench and mutants on the RTL, bank and top
+# Testbench, line and branch coverage and mutants on the RTL, bank and top side by side
 check-function:
-	signoff run signoff/dir_bank.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/bank_function
-	signoff run signoff/dir_top.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/top_function
+	$(MAKE) -j2 check-function-bank check-function-top
+
+check-function-bank:
+	@mkdir -p $(CHECK_OUT)
+	signoff run signoff/dir_bank.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bank_function > $(CHECK_OUT)/bank_function.log 2>&1; \
+	  status=$$?; cat $(CHECK_OUT)/bank_function.log; exit $$status
+
+check-function-top:
+	@mkdir -p $(CHECK_OUT)
+	signoff run signoff/dir_top.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/top_function > $(CHECK_OUT)/top_function.log 2>&1; \
+	  status=$$?; cat $(CHECK_OUT)/top_function.log; exit $$status
 
 # Synthesis, floorplan, grid, scan and placement of the bank, and its placed timing; the
 # stages stop on an open supply (floorplan), an illegal placement (place) and on a

@@ -2,7 +2,7 @@
 
 BANK_BUILD ?= build/bank
 BANK_PLATFORM ?= /opt/orfs/flow/platforms/asap7
-BANK_THREADS ?= 4
+BANK_THREADS ?= 8
 BANK_VT ?= L R SL
 BANK_SDC ?= constraints/dir_bank.sdc
 BANK_RTL ?= rtl/bank_pkg.sv $(filter-out rtl/bank_pkg.sv,$(sort $(wildcard rtl/bank_*.sv))) rtl/dir_bank.sv \
@@ -80,7 +80,7 @@ $(BANK_BUILD)/2_floorplan.odb: $(BANK_BUILD)/floorplan.stamp
 
 # Placement and scan chains
 $(BANK_BUILD)/place.stamp: $(BANK_BUILD)/2_floorplan.odb bank-force
-	$(call bank_stamp,$(BANK_BUILD)/2_floorplan.odb $(BANK_SDC) $(addprefix $(BANK_FLOW)/,libraries.tcl place.tcl scan_stitch.tcl),$(BANK_VT))
+	$(call bank_stamp,$(BANK_BUILD)/2_floorplan.odb $(BANK_SDC) $(addprefix $(BANK_FLOW)/,libraries.tcl place.tcl scan_stitch.tcl) flow/common/spares.tcl,$(BANK_VT))
 
 $(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/place.stamp
 	$(call bank_laypnr,$(BANK_FLOW)/place.tcl,$(BANK_LOGS)/3_place.log)

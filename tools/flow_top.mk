@@ -7,7 +7,7 @@
 
 TOP_BUILD ?= build/top
 TOP_PLATFORM ?= /opt/orfs/flow/platforms/asap7
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_VT ?= L R SL
 TOP_SDC ?= constraints/dir_top.sdc
 TOP_RTL ?= rtl/bank_pkg.sv rtl/dir_top.sv $(sort $(wildcard rtl/top_*.sv)) rtl/clock_gate.sv \
@@ -18,6 +18,7 @@ TOP_BANK_RTL ?= rtl/dir_bank.sv $(filter-out rtl/bank_pkg.sv,$(sort $(wildcard r
 TOP_BANK_LEF ?= build/bank/views/dir_bank.lef
 TOP_BANK_LIB ?= build/bank/views/dir_bank_ss.lib
 TOP_BANK_FAST_LIB ?= build/bank/views/dir_bank_ff.lib
+TOP_BANK_TYPICAL_LIB ?= build/bank/views/dir_bank_tt.lib
 TOP_BANK_GDS ?= build/bank/final/dir_bank.gds
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -29,6 +30,7 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_REPAIR_CORNERS ?= SS FF
+TOP_ECO_CORNERS ?= SS TT FF
 
 top_env = PLATFORM_DIR=$(TOP_PLATFORM) RESULTS_DIR=$(TOP_BUILD) NETLIST=$(TOP_SYNTH)/dir_top_layout.v \
           SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) BANK_FAST_LIB=$(TOP_BANK_FAST_LIB)
@@ -52,7 +54,7 @@ define top_laypnr
 endef
 
 .PHONY: top-synth top-floorplan top-place top-timing top-groute top-pictures top-early top-all top-force \
-        top-cts top-route top-gds top-final-timing top-partial
+        top-cts top-route top-eco top-gds top-final-timing top-partial
 
 top-all: top-timing top-groute top-final-timing top-gds top-pictures
 top-synth: $(TOP_SYNTH)/dir_top_layout.v
@@ -61,10 +63,11 @@ top-place: $(TOP_BUILD)/3_2_place.odb
 top-timing: $(TOP_REPORTS)/3_3_timing_summary.txt
 top-groute: $(TOP_REPORTS)/4_groute_m6.txt
 top-cts: $(TOP_BUILD)/4_cts.odb
-top-route: $(TOP_FINAL)/dir_top.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_FINAL)/dir_top.odb
 top-gds: $(TOP_FINAL)/dir_top.gds
 top-final-timing: $(TOP_REPORTS)/6_timing_ss.txt $(TOP_REPORTS)/6_timing_ff.txt
-top-pictures: $(TOP_REPORTS)/2_1_floorplan.png $(TOP_REPORTS)/3_2_place.png $(TOP_REPORTS)/5_2_route.png
+top-pictures: $(TOP_REPORTS)/2_1_floorplan.png $(TOP_REPORTS)/3_2_place.png $(TOP_REPORTS)/6_eco.png
 
 # Synthesis
 $(TOP_SYNTH)/synth.stamp: top-force
@@ -115,7 +118,7 @@ $(TOP_BUILD)/3_1_scan_stitch.odb: $(TOP_BUILD)/scan_stitch.stamp
 
 # Placement
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/3_1_scan_stitch.odb top-force
-	$(call top_stamp,$(TOP_BUILD)/3_1_scan_stitch.odb $(TOP_SDC) $(top_views) $(TOP_FLOW)/place.tcl,)
+	$(call top_stamp,$(TOP_BUILD)/3_1_scan_stitch.odb $(TOP_SDC) $(top_views) $(TOP_FLOW)/place.tcl flow/common/spares.tcl,)
 
 $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/place.stamp
 	$(call top_laypnr,$(TOP_FLOW)/place.tcl,$(TOP_LOGS)/3_2_place.log)
@@ -152,9 +155,16 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/route.stamp
 $(TOP_BUILD)/detail_route.stamp: $(TOP_BUILD)/5_1_global_route.odb top-force
 	$(call top_stamp,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/detail_route.tcl,)
 
-$(TOP_FINAL)/dir_top.odb: $(TOP_BUILD)/detail_route.stamp
-	@mkdir -p $(TOP_FINAL)
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/detail_route.stamp
 	$(call top_laypnr,$(TOP_FLOW)/detail_route.tcl,$(TOP_LOGS)/5_2_route.log)
+
+# ECO on the routed database: slew, clock-pin slew at TT and hold on extracted wires
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC) $(top_corner_views) $(TOP_BANK_TYPICAL_LIB) $(TOP_FLOW)/eco.tcl tools/top_route_hook.tcl,$(TOP_ECO_CORNERS))
+
+$(TOP_FINAL)/dir_top.odb: $(TOP_BUILD)/eco.stamp
+	@mkdir -p $(TOP_FINAL)
+	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_eco.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl)
 
 # Routed timing, one corner a session, with extracted wires
 $(TOP_BUILD)/final_timing.stamp: $(TOP_FINAL)/dir_top.odb top-force

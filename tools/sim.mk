@@ -99,7 +99,28 @@ scan-shift: $(SIM_BUILD)/scan/cells.stamp $(SCAN_BANK_NETLIST)
 	  -f $(SIM_BUILD)/scan/files.f --top scan_shift_bank_tb --seed $(SIM_SEED) +scan_flops=$$flops \
 	  > $(SIM_BUILD)/scan/bank.log 2>&1
 	@grep -q "SCAN SHIFT PASS" $(SIM_BUILD)/scan/bank.log && grep "^chain\|scan flops" $(SIM_BUILD)/scan/bank.log
-	@if $(POPPY) sim -nospecify --threads $(SIM_THREADS) $(addprefix -v ,$(wildcard $(SIM_BUILD)/scan/cells/*.v)) \
-	    -f $(SIM_BUILD)/scan/files.f --top scan_shift_bank_tb --seed $(SIM_SEED) +no_shift \
+	@flops=$$(grep -c '^ *SDFH' $(SCAN_BANK_NETLIST)); \
+	  if $(POPPY) sim -nospecify --threads $(SIM_THREADS) $(addprefix -v ,$(wildcard $(SIM_BUILD)/scan/cells/*.v)) \
+	    -f $(SIM_BUILD)/scan/files.f --top scan_shift_bank_tb --seed $(SIM_SEED) +scan_flops=$$flops +no_shift \
 	    > $(SIM_BUILD)/scan/no_shift.log 2>&1; then echo "scan shift passed with the enable low"; exit 1; fi
+	@grep -q "SCAN SHIFT FAIL" $(SIM_BUILD)/scan/no_shift.log
 	@echo "scan shift fails with the scan enable held low, as it must"
+
+# The same through all 44 chains of the routed top, whose bank instances take the
+# bank netlist. The expected flop count is the top's own plus the bank's for each
+# instance, and the same run with the enable low must fail.
+SCAN_TOP_NETLIST ?= build/top/final/dir_top.v
+SCAN_TOP_FLOPS = $(shell echo $$(( $$(grep -c '^ *SDFH' $(SCAN_TOP_NETLIST)) + \
+  $$(grep -c '^ *dir_bank ' $(SCAN_TOP_NETLIST)) * $$(grep -c '^ *SDFH' $(SCAN_BANK_NETLIST)) )))
+SCAN_TOP_POPPY = $(POPPY) sim -nospecify --threads $(SIM_THREADS) $(addprefix -v ,$(wildcard $(SIM_BUILD)/scan/cells/*.v)) \
+  -f $(SIM_BUILD)/scan/top_files.f --top scan_shift_top_tb --seed $(SIM_SEED) +scan_flops=$(SCAN_TOP_FLOPS)
+
+scan-shift-top: $(SIM_BUILD)/scan/cells.stamp $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST)
+	printf '%s\n' $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) sim/fakeram7_64x256.sv sim/fakeram7_64x28.sv \
+	  sim/fakeram_256x64.sv tests/scan_shift_top_tb.sv > $(SIM_BUILD)/scan/top_files.f
+	$(SCAN_TOP_POPPY) > $(SIM_BUILD)/scan/top.log 2>&1
+	@grep -q "SCAN SHIFT PASS" $(SIM_BUILD)/scan/top.log && grep "^chain\|scan flops" $(SIM_BUILD)/scan/top.log
+	@if $(SCAN_TOP_POPPY) +no_shift > $(SIM_BUILD)/scan/top_no_shift.log 2>&1; then \
+	  echo "top scan shift passed with the enable low"; exit 1; fi
+	@grep -q "SCAN SHIFT FAIL" $(SIM_BUILD)/scan/top_no_shift.log
+	@echo "top scan shift fails with the scan enable held low, as it must"
