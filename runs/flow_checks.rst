@@ -33,6 +33,27 @@ project's checks there was run once on a bad input and failed, as it must.
      - FAIL; with the enable high all eight chains pass, 685 flops in
        seven and 683 in one, 5,478 in all, equal to the netlist's scan
        flops, each chain inverting
+   * - Scan enable held low, in the stricter version of the bank's test
+     - ``make scan-shift``
+     - FAIL, six chains never known, two with data that do not repeat the
+       input, 0 flops against 5,478 (the older test had passed six chains
+       as one-flop chains of unknown polarity)
+   * - Scan enable held low while shifting through the routed top
+     - ``make scan-shift-top`` (``tests/scan_shift_top_tb.sv``)
+     - FAIL, 43 chains never known, 0 flops against 31,234
+   * - The first version of the post-tree scan reorder, which took any port
+       behind a chain's last flop as its scan output
+     - ``make scan-shift`` on the bank built with it
+     - FAIL, chain 5 held 674 flops, not 685, and changed polarity: a
+       functional output's buffer had been moved to the new chain end
+   * - The same first version, run on the bank's pre-reorder tree database
+     - the reorder's own check that every functional input keeps its source
+       (``flow/common/scan_reorder.tcl``)
+     - stopped, 14 functional inputs lost their source
+   * - One bump point moved by 1 um in a copy of the top's sign-off
+       configuration
+     - ``flow/top/power_sources.py --check``
+     - FAIL, the power sources do not match the grid DEF
    * - One AND gate turned into an OR in a copy of the placed netlist
      - equivalence check (``make bank-equiv-selftest``)
      - not equivalent, exit 1

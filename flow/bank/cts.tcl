@@ -109,6 +109,10 @@ foreach entry $sram_clocks {
     incr sram_index
 }
 
+# Scan chains by clock leaf
+source $::env(FLOW_DIR)/../common/scan_reorder.tcl
+reorder_scan_chains $::env(REPORTS_DIR)/4_cts_scan_reorder.txt
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

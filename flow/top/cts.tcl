@@ -78,6 +78,10 @@ foreach entry $sram_clocks {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
+reorder_scan_chains $reports/4_cts_scan_reorder.txt
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
