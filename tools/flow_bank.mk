@@ -94,7 +94,7 @@ $(BANK_REPORTS)/3_place_timing.txt: $(BANK_BUILD)/timing.stamp
 
 # Clock tree, with setup and hold repaired at both corners
 $(BANK_BUILD)/cts.stamp: $(BANK_BUILD)/3_place.odb bank-force
-	$(call bank_stamp,$(BANK_BUILD)/3_place.odb $(BANK_SDC) $(addprefix $(BANK_FLOW)/,libraries.tcl cts.tcl),$(BANK_VT) $(BANK_REPAIR_CORNERS))
+	$(call bank_stamp,$(BANK_BUILD)/3_place.odb $(BANK_SDC) $(addprefix $(BANK_FLOW)/,libraries.tcl cts.tcl) flow/common/scan_reorder.tcl,$(BANK_VT) $(BANK_REPAIR_CORNERS))
 
 $(BANK_BUILD)/4_cts.odb: $(BANK_BUILD)/cts.stamp
 	$(call bank_laypnr,$(BANK_FLOW)/cts.tcl,$(BANK_LOGS)/4_cts.log,CORNERS='$(BANK_REPAIR_CORNERS)')

@@ -139,7 +139,7 @@ $(TOP_REPORTS)/4_groute_m6.txt: $(TOP_BUILD)/groute.stamp
 
 # Clock trees and repair at both corners
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_2_place.odb top-force
-	$(call top_stamp,$(TOP_BUILD)/3_2_place.odb $(TOP_SDC) $(top_corner_views) $(TOP_FLOW)/cts.tcl,$(TOP_REPAIR_CORNERS))
+	$(call top_stamp,$(TOP_BUILD)/3_2_place.odb $(TOP_SDC) $(top_corner_views) $(TOP_FLOW)/cts.tcl flow/common/scan_reorder.tcl,$(TOP_REPAIR_CORNERS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_laypnr,$(TOP_FLOW)/cts.tcl,$(TOP_LOGS)/4_cts.log,CORNERS='$(TOP_REPAIR_CORNERS)')
