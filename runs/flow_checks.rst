@@ -54,6 +54,13 @@ project's checks there was run once on a bad input and failed, as it must.
        configuration
      - ``flow/top/power_sources.py --check``
      - FAIL, the power sources do not match the grid DEF
+   * - The tap cells removed from the bank in a copy of the top's merged GDS
+     - ``tests/check_wells.py``
+     - FAIL, 3,144 of 4,801 n-wells without a tap; on the real GDS 0 of
+       4,761 (20,340 tap cells)
+   * - One bump point per rail in a copy of the top's sign-off configuration
+     - the top's own IR drop check (``make top-ir``, ``flow/top/ir.tcl``)
+     - FAIL, far over the 2% share; no report left as the make target
    * - One AND gate turned into an OR in a copy of the placed netlist
      - equivalence check (``make bank-equiv-selftest``)
      - not equivalent, exit 1

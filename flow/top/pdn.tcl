@@ -29,10 +29,10 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 
 # Mesh
-# Power bumps stand on a 50 um grid centred on the die, with the outer ones at least
-# 12 um inside its edge, where the mesh straps still run under the whole 16 um pad.
-# Ground bumps stand in the middle of each square of that grid, 50 um apart as well.
-# A same-net pitch of 10 um on M8 and M9 puts a strap of each net under every bump.
+# The bumps (16 um pads) stand in rows 50 um apart, VDD and VSS alternating every 25 um
+# along a row, as the sign-off configuration's power sources give them. A same-net
+# pitch of 10 um on M8 and M9 puts a strap of each net under every bump. The straps'
+# offsets follow a 50 um lattice centred on the die.
 proc first_bump {length} {
   set count [expr {int(($length - 24.0) / 50.0) + 1}]
   expr {($length - 50.0 * ($count - 1)) / 2}
@@ -40,7 +40,7 @@ proc first_bump {length} {
 set die [$block getDieArea]
 set first_x [first_bump [ord::dbu_to_microns [$die xMax]]]
 set first_y [first_bump [ord::dbu_to_microns [$die yMax]]]
-puts "pdn: first power bump at ($first_x, $first_y) um"
+puts "pdn: mesh lattice from ($first_x, $first_y) um"
 set mesh_pitch 10.0
 set mesh_width 1.6
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Bump feed points of dir_top for sign-off's IR drop analysis ([power] sources).
 
-The die is taken to be flip-chip bumped: VDD bumps on a 50 um grid centred on the die
-(up and down, on the span of the M9 straps),
-VSS bumps in the middle of each square of that grid, 16 um pads. A bump feeds the M9
-straps of its own rail that pass under its pad, at five points 3 um apart along each.
-Bumps whose pad would overhang the die, or that have no strap of their rail under
-them, are left out and counted.
+The die is taken to be flip-chip bumped with 16 um pads in rows 50 um apart. Along a
+row the pads stand every 25 um and alternate between VDD and VSS, and the next row
+starts with the other net, so that each rail has a pad every 50 um along a row and
+reaches every edge of the die. The rows are centred on the span of the M9 straps and
+the columns on the die. A bump feeds the M9 straps of its own rail that pass under its
+pad, at five points 3 um apart along each. Bumps with no strap of their rail under
+them are left out and counted.
 
     power_sources.py DEF TOML           rewrite the generated block in TOML
     power_sources.py DEF TOML --check   fail if the block in TOML differs
@@ -49,43 +50,40 @@ def read_def(path):
     return width, height, straps
 
 
-def first_bump(start, length):
-    count = int((length - PAD) / PITCH) + 1
-    return start + (length - PITCH * (count - 1)) / 2, count
+def first_position(start, length, pitch):
+    count = int((length - PAD) / pitch) + 1
+    return start + (length - pitch * (count - 1)) / 2, count
 
 
 def sources(width, height, straps):
-    # The bump field is the die across and the straps' common span up and down, so that
-    # every pad lies over its straps; VSS takes the squares' centres inside it.
     bottom = max(min(s[1] for s in straps[net]) for net in straps)
     top = min(max(s[2] for s in straps[net]) for net in straps)
-    x0, columns = first_bump(0.0, width)
-    y0, rows = first_bump(bottom, top - bottom)
+    x0, columns = first_position(0.0, width, PITCH / 2)
+    y0, rows = first_position(bottom, top - bottom, PITCH)
     points = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
     dropped = []
-    for net, shift in (("VDD", 0.0), ("VSS", PITCH / 2)):
-        inner = 1 if shift else 0
-        for column in range(columns - inner):
-            for row in range(rows - inner):
-                x, y = x0 + shift + PITCH * column, y0 + shift + PITCH * row
-                under = [s for s in straps[net]
-                         if abs(s[0] - x) <= PAD / 2 and s[1] <= y - PAD / 2 and s[2] >= y + PAD / 2]
-                if not under:
-                    dropped.append(f"{net} ({x:.3f}, {y:.3f})")
-                    continue
-                bumps[net] += 1
-                for strap in under:
-                    points[net].extend((strap[0], y + offset) for offset in OFFSETS)
+    for row in range(rows):
+        for column in range(columns):
+            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            x, y = x0 + PITCH / 2 * column, y0 + PITCH * row
+            under = [s for s in straps[net]
+                     if abs(s[0] - x) <= PAD / 2 and s[1] <= y - PAD / 2 and s[2] >= y + PAD / 2]
+            if not under:
+                dropped.append(f"{net} ({x:.3f}, {y:.3f})")
+                continue
+            bumps[net] += 1
+            for strap in under:
+                points[net].extend((strap[0], y + offset) for offset in OFFSETS)
     return x0, y0, points, bumps, dropped
 
 
 def block(width, height, x0, y0, points, bumps, dropped):
     lines = [BEGIN,
-             f"# die {width:.3f} x {height:.3f} um; VDD bumps on a {PITCH:.0f} um grid centred on the M9 straps'",
-             f"# span, from ({x0:.3f}, {y0:.3f}),",
-             f"# VSS bumps in the middle of its squares, {PAD:.0f} um pads: {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps,",
-             f"# {len(dropped)} left out for want of a strap under the pad; five points on each strap under a pad",
+             f"# die {width:.3f} x {height:.3f} um; {PAD:.0f} um pads in rows {PITCH:.0f} um apart from ({x0:.3f}, {y0:.3f}),",
+             f"# VDD and VSS alternating every {PITCH / 2:.0f} um along a row and from row to row:",
+             f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, {len(dropped)} left out for want of a strap under the pad;",
+             "# five points on each strap of the rail under a pad",
              "[power]"]
     for net in ("VDD", "VSS"):
         lines.append(f"sources.{net} = [")
