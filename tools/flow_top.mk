@@ -184,6 +184,14 @@ $(TOP_FINAL)/dir_top.gds: $(TOP_BUILD)/gds.stamp
 	  GDS=$@ klayout -zz -r $(TOP_FLOW)/merge_gds.py > $(TOP_LOGS)/6_gds.log 2>&1; status=$$?; \
 	  tail -n 3 $(TOP_LOGS)/6_gds.log; exit $$status
 
+# Static IR drop with each bank's current spread over the top's grid at the bank,
+# standing in for sign-off's, which draws a bank's whole current at its centre
+.PHONY: top-ir
+top-ir: $(TOP_REPORTS)/7_ir.txt
+
+$(TOP_REPORTS)/7_ir.txt: $(TOP_FINAL)/dir_top.odb $(TOP_FLOW)/ir.tcl signoff/dir_top.toml signoff/dir_top.limits.toml runs/signoff.csv
+	$(call top_laypnr,$(TOP_FLOW)/ir.tcl,$(TOP_LOGS)/7_ir.log,CORNERS=TT BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) SOURCES=signoff/dir_top.toml)
+
 # Sign-off of the routed top without the decks, function and power
 top-partial: $(TOP_FINAL)/dir_top.odb
 	signoff run signoff/dir_top.toml --only slack,electrical,clocks,placement,routing,grid --out $(TOP_BUILD)/so_partial

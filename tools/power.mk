@@ -3,6 +3,7 @@
 # and standard-cell power at the typical corner over each window (flow/flat/power.tcl)
 
 POWER_BUILD ?= build/power
+SIM_BUILD ?= build/sim
 POWER_BANK_SPEF ?= build/signoff/dir_bank/parasitics/TT.spef
 POWER_TOP_SPEF ?= $(TOP_FINAL)/dir_top_ss.spef
 power_cells = $(addprefix -v ,$(wildcard $(SIM_BUILD)/scan/cells/*.v))
