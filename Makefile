@@ -3,6 +3,8 @@
 # The tool-specific rules live in tools/*.mk; this file only names the steps.
 
 SHELL := /bin/bash
+# A Python with the layout database module, for the wells check
+PYTHON_EXE ?= python3
 
 .PHONY: all views test ci model sim signoff signoff-bank signoff-top clean
 
@@ -14,17 +16,29 @@ include $(wildcard tools/*.mk)
 # Hand-off views of both levels
 views: bank-all top-all
 
-# Every level from a clean checkout to GDS, then the full sign-off of each, one at a time;
-# the bank's run must pass before the top's can count it
-signoff: signoff-top
+# Every level from a clean checkout to GDS, then the full sign-off of each, one at a time
+# (the bank's run must pass before the top's can count it), and the project's own
+# scripts. A failing step does not stop the ones after it; the target fails at the end.
+signoff: bank-all top-all
+	@status=0; \
+	  signoff run signoff/dir_bank.toml || status=1; \
+	  $(MAKE) -k reset-check scan-shift || status=1; \
+	  python3 flow/top/power_sources.py $(TOP_BUILD)/2_3_pdn.def signoff/dir_top.toml --check || status=1; \
+	  signoff run signoff/dir_top.toml || status=1; \
+	  python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def || status=1; \
+	  $(PYTHON_EXE) tests/check_wells.py $(TOP_BUILD)/final/dir_top.gds || status=1; \
+	  $(MAKE) -k scan-shift-top top-ir flat-timing idle-power || status=1; \
+	  if [ $$status -ne 0 ]; then echo "make signoff: some steps failed, see above"; fi; exit $$status
 
 signoff-bank: bank-all reset-check scan-shift
 	signoff run signoff/dir_bank.toml
 
-signoff-top: signoff-bank top-all
+signoff-top: top-all
+	python3 flow/top/power_sources.py $(TOP_BUILD)/2_3_pdn.def signoff/dir_top.toml --check
 	signoff run signoff/dir_top.toml
 	python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def
-	$(MAKE) flat-timing idle-power
+	$(PYTHON_EXE) tests/check_wells.py $(TOP_BUILD)/final/dir_top.gds
+	$(MAKE) scan-shift-top top-ir flat-timing idle-power
 
 # The test command that CI runs
 test ci:

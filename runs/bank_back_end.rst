@@ -152,3 +152,33 @@ about 730 buffers, most on scan shift paths that meet hold by less than the
 5 ps margin. The floorplan's margin against RTL changes is small: one change
 took global routing from 2,462 to 6,733 tracks short before the fourth column
 was turned.
+
+Run 6: outputs held to 200 ps, spare gates, scan chains by leaf
+----------------------------------------------------------------
+
+The top's partial sign-off had found the bank's outputs slow at the top
+(``rsp_data`` and ``victim_line`` up to 0.43 ns against 0.32). Their registers
+stand up to 125 um from the pins, and repair left the nets alone because a port
+is no load pin with a limit. The layout's constraints now hold every output to
+200 ps. Two other changes went into the same run: nine clusters of ten spare
+gates with their own tie cells, and the scan chains walked leaf by leaf once
+the tree is built (leaf changes along the chains 2,587 before, 273 after).
+
+===========================================  =============  =============
+Figure                                       Run 5          Run 6
+===========================================  =============  =============
+outputs over 250 ps on the global route      18             0
+hold buffers in the final database           1,485          1,069
+routed SS setup / hold, func (ps)            +111.4 / +19.7 +125.4 / +41.3
+routed FF setup / hold, func (ps)            +388.1 / +7.4  +400.8 / +12.8
+sign-off setup / hold (ps)                   +131.2 / +7.3  +137.7 / +12.7
+sign-off cell area (um2)                     4,202.4        4,169.1
+sign-off power (mW)                          45.50          45.53
+===========================================  =============  =============
+
+The routed figures are from ``reports/6_route_timing_*.txt``, the sign-off
+figures from the full run with ``--record`` (``runs/signoff_dir_bank.txt``),
+which passed 27 checks. A build of run 6 with the reorder but without the
+scan-only climb to the chain's output moved a functional buffer and was
+discarded; the scan shift test failed on it. The run used eight threads,
+which is the flow's default from now on.

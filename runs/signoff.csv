@@ -3,15 +3,15 @@ dir_bank,bench_accepted_per_kcycle,1000
 dir_bank,bench_hit_latency_cycles,9
 dir_bank,bench_idle_end_ns,5741
 dir_bank,bench_idle_start_ns,3241
-dir_bank,cell_area_um2,4202.41
+dir_bank,cell_area_um2,4169.12
 dir_bank,core_area_um2,18043.7
 dir_bank,die_area_um2,18043.7
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,4
-dir_bank,hold_slack_ns,0.007309
+dir_bank,hold_slack_ns,0.012721
 dir_bank,period_ns,1.25
-dir_bank,power_mw,45.498
-dir_bank,setup_slack_ns,0.131196
+dir_bank,power_mw,45.5305
+dir_bank,setup_slack_ns,0.137699
 dir_bank,synth_cells,22994
 dir_bank,timed_endpoints,24128
-dir_bank,wire_length_um,331301
+dir_bank,wire_length_um,310849
