@@ -3,9 +3,10 @@
 # A hardened bank is one instance to the power solver, so its whole current is drawn at
 # a single node in its centre, and the drop there is that of a 65 mA point load through
 # the bank's thin M5 pin straps. Here the bank instances draw nothing; instead a small
-# sink on each via stack where the top's M7 straps land on the bank draws an equal share
-# of the bank's power from its sign-off run. The drop at those sinks is the top's share
-# of the budget; the bank's own drop, from its own run, comes on top of it.
+# sink at the foot of each via stack where the top's grid lands on the bank's M5 straps
+# draws an equal share of the bank's power from its sign-off run. The drop at those
+# sinks is the top's share of the budget, stacks included; the bank's own drop, from its
+# own run, comes on top of it.
 #
 # Sources are the bump points of the sign-off configuration (a square of 1.6 um each).
 # Standard cells take their power at TT with the workload-free activity below.
@@ -66,21 +67,20 @@ proc bump_points {toml net} {
   return $points
 }
 
-# Sink masters: a pad of M7 on one supply, written as a LEF for this session
+# Sink masters: a pad of M5 on one supply, written as a LEF for this session
 set lef $reports/7_ir_sinks.lef
 set channel [open $lef w]
 puts $channel "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
 foreach net {VDD VSS} type {POWER GROUND} {
-  puts $channel "MACRO IR_SINK_$net\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.544 BY 0.544 ;"
-  puts $channel "  PIN $net\n    DIRECTION INOUT ;\n    USE $type ;\n    PORT\n      LAYER M7 ;\n        RECT 0 0 0.544 0.544 ;\n    END\n  END $net"
+  puts $channel "MACRO IR_SINK_$net\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.12 BY 0.12 ;"
+  puts $channel "  PIN $net\n    DIRECTION INOUT ;\n    USE $type ;\n    PORT\n      LAYER M5 ;\n        RECT 0 0 0.12 0.12 ;\n    END\n  END $net"
   puts $channel "END IR_SINK_$net"
 }
 puts $channel "END LIBRARY"
 close $channel
 read_lef $lef
 
-# One sink on every 5.4 um of each M7 strap that lies over a bank
-set step [ord::microns_to_dbu 5.4]
+# One sink at the foot of each M5-M6 via of the top's grid over a bank
 set sinks [dict create VDD {} VSS {}]
 foreach bank [$block getInsts] {
   if {[[$bank getMaster] getName] ne "dir_bank"} continue
@@ -92,20 +92,22 @@ foreach bank [$block getInsts] {
     set created {}
     foreach swire [$supply getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+        if {![$wire isVia]} continue
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} { set via [$wire getBlockVia] }
+        if {[[$via getBottomLayer] getName] ne "M5"} continue
         set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
-        if {$x <= [$box xMin] || $x >= [$box xMax] || [$wire xMax] - [$wire xMin] > 2000} continue
-        for {set y [expr {max([$wire yMin], [$box yMin]) + $step / 2}]} {$y < min([$wire yMax], [$box yMax])} {incr y $step} {
-          set sink [odb::dbInst_create $block [$db findMaster IR_SINK_$net] "ir_sink_[$bank getName]_${net}_$count"]
-          $sink setLocation [expr {$x - 272}] [expr {$y - 272}]
-          $sink setPlacementStatus FIRM
-          [$sink findITerm $net] connect $supply
-          lappend created $sink
-          incr count
-        }
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set sink [odb::dbInst_create $block [$db findMaster IR_SINK_$net] "ir_sink_[$bank getName]_${net}_$count"]
+        $sink setLocation [expr {$x - 60}] [expr {$y - 60}]
+        $sink setPlacementStatus FIRM
+        [$sink findITerm $net] connect $supply
+        lappend created $sink
+        incr count
       }
     }
-    if {$count == 0} { error "ir: no M7 $net strap over [$bank getName]" }
+    if {$count == 0} { error "ir: no $net via stack over [$bank getName]" }
     foreach sink $created {
       set_pdnsim_inst_power -inst [$sink getName] -power [expr {$bank_mw * 1e-3 / $count}]
     }
