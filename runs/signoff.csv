@@ -15,3 +15,20 @@ dir_bank,setup_slack_ns,0.137699
 dir_bank,synth_cells,22994
 dir_bank,timed_endpoints,24128
 dir_bank,wire_length_um,310849
+dir_top,bench_accepted_per_kcycle,1000
+dir_top,bench_hit_latency_cycles,9
+dir_top,bench_idle_end_ns,5741
+dir_top,bench_idle_start_ns,3241
+dir_top,cell_area_um2,6214.14
+dir_top,core_area_um2,91393.1
+dir_top,die_area_um2,91393.1
+dir_top,excepted_endpoints,748
+dir_top,exceptions,20
+dir_top,hold_slack_ns,0.009893
+dir_top,max_delays_ns,11.25
+dir_top,period_ns,1.25
+dir_top,power_mw,196.293
+dir_top,setup_slack_ns,0.047197
+dir_top,synth_cells,22596
+dir_top,timed_endpoints,42368
+dir_top,wire_length_um,792387

@@ -26,6 +26,10 @@ bank 8 entries, run 5      dir_bank  routed,         +131      0        +7.3    
 top run 12, bank run 5     dir_top   routed,         +65.1     0        +6.2 FF   1,674 short      0      die 336.5 x 271.6 um, 44,651
 views                                partial                                                              cells
                                      sign-off
+bank run 6, outputs at     dir_bank  routed,         +137.7    0        +12.7     (see record)     0      136.9 x 131.8 um, 4,169 um2
+200 ps, scan by leaf                 sign-off                                                             of cells, 1,069 hold buffers
+top run 14, bank run 6     dir_top   routed, ECO,    +47.2     0        +9.9      2,986 short      0      die 336.5 x 271.6 um, 4,724
+views                                full sign-off                                                        hold buffers
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
 Placement rows come from each level's placed-timing report
@@ -37,4 +41,7 @@ partial run (placement, grid, routing and slack passed; electrical and clocks
 failed, see the top's run record). Overflow is the global router's shortfall
 of tracks; detailed routing left no marker in the routed rows. The top's M6
 use over ``u_bank1`` and ``u_bank3`` was 36.0% and 33.2% in run 12.
+Bank run 6 and top run 14 come from full sign-off runs
+(``runs/signoff_dir_bank.txt``, ``runs/signoff_dir_top.txt``); the top's
+M6 use over ``u_bank1`` and ``u_bank3`` was 34.2% and 32.7% in run 14.
 The run records beside this table give the causes and fixes.

@@ -331,8 +331,8 @@ FF; hold +19.0 at SS, +9.7 at TT, +6.2 at FF; clock latency 403.6 ps, skew
 58.5 ps, port skew 38.5 ps (limit 62.5); 44,651 placed cells, 7,016.6 um2, 90.3%
 of the die with the banks; 806,459 um of wire, 496,704 vias, no router marker.
 
-What is still open
-------------------
+Open after run 12
+-----------------
 
 * Slew at the banks' outputs (rsp_data, victim_line) is the bank's view. We
   have not tried to hide it with top-side cells, because the view gives these
@@ -365,3 +365,113 @@ to 576 ps. The fix has to bring the output registers to their pins (a
 placement region along the east edge for the fetch, victim and fill-done
 registers, and along the west edge for the response registers) or repeat the
 long nets inside the bank; it is open.
+
+Runs 13 and 14: the banks' outputs, an ECO stage and scan chains by leaf
+-----------------------------------------------------------------------
+
+The bank's outputs were slow because nothing inside the bank limited the
+transition at a port: repair sees no load pin there. The bank's layout
+constraints now hold every output to 200 ps, which leaves the top's wire to its
+first cell the rest of the library's 320 ps. On the bank's global route that
+put 51 buffers on 45 nets and took the outputs over 250 ps from 18 to none
+(worst ``victim_line[11]``, 563 ps before). Sign-off judges the whole net at the
+top, so the limit stands in the layout only.
+
+Detailed routing still leaves a few wires that the global-route estimate did
+not foresee, so the top got an ECO stage on the routed database
+(``flow/top/eco.tcl``). It extracts the routed top, times it at SS, TT and FF,
+repairs slew and capacitance, steps up the leaf buffer of any register clock
+pin over 55 ps at TT (one size a round, up to four rounds), repairs setup and
+hold with margins of 0 and 3 ps, legalizes only new and resized cells, and
+routes again only the nets that they touch. Both levels also got clusters of
+spare gates for later metal changes (nine in the bank, twelve in the top).
+
+Run 13 (bank run 6 without the scan reorder) then carried 14,091 hold buffers.
+Of the 6,200 hold-buffer chains, 4,726 ended on a scan input: chains stitched by
+location before the tree hop between leaves, and the leaves' skew turns the
+short QN-to-SI link into a hold miss. After the tree, each chain is now walked
+leaf by leaf (``flow/common/scan_reorder.tcl``), and run 14 is the result.
+
+=======================================  ===================  ===================
+Figure                                   Run 13               Run 14
+=======================================  ===================  ===================
+Leaf changes along the top's chains      not reordered        940 (7,503 before)
+Hold buffers, tree stage                 5,441                2,574
+Hold buffers, global route               8,530                2,180
+Hold buffers in the final database       14,091               4,724
+ECO: slew misses before / after          7 / 0                2 / 0
+ECO: clock pins over 55 ps at TT         6 / 0                4 / 0
+ECO: SS setup before / after (ps)        +42.8 / +30.6        +1.2 / +35.9
+ECO: FF hold before / after (ps)         +6.1 / +10.0         +6.6 / +10.0
+M6 use over u_bank1 / u_bank3            35.7% / 33.6%        34.2% / 32.7%
+M6 overflow (adjusted) u_bank1 / 3       44 / 12              216 / 127
+Detailed route and ECO markers           0 / 0                0 / 0
+=======================================  ===================  ===================
+
+The ECO figures are from ``reports/6_eco.txt``, on our own extraction. In run
+14 the setup miss before the ECO (+1.2 ps at SS) was a line-buffer path that
+the ECO's setup repair took back to +35.9 ps. The M6 overflow counts tracks
+short of the adjusted capacity (a quarter held back), and the detailed router
+left no marker over either bank. The first build of run 14 used a version of
+the reorder that moved a functional output's buffer to a chain's new end; the
+scan shift test caught it and the build was discarded (see the flow checks
+record).
+
+Full sign-off of run 14
+-----------------------
+
+``signoff run signoff/dir_top.toml --record`` ran every check on run 14 with
+bank run 6 (``runs/signoff_dir_top.txt``). The first full run found three
+things that the partial runs had never looked at: the clock-domain crossings
+were not listed, the IR drop read 9.6%, and ``lvs`` flagged 1,972 n-wells
+without a tap. The crossings are now listed (the ring node's handshake and the
+reset synchronizers, 8 of 8 items pass). The other two are the command's
+limits with a hardened block:
+
+* ``ir`` draws each bank's 45.5 mW at one node in the bank's centre. In the
+  voltage report only the four bank nodes are low (0.633 V, 9.5%); the lowest
+  of the other 310,000 nodes are 1.30% (VDD) and 1.12% (VSS). Our own analysis
+  (``make top-ir``) spreads each bank's current over the 312 via stacks a rail
+  where the top's grid lands on the bank's M5 straps and reads 1.56% (VDD) and
+  1.80% (VSS) at their feet, and at most 1.44% at the top's own cells, against the top's
+  share of 2%. The bank's own drop (0.57% in its run) comes on top.
+* ``lvs`` counts the n-wells inside the bank's GDS but not the tap cells
+  inside it; every flagged well lies inside a bank. ``tests/check_wells.py``
+  finds each of the 4,761 merged n-wells of the top's GDS on one of its
+  20,340 tap cells. The bank's own run passes its wells.
+
+The bump plan changed between the two runs. With VSS bumps only in the middle
+of the VDD squares, the south-west corner lay 60 um from a ground bump and our
+analysis (its sinks then on the M7 straps, without the via stacks) read 2.65%
+there. VDD and VSS now alternate every 25 um along rows 50 um apart, so both
+rails reach every edge.
+
+=================================  ==========================================
+Figure (run 14, sign-off)          Value
+=================================  ==========================================
+Verdict                            SIGNOFF OPEN: 27 passed; open ir, lvs
+Setup, func (SS / TT / FF)         +47.2 / +313.5 / +392.0 ps
+Hold, func (SS / TT / FF)          +25.5 / +14.3 / +9.9 ps
+Shift setup SS / hold FF           +5,033 / +9.9 ps
+Clock latency, skew, port skew     415.8 ps, 51.4 ps, 18.9 ps
+Clock-pin slew at TT               47.7 ps (limit 60)
+Placed cells, cell area            35,285, 6,214.1 um2 (bank cells not
+                                   counted); 114,522 over all levels
+Wire, vias                         792,387 um, 463,500; no router marker
+Power                              196.3 mW (191 mW of it the banks and
+                                   line-buffer macros)
+DRC                                0 judged markers on 191 of 952 windows
+Mutants                            90% and 80% caught
+=================================  ==========================================
+
+What is still open
+------------------
+
+* The two ``tool:`` rows above, each with our own check in its place.
+* The die outline (1.24:1 against about 1.6:1), from the bank's data-path
+  band (``runs/bank_band.rst``).
+* DRC ran on a fifth of the windows (191 of 952), as the command chooses;
+  nothing inside the SRAMs is checked.
+* Mutants that survive at the top: the ring node's age counter, one
+  syndrome constant of the tag check, the wake and busy terms of clock gates,
+  one credit return in the steering and the bank's unreached chain branch.
