@@ -34,6 +34,11 @@
   // Helpers of the directed tests
   // ---------------------------------------------------------------------------
 
+  // Every case runs in set 5 of bank 0, from an empty cache after a core reset
+  localparam int CASE_SET = 5;
+
+  logic [31:0] case_ways[4];
+
   function automatic void expect_reads(string what, line_t line, int expected);
     if (reads_of(line) != expected)
       fail($sformatf("%s: line %h read %0d times from memory, expected %0d", what, line, reads_of(line), expected));
@@ -875,6 +880,133 @@
     end
   endtask
 
+  // A lookup of a dirty victim decided up to 4 cycles behind the miss that chose it
+  // finds the way stopped, parks, and makes the way most recently used. Its own miss
+  // later evicts way 2, the older way of the other pair, and not way 0. Held misses in
+  // other sets put the allocation in miss entries 0 to 2, since every entry reports
+  // the stopped way of its own set.
+  task automatic stopped_victim_match();
+    logic [31:0] held[$];
+
+    note("TEST a lookup of a dirty victim 1 to 4 cycles behind the miss that chose it, the miss in entries 0 to 2");
+    for (int entry = 0; entry < 3; entry++)
+      for (int gap = 1; gap <= 4; gap++) begin
+        case_start();
+        set_full(4'b0010, 1);
+        held.delete();
+        for (int i = 0; i < entry; i++) begin
+          held.push_back(fresh_address(0, 20 + i));
+          memory.hold(line_of(held[i]));
+          void'(lookup(held[i], 1, 1));
+          wait_read(held[i]);
+        end
+        void'(lookup(case_line(), 1, 1));
+        void'(lookup(case_ways[1] | 32'd6, gap, 1));
+        wait_accepted();
+        step(20);
+        foreach (held[i])
+          memory.release_line(line_of(held[i]));
+        drain(20000, 4);
+
+        // Hits first, so that the expected miss evicts nothing that is checked
+        void'(lookup(case_ways[0], 1, 0));
+        void'(lookup(case_ways[3], 1, 0));
+        void'(lookup(case_ways[2], 1, 1));
+        drain(20000, 4);
+      end
+  endtask
+
+  // One fill in entry 0 and a held miss in entry 1, and optionally a miss with the
+  // dirty victim of way 1 in entry 2, placed so that it decides `offset` cycles before
+  // the fill is ready. Returns the cycles from the fill's read command to its chained
+  // answer. With rewrite set, a lookup right behind the miss finds a correctable tag.
+  task automatic fill_and_victim(bit rewrite, bit miss, int offset, int undisturbed, output int answered);
+    logic [31:0] fill;
+    logic [31:0] held;
+    logic [31:0] victim_miss;
+    logic [31:0] fault;
+    int serial;
+    longint accepted;
+    longint read_issue;
+    longint target;
+    line_record record;
+
+    case_start();
+    set_full(4'b0010, 1);
+    if (rewrite) begin
+      ring_write(REG_CONTROL, 32'd3);
+      fault = fresh_address(0, 7);
+      void'(hint(fault));
+      wait_fill(line_of(fault), 1);
+      ring_write(REG_CONTROL, 32'd1);
+    end
+
+    fill = fresh_address(0, 9);
+    memory.line_latency[line_of(fill)] = 40;
+    serial = lookup(fill, 1, 1);
+    wait_accepted();
+    accepted = last_accept;
+    wait_read(fill);
+    record = model.record(line_of(fill));
+    read_issue = record.last_read_issue;
+    held = fresh_address(0, 11);
+    memory.hold(line_of(held));
+    void'(lookup(held, 1, 1));
+    wait_read(held);
+
+    // A hit is answered 9 cycles after it is accepted and decides 2 cycles after its
+    // issue. A replay issues 2 cycles after its fill and then takes the same stages.
+    // A request accepted 13 + offset cycles before the undisturbed answer therefore
+    // decides offset cycles before the fill is ready.
+    if (miss) begin
+      target = read_issue + undisturbed - 13 - offset;
+      while (cycle + 1 < target)
+        step();
+      if (cycle + 1 > target)
+        fail($sformatf("fill beside a victim: the miss for offset %0d could not be placed", offset));
+      victim_miss = case_line();
+      memory.hold(line_of(victim_miss));
+      void'(lookup(victim_miss, 1, 1));
+      if (rewrite)
+        void'(lookup(fresh_address(0, 7), 1, 1));
+      wait_accepted();
+    end
+    wait_answered(serial);
+    answered = int'(accepted + result_latency[serial] - read_issue);
+    memory.release_line(line_of(held));
+    if (miss)
+      memory.release_line(line_of(victim_miss));
+    drain(20000, 4);
+    memory.line_latency.delete(line_of(fill));
+  endtask
+
+  // A fill ready from one cycle before to one cycle after the decision of a miss with
+  // a dirty victim answers one cycle late. The victim read takes the issue slot in the
+  // cycle after the allocation, or after the empty slot behind the fill, ahead of the
+  // fill and of its replay. A fill waits for the victim of its own entry only, so the
+  // victim of entry 2 holds the fill of entry 0 no longer. With the rewrite of a lookup
+  // that parks right behind the miss, the rewrite goes first as well, and takes a slot
+  // of its own apart from the victim read.
+  task automatic fill_beside_victim(bit rewrite);
+    int expected[6];
+    int undisturbed;
+    int answered;
+
+    if (rewrite) begin
+      note("TEST a fill ready -1 to 4 cycles after a miss with a dirty victim, a tag rewrite parked behind the miss");
+      expected = '{1, 2, 2, 1, 0, 0};
+    end else begin
+      note("TEST a fill ready -1 to 4 cycles after a miss with a dirty victim in another entry");
+      expected = '{1, 1, 1, 0, 0, 0};
+    end
+    fill_and_victim(rewrite, 1'b0, 0, 0, undisturbed);
+    for (int offset = -1; offset <= 4; offset++) begin
+      fill_and_victim(rewrite, 1'b1, offset, undisturbed, answered);
+      expect_equal($sformatf("fill ready %0d cycles after a miss with a dirty victim%s: cycles its answer is late",
+                             offset, rewrite ? " and a tag rewrite" : ""), answered - undisturbed, expected[offset + 1]);
+    end
+  endtask
+
   // A fresh address whose tag code has the given check bits
   function automatic logic [31:0] address_with_check(int bank, int set, logic [5:0] check);
     logic [19:0] tag;
@@ -1607,6 +1739,7 @@
 
     tag_rewrite_ways();
     rewrite_beside_fill();
+    fill_beside_victim(1'b1);
     bad_tag_beside_pending();
 
     note("TEST tag fault injection of two bits");
@@ -1633,6 +1766,8 @@
     case_1();
     case_2();
     case_3();
+    stopped_victim_match();
+    fill_beside_victim(1'b0);
     case_4(0);
     case_5();
     case_6();
@@ -1671,11 +1806,6 @@
   // ---------------------------------------------------------------------------
   // Protocol model counterexamples
   // ---------------------------------------------------------------------------
-
-  // Every case runs in set 5 of bank 0, from an empty cache after a core reset
-  localparam int CASE_SET = 5;
-
-  logic [31:0] case_ways[4];
 
   function automatic logic [31:0] case_line(int bank = 0);
     return fresh_address(bank, CASE_SET);
