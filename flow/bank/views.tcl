@@ -32,6 +32,10 @@ set clock_net [[ord::get_db_block] findNet core_clk]
 if {[$clock_net getWire] ne "NULL"} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
     puts "views from extracted parasitics of $::env(VIEW_SOURCE)"
+    # One set of extraction rules serves every corner, so one SPEF goes with the views
+    if {$corner eq "SS"} {
+        write_spef $views/dir_bank.spef
+    }
 } else {
     estimate_parasitics -placement
     puts "views from placement estimates of $::env(VIEW_SOURCE)"
