@@ -22,7 +22,7 @@ views: bank-all top-all
 signoff: bank-all top-all
 	@status=0; \
 	  signoff run signoff/dir_bank.toml || status=1; \
-	  $(MAKE) -k reset-check scan-shift || status=1; \
+	  $(MAKE) -k reset-check gate-idle scan-shift || status=1; \
 	  python3 flow/top/power_sources.py $(TOP_BUILD)/2_3_pdn.def signoff/dir_top.toml --check || status=1; \
 	  signoff run signoff/dir_top.toml || status=1; \
 	  python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def || status=1; \

@@ -106,6 +106,10 @@ These checks run in every cycle of every run.
    * - Ring response
      - Its status or read data differ from the register model (counters within the
        counts at the request and at the answer)
+   * - Ring answer time
+     - A local access answered through the handshake (status 0 or 2) is seen
+       fewer than 11 of the bench's ring cycles after its packet was taken (the
+       ten edges of the handshake, plus the bench's falling-edge sampling)
    * - Core reset
      - ``trk_req_ready``, ``trk_rsp_valid``, ``mem_cmd_valid`` or ``mem_wr_valid``
        is high from the second falling edge after the reset is asserted, or
@@ -170,21 +174,32 @@ review.
        one set, second review case 4, lines evicted dirty and looked up again
        while command credits come one at a time, eight 1,500-cycle fills of one
        bank beside fills of another, slow credits, and 1,000 rounds of burst,
-       hold-off and idle
+       hold-off and idle, and the same 60-cycle hold-off under 30 back-to-back
+       hits in each bank alone (banks 1 to 3 must accept and answer in the
+       cycles of bank 0)
      - Request rate, response back-pressure, full miss table, every way
        reserved, fetch of a line queued as victim, line-buffer slots, command
-       credits exhausted, finding 8, case 4
+       credits exhausted, credits used in the cycle they return, finding 8,
+       case 4
    * - ecc
      - One and two bit errors in entries and check bits of a line, updates of
        their neighbours, eviction and fetch, a single error in every bit of even
        and odd entries of every bank, counters read and cleared, tag fault
        injection of one and two bits (also under a chain of lookups), the tag
        rewrite in every way, a correctable tag met as a fill issues, an
-       uncorrectable tag beside a line being fetched, cases 5 and 6
+       uncorrectable tag beside a line being fetched, cases 5 and 6, the
+       corrected lines read back from the macros once the write buffers hold
+       other words, and a fill beside a dirty victim with a tag rewrite parked
+       behind the miss (the fill's answer late by exactly the cycles that the
+       issue rules give)
      - Correctable and uncorrectable entry and tag errors, cases 5 and 6
    * - review
      - Victim choice in every set, after touches and after fills alone,
-       findings 1 to 8 and 12, cases 1 to 6, hint rules and register rules
+       findings 1 to 8 and 12, cases 1 to 6, hint rules and register rules, a
+       lookup of a dirty victim one to four cycles behind the miss that chose
+       it with the miss in entries 0 to 2 (its parked match makes the way most
+       recently used), and a fill beside a dirty victim at offsets -1 to 4 from
+       the fill's readiness
      - Design review, victim choice, same entry, same word, same line, hints,
        registers
    * - collide
@@ -447,70 +462,77 @@ are in ``tools/sim.mk``. ``+trace`` prints every transfer.
 Mutation check
 --------------
 
-The sign-off mutation check of the bank changes one bit of the bank's RTL at
-a time and runs every run on it. The draw gave these results before and
-after the clean write check and the directed tests of victim choice after
-fills, the tag rewrite, the rewrite beside a fill and the bad tag beside a
-pending line.
+The sign-off mutation check changes one bit of the RTL at a time and runs
+every run on it. Its draw is the same in every run unless a seed is given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Draw
      - Bar
-     - Before
-     - After
-   * - All modules
+     - First draw
+     - At freeze
+     - Now
+   * - Bank, all modules
      - 26 of 30
      - 25
      - 28
-   * - Control logic
+     - 29
+   * - Bank, control logic
      - 14 of 20
      - 14
      - 18
+     - 20
+   * - Top, all modules
+     - 26 of 30
+     - n.a.
+     - 27
+     - 29
+   * - Top, control logic
+     - 14 of 20
+     - n.a.
+     - 16
+     - 17
 
-Four survivors are left. Three of them cannot reach a port:
+The directed tests that took the last counts up are in the review,
+backpressure and ecc runs and in the ring answer time check:
 
-* Bit 1 of the bypass that clears a valid bit in the tag stage's view of its
-  set. The request behind finds the cleared way reserved (a clean or dirty
-  victim), or finds the same uncorrectable tag (a dropped way) and then
-  chooses no victim at all, so the stale bit is never used.
-* A victim read issued beside a tag rewrite. The two use different macros,
-  so this only moves the victim one cycle earlier.
-* The fill hold read from another miss entry's victim flag. An entry's
-  victim leaves the bank about four cycles after its allocation, long before
-  its own fill comes back through memory, so the wrong flag can only delay a
-  fill by a cycle or two.
+* A lookup of a dirty victim one to four cycles behind its miss, in miss
+  entries 0 to 2, catches way 1 never reported as stopped. The top's
+  fetch-against-victim compare hides the early fetch in the data, but the
+  parked match moves the way to most recently used, so the difference shows
+  in the line that a later miss evicts.
+* The fill beside a dirty victim, timed to the cycle, catches the fill
+  reading another entry's victim flag and a victim read issued beside a tag
+  rewrite. Both only move issue by a cycle or more, and the check holds the
+  fill's answer to the exact delay that the issue rules give.
+* Reading the corrected lines back from the macros catches a wrong syndrome
+  constant. Earlier every lookup after a neighbour's update was served from
+  the write buffer, which reports status 0 for any word it forwards.
+* The stall in each bank alone catches a returned credit not usable in its
+  own cycle, and the ring answer time catches a wrong step of the handshake's
+  wait counter.
 
-The fourth, way 1 never reported as stopped for a dirty victim, is masked by
-the top. With it, a request for the victim's line that reaches the decision
-stage a few cycles after the miss takes a clean way, and its fetch can leave
-the bank one cycle ahead of the victim's first beat. The victim read has
-priority at issue, so it normally goes out in the cycle after the miss is
-decided. Its first beat is then captured in the top before the fetch reaches
-the fetch stage, which compares the line with every captured victim and
-holds the fetch until the write command is out. Case 3 now evicts a dirty
-victim from every way beside clean lines, and in every variant the write
-command of way 1 still leaves ahead of its read. The fetch could overtake
-the victim only if the victim read were delayed. We tried a held fill
-released 0 to 11 cycles before the miss, in every bank and way, so that the
-fill would issue in the bank as the miss is decided, and the write still went
-out first. That sweep is not part of the bench, and the mutant may not be
-visible at the ports of ``dir_top`` at all.
+Five survivors are left, and none is seen at the ports in any run:
 
-The top's mutation check, whose draw takes bank mutants in any of the four
-copies, catches 27 of 30 (bar 26) and 16 of 20 in control logic (bar 14)
-with the same runs.
-
-With the models run added, both draws give the same counts and the same
-survivors, and the case 3 variants with a victim in every way change
-neither.
-
-An earlier draw also held the reset value of a miss entry's victim-issued
-flag. That flag is read only while the entry's victim is pending, and the
-allocation that sets the pending flag also clears it, so it cannot reach a
-port either.
+* Bit 1 of the bypass that clears a valid bit in the bank's tag stage. The
+  request behind finds the cleared way reserved, or meets the same
+  uncorrectable tag and allocates nothing. This is argued from the RTL; a
+  k-induction proof on scratch copies of the bank (clock gates as enables,
+  tag macros abstracted, port rules assumed) supported it but is not part of
+  the project.
+* Bank 3's wake, the memory channel's busy term and bank 2's victim term in
+  its busy flag, each stuck at 1. They only hold a clock gate open. The
+  bench never looks inside the design, so ``make gate-idle``
+  (``tests/gate_idle_tb.sv``) checks on the RTL that every root gate is
+  closed through the idle run's 2,000 cycles; it fails on each of the three.
+  Sign-off's mutation check does not run it.
+* The park in the tag stage for a request replayed from a chain whose line
+  has left the set. Coverage shows the arm is never reached. It is argued
+  unreachable: between a fill and its chain's replays no request decides in
+  the set, no rewrite can write an old tag into the reserved way, and tag
+  faults take the arms ahead of it. This is not proved.
 
 What is not checked
 -------------------

@@ -22,6 +22,7 @@ Line coverage (at least 90%)           99.58% (477 of 479)          99.79% (965 
 Branch coverage (at least 90%)         99.51% (203 of 204)          99.76% (423 of 424)
 Testbench runs                         12, all pass                 12, all pass
 Mutants caught (CI run before freeze)  28 of 30, 18 of 20           27 of 30, 16 of 20
+Mutants caught after new tests         29 of 30, 20 of 20           29 of 30, 17 of 20
 =====================================  ===========================  ==============================
 
 Coverage is from the sign-off command's coverage check on the twelve bench

@@ -10,6 +10,12 @@ module dir_tb;
   localparam real RESET_SETTLE_NS = 80.0;
   localparam real WATCHDOG_NS = 500_000.0;
 
+  // A local access answered through the handshake leaves ten ring edges after
+  // its packet was taken at the earliest (three of wait, the request, two
+  // synchronizer stages, two more, the answer and the output register), and the
+  // bench sees it at the next falling edge.
+  localparam int RING_ANSWER_MIN_CYCLES = 11;
+
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h04;
   localparam logic [7:0] REG_SCRATCH = 8'h08;
@@ -197,6 +203,7 @@ module dir_tb;
   int result_status[int];
   entry_t result_entry[int];
   longint result_latency[int];
+  longint result_accepted[int];
 
   // Response counts since the last core reset
   longint responses_sent;
@@ -437,6 +444,7 @@ module dir_tb;
       result_status[p.request.serial] = int'(data[37:36]);
       result_entry[p.request.serial] = data[35:10];
       result_latency[p.request.serial] = latency;
+      result_accepted[p.request.serial] = p.accepted;
     end
   endfunction
 
@@ -676,6 +684,7 @@ module dir_tb;
     bit ambiguous;
     longint count_at_accept;
     bit clears;
+    longint taken;
   } ring_expect_t;
 
   ring_offer_t ring_offers[$];
@@ -757,6 +766,7 @@ module dir_tb;
     e.ambiguous = !e.core_down && $realtime < core_release_ns + RESET_SETTLE_NS;
     e.count_at_accept = 0;
     e.clears = 1'b0;
+    e.taken = ring_cycles;
     register = packet[39:32];
 
     if (e.for_node) begin
@@ -821,6 +831,9 @@ module dir_tb;
       fail($sformatf("ring response %h does not match request %h", packet, e.packet));
     ring_result_status[e.ticket] = status;
     ring_result_data[e.ticket] = packet[31:0];
+    if (status != 1 && ring_cycles - e.taken < RING_ANSWER_MIN_CYCLES)
+      fail($sformatf("ring access %h answered with status %0d after %0d ring cycles, at least %0d expected",
+                     e.packet, status, ring_cycles - e.taken, RING_ANSWER_MIN_CYCLES));
 
     // Core reset at or after the access
     if (e.core_down || core_reset_count != e.reset_count) begin

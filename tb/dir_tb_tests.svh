@@ -1199,6 +1199,7 @@
   // Single errors in every bit of entries of both parities, in every bank
   task automatic error_sweep();
     logic [31:0] address;
+    logic [31:0] singles[$];
     logic [31:0] doubles[$];
 
     note("TEST error sweep: single errors in every code word bit of even and odd entries, in every bank");
@@ -1206,6 +1207,7 @@
       for (int parity = 0; parity < 2; parity++)
         for (int group = 0; group < 4; group++) begin
           address = fresh_address(b, 16 + 2 * group + parity);
+          singles.push_back(address);
           for (int k = 0; k < 8; k++)
             memory.inject(line_of(address), 2 * k + parity, 32'd1 << (8 * group + k));
           for (int e = 0; e < 16; e++)
@@ -1230,6 +1232,12 @@
     end
     drain();
     read_back(doubles);
+
+    // Every write buffer now holds a word of the double-error lines, so these
+    // lookups read the macros. A forwarded word reports status 0 whatever the
+    // macro holds.
+    note("TEST error sweep: single-error lines read back from the macros");
+    read_back(singles);
   endtask
 
   // Lines evicted dirty and looked up again while their victims wait for command credits
@@ -1293,6 +1301,42 @@
         fail($sformatf("hit stream to %s: trk_req_ready low in %0d cycles", b < 4 ? $sformatf("bank %0d", b) : "all banks",
                        stalled_cycles - stalled_start));
     end
+    drain();
+  endtask
+
+  // Every bank has steering, credits and merge of its own, all alike, so the
+  // same stall must give the same acceptance and response cycles in each bank.
+  // The stall uses up the bank's request credits, and its end returns them one
+  // per cycle, each usable in the cycle it arrives.
+  task automatic stall_every_bank();
+    int serials[$];
+    longint start;
+    longint accepted[4][$];
+    longint answered[4][$];
+
+    note("TEST the same response stall in each bank alone, compared cycle by cycle");
+    for (int b = 0; b < 4; b++) begin
+      drain();
+      serials.delete();
+      start = cycle;
+      holdoff_until = cycle + 60;
+      for (int i = 0; i < 30; i++)
+        serials.push_back(lookup({working[4 * (i % 24) + b], 4'(i % 16)}));
+      foreach (serials[i])
+        wait_answered(serials[i]);
+      foreach (serials[i]) begin
+        accepted[b].push_back(result_accepted[serials[i]] - start);
+        answered[b].push_back(result_accepted[serials[i]] + result_latency[serials[i]] - start);
+      end
+    end
+
+    for (int b = 1; b < 4; b++)
+      foreach (accepted[0][i])
+        if (accepted[b][i] != accepted[0][i] || answered[b][i] != answered[0][i]) begin
+          fail($sformatf("stall in bank %0d: request %0d accepted in cycle %0d and answered in %0d, in bank 0 in %0d and %0d",
+                         b, i, accepted[b][i], answered[b][i], accepted[0][i], answered[0][i]));
+          break;
+        end
     drain();
   endtask
 
@@ -1584,6 +1628,7 @@
       result_status.delete();
       result_entry.delete();
       result_latency.delete();
+      result_accepted.delete();
     end
     drain();
     ring_read(REG_RESPONSES, value);
@@ -1600,6 +1645,7 @@
     preload(working);
 
     hit_stream();
+    stall_every_bank();
 
     note("TEST response hold-off of 50 cycles in mid-traffic");
     traffic = TRAFFIC_WORKLOAD;
