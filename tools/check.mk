@@ -4,9 +4,9 @@
 CHECK_OUT := build/ci
 CHECK_BAD := $(CHECK_OUT)/bad_input
 
-.PHONY: check check-tools check-function check-function-bank check-function-top check-flow check-equiv check-early check-floorplan
+.PHONY: check check-tools check-function check-function-bank check-function-top check-gates check-flow check-equiv check-early check-floorplan
 
-check: check-tools check-function check-flow check-equiv check-early check-floorplan
+check: check-tools check-function check-gates check-flow check-equiv check-early check-floorplan
 	@echo "CHECK PASS"
 
 check-tools:
@@ -26,6 +26,10 @@ check-function-top:
 	@mkdir -p $(CHECK_OUT)
 	signoff run signoff/dir_top.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/top_function > $(CHECK_OUT)/top_function.log 2>&1; \
 	  status=$$?; cat $(CHECK_OUT)/top_function.log; exit $$status
+
+# Root clock gates closed while the design is idle, on the RTL
+check-gates:
+	$(MAKE) gate-idle SIM_BUILD=$(CHECK_OUT)/sim
 
 # Synthesis, floorplan, grid, scan and placement of the bank, and its placed timing; the
 # stages stop on an open supply (floorplan), an illegal placement (place) and on a

@@ -77,6 +77,16 @@ reset-check: $(SIM_BUILD)/dir_tb.f
 	  echo "reset check passed without a reset"; exit 1; fi
 	@grep -q "RESET CHECK FAIL" $(SIM_BUILD)/reset/no_reset.log && echo "reset check fails without a reset, as it must"
 
+# Clock gates closed in the idle run's window, on the RTL (the check looks inside the
+# design, so it stays apart from the bench that the netlists share)
+.PHONY: gate-idle
+gate-idle: $(SIM_BUILD)/dir_tb.f
+	$(POPPY) sim -nospecify -initreg $(SIM_INIT) --threads $(SIM_THREADS) -v $(SIM_CELLS) -f $(SIM_BUILD)/dir_tb.f \
+	  tests/gate_idle_tb.sv --top gate_idle_tb --seed $(SIM_SEED) +test=idle +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_BUILD)/gate_idle.log 2>&1; status=$$?; \
+	  last=$$(tail -n 1 $(SIM_BUILD)/gate_idle.log); echo "$$last"; \
+	  case "$$last" in "GATE CHECK PASS"*) exit $$status;; *) exit 1;; esac
+
 # Scan shift through every chain of the routed bank netlist, with the kit's cell models
 # (the threshold flavours are made from the RVT models at run time); the same run with
 # the scan enable held low must fail
