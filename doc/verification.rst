@@ -463,7 +463,12 @@ Mutation check
 --------------
 
 The sign-off mutation check changes one bit of the RTL at a time and runs
-every run on it. Its draw is the same in every run unless a seed is given.
+every run on it. The figures below are from its draw in the project's working
+folder. A fresh clone (as in CI) draws differently: there the bank's draw left
+survivors 21 and 27, the second the valid-bit bypass below and the first the
+reset value of a miss entry's victim-issued flag, which is read only while the
+entry's victim is pending and is cleared by the allocation that sets that
+flag, so it cannot reach a port either.
 
 .. list-table::
    :header-rows: 1

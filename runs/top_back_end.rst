@@ -475,3 +475,22 @@ What is still open
 * Mutants that survive at the top: the ring node's age counter, one
   syndrome constant of the tag check, the wake and busy terms of clock gates,
   one credit return in the steering and the bank's unreached chain branch.
+
+Further DRC draws
+-----------------
+
+The drc check runs the deck on a sample of windows, and ``--seed`` draws
+another sample. Beside the full runs (seed 1) we ran the check alone with
+other seeds on the same GDS files (``signoff run ... --only drc --seed N``):
+
+=========  =================  =======================  ==========================
+Level      Seeds              Windows a draw           Result
+=========  =================  =======================  ==========================
+dir_bank   1 to 7             40 of 196                pass in every draw
+dir_top    1 and 2            191 of 952               pass in both draws
+=========  =================  =======================  ==========================
+
+The draws overlap, so the bank's seven cover at most 280 window draws of its
+196 windows and the top's two at most 382 of 952; we have not counted the
+windows that no draw reached. The markers that stock blocks also break (about
+13,000 to 14,500 a bank draw, 139,000 to 143,000 a top draw) are not judged.
