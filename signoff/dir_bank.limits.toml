@@ -25,3 +25,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline: the bank's cells and macros at the starting utilization of 54%
+# (about 18,000 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 18600

@@ -88,3 +88,15 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# Outline: a rectangle about 1.6:1, long west to east, at the starting utilization of 54%
+# (the cells and macros of both levels need about 92,400 um2 at 54%)
+[[goal]]
+figure = "die_area_um2"
+max = 94000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.5
+max = 1.7
