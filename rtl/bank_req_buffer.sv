@@ -44,6 +44,14 @@ module bank_req_buffer
   end
 
   assign head_valid = count != 3'd0;
-  assign head_request = entry[read_pointer];
+  // The pointer's codes past the last entry never occur, and read as zero
+  always_comb begin
+    head_request = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_pointer == 3'(e)) begin
+        head_request = entry[e];
+      end
+    end
+  end
 
 endmodule

@@ -61,6 +61,14 @@ module bank_retry_queue
   end
 
   assign ready = issued != count;
-  assign issue_request = entry[issued];
+  // The count's code past the last entry never occurs, and reads as zero
+  always_comb begin
+    issue_request = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (issued == 2'(e)) begin
+        issue_request = entry[e];
+      end
+    end
+  end
 
 endmodule

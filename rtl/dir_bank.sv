@@ -246,6 +246,9 @@ module dir_bank
   logic [5:0] victim_set;
   logic [1:0] fill_way;
   logic [5:0] fill_set;
+  logic [19:0] fill_tag;
+  logic [19:0] b1_tag;
+  logic [2:0] b1_count;
   logic       fill_ready;
   logic       request_turn;
   logic       replay_ready;
@@ -529,8 +532,31 @@ module dir_bank
 
   assign victim_way = miss_way[victim_index];
   assign victim_set = miss_set[victim_index];
-  assign fill_way = miss_way[fill_index];
-  assign fill_set = miss_set[fill_index];
+
+  // Entry reads by a four-bit index, written as a match on each entry so that no
+  // read passes the end of a table of fewer than 16 entries
+  always_comb begin
+    fill_way = 2'd0;
+    fill_set = 6'd0;
+    fill_tag = 20'd0;
+    b1_tag = 20'd0;
+    b1_count = 3'd0;
+    victim_tag = 20'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (fill_index == 4'(e)) begin
+        fill_way = miss_way[e];
+        fill_set = miss_set[e];
+        fill_tag = miss_tag[e];
+      end
+      if (b1_entry == 4'(e)) begin
+        b1_tag = miss_tag[e];
+        b1_count = miss_count[e];
+      end
+      if (b2_entry == 4'(e)) begin
+        victim_tag = miss_victim_tag[e];
+      end
+    end
+  end
 
   // No update of a victim line is left before the write buffer when its read
   // reaches the decision stage: updates behind the allocation stop at the tag
@@ -623,7 +649,7 @@ module dir_bank
 
   // Fill tag, with the fault injection from CONTROL, ready for the write cycle
   bank_ecc_encode u_fill_tag_encode (
-    .data ({6'd0, miss_tag[fill_index]}),
+    .data ({6'd0, fill_tag}),
     .check(fill_tag_check)
   );
 
@@ -651,7 +677,7 @@ module dir_bank
     b1_entry <= issue_fill ? fill_index : victim_index;
     b1_way <= issue_fill ? fill_way : victim_way;
     b1_set <= issue_fill ? fill_set : victim_set;
-    fill_tag_word <= {fill_tag_check, 2'd0, miss_tag[fill_index]} ^ {26'd0, inject[1], inject != 2'd0};
+    fill_tag_word <= {fill_tag_check, 2'd0, fill_tag} ^ {26'd0, inject[1], inject != 2'd0};
   end
 
   // ------------------------------------------------------------------
@@ -759,12 +785,12 @@ module dir_bank
   always_ff @(posedge clk) begin
     if (b1_fill_valid) begin
       replay_entry <= b1_entry;
-      replay_tag <= miss_tag[b1_entry];
+      replay_tag <= b1_tag;
       replay_set <= b1_set;
       replay_way <= b1_way;
-      replay_count <= miss_count[b1_entry] + 3'(append_filled);
+      replay_count <= b1_count + 3'(append_filled);
       for (int k = 0; k < 4; k++) begin
-        if (append_filled && miss_count[b1_entry][1:0] == 2'(k)) begin
+        if (append_filled && b1_count[1:0] == 2'(k)) begin
           replay_chain[k] <= {b2_request.op, b2_request.id, b2_request.index, b2_request.update};
         end else begin
           replay_chain[k] <= miss_chain[k];
@@ -931,7 +957,6 @@ module dir_bank
     end
   end
 
-  assign victim_tag = miss_victim_tag[b2_entry];
   assign victim_load = b2_victim_valid;
 
   // Victim register, split by row like the fill register. Beat 0 (macros 0 to
