@@ -120,6 +120,13 @@ These checks run in every cycle of every run.
    * - Unknown value
      - A valid, ready or credit output is unknown after the reset has acted, or
        the data of a transfer hold an unknown bit
+   * - Root clock gates (RTL only, ``make gate-idle``)
+     - In a cycle of the idle run's window, the enable of a bank's root clock
+       gate or of the top's steering, merge or line-buffer gate is not 0
+   * - Ring handshake (RTL only, ``make ring-phase``)
+     - Address, write flag or write data change at a ring edge while
+       ``access_request`` is high, status or read data change at a core edge
+       while ``access_acknowledge`` is high, or a run checks no edge of either
 
 At the end of every run the bench waits until the block is idle, reads every
 register and compares the counters exactly.
@@ -212,6 +219,13 @@ review.
        empty cache after a core reset, with held reads, latency sweeps and
        withheld credits
      - The rules that each model variant takes out, listed below
+   * - ring phase
+     - The workload, core_reset, ring_reset and review runs on the RTL with the
+       ring handshake check, each with the ring clock started 0 to 1.125 ns in
+       steps of 0.125 ns (``+ring_offset_ns``, ``make ring-phase``). This moves
+       the ring edges over one core period, including the phases where they
+       meet core edges. Every other run uses 3.3 ns
+     - The ring crossing at every phase of the two clocks
 
 The directed cases of the review run, in order, and the three tag cases that
 the ecc run adds. Cases that involve the bank run in every bank, because a
@@ -528,16 +542,29 @@ Five survivors are left, and none is seen at the ports in any run:
   tag macros abstracted, port rules assumed) supported it but is not part of
   the project.
 * Bank 3's wake, the memory channel's busy term and bank 2's victim term in
-  its busy flag, each stuck at 1. They only hold a clock gate open. The
-  bench never looks inside the design, so ``make gate-idle``
-  (``tests/gate_idle_tb.sv``) checks on the RTL that every root gate is
-  closed through the idle run's 2,000 cycles; it fails on each of the three.
-  Sign-off's mutation check does not run it.
+  its busy flag, each stuck at 1. They only hold a clock gate open (bank 3's,
+  the line buffer's and bank 2's). ``make gate-idle`` checks on the RTL that
+  the four root gates and the top's three region gates stay closed through
+  the idle run's window. On RTL copies with each change the idle run passes
+  and the gate check fails, with the gate open in all 2,000 cycles. The check
+  cannot move into the bench, because sign-off's design check fails a bench
+  that reaches inside ``dut``, and sign-off's mutation check runs only the
+  bench, so the three still survive there.
 * The park in the tag stage for a request replayed from a chain whose line
   has left the set. Coverage shows the arm is never reached. It is argued
   unreachable: between a fill and its chain's replays no request decides in
   the set, no rewrite can write an old tag into the reserved way, and tag
   faults take the arms ahead of it. This is not proved.
+
+The ring handshake check is kept out of the bench for the same reason, and
+the mutation check does not run it either. It was tried on two RTL copies in
+the four runs of ``make ring-phase``, at the default offset. In the first the
+node's address changes once the acknowledge is seen, and the check fails in
+all four runs. In the second the core side reloads its answer on every gated
+edge while the acknowledge is high, and the check fails in the workload and
+ring_reset runs, where counters move under a read. The bench passes on both
+copies, because the access has already been made and a counter read is only
+held to the counts at the request and at the answer.
 
 What is not checked
 -------------------

@@ -119,10 +119,16 @@ module dir_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // The ring clock is offset so that its edges never meet the core clock's
+  // The default offset keeps the ring clock's edges off the core clock's. The ring
+  // phase runs move it over a whole core period with +ring_offset_ns, which lets
+  // the edges meet.
+  real ring_offset_ns;
+  bit ring_offset_read;
+
   initial begin
     ring_clk = 1'b0;
-    #(3.3);
+    wait (ring_offset_read);
+    #(ring_offset_ns);
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
@@ -1151,6 +1157,13 @@ module dir_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    ring_offset_ns = 3.3;
+    void'($value$plusargs("ring_offset_ns=%f", ring_offset_ns));
+    if (ring_offset_ns < 0.0 || ring_offset_ns >= RING_PERIOD_NS) begin
+      fail($sformatf("ring clock offset %0.3f ns is outside 0 to %0.1f ns", ring_offset_ns, RING_PERIOD_NS));
+      finish_run();
+    end
+    ring_offset_read = 1'b1;
     random = new(seed);
     memory = new(seed);
     model = new();
@@ -1233,7 +1246,8 @@ module dir_tb;
 
     started = 1'b1;
     check_code_table();
-    note($sformatf("test %s, seed %0d, core clock period %0.3f ns", test_name, seed, period_ns));
+    note($sformatf("test %s, seed %0d, core clock period %0.3f ns, ring clock offset %0.3f ns",
+                   test_name, seed, period_ns, ring_offset_ns));
 
     // Both domains start in reset
     step(24);
