@@ -134,3 +134,22 @@ scan-shift-top: $(SIM_BUILD)/scan/cells.stamp $(SCAN_TOP_NETLIST) $(SCAN_BANK_NE
 	  echo "top scan shift passed with the enable low"; exit 1; fi
 	@grep -q "SCAN SHIFT FAIL" $(SIM_BUILD)/scan/top_no_shift.log
 	@echo "top scan shift fails with the scan enable held low, as it must"
+
+# Ring handshake holds on the RTL (tests/ring_handshake_tb.sv) in the
+# runs that use the ring most, with the ring clock's start moved over one core
+# period in ten steps. Each run must end with both the bench's and the check's pass.
+RING_PHASE_TESTS ?= workload core_reset ring_reset review
+RING_PHASE_OFFSETS ?= 0.000 0.125 0.250 0.375 0.500 0.625 0.750 0.875 1.000 1.125
+
+.PHONY: ring-phase
+ring-phase: $(SIM_BUILD)/dir_tb.f
+	@mkdir -p $(SIM_BUILD)/ring_phase
+	@status=0; for test in $(RING_PHASE_TESTS); do for offset in $(RING_PHASE_OFFSETS); do \
+	  log=$(SIM_BUILD)/ring_phase/$$test.$$offset.log; \
+	  $(POPPY) sim -nospecify -initreg $(SIM_INIT) --threads $(SIM_THREADS) -v $(SIM_CELLS) -f $(SIM_BUILD)/dir_tb.f \
+	    tests/ring_handshake_tb.sv --top ring_handshake_tb --seed $(SIM_SEED) +test=$$test +ring_offset_ns=$$offset \
+	    +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
+	  if [ $$rc = 0 ] && grep -qx "BENCH PASS" $$log && tail -n 1 $$log | grep -q "^RING HANDSHAKE PASS"; then \
+	    echo "PASS $$test at $$offset ns: $$(tail -n 1 $$log)"; \
+	  else echo "FAIL $$test at $$offset ns ($$log)"; status=1; fi; \
+	done; done; exit $$status
