@@ -12,16 +12,11 @@ set dbu [$block getDbUnitsPerMicron]
 # The core holds the cells and the macros at 54%, with every flop counted at the size of
 # the scan twin that the swap below puts in. Its shape sets the die's: the die is a 10 um
 # west strip, two banks, the 8 um channel and the 44 um east strip wide, and two banks and
-# the channel high, so 62 + 2w = r (2h + 8), with w h the bank's area.
-# The die is 1.25:1 rather than 1.62:1 because the band between the macro rows is the
-# only way across the bank on M2 and M4. At 1.62 the band was 30 um high and global
-# routing lacked 31,000 tracks there (19% of the die over capacity). At 1.25 it is about
-# 48 um, and with the channels and lanes below global routing lacks about 2,200 tracks,
-# which detailed routing closes.
+# the channel high, so 62 + 2w = r (2h + 8), with w h the bank's area and r = 1.6.
 # Height snaps to 2.16 um (an even number of rows) and width up to 0.432 um, so that
 # tracks, sites and rows repeat the same way in every copy of the bank.
 set utilization 0.54
-set die_ratio 1.25
+set die_ratio 1.6
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -65,51 +60,42 @@ if {[llength $tag_macros] != 4 || [llength $data_macros] != 8} {
 }
 
 # Data macros
-# Two rows of four, flush with the north and south edges, leave the data-path band between
-# them. The west pair stands back to back and shares one pin channel (MY west of it, R0
-# east of it). The third column faces east into the second channel, and the fourth faces
-# east too, onto the strip that holds the fill, victim and write-buffer registers and the
-# 580 pins of the line-buffer side. Faced west, the fourth column's 512 data wires had to
-# cross the band over that column to reach those registers, and global routing lacked
-# 6,700 tracks there. The north row is mirrored about x, so that address and control pins,
-# which sit at the top of the macro, face the band in both rows.
-# The channels are 14 um wide: each carries the pin wires of up to four macros and the
-# hold buffers on their inputs, and at 10 um the second one's mouths kept 920 routing
-# violations.
+# One row of eight along the north edge, so that the logic below spans the whole width
+# and every M2 and M4 track of its height can carry the west-to-east traffic. With two
+# rows, the band between them was the only way across and lacked about 13,000 tracks
+# at this outline. The macros stand in back-to-back pairs (MY west, R0 east) that share
+# one pin channel; pair p holds macros p and p + 4, which take the same 64 bits of both
+# fill beats. The east macro of each pair stands 10 um lower, so that the channel opens
+# westwards under the west macro as well as at its mouth: with the pair level, the
+# 278 pin wires of a 6 um channel all had to leave through the mouth and global routing
+# lacked 3,100 tracks there.
 set data_width 16.72
 set data_height 42.0
-set channel 14.0
-set east_strip 24.0
-set row_width [expr {4 * $data_width + 2 * $channel}]
-set row_west [expr {$width - $east_strip - $row_width}]
-set columns [list $row_west [expr {$row_west + $data_width + $channel}] \
-                 [expr {$row_west + 2 * $data_width + $channel}] \
-                 [expr {$row_west + 3 * $data_width + 2 * $channel}]]
-set south_orient {MY R0 MY MY}
-set north_orient {R180 MX R180 R180}
-foreach name $data_macros index {0 1 2 3 4 5 6 7} {
-    set column [lindex $columns [expr {$index % 4}]]
-    if {$index < 4} {
-        set y [expr {$height - $data_height}]
-        set orient [lindex $north_orient $index]
-    } else {
-        set y 0
-        set orient [lindex $south_orient [expr {$index % 4}]]
-    }
-    place_macro -macro_name $name -location [list $column $y] -orientation $orient
+set channel [expr {($width - 8 * $data_width) / 4.0}]
+set stagger 10.0
+set pair_width [expr {2 * $data_width + $channel}]
+set row_y [expr {$height - $data_height}]
+set channels {}
+for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {$pair * $pair_width}]
+    lappend channels [expr {$x + $data_width}]
+    place_macro -macro_name [lindex $data_macros $pair] -location [list $x $row_y] -orientation MY
+    place_macro -macro_name [lindex $data_macros [expr {$pair + 4}]] \
+        -location [list [expr {$x + $data_width + $channel}] [expr {$row_y - $stagger}]] -orientation R0
 }
 
 # Tag macros
-# A column near the west edge, centred on the band, mirrored so that the pins face east
-# to the input registers, the tag compare and the miss table. The gap to the west edge
-# lets tracker wires pass the column.
+# A column near the west edge, centred on the logic below the macro row, mirrored so that
+# the pins face east to the input registers, the tag compare, the miss table and victim
+# choice. The gap to the west edge lets tracker wires pass the column.
 set tag_width 14.63
 set tag_height 6.0
 set tag_west 6.0
 # The macros stand two rows apart: rd_out[0] lies 48 nm above a macro's lower edge, and
 # its wire broke the spacing to the obstruction of an abutting macro below.
 set tag_pitch [expr {$tag_height + 0.54}]
-set tag_south [expr {($height - 4 * $tag_pitch + 0.54) / 2.0}]
+set logic_top [expr {$row_y - $stagger}]
+set tag_south [expr {($logic_top - 4 * $tag_pitch + 0.54) / 2.0}]
 foreach name $tag_macros index {0 1 2 3} {
     place_macro -macro_name $name -location [list $tag_west [expr {$tag_south + $index * $tag_pitch}]] \
         -orientation MY
@@ -121,20 +107,12 @@ set halo_x 1.5
 set halo_y 1.0
 
 # Pin channels
-# Soft blockages keep global placement out of the channels beside the macros, and out of
-# a 6 um lane beside the fourth column's pins, so that the pin wires and the hold buffers
-# that detailed placement puts there have room. Without them the placer filled the
-# channels with flops and muxes, and their mouths did not route.
-set pin_lane 6.0
-set lanes [list [expr {$row_west + $data_width}] $channel \
-               [expr {$row_west + 3 * $data_width + $channel}] $channel \
-               [expr {$row_west + 4 * $data_width + 2 * $channel}] $pin_lane]
-foreach {x lane_width} $lanes {
-    foreach {y0 y1} [list 0 $data_height [expr {$height - $data_height}] $height] {
-        set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y0 * $dbu)}] \
-                          [expr {round(($x + $lane_width) * $dbu)}] [expr {round($y1 * $dbu)}]]
-        $blockage setSoft
-    }
+# Soft blockages keep global placement out of the channels, so that the pin wires and the
+# hold buffers that detailed placement puts there have room.
+foreach x $channels {
+    set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($logic_top * $dbu)}] \
+                      [expr {round(($x + $channel) * $dbu)}] [expr {round($height * $dbu)}]]
+    $blockage setSoft
 }
 
 # Taps
@@ -147,8 +125,8 @@ source $::env(FLOW_DIR)/pdn.tcl
 
 # Pins
 # Each side is filled in bus order, so that the top's wiring meets every bank alike. Pins
-# on the west and east edges are on M4, those on the south edge on M5, which passes over
-# the south macros.
+# on the west and east edges are on M4 and stay below the macro row, those on the south
+# edge on M5.
 proc place_side {side names first last layer} {
     set count [llength $names]
     set step [expr {($last - $first) / max(1, $count)}]
@@ -172,22 +150,22 @@ proc bus {name high {low 0}} {
     return $bits
 }
 
-# tracker side, requests to the north of the tag column and responses to the south
-place_side west [concat req_valid [bus req_data 61] req_credit] [expr {$height / 2 + 2}] $height M4
-place_side west [concat rsp_valid [bus rsp_data 42] rsp_credit] 0 [expr {$height / 2 - 2}] M4
+# tracker side, requests to the north of the tag column's centre and responses to the south
+set pin_top [expr {$logic_top - 1}]
+place_side west [concat req_valid [bus req_data 61] req_credit] [expr {$pin_top / 2 + 2}] $pin_top M4
+place_side west [concat rsp_valid [bus rsp_data 42] rsp_credit] 0 [expr {$pin_top / 2 - 2}] M4
 
-# line-buffer side: fill and victim bits interleaved over the middle of the edge, where the
-# band takes them in, with the fill and fetch controls to the north and the victim's to the
-# south
+# line-buffer side: fill and victim bits interleaved over the middle of the edge, with the
+# fill and fetch controls to the north and the victim's to the south
 set data_bits {}
 for {set bit 255} {$bit >= 0} {incr bit -1} {
     lappend data_bits "fill_data\[$bit\]" "victim_data\[$bit\]"
 }
 set fill_controls [concat fill_valid fill_beat [bus fill_entry 3] fill_credit fill_done fetch_valid [bus fetch_data 29]]
 set victim_controls [concat victim_valid victim_beat [bus victim_line 25] victim_credit]
-place_side east $victim_controls 0 [expr {0.1 * $height}] M4
-place_side east $data_bits [expr {0.1 * $height}] [expr {0.9 * $height}] M4
-place_side east $fill_controls [expr {0.9 * $height}] $height M4
+place_side east $victim_controls 0 [expr {0.1 * $pin_top}] M4
+place_side east $data_bits [expr {0.1 * $pin_top}] [expr {0.9 * $pin_top}] M4
+place_side east $fill_controls [expr {0.9 * $pin_top}] $pin_top M4
 
 # south edge: clock, reset and wake in the middle, where all four banks meet the centre
 # channel alike; a scan chain's ports at each eighth

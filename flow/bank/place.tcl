@@ -16,6 +16,20 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -timing_driven -density $density
 source $::env(FLOW_DIR)/../common/spares.tcl
 place_spares spare 3 3 [lindex $thresholds 0]
+
+# Spares for the late change to victim choice, beside the tag column, one cluster to
+# each side of its middle
+set tag_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x28"} { lappend tag_boxes [$inst getBBox] }
+}
+set tag_east [tcl::mathfunc::max {*}[lmap box $tag_boxes { $box xMax }]]
+set tag_low [tcl::mathfunc::min {*}[lmap box $tag_boxes { $box yMin }]]
+set tag_high [tcl::mathfunc::max {*}[lmap box $tag_boxes { $box yMax }]]
+set tag_middle [expr {($tag_low + $tag_high) / 2}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+spare_cluster spare_tag_0 [expr {$tag_east + 3 * $dbu}] [expr {$tag_middle - 6 * $dbu}] [lindex $thresholds 0]
+spare_cluster spare_tag_1 [expr {$tag_east + 3 * $dbu}] [expr {$tag_middle + 6 * $dbu}] [lindex $thresholds 0]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -8,12 +8,41 @@
 #
 # place_spares prefix columns rows flavour
 
-proc place_spares {prefix columns rows flavour} {
+# spare_cluster name x y flavour: one cluster of spares and its tie at a point (dbu)
+proc spare_cluster {cluster x y flavour} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set kinds {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx2 AOI22x1 OAI22x1 XOR2x1}
     set tie_master [$db findMaster TIELOx1_ASAP7_75t_$flavour]
     if {$tie_master eq "NULL"} { error "spares: no TIELOx1_ASAP7_75t_$flavour" }
+    set tie [odb::dbInst_create $block $tie_master ${cluster}_tie]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block ${cluster}_zero]
+    [$tie findITerm L] connect $tie_net
+    set index 0
+    foreach kind $kinds {
+        set master [$db findMaster ${kind}_ASAP7_75t_$flavour]
+        if {$master eq "NULL"} { error "spares: no ${kind}_ASAP7_75t_$flavour" }
+        set spare [odb::dbInst_create $block $master ${cluster}_[string tolower $kind]_$index]
+        $spare setLocation $x $y
+        $spare setPlacementStatus PLACED
+        foreach term [$spare getITerms] {
+            set mterm [$term getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            if {[$mterm getIoType] eq "INPUT"} { $term connect $tie_net }
+        }
+        set_dont_touch [get_cells [$spare getName]]
+        incr index
+    }
+    set_dont_touch [get_cells [$tie getName]]
+    set_dont_touch [get_nets [$tie_net getName]]
+    return $index
+}
+
+# place_spares prefix columns rows flavour
+proc place_spares {prefix columns rows flavour} {
+    set block [ord::get_db_block]
 
     # Placed standard cells as candidate anchors
     set anchors {}
@@ -41,30 +70,7 @@ proc place_spares {prefix columns rows flavour} {
                 }
             }
             lassign $best ax ay
-            set cluster ${prefix}_${column}_${row}
-            set tie [odb::dbInst_create $block $tie_master ${cluster}_tie]
-            $tie setLocation $ax $ay
-            $tie setPlacementStatus PLACED
-            set tie_net [odb::dbNet_create $block ${cluster}_zero]
-            [$tie findITerm L] connect $tie_net
-            set index 0
-            foreach kind $kinds {
-                set master [$db findMaster ${kind}_ASAP7_75t_$flavour]
-                if {$master eq "NULL"} { error "spares: no ${kind}_ASAP7_75t_$flavour" }
-                set spare [odb::dbInst_create $block $master ${cluster}_[string tolower $kind]_$index]
-                $spare setLocation $ax $ay
-                $spare setPlacementStatus PLACED
-                foreach term [$spare getITerms] {
-                    set mterm [$term getMTerm]
-                    if {[$mterm getSigType] ne "SIGNAL"} continue
-                    if {[$mterm getIoType] eq "INPUT"} { $term connect $tie_net }
-                }
-                set_dont_touch [get_cells [$spare getName]]
-                incr index
-                incr made
-            }
-            set_dont_touch [get_cells [$tie getName]]
-            set_dont_touch [get_nets [$tie_net getName]]
+            incr made [spare_cluster ${prefix}_${column}_${row} $ax $ay $flavour]
         }
     }
     puts "spares: $made gates in [expr {$columns * $rows}] clusters, each with its own tie cell"
