@@ -12,6 +12,28 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Rows on the north and south edges
+# As in the bank, rows that touch the north or south edge are removed with their taps
+# before any rail is drawn. Their outer rail is centred on the die's edge, so the rail,
+# its via stacks to M5 and the M5 straps over them would stand 9 to 23 nm outside the die.
+set die [$block getDieArea]
+set edge_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] > [$die yMin] && [$box yMax] < [$die yMax]} continue
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] &&
+        [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbRow_destroy $row
+  incr edge_rows
+}
+puts "pdn: $edge_rows rows on the north and south edges removed"
+
 # Top's own area
 # Rails on M1 and M2 follow the rows, which exist only outside the banks and macros,
 # and climb to M5 straps. M6 and M7 straps carry the supply across the strips and
@@ -37,7 +59,6 @@ proc first_bump {length} {
   set count [expr {int(($length - 24.0) / 50.0) + 1}]
   expr {($length - 50.0 * ($count - 1)) / 2}
 }
-set die [$block getDieArea]
 set first_x [first_bump [ord::dbu_to_microns [$die xMax]]]
 set first_y [first_bump [ord::dbu_to_microns [$die yMax]]]
 puts "pdn: mesh lattice from ($first_x, $first_y) um"
