@@ -57,3 +57,27 @@ check-floorplan: check-flow
 	    $(CHECK_BAD)/turned_macro.def > $(CHECK_BAD)/turned_macro.log; then \
 	  echo "floorplan check passed a turned tag macro"; exit 1; fi
 	@grep -q "orientation R0" $(CHECK_BAD)/turned_macro.log && echo "floorplan check fails on a turned tag macro, as it must"
+	sed -E '0,/NEW M5 120 \+ SHAPE STRIPE \( ([0-9]+) 0 \)/s//NEW M5 120 + SHAPE STRIPE ( \1 -20 )/' \
+	  $(BANK_BUILD)/3_place.def > $(CHECK_BAD)/strap_out.def
+	@cmp -s $(BANK_BUILD)/3_place.def $(CHECK_BAD)/strap_out.def && { echo "bad input not made"; exit 1; } || true
+	@if python3 tests/check_floorplan.py flow/bank/targets.toml $(BANK_BUILD)/2_floorplan.def \
+	    $(CHECK_BAD)/strap_out.def > $(CHECK_BAD)/strap_out.log; then \
+	  echo "floorplan check passed a strap outside the outline"; exit 1; fi
+	@grep -q "^FAIL 1 of .* special-net wire shapes pass the die" $(CHECK_BAD)/strap_out.log && \
+	  echo "floorplan check fails on a strap outside the outline, as it must"
+
+# The bank's abstract inside its outline, after the views are written; a copy with the
+# clock pin 20 nm past the south edge must fail
+.PHONY: check-outline
+check-outline: bank-views
+	python3 tests/check_floorplan.py flow/bank/targets.toml $(BANK_BUILD)/2_floorplan.def $(BANK_BUILD)/3_place.def \
+	  --abstract $(BANK_VIEWS)/dir_bank.lef
+	@mkdir -p $(CHECK_BAD)
+	sed -E '/^  PIN core_clk$$/,/^  END core_clk$$/s/RECT  ([0-9.]+) 0 /RECT  \1 -0.02 /' \
+	  $(BANK_VIEWS)/dir_bank.lef > $(CHECK_BAD)/pin_out.lef
+	@cmp -s $(BANK_VIEWS)/dir_bank.lef $(CHECK_BAD)/pin_out.lef && { echo "bad input not made"; exit 1; } || true
+	@if python3 tests/check_floorplan.py flow/bank/targets.toml $(BANK_BUILD)/2_floorplan.def \
+	    $(BANK_BUILD)/3_place.def --abstract $(CHECK_BAD)/pin_out.lef > $(CHECK_BAD)/outline.log; then \
+	  echo "floorplan check passed an abstract pin outside the outline"; exit 1; fi
+	@grep -q "^FAIL 1 of .* PIN rectangles of dir_bank pass SIZE" $(CHECK_BAD)/outline.log && \
+	  echo "floorplan check fails on an abstract pin outside the outline, as it must"
