@@ -52,9 +52,12 @@ set row_height 0.270
 set column_step 0.432
 set west_strip [snap_up 10.0 $column_step]
 set channel [snap_up 8.0 $column_step]
-# The east strip holds the two macros (33.25 um wide) and a 10.75 um pin channel with
-# the registers between them and the banks' fill and victim pins.
-set east_strip 44.0
+# The east strip holds the two macros (33.25 um wide) and an 18.75 um channel with the
+# line buffer's capture registers between them and the banks' fill and victim pins. The
+# banks' east pins stand only beside their logic, which lies along the centre line, so
+# all four banks' buses meet the strip in its middle 130 um. With a 10.75 um channel
+# global routing lacked about 2,600 tracks there.
+set east_strip 52.0
 
 set east_column [expr {$west_strip + $bank_width + $channel}]
 set die_width [snap_up [expr {$east_column + $bank_width + $east_strip}] $site_width]
@@ -112,19 +115,19 @@ place_on_track u_bank2 $west_strip 0 MX
 place_on_track u_bank3 $east_column 0 MX
 
 # Line buffer
-# Both halves feed both rows of banks, so the two macros stand one on each side of
-# the centre line, flush with the east edge, pins facing west towards the banks.
+# The macros stand in the north-east and south-east corners, flush with the east edge,
+# pins facing west. There they face the banks' macro rows, which have no pins, and leave
+# the middle of the strip, where the banks' fill and victim pins stand, to the capture
+# registers and the wires. Stacked on the centre line they faced those pins, and their
+# 1,046 pins and the banks' 2,320 crowded the same 47 um of height.
 set line_instances [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
   $inst getName
 }]]
 set line_x [expr {floor(($die_width - $line_width) / $site_width + 1e-6) * $site_width}]
 set centre_y [expr {$die_height / 2}]
-# Two rows apart: abutted, the lower macro's top supply bar and obstruction left the
-# upper one's corner pin (rd_out[0]) with no clean access on M4.
-set line_gap [expr {2 * $row_height}]
-place_on_track [lindex $line_instances 0] $line_x [expr {$centre_y + $line_gap / 2}] R0
-place_on_track [lindex $line_instances 1] $line_x [expr {$centre_y - $line_gap / 2 - $line_height}] R0
+place_on_track [lindex $line_instances 0] $line_x [expr {$die_height - $line_height}] R0
+place_on_track [lindex $line_instances 1] $line_x 0 R0
 
 # Keep-outs and taps
 # Rows stop 1.08 um short of the sides of banks and macros and two rows short of their
@@ -169,19 +172,29 @@ foreach blockage [$block getBlockages] {
 }
 puts "floorplan: $removed taps removed from the keep-out before the line buffer"
 
+# Centre channel
+# The channel carries the clock and reset trunk and the banks' south pins. A soft
+# blockage keeps global placement from filling it with the line buffer's capture
+# registers, whose wires then ran along it and overflowed it.
+set dbu [$block getDbUnitsPerMicron]
+set blockage [odb::dbBlockage_create $block [expr {round($west_strip * $dbu)}] \
+  [expr {round($bank_height * $dbu)}] [expr {round(($east_column + $bank_width) * $dbu)}] \
+  [expr {round(($die_height - $bank_height) * $dbu)}]]
+$blockage setSoft
+
 # Pins
 # Tracker on the west edge, memory on the east, ring, scan, test and resets on the south.
 set ports [lmap bterm [$block getBTerms] { $bterm getName }]
 proc ports_like {ports pattern} { lsearch -all -inline -glob $ports $pattern }
 
-# Memory pins stand off the macros, read beats to the north and commands and write
-# beats to the south, which halves the wires that crowd round each end of the macros.
+# Memory pins stand between the macros, read beats in the north half and commands and
+# write beats in the south half.
 set line_boxes [lmap name $line_instances { [$block findInst $name] getBBox }]
-set line_low [microns [tcl::mathfunc::min {*}[lmap box $line_boxes { $box yMin }]]]
-set line_high [microns [tcl::mathfunc::max {*}[lmap box $line_boxes { $box yMax }]]]
-set_io_pin_constraint -pin_names [ports_like $ports mem_rd_*] -region right:$line_high-$die_height
+set line_free_low [microns [tcl::mathfunc::min {*}[lmap box $line_boxes { $box yMax }]]]
+set line_free_high [microns [tcl::mathfunc::max {*}[lmap box $line_boxes { $box yMin }]]]
+set_io_pin_constraint -pin_names [ports_like $ports mem_rd_*] -region right:$centre_y-$line_free_high
 set_io_pin_constraint -pin_names [concat [ports_like $ports mem_wr_*] [ports_like $ports mem_cmd_*]] \
-  -region right:0-$line_low
+  -region right:$line_free_low-$centre_y
 
 # Vertical pins can only stand where no bank covers M5.
 set south_ports [concat [ports_like $ports ring_*] [ports_like $ports scan_*] \

@@ -5,6 +5,10 @@ read_db $results/3_2_place.odb
 source [file join [file dirname [info script]] slow_corner.tcl]
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The same reserve as the real route, so that the trial shows what it will lack. Without
+# it the trial on the first floorplan of the 1.6:1 die read no shortfall, and the route
+# after the tree lacked about 7,000 tracks.
+set_global_routing_layer_adjustment M2-M7 0.25
 
 set reports $results/reports
 file mkdir $reports

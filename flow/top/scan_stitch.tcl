@@ -214,7 +214,7 @@ lappend straps [list [$clock_box xMin] [$clock_box xMax]]
 
 set crowded {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getName] eq "core_clk"} continue
+  if {[$bterm getName] eq "core_clk" || [$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[$box yMin] != 0 || [[$box getTechLayer] getName] ne "M5"} continue
