@@ -896,10 +896,12 @@ registers and counters                                     about 240
 credits, pointers, ring node                               about 450
 =============================  ==========================  =========
 
-This is above the 17,000 cells planned for the top (the ceiling is 34,000),
-because the plan did not count the response queues, the victim queue or the
-fetch queues. About 2,300 cells are inverters behind the flops, whose only
-output is QN.
+The plan's figure of 17,000 cells for the top was an estimate that left out
+the response queues, the victim queue and the fetch queues (3,456 flops
+above), and the inverters behind flops whose only output is QN (about 2,300
+cells). Counting them, the planned size of the top is 23,000 cells, against
+the limit of 34,000 cells. Synthesis of commit 22d31de gives 22,596 cells,
+9,336 of them flops.
 
 Memories
 --------
@@ -1134,12 +1136,7 @@ The die holds the four banks as a 2 by 2 block, a west strip for the
 tracker logic and the ring node, and an east strip for the line buffer and
 the memory channel. The banks' outline sets almost everything else, so the
 floorplan script reads it from the bank's abstract and derives the die from
-it. The figures here are for the current bank, 136.944 by 131.760 um at 8
-miss entries, which is shaped for a die of 1.25:1 because its band did not
-route at 1.62:1 (see "Horizontal wiring in the bank's band"). The top's
-floorplan is being redone for this bank, so the figures measured on the top
-further on are from the earlier bank of 164.16 by 114.48 um (the second bank
-abstract), where they say so.
+it. The bank is 157.680 by 114.480 um (see "Bank outline").
 
 Bank corners sit on a grid of 0.432 um in x, which is a whole number of sites
 (0.054 um) and of M5 pitches (0.048 um), so that every bank pin on M5 meets
@@ -1151,55 +1148,58 @@ the mirrored south banks.
 Part                          Width (um)  Reason
 ============================  ==========  ============================================
 west strip                    10.368      10 um on the 0.432 um grid
-``u_bank0``, ``u_bank2``      136.944     bank abstract
+``u_bank0``, ``u_bank2``      157.680     bank abstract
 vertical channel              8.208       8 um on the 0.432 um grid
-``u_bank1``, ``u_bank3``      136.944     bank abstract
-east strip                    44.0        line-buffer macro (33.25 um) and pin channel
-die                           336.474     sum, on the site grid
+``u_bank1``, ``u_bank3``      157.680     bank abstract
+east strip                    52.0        line-buffer macro (33.25 um) and an 18.75 um channel
+die                           385.938     sum, on the site grid
 ============================  ==========  ============================================
 
 In y the die is two bank heights and an 8 um centre channel, rounded up to
-whole rows of 0.27 um: 131.76 + 8.10 + 131.76 = 271.62 um. The banks stand
-flush with the north and south edges. The die is therefore 336.5 by 271.6
-um, 1.24:1, well short of the 1.6:1 that the requirements ask for (see
-"Targets"). Both channels stay under the 12 um limit. The north banks
-(``u_bank0`` west, ``u_bank1`` east) are placed R0 and the south banks
-(``u_bank2`` west, ``u_bank3`` east) MX. With the origin at the south-west
-corner:
+whole rows of 0.27 um: 114.48 + 8.10 + 114.48 = 237.06 um. The banks stand
+flush with the north and south edges. The die is therefore 385.9 by 237.1
+um, 1.628:1 and 91,489 um2. Both channels stay under the 12 um limit. The
+north banks (``u_bank0`` west, ``u_bank1`` east) are placed R0 and the south
+banks (``u_bank2`` west, ``u_bank3`` east) MX. With the origin at the
+south-west corner:
 
 =======================  ==================  ==================
 Region                   x (um)              y (um)
 =======================  ==================  ==================
-west strip               0 to 10.4           0 to 271.6
-``u_bank2`` (MX)         10.4 to 147.3       0 to 131.8
-``u_bank0`` (R0)         10.4 to 147.3       139.9 to 271.6
-vertical channel         147.3 to 155.5      0 to 271.6
-``u_bank3`` (MX)         155.5 to 292.5      0 to 131.8
-``u_bank1`` (R0)         155.5 to 292.5      139.9 to 271.6
-horizontal channel       10.4 to 292.5       131.8 to 139.9
-east strip               292.5 to 336.5      0 to 271.6
+west strip               0 to 10.4           0 to 237.1
+``u_bank2`` (MX)         10.4 to 168.0       0 to 114.5
+``u_bank0`` (R0)         10.4 to 168.0       122.6 to 237.1
+vertical channel         168.0 to 176.3      0 to 237.1
+``u_bank3`` (MX)         176.3 to 333.9      0 to 114.5
+``u_bank1`` (R0)         176.3 to 333.9      122.6 to 237.1
+horizontal channel       10.4 to 333.9       114.5 to 122.6
+east strip               333.9 to 385.9      0 to 237.1
 =======================  ==================  ==================
 
 ::
 
    +------+-----------------+--+-----------------+--------+
    | west | u_bank0  R0     |  | u_bank1  R0     | east   |
-   | strip| trk pins W      |  | trk pins W      | strip  |
-   |      | fill/victim E   |  | fill/victim E   | line   |
+   | strip| data macros N   |  | data macros N   | strip  |
+   |      | logic below     |  | logic below     | line   |
    | trk_ +-----------------+  +-----------------+ buffer |
    | pins |   horizontal channel: clock, reset,  | mem_   |
    |      +-----------------+  +-----------------+ pins   |
-   |      | u_bank2  MX     |  | u_bank3  MX     |        |
-   | ring |                 |  |                 |        |
+   |      | logic above     |  | logic above     |        |
+   | ring | data macros S   |  | data macros S   |        |
    +------+-----------------+--+-----------------+--------+
      ring_, scan and test pins south, core_clk enters
      below the vertical channel
 
 Each bank has its tracker pins on its west edge and its fill, victim and
-fetch pins on its east edge. Its clock, reset, wake, tag-injection and scan
-pins sit on its own south edge, which faces the horizontal channel in both
-orientations because MX turns the south banks over. The line buffer stands
-across the die's centre line, between the two rows.
+fetch pins on its east edge, both in the part of the edge beside its logic.
+Its clock, reset, wake, tag-injection and scan pins sit on its own south
+edge, which faces the horizontal channel in both orientations because MX
+turns the south banks over. Each bank's row of data macros therefore lies
+along the die's north or south edge, and its logic along the centre channel,
+so the top's wires to the banks run in the middle half of the die. The two
+line-buffer macros stand in the north-east and south-east corners (see "Line
+buffer and east strip").
 
 Inside a bank
 ^^^^^^^^^^^^^
@@ -1207,52 +1207,77 @@ Inside a bank
 Every macro has its signal pins on its west edge on M4, blocks M1 to M4, and
 takes power on M4 straps.
 
-The eight data macros stand in two rows of four, flush with the north and
-south edges, and leave the data-path band between them. Each pair stands
-back to back with its neighbour and shares one pin channel, MY on the west
-side of the channel and R0 on the east. The north row is the same pairing
-mirrored about x (R180 and MX), so that the address and control pins, which
-sit at the top of the macro, face the band in both rows. The channels are 14
-um wide, because each carries the pin wires of four macros and the hold
-buffers on their inputs, and at 10 um the mouths of the east channel did not
-route. Soft blockages keep global placement out of the channels, and rows
-stop 1.5 um (x) and 1.0 um (y) short of every macro. A 24 um strip at the
-bank's east edge holds the fill and victim registers and takes the 580 pins
-of the line-buffer side.
+The eight data macros stand in one row along the bank's north edge. The
+logic below them spans the bank's whole width, so every M2 and M4 track of
+its 62 to 72 um carries the west-to-east traffic: the fill and victim data
+from the east edge, the words read from the macros and the write buffer's
+words. An earlier floorplan with two rows of four and a band between them
+left only that band for the crossing and did not route at this outline (see
+"Wiring across the bank").
+
+The macros stand in back-to-back pairs, MY on the west and R0 on the east,
+that share one pin channel. Pair p holds macros p and p + 4, which take the
+same 64 bits of both fill beats, so each pair's fill and victim bits come
+from one stretch of the port. The four channels are (157.68 - 8 x 16.72) / 4
+= 5.98 um wide. Each carries the 2 x 139 pin wires of its pair. A pin wire
+starts on M4 inside the channel, and M4 and M6 cannot take it over a macro
+(the macro blocks M4, and the bank stops at M5), so it runs north to south on
+M3 or M5 within the channel's width. The east macro of each pair therefore
+stands 10 um lower than the west one. Below the west macro the channel's
+mouth then widens to the whole 22.7 um pocket under that macro, which the
+east macro of the pair to its west closes off at its far side. With the pair
+level, global routing lacked about 3,100 vertical tracks in the channels'
+mouths. At the height of the west macro's lower edge a channel still carries
+the west macro's 139 wires and about 106 of the east macro's, 245 in all,
+against 218 derated tracks, which is where the last shortfall of the bank's
+global route lies; detailed routing closes it.
+Soft blockages keep global placement out of the channels (from the lower
+macro's edge up), where detailed placement puts the macro inputs' hold
+buffers. Rows stop 1.5 um (x) and 1.0 um (y) short of every macro.
 
 The four tag macros stand in a column 6 um in from the bank's west edge,
-centred on the band, placed MY so that their pins face east to the input
-registers, the tag compare and the miss table. The gap to the west edge lets
-the tracker's wires pass the column. The tag macros stand two rows (0.54 um)
-apart, because the wire of ``rd_out[0]``, 48 nm above a macro's lower edge,
-broke the spacing to the obstruction of a macro abutting below. Spare cells
-for the late change are placed beside the tag column.
+centred on the logic's height, placed MY so that their pins face east to the
+input registers, the tag compare, the miss table and victim choice. The gap
+to the west edge lets the tracker's wires pass the column. The tag macros
+stand two rows (0.54 um) apart, because the wire of ``rd_out[0]``, 48 nm above
+a macro's lower edge, broke the spacing to the obstruction of a macro
+abutting below. Two clusters of spare gates for the late change stand 3 um
+east of the tag column, 6 um above and below its middle, beside victim
+choice, on top of the nine clusters spread over the logic.
 
-The band holds B2 to B4, the bypass and the ECC logic. Its height is what
-is left between the rows, 47.8 um (30.5 um in the second abstract and 27
-um in the plan).
-
-The pins are placed by group. On the west edge, on M4, the requests stand
-north of the tag column and the responses south of it. On the east edge, on
-M4, the fill and victim data bits are interleaved over the middle 80% of the
-edge, where the band takes them in, with the fill and fetch controls to the
-north and the victim's controls to the south. On the south edge, on M5, the
-clock, reset, wake, tag-injection, scan-enable and test pins stand in the
-middle, where all four banks meet the centre channel alike, and each scan
-chain's ports stand at its own eighth of the edge.
+The pins are placed by group, below the lower macros' edge (62.5 um) on the
+west and east edges. On the west edge, on M4, the requests stand north of
+the logic's middle and the responses south of it. On the east edge, on M4,
+the fill and victim data bits are interleaved over the middle 80% of that
+stretch, with the fill and fetch controls to the north and the victim's
+controls to the south. On the south edge, on M5, the clock, reset, wake,
+tag-injection, scan-enable and test pins stand in the middle, where all four
+banks meet the centre channel alike, and each scan chain's ports stand at its
+own eighth of the edge.
 
 Line buffer and east strip
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The two line-buffer macros (33.25 by 46.8 um) stand one above the other on
-the centre line, flush with the east edge, placed R0 so that their pins face
-the banks. The 10.75 um between their pins and the east banks' pin edge
-carries the registers of the fill and victim paths and their wires, which
-fan out over the whole height of the die. The memory pins stand on the east
-edge north and south of the macros, read beats to the north and commands and
-write beats to the south, so that their wires reach the macros' pin side
-from both ends. The macros block only M1 to M4, so wires pass over them on
-M5 to M7.
+The two line-buffer macros (33.25 by 46.8 um) stand in the north-east and
+south-east corners, flush with the east edge, placed R0 so that their pins
+face west. There they face the east banks' macro rows, which have no pins,
+and the middle 143 um of the strip is left to the line buffer's capture
+registers, the memory channel and the wires between them and the banks'
+fill and victim pins, which all stand beside the centre line. The 18.75 um
+between the macros' pins and the east banks carries the fill and victim
+wires of all four banks. The memory pins stand on the east edge between the
+macros, read beats in the north half and commands and write beats in the
+south half. The macros block only M1 to M4, so wires pass over them on M5 to
+M7.
+
+The strip was 44 um, with the macros stacked on the centre line, in the
+first pass, where the banks' east pins spread over most of each bank's
+height. With the banks of this floorplan those pins, the macros' 1,046 pins
+and the capture registers all met in the same 47 um of height, and the top's
+global route after its clock tree lacked about 7,000 tracks there. Moving
+the macros to the corners and keeping global placement out of the centre
+channel with a soft blockage brought that to about 2,600 tracks, and the
+wider strip to 182 (run record "Top floorplan at 1.6:1").
 
 Layers
 ^^^^^^
@@ -1335,9 +1360,8 @@ Macro                Count  Size (um)        Area (um2)
 total                                        5,969.0
 ===================  =====  ===============  ==========
 
-The height is two rows of data macros and the band between them, and the
-rest of the area follows from the cells. At 54% utilization the bank's area
-is (cell area + 5,969.0) / 0.54.
+At 54% utilization the bank's area is (cell area + 5,969.0) / 0.54, and the
+die's shape sets the bank's.
 
 The plan's outline, 155 x 111 um (17,205 um2, a band of 27 um), was an
 estimate. It left 0.54 x 17,205 - 5,969.0 = 3,321.7 um2 for 24,000 cells, or
@@ -1365,22 +1389,28 @@ The first RTL, with 512-bit buses, was about 150 um2 larger at each size
 
 The bank's floorplan script derives the outline from the synthesized
 netlist, with every flop counted at the size of its scan twin, at 54%. It
-shapes the bank for a die ratio r, from 62 + 2w = r (2h + 8) with w x h the
-bank's area, and snaps the height to 2.16 um (an even number of rows) and
-the width up to 0.432 um, so that tracks, sites and rows repeat the same way
-in every copy of the bank. The ratio is 1.25 rather than the plan's 1.62,
-because at 1.62 the band between the macro rows is too low for the wires
-that cross the bank (see "Horizontal wiring in the bank's band").
+takes the die as the 10.368 um west strip, two banks, the 8.208 um channel and
+a 44 um east strip wide, and two banks and the 8.1 um channel high. The top's
+east strip was later widened to 52 um for its routing (see "Line buffer and
+east strip"), which puts the die at 1.628:1 rather than 1.6:1; the bank was
+kept, since narrower pin channels would not route. For a die
+ratio r = 1.6 the bank's width w and height h must meet 62 + 2w = r (2h + 8)
+with w h the bank's area, so 1.6 h^2 - 24.6 h - A = 0. The script snaps the
+height to 2.16 um (an even number of rows) and rounds the width up to 0.432
+um, so that tracks, sites and rows repeat the same way in every copy of the
+bank.
 
-At 8 entries the netlist holds 3,772.1 um2 of cells with its flops counted
-as scan flops, so the bank needs (3,772.1 + 5,969.0) / 0.54 = 18,039 um2.
-The ratio of 1.25 gives a height of 131.0 um, which snaps to 131.760 um,
-and the width then rounds up to 136.944 um. The bank is therefore 136.944
-by 131.760 um (18,044 um2, a band of 47.8 um) at 54.0%. For comparison, at
-1.62 the script gave 164.160 by 114.480 um for the 12-entry RTL (the second
-abstract), and the plan's 155 by 111 um would have put a 12-entry bank at
-59.0%. Each further 100 um2 of cells adds 100 / 0.54 = 185 um2 to the bank,
-about 1.4 um of width at 131.76 um.
+At 8 entries the netlist of commit 22d31de holds 3,765.8 um2 of cells with
+its flops counted as scan flops, so the bank needs (3,765.8 + 5,969.0) / 0.54
+= 18,027 um2. Then h = 114.0 um, which snaps to 114.480 um, and the width
+rounds up to 157.680 um. The bank is 157.680 by 114.480 um (18,051 um2) at
+53.9%, under the goal of 18,600 um2. Each further 100 um2 of cells adds 185
+um2 to the bank, about 1.6 um of width. The goal leaves 549 um2 of bank, or
+296 um2 of cells, for growth such as the late change. The 12-entry miss table
+would need 18,808 um2 and break the goal, which is one more reason for the
+8 entries chosen in "Sizes of the bank's tables". The first pass shaped its bank for a
+die of 1.25:1 (136.944 by 131.760 um), because its band between two rows of
+macros did not route at 1.6:1.
 
 Die outline and the top's utilization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1388,61 +1418,38 @@ Die outline and the top's utilization
 The die width is the west strip, two banks, the channel and the east strip,
 and its height is two banks and the channel:
 
-===========  ================  =======================  =======================
-Outline      Plan (estimate)   Second bank abstract     Current bank
-===========  ================  =======================  =======================
-bank         155 x 111 um      164.16 x 114.48 um       136.944 x 131.76 um
-die width    10 + 155 + 8      10.368 + 164.16 + 8.208  10.368 + 136.944 + 8.208
-             + 155 + 44        + 164.16 + 44.0          + 136.944 + 44.0
-             = 372 um          = 390.906 um             = 336.474 um
-die height   111 + 8 + 111     114.48 + 8.10 + 114.48   131.76 + 8.10 + 131.76
-             = 230 um          = 237.06 um              = 271.62 um
-ratio        1.62              1.65                     1.24
-===========  ================  =======================  =======================
+===========  ================  ========================
+Outline      Plan (estimate)   Current bank
+===========  ================  ========================
+bank         155 x 111 um      157.68 x 114.48 um
+die width    10 + 155 + 8      10.368 + 157.68 + 8.208
+             + 155 + 44        + 157.68 + 52.0
+             = 372 um          = 385.938 um
+die height   111 + 8 + 111     114.48 + 8.10 + 114.48
+             = 230 um          = 237.06 um
+ratio        1.62              1.628
+area         85,560 um2        91,489 um2
+===========  ================  ========================
 
-Die widths are rounded up to the site grid. The second abstract's column
-is the top's floorplan on which the measurements below were made, and the
-last column is what the floorplan script derives for the current bank, for
-which the top's floorplan is being redone.
+Die widths are rounded up to the site grid. The ratio lies inside the goal's
+1.5 to 1.7 and the area under its 94,000 um2.
 
-The east strip is the line-buffer macro's width, 33.25 um, plus a pin
-channel of 10.75 um. The top's global route finds enough tracks there. Wider
-strips of 50 and 54 um also routed clean and gave no better timing, since
-the slack moved more between placements (13 to 117 ps) than with the
-strip's width, so the plan's 44 um stands. (An earlier set of trials had
-asked for 70 um, but its congestion came from scan chains stitched in the
-wrong order, which zigzagged over the die's height.)
+The east strip is the line-buffer macro's width, 33.25 um, plus a channel of
+18.75 um (see "Line buffer and east strip").
 
-The area was shared out as follows after the top's placement on the second
-bank abstract:
-
-=====================================  ==========  ============
-Item                                   Area (um2)  Share
-=====================================  ==========  ============
-die                                    92,668
-banks (four)                           75,172      81.1% of die
-line-buffer macros (two)               3,112       3.4% of die
-top's own rows (strips and channels)   12,704      13.7% of die
-top's cells after placement            5,917       46.6% of rows
-taps                                   164         1.3% of rows
-whole die, cells, macros and banks     84,365      91.0% of die
-=====================================  ==========  ============
-
-The bank keeps its own figure of 54% inside its outline, and the top's own
-rows are at 46.6%. On the current bank the die is 91,393 um2 and the four
-banks take 72,175 um2 of it (79.0%), and the top's own share is to be
-measured again on its new floorplan.
+The four banks take 4 x 18,051 = 72,205 um2 (78.9% of the die) and the
+line-buffer macros 3,112 um2 (3.4%). The top's own rows and their
+utilization are measured on the top's placement (see "Targets").
 
 M6 over the east banks
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Over a bank the top routes on M6 (west to east) and M7 (north to south)
-only. M6 has a pitch of 0.064 um (ASAP7 technology LEF), so a bank 131.76 um
-tall has 2,058 M6 tracks across it. The top's power leaves only via landings
+only. M6 has a pitch of 0.064 um (ASAP7 technology LEF), so a bank 114.48 um
+tall has 1,788 M6 tracks across it. The top's power leaves only via landings
 on M6 there, a stack from each M7 strap down to the bank's M5 strap every
-5.4 um. The landings of one height line up across the bank and block about
-one track in 84, so about 2,034 tracks are free. Stock straps on M6 would
-have taken 0.736 um of every 4.32 um, or 17% of them.
+5.4 um. Stock straps on M6 would have taken 0.736 um of every 4.32 um, or 17%
+of the tracks.
 
 Everything that a west bank has on its east edge crosses its east neighbour.
 From the interface's bank ports, with fills and victims in two 256-bit beats,
@@ -1450,87 +1457,68 @@ that is 580 nets: ``fill_data`` (256, shared with the east bank),
 ``victim_data`` (256), ``victim_line`` (26), ``fetch_data`` (30),
 ``fill_entry`` (4), and ``fill_valid``, ``fill_beat``, ``fill_credit``,
 ``fill_done``, ``victim_valid``, ``victim_beat``, ``victim_credit`` and
-``fetch_valid`` (8). That is 29% of the free tracks before any other top
-wire, against 1,090 (54%) with the 512-bit buses that the plan first had.
-The global route of the top, placed on the second bank abstract (1,767 free
-tracks), gave this:
+``fetch_valid`` (8). That is 32% of the tracks before any other top wire.
+Because every bank's east pins stand beside its logic, next to the centre
+channel, these wires crowd the half of each east bank nearer the centre line.
+The top's global route after its clock tree and repair gave this (top flow
+on the bank of commit 9457915):
 
 =============  ========  ======  ==============  =========
 Bank           Crossing  M6 use  Fullest eighth  Shortfall
 =============  ========  ======  ==============  =========
-``u_bank1``    545       42.4%   52.1%           0
-``u_bank3``    434       32.8%   43.2%           0
-``u_bank0``    72        5.2%    10.3%           0
-``u_bank2``    77        6.3%    9.8%            0
+``u_bank1``    376       28.9%   50.1%           9
+``u_bank3``    359       28.9%   48.3%           29
+``u_bank0``    102       9.3%    15.5%           0
+``u_bank2``    113       11.6%   20.4%           3
 =============  ========  ======  ==============  =========
 
-On the final bank (136.9 x 131.8 um) the routed top's global route used 36.0%
-of M6 over ``u_bank1`` (49.2% in its fullest eighth, 551 crossing nets) and
-33.2% over ``u_bank3`` (40.4%, 483 nets), and detailed routing left no marker
-(run record "Top back end", run 12).
-
 A crossing net has global-route guides over at least nine tenths of the
-bank's width. M6 use is the guides' length over the bank divided by its
-tracks times its width, so it includes wires that turn over the bank. The
-whole top uses 22.5% of the router's capacity, with no shortfall on any
-layer. The 512-bit buses were never measured validly, because the runs made
-with them also had the misordered scan chains.
+bank's width, so the 580 nets that must cross are not all counted: a net
+that drops into the centre channel before the far end of the bank, or that
+turns on M7, falls below that share. M6 use is the guides' length over the
+bank divided by its tracks times its width, so it includes wires that turn
+over the bank. The shortfall is over the router's derated capacity (a
+quarter held back). The whole die lacked 164 tracks at that route, and
+detailed routing left no violation.
 
-The same pins stand on the bank's east edge on M4 (pitch 0.048 um). At one
-pin on every second track the 580 pins need 580 x 0.096 = 55.7 um of the
-edge, 42% of its 131.76 um, where the 1,090 of the 512-bit buses
-needed 104.6 um.
+The same pins stand on the bank's east edge on M4 (pitch 0.048 um), in the
+61.5 um beside the bank's logic. At one pin on every second track the 580
+pins need 580 x 0.096 = 55.7 um, which is why the east pins take 90% of that
+stretch.
 
 The crossing wires themselves are short in time. The longest, about 190 um
 on M6 (11.9 ohm and 0.176 fF per um in the platform's RC table), has a
 distributed delay of 0.38 x 2.25 kohm x 33.5 fF = 29 ps, and no repeater is
 needed over the banks.
 
-Horizontal wiring in the bank's band
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Wiring across the bank
+^^^^^^^^^^^^^^^^^^^^^^
 
-Inside a bank the data macros block M1 to M4 over both rows, and M5, the
-bank's top layer, runs north to south. Every wire that runs west to east
-therefore has to pass through the band between the rows, on M2 (pitch 0.036
-um) or M4 (pitch 0.048 um). That is 27.8 + 20.8 = 48.6 tracks per um of band
-height, or 36.5 after the router's reserve, and the band's own cells use part
-of it.
+Inside a bank the data macros block M1 to M4, and M5, the bank's top layer,
+runs north to south. Wires that run west to east use M2 (pitch 0.036 um) and
+M4 (pitch 0.048 um) wherever no macro stands: 27.8 + 20.8 = 48.6 tracks per
+um of height, or 36.5 after the router's reserve of a quarter.
 
-The fill and victim data (1,024 nets with 512-bit buses), the words read from
-the macros and the write-buffer words all run along the band. In the bank's
-first placement (12 miss entries, 512-bit buses, a band of 28.3 um) about
-1,450 nets crossed it, 51 a um of band height, against 36.5 tracks a um. The
-global route at placement had 27% of the bank over capacity, and up to 326%
-at the band's east end. Trial placements of the same run showed 16% over with
-a 41 um band, 11% with 50 um, and none with 63 um.
+About 900 nets must cross the bank's middle from west to east: the fill and
+victim data from the east pins to their macros, the words read from all
+eight macros to the decision stage's multiplexer, and the write buffer's
+eight words with their two lookups. With two rows of macros they all shared
+the band between the rows, 30 um at this outline, or about 1,100 tracks
+before the band's own wiring, and global routing lacked 9,000 to 13,000
+tracks in the trials (run record "Bank floorplan at 1.6:1"). Moving the wide
+ports below their columns or writing the multiplexers column by column left
+about 900 nets across the band, because the shared stages between the two
+pin channels draw every column's words.
 
-The 256-bit beats halve the fill and victim wires, to about 940 crossing
-nets, because each half of the fill and victim registers serves one row of
-macros (macros 0 to 3 in the north row take beat 0, macros 4 to 7 in the
-south row beat 1) and can stand beside it. That is 33 nets a um at 28.3 um
-and 29 at 32.6 um, 91% and 79% of the tracks before the band's
-own wiring. The bank's placement with the two-beat RTL bears this out: the
-band is no longer crowded. The crowded global-route cells (about 1,460, with
-20% of the bank over capacity) now sit along the pin channels.
-
-The bank's first real global route, after its clock tree, confirmed the
-congestion on the second abstract (164.160 by 114.480 um, a 30 um band): 19%
-of the bank asked for more than detailed routing can fill, up to 200%, with
-about 800 nets crossing the band at x = 100 um against about 900 derated
-tracks before any local wiring. A die ratio of 1.45 still left the bank
-13,459 tracks short. The outline was therefore derived for a die of 1.25:1
-instead of 1.62:1, which gave a bank of 140.400 by 133.920 um at 53.9% with
-a 50 um band for the 12-entry RTL. Global routing then lacked 5,970 tracks
-(10% of the bank), and with 14 um pin channels, soft blockages in them and
-the tag macros two rows apart, detailed routing closed with no violation
-(run record "Bank data-path band"). The current bank, at 8 entries and with
-a request buffer of six, is derived at the same ratio and comes to 136.944
-by 131.760 um at 54.0% with a 47.8 um band.
-
-The die that follows is 336.5 by 271.6 um (1.24:1), so the outline of about
-1.6:1 that the requirements ask for is missed (see "Targets"). A bank
-shaped for 1.6:1 would need far fewer wires across its band, for example
-with the read and write multiplexers split per pin channel in the RTL.
+With one row of macros the logic is 62 to 72 um high over the bank's whole
+width, about 2,300 tracks, and horizontal overflow vanished. The load moved
+to the pin channels instead: each carries 278 pin wires north to south, and
+a 5.98 um channel has 5.98 x (27.8 + 20.8) x 0.75 = 218 vertical tracks on
+M3 and M5 after the reserve. The staggered pairs give each channel a second
+exit under its west macro on M2 and M4, 10 um high, about 360 more tracks.
+The bank of commit 22d31de then lacked 114 tracks at global route after
+repair (worst 150%, in the mouths of the two eastern channels), and detailed
+routing left no violation.
 
 IR drop
 ^^^^^^^
@@ -1712,7 +1700,7 @@ The groups are derived as follows.
   buffer to the west banks and cross the east banks on M6. With 60 ps for
   detours the top needs 75 + 110 + 40 + 60 = 285 ps (about 320 ps at 200 um).
   The budget is 550 ps, and the bank keeps 665 ps for its fill and victim
-  registers, which stand at the east end of the band next to these pins.
+  registers, which stand in the logic next to these pins.
 * Reset. ``core_rst_n`` comes from the top's reset flops near the mouth of
   the centre channel and is registered at the bank's south pin, so 450 ps is
   ample for 100 to 190 um of wire.
@@ -2118,7 +2106,8 @@ the twelve runs of the final testbench give the same figures.
      - 3.9% (1.295 mW idle against 33.222 mW), run record "Idle power
        against full load"
    * - cells
-     - 24,000 a bank and 17,000 at the top, planned
+     - 24,000 a bank and 23,000 at the top, planned (see "Sizes of the top's
+       storage")
      -
      - synthesis
      - 22,994 a bank at 8 miss entries (request buffer of six) and 22,602
