@@ -304,6 +304,40 @@ Uncorrectable tag of a valid way  The way is invalidated and its line dropped, d
                                   the order is free. Tags of invalid ways are not checked.
 ================================  ===============================================================
 
+Update waiting behind a writeback
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A request that finds its line being evicted, or a miss that lacks the victim
+credit, waits in its bank until the victim has left. Later requests to that
+bank wait behind it and keep their order. One of them may be an update of a
+line X of the same set that is present and clean. If the waiting request then
+misses and evicts X, X must not be written to memory unless an update of X was
+performed before. The bank drops X, and the waiting update misses and fetches
+X again. X holds the update from then on and is written back when it is
+evicted later.
+
+Take bank 0 with A, B, X and D in the four ways of a set, B dirty and least
+recently used, and X the older line of the other pair. A lookup of a new line
+C, a lookup of B and an update of X are accepted in three consecutive cycles.
+C evicts B, the lookup of B waits until B has left and then evicts X, and the
+update of X fetches X again. The memory channel shows these commands in this
+order:
+
+=====  ========  ==============================
+Order  Required  Banks as signed off
+=====  ========  ==============================
+1      read C    read C
+2      write B   write B
+3      read B    read B
+4      read X    write X, with X unchanged
+5                read X
+=====  ========  ==============================
+
+All three responses have fetched 1 in both. The banks as signed off count the
+waiting update as performed and write X back before they fetch it again, so
+they do not meet this rule until the late change (Etesian-DIR specification,
+"Late change") is in their layout.
+
 Ports of dir_bank
 -----------------
 

@@ -2022,6 +2022,24 @@ each bank beside the tag macros, using the spare cells placed there, with the
 outline, the pins and the macro placement kept. The changed instances must
 stay under 3% of the bank's.
 
+The case behind it is this. A request that meets a stopped way parks, and the
+requests behind it in the pipeline park with it. An update of a clean line X
+of the same set that is in the tag stage at that park has already marked X
+dirty there, although it has not been performed. When the parked request
+then misses and its victim choice takes X's way, X is read out and written
+to memory unchanged, and the update fetches X again. The Etesian-DIR
+interface ("Update waiting behind a writeback") gives the order at the ports.
+
+The change makes the choice of X's way harmless rather than barring it: an
+update marks its line dirty only if no park takes it out in the same cycle
+(``mark_dirty`` gets ``&& !park``). X is then dropped clean, with no write,
+and the update that waited marks it when it passes the tag stage again. This
+takes two gates beside the tag column. Barring the way outright would need
+the lines of the parked requests compared with the four tags of the set in
+the decision stage, about 300 gates and a longer path into victim choice,
+and would save only the one read of X. The ECO, its test and its sign-off
+are recorded in the run record "Late change to victim choice".
+
 Targets
 -------
 
