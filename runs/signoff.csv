@@ -3,18 +3,18 @@ dir_bank,bench_accepted_per_kcycle,1000
 dir_bank,bench_hit_latency_cycles,9
 dir_bank,bench_idle_end_ns,5741
 dir_bank,bench_idle_start_ns,3241
-dir_bank,cell_area_um2,4169.12
-dir_bank,core_area_um2,18043.7
-dir_bank,die_area_um2,18043.7
+dir_bank,cell_area_um2,4160.62
+dir_bank,core_area_um2,17966.1
+dir_bank,die_area_um2,18051.2
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,4
-dir_bank,hold_slack_ns,0.012721
+dir_bank,hold_slack_ns,0.013743
 dir_bank,period_ns,1.25
-dir_bank,power_mw,45.5305
-dir_bank,setup_slack_ns,0.137699
-dir_bank,synth_cells,22994
+dir_bank,power_mw,45.4515
+dir_bank,setup_slack_ns,0.168122
+dir_bank,synth_cells,22669
 dir_bank,timed_endpoints,24128
-dir_bank,wire_length_um,310849
+dir_bank,wire_length_um,349414
 dir_top,bench_accepted_per_kcycle,1000
 dir_top,bench_hit_latency_cycles,9
 dir_top,bench_idle_end_ns,5741
