@@ -7,11 +7,17 @@
 #   * registers' clock pins over 55 ps at TT (sign-off's limit is 60): the leaf buffer
 #     that drives them is swapped for the next larger one;
 #   * setup and hold: repair_timing with small margins.
+# It runs once a mode: first on the functional constraints from the routed database,
+# then on the shift constraints from that result. The shift constraints count port
+# delays from the mean clock arrival of the registers in shift mode, which the clock
+# gates opened by test_mode move, so top inputs that met hold in func missed it by 2 ps
+# at FF in shift on the first routed top of the 1.6:1 floorplan.
 # Cells that the edits did not touch are locked during legalization, so that only new
-# and resized cells move. The summary before and after goes to reports/6_eco.txt.
+# and resized cells move. The summary before and after goes to reports/STAGE.txt.
 
 set results $::env(RESULTS_DIR)
-read_db $results/5_2_route.odb
+set stage $::env(ECO_STAGE)
+read_db $results/$::env(ECO_START).odb
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -64,14 +70,14 @@ proc summary {step file} {
   puts $channel [format "%s: %d slew, %d capacitance misses" $step \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   puts $channel [format "%s: %d register clock pins over %d ps at TT" $step \
-    [llength [clock_pin_misses $::reports/6_eco_clock_pins_$step.rpt]] $::clock_pin_limit]
+    [llength [clock_pin_misses $::reports/${::stage}_clock_pins_$step.rpt]] $::clock_pin_limit]
   close $channel
-  report_check_types -max_slew -max_capacitance -violators > $::reports/6_eco_electrical_$step.rpt
+  report_check_types -max_slew -max_capacitance -violators > $::reports/${::stage}_electrical_$step.rpt
 }
 
-set summary_file $reports/6_eco.txt
+set summary_file $reports/$stage.txt
 file delete $summary_file
-extract 6_eco_before
+extract ${stage}_before
 summary before $summary_file
 
 # Cells as routed: master and location
@@ -92,7 +98,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set resized 0
 for {set round 0} {$round < 4} {incr round} {
   set drivers [dict create]
-  foreach miss [clock_pin_misses $reports/6_eco_clock_pins_round$round.rpt] {
+  foreach miss [clock_pin_misses $reports/${stage}_clock_pins_round$round.rpt] {
     set pin [lindex $miss 0]
     set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
     dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin
@@ -113,6 +119,15 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 repair_timing -setup -setup_margin 0
+
+# Flat timing counts the ports from the mean clock arrival over the registers of both
+# levels, which in shift mode lies about 12 ps before the top's own, so top inputs that
+# met hold here missed it by 2 ps at FF there. The shift pass holds the core domain's
+# inputs to 15 ps more hold than the constraints ask.
+if {$stage eq "6_1_eco_shift"} {
+  set_input_delay {*}$::core -min -15 $::core_inputs
+  set_input_delay {*}$::core -min -15 [get_ports $::core_scan_in]
+}
 repair_timing -hold -hold_margin 3
 
 # Legalize new and resized cells only
@@ -156,26 +171,28 @@ foreach net [dict values $nets] {
 puts "eco: [llength $touched] new or resized cells ($resized steps of clock buffers), [dict size $nets] nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $reports/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $reports/${stage}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_time_limit 1200 -verbose 1
 
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
-check_power_grid -net VDD -error_file $reports/6_eco_grid_vdd.rpt
-check_power_grid -net VSS -error_file $reports/6_eco_grid_vss.rpt
+check_power_grid -net VDD -error_file $reports/${stage}_grid_vdd.rpt
+check_power_grid -net VSS -error_file $reports/${stage}_grid_vss.rpt
 
-extract 6_eco_after
+extract ${stage}_after
 summary after $summary_file
 
-file mkdir $results/final
-write_db $results/6_eco.odb
-write_def $results/6_eco.def
-write_db $results/final/dir_top.odb
-write_def $results/final/dir_top.def
-write_verilog $results/final/dir_top.v
+write_db $results/$stage.odb
+write_def $results/$stage.def
+if {[info exists ::env(ECO_FINAL)]} {
+  file mkdir $results/final
+  write_db $results/final/dir_top.odb
+  write_def $results/final/dir_top.def
+  write_verilog $results/final/dir_top.v
+}
 
-if {[file size $reports/6_eco_drc.rpt] > 0} {
-  error "eco: the router left markers, see $reports/6_eco_drc.rpt"
+if {[file size $reports/${stage}_drc.rpt] > 0} {
+  error "eco: the router left markers, see $reports/${stage}_drc.rpt"
 }
