@@ -10,6 +10,7 @@ TOP_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 TOP_THREADS ?= 8
 TOP_VT ?= L R SL
 TOP_SDC ?= constraints/dir_top.sdc
+TOP_SHIFT_SDC ?= constraints/dir_top_shift.sdc
 TOP_RTL ?= rtl/bank_pkg.sv rtl/dir_top.sv $(sort $(wildcard rtl/top_*.sv)) rtl/clock_gate.sv \
            rtl/sram_line.sv $(sort $(wildcard rtl/sync_*.sv))
 # The bank is a black box, read only for its ports
@@ -67,7 +68,7 @@ top-route: $(TOP_BUILD)/5_2_route.odb
 top-eco: $(TOP_FINAL)/dir_top.odb
 top-gds: $(TOP_FINAL)/dir_top.gds
 top-final-timing: $(TOP_REPORTS)/6_timing_ss.txt $(TOP_REPORTS)/6_timing_ff.txt
-top-pictures: $(TOP_REPORTS)/2_1_floorplan.png $(TOP_REPORTS)/3_2_place.png $(TOP_REPORTS)/6_eco.png
+top-pictures: $(TOP_REPORTS)/2_1_floorplan.png $(TOP_REPORTS)/3_2_place.png $(TOP_REPORTS)/6_1_eco_shift.png
 
 # Synthesis
 $(TOP_SYNTH)/synth.stamp: top-force
@@ -162,9 +163,16 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/detail_route.stamp
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb top-force
 	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC) $(top_corner_views) $(TOP_BANK_TYPICAL_LIB) $(TOP_FLOW)/eco.tcl tools/top_route_hook.tcl,$(TOP_ECO_CORNERS))
 
-$(TOP_FINAL)/dir_top.odb: $(TOP_BUILD)/eco.stamp
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_eco.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl ECO_START=5_2_route ECO_STAGE=6_eco)
+
+# The same ECO under the shift constraints, which writes the final database
+$(TOP_BUILD)/eco_shift.stamp: $(TOP_BUILD)/6_eco.odb top-force
+	$(call top_stamp,$(TOP_BUILD)/6_eco.odb $(TOP_SHIFT_SDC) $(top_corner_views) $(TOP_BANK_TYPICAL_LIB) $(TOP_FLOW)/eco.tcl tools/top_route_hook.tcl,$(TOP_ECO_CORNERS))
+
+$(TOP_FINAL)/dir_top.odb: $(TOP_BUILD)/eco_shift.stamp
 	@mkdir -p $(TOP_FINAL)
-	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_eco.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl)
+	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_1_eco_shift.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl SDC_FILE=$(TOP_SHIFT_SDC) ECO_START=6_eco ECO_STAGE=6_1_eco_shift ECO_FINAL=1)
 
 # Routed timing, one corner a session, with extracted wires
 $(TOP_BUILD)/final_timing.stamp: $(TOP_FINAL)/dir_top.odb top-force
