@@ -7,7 +7,7 @@ its way. We found the case in the frozen RTL with random collide runs and
 then wrote it as a directed test. The RTL and test change is
 ``eco/late_change.patch``, which ``tools/eco.mk`` applies to a copy of the
 sources, so the frozen database still rebuilds from the sources as they are.
-The layout part will be added to this record later.
+The routed bank takes the change as a layout ECO on its spare gates.
 
 The case
 --------
@@ -63,19 +63,10 @@ spare gates beside the tag column, and the second is a late path that covers
 only part of the case.
 
 The change needs two existing signals, the mark enable and the decision
-stage's ``park``. In the routed bank netlist the inverted mark enable is net
-``_06493_`` (one OR gate with four loads), and the term that is low on a park
-is net ``_13838_``, an AND2 that feeds the input gate of the
-``b2_request_valid`` flop. Both names come from synthesis and were the same
-in the two layout runs of the bank that we looked at. The ECO is an inverter
-on ``_06493_`` and a NAND2 of its output with ``_13838_``, which takes over
-the four loads, so two gates and no new flop. That ``_13838_`` is the park
-term is read from its cone, and the equivalence check of the ECO netlist
-against the patched RTL must confirm it. The two nets sit about 40 and 60 um
-east of the spare clusters beside the tag column. A fresh synthesis of the
-patched bank (``make eco-synth``) keeps 5,478 flops and gives 22,538 cells,
-against 22,669 in the bank's own synthesis of the frozen RTL, because
-synthesis restructures the logic around the term.
+stage's ``park``, and two gates in the netlist (see "Layout ECO" below). A
+fresh synthesis of the patched bank (``make eco-synth``) keeps 5,478 flops and
+gives 22,538 cells, against 22,669 in the bank's own synthesis of the frozen
+RTL, because synthesis restructures the logic around the term.
 
 Results
 -------
@@ -84,21 +75,128 @@ Results
 Run                                 Frozen                    Patched
 ==================================  ========================  ========================
 ``+test=late_change``, RTL          fails, 8 errors, 0.3 s    passes, 0.3 s
-``+test=late_change``, netlists     fails, 8 errors, 3.6 s    after the layout ECO
+``+test=late_change``, netlists     fails, 8 errors, 3.6 s    passes, 4.2 s
 run list (12 runs), RTL             not rerun                 all pass, 17 s in all
+run list (12 runs), netlists        not rerun                 all pass, 91 s in all
 collide, seeds 4 to 400             6 of 397 fail, 7.8 min    0 of 397 fail, 9.5 min
 ==================================  ========================  ========================
 
 The times are wall times of the four-state simulator with four threads, the
-seed sweeps one run after another. The review run stays at about 4 s with the
-new case in it. The new test and the review run also pass in the two-state
-build with the options of ``make sim-twostate``.
+seed sweeps one run after another. The patched netlists are the routed top's
+with the ECO'd bank in all four banks (``make bank-eco-netlist``). The review
+run stays at about 4 s with the new case in it. The new test and the review
+run also pass in the two-state build with the options of ``make
+sim-twostate``.
+
+Layout ECO
+----------
+
+The change is made on a copy of the frozen, routed bank (``make bank-eco``,
+``flow/bank/eco.tcl``), with two spare gates of the cluster beside the tag
+column. No cell is added, moved or resized, and only the nets whose pins
+changed are routed again. Synthesis names its gates and nets afresh in every
+run, so the script finds both signals by their structure around registers
+that keep their names:
+
+* The mark enable is the last net that every path from ``b1_request_valid``
+  to the 256 dirty bits passes. Its cone must read both op bits of
+  ``b1_request``, and it must reach no register but the dirty bits.
+* Park is the last net on the way from ``b2_request_valid`` back to its own
+  input that reads neither the reset register nor ``b1_request_valid``, and
+  it must also reach the input of ``b1_request_valid``. Its copies behind
+  buffers and inverters are collected with their polarities.
+
+Polarities come from the Liberty functions of the cells on the way. In this
+layout the mark enable is the output of an OR4 (``_23544_``) and active low.
+Its inputs are the inverted valid bit, the two op bits and the hit term, and
+its loads stand about 63 um east of the spare clusters.
+
+Our first plan put an inverter and a NAND2 on the enable's output. Then the
+hit term, which comes late from the tag compare, would travel to the spares
+and back, and a first version of the script built that way left 22.0 ps of
+setup slack at SS. The term goes in on the OR4's valid input instead, which
+holds the enable off whenever it is 1. A NOR2 of the inverted valid bit with
+park and an inverter behind it drive that pin with
+``!b1_request_valid || park``, so only park and the valid bit make the trip
+and the hit term keeps its own path. The first plan also named the AND2 ahead
+of ``b2_request_valid`` as the park term, but that gate carries the reset as
+well. Park is taken from the copy that arrives first (``rebuffer4513``, 822 ps
+at SS).
+
+==========================  ======================  ========================================
+Instance                    Cell                    Change
+==========================  ======================  ========================================
+``_23544_`` (mark enable)   ``OR4x2_ASAP7_75t_L``   pin B from the inverted valid bit to
+                                                    ``late_change_valid``
+``spare_tag_0_nor2x1_2``    ``NOR2x1_ASAP7_75t_L``  inputs from the tie cell to the inverted
+                                                    valid bit and park, output
+                                                    ``late_change_gated``
+``spare_tag_0_invx2_4``     ``INVx2_ASAP7_75t_L``   input ``late_change_gated``, output
+                                                    ``late_change_valid``
+==========================  ======================  ========================================
+
+``tests/eco_changes.py`` compares the frozen and the ECO'd DEF and counts an
+instance once for each addition, removal, move, resize or new connection. It
+finds 3 changed instances, 0.011% of the bank's 26,752 instances on signal
+nets, against the limit of 3% (Etesian-DIR specification, "Late change").
+A copy of the ECO'd DEF with one component in 25 moved by one site fails with
+2,863 (10.7%), as ``make bank-eco-changes`` shows each time. The router
+rerouted nine nets, the five whose pins changed and four neighbours. The new
+net into the OR4 is 74 um long, mostly on M4, and park's copy grew from 3 to
+45 um. Detailed routing left no violations, both supply nets are connected,
+and the bank's abstract is byte for byte the frozen one
+(``make bank-eco-views``).
+
+Timing from the flow's own report at each corner (``make bank-eco-timing``,
+the same report on the frozen copy and on the ECO), in ps:
+
+======  ===================  ======  =====
+Corner  Figure               Frozen  ECO
+======  ===================  ======  =====
+SS      worst setup slack     153.1  118.7
+SS      worst hold slack       19.9   19.9
+FF      worst setup slack     407.0  407.0
+FF      worst hold slack       13.7   13.7
+======  ===================  ======  =====
+
+No figure has a negative total. The worst setup path at SS now runs from the
+miss table through park and the two spares into the dirty bits (from
+``build/bank_eco/reports/6_eco_paths.txt``)::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        3   12.2   68.7   38.2  840.3 v rebuffer4513/Y (INVx2_ASAP7_75t_R)
+        1    1.4   43.0   30.5  870.8 ^ spare_tag_0_nor2x1_2/Y (NOR2x1_ASAP7_75t_L)
+        1   14.5   75.5   38.4  909.2 v spare_tag_0_invx2_4/Y (INVx2_ASAP7_75t_L)
+        4    3.1   32.7   87.1  996.2 v _23544_/Y (OR4x2_ASAP7_75t_L)
+                   16.5    0.0 1277.8 ^ u_line_state.dirty[31]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                                118.7   slack (MET)
+
+Before the change the worst paths through the enable and through that copy
+of park had 172.5 and 175.3 ps of slack.
+
+The equivalence checker proves the ECO'd netlist equal to the patched RTL in
+8 s (``make bank-eco-equiv``, the job of the bank's own check with the patched
+synthesis as hints). The same job on the frozen netlist ends without an
+answer after 276 s of its 300 s budget (``make bank-eco-equiv-frozen``),
+because the dirty bits that differ reach a port only many cycles later. It
+counts as not equal there, and the new test on the frozen netlists shows the
+difference. ``signoff/dir_bank_eco.toml`` holds the ECO's own sign-off
+configuration, with the patched sources (``designs/dir_bank_eco.json``), the
+patched synthesis and a ``[frozen]`` table that keeps the ports, clock tree,
+placement, base layers, pins, pin order and outline of the frozen DEF. Its
+partial run (``--only frozen,equiv,rtl,slack,routing,grid``, in
+``build/bank_eco/so_partial``) passed all six checks, with 0 cells added,
+removed, resized or moved, setup slack 131.3 ps (168.1 ps recorded for the
+frozen bank) and hold slack 13.7 ps. A run with ``--only design,bench``
+passed too.
 
 Open
 ----
 
-* The layout ECO, its timing (``park`` now reaches the enables of the 256
-  dirty bits) and the count of changed instances are not done yet.
+* The full sign-off of the ECO (``signoff/dir_bank_eco.toml``) has not been
+  run, so DRC, LVS, antennas, electrical limits and the netlist runs of the
+  sign-off are still open for the ECO'd bank. The top has not yet taken its
+  GDS and views.
 * The new test is not yet described in the Etesian-DIR verification, and the
   run list still has twelve entries, so the case runs inside the review run.
 * An update answered with status 2 for an uncorrectable tag in another way of

@@ -1,0 +1,72 @@
+# dir_bank after the late change, as a layout ECO on the frozen bank
+include = "signoff/dir_bank.limits.toml"
+# A variant of dir_bank, whose locked limits and pending rows it shares
+name = "dir_bank-eco"
+design = "designs/dir_bank_eco.json"
+
+[files]
+synth = "build/bank_eco/synth/dir_bank.v"
+def = "build/bank_eco/final/dir_bank.def"
+gds = "build/bank_eco/final/dir_bank.gds"
+
+[frozen]
+start = "build/bank_eco/frozen/final/dir_bank.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the late change is a metal-only ECO on the signed-off bank, in which two spare gates beside the tag column are wired in and only the nets whose pins changed are routed again, and the outline, the pins and the macros stay as they are (Etesian-DIR specification, Late change)"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Scan flops are swapped in and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Port budgets of the bank (derived in the specification, Bank port budgets)
+[[timing.port]]
+name = "*"
+input_ns = [0.03, 0.30]
+output_ns = [-0.02, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["fill_valid", "fill_beat", "fill_entry*", "fill_data*", "fill_credit", "victim_credit"]
+input_ns = [0.03, 0.55]
+
+[[timing.port]]
+name = ["fetch_valid", "fetch_data*", "fill_done", "victim_valid", "victim_beat", "victim_line*", "victim_data*"]
+output_ns = [-0.02, 0.55]
+
+[[timing.port]]
+name = ["req_valid", "req_data*", "rsp_credit", "core_rst_n", "scan_en", "test_mode"]
+input_ns = [0.03, 0.45]
+
+[[timing.port]]
+name = ["tag_inject*"]
+input_ns = [0.03, 0.65]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.03, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.02, 4.0]
