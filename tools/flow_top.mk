@@ -174,6 +174,8 @@ $(TOP_FINAL)/dir_top.odb: $(TOP_BUILD)/eco_shift.stamp
 	@mkdir -p $(TOP_FINAL)
 	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_1_eco_shift.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl SDC_FILE=$(TOP_SHIFT_SDC) ECO_START=6_eco ECO_STAGE=6_1_eco_shift ECO_FINAL=1)
 
+$(TOP_BUILD)/6_1_eco_shift.odb: $(TOP_FINAL)/dir_top.odb
+
 # Routed timing, one corner a session, with extracted wires
 $(TOP_BUILD)/final_timing.stamp: $(TOP_FINAL)/dir_top.odb top-force
 	$(call top_stamp,$(TOP_FINAL)/dir_top.odb $(TOP_SDC) $(top_corner_views) $(TOP_FLOW)/final_timing.tcl,)

@@ -22,12 +22,15 @@ top-eco-ir: top-eco-all
 	$(MAKE) $(top_eco_vars) top-ir
 
 flat-timing-eco: top-eco-all
-	$(MAKE) $(top_eco_vars) BANK_BUILD=$(BANK_ECO_BUILD) FLAT_BUILD=$(FLAT_ECO_BUILD) FLAT_BANK_SPEF=build/signoff/dir_bank_eco/parasitics flat-timing
+	$(MAKE) $(top_eco_vars) BANK_BUILD=$(BANK_ECO_BUILD) FLAT_BUILD=$(FLAT_ECO_BUILD) FLAT_BANK_SPEF=build/signoff/dir_bank-eco/parasitics flat-timing
 
 idle-power-eco: top-eco-all
 	$(MAKE) $(top_eco_vars) BANK_BUILD=$(BANK_ECO_BUILD) POWER_BUILD=$(POWER_ECO_BUILD) \
-	  POWER_BANK_SPEF=build/signoff/dir_bank_eco/parasitics/TT.spef idle-power
+	  POWER_BANK_SPEF=build/signoff/dir_bank-eco/parasitics/TT.spef idle-power
 
 scan-shift-top-eco: top-eco-all
 	$(MAKE) SCAN_TOP_NETLIST=$(TOP_ECO_BUILD)/final/dir_top.v SCAN_BANK_NETLIST=$(BANK_ECO_BUILD)/final/dir_bank.v \
 	  SIM_BUILD=build/sim_eco scan-shift-top
+
+# Files of the ECO'd top that other targets read
+$(TOP_ECO_BUILD)/final/dir_top.gds $(TOP_ECO_BUILD)/final/dir_top.def $(TOP_ECO_BUILD)/final/dir_top.v: top-eco-all
