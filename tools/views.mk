@@ -1,0 +1,200 @@
+# Hand-off to chip integration: both levels with the late change, collected and derived
+# into HANDOFF with a manifest of each file's hash and origin (laypnr, klayout)
+
+BANK_ECO_BUILD ?= build/bank_eco
+TOP_ECO_BUILD ?= build/top_eco
+HANDOFF ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_PLATFORM ?= $(BANK_PLATFORM)
+LAYPNR ?= laypnr
+
+HANDOFF_BANK := $(HANDOFF)/bank
+HANDOFF_TOP := $(HANDOFF)/top
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_RECORDS := signoff.csv signoff_dir_top.txt idle_power.rst
+
+handoff_bank_db := $(BANK_ECO_BUILD)/final/dir_bank.odb
+handoff_bank_def := $(BANK_ECO_BUILD)/final/dir_bank.def
+handoff_bank_views := $(BANK_ECO_BUILD)/views
+handoff_top_gds := $(TOP_ECO_BUILD)/final/dir_top.gds
+handoff_top_def := $(TOP_ECO_BUILD)/final/dir_top.def
+handoff_bank_sdc_func := constraints/dir_bank.sdc
+handoff_bank_sdc_shift := constraints/dir_bank_shift.sdc
+handoff_top_sdc_func := constraints/dir_top.sdc
+handoff_top_sdc_shift := constraints/dir_top_shift.sdc
+handoff_bank_libs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_bank_views)/dir_bank_$(corner).lib)
+
+handoff_bank_env = PLATFORM_DIR=$(HANDOFF_PLATFORM) LEVEL=bank DEF=$(handoff_bank_def) BANK_VT='$(BANK_VT)'
+handoff_top_env = PLATFORM_DIR=$(HANDOFF_PLATFORM) LEVEL=top DEF=$(handoff_top_def) \
+  BANK_LEF=$(handoff_bank_views)/dir_bank.lef BANK_LIB=$(handoff_bank_views)/dir_bank_ss.lib \
+  BANK_TYPICAL_LIB=$(handoff_bank_views)/dir_bank_tt.lib BANK_FAST_LIB=$(handoff_bank_views)/dir_bank_ff.lib
+
+handoff_items := \
+  $(addprefix $(HANDOFF_BANK)/,dir_bank.lef dir_bank.v dir_bank.gds dir_bank_budgets.csv \
+    $(foreach corner,$(HANDOFF_CORNERS),dir_bank_$(corner).lib dir_bank_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),dir_bank_$(mode).sdc)) \
+  $(addprefix $(HANDOFF_TOP)/,dir_top.gds dir_top_flat.gds dir_top.v \
+    $(foreach corner,$(HANDOFF_CORNERS),dir_top_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),dir_top_$(mode).sdc)) \
+  $(HANDOFF)/figures.csv $(addprefix $(HANDOFF)/runs/,$(HANDOFF_RECORDS))
+
+.PHONY: handoff handoff-sdc-check
+handoff: $(HANDOFF)/MANIFEST
+
+# $(call handoff_laypnr,script,log,variables): one layout session
+define handoff_laypnr
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "laypnr flow/handoff/$(1) > $(2)"
+	@$(3) $(LAYPNR) -threads $(HANDOFF_THREADS) -no_init -exit flow/handoff/$(1) > $(2) 2>&1 \
+	  || { tail -n 5 $(2); exit 1; }
+endef
+
+# $(call handoff_standalone,files): a written SDC must source nothing and name no
+# installation path, or it needs the sign-off's helper to be read
+define handoff_standalone
+	@status=0; for file in $(1); do \
+	  test -s $$file || { echo "$$file: missing or empty"; status=1; continue; }; \
+	  if grep -nE '^[^#]*\bsource\b|/opt/' $$file; then echo "$$file: not standalone"; status=1; fi; \
+	  grep -q '^create_clock ' $$file || { echo "$$file: creates no clock"; status=1; }; \
+	done; exit $$status
+endef
+
+# $(call handoff_same_timing,read,written back): the written SDC must time the level
+# exactly as the constraints it was written from
+define handoff_same_timing
+	@cmp -s $(1) $(2) || { echo "timing differs between $(1) and $(2):"; diff $(1) $(2) | head -n 12; exit 1; }
+endef
+
+# $(handoff_copy): the last prerequisite into the target. A file that its stage writes
+# beside its target (the abstract, a DEF, a netlist) comes after that target, which
+# makes the stage run first.
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $(lastword $^) $@
+endef
+
+# Views, layouts and netlists as built
+$(HANDOFF_BANK)/dir_bank.lef: $(handoff_bank_views)/dir_bank_ss.lib $(handoff_bank_views)/dir_bank.lef
+	$(handoff_copy)
+
+$(HANDOFF_BANK)/dir_bank_%.lib: $(handoff_bank_views)/dir_bank_%.lib
+	$(handoff_copy)
+
+$(HANDOFF_BANK)/dir_bank.v: $(handoff_bank_db) $(BANK_ECO_BUILD)/final/dir_bank.v
+	$(handoff_copy)
+
+$(HANDOFF_BANK)/dir_bank.gds: $(BANK_ECO_BUILD)/final/dir_bank.gds
+	$(handoff_copy)
+
+$(HANDOFF_TOP)/dir_top.v: $(handoff_top_gds) $(TOP_ECO_BUILD)/final/dir_top.v
+	$(handoff_copy)
+
+$(HANDOFF_TOP)/dir_top_flat.gds: $(handoff_top_gds)
+	$(handoff_copy)
+
+# The top's own GDS, with dir_bank left empty for the bank's GDS, once the merged bank
+# is found to be that bank
+$(HANDOFF_TOP)/dir_top.gds: $(handoff_top_gds) $(BANK_ECO_BUILD)/final/dir_bank.gds flow/handoff/top_gds.py
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "klayout top_gds.py > $(HANDOFF_LOGS)/top_gds.log"
+	@FLAT=$< BANK=$(word 2,$^) GDS=$@ klayout -zz -r flow/handoff/top_gds.py > $(HANDOFF_LOGS)/top_gds.log 2>&1; \
+	  status=$$?; tail -n 1 $(HANDOFF_LOGS)/top_gds.log; exit $$status
+
+# Parasitics, one corner a session
+$(HANDOFF_BANK)/dir_bank_%.spef: $(handoff_bank_db) $(handoff_bank_def) \
+                                  flow/handoff/design.tcl flow/handoff/parasitics.tcl flow/bank/libraries.tcl
+	$(call handoff_laypnr,parasitics.tcl,$(HANDOFF_LOGS)/bank_spef_$*.log,$(handoff_bank_env) \
+	  CORNERS=$(shell echo $* | tr a-z A-Z) SPEF=$@)
+
+$(HANDOFF_TOP)/dir_top_%.spef: $(handoff_top_gds) $(handoff_top_def) $(handoff_bank_libs) $(handoff_bank_views)/dir_bank.lef \
+                                flow/handoff/design.tcl flow/handoff/parasitics.tcl flow/top/corners.tcl
+	$(call handoff_laypnr,parasitics.tcl,$(HANDOFF_LOGS)/top_spef_$*.log,$(handoff_top_env) \
+	  CORNERS=$(shell echo $* | tr a-z A-Z) SPEF=$@)
+
+# Standalone constraints, one mode a session at every corner. The written file is read
+# back in a session of its own, and both sessions must report the same slack.
+$(HANDOFF_BANK)/dir_bank_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/dir_bank_$(corner).spef) \
+                                 $(handoff_bank_sdc_func) $(handoff_bank_sdc_shift) \
+                                 flow/handoff/design.tcl flow/handoff/constraints.tcl flow/bank/libraries.tcl
+	$(call handoff_laypnr,constraints.tcl,$(HANDOFF_LOGS)/bank_$*.log,$(handoff_bank_env) \
+	  SPEF_STEM=$(HANDOFF_BANK)/dir_bank SIGNOFF_MODE=$* SDC=$(handoff_bank_sdc_$*) \
+	  SUMMARY=$(HANDOFF_LOGS)/bank_$*_read.txt WRITE_SDC=$@.new)
+	$(call handoff_standalone,$@.new)
+	$(call handoff_laypnr,constraints.tcl,$(HANDOFF_LOGS)/bank_$*_back.log,$(handoff_bank_env) \
+	  SPEF_STEM=$(HANDOFF_BANK)/dir_bank SIGNOFF_MODE=$* SDC=$@.new SUMMARY=$(HANDOFF_LOGS)/bank_$*_back.txt)
+	$(call handoff_same_timing,$(HANDOFF_LOGS)/bank_$*_read.txt,$(HANDOFF_LOGS)/bank_$*_back.txt)
+	@head -n 3 $(HANDOFF_LOGS)/bank_$*_read.txt
+	@mv $@.new $@
+
+$(HANDOFF_TOP)/dir_top_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/dir_top_$(corner).spef) \
+                               $(handoff_top_sdc_func) $(handoff_top_sdc_shift) \
+                               flow/handoff/design.tcl flow/handoff/constraints.tcl flow/top/corners.tcl
+	$(call handoff_laypnr,constraints.tcl,$(HANDOFF_LOGS)/top_$*.log,$(handoff_top_env) \
+	  SPEF_STEM=$(HANDOFF_TOP)/dir_top SIGNOFF_MODE=$* SDC=$(handoff_top_sdc_$*) \
+	  SUMMARY=$(HANDOFF_LOGS)/top_$*_read.txt WRITE_SDC=$@.new)
+	$(call handoff_standalone,$@.new)
+	$(call handoff_laypnr,constraints.tcl,$(HANDOFF_LOGS)/top_$*_back.log,$(handoff_top_env) \
+	  SPEF_STEM=$(HANDOFF_TOP)/dir_top SIGNOFF_MODE=$* SDC=$@.new SUMMARY=$(HANDOFF_LOGS)/top_$*_back.txt)
+	$(call handoff_same_timing,$(HANDOFF_LOGS)/top_$*_read.txt,$(HANDOFF_LOGS)/top_$*_back.txt)
+	@head -n 3 $(HANDOFF_LOGS)/top_$*_read.txt
+	@mv $@.new $@
+
+# Any SDC, such as HANDOFF_SDC=FILE, through the same standalone check
+HANDOFF_SDC ?= $(foreach level,bank top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/dir_$(level)_$(mode).sdc))
+handoff-sdc-check:
+	$(call handoff_standalone,$(HANDOFF_SDC))
+	@echo "standalone: $(HANDOFF_SDC)"
+
+# Port budgets of the bank, from its abstract and both modes' constraints
+$(HANDOFF_BANK)/dir_bank_budgets.csv: $(HANDOFF_BANK)/dir_bank.lef \
+                                       $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BANK)/dir_bank_$(mode).sdc) \
+                                       flow/handoff/budgets.py
+	python3 flow/handoff/budgets.py $< $@ $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_BANK)/dir_bank_$(mode).sdc)
+
+# Hit latency and idle power, with the records they come from
+$(HANDOFF)/figures.csv: $(addprefix runs/,$(HANDOFF_RECORDS)) flow/handoff/figures.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/figures.py runs $@
+
+$(HANDOFF)/runs/%: runs/%
+	$(handoff_copy)
+
+# Manifest: every file with its hash and origin. A file in the folder that the list
+# lacks, or the other way round, fails it; logs/ holds the sessions' logs and is left out.
+$(HANDOFF)/MANIFEST: $(handoff_items)
+	@short() { sha256sum $$1 | cut -c1-16; }; \
+	  row() { printf '%s\t%s\t%s\n' "$$1" "$$(sha256sum $(HANDOFF)/$$1 | cut -d' ' -f1)" "$$2"; }; \
+	  bank_db="$(handoff_bank_db) (sha256 $$(short $(handoff_bank_db)))"; \
+	  bank_def="$(handoff_bank_def) (sha256 $$(short $(handoff_bank_def)))"; \
+	  top_def="$(handoff_top_def) (sha256 $$(short $(handoff_top_def)))"; \
+	  top_gds="$(handoff_top_gds) (sha256 $$(short $(handoff_top_gds)))"; \
+	  { printf 'file\tsha256\torigin\n'; \
+	    row bank/dir_bank.lef "copy of $(handoff_bank_views)/dir_bank.lef, written from $$bank_db"; \
+	    $(foreach corner,$(HANDOFF_CORNERS),row bank/dir_bank_$(corner).lib \
+	      "copy of $(handoff_bank_views)/dir_bank_$(corner).lib, written from $$bank_db";) \
+	    row bank/dir_bank.v "copy of $(BANK_ECO_BUILD)/final/dir_bank.v, beside $$bank_db"; \
+	    row bank/dir_bank.gds "copy of $(BANK_ECO_BUILD)/final/dir_bank.gds, streamed from $$bank_def"; \
+	    $(foreach corner,$(HANDOFF_CORNERS),row bank/dir_bank_$(corner).spef \
+	      "extracted from $$bank_def by flow/handoff/parasitics.tcl";) \
+	    $(foreach mode,$(HANDOFF_MODES),row bank/dir_bank_$(mode).sdc \
+	      "$(handoff_bank_sdc_$(mode)) read on $$bank_def and written out by flow/handoff/constraints.tcl";) \
+	    row bank/dir_bank_budgets.csv "flow/handoff/budgets.py on bank/dir_bank.lef and the bank's SDC of each mode"; \
+	    row top/dir_top.gds "$$top_gds with dir_bank emptied by flow/handoff/top_gds.py"; \
+	    row top/dir_top_flat.gds "copy of $$top_gds, streamed from $$top_def, its bank checked against bank/dir_bank.gds by flow/handoff/top_gds.py"; \
+	    row top/dir_top.v "copy of $(TOP_ECO_BUILD)/final/dir_top.v, beside $$top_def"; \
+	    $(foreach corner,$(HANDOFF_CORNERS),row top/dir_top_$(corner).spef \
+	      "extracted from $$top_def by flow/handoff/parasitics.tcl";) \
+	    $(foreach mode,$(HANDOFF_MODES),row top/dir_top_$(mode).sdc \
+	      "$(handoff_top_sdc_$(mode)) read on $$top_def and written out by flow/handoff/constraints.tcl";) \
+	    row figures.csv "flow/handoff/figures.py on the run records in runs/, each figure with its run"; \
+	    $(foreach record,$(HANDOFF_RECORDS),row runs/$(record) "copy of runs/$(record) (last commit \
+	      $$(git log -1 --format=%h -- runs/$(record))$$(git diff --quiet -- runs/$(record) || echo ', changed in the working tree'))";) \
+	  } > $@.new
+	@listed=$$(tail -n +2 $@.new | cut -f1 | sort); \
+	  present=$$(cd $(HANDOFF) && find . -type f ! -path './logs/*' ! -name 'MANIFEST*' | sed 's|^\./||' | sort); \
+	  if [ "$$listed" != "$$present" ]; then echo "the manifest and $(HANDOFF) differ:"; \
+	    diff <(echo "$$listed") <(echo "$$present"); exit 1; fi
+	@mv $@.new $@
+	@echo "$(HANDOFF)/MANIFEST: $$(($$(wc -l < $@) - 1)) files"
