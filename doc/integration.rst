@@ -1,0 +1,369 @@
+Etesian-DIR integration
+=======================
+
+``dir_top`` is a hard block of 385.938 by 237.060 um in ASAP7 at 0.7 V. It
+holds four copies of the hardened bank ``dir_bank`` (157.680 by 114.480 um),
+placed R0 in the north row (``u_bank0`` west, ``u_bank1`` east) and MX in the
+south row (``u_bank2``, ``u_bank3``), with the tracker logic and the ring node
+in a west strip and the line buffer and memory channel in an east strip
+(Etesian-DIR specification, "Die and partitions"). It runs on ``core_clk`` at
+800 MHz and ``ring_clk`` at 100 MHz. These notes give what the chip's
+integration needs beside the views themselves. Ports, formats and protocols
+are in the Etesian-DIR interface.
+
+Hand-off set
+------------
+
+``make handoff`` collects the views of both levels with the late change
+applied into ``build/handoff``, and writes ``build/handoff/MANIFEST`` with
+the SHA-256 of every file and the database or run that it came from.
+
+===================================  ==========================================================
+File                                 Content
+===================================  ==========================================================
+``bank/dir_bank.lef``                the bank's abstract, with its supply straps as pins
+``bank/dir_bank_{ss,tt,ff}.lib``     the bank's timing model at each corner
+``bank/dir_bank_budgets.csv``        the bank's port budgets, a row for each port and mode
+``bank/dir_bank.v``                  the routed bank netlist
+``bank/dir_bank.gds``                the bank's GDS
+``top/dir_top.gds``                  the top's own GDS, with ``dir_bank`` an empty cell
+``top/dir_top_flat.gds``             the top with the bank's GDS in its four instances
+``top/dir_top.v``                    the routed top netlist, banks as ``dir_bank`` instances
+``*/dir_*_{ss,tt,ff}.spef``          extracted parasitics of each level at each corner
+``*/dir_*_{func,shift}.sdc``         standalone constraints of each level and mode
+``figures.csv``, ``runs/``           hit latency and idle power, and the run records behind them
+===================================  ==========================================================
+
+Each SPEF holds one level's own nets only. For flat timing, read the top's
+file and the bank's under each instance (``read_spef -path u_bank0`` and so
+on). ASAP7 has a single set of extraction rules, so the three corners' files
+of a level differ only in rounding. The line-buffer and bank SRAM macros have
+no layout in the platform and keep their LEF abstracts in the GDS files.
+
+The SDC files are the project's constraints as the layout tool reads them on
+the final layout at SS, TT and FF, written back out. They source no file and
+name no installation path, so they need none of the sign-off's helpers. The
+port delays count from the mean clock arrival at the registers, which the
+written files hold as a ``-reference_pin`` on one register's clock pin. The
+target checks each written SDC for ``source`` and ``/opt/``, reads it back in
+a fresh session and requires the same slack and electrical report as the
+original constraints. Note that the written files carry none of the comments
+that the sign-off's exceptions check asks for beside every exception, so the
+originals in ``constraints/`` stay the ones for sign-off.
+
+Pins
+----
+
+``dir_top`` has 868 signal pins. The west and east edges take pins on M4 and
+the south edge on M5. On the south edge pins stand only where no bank covers
+the edge, so in the west strip, the vertical channel between ``u_bank2`` and
+``u_bank3``, and the east strip. Exact places are in the top's DEF.
+
+============  =====  =====  ===================================================================
+Edge          Layer  Pins   Ports
+============  =====  =====  ===================================================================
+west          M4     116    ``trk_req_*``, ``trk_rsp_*``
+east          M4     558    ``mem_rd_*`` in the north half between the line-buffer macros,
+                            ``mem_cmd_*`` and ``mem_wr_*`` in the south half
+south         M5     194    ``core_clk`` at the foot of the vertical channel, ``core_rst_n``,
+                            ``ring_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+============  =====  =====  ===================================================================
+
+The scan ports are placed after stitching, each on the free south-edge track
+nearest its chain's end, so a chain's two ports need not stand together.
+
+``dir_bank`` has 712 signal pins, all within the part of its edges beside the
+logic, below the row of data macros along its north edge. Its clock, reset,
+wake and test pins sit on its own south edge, which faces the horizontal
+channel in both orientations.
+
+============  =====  =====  ===================================================================
+Edge          Layer  Pins   Ports, in order from south to north or west to east
+============  =====  =====  ===================================================================
+west          M4     109    ``rsp_valid``, ``rsp_data``, ``rsp_credit`` in the lower half,
+                            ``req_valid``, ``req_data``, ``req_credit`` in the upper half
+east          M4     580    victim controls in the lowest tenth, ``fill_data`` and
+                            ``victim_data`` interleaved bit by bit over the middle, fill
+                            controls and ``fetch_*`` in the top tenth
+south         M5     23     ``tag_inject``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``wake``,
+                            ``test_mode`` within 6 um of the middle, and each scan chain's
+                            ``scan_in`` and ``scan_out`` at its own eighth of the edge
+============  =====  =====  ===================================================================
+
+Bank corners sit on a 0.432 um grid in x, so that every M5 pin meets a
+track of the top, and each bank is shifted by less than a pitch so that its M4
+pins meet the top's M4 tracks too (Etesian-DIR specification, "Die and
+partitions").
+
+Clocks and modes
+----------------
+
+=============  ==========  ==========  ==============================================
+Clock          func        shift       Source
+=============  ==========  ==========  ==============================================
+``core_clk``   1,250 ps    10,000 ps   south edge, one tree through the top and banks
+``ring_clk``   10,000 ps   10,000 ps   south edge, ring node only
+=============  ==========  ==========  ==============================================
+
+The two clocks are asynchronous. The only crossings are the ring node's
+request and acknowledge handshake and the reset synchronizers. Paths between
+the clocks are bounded to one ``core_clk`` period with
+``-ignore_clock_latency`` and have no hold check. Both modes use 35 ps of
+setup and 10 ps of hold uncertainty, 5% on cell and net delays either way,
+and 10% on the SRAM macros, whose Liberty is typical only.
+
+=======  ===========  =============  ===========================================
+Mode     ``scan_en``  ``test_mode``  Meaning
+=======  ===========  =============  ===========================================
+func     0            0              each clock gate follows its own enable
+shift    1            1              every scan flop takes its scan input, and
+                                     every clock gate is open
+=======  ===========  =============  ===========================================
+
+Each bank gates its whole tree at the root, and its timing model gives the
+tree's insertion delay, which the top's tree balances against. The top's
+boundary registers and the banks' registers therefore see nearly the same
+clock, and the port budgets below count from that mean arrival.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in each domain that they reset. Functional flops reset
+synchronously, so the clocks must run while a reset is applied. The first
+``core_clk`` edge after ``core_rst_n`` falls resets every core flop, and a
+count holds the functional reset for four edges after release, so a pulse of
+any length gives at least four reset edges.
+
+==============  ============================================================================
+Reset alone     What it does
+==============  ============================================================================
+``core_rst_n``  empties the cache, dropping dirty lines, the miss tables, queues, line buffer,
+                credits and registers. While it lasts ``trk_req_ready``, ``trk_rsp_valid``,
+                ``mem_cmd_valid`` and ``mem_wr_valid`` are low, read beats are ignored and the
+                ring node answers status 1. Outstanding requests get no response.
+                ``trk_req_ready`` rises no earlier than six cycles after release. The
+                tracker's and the memory controller's channel logic must be reset with it,
+                so that credits restart on both sides.
+``ring_rst_n``  clears the ring node only. The core domain runs on and keeps its registers.
+                ``ring_in_ready`` and ``ring_out_valid`` are low while it lasts. An access
+                that the core side has taken may still be performed, and its answer is lost.
+==============  ============================================================================
+
+The constraints bound ``core_rst_n`` to 1,250 ps and ``ring_rst_n`` to
+10,000 ps from the pin, with no hold check, because each reaches only
+synchronizers. The full sequence is in the Etesian-DIR specification,
+"Reset sequencing" and "Each reset alone".
+
+Power
+-----
+
+The bank takes VDD and VSS on M5 straps, which are its supply pins. They are
+0.12 um wide, 5.4 um apart for each net, and run the full height of the bank.
+The bank has no supply on M6 or above. The top lands its M7 straps on every
+other pair of the bank's straps through single via stacks every 5.4 um, and
+keeps M6 over the banks for signals.
+
+The top is fed from bumps with 16 um pads on its M9 mesh (1.6 um straps,
+10 um apart for each net, a strap of each net under the middle of every pad).
+VDD and VSS bumps alternate every 25 um along rows 50 um apart, starting at
+(17.969, 21.030) um, which gives 38 VDD and 37 VSS bumps on this die. For
+sign-off each bump is five feed points 3 um apart on the M9 strap under its
+pad.
+
+The 3% of the supply allowed per rail is split between the levels, whose drops
+add.
+
+===========  =======  ====================================  ================================
+Level        Share    Measured                              Run
+===========  =======  ====================================  ================================
+bank         1.0%     0.57% (estimate)                      bank run 5, full sign-off
+top          2.0%     1.56% VDD, 1.80% VSS at the via       top run 14 with bank run 6,
+                      stacks on the banks, at most 1.44%    ``make top-ir``
+                      at the top's own cells (estimate)
+===========  =======  ====================================  ================================
+
+The bank's share is measured from its M5 pins, with each SRAM macro drawing
+its assumed power every cycle, which makes it an estimate. The top's share is
+measured from the bumps with each bank's current spread over the via stacks
+on its straps, as the bank's abstract gives them (run record "Top back end",
+section "Full sign-off of run 14").
+
+============  ==================  ==========================================
+Power         mW                  Run
+============  ==================  ==========================================
+one bank      45.5 (estimate)     bank run 6, full sign-off
+whole block   196.3 (estimate)    top run 14 with bank run 6, full sign-off
+============  ==================  ==========================================
+
+Both power figures include the SRAM macros' typical-only power and are
+estimates. The bank's timing model carries no power, so the top's figure
+takes each bank from its own sign-off run.
+
+The bank's timing model
+-----------------------
+
+The bank's Liberty is written from the routed database, one corner a session,
+because with several corners loaded the fast view takes the slow corner's
+clock to output and hides hold misses at the top. Each session reads the
+extracted parasitics of the routed bank and a copy of the bank's SDC without
+the ``set_driving_cell`` lines, which would otherwise be counted into every
+arc. Derates are removed and the clock uncertainty is set to zero, so the
+model is nominal and the top applies its own to it. The constraints are
+those of the layout, so ``scan_en`` and ``test_mode`` are free and the model
+has arcs for both modes. Every input has a setup and hold arc and every
+output a clock-to-output arc against ``core_clk``, and the clock pin carries
+the tree's insertion delay.
+
+The model leaves out:
+
+* the bank's internal paths, which its own sign-off covers,
+* derates and uncertainty, which the top applies,
+* power, so the bank's power comes from its sign-off run,
+* corners of the wires, since ASAP7 has one set of extraction rules,
+* the SRAM macros' own corners, since their Liberty is typical only.
+
+Because of the last two, timing through the model is an estimate at SS and
+FF where a macro is near. Flat timing across both levels (``make
+flat-timing``) reads both netlists and both levels' parasitics and is the
+check on the model. It gave +38.4 ps setup at SS and +10.0 ps hold at FF in
+functional mode (top run 14 with bank run 6, run record "Flat timing across
+both levels").
+
+Bank port budgets
+-----------------
+
+Every bank port is registered on both sides, so each path between a bank and
+the top is one cycle shared between the levels. The budget is the top's
+share, from the mean clock arrival at the bank's registers to the data at the
+bank pin for an input, or from the bank pin to the far register's capture
+edge less its setup for an output. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs see 10 fF. The derivation is in the
+Etesian-DIR specification, "Bank port budgets".
+
+=========================  ==========  ====================================  =============  =============
+Group                      Edge        Ports                                 Input min/max  Output
+                                                                             (ps)           min/max (ps)
+=========================  ==========  ====================================  =============  =============
+tracker                    west, M4    ``req_valid``, ``req_data``,          30 / 450       -20 / 450
+                                       ``rsp_credit`` (in), ``req_credit``,
+                                       ``rsp_valid``, ``rsp_data`` (out)
+line buffer                east, M4    ``fill_valid``, ``fill_beat``,        30 / 550       -20 / 550
+                                       ``fill_entry``, ``fill_data``,
+                                       ``fill_credit``, ``victim_credit``
+                                       (in), ``fetch_valid``,
+                                       ``fetch_data``, ``fill_done``,
+                                       ``victim_valid``, ``victim_beat``,
+                                       ``victim_line``, ``victim_data``
+                                       (out)
+reset                      south, M5   ``core_rst_n``                        30 / 450
+wake                       south, M5   ``wake``                              30 / 300
+register ring              south, M5   ``tag_inject``                        30 / 650
+test, func                 south, M5   ``scan_en``, ``test_mode``,           30 / 450       -20 / 450
+                                       ``scan_in`` (in), ``scan_out`` (out)
+test, shift                south, M5   the same                              30 / 4,000     -20 / 4,000
+=========================  ==========  ====================================  =============  =============
+
+In shift mode every functional port keeps its functional budget. The bank's
+sign-off requires at least these maximum delays and at most these minimum
+delays, with 300 ps as the least for any input. The top must not deliver an
+input earlier than 30 ps after the bank's mean clock arrival. The output
+minimum covers the hold time of the top's capture register, provided the top
+has at least 30 ps of its own wiring in front of it.
+``bank/dir_bank_budgets.csv`` lists every port with these values as written
+in the bank's standalone SDC.
+
+The top's own ports are budgeted the same way (Etesian-DIR specification,
+"Port budgets"), with 5 fF loads.
+
+=======================================  ===========  ===========
+Ports                                    func (ps)    shift (ps)
+=======================================  ===========  ===========
+``trk_*``                                0 / 450      0 / 4,000
+``mem_*``                                0 / 650      0 / 4,000
+``ring_*``                               0 / 4,000    0 / 4,000
+``core_rst_n``, ``scan_en``,             0 / 500      0 / 4,000
+``test_mode``, scan chains 0 to 42
+``ring_rst_n``, scan chain 43            0 / 4,000    0 / 4,000
+=======================================  ===========  ===========
+
+Scan
+----
+
+Scan uses mux-D flops (SDFH), which have only an inverted output, so a chain
+may invert its data. There are 44 chains, each in one clock domain and at most
+1,200 flops long. Reset synchronizers stay off the chains.
+
+=========  =============  ============================================
+Chains     Clock          Flops
+=========  =============  ============================================
+0 to 31    ``core_clk``   eight chains a bank, bank b on 8b to 8b+7
+32 to 42   ``core_clk``   the top's core domain
+43         ``ring_clk``   the ring node
+=========  =============  ============================================
+
+The shift runs on the routed netlists found 5,478 scan flops in each bank and
+31,234 in the whole block, every one of them on a chain (bank run 6 and top
+run 14, run record "make signoff from a clean checkout").
+
+To shift, hold both resets high, set ``test_mode`` and ``scan_en`` to 1, and
+run both clocks at 100 MHz. Drive ``scan_in`` after a ``core_clk`` rising edge and sample
+``scan_out`` before the next one. ``make scan-shift-top`` does this through
+every chain of the routed top with random data and reports each chain's length
+and polarity. It must fail with ``scan_en`` held low, and does (run record
+"The flow's own checks, each seen to fail"). No capture patterns are
+delivered.
+
+Hit latency and idle power
+--------------------------
+
+==========================================  ===========  =================================================
+Figure                                      Value        Run
+==========================================  ===========  =================================================
+hit latency, request accepted to response   9 cycles     top run 14 with bank run 6, full sign-off bench
+idle power against full load                4.2%         ``make idle-power``, top run 14 with bank run 6
+idle standard-cell power                    1.399 mW     same
+full-load standard-cell power               33.346 mW    same
+==========================================  ===========  =================================================
+
+The hit latency is that of a lookup or update whose line is present, with no
+other request to its bank around it, against a bound of 10 cycles. Idle
+power is the standard-cell power of both levels at TT with the clocks running
+and no request for 2,000 cycles, against at most 15% of the power under the
+sustained workload. The macros are left out of both windows.
+
+Open items
+----------
+
+Open items stand in ``signoff/pending``, one row each. The bench has no open
+items of its own. Two rows mark limits of the sign-off command with a hardened
+bank (reasons starting with ``tool:``), and each has a check of the project's
+own in its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Open
+     - Own check
+     - Result
+   * - ``dir_top:ir``
+     - sign-off draws each bank's current at one node in its centre and reads
+       9.5% there, 1.30% (VDD) and 1.12% (VSS) elsewhere (top run 14)
+     - ``make top-ir``, each bank's current spread over the via stacks on its
+       straps
+     - 1.56% VDD and 1.80% VSS against 2.0% (top run 14, estimate)
+   * - ``dir_top:lvs``
+     - the wells item counts the n-wells inside the bank's GDS but not its tap
+       cells, and flags 1,972 (top run 14)
+     - ``tests/check_wells.py`` on the flat GDS, against the tap cells of the
+       whole hierarchy
+     - each of the 4,761 merged n-wells on one of 20,340 tap cells (top run 14)
+   * - ``die_outline``
+     - the die was 1.24:1 against about 1.6:1
+     - the sign-off's goal on ``die_aspect_ratio`` (1.5 to 1.7)
+     - the row still names the earlier die of 336.5 by 271.6 um
+
+The floorplan in the Etesian-DIR specification ("Die and partitions") now
+gives 385.9 by 237.1 um, 1.628:1. The ``die_outline`` row goes once the top's
+sign-off on that floorplan passes the goal.
