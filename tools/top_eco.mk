@@ -32,5 +32,7 @@ scan-shift-top-eco: top-eco-all
 	$(MAKE) SCAN_TOP_NETLIST=$(TOP_ECO_BUILD)/final/dir_top.v SCAN_BANK_NETLIST=$(BANK_ECO_BUILD)/final/dir_bank.v \
 	  SIM_BUILD=build/sim_eco scan-shift-top
 
-# Files of the ECO'd top that other targets read
-$(TOP_ECO_BUILD)/final/dir_top.gds $(TOP_ECO_BUILD)/final/dir_top.def $(TOP_ECO_BUILD)/final/dir_top.v: top-eco-all
+# The hand-off set reads the ECO'd top's files, so they are built first. The files get no
+# rule of their own here, since the top's stages, run with TOP_BUILD pointing at this
+# folder, would then call this target again.
+handoff: top-eco-all
