@@ -16,24 +16,28 @@ include $(wildcard tools/*.mk)
 # Hand-off views of both levels, with the late change applied (tools/views.mk)
 views: handoff
 
+# A configuration's first full run writes its figures to runs/signoff.csv; every later
+# run is held to them by the sign-off's record check.
+record_if_new = $$(grep -q '^$(1),' runs/signoff.csv || echo --record)
+
 # Every level from a clean checkout to GDS, the late change included, then the full
 # sign-off of each, one at a time (a bank's run must pass before a top's can count it),
 # and the project's own scripts. A failing step does not stop the ones after it; the
 # target fails at the end.
 signoff: bank-all top-all
 	@status=0; \
-	  signoff run signoff/dir_bank.toml || status=1; \
+	  signoff run signoff/dir_bank.toml $(call record_if_new,dir_bank) || status=1; \
 	  $(MAKE) -k reset-check gate-idle scan-shift ring-phase check-outline || status=1; \
 	  python3 flow/top/power_sources.py $(TOP_BUILD)/2_3_pdn.def signoff/dir_top.toml --check || status=1; \
-	  signoff run signoff/dir_top.toml || status=1; \
+	  signoff run signoff/dir_top.toml $(call record_if_new,dir_top) || status=1; \
 	  python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_BUILD)/final/dir_top.gds || status=1; \
 	  $(MAKE) -k scan-shift-top top-ir flat-timing idle-power || status=1; \
 	  $(MAKE) -k eco-frozen eco-frozen-netlist eco-sim bank-eco-all || status=1; \
-	  $(MAKE) eco-source && signoff run signoff/dir_bank_eco.toml || status=1; \
+	  $(MAKE) eco-source && signoff run signoff/dir_bank_eco.toml $(call record_if_new,dir_bank-eco) || status=1; \
 	  $(MAKE) top-eco-all || status=1; \
 	  python3 flow/top/power_sources.py $(TOP_ECO_BUILD)/2_3_pdn.def signoff/dir_top_eco.toml --check || status=1; \
-	  signoff run signoff/dir_top_eco.toml || status=1; \
+	  signoff run signoff/dir_top_eco.toml $(call record_if_new,dir_top-eco) || status=1; \
 	  python3 tests/targets.py $(BANK_ECO_BUILD)/final/dir_bank.def $(TOP_ECO_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_ECO_BUILD)/final/dir_top.gds || status=1; \
 	  $(MAKE) -k scan-shift-top-eco top-eco-ir flat-timing-eco idle-power-eco handoff || status=1; \
