@@ -262,3 +262,97 @@ the plan, and each is fixed in the specification.
      - ``+test=review`` and ``+test=ecc`` (tag fault injection of two bits),
        ``+test=core_reset`` (tag macros not cleared at power-up)
      - passed
+
+Review of the 1.6:1 floorplan
+-----------------------------
+
+The bank's one-row floorplan and the top's corner line buffer changed the
+architecture after the first full pass, so they got the same review before
+the closing runs: one reader with no part in them, given only the
+requirements and the changed part of the specification, worked pin and wire
+counts, timing across the bank boundary at SS, the top's M6 and the room for
+the late change through the new floorplan. Eight findings came back, none
+high. The layout runs named in the last column are the top flow and the
+bank flow of commit f5e8bf4 and their sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - 1
+     - At the height of the west macro's lower edge a 5.98 um pin channel
+       carries the west macro's 139 wires and about 106 of the east
+       macro's, 245 against 218 derated tracks, and the pocket under the
+       west macro only widens the mouth downwards (the neighbouring pair
+       closes it), so the text's "sideways exit" was wrong.
+     - medium
+     - Text corrected ("Inside a bank"). The channels stay, because wider
+       ones would take the bank under 54% or the die over 1.65:1.
+     - The bank's global route lacks 150 tracks after repair, worst 150%,
+       in those mouths, and detailed routing leaves no violation; sign-off
+       routing passes.
+   * - 2
+     - The bank's input hold budget (30 ps) leaves out the clock offset
+       that the setup budget charges, so an input launched beside the pin
+       by a register 40 ps early could arrive at -10 ps.
+     - medium
+     - None in the budgets: the top's registers and the banks' clock pins
+       share one balanced tree, and hold across the boundary is taken from
+       flat timing.
+     - Flat timing at FF: +9.8 ps hold in both modes, after the top's ECO
+       gained its shift pass (run record "Flat timing across both levels").
+   * - 3
+     - The 10 fF output load of the bank's budgets is short of a west
+       bank's east outputs, whose wires to the east strip run 166 um or
+       more (about 40 fF).
+     - medium
+     - None in the budgets: the top's repair buffers those wires, and the
+       bank's outputs are timed against the real load flat.
+     - Flat timing at SS: +41.4 ps setup in ``func``; the top's sign-off
+       passes slew and capacitance.
+   * - 4
+     - The top's route was not shown clean, the M6 table counted fewer
+       crossing nets than the 580 that must cross, and the east strip's
+       channel was said to carry all four banks' buses, although they
+       meet the strip between the corner macros.
+     - medium
+     - Text corrected ("M6 over the east banks", "Line buffer and east
+       strip").
+     - The top's global route after its clock tree lacks 164 tracks after
+       repair, and detailed routing leaves no violation; the top's sign-off
+       passes routing.
+   * - 5
+     - The north banks' origin (122.58 um) is not on the top's M4 grid, so
+       the script's alignment moves them and the centre channel is not
+       exactly 8.1 um.
+     - low
+     - None: the floorplan script moves each bank by less than a pitch so
+       that its pins meet the top's tracks, which the text already says.
+     - ``tests/targets.py``: channels of 8.208 and 8.040 um, at most 12.
+   * - 6
+     - The line buffer was still said to stand on the centre line, and the
+       bank's outline was derived for a 44 um east strip while the die uses
+       52 um.
+     - low
+     - Text corrected; the bank keeps the outline derived for 1.6:1 with
+       the 44 um strip, which puts the die at 1.628:1.
+     - The top's sign-off goals: die 91,490 um2 and 1.628:1, inside both.
+   * - 7
+     - The outline closes only at 8 miss entries: the 12-entry table would
+       need 18,808 um2 of bank, over the goal of 18,600.
+     - low
+     - The 8 entries are the chosen size ("Sizes of the bank's tables"),
+       and the margin left for growth is now stated in "Bank outline".
+     - The bank's sign-off: 18,051 um2, goal passes.
+   * - 8
+     - The "Top needs" figures of the bank port budgets use distances of the
+       first floorplan (150 um where the far bank is 166 um or more away).
+     - low
+     - None; the budgets keep their margins at the new distances (the
+       reader's worst case, 376 ps against 550 ps).
+     - The top's sign-off slack, and flat timing at SS in both modes.

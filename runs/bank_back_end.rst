@@ -164,17 +164,17 @@ is no load pin with a limit. The layout's constraints now hold every output to
 gates with their own tie cells, and the scan chains walked leaf by leaf once
 the tree is built (leaf changes along the chains 2,587 before, 273 after).
 
-===========================================  =============  =============
-Figure                                       Run 5          Run 6
-===========================================  =============  =============
-outputs over 250 ps on the global route      18             0
-hold buffers in the final database           1,485          1,069
-routed SS setup / hold, func (ps)            +111.4 / +19.7 +125.4 / +41.3
-routed FF setup / hold, func (ps)            +388.1 / +7.4  +400.8 / +12.8
-sign-off setup / hold (ps)                   +131.2 / +7.3  +137.7 / +12.7
-sign-off cell area (um2)                     4,202.4        4,169.1
-sign-off power (mW)                          45.50          45.53
-===========================================  =============  =============
+=======================================  ==============  ==============
+Figure                                   Run 5           Run 6
+=======================================  ==============  ==============
+outputs over 250 ps on the global route  18              0
+hold buffers in the final database       1,485           1,069
+routed SS setup / hold, func (ps)        +111.4 / +19.7  +125.4 / +41.3
+routed FF setup / hold, func (ps)        +388.1 / +7.4   +400.8 / +12.8
+sign-off setup / hold (ps)               +131.2 / +7.3   +137.7 / +12.7
+sign-off cell area (um2)                 4,202.4         4,169.1
+sign-off power (mW)                      45.50           45.53
+=======================================  ==============  ==============
 
 The routed figures are from ``reports/6_route_timing_*.txt``, the sign-off
 figures from the full run with ``--record`` (``runs/signoff_dir_bank.txt``),

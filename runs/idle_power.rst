@@ -2,7 +2,7 @@ Idle power against full load
 ============================
 
 ``make idle-power`` runs the testbench's workload and idle runs on the routed
-netlists of both levels (top run 14 and the signed-off bank run 6 in its four
+netlists of both levels (top run 16 and the signed-off bank run 7 in its four
 places, the kit's cell models, random start), dumps the activity of each run's
 own window, and takes the standard-cell power of both levels over each window
 at the typical corner (TT, 0.7 V, 25 C) with each level's extracted
@@ -11,16 +11,18 @@ parasitics. Macros are left out, as the target asks.
 =====================================  ===================  ================
 Window                                 Span                 Standard cells
 =====================================  ===================  ================
-workload, a request offered every      2,315.0 to 6,203.8   33.346 mW
+workload, a request offered every      2,315.0 to 6,203.8   33.210 mW
 cycle (3,111 cycles)                   ns
-idle, no request for 2,000 cycles      3,235 to 5,735 ns    1.399 mW
+idle, no request for 2,000 cycles      3,235 to 5,735 ns    1.175 mW
 =====================================  ===================  ================
 
-Idle power is 4.2% of full load, against at most 15%. Of the full-load
-figure, sequential cells take 17.2 mW, the clock trees 9.7 mW and
-combinational cells 6.4 mW; the macros add 109 mW, which the target leaves
-out. With top run 12 and bank run 5 the ratio was 3.9% (1.295 against
-33.222 mW); the idle figure rose mainly in the clock trees (1.05 mW). The workload run on the routed netlists gave 1,000 accepted requests per
+Idle power is 3.5% of full load, against at most 15%. Of the full-load
+figure, sequential cells take 17.2 mW, the clock trees 9.2 mW and
+combinational cells 6.8 mW; the macros add 109 mW, which the target leaves
+out. The figures are from the release run of ``make signoff`` (commit
+f5e8bf4), on the 1.6:1 floorplan. With top run 14 and bank run 6 on the
+first floorplan the ratio was 4.2% (1.399 against 33.346 mW), and with top
+run 12 and bank run 5 it was 3.9%. The workload run on the routed netlists gave 1,000 accepted requests per
 1,000 cycles and passed, as on the RTL.
 
 The ratio script (``tests/idle_ratio.py``) was run once on a bad input, the

@@ -30,6 +30,14 @@ bank run 6, outputs at     dir_bank  routed,         +137.7    0        +12.7   
 200 ps, scan by leaf                 sign-off                                                             of cells, 1,069 hold buffers
 top run 14, bank run 6     dir_top   routed, ECO,    +47.2     0        +9.9      2,986 short      0      die 336.5 x 271.6 um, 4,724
 views                                full sign-off                                                        hold buffers
+bank run 7, one row at     dir_bank  routed,         +168.1    0        +13.7     150 short        0      157.7 x 114.5 um, 53.9% at the
+1.6:1                                full sign-off                                                        floorplan, 22,669 synth cells
+top run 15, 1.6:1 die      dir_top   routed, ECO,    +61.3     0        +9.5      164 short        0      die 385.9 x 237.1 um, 1.628:1
+                                     full sign-off
+top run 16, ECO per mode   dir_top   release         +61.2     0        +9.5      164 short        0      die 385.9 x 237.1 um, 1.628:1
+                                     sign-off
+bank ECO run 1, late       dir_bank  ECO, full       +131.3    0        +13.7     (incremental)    0      3 of 26,752 instances changed
+change                               sign-off
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
 Placement rows come from each level's placed-timing report
@@ -45,3 +53,7 @@ Bank run 6 and top run 14 come from full sign-off runs
 (``runs/signoff_dir_bank.txt``, ``runs/signoff_dir_top.txt``); the top's
 M6 use over ``u_bank1`` and ``u_bank3`` was 34.2% and 32.7% in run 14.
 The run records beside this table give the causes and fixes.
+Bank run 7, top runs 15 and 16 and the bank's ECO are on the 1.6:1
+floorplan (run records "Bank floorplan at 1.6:1", "Top floorplan at 1.6:1",
+"Top back end" and "Late change to victim choice"); top run 16 is the
+release run of ``make signoff`` (``runs/make_signoff.rst``).

@@ -367,7 +367,7 @@ registers, and along the west edge for the response registers) or repeat the
 long nets inside the bank; it is open.
 
 Runs 13 and 14: the banks' outputs, an ECO stage and scan chains by leaf
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 The bank's outputs were slow because nothing inside the bank limited the
 transition at a port: repair sees no load pin there. The bank's layout
@@ -494,3 +494,48 @@ The draws overlap, so the bank's seven cover at most 280 window draws of its
 196 windows and the top's two at most 382 of 952; we have not counted the
 windows that no draw reached. The markers that stock blocks also break (about
 13,000 to 14,500 a bank draw, 139,000 to 143,000 a top draw) are not judged.
+
+Runs 15 and 16: the 1.6:1 floorplan
+-----------------------------------
+
+The top was floorplanned afresh on the one-row bank (157.68 x 114.48 um, run
+record "Bank floorplan at 1.6:1") with the line-buffer macros in the corners
+and a 52 um east strip (run record "Top floorplan at 1.6:1"). The die is
+385.938 x 237.060 um, 1.628:1. Every stage of the flow ran unchanged but for
+the floorplan, the global-route trial's reserve and one fix in the scan pin
+mover: it had moved the top's supply pins, which the grid now makes with
+their lower edge on the die's edge, so two strap ends under the south-east
+macro became pins with no wire (``Port Not Drawn`` on VDD and VSS, the only
+two markers of that detailed route). Supply pins are now left alone.
+
+============================================  ==============  ==============
+Figure                                        Run 14          Run 15
+============================================  ==============  ==============
+die                                           336.5 x 271.6   385.9 x 237.1
+global route after repair, tracks short       2,986           164
+detailed route markers                        0               0
+M6 use over ``u_bank1`` / ``u_bank3``         34.2 / 32.7%    28.9 / 28.9%
+ECO: SS setup, FF hold (flow, after)          n/a             +41.5 / +9.8 ps
+============================================  ==============  ==============
+
+The full sign-off of run 15 (commit 84e6d43) was OPEN only on the two
+``tool:`` rows: setup +61.3 ps, hold +9.5 ps, 196.3 mW, the goals on die
+area and aspect passed. Flat timing then missed hold by 2.0 ps at FF in shift
+mode (``trk_req_data[38]`` into ``u_steer.input_data[38]``), because flat
+timing counts the ports from the mean clock arrival over both levels'
+registers, about 12 ps before the top's own in shift mode. In run 16 (commit
+f5e8bf4) the ECO stage runs once under each mode's constraints, and the shift pass holds the core
+domain's inputs to 15 ps more hold (441 cells added or resized, 809 nets
+rerouted). Flat timing then reads +9.8 ps at FF in both modes.
+
+The two ``tool:`` rows were checked against run 15, and run 16's sign-off
+gave the same figures. The ir check puts each
+bank's whole current on one node, at the mean place of the bank's 619 supply
+pin shapes (78.6, 41.2 um inside the bank, 16 um off its centre): the drop
+there is 3.89% (VDD) and 3.82% (VSS), every other node of the top stays within
+0.91% and 1.25%, and ``make top-ir`` reads 1.32% (VDD) and 1.58% (VSS) at the
+banks' supply connections and 1.13% and 0.94% at the top's own cells. The lvs
+wells item reports 1,536 n-wells without a tap, at places inside the banks
+such as (255.1, 181.1) um in ``u_bank1`` (the report lists five of them), and
+``tests/check_wells.py`` finds all 3,693 merged n-wells on one of the 17,307
+tap cells.
