@@ -2043,10 +2043,10 @@ are recorded in the run record "Late change to victim choice".
 Targets
 -------
 
-Each measured figure names the run that gave it. "Bench check" is the bench
-group of the top's sign-off configuration, which ran the eleven testbench
-runs in the simulator on the RTL of commit 4664a81 (request buffers of six);
-the twelve runs of the final testbench give the same figures.
+Each measured figure names the run that gave it. "Release run" is ``make
+signoff`` from a clean checkout of commit 5b1efc2 (run record "make signoff
+from a clean checkout"); bank run 7 and top run 16 are its frozen levels, and
+the late change's levels are the bank's ECO and the top rebuilt on it.
 
 .. list-table::
    :header-rows: 1
@@ -2061,80 +2061,71 @@ the twelve runs of the final testbench give the same figures.
      - slack 0 or more at SS, 0.63 V, 100 C, 35 ps uncertainty, OCV
      -
      - sign-off timing, flat timing script
-     - bank: +131 ps, full sign-off of the routed bank (SIGNOFF PASS, run
-       record "Bank back end"). Top in context: +65.1 ps at SS, partial
-       sign-off of the routed top, run 12. Flat: +43.1 ps in ``func`` at SS
-       (run record "Flat timing across both levels")
+     - bank +168.1 ps, bank ECO +131.3 ps, top +61.2 ps (sign-off); flat
+       +41.4 ps in ``func`` at SS (release run)
    * - hold in ``func`` and ``shift``, as above
      - slack 0 or more at SS and FF, 10 ps uncertainty
      -
      - sign-off timing, flat timing script
-     - bank: +7.3 ps, full sign-off of the routed bank. Top in context:
-       +6.2 ps at FF, partial sign-off of the routed top, run 12. Flat:
-       +5.1 ps at FF in both modes (run record "Flat timing across both
-       levels")
+     - bank and bank ECO +13.7 ps, top +9.5 ps (sign-off); flat +9.8 ps at
+       FF in both modes (release run)
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
      - one per cycle
      - ``+test=workload``
-     - 1,000 per 1,000 cycles, bench check (999 with four request credits)
+     - 1,000 per 1,000 cycles, bench of every sign-off of the release run
    * - hit latency without contention
      - at most 10 cycles
      - 9 cycles
      - ``+test=latency``
-     - 9 cycles, bench check
+     - 9 cycles, as above
    * - utilization of each bank at the floorplan
      - 54%
-     - 54.0% at 8 entries on 136.944 x 131.760 um
+     - 53.9% on 157.680 x 114.480 um
      - floorplan check
-     - 54.0% at the floorplan on 136.944 x 131.760 um (floorplan check in
-       CI), 56.4% routed; the top's own area 52.7% and the die 55.6%
-       (``tests/targets.py`` on the routed top, run 12)
+     - 53.9% at the floorplan (floorplan check in CI), 56.1% routed; the
+       top's own area 50.1% and the die 54.8% (``tests/targets.py``, release
+       run)
    * - channels between partitions
      - at most 12 um
      - 8 um
-     - floorplan check
-     - 8.208 um and 8.040 um (``tests/targets.py`` on the routed top, run
-       12)
+     - ``tests/targets.py``
+     - 8.208 um and 8.040 um (release run)
    * - die outline
-     - a rectangle of about 1.6:1, long west to east
-     - 1.24:1, 336.474 x 271.620 um
-     - top floorplan
-     - missed, 1.24:1. The bank's band between the macro rows does not
-       route when the bank is shaped for 1.62:1 (run record "Bank
-       data-path band"), so the bank is shaped for 1.25:1, and the top's
-       floorplan follows it.
+     - a rectangle of about 1.6:1, long west to east; die at most 94,000
+       um2, width over height 1.5 to 1.7; bank at most 18,600 um2
+     - 385.938 x 237.060 um, 1.628:1
+     - sign-off goals
+     - die 91,490 um2 at 1.628:1, bank 18,051 um2; goals pass (release run)
    * - SLVT share
      - at most 32% of cells
      -
-     - cell count of the routed design
-     - 0.9% of 155,059 cells, four banks and the top (``tests/targets.py``
-       on the routed top, run 12)
+     - ``tests/targets.py``
+     - 0.2% of 146,118 cells, four banks and the top (release run)
    * - static IR drop per rail
      - 3% (1.0% bank, 2.0% top)
      -
-     - sign-off power grid
-     - bank: 0.57% (3.99 mV), full sign-off of the routed bank. Top: not
-       yet measured (first estimate at the top's placement: 10.5 to 12.2 mV
-       at the worst top cell)
+     - sign-off power grid, ``make top-ir``
+     - bank 0.56% VDD, 0.57% VSS (sign-off); top 1.32% VDD, 1.58% VSS at
+       the banks' supply connections (``make top-ir``); the sign-off's own
+       top figure is open on a ``tool:`` row
    * - idle power against full load
      - at most 15%
      -
-     - idle-power run on ``+test=workload`` and ``+test=idle``
-     - 3.9% (1.295 mW idle against 33.222 mW), run record "Idle power
-       against full load"
+     - ``make idle-power``
+     - 3.5% (1.175 mW idle against 33.210 mW), release run
    * - cells
      - 24,000 a bank and 23,000 at the top, planned (see "Sizes of the top's
        storage")
      -
      - synthesis
-     - 22,994 a bank at 8 miss entries (request buffer of six) and 22,602
-       at the top, synthesis before scan and repair
+     - 22,669 a bank (22,538 for the ECO's) and 22,596 at the top, synthesis
+       before scan and repair
    * - ECO changed instances
      - under 3% of the bank's
      -
-     - ECO sign-off
-     - not yet measured
+     - ``tests/eco_changes.py``
+     - 3 of 26,752 (0.011%), release run
 
 With four request credits per bank the throughput fell one request in 1,000
 cycles short of the target. In the workload run a bank that serves victims,

@@ -477,12 +477,9 @@ Mutation check
 --------------
 
 The sign-off mutation check changes one bit of the RTL at a time and runs
-every run on it. The figures below are from its draw in the project's working
-folder. A fresh clone (as in CI) draws differently: there the bank's draw left
-survivors 21 and 27, the second the valid-bit bypass below and the first the
-reset value of a miss entry's victim-issued flag, which is read only while the
-entry's victim is pending and is cleared by the allocation that sets that
-flag, so it cannot reach a port either.
+every run on it. The "Now" column is the draw of CI and of the release run
+(commit 5b1efc2), which are the same draw; the project's working folder once
+drew differently.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +494,7 @@ flag, so it cannot reach a port either.
      - 26 of 30
      - 25
      - 28
-     - 29
+     - 28 (2 more proved equivalent)
    * - Bank, control logic
      - 14 of 20
      - 14
@@ -533,25 +530,29 @@ backpressure and ecc runs and in the ring answer time check:
   own cycle, and the ring answer time catches a wrong step of the handshake's
   wait counter.
 
-Five survivors are left, and none is seen at the ports in any run:
+Six survivors are left, and none is seen at the ports in any run. Each
+stands in ``tb/pending`` with its reason:
 
-* Bit 1 of the bypass that clears a valid bit in the bank's tag stage. The
-  request behind finds the cleared way reserved, or meets the same
-  uncorrectable tag and allocates nothing. This is argued from the RTL; a
-  k-induction proof on scratch copies of the bank (clock gates as enables,
-  tag macros abstracted, port rules assumed) supported it but is not part of
-  the project.
-* Bank 3's wake, the memory channel's busy term and bank 2's victim term in
-  its busy flag, each stuck at 1. They only hold a clock gate open (bank 3's,
-  the line buffer's and bank 2's). ``make gate-idle`` checks on the RTL that
-  the four root gates and the top's three region gates stay closed through
-  the idle run's window. On RTL copies with each change the idle run passes
-  and the gate check fails, with the gate open in all 2,000 cycles. The check
-  cannot move into the bench, because sign-off's design check fails a bench
-  that reaches inside ``dut``, and sign-off's mutation check runs only the
-  bench, so the three still survive there.
-* The park in the tag stage for a request replayed from a chain whose line
-  has left the set. Coverage shows the arm is never reached. It is argued
+* Bank 28, bit 1 of the bypass that clears a valid bit in the bank's tag
+  stage. The request behind finds the cleared way reserved, or meets the same
+  uncorrectable tag and allocates nothing. This is argued from the RTL and
+  not proved in the project.
+* Bank 22, the reset value of a miss entry's victim-issued flag. The flag is
+  read only while the entry's victim is pending and is cleared by the
+  allocation that makes it pending, so it cannot reach a port.
+* Top 17, 91 and 101: bank 3's wake, the memory channel's busy term and
+  bank 2's victim term in its busy flag, each stuck at 1. They only hold a
+  clock gate open (bank 3's, the line buffer's and bank 2's). ``make
+  gate-idle`` checks on the RTL that the four root gates and the top's three
+  region gates stay closed through the idle run's window. On RTL copies with
+  each change the idle run passes and the gate check fails, with the gate
+  open in all 2,000 cycles. The check cannot move into the bench, because
+  sign-off's design check fails a bench that reaches inside ``dut``, and
+  sign-off's mutation check runs only the bench, so the three still survive
+  there.
+* Top 102, the park in the tag stage for a request replayed from a chain
+  whose line has left the set. Coverage shows the arm is never reached (the
+  two lines and one branch that line and branch coverage miss). It is argued
   unreachable: between a fill and its chain's replays no request decides in
   the set, no rewrite can write an old tag into the reserved way, and tag
   faults take the arms ahead of it. This is not proved.
@@ -565,6 +566,22 @@ edge while the acknowledge is high, and the check fails in the workload and
 ring_reset runs, where counters move under a read. The bench passes on both
 copies, because the access has already been made and a counter read is only
 held to the counts at the request and at the answer.
+
+The late change
+---------------
+
+The late change's test is part of the patch in ``eco/`` (Etesian-DIR
+interface, "Update waiting behind a writeback"): ``+test=late_change`` builds
+the case in every bank, with a lookup and with an update of the line that
+waits for its writeback, and counts the memory writes of the clean line
+itself. The patched bench also runs it inside the review run, since the run
+list is at the sign-off's twelve. ``make eco-frozen`` and ``make
+eco-frozen-netlist`` require it to fail on the frozen RTL and on the frozen
+routed netlists, with the expected lines only, and ``make eco-sim`` and ``make
+bank-eco-netlist`` run it and the whole run list on the patched RTL and on the
+ECO'd netlist, where they pass. The sign-off of the ECO'd bank and of the top
+rebuilt on it run the patched bench (run record "Late change to victim
+choice").
 
 What is not checked
 -------------------
