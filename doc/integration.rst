@@ -177,9 +177,9 @@ add.
 ===========  =======  ====================================  ================================
 Level        Share    Measured                              Run
 ===========  =======  ====================================  ================================
-bank         1.0%     0.57% (estimate)                      bank run 5, full sign-off
-top          2.0%     1.56% VDD, 1.80% VSS at the via       top run 14 with bank run 6,
-                      stacks on the banks, at most 1.44%    ``make top-ir``
+bank         1.0%     0.56% VDD, 0.57% VSS (estimate)       bank run 7, full sign-off
+top          2.0%     1.32% VDD, 1.58% VSS at the via       top run 16 with bank run 7,
+                      stacks on the banks, at most 1.13%    ``make top-ir``
                       at the top's own cells (estimate)
 ===========  =======  ====================================  ================================
 
@@ -187,13 +187,13 @@ The bank's share is measured from its M5 pins, with each SRAM macro drawing
 its assumed power every cycle, which makes it an estimate. The top's share is
 measured from the bumps with each bank's current spread over the via stacks
 on its straps, as the bank's abstract gives them (run record "Top back end",
-section "Full sign-off of run 14").
+section "Runs 15 and 16: the 1.6:1 floorplan").
 
 ============  ==================  ==========================================
 Power         mW                  Run
 ============  ==================  ==========================================
-one bank      45.5 (estimate)     bank run 6, full sign-off
-whole block   196.3 (estimate)    top run 14 with bank run 6, full sign-off
+one bank      45.5 (estimate)     bank run 7, full sign-off
+whole block   196.3 (estimate)    top run 16 with bank run 7, full sign-off
 ============  ==================  ==========================================
 
 Both power figures include the SRAM macros' typical-only power and are
@@ -226,9 +226,9 @@ The model leaves out:
 Because of the last two, timing through the model is an estimate at SS and
 FF where a macro is near. Flat timing across both levels (``make
 flat-timing``) reads both netlists and both levels' parasitics and is the
-check on the model. It gave +38.4 ps setup at SS and +10.0 ps hold at FF in
-functional mode (top run 14 with bank run 6, run record "Flat timing across
-both levels").
+check on the model. It gave +41.4 ps setup at SS and +9.8 ps hold at FF in
+functional mode, and +9.8 ps hold at FF in shift mode (top run 16 with bank
+run 7, run record "Flat timing across both levels").
 
 Bank port budgets
 -----------------
@@ -303,8 +303,8 @@ Chains     Clock          Flops
 =========  =============  ============================================
 
 The shift runs on the routed netlists found 5,478 scan flops in each bank and
-31,234 in the whole block, every one of them on a chain (bank run 6 and top
-run 14, run record "make signoff from a clean checkout").
+31,234 in the whole block, every one of them on a chain (bank run 7 and top
+run 16, run record "make signoff from a clean checkout").
 
 To shift, hold both resets high, set ``test_mode`` and ``scan_en`` to 1, and
 run both clocks at 100 MHz. Drive ``scan_in`` after a ``core_clk`` rising edge and sample
@@ -320,10 +320,10 @@ Hit latency and idle power
 ==========================================  ===========  =================================================
 Figure                                      Value        Run
 ==========================================  ===========  =================================================
-hit latency, request accepted to response   9 cycles     top run 14 with bank run 6, full sign-off bench
-idle power against full load                4.2%         ``make idle-power``, top run 14 with bank run 6
-idle standard-cell power                    1.399 mW     same
-full-load standard-cell power               33.346 mW    same
+hit latency, request accepted to response   9 cycles     top run 16 with bank run 7, full sign-off bench
+idle power against full load                3.5%         ``make idle-power``, top run 16 with bank run 7
+idle standard-cell power                    1.175 mW     same
+full-load standard-cell power               33.210 mW    same
 ==========================================  ===========  =================================================
 
 The hit latency is that of a lookup or update whose line is present, with no
@@ -335,10 +335,11 @@ sustained workload. The macros are left out of both windows.
 Open items
 ----------
 
-Open items stand in ``signoff/pending``, one row each. The bench has no open
-items of its own. Two rows mark limits of the sign-off command with a hardened
-bank (reasons starting with ``tool:``), and each has a check of the project's
-own in its place.
+Open items stand in ``signoff/pending`` and ``tb/pending``, one row each. Two
+rows mark limits of the sign-off command with a hardened bank (reasons
+starting with ``tool:``), and each has a check of the project's own in its
+place. They hold for the top on the frozen banks and for the top rebuilt on
+the ECO'd banks alike.
 
 .. list-table::
    :header-rows: 1
@@ -347,23 +348,20 @@ own in its place.
      - Open
      - Own check
      - Result
-   * - ``dir_top:ir``
-     - sign-off draws each bank's current at one node in its centre and reads
-       9.5% there, 1.30% (VDD) and 1.12% (VSS) elsewhere (top run 14)
+   * - ``dir_top*:ir``
+     - sign-off draws each bank's whole current at one node, at the mean place
+       of the bank's supply-pin shapes, and reads 3.89% (VDD) and 3.82% (VSS)
+       there, at most 0.91% and 1.25% elsewhere (top run 15)
      - ``make top-ir``, each bank's current spread over the via stacks on its
        straps
-     - 1.56% VDD and 1.80% VSS against 2.0% (top run 14, estimate)
-   * - ``dir_top:lvs``
+     - 1.32% VDD and 1.58% VSS against 2.0% (top run 16, estimate)
+   * - ``dir_top*:lvs``
      - the wells item counts the n-wells inside the bank's GDS but not its tap
-       cells, and flags 1,972 (top run 14)
+       cells, and flags 1,536 (top run 15)
      - ``tests/check_wells.py`` on the flat GDS, against the tap cells of the
        whole hierarchy
-     - each of the 4,761 merged n-wells on one of 20,340 tap cells (top run 14)
-   * - ``die_outline``
-     - the die was 1.24:1 against about 1.6:1
-     - the sign-off's goal on ``die_aspect_ratio`` (1.5 to 1.7)
-     - the row still names the earlier die of 336.5 by 271.6 um
+     - each of the 3,693 merged n-wells on one of 17,307 tap cells (top run 16)
 
-The floorplan in the Etesian-DIR specification ("Die and partitions") now
-gives 385.9 by 237.1 um, 1.628:1. The ``die_outline`` row goes once the top's
-sign-off on that floorplan passes the goal.
+``tb/pending`` lists the six mutants that survive the sign-off's mutation
+check, with the reason that each cannot be seen at the ports (Etesian-DIR
+verification, "Mutation check").
