@@ -530,13 +530,34 @@ backpressure and ecc runs and in the ring answer time check:
   own cycle, and the ring answer time catches a wrong step of the handshake's
   wait counter.
 
-Six survivors are left, and none is seen at the ports in any run. Each
-stands in ``tb/pending`` with its reason:
+Six survivors are left, and none is seen at the ports in any run. Two are
+proved equivalent, and the other four stand in ``signoff/pending`` with their
+reasons:
 
 * Bank 28, bit 1 of the bypass that clears a valid bit in the bank's tag
-  stage. The request behind finds the cleared way reserved, or meets the same
-  uncorrectable tag and allocates nothing. This is argued from the RTL and
-  not proved in the project.
+  stage, and top 102, the park in the tag stage for a request replayed from a
+  chain whose line has left the set (coverage never reaches that arm: the two
+  lines and one branch that line and branch coverage miss). Both are proved
+  equivalent to the golden bank at the bank's ports by ``make
+  mutant-proofs``, which Yosys solves. The first proof shows by one-step
+  induction, under the bank's port rules (Etesian-DIR interface, "Ports of
+  dir_bank"), 161 invariants of the golden bank. Among them, a request behind
+  a bypassed clear of way 1 finds that way reserved or meets an uncorrectable
+  tag, and the from-chain arm is never taken. The tag macros keep the words
+  of one set, which can be any set, so these facts hold in every set, while
+  the data macros return any word and each clock gate counts as an enable of
+  the flops behind it. Each mutant is then set beside the golden bank with
+  the same state when reset ends, and is shown to take the same next state
+  in every state that the invariants allow, so the ports agree in every
+  cycle. Runs from reset reach both cases (in 16 and 22 cycles), so neither
+  fact holds for want of traffic. ``make mutant-proofs-selftest`` requires
+  each proof to fail on a change that matters (fills that leave their way
+  invalid, bit 1 of the bypass's valid bits stuck at 1, a stopped request
+  that no longer parks). On the RTL of commit ea6f61d the proofs took 91, 99
+  and 78 seconds on four threads, and they also pass on the late change's
+  patched RTL. Registers that no reset sets are taken as equal in both copies
+  when reset ends, and the sign-off's mutation check still counts both as
+  survivors.
 * Bank 22, the reset value of a miss entry's victim-issued flag. The flag is
   read only while the entry's victim is pending and is cleared by the
   allocation that makes it pending, so it cannot reach a port.
@@ -550,12 +571,6 @@ stands in ``tb/pending`` with its reason:
   sign-off's design check fails a bench that reaches inside ``dut``, and
   sign-off's mutation check runs only the bench, so the three still survive
   there.
-* Top 102, the park in the tag stage for a request replayed from a chain
-  whose line has left the set. Coverage shows the arm is never reached (the
-  two lines and one branch that line and branch coverage miss). It is argued
-  unreachable: between a fill and its chain's replays no request decides in
-  the set, no rewrite can write an old tag into the reserved way, and tag
-  faults take the arms ahead of it. This is not proved.
 
 The ring handshake check is kept out of the bench for the same reason, and
 the mutation check does not run it either. It was tried on two RTL copies in
