@@ -1,0 +1,35 @@
+# Proofs that two mutation survivors of the bank cannot be told apart from the golden
+# bank at its ports (tests/proofs), solved by Yosys
+
+PROOF_BUILD ?= build/proofs
+PROOF_DESIGN ?= designs/dir_bank.json
+PROOF_THREADS ?= 4
+PROOF_PYTHON ?= python3
+PROOF_RUN = $(PROOF_PYTHON) tests/proofs/prove.py --design $(PROOF_DESIGN)
+
+# The survivors: bit 1 of the tag stage's valid-bit bypass, whose register bit may
+# then read 1 where the golden bank reads 0, and the from-chain park arm
+PROOF_BYPASS_FLAG := 'b2_line_valid[1]=u_invariants.bypass_cleared'
+
+.PHONY: mutant-proofs mutant-proofs-selftest proof-tools
+
+proof-tools:
+	@command -v yosys > /dev/null || { echo "yosys not found"; exit 1; }
+	@yosys -p 'help read_slang' > /dev/null 2>&1 || { echo "yosys lacks read_slang"; exit 1; }
+
+# The golden bank's invariants come first, because both mutant proofs assume them
+mutant-proofs: proof-tools
+	$(PROOF_RUN) invariants --build $(PROOF_BUILD)/invariants --threads $(PROOF_THREADS)
+	$(PROOF_RUN) mutant --mutant bypass_bit1 --flag $(PROOF_BYPASS_FLAG) --build $(PROOF_BUILD)/bypass_bit1
+	$(PROOF_RUN) mutant --mutant chain_park --build $(PROOF_BUILD)/chain_park
+	@echo "MUTANT PROOFS PASS"
+
+# Each proof must fail on a bad input: the invariants on a bank whose fills leave
+# their way invalid, and each mutant proof on a mutant beside it that does matter
+mutant-proofs-selftest: proof-tools
+	$(PROOF_RUN) invariants --mutant fill_invalid --expect-failure --build $(PROOF_BUILD)/bad_invariants \
+	  --threads $(PROOF_THREADS)
+	$(PROOF_RUN) mutant --mutant bypass_valid1 --flag $(PROOF_BYPASS_FLAG) --expect-failure \
+	  --build $(PROOF_BUILD)/bad_bypass
+	$(PROOF_RUN) mutant --mutant stop_park --expect-failure --build $(PROOF_BUILD)/bad_park
+	@echo "MUTANT PROOFS SELFTEST PASS"
