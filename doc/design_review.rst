@@ -273,7 +273,7 @@ requirements and the changed part of the specification, worked pin and wire
 counts, timing across the bank boundary at SS, the top's M6 and the room for
 the late change through the new floorplan. Eight findings came back, none
 high. The layout runs named in the last column are the top flow and the
-bank flow of commit f5e8bf4 and their sign-off runs.
+bank flow of commit ea6f61d (release 1.0) and their sign-off runs.
 
 .. list-table::
    :header-rows: 1

@@ -2044,7 +2044,7 @@ Targets
 -------
 
 Each measured figure names the run that gave it. "Release run" is ``make
-signoff`` from a clean checkout of commit 5b1efc2 (run record "make signoff
+signoff`` from a clean checkout of commit ea6f61d (run record "make signoff
 from a clean checkout"); bank run 7 and top run 16 are its frozen levels, and
 the late change's levels are the bank's ECO and the top rebuilt on it.
 

@@ -478,7 +478,7 @@ Mutation check
 
 The sign-off mutation check changes one bit of the RTL at a time and runs
 every run on it. The "Now" column is the draw of CI and of the release run
-(commit 5b1efc2), which are the same draw; the project's working folder once
+(commit ea6f61d), which are the same draw; the project's working folder once
 drew differently.
 
 .. list-table::

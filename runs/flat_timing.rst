@@ -7,7 +7,7 @@ each of its four places, reads the top's extracted parasitics and the bank's
 instance with ``-path``), propagates the clocks through both trees and times
 the top's constraints, one mode and one corner a session. Derates (5%) and
 uncertainties are the SDC's. The figures below are from the release run of
-``make signoff`` (commit f5e8bf4): top run 16 with bank run 7, on the 1.6:1
+``make signoff`` (commit ea6f61d, release 1.0): top run 16 with bank run 7, on the 1.6:1
 floorplan.
 
 =====  ======  ===============  ===============

@@ -20,7 +20,7 @@ Idle power is 3.5% of full load, against at most 15%. Of the full-load
 figure, sequential cells take 17.2 mW, the clock trees 9.2 mW and
 combinational cells 6.8 mW; the macros add 109 mW, which the target leaves
 out. The figures are from the release run of ``make signoff`` (commit
-f5e8bf4), on the 1.6:1 floorplan. With top run 14 and bank run 6 on the
+ea6f61d), on the 1.6:1 floorplan. With top run 14 and bank run 6 on the
 first floorplan the ratio was 4.2% (1.399 against 33.346 mW), and with top
 run 12 and bank run 5 it was 3.9%. The workload run on the routed netlists gave 1,000 accepted requests per
 1,000 cycles and passed, as on the RTL.

@@ -524,7 +524,7 @@ area and aspect passed. Flat timing then missed hold by 2.0 ps at FF in shift
 mode (``trk_req_data[38]`` into ``u_steer.input_data[38]``), because flat
 timing counts the ports from the mean clock arrival over both levels'
 registers, about 12 ps before the top's own in shift mode. In run 16 (commit
-f5e8bf4) the ECO stage runs once under each mode's constraints, and the shift pass holds the core
+ea6f61d, release 1.0) the ECO stage runs once under each mode's constraints, and the shift pass holds the core
 domain's inputs to 15 ps more hold (441 cells added or resized, 809 nets
 rerouted). Flat timing then reads +9.8 ps at FF in both modes.
 
