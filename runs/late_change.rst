@@ -190,15 +190,25 @@ removed, resized or moved, setup slack 131.3 ps (168.1 ps recorded for the
 frozen bank) and hold slack 13.7 ps. A run with ``--only design,bench``
 passed too.
 
+Sign-off
+--------
+
+In the release run of ``make signoff`` (commit ea6f61d) the ECO'd bank gave
+SIGNOFF PASS with 29 checks, the frozen table's seven items among them (no
+cell added, removed, resized or moved), setup +131.3 ps and hold +13.7 ps
+(``runs/signoff_dir_bank_eco.txt``). The top rebuilt on its views is
+recorded in ``runs/signoff_dir_top_eco.txt`` and in the run record "make
+signoff from a clean checkout".
+
 Open
 ----
 
-* The full sign-off of the ECO (``signoff/dir_bank_eco.toml``) has not been
-  run, so DRC, LVS, antennas, electrical limits and the netlist runs of the
-  sign-off are still open for the ECO'd bank. The top has not yet taken its
-  GDS and views.
-* The new test is not yet described in the Etesian-DIR verification, and the
-  run list still has twelve entries, so the case runs inside the review run.
+* The run list has twelve entries, the sign-off's maximum, so the case also
+  runs inside the review run; it is described in the Etesian-DIR
+  verification ("The late change").
 * An update answered with status 2 for an uncorrectable tag in another way of
   its set also marks its own way dirty without being performed. The same
   unchanged write can follow, and neither the bench nor this change covers it.
+* The change makes the choice of the waiting update's way harmless instead of
+  barring the way in victim choice (Etesian-DIR specification, "Late
+  change").
