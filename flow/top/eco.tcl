@@ -90,8 +90,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The sign-off's own extraction reads slews a little slower than this stage's: on the top
+# rebuilt on the ECO'd bank a bank input read 322 ps there against its 320 ps limit, and
+# under the limit here. Two percent of each limit is kept in hand.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 2
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # A leaf buffer steps up one size a round, while its pins still miss
