@@ -1,30 +1,69 @@
-make signoff from a clean checkout
-==================================
+make signoff from a clean checkout: release 1.0
+===============================================
 
-We cloned the repository at commit ``22e4814`` into an empty folder and ran
-``make signoff`` with an empty HOME and nothing but the tools on the path. It
-rebuilt both levels from the RTL to GDS, ran the full sign-off of the bank and
-then of the top, and the project's own scripts after them. It took 56.5
-minutes on eight layout threads and exited 0.
+Release 1.0 is commit ``ea6f61d``. We cloned the repository at that commit
+into an empty folder and ran ``make signoff`` once with an empty HOME and an
+empty ``build/``. It rebuilt both levels from the RTL to GDS, ran the full
+sign-off of the bank and of the top, then the late change: its expected
+failures on the frozen design, the ECO on the frozen bank with its checks, the
+ECO'd bank's sign-off, the top rebuilt on the ECO'd bank and its sign-off,
+every script of the project on both tops, and the hand-off set. It took
+104.5 minutes on eight layout threads, and exited with an error at its end
+because one sign-off failed (the top on the ECO'd bank, below).
 
-=======================================  ==========================================
+=======================================  ==================================================
 Step                                     Result
-=======================================  ==========================================
-Bank layout, final DEF and netlist       bit for bit those of bank run 6
-Top layout, final DEF and netlist        bit for bit those of top run 14
-Bank sign-off                            SIGNOFF PASS, 27 checks, record matches
-Top sign-off                             SIGNOFF OPEN, 27 checks pass; ir and lvs
-                                         open on their ``tool:`` rows
+=======================================  ==================================================
+Bank sign-off (bank run 7)               SIGNOFF PASS, 28 checks, record matches
+Top sign-off (top run 16)                SIGNOFF OPEN, 27 checks pass (record matches); ir
+                                         and lvs open on their ``tool:`` rows
 Reset check (four-state)                 pass, and fails without a reset
+Root gates and ring handshake (RTL)      pass; ring phase 40 of 40 runs
+Abstract inside its outline              pass, and fails on a pin 20 nm outside
 Scan shift, bank and top                 pass (5,478 and 31,234 flops), and each
                                          fails with the scan enable held low
-Targets (utilization, channels, SLVT)    pass
-Wells of the merged GDS                  pass, 0 of 4,761 n-wells without a tap
-Top IR drop, banks' current spread       1.56% VDD, 1.80% VSS (limit 2%)
-Flat timing, func SS and FF              +38.4 / +25.1 ps and +387.4 / +10.0 ps
-Flat timing, shift SS and FF             +5,013.2 / +25.1 ps and +5,502.9 / +10.0 ps
-Idle power                               4.2% of full load (1.399 / 33.346 mW)
-=======================================  ==========================================
+Targets (utilization, channels, SLVT)    pass: die 54.8%, top's own 50.1%, 8.2 and
+                                         8.0 um, SLVT 0.2%
+Wells of the merged GDS                  pass, 0 of 3,693 n-wells without a tap
+Top IR drop, banks' current spread       1.32% VDD, 1.58% VSS (limit 2%)
+Flat timing, func SS and FF              +41.4 / +31.4 ps and +394.7 / +9.8 ps
+Flat timing, shift SS and FF             +5,124.8 / +31.4 ps and +5,555.5 / +9.8 ps
+Idle power                               3.5% of full load (1.175 / 33.210 mW)
+Late change, new test on frozen design   fails on the RTL and on both netlists (8
+                                         errors each, the expected lines only)
+Late change, patched RTL                 new test and 12 runs pass
+ECO on the frozen bank                   3 of 26,752 instances changed; abstract
+                                         unchanged; proved equal to the patched RTL;
+                                         new test and 12 runs pass on its netlist
+ECO'd bank sign-off                      SIGNOFF PASS, 29 checks, frozen 7 of 7, record
+                                         matches
+Top on the ECO'd bank, sign-off          SIGNOFF FAIL: electrical, u_bank0/fill_data[66]
+                                         322.3 ps against 319.9 ps at SS; ir and lvs
+                                         open on their ``tool:`` rows; 25 checks pass
+Its scripts                              targets, wells (0 of 3,693), scan shift (31,234
+                                         flops), IR 1.58% VSS, flat timing func +29.6 /
+                                         +29.3 ps (SS), +381.4 / +8.4 ps (FF), shift
+                                         +8.4 ps hold at FF, idle power 3.4% (1.120 /
+                                         32.998 mW): all pass
+Hand-off set                             24 files with their manifest; every written
+                                         SDC stands alone and reads back to the same
+                                         slack
+=======================================  ==================================================
 
 The ``lock`` check had nothing to compare in the clone's folder and was
-marked not applicable there; in the project's working folder it passes.
+marked not applicable there; in the project's working folder it passes. The
+record check compared every level with ``runs/signoff.csv``, but for the top
+on the ECO'd bank, whose first full run this was: ``make signoff`` records a
+configuration's figures when the file has none for it, so that level's
+figures were written rather than compared, and were then committed.
+
+Commits after the release touch only run records, documents, the proofs of
+two surviving mutants (``make mutant-proofs``, not part of ``make signoff``)
+and the list of open items.
+
+The one failure was mended after the release: the top's ECO stage now keeps
+2% of each slew limit in hand (commit 5f8a86a), and on the ECO'd top rebuilt
+with it a partial sign-off run passes the electrical (13 of 13) and slack (42
+of 42) checks. Neither its full sign-off nor a new ``make signoff`` has been
+run. The hand-off set's hit-latency figure is taken from the top's sign-off
+record as committed at the release commit, which then still named top run 14.
