@@ -38,7 +38,7 @@ top run 16, ECO per mode   dir_top   release         +61.2     0        +9.5    
                                      sign-off
 bank ECO run 1, late       dir_bank  ECO, full       +131.3    0        +13.7     (incremental)    0      3 of 26,752 instances changed
 change                               sign-off
-top run 16 on the ECO'd   dir_top   release         +49.4     0        +9.5      (as run 16)      0      one slew pin 2.4 ps over at SS
+top run 16 on the ECO'd    dir_top   release         +49.4     0        +9.5      (as run 16)      0      one slew pin 2.4 ps over at SS
 bank                                 sign-off                                                             (sign-off FAIL, mended after)
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
