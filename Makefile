@@ -22,12 +22,12 @@ record_if_new = $$(grep -q '^$(1),' runs/signoff.csv || echo --record)
 
 # Every level from a clean checkout to GDS, the late change included, then the full
 # sign-off of each, one at a time (a bank's run must pass before a top's can count it),
-# and the project's own scripts. A failing step does not stop the ones after it; the
+# and the project's own scripts, the proofs of the bank's surviving mutants included. A failing step does not stop the ones after it; the
 # target fails at the end.
 signoff: bank-all top-all
 	@status=0; \
 	  signoff run signoff/dir_bank.toml $(call record_if_new,dir_bank) || status=1; \
-	  $(MAKE) -k reset-check gate-idle scan-shift ring-phase check-outline || status=1; \
+	  $(MAKE) -k reset-check gate-idle scan-shift ring-phase check-outline mutant-proofs mutant-proofs-selftest || status=1; \
 	  python3 flow/top/power_sources.py $(TOP_BUILD)/2_3_pdn.def signoff/dir_top.toml --check || status=1; \
 	  signoff run signoff/dir_top.toml $(call record_if_new,dir_top) || status=1; \
 	  python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def || status=1; \

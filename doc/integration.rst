@@ -335,7 +335,7 @@ sustained workload. The macros are left out of both windows.
 Open items
 ----------
 
-Open items stand in ``signoff/pending`` and ``tb/pending``, one row each. Two
+Open items stand in ``signoff/pending``, one row each. Two
 rows mark limits of the sign-off command with a hardened bank (reasons
 starting with ``tool:``), and each has a check of the project's own in its
 place. They hold for the top on the frozen banks and for the top rebuilt on
@@ -362,6 +362,8 @@ the ECO'd banks alike.
        whole hierarchy
      - each of the 3,693 merged n-wells on one of 17,307 tap cells (top run 16)
 
-``tb/pending`` lists the six mutants that survive the sign-off's mutation
-check, with the reason that each cannot be seen at the ports (Etesian-DIR
+Two more rows (``mutant_victim_issued`` and ``mutant_gate_enables``) list
+four of the six mutants that survive the sign-off's mutation check, with the
+reason that each cannot be seen at the ports; the other two are proved
+equivalent at the bank's ports by ``make mutant-proofs`` (Etesian-DIR
 verification, "Mutation check").

@@ -555,7 +555,8 @@ reasons:
   invalid, bit 1 of the bypass's valid bits stuck at 1, a stopped request
   that no longer parks). On the RTL of commit ea6f61d the proofs took 91, 99
   and 78 seconds on four threads, and they also pass on the late change's
-  patched RTL. Registers that no reset sets are taken as equal in both copies
+  patched RTL. ``make signoff`` runs both targets after the bank's sign-off.
+  Registers that no reset sets are taken as equal in both copies
   when reset ends, and the sign-off's mutation check still counts both as
   survivors.
 * Bank 22, the reset value of a miss entry's victim-issued flag. The flag is
