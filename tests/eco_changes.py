@@ -6,7 +6,8 @@ Usage: eco_changes.py FROZEN.def ECO.def [--limit PERCENT]
 An instance counts once, however many ways it changed. The bank's instances are
 those on at least one signal net of the frozen DEF, so fill, decap and tap cells
 are left out of that figure, but any change to them still counts. Exits 1 when
-the changed instances reach the limit or a DEF cannot be read.
+the changed instances reach the limit, when no instance changed, or a DEF cannot
+be read.
 """
 
 import argparse
@@ -114,6 +115,10 @@ def main():
             print(f"  {kind}: {item}")
         if len(items) > 20:
             print(f"  {kind}: {len(items) - 20} more")
+    # A database that the ECO did not change is not the ECO: the count then fails too
+    if not changed:
+        print(f"FAIL no instance changed: {arguments.eco} is not an ECO of {arguments.frozen}")
+        return 1
     verdict = "PASS" if share < arguments.limit else "FAIL"
     print(f"{verdict} {len(changed)} changed instances, {share:.3f}% of the bank's, limit {arguments.limit:g}%")
     return 0 if verdict == "PASS" else 1
