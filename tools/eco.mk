@@ -226,8 +226,8 @@ bank-eco-timing: $(foreach corner,ss ff,$(BANK_ECO_REPORTS)/6_route_timing_$(cor
 	    $$(awk -v figure=$$figure '$$1 == figure { print $$2 }' $(BANK_ECO_REPORTS)/6_route_timing_$$corner.txt); \
 	done; done
 
-# Changed instances under the limit. A copy of the ECO's DEF with one component in 25
-# moved by a site must fail.
+# Changed instances under the limit, and at least one. A copy of the ECO's DEF with one
+# component in 25 moved by a site must fail, and so must the frozen DEF in the ECO's place.
 bank-eco-changes: $(BANK_ECO_FINAL)/dir_bank.odb $(BANK_ECO_FROZEN)/final/dir_bank.odb
 	@python3 tests/eco_changes.py $(BANK_ECO_FROZEN)/final/dir_bank.def $(BANK_ECO_FINAL)/dir_bank.def \
 	  > $(BANK_ECO_REPORTS)/6_eco_changes.txt; status=$$?; cat $(BANK_ECO_REPORTS)/6_eco_changes.txt; exit $$status
@@ -239,6 +239,10 @@ bank-eco-changes: $(BANK_ECO_FINAL)/dir_bank.odb $(BANK_ECO_FROZEN)/final/dir_ba
 	    > $(BANK_ECO_BUILD)/bad_input/moved.log; then echo "the count passed a DEF with many cells moved"; exit 1; fi
 	@grep "^FAIL" $(BANK_ECO_BUILD)/bad_input/moved.log
 	@echo "the count fails on a DEF with one component in 25 moved, as it must"
+	@if python3 tests/eco_changes.py $(BANK_ECO_FROZEN)/final/dir_bank.def $(BANK_ECO_FROZEN)/final/dir_bank.def \
+	    > $(BANK_ECO_BUILD)/bad_input/unchanged.log; then echo "the count passed the frozen DEF as its own ECO"; exit 1; fi
+	@grep "^FAIL" $(BANK_ECO_BUILD)/bad_input/unchanged.log
+	@echo "the count fails on the frozen DEF given as the ECO, as it must"
 
 # Equivalence with the patched RTL
 # The patched bank is synthesized with the bank's script and settings, as eco-synth does,

@@ -11,6 +11,12 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 
+# The ECO's folder holds the signed-off bank with the late change laid in; the bank's own
+# stages must never write there
+ifeq ($(abspath $(BANK_BUILD)),$(abspath $(or $(BANK_ECO_BUILD),build/bank_eco)))
+$(error BANK_BUILD is the ECO's folder $(BANK_BUILD): the bank's stages would overwrite the ECO'd database)
+endif
+
 BANK_FLOW := flow/bank
 BANK_SYNTH := $(BANK_BUILD)/synth
 BANK_LOGS := $(BANK_BUILD)/logs

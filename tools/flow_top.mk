@@ -223,12 +223,13 @@ top-force:
 # one session each
 FLAT_BUILD ?= build/flat
 FLAT_BANK_SPEF ?= build/signoff/dir_bank/parasitics
+FLAT_BANK_NETLIST ?= $(BANK_BUILD)/final/dir_bank.v
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
 
 .PHONY: flat-timing
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).txt)
 
-$(FLAT_BUILD)/%.txt: $(TOP_FINAL)/dir_top.v $(BANK_BUILD)/final/dir_bank.v flow/flat/timing.tcl \
+$(FLAT_BUILD)/%.txt: $(TOP_FINAL)/dir_top.v $(FLAT_BANK_NETLIST) flow/flat/timing.tcl \
                      constraints/dir_top.sdc constraints/dir_top_shift.sdc
 	@mkdir -p $(@D)
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2 | tr a-z A-Z); \
@@ -236,7 +237,7 @@ $(FLAT_BUILD)/%.txt: $(TOP_FINAL)/dir_top.v $(BANK_BUILD)/final/dir_bank.v flow/
 	  if [ $$mode = shift ]; then sdc=constraints/dir_top_shift.sdc; fi; \
 	  echo "laypnr flow/flat/timing.tcl, $$mode at $$corner > $(FLAT_BUILD)/$*.log"; \
 	  PLATFORM_DIR=$(TOP_PLATFORM) CORNER=$$corner MODE=$$mode SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner \
-	  BANK_NETLIST=$(BANK_BUILD)/final/dir_bank.v TOP_NETLIST=$(TOP_FINAL)/dir_top.v SDC=$$sdc \
+	  BANK_NETLIST=$(FLAT_BANK_NETLIST) TOP_NETLIST=$(TOP_FINAL)/dir_top.v SDC=$$sdc \
 	  TOP_SPEF=$(TOP_FINAL)/dir_top_$$lower.spef BANK_SPEF=$(FLAT_BANK_SPEF)/$$corner.spef REPORT=$@.new \
 	  $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit flow/flat/timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
 	  status=$$?; head -5 $@.new; if [ $$status = 0 ]; then mv $@.new $@; fi; exit $$status

@@ -5,15 +5,16 @@
 POWER_BUILD ?= build/power
 SIM_BUILD ?= build/sim
 POWER_BANK_SPEF ?= build/signoff/dir_bank/parasitics/TT.spef
+POWER_BANK_NETLIST ?= $(BANK_BUILD)/final/dir_bank.v
 POWER_TOP_SPEF ?= $(TOP_FINAL)/dir_top_ss.spef
 power_cells = $(addprefix -v ,$(wildcard $(SIM_BUILD)/scan/cells/*.v))
 power_sim = $(POPPY) sim -nospecify -initreg random:1 --threads $(SIM_THREADS) $(power_cells) \
   -f $(POWER_BUILD)/files.f --top power_window_tb --seed 1 +period_ns=$(SIM_PERIOD)
 
 .PHONY: idle-power
-idle-power: $(SIM_BUILD)/scan/cells.stamp $(TOP_FINAL)/dir_top.v $(BANK_BUILD)/final/dir_bank.v
+idle-power: $(SIM_BUILD)/scan/cells.stamp $(TOP_FINAL)/dir_top.v $(POWER_BANK_NETLIST)
 	@mkdir -p $(POWER_BUILD)
-	printf '%s\n' +incdir+tb $(BANK_BUILD)/final/dir_bank.v $(TOP_FINAL)/dir_top.v sim/fakeram7_64x28.sv \
+	printf '%s\n' +incdir+tb $(POWER_BANK_NETLIST) $(TOP_FINAL)/dir_top.v sim/fakeram7_64x28.sv \
 	  sim/fakeram_256x64.sv sim/fakeram7_64x256.sv model/dir_ref_pkg.sv tb/dir_tb.sv tests/power_window_tb.sv \
 	  > $(POWER_BUILD)/files.f
 	$(power_sim) +test=workload +from_ns=1e9 +to_ns=2e9 +vcd=none > $(POWER_BUILD)/workload_window.log 2>&1
@@ -33,7 +34,7 @@ idle-power: $(SIM_BUILD)/scan/cells.stamp $(TOP_FINAL)/dir_top.v $(BANK_BUILD)/f
 	  $(power_sim) +test=idle +from_ns=$$start +to_ns=$$end +vcd=$(POWER_BUILD)/idle.vcd \
 	    > $(POWER_BUILD)/idle.log 2>&1
 	@for window in workload idle; do \
-	  PLATFORM_DIR=$(TOP_PLATFORM) BANK_NETLIST=$(BANK_BUILD)/final/dir_bank.v TOP_NETLIST=$(TOP_FINAL)/dir_top.v \
+	  PLATFORM_DIR=$(TOP_PLATFORM) BANK_NETLIST=$(POWER_BANK_NETLIST) TOP_NETLIST=$(TOP_FINAL)/dir_top.v \
 	  SDC=constraints/dir_top.sdc TOP_SPEF=$(POWER_TOP_SPEF) BANK_SPEF=$(POWER_BANK_SPEF) \
 	  VCD=$(POWER_BUILD)/$$window.vcd VCD_SCOPE=power_window_tb/bench/dut REPORT=$(POWER_BUILD)/$${window}_power.txt \
 	  $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit flow/flat/power.tcl > $(POWER_BUILD)/$${window}_power.log 2>&1 \

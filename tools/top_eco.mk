@@ -21,11 +21,14 @@ top-eco-all: bank-eco-views
 top-eco-ir: top-eco-all
 	$(MAKE) $(top_eco_vars) top-ir
 
+# The ECO'd bank's netlist is named alone: with BANK_BUILD pointed at the ECO's folder, the
+# bank's own stages would rebuild the frozen bank into it over the ECO'd database.
 flat-timing-eco: top-eco-all
-	$(MAKE) $(top_eco_vars) BANK_BUILD=$(BANK_ECO_BUILD) FLAT_BUILD=$(FLAT_ECO_BUILD) FLAT_BANK_SPEF=build/signoff/dir_bank-eco/parasitics flat-timing
+	$(MAKE) $(top_eco_vars) FLAT_BANK_NETLIST=$(BANK_ECO_BUILD)/final/dir_bank.v FLAT_BUILD=$(FLAT_ECO_BUILD) \
+	  FLAT_BANK_SPEF=build/signoff/dir_bank-eco/parasitics flat-timing
 
 idle-power-eco: top-eco-all
-	$(MAKE) $(top_eco_vars) BANK_BUILD=$(BANK_ECO_BUILD) POWER_BUILD=$(POWER_ECO_BUILD) \
+	$(MAKE) $(top_eco_vars) POWER_BANK_NETLIST=$(BANK_ECO_BUILD)/final/dir_bank.v POWER_BUILD=$(POWER_ECO_BUILD) \
 	  POWER_BANK_SPEF=build/signoff/dir_bank-eco/parasitics/TT.spef idle-power
 
 scan-shift-top-eco: top-eco-all
@@ -34,5 +37,6 @@ scan-shift-top-eco: top-eco-all
 
 # The hand-off set reads the ECO'd top's files, so they are built first. The files get no
 # rule of their own here, since the top's stages, run with TOP_BUILD pointing at this
-# folder, would then call this target again.
-handoff: top-eco-all
+# folder, would then call this target again. The count of the ECO's changed instances
+# comes first too: it fails on a bank database that is not the ECO of the frozen one.
+handoff: top-eco-all bank-eco-changes
