@@ -1,7 +1,8 @@
 # dir_top ECO on the routed database: the last slew, clock slew and hold misses
 #
 # Detailed routing leaves wires that the global-route estimate did not foresee. This
-# stage times the routed top on extracted wires at SS, TT and FF, mends what misses,
+# stage times the routed top at SS, TT and FF on OpenROAD's extraction of its start DEF
+# (ECO_SPEF, written by flow/top/extract.tcl), mends what misses,
 # and routes only the nets that the edits touched:
 #   * slew and capacitance: repair_design;
 #   * registers' clock pins over 55 ps at TT (sign-off's limit is 60): the leaf buffer
@@ -36,8 +37,12 @@ set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_A
 proc extract {name} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::results/${name}.spef
+  read_parasitics $::results/${name}.spef
+}
+
+proc read_parasitics {spef} {
   foreach corner $::corners {
-    read_spef -corner $corner $::results/${name}.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -75,9 +80,15 @@ proc summary {step file} {
   report_check_types -max_slew -max_capacitance -violators > $::reports/${::stage}_electrical_$step.rpt
 }
 
+# The edits are judged on OpenROAD's extraction of the start DEF (flow/top/extract.tcl),
+# which agrees with the sign-off's; this tool's own extraction read a long net's far-end
+# slew 46 ps faster. The SPEF is named by ECO_SPEF.
 set summary_file $reports/$stage.txt
 file delete $summary_file
-extract ${stage}_before
+if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
+  error "eco: no extraction of $::env(ECO_START) in ECO_SPEF"
+}
+read_parasitics $::env(ECO_SPEF)
 summary before $summary_file
 
 # Cells as routed: master and location
@@ -90,9 +101,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The sign-off's own extraction reads slews a little slower than this stage's: on the top
-# rebuilt on the ECO'd bank a bank input read 322 ps there against its 320 ps limit, and
-# under the limit here. Two percent of each limit is kept in hand.
+# Two percent of each slew limit is kept in hand, for the wires that the edits reroute
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 2
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -184,9 +193,7 @@ global_connect
 check_power_grid -net VDD -error_file $reports/${stage}_grid_vdd.rpt
 check_power_grid -net VSS -error_file $reports/${stage}_grid_vss.rpt
 
-extract ${stage}_after
-summary after $summary_file
-
+# The database and DEF are written before extraction, which drops the router's patches
 write_db $results/$stage.odb
 write_def $results/$stage.def
 if {[info exists ::env(ECO_FINAL)]} {
@@ -195,6 +202,11 @@ if {[info exists ::env(ECO_FINAL)]} {
   write_def $results/final/dir_top.def
   write_verilog $results/final/dir_top.v
 }
+
+# The summary after the edits is on this tool's extraction, for a first look; the next
+# stage and the sign-off extract the DEF again
+extract ${stage}_after
+summary after $summary_file
 
 if {[file size $reports/${stage}_drc.rpt] > 0} {
   error "eco: the router left markers, see $reports/${stage}_drc.rpt"
