@@ -159,20 +159,35 @@ $(TOP_BUILD)/detail_route.stamp: $(TOP_BUILD)/5_1_global_route.odb top-force
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/detail_route.stamp
 	$(call top_laypnr,$(TOP_FLOW)/detail_route.tcl,$(TOP_LOGS)/5_2_route.log)
 
-# ECO on the routed database: slew, clock-pin slew at TT and hold on extracted wires
+# ECO on the routed database: slew, clock-pin slew at TT and hold, judged on openroad's
+# extraction of the stage's start DEF (flow/top/extract.tcl), which agrees with the
+# sign-off's where laypnr's own read a long net's far-end slew 46 ps faster
+# $(call top_extract,stage): openroad's extraction of TOP_BUILD/STAGE.def, timed
+define top_extract
+	@echo "openroad extract.tcl $(1).def > $(TOP_LOGS)/$(1)_extract.log"
+	@start=$$(date +%s); \
+	  PLATFORM_DIR=$(TOP_PLATFORM) BANK_LEF=$(TOP_BANK_LEF) DEF=$(TOP_BUILD)/$(1).def SPEF=$(TOP_BUILD)/$(1)_rcx.spef.new \
+	  $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit $(TOP_FLOW)/extract.tcl > $(TOP_LOGS)/$(1)_extract.log 2>&1; status=$$?; \
+	  echo "run time $$(( $$(date +%s) - start )) s" >> $(TOP_LOGS)/$(1)_extract.log; \
+	  grep -E '^extract|Error' $(TOP_LOGS)/$(1)_extract.log; \
+	  if [ $$status = 0 ]; then mv -f $(TOP_BUILD)/$(1)_rcx.spef.new $(TOP_BUILD)/$(1)_rcx.spef; fi; exit $$status
+endef
+
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb top-force
-	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC) $(top_corner_views) $(TOP_BANK_TYPICAL_LIB) $(TOP_FLOW)/eco.tcl tools/top_route_hook.tcl,$(TOP_ECO_CORNERS))
+	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC) $(top_corner_views) $(TOP_BANK_TYPICAL_LIB) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl tools/top_route_hook.tcl,$(TOP_ECO_CORNERS) $(TOP_PLATFORM))
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.stamp
-	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_eco.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl ECO_START=5_2_route ECO_STAGE=6_eco)
+	$(call top_extract,5_2_route)
+	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_eco.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl ECO_START=5_2_route ECO_STAGE=6_eco ECO_SPEF=$(TOP_BUILD)/5_2_route_rcx.spef)
 
 # The same ECO under the shift constraints, which writes the final database
 $(TOP_BUILD)/eco_shift.stamp: $(TOP_BUILD)/6_eco.odb top-force
-	$(call top_stamp,$(TOP_BUILD)/6_eco.odb $(TOP_SHIFT_SDC) $(top_corner_views) $(TOP_BANK_TYPICAL_LIB) $(TOP_FLOW)/eco.tcl tools/top_route_hook.tcl,$(TOP_ECO_CORNERS))
+	$(call top_stamp,$(TOP_BUILD)/6_eco.odb $(TOP_SHIFT_SDC) $(top_corner_views) $(TOP_BANK_TYPICAL_LIB) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl tools/top_route_hook.tcl,$(TOP_ECO_CORNERS) $(TOP_PLATFORM))
 
 $(TOP_FINAL)/dir_top.odb: $(TOP_BUILD)/eco_shift.stamp
 	@mkdir -p $(TOP_FINAL)
-	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_1_eco_shift.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl SDC_FILE=$(TOP_SHIFT_SDC) ECO_START=6_eco ECO_STAGE=6_1_eco_shift ECO_FINAL=1)
+	$(call top_extract,6_eco)
+	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_1_eco_shift.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl SDC_FILE=$(TOP_SHIFT_SDC) ECO_START=6_eco ECO_STAGE=6_1_eco_shift ECO_FINAL=1 ECO_SPEF=$(TOP_BUILD)/6_eco_rcx.spef)
 
 $(TOP_BUILD)/6_1_eco_shift.odb: $(TOP_FINAL)/dir_top.odb
 
