@@ -6,18 +6,25 @@ each of its four places, reads the top's extracted parasitics and the bank's
 (the sign-off command's extraction of the signed-off bank, read under each
 instance with ``-path``), propagates the clocks through both trees and times
 the top's constraints, one mode and one corner a session. Derates (5%) and
-uncertainties are the SDC's. The figures below are from the release run of
-``make signoff`` (commit ea6f61d, release 1.0): top run 16 with bank run 7, on the 1.6:1
-floorplan.
+uncertainties are the SDC's. The figures below are from the run of ``make
+signoff`` for release 1.1 (commit feb9bcc), on the 1.6:1 floorplan: top run
+17 with bank run 7, and ``make flat-timing-eco``, top run 17 rebuilt on the
+ECO'd bank with the ECO'd bank's netlist and the parasitics of its sign-off.
 
-=====  ======  ===============  ===============
-Mode   Corner  Setup slack ps   Hold slack ps
-=====  ======  ===============  ===============
-func   SS      +41.4            +31.4
-func   FF      +394.7           +9.8
-shift  SS      +5,124.8         +31.4
-shift  FF      +5,555.5         +9.8
-=====  ======  ===============  ===============
+=====  ======  ===================  ===================  ===================  ===================
+Mode   Corner  Setup ps, frozen     Hold ps, frozen      Setup ps, ECO        Hold ps, ECO
+=====  ======  ===================  ===================  ===================  ===================
+func   SS      +41.4                +31.4                +29.6                +29.3
+func   FF      +394.8               +9.8                 +381.4               +7.5
+shift  SS      +5,124.8             +31.4                +5,103.3             +29.3
+shift  FF      +5,555.5             +9.8                 +5,541.8             +7.5
+=====  ======  ===================  ===================  ===================  ===================
+
+Release 1.0's run (commit ea6f61d, top run 16) gave the same figures on the
+frozen banks but +394.7 ps setup at FF. Its "ECO" column (+8.4 ps hold at FF)
+had in fact run on the frozen bank's netlist (run record "Late change to
+victim choice", section "Sign-off"), so the +7.5 ps here is the first flat
+figure of the ECO'd bank.
 
 No endpoint fails, so TNS is zero in every run. Top run 15, whose ECO stage
 repaired hold under the functional constraints only, missed hold by 2.0 ps at
@@ -37,3 +44,6 @@ target, as it must.
 
 Not covered: the typical corner. The top's parasitics here are the layout
 tool's own extraction written by the top's flow, not the sign-off command's.
+On the ECO'd top that extraction gives +29.6 ps setup at SS where OpenROAD's
+extraction of the same DEF gives +47.4 ps (top alone, bank as its timing
+model; working folder at commit feb9bcc); hold is the same with either.

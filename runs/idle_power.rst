@@ -2,7 +2,7 @@ Idle power against full load
 ============================
 
 ``make idle-power`` runs the testbench's workload and idle runs on the routed
-netlists of both levels (top run 16 and the signed-off bank run 7 in its four
+netlists of both levels (top run 17 and the signed-off bank run 7 in its four
 places, the kit's cell models, random start), dumps the activity of each run's
 own window, and takes the standard-cell power of both levels over each window
 at the typical corner (TT, 0.7 V, 25 C) with each level's extracted
@@ -19,8 +19,12 @@ idle, no request for 2,000 cycles      3,235 to 5,735 ns    1.175 mW
 Idle power is 3.5% of full load, against at most 15%. Of the full-load
 figure, sequential cells take 17.2 mW, the clock trees 9.2 mW and
 combinational cells 6.8 mW; the macros add 109 mW, which the target leaves
-out. The figures are from the release run of ``make signoff`` (commit
-ea6f61d), on the 1.6:1 floorplan. With top run 14 and bank run 6 on the
+out. The figures are from the run of ``make signoff`` for release 1.1
+(commit feb9bcc), on the 1.6:1 floorplan; release 1.0's run (top run 16)
+gave the same. On top run 17 rebuilt on the ECO'd bank, with the ECO'd
+bank's netlist, ``make idle-power-eco`` gives 3.4% (1.120 against 32.998
+mW). Release 1.0's run of that target (3.4%, 1.120 against 32.998 mW) had
+the frozen bank's netlist with the ECO'd bank's parasitics. With top run 14 and bank run 6 on the
 first floorplan the ratio was 4.2% (1.399 against 33.346 mW), and with top
 run 12 and bank run 5 it was 3.9%. The workload run on the routed netlists gave 1,000 accepted requests per
 1,000 cycles and passed, as on the RTL.

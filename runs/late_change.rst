@@ -193,12 +193,43 @@ passed too.
 Sign-off
 --------
 
-In the release run of ``make signoff`` (commit ea6f61d) the ECO'd bank gave
-SIGNOFF PASS with 29 checks, the frozen table's seven items among them (no
-cell added, removed, resized or moved), setup +131.3 ps and hold +13.7 ps
-(``runs/signoff_dir_bank_eco.txt``). The top rebuilt on its views is
-recorded in ``runs/signoff_dir_top_eco.txt`` and in the run record "make
-signoff from a clean checkout".
+In the run of ``make signoff`` for release 1.1 (commit feb9bcc) the ECO'd
+bank gave SIGNOFF PASS with 29 checks, the frozen table's seven items among
+them (no cell added, removed, resized or moved), setup +131.3 ps and hold
++13.7 ps (``runs/signoff_dir_bank_eco.txt``). The top rebuilt on its views
+gave SIGNOFF OPEN with 27 checks passed and only the two ``tool:`` rows open,
+setup +49.4 ps, hold +9.5 ps, 196.1 mW (``runs/signoff_dir_top_eco.txt``).
+Flat timing of that top with the ECO'd bank's netlist in its four places
+gave +29.6 ps setup at SS and +7.5 ps hold at FF in both modes, and its idle
+power is 3.4% of full load (run record "make signoff from a clean
+checkout").
+
+Two faults stood between release 1.0 and that result:
+
+* The top on the ECO'd bank failed the electrical check in release 1.0 on
+  one pin, ``u_bank0/fill_data[66]``, at 322.3 ps against its 319.9 ps limit
+  at SS. A 2% slew margin in the top's ECO (commit 5f8a86a) did not mend it:
+  the layout tool's extraction of that 4 kOhm net read 276 ps, 14% under the
+  limit, where the sign-off's extraction, and OpenROAD's with the platform's
+  via resistances, read 322 ps. The net's total resistance and capacitance
+  agree within 2% between the two; how the resistors are laid out does not.
+  The top's ECO stages now read OpenROAD's SPEF of their start DEF
+  (``flow/top/extract.tcl``); on the ECO'd top the first stage then counted
+  one slew miss and mended it, and on the frozen top it found none. A
+  partial sign-off of both tops in the working folder (electrical and slack)
+  passed before the release run.
+* ``make flat-timing-eco`` and ``make idle-power-eco`` handed the bank's own
+  make rules the ECO's folder, which rebuilt the frozen bank over the ECO'd
+  database (final DEF, database and netlist). In release 1.0 this came after
+  both ECO sign-offs, but it made that run's flat timing and idle power "with
+  ECO" and its hand-off netlist the frozen bank's; in the working folder it
+  came earlier, so the slew fix above was first judged on a top built from
+  the frozen bank's views. The targets now name the ECO'd bank's netlist
+  alone, the bank's rules stop with an error on the ECO's folder, and the ECO
+  count, which the hand-off now waits for, fails on an unchanged database
+  (each seen to fail once: the error on ``build/bank_eco`` and
+  ``build/bank_eco/``, the count on the overwritten working folder and on the
+  frozen DEF given as the ECO).
 
 Open
 ----

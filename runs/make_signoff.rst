@@ -1,5 +1,90 @@
-make signoff from a clean checkout: release 1.0
-===============================================
+make signoff from a clean checkout: releases 1.1 and 1.0
+========================================================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``feb9bcc``. We cloned the repository at that commit
+into an empty folder and ran ``make signoff`` once with an empty HOME and an
+empty ``build/``. It rebuilt both levels from the RTL to GDS, ran the full
+sign-off of the bank and of the top, the bank's scripts and the mutant proofs,
+then the late change: its expected failures on the frozen design, the ECO on
+the frozen bank with its checks, the ECO'd bank's sign-off, the top rebuilt on
+the ECO'd bank and its sign-off, every script of the project on both tops, and
+the hand-off set. It took 119.1 minutes on eight layout threads and exited 0.
+Every level's record check compared its figures with ``runs/signoff.csv`` and
+passed.
+
+=======================================  ==================================================
+Step                                     Result
+=======================================  ==================================================
+Bank sign-off (bank run 7)               SIGNOFF PASS, 28 checks, record matches
+Top sign-off (top run 17)                SIGNOFF OPEN, 27 checks pass (record matches); ir
+                                         and lvs open on their ``tool:`` rows
+Reset check (four-state)                 pass, and fails without a reset
+Root gates and ring handshake (RTL)      pass; ring phase 40 of 40 runs
+Bank scan shift                          8 chains, 5,478 flops; fails with the scan
+                                         enable held low
+Floorplan and abstract inside outline    pass, and fails on a strap and on a pin 20 nm
+                                         outside
+Mutant proofs and their self-test        MUTANT PROOFS PASS, MUTANT PROOFS SELFTEST PASS
+Targets (utilization, channels, SLVT)    pass: die 54.8%, top's own 50.1%, 8.2 and
+                                         8.0 um, SLVT 0.2%
+Wells of the merged GDS                  pass, 0 of 3,693 n-wells without a tap
+Top scan shift                           44 chains, 31,234 flops; fails with the scan
+                                         enable held low
+Top IR drop, banks' current spread       1.32% VDD, 1.58% VSS (limit 2%)
+Flat timing, func SS and FF              +41.4 / +31.4 ps and +394.8 / +9.8 ps
+Flat timing, shift SS and FF             +5,124.8 / +31.4 ps and +5,555.5 / +9.8 ps
+Idle power                               3.5% of full load (1.175 / 33.210 mW)
+Late change, new test on frozen design   fails on the RTL and on both netlists (8
+                                         errors each, the expected lines only)
+Late change, patched RTL                 new test and 12 runs pass
+ECO on the frozen bank                   3 of 26,752 instances changed (the count fails
+                                         on a DEF with many cells moved and on the
+                                         frozen DEF as its own ECO); abstract unchanged;
+                                         proved equal to the patched RTL (6 s); the
+                                         frozen netlist not proved equal (no answer in
+                                         269 s, as expected); new test and 12 runs pass
+                                         on its netlist
+ECO'd bank sign-off                      SIGNOFF PASS, 29 checks, frozen 7 of 7, record
+                                         matches
+Top on the ECO'd bank, sign-off          SIGNOFF OPEN, 27 checks pass (record matches);
+                                         ir and lvs open on their ``tool:`` rows
+Its scripts                              targets (die 54.7%, top's own 49.5%), wells (0
+                                         of 3,693), scan shift (31,234 flops), IR 1.32% /
+                                         1.58%, flat timing func +29.6 / +29.3 ps (SS),
+                                         +381.4 / +7.5 ps (FF), shift +5,103.3 / +29.3 ps
+                                         (SS), +5,541.8 / +7.5 ps (FF), idle power 3.4%
+                                         (1.120 / 32.998 mW): all pass
+Hand-off set                             24 files with their manifest; the bank's
+                                         netlist is the ECO'd one; every written SDC
+                                         stands alone and reads back to the same slack
+=======================================  ==================================================
+
+The ``lock`` check had nothing to compare in the clone's folder and was
+marked not applicable there; in the project's working folder it passes.
+
+Two sign-off figures of the top on the ECO'd bank differ from the layout
+flow's own: the flow's extraction gives +29.6 ps setup at SS in flat timing,
+where the sign-off reads +49.4 ps on the top alone (its extraction, the bank
+as its timing model). Flat timing's FF hold on that top is +7.5 ps, 2.3 ps
+less than on the frozen banks, from the ECO'd bank's netlist and parasitics.
+
+The hand-off set's ``figures.csv`` takes its figures from the run records as
+committed at the release commit, which then named top run 16 (the frozen top
+before this release) for both the hit latency (9 cycles, the same in every
+run) and the idle power (3.5%, the frozen top; the ECO'd top's is 3.4%).
+
+Since release 1.0 the release commit changed the flow in three ways, each
+from a fault that release 1.0's run showed (run record "Late change to victim
+choice", section "Sign-off"): flat timing and idle power on the ECO'd top no
+longer hand the bank's own rules the ECO's folder, the ECO count fails on an
+unchanged database, and the top's ECO judges slews on OpenROAD's extraction.
+It also runs the mutant proofs.
+
+Release 1.0 (superseded)
+------------------------
 
 Release 1.0 is commit ``ea6f61d``. We cloned the repository at that commit
 into an empty folder and ran ``make signoff`` once with an empty HOME and an
@@ -67,3 +152,18 @@ with it a partial sign-off run passes the electrical (13 of 13) and slack (42
 of 42) checks. Neither its full sign-off nor a new ``make signoff`` has been
 run. The hand-off set's hit-latency figure is taken from the top's sign-off
 record as committed at the release commit, which then still named top run 14.
+
+Found after the release, when the working folder's top on the ECO'd bank
+came out byte-identical to the frozen top: ``make flat-timing-eco`` and
+``make idle-power-eco`` passed ``BANK_BUILD=build/bank_eco`` to the bank's
+make rules, which then took the ECO's folder for their own and rebuilt the
+frozen bank into it (final DEF, database and netlist; the GDS and the views
+stayed). In the release 1.0 run this happened after both ECO sign-offs, so
+their verdicts stand, but that run's flat timing and idle power "with ECO"
+ran on the frozen bank's netlist (with the ECO'd bank's parasitics), and its
+hand-off set carried the frozen bank's netlist, SPEF and SDC beside the ECO'd
+abstract, timing model and GDS (its manifest names the frozen DEF's hash,
+3ae8d5d3). The partial sign-off after the slew fix had also run on a top
+built from the frozen bank's views, so it showed nothing about the fix; the
+full sign-off of the real ECO'd top with that fix failed the same pin again
+(322.3 ps), and the fix that release 1.1 carries is the extraction above.

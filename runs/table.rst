@@ -40,6 +40,10 @@ bank ECO run 1, late       dir_bank  ECO, full       +131.3    0        +13.7   
 change                               sign-off
 top run 16 on the ECO'd    dir_top   release         +49.4     0        +9.5      (as run 16)      0      one slew pin 2.4 ps over at SS
 bank                                 sign-off                                                             (sign-off FAIL, mended after)
+top run 17, ECO on         dir_top   release 1.1     +61.2     0        +9.5      (as run 16)      0      die 385.9 x 237.1 um, 1.628:1
+OpenROAD extraction                  sign-off
+top run 17 on the ECO'd    dir_top   release 1.1     +49.4     0        +9.5      (as run 16)      0      sign-off OPEN on the tool rows
+bank                                 sign-off                                                             only; flat FF hold +7.5 ps
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
 Placement rows come from each level's placed-timing report
@@ -58,4 +62,6 @@ The run records beside this table give the causes and fixes.
 Bank run 7, top runs 15 and 16 and the bank's ECO are on the 1.6:1
 floorplan (run records "Bank floorplan at 1.6:1", "Top floorplan at 1.6:1",
 "Top back end" and "Late change to victim choice"); top run 16 is the
-release run of ``make signoff`` (``runs/make_signoff.rst``).
+release 1.0 run of ``make signoff`` and top run 17 that of release 1.1
+(``runs/make_signoff.rst``). Run 17 differs from run 16 only in the ECO
+stages, which judge slews on OpenROAD's extraction.

@@ -539,3 +539,47 @@ wells item reports 1,536 n-wells without a tap, at places inside the banks
 such as (255.1, 181.1) um in ``u_bank1`` (the report lists five of them), and
 ``tests/check_wells.py`` finds all 3,693 merged n-wells on one of the 17,307
 tap cells.
+
+Run 17: the ECO judges slews on OpenROAD's extraction
+-----------------------------------------------------
+
+The top rebuilt on the ECO'd bank (run 16's flow on the ECO'd bank's timing
+model) failed the sign-off's electrical check on ``u_bank0/fill_data[66]``,
+322.3 ps against a 319.9 ps limit at SS, while the ECO stage had read no slew
+miss. The net runs from a line-buffer register through a BUFx12f over about
+4 kOhm of wire to the bank's pin. On the same DEF the layout tool's own
+extraction gave that pin 276 ps; the sign-off's SPEF, read in the same
+session, gave 322 ps, and so did OpenROAD's extraction with the platform's
+via resistances set in the database (``flow/top/extract.tcl``). Reading the
+layout tool's extraction from the DEF instead of its database, or setting
+the via resistances there, changed nothing, and the net's total resistance
+(4,054 against 4,081 ohm) and capacitance (50.5 against 51.2 fF) differ by
+under 2%, so the difference lies in how the two extractors lay out the
+resistors. A 2% slew margin in ``repair_design`` had not helped.
+
+Each ECO stage now reads OpenROAD's SPEF of its start DEF before it repairs
+(about 40 s a stage), and writes its database and DEF before its own last
+extraction, which drops the router's patches. On the ECO'd top the first
+stage then counted one slew miss and mended it; on the frozen top it counted
+none.
+
+====================================================  ==============  ==============
+Figure (flow, first ECO stage)                        Frozen banks    ECO'd banks
+====================================================  ==============  ==============
+slew misses before, OpenROAD's extraction             0               1
+SS setup / FF hold after (layout tool's extraction)   +41.7 / +9.8    +29.6 / +9.6
+====================================================  ==============  ==============
+
+In the run of ``make signoff`` for release 1.1 (commit feb9bcc) the frozen
+top gave SIGNOFF OPEN on the two ``tool:`` rows only, setup +61.2 ps, hold
++9.5 ps, 196.3 mW, and the top on the ECO'd bank the same verdict with setup
++49.4 ps, hold +9.5 ps, 196.1 mW and electrical 13 of 13 (``runs/signoff_dir_top.txt``,
+``runs/signoff_dir_top_eco.txt``). The ``tool:`` rows read as in run 15:
+3.89% / 3.82% at the bank's single current node, 1,536 n-wells in the
+banks' GDS flagged; ``make top-ir`` read 1.32% / 1.58% and
+``tests/check_wells.py`` 0 of 3,693 on both tops.
+
+On the ECO'd top the layout tool's extraction gives +29.6 ps setup at SS,
+and OpenROAD's extraction of the same DEF +47.4 ps, nearer the sign-off's
++49.4 ps; hold is the same with either. The written SPEFs (``final/``, the
+hand-off set and flat timing) are still the layout tool's.
