@@ -40,6 +40,18 @@ on). ASAP7 has a single set of extraction rules, so the three corners' files
 of a level differ only in rounding. The line-buffer and bank SRAM macros have
 no layout in the platform and keep their LEF abstracts in the GDS files.
 
+The SPEF files come from the layout tool's extractor, not from the one that
+the sign-off runs, and the two disagree on some nets. On the top with the
+late change (commit feb9bcc, working folder), the top's SS file gives a worst
+setup slack of +29.6 ps where OpenROAD's extraction of the same DEF gives
++47.4 ps (the sign-off reads +49.4 ps); worst hold is the same with either
+(+29.3 ps at SS, +9.6 ps at FF). Before the ECO's fix, one 4 kOhm net into a
+bank input reached 276 ps of slew with the layout tool's extraction where the
+sign-off read 322 ps. The top's ECO stage therefore judges slews on
+OpenROAD's extraction (``flow/top/extract.tcl``); the hand-off's SPEF files
+were not changed to it, so re-extract the DEF where slews on long nets
+matter.
+
 The SDC files are the project's constraints as the layout tool reads them on
 the final layout at SS, TT and FF, written back out. They source no file and
 name no installation path, so they need none of the sign-off's helpers. The
@@ -178,8 +190,8 @@ add.
 Level        Share    Measured                              Run
 ===========  =======  ====================================  ================================
 bank         1.0%     0.56% VDD, 0.57% VSS (estimate)       bank run 7, full sign-off
-top          2.0%     1.32% VDD, 1.58% VSS at the via       top run 16 with bank run 7,
-                      stacks on the banks, at most 1.13%    ``make top-ir``
+top          2.0%     1.32% VDD, 1.58% VSS at the via       top run 17 on the ECO'd bank,
+                      stacks on the banks, at most 1.13%    ``make top-eco-ir`` (release 1.1)
                       at the top's own cells (estimate)
 ===========  =======  ====================================  ================================
 
@@ -193,7 +205,7 @@ section "Runs 15 and 16: the 1.6:1 floorplan").
 Power         mW                  Run
 ============  ==================  ==========================================
 one bank      45.5 (estimate)     bank run 7, full sign-off
-whole block   196.3 (estimate)    top run 16 with bank run 7, full sign-off
+whole block   196.1 (estimate)    top run 17 on the ECO'd bank, full sign-off
 ============  ==================  ==========================================
 
 Both power figures include the SRAM macros' typical-only power and are
@@ -226,9 +238,10 @@ The model leaves out:
 Because of the last two, timing through the model is an estimate at SS and
 FF where a macro is near. Flat timing across both levels (``make
 flat-timing``) reads both netlists and both levels' parasitics and is the
-check on the model. It gave +41.4 ps setup at SS and +9.8 ps hold at FF in
-functional mode, and +9.8 ps hold at FF in shift mode (top run 16 with bank
-run 7, run record "Flat timing across both levels").
+check on the model. On the top with the late change it gave +29.6 ps setup
+at SS and +7.5 ps hold at FF in functional mode, and +7.5 ps hold at FF in
+shift mode (top run 17 on the ECO'd bank, release 1.1; +41.4 ps and +9.8 ps
+on the frozen banks; run record "Flat timing across both levels").
 
 Bank port budgets
 -----------------
@@ -304,7 +317,8 @@ Chains     Clock          Flops
 
 The shift runs on the routed netlists found 5,478 scan flops in each bank and
 31,234 in the whole block, every one of them on a chain (bank run 7 and top
-run 16, run record "make signoff from a clean checkout").
+run 17, with and without the late change, release 1.1; run record "make
+signoff from a clean checkout").
 
 To shift, hold both resets high, set ``test_mode`` and ``scan_en`` to 1, and
 run both clocks at 100 MHz. Drive ``scan_in`` after a ``core_clk`` rising edge and sample
@@ -320,17 +334,20 @@ Hit latency and idle power
 ==========================================  ===========  =================================================
 Figure                                      Value        Run
 ==========================================  ===========  =================================================
-hit latency, request accepted to response   9 cycles     top run 16 with bank run 7, full sign-off bench
-idle power against full load                3.5%         ``make idle-power``, top run 16 with bank run 7
-idle standard-cell power                    1.175 mW     same
-full-load standard-cell power               33.210 mW    same
+hit latency, request accepted to response   9 cycles     top run 17 on the ECO'd bank, full sign-off bench
+idle power against full load                3.4%         ``make idle-power-eco``, top run 17 on the ECO'd bank
+idle standard-cell power                    1.120 mW     same
+full-load standard-cell power               32.998 mW    same
 ==========================================  ===========  =================================================
 
 The hit latency is that of a lookup or update whose line is present, with no
 other request to its bank around it, against a bound of 10 cycles. Idle
 power is the standard-cell power of both levels at TT with the clocks running
 and no request for 2,000 cycles, against at most 15% of the power under the
-sustained workload. The macros are left out of both windows.
+sustained workload. The macros are left out of both windows. All four
+figures are from the release 1.1 run. The hand-off's ``figures.csv`` takes
+them from the run records as committed at the release commit, which named
+top run 16 on the frozen banks (9 cycles, 3.5%, 1.175 and 33.210 mW).
 
 Open items
 ----------
@@ -351,16 +368,16 @@ the ECO'd banks alike.
    * - ``dir_top*:ir``
      - sign-off draws each bank's whole current at one node, at the mean place
        of the bank's supply-pin shapes, and reads 3.89% (VDD) and 3.82% (VSS)
-       there, at most 0.91% and 1.25% elsewhere (top run 15)
+       there, at most 0.91% and 1.25% elsewhere (release 1.1, both tops)
      - ``make top-ir``, each bank's current spread over the via stacks on its
        straps
-     - 1.32% VDD and 1.58% VSS against 2.0% (top run 16, estimate)
+     - 1.32% VDD and 1.58% VSS against 2.0% (release 1.1, both tops, estimate)
    * - ``dir_top*:lvs``
      - the wells item counts the n-wells inside the bank's GDS but not its tap
-       cells, and flags 1,536 (top run 15)
+       cells, and flags 1,536 (release 1.1, both tops)
      - ``tests/check_wells.py`` on the flat GDS, against the tap cells of the
        whole hierarchy
-     - each of the 3,693 merged n-wells on one of 17,307 tap cells (top run 16)
+     - each of the 3,693 merged n-wells on one of 17,307 tap cells (release 1.1, both tops)
 
 Two more rows (``mutant_victim_issued`` and ``mutant_gate_enables``) list
 four of the six mutants that survive the sign-off's mutation check, with the

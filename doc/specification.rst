@@ -2044,9 +2044,10 @@ Targets
 -------
 
 Each measured figure names the run that gave it. "Release run" is ``make
-signoff`` from a clean checkout of commit ea6f61d (run record "make signoff
-from a clean checkout"); bank run 7 and top run 16 are its frozen levels, and
-the late change's levels are the bank's ECO and the top rebuilt on it.
+signoff`` from a clean checkout of commit feb9bcc, release 1.1 (run record
+"make signoff from a clean checkout"); bank run 7 and top run 17 are its
+frozen levels, and the late change's levels are the bank's ECO and the top
+rebuilt on it.
 
 .. list-table::
    :header-rows: 1
@@ -2061,14 +2062,16 @@ the late change's levels are the bank's ECO and the top rebuilt on it.
      - slack 0 or more at SS, 0.63 V, 100 C, 35 ps uncertainty, OCV
      -
      - sign-off timing, flat timing script
-     - bank +168.1 ps, bank ECO +131.3 ps, top +61.2 ps (sign-off); flat
-       +41.4 ps in ``func`` at SS (release run)
+     - bank +168.1 ps, bank ECO +131.3 ps, top +61.2 ps, top with the late
+       change +49.4 ps (sign-off); flat +41.4 ps, with the late change
+       +29.6 ps, in ``func`` at SS (release run)
    * - hold in ``func`` and ``shift``, as above
      - slack 0 or more at SS and FF, 10 ps uncertainty
      -
      - sign-off timing, flat timing script
-     - bank and bank ECO +13.7 ps, top +9.5 ps (sign-off); flat +9.8 ps at
-       FF in both modes (release run)
+     - bank and bank ECO +13.7 ps, top +9.5 ps with and without the late
+       change (sign-off); flat +9.8 ps at FF in both modes, +7.5 ps with the
+       late change (release run)
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
      - one per cycle
@@ -2101,7 +2104,8 @@ the late change's levels are the bank's ECO and the top rebuilt on it.
      - at most 32% of cells
      -
      - ``tests/targets.py``
-     - 0.2% of 146,118 cells, four banks and the top (release run)
+     - 0.2% of 146,164 cells, four banks and the top (145,093 with the late
+       change; release run)
    * - static IR drop per rail
      - 3% (1.0% bank, 2.0% top)
      -
@@ -2113,7 +2117,8 @@ the late change's levels are the bank's ECO and the top rebuilt on it.
      - at most 15%
      -
      - ``make idle-power``
-     - 3.5% (1.175 mW idle against 33.210 mW), release run
+     - 3.5% (1.175 mW idle against 33.210 mW), 3.4% with the late change
+       (1.120 against 32.998 mW), release run
    * - cells
      - 24,000 a bank and 23,000 at the top, planned (see "Sizes of the top's
        storage")

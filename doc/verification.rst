@@ -477,9 +477,10 @@ Mutation check
 --------------
 
 The sign-off mutation check changes one bit of the RTL at a time and runs
-every run on it. The "Now" column is the draw of CI and of the release run
-(commit ea6f61d), which are the same draw; the project's working folder once
-drew differently.
+every run on it. The "Now" column is the draw of CI and of the release 1.0
+run (commit ea6f61d), which are the same draw; the project's working folder
+once drew differently. The release 1.1 run (commit feb9bcc) passed the
+mutation check of every level too.
 
 .. list-table::
    :header-rows: 1
