@@ -11,6 +11,7 @@
     "build/eco_late/src/rtl/bank_miss_table.sv",
     "build/eco_late/src/rtl/bank_req_buffer.sv",
     "build/eco_late/src/rtl/bank_retry_queue.sv",
+    "build/eco_late/src/rtl/bank_wait_ways.sv",
     "build/eco_late/src/rtl/bank_write_buffer.sv",
     "build/eco_late/src/rtl/dir_bank.sv"
   ],

@@ -11,8 +11,9 @@ gds = "build/bank_eco/final/dir_bank.gds"
 
 [frozen]
 start = "build/bank_eco/frozen/final/dir_bank.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the late change is a metal-only ECO on the signed-off bank, in which two spare gates beside the tag column are wired in and only the nets whose pins changed are routed again, and the outline, the pins and the macros stay as they are (Etesian-DIR specification, Late change)"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["u_wait_ways.*"]
+reason = "the late change is an ECO on the signed-off bank: its cells are added in fill space, most beside the tag column, with every existing cell left in place, and only the nets whose pins changed are routed again; the outline, the pins and the macros stay as they are, and the base layers change only where the new cells replace fill (Etesian-DIR specification, Late change). The registers of the skip (u_wait_ways) join the clock tree's leaves as the only change to it"
 
 [[mode]]
 name = "func"

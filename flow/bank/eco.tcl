@@ -1,4 +1,4 @@
-# Late change to victim choice: a metal-only ECO on the frozen, routed bank
+# Late change to victim choice: an ECO on the frozen, routed bank
 
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(FROZEN_DB)
@@ -327,10 +327,10 @@ for {set index 0} {$index < [llength $park_copies]} {incr index 2} {
     }
 }
 
-# A valid term that a park holds at 1 takes NOR2(term, park), and one held at 0 takes
-# NAND2(term, !park). An inverter behind the gate restores the polarity. Of the copies of
-# park with the wanted polarity the one that arrives first is used.
-set gate_table [expr {$holding ? {1 0 0 0} : {1 1 1 0}}]
+# A valid term that a park holds at 1 takes OR2(term, park), and one held at 0 takes
+# AND2(term, !park). Of the copies of park with the wanted polarity the one that arrives
+# first is used.
+set term_master [[ord::get_db] findMaster [expr {$holding ? "OR2x2_ASAP7_75t_R" : "AND2x2_ASAP7_75t_R"}]]
 set park_wanted $holding
 set park_copy ""
 foreach {net high} $park_copies {
@@ -347,78 +347,398 @@ note [format "park: net %s, active %s, %d copies; net %s (active %s) taken, driv
           [$park_copy getName] [expr {$park_wanted ? "high" : "low"}] [plain_name [[driver $park_copy] getInst]] \
           {*}[location [[driver $park_copy] getInst]] $park_arrival]
 
-# Spares
-# Each cluster beside the tag column has a tie cell CLUSTER_tie that holds its gates'
-# inputs low. The cluster nearest the valid term's driver, the enable's gate and park's
-# copy gives the gate and the inverter.
-proc free_spare {cluster tie_net table} {
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[string first ${cluster}_ $name] != 0 || $name eq "${cluster}_tie"} continue
-        if {[lindex [truth_table [[$inst getMaster] getName]] 1] ne $table} continue
-        if {[[output_of $inst] getNet] ne "NULL"} continue
-        if {[llength [lmap iterm [inputs_of $inst] { expr {[$iterm getNet] eq $tie_net ? [continue] : $iterm} }]]} continue
-        return $inst
+
+
+# Patch of victim choice
+# The skip's logic comes as a synthesized netlist (patch_ports, patch_cells), whose inputs
+# are registers' inverted outputs, the tag compare, park and the tag macros' enables. Its
+# outputs take over the data inputs of b2_reserved's flops.
+source $::env(PATCH_TCL)
+
+proc register_bit {name} {
+    if {![info exists ::register_bits]} {
+        foreach inst [$::block getInsts] {
+            if {[[$inst getMaster] isSequential]} {
+                set ::register_bits([regsub {\$.*} [plain_name $inst] {}]) $inst
+            }
+        }
     }
-    return ""
+    if {![info exists ::register_bits($name)]} { error "eco: no register $name" }
+    return $::register_bits($name)
 }
 
-set best ""
-foreach tie [$block getInsts] {
-    if {![string match spare_tag_*_tie [$tie getName]]} continue
-    set cluster [string range [$tie getName] 0 end-4]
-    set tie_net [[output_of $tie] getNet]
-    set gate [free_spare $cluster $tie_net $gate_table]
-    set inverter [free_spare $cluster $tie_net {1 0}]
-    if {$gate eq "" || $inverter eq ""} continue
-    set cost 0.0
-    foreach inst [list [[driver $valid_net] getInst] $mark_gate [[driver $park_copy] getInst]] {
-        set cost [expr {$cost + [distance $tie $inst]}]
-    }
-    if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $cluster $tie_net $gate $inverter]
+proc inverted_output {name} {
+    set iterm [[register_bit $name] findITerm QN]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: $name has no inverted output in use" }
+    $iterm getNet
+}
+
+# Park, active high, the copy that arrives first
+set patch_park ""
+foreach {net high} $park_copies {
+    if {!$high} continue
+    set arrival [get_property [driving_pin $net] arrival_max]
+    if {$patch_park eq "" || $arrival < $patch_park_arrival} {
+        set patch_park $net
+        set patch_park_arrival $arrival
     }
 }
-if {$best eq ""} { error "eco: no cluster beside the tag column has a free gate and inverter" }
-lassign $best cost cluster tie_net gate inverter
-note [format "spares: %s and %s of %s at %.1f %.1f um" [$gate getName] [$inverter getName] $cluster {*}[location $gate]]
+if {$patch_park eq ""} { error "eco: no copy of park that is active high" }
 
+# A request's read enables tag macro 0 without a write
+set tag_macro ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match {g_tag\[0\].*} [plain_name $inst]]} { set tag_macro $inst }
+}
+if {$tag_macro eq ""} { error "eco: no tag macro of way 0" }
+
+set port_nets [dict create]
+dict set port_nets reset_n_n [inverted_output reset_n]
+dict set port_nets park $patch_park
+dict set port_nets tag_ce [[$tag_macro findITerm ce_in] getNet]
+dict set port_nets tag_we [[$tag_macro findITerm we_in] getNet]
+dict set port_nets b1_request_valid_n [inverted_output b1_request_valid]
+dict set port_nets b2_request_valid_n [inverted_output b2_request_valid]
+foreach bit {0 1} {
+    dict set port_nets b1_from_n\[$bit\] [inverted_output b1_from\[$bit\]]
+    dict set port_nets b2_from_n\[$bit\] [inverted_output b2_from\[$bit\]]
+    dict set port_nets b2_op_n\[$bit\] [inverted_output b2_request\[[expr {60 + $bit}]\]]
+    dict set port_nets queue_count_n\[$bit\] [inverted_output u_retry_queue.count\[$bit\]]
+}
+# The set is bits 31:26 of a request
+for {set bit 0} {$bit < 6} {incr bit} {
+    dict set port_nets b1_set_n\[$bit\] [inverted_output b1_request\[[expr {26 + $bit}]\]]
+    dict set port_nets queue_set_n\[$bit\] [inverted_output u_retry_queue.entry\[1\]\[[expr {26 + $bit}]\]]
+    dict set port_nets queue_set_n\[[expr {6 + $bit}]\] [inverted_output u_retry_queue.entry\[2\]\[[expr {26 + $bit}]\]]
+}
+set reserved_flops [lmap way {0 1 2 3} { register_bit b2_reserved\[$way\] }]
+for {set way 0} {$way < 4} {incr way} {
+    dict set port_nets b2_reserved_n\[$way\] [inverted_output b2_reserved\[$way\]]
+    dict set port_nets reserved_next\[$way\] [data_net [lindex $reserved_flops $way]]
+    dict set port_nets b2_hit_n\[$way\] [inverted_output b2_hit\[$way\]]
+    dict set port_nets b1_hit\[$way\] [data_net [register_bit b2_hit\[$way\]]]
+}
+foreach {port direction} $patch_ports {
+    if {$port eq "clk" || [string match {reserved_barred*} $port]} continue
+    if {![dict exists $port_nets $port]} { error "eco: the patch's port $port is not mapped" }
+}
+
+# Timing before the change, through the nets that the patch takes over
 set paths_file $reports/6_eco_paths.txt
 set channel [open $paths_file w]
 puts $channel "Before the change, corner $corner"
 close $channel
+set reserved_pins [get_pins [lmap flop $reserved_flops { expr {"[plain_name $flop]/D"} }]]
+report_checks -to $reserved_pins -path_delay max -fields {fanout cap slew} -digits 1 >> $paths_file
+set reserved_before [get_property [lindex [find_timing_paths -to $reserved_pins -path_delay max] 0] slack]
 report_checks -through [get_nets [$mark getName]] -path_delay max -fields {fanout cap slew} -digits 1 >> $paths_file
-report_checks -through [get_nets [$park_copy getName]] -path_delay max -fields {fanout cap slew} -digits 1 >> $paths_file
 set mark_before [get_property [lindex [find_timing_paths -through [get_nets [$mark getName]] -path_delay max] 0] slack]
-set park_before [get_property [lindex [find_timing_paths -through [get_nets [$park_copy getName]] -path_delay max] 0] slack]
+set hold_before [worst_slack -min]
+
+# Room beside the tag column: from 1 to 16 um east of it, over its height
+set tag_box ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match {g_tag*} [plain_name $inst]]} continue
+    set box [$inst getBBox]
+    if {$tag_box eq ""} {
+        set tag_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign $tag_box x0 y0 x1 y1
+        set tag_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+}
+lassign $tag_box tag_x0 tag_y0 tag_x1 tag_y1
+set room [list [expr {$tag_x1 + 1 * $dbu}] $tag_y0 [expr {$tag_x1 + 16 * $dbu}] $tag_y1]
+note [format "room for the patch: %.1f to %.1f um east, %.1f to %.1f um north" \
+          {*}[lmap value [list [lindex $room 0] [lindex $room 2] [lindex $room 1] [lindex $room 3]] { expr {$value / double($dbu)} }]]
+
+# Targets
+# A cell stands at the mean place of the cells that its nets already reach, kept inside
+# the room. The gates that drive victim choice, and the registers that only feed them,
+# stand beside b2_reserved's flops instead, so that the decision stage keeps its path
+# length. Cells that only meet other patch cells take the mean place of those.
+proc net_place {net} {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        incr xs $x
+        incr ys $y
+        incr count
+    }
+    expr {$count ? [list [expr {$xs / $count}] [expr {$ys / $count}]] : ""}
+}
+
+proc mean_place {places} {
+    list [expr {[::tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}] \
+         [expr {[::tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+}
+
+proc clamp {value low high} { expr {min(max($value, $low), $high)} }
+
+proc around {x y reach} {
+    set reach [expr {$reach * $::dbu}]
+    list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]
+}
+
+proc into_room {place} {
+    lassign $place x y
+    list [clamp $x [lindex $::room 0] [lindex $::room 2]] [clamp $y [lindex $::room 1] [lindex $::room 3]]
+}
+
+set cell_nets [dict create]
+set output_stage [dict create]
+foreach cell $patch_cells {
+    lassign $cell master name pins
+    dict set cell_nets $name [dict values $pins]
+    if {[lsearch -glob [dict values $pins] {reserved_barred*}] >= 0} { dict set output_stage $name 1 }
+}
+foreach cell $patch_cells {
+    lassign $cell master name pins
+    if {![[[ord::get_db] findMaster $master] isSequential]} continue
+    foreach {pin net} $pins {
+        if {$pin ne "QN" && $pin ne "Q"} continue
+        set readers [lmap other [dict keys $cell_nets] { expr {$other ne $name && $net in [dict get $cell_nets $other] ? $other : [continue]} }]
+        if {[llength $readers] && [llength [lmap other $readers { expr {[dict exists $output_stage $other] ? [continue] : $other} }]] == 0} {
+            dict set output_stage $name 1
+        }
+    }
+}
+
+set targets [dict create]
+set boxes [dict create]
+foreach cell $patch_cells {
+    lassign $cell master name pins
+    set places {}
+    foreach net [dict get $cell_nets $name] {
+        if {[regexp {^reserved_barred\[(\d)\]$} $net -> way]} {
+            lappend places [list {*}[[lindex $reserved_flops $way] getLocation]]
+        } elseif {[dict exists $port_nets $net] && $net ne "clk"} {
+            set place [net_place [dict get $port_nets $net]]
+            if {$place ne ""} { lappend places $place }
+        }
+    }
+    if {![llength $places]} continue
+    if {[dict exists $output_stage $name]} {
+        dict set targets $name [mean_place $places]
+        dict set boxes $name [around {*}[mean_place $places] 8]
+    } else {
+        dict set targets $name [into_room [mean_place $places]]
+        dict set boxes $name $room
+    }
+}
+foreach name [dict keys $output_stage] {
+    if {[dict exists $targets $name]} continue
+    foreach other [dict keys $output_stage] {
+        if {[dict exists $targets $other]} {
+            dict set targets $name [dict get $targets $other]
+            dict set boxes $name [dict get $boxes $other]
+            break
+        }
+    }
+}
+set anchored [dict keys $targets]
+for {set round 0} {$round < 4} {incr round} {
+    foreach cell $patch_cells {
+        set name [lindex $cell 1]
+        if {$name in $anchored} continue
+        set places {}
+        foreach other [dict keys $targets] {
+            if {$other eq $name} continue
+            foreach net [dict get $cell_nets $name] {
+                if {[string match _* $net] && $net in [dict get $cell_nets $other]} { lappend places [dict get $targets $other]; break }
+            }
+        }
+        if {[llength $places]} {
+            dict set targets $name [into_room [mean_place $places]]
+            dict set boxes $name $room
+        }
+    }
+}
+
+# Taps
+# An input whose driver stands far from the cells that read it is taken through a
+# buffer beside that driver, so that the long wire to the room loads only the buffer.
+set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set taps {}
+dict for {port net} $port_nets {
+    set readers [lmap cell $patch_cells { expr {$port in [dict values [lindex $cell 2]] ? [dict get $targets [lindex $cell 1]] : [continue]} }]
+    if {![llength $readers]} continue
+    set source [[driver $net] getInst]
+    lassign [$source getLocation] sx sy
+    lassign [mean_place $readers] rx ry
+    if {abs($sx - $rx) + abs($sy - $ry) < 12 * $dbu} continue
+    lappend taps $port $net $sx $sy
+}
+# Fill cells give way: for each new cell the nearest run of abutting fill cells in one
+# row of its box that is wide enough is taken out, and the cell stands at its start
+proc is_fill {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match FILLER* $master] || [string match DECAP* $master]}
+}
+
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {![is_fill $inst]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+foreach y [dict keys $rows] {
+    dict set rows $y [lsort -integer -index 0 [dict get $rows $y]]
+}
+
+proc take_room {width x y box} {
+    lassign $box bx0 by0 bx1 by1
+    set best ""
+    dict for {row fills} $::rows {
+        if {$row < $by0 || $row > $by1} continue
+        set count [llength $fills]
+        for {set first 0} {$first < $count} {incr first} {
+            set start [lindex $fills $first 0]
+            if {$start < $bx0 || $start + $width > $bx1} continue
+            set end $start
+            for {set last $first} {$last < $count} {incr last} {
+                lassign [lindex $fills $last] x0 x1
+                if {$x0 != $end} break
+                set end $x1
+                if {$end - $start >= $width} break
+            }
+            if {$end - $start < $width} continue
+            set cost [expr {abs($start + $width / 2 - $x) + abs($row - $y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $row $first $last]
+            }
+        }
+    }
+    if {$best eq ""} { error "eco: no run of fill cells $width dbu wide left in $box" }
+    lassign $best cost row first last
+    set fills [dict get $::rows $row]
+    set taken [lrange $fills $first $last]
+    dict set ::rows $row [lreplace $fills $first $last]
+    set orient [[lindex $taken 0 2] getOrient]
+    set start [lindex $taken 0 0]
+    foreach fill $taken { odb::dbInst_destroy [lindex $fill 2] }
+    list $start $row $orient [llength $taken]
+}
 
 # Edit
 global_route -start_incremental
 
-set gated [odb::dbNet_create $block late_change_gated]
+# The park term stands beside the enable's gate
 set valid_parked [odb::dbNet_create $block late_change_valid]
-$tie_net setDoNotTouch 0
-foreach spare [list $gate $inverter] {
-    $spare setDoNotTouch 0
-    foreach input [inputs_of $spare] { $input disconnect }
-}
-lassign [inputs_of $gate] first second
+set term [odb::dbInst_create $block $term_master late_change_park_term]
+lassign [$mark_gate getLocation] mx my
+lassign [take_room [$term_master getWidth] $mx $my [around $mx $my 6]] x y orient taken
+$term setOrient $orient
+$term setLocation $x $y
+$term setPlacementStatus PLACED
+lassign [inputs_of $term] first second
 $first connect $valid_net
 $second connect $park_copy
-[output_of $gate] connect $gated
-[lindex [inputs_of $inverter] 0] connect $gated
-[output_of $inverter] connect $valid_parked
+[output_of $term] connect $valid_parked
 $valid_pin disconnect
 $valid_pin connect $valid_parked
-foreach spare [list $gate $inverter] { $spare setDoNotTouch 1 }
-$tie_net setDoNotTouch 1
+set touched [list $valid_net $park_copy $valid_parked]
+note [format "park term: %s at %.1f %.1f um, %d fill cells taken out for it" [$term_master getName] {*}[location $term] $taken]
+
+# The flops of b2_reserved take their data from the patch, which reads the old data nets
+for {set way 0} {$way < 4} {incr way} {
+    set flop [lindex $reserved_flops $way]
+    set new [odb::dbNet_create $block late_change_reserved\[$way\]]
+    set old [data_net $flop]
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect $new
+    dict set port_nets reserved_barred\[$way\] $new
+    lappend touched $old $new
+}
+
+# Clock of the new flops: the leaf of the bank's gated clock whose driver stands nearest
+set leaf_pattern [regsub {^clknet_leaf_\d+_} [[[[register_bit b2_reserved\[0\]] findITerm CLK] getNet] getName] {}]
+set leaves {}
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_$leaf_pattern [$net getName]]} { lappend leaves $net }
+}
+if {![llength $leaves]} { error "eco: no leaf of the clock named *_$leaf_pattern" }
+
+set added 1
+set fill_taken $taken
+set tap_index 0
+foreach {port net sx sy} $taps {
+    set tap [odb::dbInst_create $block $tap_master late_change_tap_$tap_index]
+    lassign [take_room [$tap_master getWidth] $sx $sy [around $sx $sy 6]] x y orient taken
+    incr fill_taken $taken
+    $tap setOrient $orient
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    set tapped [odb::dbNet_create $block late_change_tap_net_$tap_index]
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tapped
+    dict set port_nets $port $tapped
+    lappend touched $net $tapped
+    incr tap_index
+    incr added
+}
+set new_nets [dict create]
+foreach cell $patch_cells {
+    lassign $cell master_name name pins
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "eco: no master $master_name" }
+    if {![dict exists $targets $name]} { error "eco: no place found for $name" }
+    set inst_name [expr {[string match u_wait_ways.* $name] ? $name : "late_change_$name"}]
+    set inst [odb::dbInst_create $block $master $inst_name]
+    if {$inst eq "NULL"} { error "eco: cannot create $inst_name" }
+    lassign [take_room [$master getWidth] {*}[dict get $targets $name] [dict get $boxes $name]] x y orient taken
+    incr fill_taken $taken
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach {pin net} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco: $master_name has no pin $pin" }
+        if {$net eq "clk"} {
+            set leaf ""
+            foreach candidate $leaves {
+                set distance [distance [[driver $candidate] getInst] $inst]
+                if {$leaf eq "" || $distance < $leaf_distance} { set leaf $candidate; set leaf_distance $distance }
+            }
+            $iterm connect $leaf
+            lappend touched $leaf
+        } elseif {[dict exists $port_nets $net]} {
+            $iterm connect [dict get $port_nets $net]
+            lappend touched [dict get $port_nets $net]
+        } else {
+            if {![dict exists $new_nets $net]} {
+                dict set new_nets $net [odb::dbNet_create $block late_change_net_[string trim $net _]]
+            }
+            $iterm connect [dict get $new_nets $net]
+        }
+    }
+    incr added
+}
+dict for {name net} $new_nets { lappend touched $net }
+note [format "patch: %d cells added (%d of them buffers at taps, %d beside b2_reserved), %d fill cells taken out for them, %d clock leaves" \
+          $added $tap_index [dict size $output_stage] $fill_taken [llength [lsort -unique [lmap net $touched { expr {[string match clknet_* [$net getName]] ? $net : [continue]} }]]]]
+
+# Power pins and the leftover gaps
+global_connect
+set fill_cells {}
+foreach flavour $thresholds {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
 
 # Wires of the nets whose pins changed are routed again
-set touched [list $valid_net $park_copy $tie_net $gated $valid_parked]
+set touched [lsort -unique $touched]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-note "nets routed again: [join [lmap net $touched { $net getName }] {, }]"
+note "nets routed again: [llength $touched]"
 global_route -end_incremental
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $reports/6_eco_drc.rpt \
@@ -433,13 +753,18 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 set channel [open $paths_file a]
 puts $channel "\nAfter the change, corner $corner"
 close $channel
+report_checks -to $reserved_pins -path_delay max -fields {fanout cap slew} -digits 1 >> $paths_file
+report_checks -to [get_pins -of_objects [get_cells u_wait_ways.*] -filter "direction == input"] -path_delay max \
+    -fields {fanout cap slew} -digits 1 >> $paths_file
+report_checks -to [get_pins -of_objects [get_cells u_wait_ways.*] -filter "direction == input"] -path_delay min \
+    -fields {fanout cap slew} -digits 1 >> $paths_file
 report_checks -through [get_nets [$mark getName]] -path_delay max -fields {fanout cap slew} -digits 1 >> $paths_file
-report_checks -through [get_nets [$park_copy getName]] -path_delay max -fields {fanout cap slew} -digits 1 >> $paths_file
+set reserved_after [get_property [lindex [find_timing_paths -to $reserved_pins -path_delay max] 0] slack]
 set mark_after [get_property [lindex [find_timing_paths -through [get_nets [$mark getName]] -path_delay max] 0] slack]
-set park_after [get_property [lindex [find_timing_paths -through [get_nets [$park_copy getName]] -path_delay max] 0] slack]
+note [format "corner %s, setup slack into b2_reserved: %.1f ps before, %.1f ps after" $corner $reserved_before $reserved_after]
 note [format "corner %s, setup slack through the enable: %.1f ps before, %.1f ps after" $corner $mark_before $mark_after]
-note [format "corner %s, setup slack through park's copy: %.1f ps before, %.1f ps after" $corner $park_before $park_after]
 note [format "corner %s, worst setup slack: %.1f ps before, %.1f ps after" $corner $worst_before [worst_slack -max]]
+note [format "corner %s, worst hold slack: %.1f ps before, %.1f ps after" $corner $hold_before [worst_slack -min]]
 
 # Violations left by the router stop the stage before the final database is written
 set violations 0
