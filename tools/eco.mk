@@ -1,5 +1,5 @@
-# Late change to victim choice, run in poppy and synthesized on a patched copy of the sources, and
-# laid into the frozen bank by laypnr as an ECO
+# Late change to victim choice, run in poppy and synthesized by gatesyn on a patched copy of the
+# sources, and laid into the frozen bank by laypnr as an ECO
 
 ECO_BUILD ?= build/eco_late
 ECO_PATCH ?= eco/late_change.patch
@@ -13,6 +13,9 @@ ECO_CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 
 ECO_SRC := $(ECO_BUILD)/src
 ECO_FROZEN := $(ECO_BUILD)/frozen
+
+# The patched bank's sources, from the copy's own list, read when a recipe runs
+ECO_BANK_FILES = $$(python3 -c 'import json; print(" ".join("$(ECO_SRC)/" + name for name in json.load(open("$(ECO_SRC)/designs/dir_bank.json"))["files"]))')
 
 # The only failure that the frozen design may show in the new test
 ECO_EXPECTED := late change, bank [0-3], (lookup|update) of B: line [0-9a-f]+ written 1 times to memory, expected 0
@@ -118,7 +121,7 @@ eco-synth: eco-source
 	@echo "gatesyn dir_bank (patched) > $(ECO_BUILD)/synth/synth.log"
 	@start=$$(date +%s); \
 	  $(GATESYN) tools/synth.tcl top=dir_bank out=$(ECO_BUILD)/synth sdc=$(BANK_SDC) vt='$(BANK_VT)' threads=$(ECO_THREADS) \
-	    platform=$(BANK_PLATFORM) -- $(addprefix $(ECO_SRC)/,$(BANK_RTL)) > $(ECO_BUILD)/synth/synth.log 2>&1; status=$$?; \
+	    platform=$(BANK_PLATFORM) -- $(ECO_BANK_FILES) > $(ECO_BUILD)/synth/synth.log 2>&1; status=$$?; \
 	  echo "run time $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/synth/synth.log; \
 	  grep -E 'FLOW-04[0-2]|ERROR' $(ECO_BUILD)/synth/synth.log; exit $$status
 	@cat $(ECO_BUILD)/synth/synth_counts.txt
@@ -176,13 +179,30 @@ $(BANK_ECO_FROZEN)/final/dir_bank.odb: $(BANK_ECO_BUILD)/frozen.stamp
 	cp $(addprefix $(BANK_ECO_START)/final/dir_bank.,odb def v) $(BANK_ECO_FROZEN)/final/
 	cp $(BANK_ECO_START)/views/dir_bank.lef $(BANK_ECO_FROZEN)/views/
 
+# The skip's logic alone, synthesized with the bank's script from the patched copy, and
+# turned into the list of cells that the ECO adds
+BANK_ECO_PATCH := $(BANK_ECO_BUILD)/patch
+ECO_PATCH_SOURCES = $(ECO_SRC)/rtl/bank_pkg.sv $(ECO_SRC)/rtl/bank_wait_ways.sv flow/bank/eco_patch.sv
+
+$(BANK_ECO_BUILD)/patch.stamp: eco-source bank-eco-force
+	$(call bank_eco_stamp,$(ECO_PATCH_SOURCES) flow/bank/eco_patch.sdc tools/synth.tcl,$(BANK_VT) $(BANK_PLATFORM) $(shell $(GATESYN) --version))
+
+$(BANK_ECO_PATCH)/patch.tcl: $(BANK_ECO_BUILD)/patch.stamp flow/bank/eco_patch.py
+	@mkdir -p $(BANK_ECO_PATCH)
+	@echo "gatesyn dir_bank_eco_patch > $(BANK_ECO_PATCH)/synth.log"
+	@$(GATESYN) tools/synth.tcl top=dir_bank_eco_patch out=$(BANK_ECO_PATCH) sdc=flow/bank/eco_patch.sdc vt='$(BANK_VT)' \
+	  threads=$(ECO_THREADS) platform=$(BANK_PLATFORM) -- $(ECO_PATCH_SOURCES) > $(BANK_ECO_PATCH)/synth.log 2>&1 || \
+	  { tail -n 20 $(BANK_ECO_PATCH)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(BANK_ECO_PATCH)/synth.log
+	python3 flow/bank/eco_patch.py $(BANK_ECO_PATCH)/dir_bank_eco_patch.v $@
+
 # ECO, routing and supply check
-$(BANK_ECO_BUILD)/eco.stamp: $(BANK_ECO_FROZEN)/final/dir_bank.odb bank-eco-force
-	$(call bank_eco_stamp,$< $(ECO_PATCH) $(BANK_SDC) flow/bank/eco.tcl flow/bank/libraries.tcl,$(BANK_VT) $(shell $(LAYPNR) -version))
+$(BANK_ECO_BUILD)/eco.stamp: $(BANK_ECO_FROZEN)/final/dir_bank.odb $(BANK_ECO_PATCH)/patch.tcl bank-eco-force
+	$(call bank_eco_stamp,$< $(BANK_ECO_PATCH)/patch.tcl $(BANK_SDC) flow/bank/eco.tcl flow/bank/libraries.tcl,$(BANK_VT) $(shell $(LAYPNR) -version))
 
 $(BANK_ECO_FINAL)/dir_bank.odb: $(BANK_ECO_BUILD)/eco.stamp
 	$(call bank_eco_laypnr,flow/bank/eco.tcl,$(BANK_ECO_LOGS)/6_eco.log,FROZEN_DB=$(BANK_ECO_FROZEN)/final/dir_bank.odb \
-	  RESULTS_DIR=$(BANK_ECO_BUILD) REPORTS_DIR=$(BANK_ECO_REPORTS))
+	  PATCH_TCL=$(BANK_ECO_PATCH)/patch.tcl RESULTS_DIR=$(BANK_ECO_BUILD) REPORTS_DIR=$(BANK_ECO_REPORTS))
 	@cat $(BANK_ECO_REPORTS)/6_eco.txt
 
 $(BANK_ECO_FINAL)/dir_bank.def $(BANK_ECO_FINAL)/dir_bank.v: $(BANK_ECO_FINAL)/dir_bank.odb
@@ -250,7 +270,7 @@ bank-eco-changes: $(BANK_ECO_FINAL)/dir_bank.odb $(BANK_ECO_FROZEN)/final/dir_ba
 # sign-off's synthesized netlist. The job, the reference and the scan outputs follow
 # equiv.mk.
 $(BANK_ECO_BUILD)/synth.stamp: eco-source bank-eco-force
-	$(call bank_eco_stamp,$(addprefix $(ECO_SRC)/,$(BANK_RTL)) tools/synth.tcl tools/synth_stages.tcl $(BANK_SDC),$(BANK_VT) $(BANK_PLATFORM) $(shell $(GATESYN) --version))
+	$(call bank_eco_stamp,$(ECO_BANK_FILES) tools/synth.tcl tools/synth_stages.tcl $(BANK_SDC),$(BANK_VT) $(BANK_PLATFORM) $(shell $(GATESYN) --version))
 
 $(BANK_ECO_SYNTH)/dir_bank.v: $(BANK_ECO_BUILD)/synth.stamp
 	@mkdir -p $(BANK_ECO_SYNTH)
@@ -258,7 +278,7 @@ $(BANK_ECO_SYNTH)/dir_bank.v: $(BANK_ECO_BUILD)/synth.stamp
 	@start=$$(date +%s); \
 	  $(GATESYN) tools/synth_stages.tcl $(BANK_ECO_EQUIV)/inputs/stages tools/synth.tcl top=dir_bank out=$(BANK_ECO_SYNTH) \
 	    sdc=$(BANK_SDC) vt='$(BANK_VT)' threads=$(ECO_THREADS) platform=$(BANK_PLATFORM) \
-	    -- $(addprefix $(ECO_SRC)/,$(BANK_RTL)) > $(BANK_ECO_SYNTH)/synth.log 2>&1; status=$$?; \
+	    -- $(ECO_BANK_FILES) > $(BANK_ECO_SYNTH)/synth.log 2>&1; status=$$?; \
 	  echo "run time $$(( $$(date +%s) - start )) s" | tee -a $(BANK_ECO_SYNTH)/synth.log; \
 	  grep -E 'FLOW-04[0-2]|ERROR' $(BANK_ECO_SYNTH)/synth.log; exit $$status
 	@test -f $(BANK_ECO_EQUIV)/inputs/stages/hints.lec || { echo "synthesis wrote no stages"; exit 1; }
@@ -268,7 +288,7 @@ $(BANK_ECO_EQUIV)/inputs/reference.v: $(BANK_ECO_SYNTH)/dir_bank.v
 	@$(GATESYN) ref --top dir_bank --threads $(ECO_THREADS) \
 	  $(addprefix -G ,$(shell sed -n 's/^parameters //p' $(BANK_ECO_SYNTH)/synth_counts.txt)) \
 	  $(addprefix --lib ,$(equiv_liberty)) --remove-port scan_out \
-	  --findings $(BANK_ECO_EQUIV)/reference_findings.txt -o $@ $(addprefix $(ECO_SRC)/,$(BANK_RTL)) \
+	  --findings $(BANK_ECO_EQUIV)/reference_findings.txt -o $@ $(ECO_BANK_FILES) \
 	  > $(BANK_ECO_EQUIV)/reference.log 2>&1 || { tail -n 20 $(BANK_ECO_EQUIV)/reference.log; rm -f $@; exit 1; }
 	@if grep -E '^(undriven|z) ' $(BANK_ECO_EQUIV)/reference_findings.txt; then \
 	  echo "the patched RTL has undriven or three-state nets"; rm -f $@; exit 1; fi
