@@ -126,6 +126,29 @@ module bank_invariants;
     end
   end
 
+  // Entries that no allocation has written since reset. Unlike the rest, the
+  // fact below holds from power-up, because the victim-issued mutant is
+  // compared from there on, and the marks start clear for that reason.
+  logic [ENTRIES-1:0] unallocated = '0;
+
+  always_ff @(posedge dir_bank.clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!dir_bank.reset_n) begin
+        unallocated[e] <= 1'b1;
+      end else if (dir_bank.allocate && dir_bank.free_index == 4'(e)) begin
+        unallocated[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (unallocated[e]) begin
+        assert (!victim_pending[e]);
+      end
+    end
+  end
+
   // Victim reads
   always_comb begin
     if (running) begin

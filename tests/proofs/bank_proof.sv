@@ -133,9 +133,19 @@ module bank_proof (
     .scan_out    (mutant_ports.scan_out)
   );
 
-  // Ports, once out of reset
+  // Copies compared once out of reset, or from power-up for a mutant whose
+  // change shows only in reset
+  logic compared;
+
+`ifdef FROM_POWER_UP
+  assign compared = 1'b1;
+`else
+  assign compared = u_golden.u_invariants.running;
+`endif
+
+  // Ports
   always_comb begin
-    if (u_golden.u_invariants.running) begin
+    if (compared) begin
       assert (mutant_ports == golden_ports);
     end
   end
@@ -145,7 +155,7 @@ module bank_proof (
   // holds while both copies send the same commands, which is checked here.
   for (genvar w = 0; w < 4; w++) begin : g_tag
     always_comb begin
-      if (u_golden.u_invariants.running) begin
+      if (compared) begin
         assert (u_mutant.g_tag[w].u_tag.u_ram.ce_in == u_golden.g_tag[w].u_tag.u_ram.ce_in);
         if (u_golden.g_tag[w].u_tag.u_ram.ce_in) begin
           assert (u_mutant.g_tag[w].u_tag.u_ram.we_in == u_golden.g_tag[w].u_tag.u_ram.we_in);
@@ -160,7 +170,7 @@ module bank_proof (
 
   for (genvar m = 0; m < 8; m++) begin : g_data
     always_comb begin
-      if (u_golden.u_invariants.running) begin
+      if (compared) begin
         assert (u_mutant.g_data[m].u_data.u_ram.ce_in == u_golden.g_data[m].u_data.u_ram.ce_in);
         if (u_golden.g_data[m].u_data.u_ram.ce_in) begin
           assert (u_mutant.g_data[m].u_data.u_ram.we_in == u_golden.g_data[m].u_data.u_ram.we_in);

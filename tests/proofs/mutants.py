@@ -8,7 +8,7 @@ import re
 import sys
 
 # Each mutant changes one place, found by a pattern that must match exactly once.
-# The first two are the survivors of the mutation check; the others matter and
+# The first three are survivors of the mutation check; the others matter and
 # serve to see the proofs fail.
 MUTANTS = {
     "bypass_bit1": {
@@ -23,6 +23,12 @@ MUTANTS = {
         "replacement": r"\g<1>1'b0;",
         "change": "the from-chain arm of the decision stage no longer parks",
     },
+    "victim_issued_reset": {
+        "file": "rtl/bank_miss_table.sv",
+        "pattern": r"(victim_pending\[e\] <= 1'b0;\s*victim_issued\[e\] <= )1'b0;",
+        "replacement": r"\g<1>1'b1;",
+        "change": "reset value of a miss entry's victim-issued flag stuck at 1",
+    },
     "bypass_valid1": {
         "file": "rtl/bank_line_state.sv",
         "pattern": r"next_valid = valid\[tag_set\];",
@@ -34,6 +40,13 @@ MUTANTS = {
         "pattern": r"(end else if \(stop\) begin\s*park = )!is_hint;",
         "replacement": r"\g<1>1'b0;",
         "change": "a request that meets a stopped way no longer parks",
+    },
+    "victim_issued_kept": {
+        "file": "rtl/bank_miss_table.sv",
+        "pattern": r"(victim_pending\[e\] <= 1'b0;\s*victim_issued\[e\] <= )1'b0;"
+                   r"([\s\S]*?victim_pending\[e\] <= allocate_victim;\s*)victim_issued\[e\] <= 1'b0;",
+        "replacement": r"\g<1>1'b1;\g<2>victim_issued[e] <= victim_issued[e];",
+        "change": "victim-issued flag set by reset and kept through an allocation",
     },
     "fill_invalid": {
         "file": "rtl/bank_line_state.sv",

@@ -130,13 +130,14 @@ def gates_to_enables(netlist):
 
 # Shared state of the golden copy and the mutant
 #
-# Both copies leave reset in the same state and see the same inputs. The
-# mutant's registers are taken out and read the golden copy's instead, and once
-# out of reset each is checked to take the same next value as its partner. If
-# that holds in every state that the assumptions allow, both copies keep equal
-# state from reset on, so their ports agree. A flagged register bit of the
-# mutant is instead the golden bit OR a flag register of the golden copy, and
-# must stay so.
+# Both copies start in the same state and see the same inputs. The mutant's
+# registers are taken out and read the golden copy's instead, and while the
+# start net is high each is checked to take the same next value as its
+# partner. If that holds in every state that the assumptions allow, both
+# copies keep equal state from the start on, so their ports agree. The start
+# is the end of reset, or power-up for a mutant whose reset differs. A
+# flagged register bit of the mutant is instead the golden bit OR a flag
+# register of the golden copy, and must stay so.
 def bit_names(netlist, prefix):
     """A name for each bit, one under prefix where the bit has such a name."""
     names = {}
@@ -181,16 +182,23 @@ def share_state(netlist, golden, mutant, flagged, start):
         net = nets.get(f"{golden}.{register}")
         if net is None:
             fail(f"{golden}.{register} is not a net")
+        if offset >= len(net["bits"]):
+            fail(f"{golden}.{register} has no bit {offset}")
         bit = net["bits"][offset]
         if bit not in flops:
             fail(f"{golden}.{register}[{offset}] is not a register")
         return bit
 
-    flags = {}
+    # Flags are keyed by the golden bit, which holds whichever of its names
+    # the register goes by
+    flags, targets = {}, {}
     for item in flagged:
-        target, flag = item.split("=")
-        register, offset = re.fullmatch(r"(.+)\[(\d+)\]", target).groups()
-        flags[(register, int(offset))] = golden_bit(flag, 0)
+        parts = [re.fullmatch(r"([\w.]+)(?:\[(\d+)\])?", side) for side in item.split("=")]
+        if len(parts) != 2 or None in parts or parts[0].group(2) is None:
+            fail(f"flag {item} is not REGISTER[BIT]=FLAG or REGISTER[BIT]=FLAG[BIT]")
+        (register, offset), (flag, flag_offset) = parts[0].groups(), parts[1].groups()
+        targets[item] = golden_bit(register, int(offset))
+        flags[targets[item]] = golden_bit(flag, int(flag_offset or 0))
 
     shared = 0
     used_flags = set()
@@ -207,14 +215,14 @@ def share_state(netlist, golden, mutant, flagged, start):
                 fail(f"register {name} holds a bit that is not named under {mutant}")
             register, offset = label[0][len(mutant) + 1:], label[1]
             partner = golden_bit(register, offset)
-            flag = flags.get((register, offset))
+            flag = flags.get(partner)
             if flag is None:
                 partners.append(partner)
                 relation.append(None)
             else:
                 partners += netlist.binary("$or", [partner], [flag])
                 relation.append(flag)
-                used_flags.add((register, offset))
+                used_flags.add(partner)
 
         # Next values, with the mutant's register reading the shared bits
         mine = next_values(netlist, {bit: (name, index) for index, bit in enumerate(bits)}, bits)
@@ -233,9 +241,9 @@ def share_state(netlist, golden, mutant, flagged, start):
         netlist.add_cell("$pos", {"A_SIGNED": 0, "A_WIDTH": len(bits), "Y_WIDTH": len(bits)},
                          {"A": "input", "Y": "output"}, {"A": partners, "Y": bits})
         shared += len(bits)
-    missing = set(flags) - used_flags
+    missing = [item for item, bit in targets.items() if bit not in used_flags]
     if missing:
-        fail(f"flagged bits not found in {mutant}: {sorted(missing)}")
+        fail(f"flagged bits not found in {mutant}: {missing}")
     aliases = {}
     for name, net in nets.items():
         if name.startswith(mutant + "."):
@@ -413,9 +421,9 @@ def main():
     parser.add_argument("--share", nargs=2, metavar=("GOLDEN", "MUTANT"),
                         help="take the mutant's registers out and check their next values")
     parser.add_argument("--start", default="u_golden.u_invariants.running",
-                        help="one-bit net that is high once both copies are out of reset")
-    parser.add_argument("--flag", action="append", default=[], metavar="REGISTER[BIT]=FLAG",
-                        help="the mutant's bit is the golden bit OR the golden flag register")
+                        help="one-bit net that is high while the copies are compared")
+    parser.add_argument("--flag", action="append", default=[], metavar="REGISTER[BIT]=FLAG[BIT]",
+                        help="the mutant's bit is the golden bit OR the golden flag register's bit (0 if not given)")
     parser.add_argument("--assume-from", metavar="FILE",
                         help="assertions written in FILE become assumptions")
     parser.add_argument("--expose-checks", metavar="LIST",

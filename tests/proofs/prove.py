@@ -158,6 +158,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--mutant", help="mutant of tests/proofs/mutants.py")
     parser.add_argument("--flag", action="append", default=[], help="passed to proof_netlist.py")
+    parser.add_argument("--from-power-up", action="store_true",
+                        help="compare the copies from power-up rather than from the end of reset")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each solver call")
     parser.add_argument("--expect-failure", action="store_true",
@@ -196,8 +198,8 @@ def main():
             sys.exit(f"prove: {done.stderr.strip()}")
         print(done.stderr.strip())
         copies = [pathlib.Path(line) for line in done.stdout.split()]
-        elaborate(build, golden + copies + harness, ["MUTANT"])
-        options = ["--share", "u_golden", "u_mutant", "--assume-from", "bank_invariants.sv"]
+        elaborate(build, golden + copies + harness, ["MUTANT"] + (["FROM_POWER_UP"] if args.from_power_up else []))
+        options = ["--share", "u_golden", "u_mutant", "--start", "compared", "--assume-from", "bank_invariants.sv"]
         for flag in args.flag:
             options += ["--flag", flag]
         prepare(build, options)
