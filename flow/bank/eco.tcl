@@ -646,7 +646,7 @@ note [format "park term: %s at %.1f %.1f um, %d fill cells taken out for it" [$t
 # The flops of b2_reserved take their data from the patch, which reads the old data nets
 for {set way 0} {$way < 4} {incr way} {
     set flop [lindex $reserved_flops $way]
-    set new [odb::dbNet_create $block late_change_reserved\[$way\]]
+    set new [odb::dbNet_create $block late_change_reserved_$way]
     set old [data_net $flop]
     [$flop findITerm D] disconnect
     [$flop findITerm D] connect $new
@@ -686,7 +686,8 @@ foreach cell $patch_cells {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "eco: no master $master_name" }
     if {![dict exists $targets $name]} { error "eco: no place found for $name" }
-    set inst_name [expr {[string match u_wait_ways.* $name] ? $name : "late_change_$name"}]
+    # Registers keep their synthesized names, with the database's escaped brackets
+    set inst_name [expr {[string match u_wait_ways.* $name] ? [string map {[ \\[ ] \\]} $name] : "late_change_$name"}]
     set inst [odb::dbInst_create $block $master $inst_name]
     if {$inst eq "NULL"} { error "eco: cannot create $inst_name" }
     lassign [take_room [$master getWidth] {*}[dict get $targets $name] [dict get $boxes $name]] x y orient taken
