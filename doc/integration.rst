@@ -29,7 +29,7 @@ File                                 Content
 ``top/dir_top.gds``                  the top's own GDS, with ``dir_bank`` an empty cell
 ``top/dir_top_flat.gds``             the top with the bank's GDS in its four instances
 ``top/dir_top.v``                    the routed top netlist, banks as ``dir_bank`` instances
-``*/dir_*_{ss,tt,ff}.spef``          extracted parasitics of each level at each corner
+``*/dir_*_{ss,tt,ff}.spef``          parasitics of each level, OpenROAD's extraction
 ``*/dir_*_{func,shift}.sdc``         standalone constraints of each level and mode
 ``figures.csv``, ``runs/``           hit latency and idle power, and the run records behind them
 ===================================  ==========================================================
@@ -37,20 +37,20 @@ File                                 Content
 Each SPEF holds one level's own nets only. For flat timing, read the top's
 file and the bank's under each instance (``read_spef -path u_bank0`` and so
 on). ASAP7 has a single set of extraction rules, so the three corners' files
-of a level differ only in rounding. The line-buffer and bank SRAM macros have
-no layout in the platform and keep their LEF abstracts in the GDS files.
+of a level are the same file. The line-buffer and bank SRAM macros have no
+layout in the platform and keep their LEF abstracts in the GDS files.
 
-The SPEF files come from the layout tool's extractor, not from the one that
-the sign-off runs, and the two disagree on some nets. On the top with the
-late change (commit feb9bcc, working folder), the top's SS file gives a worst
-setup slack of +29.6 ps where OpenROAD's extraction of the same DEF gives
-+47.4 ps (the sign-off reads +49.4 ps); worst hold is the same with either
-(+29.3 ps at SS, +9.6 ps at FF). Before the ECO's fix, one 4 kOhm net into a
-bank input reached 276 ps of slew with the layout tool's extraction where the
-sign-off read 322 ps. The top's ECO stage therefore judges slews on
-OpenROAD's extraction (``flow/top/extract.tcl``); the hand-off's SPEF files
-were not changed to it, so re-extract the DEF where slews on long nets
-matter.
+The SPEF files are OpenROAD's extraction (``extract_parasitics``) of each
+level's final DEF, with the platform's rules and via resistances. This is the
+extraction that the sign-off runs and that the top's ECO stage judges slews
+on. On the frozen bank and top the hand-off's files and the sign-off's are
+the same line for line, but for the date. The layout tool's own extraction,
+which the layout flow writes beside each final database, disagrees on long
+nets, so it is not handed off. On the top with the late change (release 1.1)
+it read one 4 kOhm net into a bank input at 276 ps of slew where the sign-off
+read 322 ps, and it gave +29.6 ps of setup slack at SS where OpenROAD's
+extraction of the same DEF gave +47.4 ps (the sign-off read +49.4 ps). Worst
+hold was the same with either (+29.3 ps at SS, +9.6 ps at FF).
 
 The SDC files are the project's constraints as the layout tool reads them on
 the final layout at SS, TT and FF, written back out. They source no file and
@@ -238,10 +238,26 @@ The model leaves out:
 Because of the last two, timing through the model is an estimate at SS and
 FF where a macro is near. Flat timing across both levels (``make
 flat-timing``) reads both netlists and both levels' parasitics and is the
-check on the model. On the top with the late change it gave +29.6 ps setup
-at SS and +7.5 ps hold at FF in functional mode, and +7.5 ps hold at FF in
-shift mode (top run 17 on the ECO'd bank, release 1.1; +41.4 ps and +9.8 ps
-on the frozen banks; run record "Flat timing across both levels").
+check on the model. It runs twice, on the hand-off's extraction of both
+levels and on the layout tool's extraction of the top (with the sign-off's
+of the bank), and a miss in either fails it. On the frozen top, rebuilt in
+the working folder after release 1.1, the two gave:
+
+=====  ======  ==========================  ==========================
+Mode   Corner  Hand-off's extraction,      Layout tool's extraction,
+               setup / hold (ps)           setup / hold (ps)
+=====  ======  ==========================  ==========================
+func   SS      +56.5 / +31.0               +41.4 / +31.4
+func   FF      +394.4 / +9.5               +394.8 / +9.8
+shift  SS      +5,139.1 / +31.0            +5,124.8 / +31.4
+shift  FF      +5,561.4 / +9.5             +5,555.5 / +9.8
+=====  ======  ==========================  ==========================
+
+The layout tool's figures are those of release 1.1 on the frozen banks. On
+the top with the late change, the layout tool's extraction gave +29.6 ps
+setup at SS and +7.5 ps hold at FF in both modes (top run 17 on the ECO'd
+bank, release 1.1; run record "Flat timing across both levels"). That top
+has not yet been timed flat on the hand-off's extraction.
 
 Bank port budgets
 -----------------

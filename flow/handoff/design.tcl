@@ -16,6 +16,5 @@ if {$::env(LEVEL) eq "bank"} {
     source $flow/top/corners.tcl
 }
 
-# The technology LEF gives no resistance for the cuts, which extraction would then guess
-# from their size. The platform's values are set, as in the layout stages.
+# Wire values of the platform, as in the layout stages
 source $::env(PLATFORM_DIR)/setRC.tcl

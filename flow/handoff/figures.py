@@ -1,75 +1,107 @@
 #!/usr/bin/env python3
-"""Hit latency and idle power for the hand-off, each with the run that measured it,
-taken from the run records.
+"""Hit latency and idle power of the design in the hand-off set, each with the report of
+this build that it comes from.
 
-Usage: figures.py RUNS_DIR OUT.csv
+Usage: figures.py OUT.csv --signoff REPORT.json --def TOP.def --power DIR --netlists TOP.v BANK.v
 """
 
+import argparse
 import csv
+import hashlib
+import json
 import os
 import re
 import sys
 
 
-def hit_latency(runs):
-    """The top's sign-off figure, and the run named in the head of its record."""
-    with open(os.path.join(runs, "signoff.csv")) as table:
-        rows = [row for row in csv.DictReader(table)
-                if row["name"] == "dir_top" and row["figure"] == "bench_hit_latency_cycles"]
-    if len(rows) != 1:
-        raise ValueError("runs/signoff.csv has no single dir_top bench_hit_latency_cycles row")
-    value = rows[0]["value"]
-
-    with open(os.path.join(runs, "signoff_dir_top.txt")) as record:
-        text = record.read()
-    run = re.search(r"^#.*\bof (top run \d+[^,\n]*)", text, re.M)
-    if not run:
-        raise ValueError("runs/signoff_dir_top.txt names no top run in its head")
-    recorded = re.search(r"\bbench_hit_latency_cycles=(\S+)", text)
-    if not recorded or float(recorded.group(1)) != float(value):
-        raise ValueError("runs/signoff.csv and runs/signoff_dir_top.txt disagree on the hit latency")
-    return [["hit_latency_cycles", value, "cycles", f"top sign-off, {run.group(1)}",
-             "runs/signoff.csv, runs/signoff_dir_top.txt"]]
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
-def idle_power(runs):
-    """Ratio and the two windows' standard-cell power from the idle-power record."""
-    with open(os.path.join(runs, "idle_power.rst")) as record:
-        text = record.read()
-    head = text.split("\n\n=")[0]
-    top = re.search(r"\btop run \d+", head)
-    bank = re.search(r"\bbank run \d+", head)
-    ratio = re.search(r"^Idle power is ([0-9.]+)% of full load", text, re.M)
-    workload = re.search(r"^workload\b.*?([0-9.]+) mW\s*$", text, re.M)
-    idle = re.search(r"^idle\b.*?([0-9.]+) mW\s*$", text, re.M)
-    if not all((top, bank, ratio, workload, idle)):
-        raise ValueError("runs/idle_power.rst lacks its runs, its ratio or a window's power")
-    run = f"make idle-power, {top.group(0)} with {bank.group(0)}"
-    source = "runs/idle_power.rst"
+def hit_latency(report_path, def_path):
+    """The bench's figure from the top's sign-off report, which must have read this DEF."""
+    with open(report_path) as stream:
+        report = json.load(stream)
+    if sha256(def_path) not in report.get("inputs", {}).values():
+        raise ValueError(f"{report_path} was not made on {def_path} (its hash is not among the run's inputs)")
+    bench = report.get("checks", {}).get("bench", {})
+    if bench.get("status") != "pass":
+        raise ValueError(f"{report_path}: the bench check did not pass ({bench.get('status', 'not run')})")
+    value = report.get("figures", {}).get("bench_hit_latency_cycles")
+    if value is None:
+        raise ValueError(f"{report_path} has no bench_hit_latency_cycles")
+    run = f"sign-off of {report['name']}, {report['verdict']}, bench on the RTL"
+    return [["hit_latency_cycles", f"{value:g}", "cycles", run, report_path]]
+
+
+def cell_power(path):
+    with open(path) as stream:
+        found = re.findall(r"^standard_cell_power_w (\S+)$", stream.read(), re.M)
+    if len(found) != 1:
+        raise ValueError(f"{path}: no single standard_cell_power_w line")
+    return 1e3 * float(found[0])
+
+
+def idle_power(folder, netlists):
+    """Ratio and both windows' power of the idle-power run, which must have read these netlists."""
+    inputs_path = os.path.join(folder, "inputs.sha256")
+    read = {}
+    with open(inputs_path) as stream:
+        for line in stream.read().splitlines():
+            digest, path = line.split(None, 1)
+            read[path.lstrip("*")] = digest
+    for netlist in netlists:
+        if sha256(netlist) not in read.values():
+            raise ValueError(f"{inputs_path}: the run did not read {netlist}")
+
+    ratio_path = os.path.join(folder, "idle_ratio.txt")
+    with open(ratio_path) as stream:
+        verdict = re.fullmatch(r"PASS idle ([0-9.]+) mW against full load ([0-9.]+) mW: ([0-9.]+)% \(at most [0-9.]+%\)\s*",
+                               stream.read())
+    if not verdict:
+        raise ValueError(f"{ratio_path}: no PASS line")
+
+    idle_path = os.path.join(folder, "idle_power.txt")
+    workload_path = os.path.join(folder, "workload_power.txt")
+    idle, full = cell_power(idle_path), cell_power(workload_path)
+    if abs(idle - float(verdict.group(1))) > 1e-3 or abs(full - float(verdict.group(2))) > 1e-3:
+        raise ValueError(f"{ratio_path} does not match {idle_path} and {workload_path}")
+
+    netlist_names = [path for path in read if path.endswith(".v")]
+    run = "idle power on " + " and ".join(netlist_names)
     return [
-        ["idle_power_pct_of_full_load", ratio.group(1), "%", run, source],
-        ["idle_standard_cell_power_mw", idle.group(1), "mW", run, source],
-        ["full_load_standard_cell_power_mw", workload.group(1), "mW", run, source],
+        ["idle_power_pct_of_full_load", verdict.group(3), "%", run, ratio_path],
+        ["idle_standard_cell_power_mw", f"{idle:.3f}", "mW", run, idle_path],
+        ["full_load_standard_cell_power_mw", f"{full:.3f}", "mW", run, workload_path],
     ]
 
 
 def main():
-    if len(sys.argv) != 3:
-        print(__doc__)
-        return 2
-    rows = hit_latency(sys.argv[1]) + idle_power(sys.argv[1])
-    with open(sys.argv[2], "w", newline="") as out:
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("out")
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--power", required=True)
+    parser.add_argument("--netlists", nargs=2, required=True)
+    args = parser.parse_args()
+
+    rows = hit_latency(args.signoff, args.def_path) + idle_power(args.power, args.netlists)
+    with open(args.out, "w", newline="") as out:
         writer = csv.writer(out)
-        writer.writerow(["figure", "value", "unit", "run", "record"])
+        writer.writerow(["figure", "value", "unit", "run", "report"])
         writer.writerows(rows)
     for row in rows:
-        print(f"{row[0]} {row[1]} {row[2]} ({row[3]})")
+        print(f"{row[0]} {row[1]} {row[2]} ({row[4]})")
     return 0
 
 
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError, KeyError) as error:
+    except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"figures failed: {error}")
         sys.exit(1)
