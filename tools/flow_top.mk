@@ -235,24 +235,65 @@ top-force:
 
 # Flat timing across both levels: the routed top with the routed bank in its four
 # places, each level's extracted parasitics, both modes at the slow and fast corners,
-# one session each
+# one session each. It runs once on laypnr's extraction of the top (with FLAT_BANK_SPEF
+# for the bank) and once, in rcx/, on openroad's extraction of both levels, which is
+# the hand-off's and agrees with the sign-off's. The bank's DEF is the one beside the
+# netlist that is named, so that flat-timing-eco extracts the ECO'd bank.
 FLAT_BUILD ?= build/flat
 FLAT_BANK_SPEF ?= build/signoff/dir_bank/parasitics
 FLAT_BANK_NETLIST ?= $(BANK_BUILD)/final/dir_bank.v
+FLAT_BANK_DEF ?= $(FLAT_BANK_NETLIST:.v=.def)
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+flat_inputs := $(TOP_FINAL)/dir_top.v $(FLAT_BANK_NETLIST) flow/flat/timing.tcl constraints/dir_top.sdc constraints/dir_top_shift.sdc
 
 .PHONY: flat-timing
-flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).txt)
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).txt $(FLAT_BUILD)/rcx/$(run).txt)
+	@{ echo "worst slack (ps)  setup, laypnr  hold, laypnr  setup, openroad  hold, openroad"; \
+	  for run in $(FLAT_RUNS); do \
+	    set -- $$(awk '$$1 ~ /^(setup|hold)_worst_slack_ps$$/ { print $$2 }' $(FLAT_BUILD)/$$run.txt $(FLAT_BUILD)/rcx/$$run.txt); \
+	    if [ $$# -ne 4 ]; then echo "$$run: a report lacks its worst slack" >&2; exit 1; fi; \
+	    printf '%-16s %14s %13s %16s %15s\n' $$run "$$@"; \
+	  done; } > $(FLAT_BUILD)/summary.txt; status=$$?; cat $(FLAT_BUILD)/summary.txt; exit $$status
 
-$(FLAT_BUILD)/%.txt: $(TOP_FINAL)/dir_top.v $(FLAT_BANK_NETLIST) flow/flat/timing.tcl \
-                     constraints/dir_top.sdc constraints/dir_top_shift.sdc
+# $(call flat_session,top SPEF,bank SPEF): the mode and corner of the target's stem; a
+# SPEF name may hold the corner as $$corner (SS) or $$lower (ss)
+define flat_session
 	@mkdir -p $(@D)
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2 | tr a-z A-Z); \
 	  lower=$$(echo $$corner | tr A-Z a-z); sdc=constraints/dir_top.sdc; \
 	  if [ $$mode = shift ]; then sdc=constraints/dir_top_shift.sdc; fi; \
-	  echo "laypnr flow/flat/timing.tcl, $$mode at $$corner > $(FLAT_BUILD)/$*.log"; \
+	  echo "laypnr flow/flat/timing.tcl, $$mode at $$corner > $(@D)/$*.log"; \
+	  start=$$(date +%s); \
 	  PLATFORM_DIR=$(TOP_PLATFORM) CORNER=$$corner MODE=$$mode SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner \
 	  BANK_NETLIST=$(FLAT_BANK_NETLIST) TOP_NETLIST=$(TOP_FINAL)/dir_top.v SDC=$$sdc \
-	  TOP_SPEF=$(TOP_FINAL)/dir_top_$$lower.spef BANK_SPEF=$(FLAT_BANK_SPEF)/$$corner.spef REPORT=$@.new \
-	  $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit flow/flat/timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
-	  status=$$?; head -5 $@.new; if [ $$status = 0 ]; then mv $@.new $@; fi; exit $$status
+	  TOP_SPEF=$(1) BANK_SPEF=$(2) REPORT=$@.new \
+	  $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit flow/flat/timing.tcl > $(@D)/$*.log 2>&1; \
+	  status=$$?; echo "run time $$(( $$(date +%s) - start )) s" >> $(@D)/$*.log; \
+	  head -5 $@.new; if [ $$status = 0 ]; then mv $@.new $@; fi; exit $$status
+endef
+
+# $(call flat_extract,variables): openroad's extraction of one level's DEF
+define flat_extract
+	@mkdir -p $(@D)
+	@echo "openroad flow/handoff/parasitics.tcl > $(@:.spef=.log)"
+	@start=$$(date +%s); \
+	  PLATFORM_DIR=$(TOP_PLATFORM) $(1) SPEF=$@.new \
+	  $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit flow/handoff/parasitics.tcl > $(@:.spef=.log) 2>&1; status=$$?; \
+	  echo "run time $$(( $$(date +%s) - start )) s" >> $(@:.spef=.log); \
+	  grep -E '^parasitics: [0-9]|Error' $(@:.spef=.log); \
+	  if [ $$status = 0 ]; then mv -f $@.new $@; fi; exit $$status
+endef
+
+# laypnr's extraction of the top
+$(FLAT_BUILD)/%.txt: $(flat_inputs)
+	$(call flat_session,$(TOP_FINAL)/dir_top_$$lower.spef,$(FLAT_BANK_SPEF)/$$corner.spef)
+
+# openroad's extraction of both levels
+$(FLAT_BUILD)/rcx/dir_top.spef: $(TOP_FINAL)/dir_top.def $(TOP_BANK_LEF) flow/handoff/parasitics.tcl
+	$(call flat_extract,LEVEL=top DEF=$(TOP_FINAL)/dir_top.def BANK_LEF=$(TOP_BANK_LEF))
+
+$(FLAT_BUILD)/rcx/dir_bank.spef: $(FLAT_BANK_DEF) flow/handoff/parasitics.tcl
+	$(call flat_extract,LEVEL=bank DEF=$(FLAT_BANK_DEF))
+
+$(FLAT_BUILD)/rcx/%.txt: $(flat_inputs) $(FLAT_BUILD)/rcx/dir_top.spef $(FLAT_BUILD)/rcx/dir_bank.spef
+	$(call flat_session,$(FLAT_BUILD)/rcx/dir_top.spef,$(FLAT_BUILD)/rcx/dir_bank.spef)

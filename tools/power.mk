@@ -11,9 +11,14 @@ power_cells = $(addprefix -v ,$(wildcard $(SIM_BUILD)/scan/cells/*.v))
 power_sim = $(POPPY) sim -nospecify -initreg random:1 --threads $(SIM_THREADS) $(power_cells) \
   -f $(POWER_BUILD)/files.f --top power_window_tb --seed 1 +period_ns=$(SIM_PERIOD)
 
+# The hashes of the files read stand beside the reports, so that the hand-off can tell
+# whether the figures are those of its own netlists.
 .PHONY: idle-power
 idle-power: $(SIM_BUILD)/scan/cells.stamp $(TOP_FINAL)/dir_top.v $(POWER_BANK_NETLIST)
 	@mkdir -p $(POWER_BUILD)
+	@rm -f $(addprefix $(POWER_BUILD)/,idle_ratio.txt workload_power.txt idle_power.txt)
+	sha256sum $(TOP_FINAL)/dir_top.v $(POWER_BANK_NETLIST) $(POWER_TOP_SPEF) $(POWER_BANK_SPEF) constraints/dir_top.sdc \
+	  > $(POWER_BUILD)/inputs.sha256
 	printf '%s\n' +incdir+tb $(POWER_BANK_NETLIST) $(TOP_FINAL)/dir_top.v sim/fakeram7_64x28.sv \
 	  sim/fakeram_256x64.sv sim/fakeram7_64x256.sv model/dir_ref_pkg.sv tb/dir_tb.sv tests/power_window_tb.sv \
 	  > $(POWER_BUILD)/files.f
@@ -40,4 +45,5 @@ idle-power: $(SIM_BUILD)/scan/cells.stamp $(TOP_FINAL)/dir_top.v $(POWER_BANK_NE
 	  $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit flow/flat/power.tcl > $(POWER_BUILD)/$${window}_power.log 2>&1 \
 	  || { echo "power of the $$window window failed: $(POWER_BUILD)/$${window}_power.log"; exit 1; }; done
 	@rm -f $(POWER_BUILD)/*.vcd
-	python3 tests/idle_ratio.py $(POWER_BUILD)/workload_power.txt $(POWER_BUILD)/idle_power.txt
+	@python3 tests/idle_ratio.py $(POWER_BUILD)/workload_power.txt $(POWER_BUILD)/idle_power.txt \
+	  > $(POWER_BUILD)/idle_ratio.txt; status=$$?; cat $(POWER_BUILD)/idle_ratio.txt; exit $$status

@@ -1,19 +1,21 @@
 # Hand-off to chip integration: both levels with the late change, collected and derived
-# into HANDOFF with a manifest of each file's hash and origin (laypnr, klayout)
+# into HANDOFF with a manifest of each file's hash and origin (laypnr, openroad, klayout)
 
 BANK_ECO_BUILD ?= build/bank_eco
 TOP_ECO_BUILD ?= build/top_eco
+POWER_ECO_BUILD ?= build/power_eco
 HANDOFF ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff/dir_top-eco
 HANDOFF_THREADS ?= 4
 HANDOFF_PLATFORM ?= $(BANK_PLATFORM)
 LAYPNR ?= laypnr
+OPENROAD ?= openroad
 
 HANDOFF_BANK := $(HANDOFF)/bank
 HANDOFF_TOP := $(HANDOFF)/top
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_RECORDS := signoff.csv signoff_dir_top.txt idle_power.rst
 
 handoff_bank_db := $(BANK_ECO_BUILD)/final/dir_bank.odb
 handoff_bank_def := $(BANK_ECO_BUILD)/final/dir_bank.def
@@ -25,6 +27,12 @@ handoff_bank_sdc_shift := constraints/dir_bank_shift.sdc
 handoff_top_sdc_func := constraints/dir_top.sdc
 handoff_top_sdc_shift := constraints/dir_top_shift.sdc
 handoff_bank_libs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_bank_views)/dir_bank_$(corner).lib)
+handoff_bank_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/dir_bank_$(corner).spef)
+handoff_top_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/dir_top_$(corner).spef)
+
+# Reports of this build behind figures.csv, copied into reports/
+handoff_power_reports := idle_ratio.txt idle_power.txt workload_power.txt
+handoff_reports := signoff.json power_inputs.sha256 $(handoff_power_reports)
 
 handoff_bank_env = PLATFORM_DIR=$(HANDOFF_PLATFORM) LEVEL=bank DEF=$(handoff_bank_def) BANK_VT='$(BANK_VT)'
 handoff_top_env = PLATFORM_DIR=$(HANDOFF_PLATFORM) LEVEL=top DEF=$(handoff_top_def) \
@@ -33,12 +41,13 @@ handoff_top_env = PLATFORM_DIR=$(HANDOFF_PLATFORM) LEVEL=top DEF=$(handoff_top_d
 
 handoff_items := \
   $(addprefix $(HANDOFF_BANK)/,dir_bank.lef dir_bank.v dir_bank.gds dir_bank_budgets.csv \
-    $(foreach corner,$(HANDOFF_CORNERS),dir_bank_$(corner).lib dir_bank_$(corner).spef) \
+    $(foreach corner,$(HANDOFF_CORNERS),dir_bank_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),dir_bank_$(mode).sdc)) \
+  $(handoff_bank_spefs) \
   $(addprefix $(HANDOFF_TOP)/,dir_top.gds dir_top_flat.gds dir_top.v \
-    $(foreach corner,$(HANDOFF_CORNERS),dir_top_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),dir_top_$(mode).sdc)) \
-  $(HANDOFF)/figures.csv $(addprefix $(HANDOFF)/runs/,$(HANDOFF_RECORDS))
+  $(handoff_top_spefs) \
+  $(HANDOFF)/figures.csv $(addprefix $(HANDOFF)/reports/,$(handoff_reports))
 
 .PHONY: handoff handoff-sdc-check
 handoff: $(HANDOFF)/MANIFEST
@@ -49,6 +58,16 @@ define handoff_laypnr
 	@echo "laypnr flow/handoff/$(1) > $(2)"
 	@$(3) $(LAYPNR) -threads $(HANDOFF_THREADS) -no_init -exit flow/handoff/$(1) > $(2) 2>&1 \
 	  || { tail -n 5 $(2); exit 1; }
+endef
+
+# $(call handoff_extract,log,variables,files): openroad's extraction of one level into
+# each file, all of which are removed if the session fails
+define handoff_extract
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "openroad flow/handoff/parasitics.tcl > $(1)"
+	@PLATFORM_DIR=$(HANDOFF_PLATFORM) $(2) SPEF='$(3)' \
+	  $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -exit flow/handoff/parasitics.tcl > $(1) 2>&1 \
+	  || { rm -f $(3); tail -n 5 $(1); exit 1; }
 endef
 
 # $(call handoff_standalone,files): a written SDC must source nothing and name no
@@ -102,21 +121,19 @@ $(HANDOFF_TOP)/dir_top.gds: $(handoff_top_gds) $(BANK_ECO_BUILD)/final/dir_bank.
 	@FLAT=$< BANK=$(word 2,$^) GDS=$@ klayout -zz -r flow/handoff/top_gds.py > $(HANDOFF_LOGS)/top_gds.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF_LOGS)/top_gds.log; exit $$status
 
-# Parasitics, one corner a session
-$(HANDOFF_BANK)/dir_bank_%.spef: $(handoff_bank_db) $(handoff_bank_def) \
-                                  flow/handoff/design.tcl flow/handoff/parasitics.tcl flow/bank/libraries.tcl
-	$(call handoff_laypnr,parasitics.tcl,$(HANDOFF_LOGS)/bank_spef_$*.log,$(handoff_bank_env) \
-	  CORNERS=$(shell echo $* | tr a-z A-Z) SPEF=$@)
+# Parasitics, openroad's extraction, which agrees with the sign-off's where laypnr's own
+# does not. The platform has one set of extraction rules, so a level's session writes the
+# same extraction into the file of each corner.
+$(handoff_bank_spefs) &: $(handoff_bank_db) $(handoff_bank_def) flow/handoff/parasitics.tcl
+	$(call handoff_extract,$(HANDOFF_LOGS)/bank_spef.log,LEVEL=bank DEF=$(handoff_bank_def),$(handoff_bank_spefs))
 
-$(HANDOFF_TOP)/dir_top_%.spef: $(handoff_top_gds) $(handoff_top_def) $(handoff_bank_libs) $(handoff_bank_views)/dir_bank.lef \
-                                flow/handoff/design.tcl flow/handoff/parasitics.tcl flow/top/corners.tcl
-	$(call handoff_laypnr,parasitics.tcl,$(HANDOFF_LOGS)/top_spef_$*.log,$(handoff_top_env) \
-	  CORNERS=$(shell echo $* | tr a-z A-Z) SPEF=$@)
+$(handoff_top_spefs) &: $(handoff_top_gds) $(handoff_top_def) $(handoff_bank_views)/dir_bank.lef flow/handoff/parasitics.tcl
+	$(call handoff_extract,$(HANDOFF_LOGS)/top_spef.log,LEVEL=top DEF=$(handoff_top_def) \
+	  BANK_LEF=$(handoff_bank_views)/dir_bank.lef,$(handoff_top_spefs))
 
 # Standalone constraints, one mode a session at every corner. The written file is read
 # back in a session of its own, and both sessions must report the same slack.
-$(HANDOFF_BANK)/dir_bank_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/dir_bank_$(corner).spef) \
-                                 $(handoff_bank_sdc_func) $(handoff_bank_sdc_shift) \
+$(HANDOFF_BANK)/dir_bank_%.sdc: $(handoff_bank_spefs) $(handoff_bank_sdc_func) $(handoff_bank_sdc_shift) \
                                  flow/handoff/design.tcl flow/handoff/constraints.tcl flow/bank/libraries.tcl
 	$(call handoff_laypnr,constraints.tcl,$(HANDOFF_LOGS)/bank_$*.log,$(handoff_bank_env) \
 	  SPEF_STEM=$(HANDOFF_BANK)/dir_bank SIGNOFF_MODE=$* SDC=$(handoff_bank_sdc_$*) \
@@ -128,8 +145,7 @@ $(HANDOFF_BANK)/dir_bank_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BA
 	@head -n 3 $(HANDOFF_LOGS)/bank_$*_read.txt
 	@mv $@.new $@
 
-$(HANDOFF_TOP)/dir_top_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/dir_top_$(corner).spef) \
-                               $(handoff_top_sdc_func) $(handoff_top_sdc_shift) \
+$(HANDOFF_TOP)/dir_top_%.sdc: $(handoff_top_spefs) $(handoff_bank_libs) $(handoff_top_sdc_func) $(handoff_top_sdc_shift) \
                                flow/handoff/design.tcl flow/handoff/constraints.tcl flow/top/corners.tcl
 	$(call handoff_laypnr,constraints.tcl,$(HANDOFF_LOGS)/top_$*.log,$(handoff_top_env) \
 	  SPEF_STEM=$(HANDOFF_TOP)/dir_top SIGNOFF_MODE=$* SDC=$(handoff_top_sdc_$*) \
@@ -153,18 +169,36 @@ $(HANDOFF_BANK)/dir_bank_budgets.csv: $(HANDOFF_BANK)/dir_bank.lef \
                                        flow/handoff/budgets.py
 	python3 flow/handoff/budgets.py $< $@ $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_BANK)/dir_bank_$(mode).sdc)
 
-# Hit latency and idle power, with the records they come from
-$(HANDOFF)/figures.csv: $(addprefix runs/,$(HANDOFF_RECORDS)) flow/handoff/figures.py
+# Hit latency and idle power of the design in the set, from the reports of the top's
+# sign-off and of the idle-power run, each of which must have read the set's own files
+$(HANDOFF)/figures.csv: $(HANDOFF_SIGNOFF)/report.json $(POWER_ECO_BUILD)/inputs.sha256 \
+                        $(addprefix $(POWER_ECO_BUILD)/,$(handoff_power_reports)) \
+                        $(HANDOFF_TOP)/dir_top.v $(HANDOFF_BANK)/dir_bank.v flow/handoff/figures.py
 	@mkdir -p $(@D)
-	python3 flow/handoff/figures.py runs $@
+	python3 flow/handoff/figures.py $@.new --signoff $(HANDOFF_SIGNOFF)/report.json --def $(handoff_top_def) \
+	  --power $(POWER_ECO_BUILD) --netlists $(HANDOFF_TOP)/dir_top.v $(HANDOFF_BANK)/dir_bank.v
+	@mv $@.new $@
 
-$(HANDOFF)/runs/%: runs/%
+$(HANDOFF)/reports/signoff.json: $(HANDOFF_SIGNOFF)/report.json
+	$(handoff_copy)
+
+$(HANDOFF)/reports/power_inputs.sha256: $(POWER_ECO_BUILD)/inputs.sha256
+	$(handoff_copy)
+
+$(HANDOFF)/reports/%.txt: $(POWER_ECO_BUILD)/%.txt
 	$(handoff_copy)
 
 # Manifest: every file with its hash and origin. A file in the folder that the list
 # lacks, or the other way round, fails it; logs/ holds the sessions' logs and is left out.
+# Every SPEF must name openroad as the program that wrote it, and its row names the
+# program and version from the file's own header.
 $(HANDOFF)/MANIFEST: $(handoff_items)
+	@for spef in $(handoff_bank_spefs) $(handoff_top_spefs); do \
+	  program=$$(head -n 12 $$spef | sed -nE 's/^\*PROGRAM "(.*)"$$/\1/p'); \
+	  if [ "$$program" != OpenROAD ]; then echo "$$spef: written by '$$program', not by OpenROAD"; exit 1; fi; done
 	@short() { sha256sum $$1 | cut -c1-16; }; \
+	  extractor() { head -n 12 $(HANDOFF)/$$1 | sed -nE 's/^\*(PROGRAM|VERSION) "(.*)"$$/\2/p' | paste -sd' '; }; \
+	  rules="extract_parasitics (flow/handoff/parasitics.tcl) with the platform's rcx_patterns.rules and cut resistances, one extraction for every corner"; \
 	  row() { printf '%s\t%s\t%s\n' "$$1" "$$(sha256sum $(HANDOFF)/$$1 | cut -d' ' -f1)" "$$2"; }; \
 	  bank_db="$(handoff_bank_db) (sha256 $$(short $(handoff_bank_db)))"; \
 	  bank_def="$(handoff_bank_def) (sha256 $$(short $(handoff_bank_def)))"; \
@@ -177,7 +211,7 @@ $(HANDOFF)/MANIFEST: $(handoff_items)
 	    row bank/dir_bank.v "copy of $(BANK_ECO_BUILD)/final/dir_bank.v, beside $$bank_db"; \
 	    row bank/dir_bank.gds "copy of $(BANK_ECO_BUILD)/final/dir_bank.gds, streamed from $$bank_def"; \
 	    $(foreach corner,$(HANDOFF_CORNERS),row bank/dir_bank_$(corner).spef \
-	      "extracted from $$bank_def by flow/handoff/parasitics.tcl";) \
+	      "extracted from $$bank_def by $$(extractor bank/dir_bank_$(corner).spef) $$rules";) \
 	    $(foreach mode,$(HANDOFF_MODES),row bank/dir_bank_$(mode).sdc \
 	      "$(handoff_bank_sdc_$(mode)) read on $$bank_def and written out by flow/handoff/constraints.tcl";) \
 	    row bank/dir_bank_budgets.csv "flow/handoff/budgets.py on bank/dir_bank.lef and the bank's SDC of each mode"; \
@@ -185,12 +219,13 @@ $(HANDOFF)/MANIFEST: $(handoff_items)
 	    row top/dir_top_flat.gds "copy of $$top_gds, streamed from $$top_def, its bank checked against bank/dir_bank.gds by flow/handoff/top_gds.py"; \
 	    row top/dir_top.v "copy of $(TOP_ECO_BUILD)/final/dir_top.v, beside $$top_def"; \
 	    $(foreach corner,$(HANDOFF_CORNERS),row top/dir_top_$(corner).spef \
-	      "extracted from $$top_def by flow/handoff/parasitics.tcl";) \
+	      "extracted from $$top_def by $$(extractor top/dir_top_$(corner).spef) $$rules";) \
 	    $(foreach mode,$(HANDOFF_MODES),row top/dir_top_$(mode).sdc \
 	      "$(handoff_top_sdc_$(mode)) read on $$top_def and written out by flow/handoff/constraints.tcl";) \
-	    row figures.csv "flow/handoff/figures.py on the run records in runs/, each figure with its run"; \
-	    $(foreach record,$(HANDOFF_RECORDS),row runs/$(record) "copy of runs/$(record) (last commit \
-	      $$(git log -1 --format=%h -- runs/$(record))$$(git diff --quiet -- runs/$(record) || echo ', changed in the working tree'))";) \
+	    row figures.csv "flow/handoff/figures.py on the reports of this build (copied into reports/), each figure with its report"; \
+	    row reports/signoff.json "copy of $(HANDOFF_SIGNOFF)/report.json, the sign-off run on $$top_def"; \
+	    row reports/power_inputs.sha256 "copy of $(POWER_ECO_BUILD)/inputs.sha256, the files that the idle-power run read"; \
+	    $(foreach report,$(handoff_power_reports),row reports/$(report) "copy of $(POWER_ECO_BUILD)/$(report), of the idle-power run";) \
 	  } > $@.new
 	@listed=$$(tail -n +2 $@.new | cut -f1 | sort); \
 	  present=$$(cd $(HANDOFF) && find . -type f ! -path './logs/*' ! -name 'MANIFEST*' | sed 's|^\./||' | sort); \
