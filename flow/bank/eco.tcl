@@ -654,13 +654,26 @@ for {set way 0} {$way < 4} {incr way} {
     lappend touched $old $new
 }
 
-# Clock of the new flops: the leaf of the bank's gated clock whose driver stands nearest
+# Clock of the new flops: one leaf of the bank's gated clock for all of them, the one whose
+# driver stands nearest their mean place, so that the short paths between them see no skew
 set leaf_pattern [regsub {^clknet_leaf_\d+_} [[[[register_bit b2_reserved\[0\]] findITerm CLK] getNet] getName] {}]
 set leaves {}
 foreach net [$block getNets] {
     if {[string match clknet_leaf_*_$leaf_pattern [$net getName]]} { lappend leaves $net }
 }
 if {![llength $leaves]} { error "eco: no leaf of the clock named *_$leaf_pattern" }
+set flop_places [lmap cell $patch_cells {
+    expr {[[[ord::get_db] findMaster [lindex $cell 0]] isSequential] ? [dict get $targets [lindex $cell 1]] : [continue]}
+}]
+lassign [mean_place $flop_places] fx fy
+set leaf ""
+foreach candidate $leaves {
+    lassign [[[driver $candidate] getInst] getLocation] cx cy
+    set distance [expr {abs($cx - $fx) + abs($cy - $fy)}]
+    if {$leaf eq "" || $distance < $leaf_distance} { set leaf $candidate; set leaf_distance $distance }
+}
+note [format "clock of the %d new flops: %s, driven at %.1f um from their mean place" \
+          [llength $flop_places] [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
 
 set added 1
 set fill_taken $taken
@@ -699,11 +712,6 @@ foreach cell $patch_cells {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} { error "eco: $master_name has no pin $pin" }
         if {$net eq "clk"} {
-            set leaf ""
-            foreach candidate $leaves {
-                set distance [distance [[driver $candidate] getInst] $inst]
-                if {$leaf eq "" || $distance < $leaf_distance} { set leaf $candidate; set leaf_distance $distance }
-            }
             $iterm connect $leaf
             lappend touched $leaf
         } elseif {[dict exists $port_nets $net]} {
