@@ -234,60 +234,11 @@ proc driving_pin {net} {
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 set worst_before [worst_slack -max]
 
-# Mark enable
-# Synthesis renames every gate and net, so the enable and park are found by structure
-# around registers that keep their names. The tag stage's valid bit reaches the dirty
-# bits only through the mark enable, which is therefore the last net that every path
-# from b1_request_valid to them passes. A mark sets its bit, so an enable that reaches D
-# without inversion is active high.
 set request_valid [lindex [registers_named b1_request_valid] 0]
-set dirty_bits [registers_named u_line_state.dirty]
-lassign [dominators [[output_of $request_valid] getNet] [lmap inst $dirty_bits { data_net $inst }]] found path
-if {![llength $found]} { error "eco: no net carries every path from b1_request_valid to the dirty bits" }
-set mark [lindex $found end]
-set mark_high [expr {[path_sense [lrange $path [lsearch $path $mark] end]] > 0}]
-set mark_gate [[driver $mark] getInst]
-
-# The op field is bits 61:60 of the request
-set mark_inputs [cone_ends $mark fanin]
-foreach bit {61 60} {
-    if {![llength [lmap name $mark_inputs { expr {[string first "b1_request\[$bit\]" $name] == 0 ? $name : [continue]} }]]} {
-        error "eco: the mark enable [$mark getName] does not read b1_request\[$bit\]"
-    }
-}
-set mark_ends [cone_ends $mark fanout]
-set others [lmap name $mark_ends { expr {[register_stem $name] eq "u_line_state.dirty" ? [continue] : $name} }]
-if {[llength $others]} { error "eco: the mark enable [$mark getName] also reaches $others" }
-note [format "mark enable: net %s, active %s, driven by %s (%s) at %.1f %.1f um, %d dirty bits behind it" \
-          [$mark getName] [expr {$mark_high ? "high" : "low"}] [plain_name $mark_gate] \
-          [[$mark_gate getMaster] getName] {*}[location $mark_gate] [llength $mark_ends]]
-
-# Valid input of the enable's gate
-# The term goes in on the gate's input from the valid bit rather than on its output, so
-# that the tag compare, which arrives late, keeps its short path to the dirty bits. That
-# input must control the gate: at one value it holds the enable inactive whatever the
-# other inputs do, and a park then forces that value.
-set valid_net [lindex $path [expr {[lsearch $path $mark] - 1}]]
-set valid_pins [lmap iterm [inputs_of $mark_gate] { expr {[$iterm getNet] eq $valid_net ? $iterm : [continue]} }]
-if {[llength $valid_pins] != 1} { error "eco: [plain_name $mark_gate] takes the valid term on [llength $valid_pins] pins" }
-set valid_pin [lindex $valid_pins 0]
-lassign [truth_table [[$mark_gate getMaster] getName]] inputs table
-set mask [expr {1 << [lsearch $inputs [[$valid_pin getMTerm] getName]]}]
-set inactive [expr {$mark_high ? 0 : 1}]
-set holding ""
-foreach value {0 1} {
-    set held 1
-    for {set code 0} {$code < [llength $table]} {incr code} {
-        if {(($code & $mask) != 0) == $value && [lindex $table $code] != $inactive} { set held 0 }
-    }
-    if {$held} { set holding $value }
-}
-if {$holding eq ""} { error "eco: pin [[$valid_pin getMTerm] getName] of [plain_name $mark_gate] does not control the enable" }
-note [format "valid term: net %s into pin %s, which holds the enable inactive at %d" \
-          [$valid_net getName] [[$valid_pin getMTerm] getName] $holding]
 
 # Park
-# The decision stage's valid bit reaches its own D only through park
+# Synthesis renames every gate and net, so park is found by structure around registers
+# that keep their names. The decision stage's valid bit reaches its own D only through park
 # (b2_request_valid <= b1_request_valid && !park, with the reset). The last net on that
 # way that reads neither the reset nor b1_request_valid is park or its complement.
 set decision_valid [lindex [registers_named b2_request_valid] 0]
@@ -327,27 +278,7 @@ for {set index 0} {$index < [llength $park_copies]} {incr index 2} {
     }
 }
 
-# A valid term that a park holds at 1 takes OR2(term, park), and one held at 0 takes
-# AND2(term, !park). Of the copies of park with the wanted polarity the one that arrives
-# first is used.
-set term_master [[ord::get_db] findMaster [expr {$holding ? "OR2x2_ASAP7_75t_R" : "AND2x2_ASAP7_75t_R"}]]
-set park_wanted $holding
-set park_copy ""
-foreach {net high} $park_copies {
-    if {$high != $park_wanted} continue
-    set arrival [get_property [driving_pin $net] arrival_max]
-    if {$park_copy eq "" || $arrival < $park_arrival} {
-        set park_copy $net
-        set park_arrival $arrival
-    }
-}
-if {$park_copy eq ""} { error "eco: no copy of park that is active [expr {$park_wanted ? "high" : "low"}]" }
-note [format "park: net %s, active %s, %d copies; net %s (active %s) taken, driven by %s at %.1f %.1f um, arriving at %.1f ps" \
-          [$park getName] [expr {$park_high ? "high" : "low"}] [expr {[llength $park_copies] / 2}] \
-          [$park_copy getName] [expr {$park_wanted ? "high" : "low"}] [plain_name [[driver $park_copy] getInst]] \
-          {*}[location [[driver $park_copy] getInst]] $park_arrival]
-
-
+note [format "park: net %s, active %s, %d copies" [$park getName] [expr {$park_high ? "high" : "low"}] [expr {[llength $park_copies] / 2}]]
 
 # Patch of victim choice
 # The skip's logic comes as a synthesized netlist (patch_ports, patch_cells), whose inputs
@@ -384,6 +315,8 @@ foreach {net high} $park_copies {
     }
 }
 if {$patch_park eq ""} { error "eco: no copy of park that is active high" }
+note [format "park for the patch: net %s, driven by %s at %.1f %.1f um, arriving at %.1f ps" [$patch_park getName] \
+          [plain_name [[driver $patch_park] getInst]] {*}[location [[driver $patch_park] getInst]] $patch_park_arrival]
 
 # A request's read enables tag macro 0 without a write
 set tag_macro ""
@@ -401,6 +334,7 @@ dict set port_nets b1_request_valid_n [inverted_output b1_request_valid]
 dict set port_nets b2_request_valid_n [inverted_output b2_request_valid]
 foreach bit {0 1} {
     dict set port_nets b1_from_n\[$bit\] [inverted_output b1_from\[$bit\]]
+    dict set port_nets replay_way_n\[$bit\] [inverted_output replay_way\[$bit\]]
     dict set port_nets b2_from_n\[$bit\] [inverted_output b2_from\[$bit\]]
     dict set port_nets b2_op_n\[$bit\] [inverted_output b2_request\[[expr {60 + $bit}]\]]
     dict set port_nets queue_count_n\[$bit\] [inverted_output u_retry_queue.count\[$bit\]]
@@ -412,10 +346,19 @@ for {set bit 0} {$bit < 6} {incr bit} {
     dict set port_nets queue_set_n\[[expr {6 + $bit}]\] [inverted_output u_retry_queue.entry\[2\]\[[expr {26 + $bit}]\]]
 }
 set reserved_flops [lmap way {0 1 2 3} { register_bit b2_reserved\[$way\] }]
+dict set port_nets replay_active_n [inverted_output replay_active]
+for {set bit 0} {$bit < 3} {incr bit} {
+    dict set port_nets replay_entry_n\[$bit\] [inverted_output replay_entry\[$bit\]]
+}
+for {set entry 0} {$entry < 8} {incr entry} {
+    dict set port_nets b2_match_n\[$entry\] [inverted_output b2_match\[$entry\]]
+    dict set port_nets miss_valid_n\[$entry\] [inverted_output u_miss_table.valid\[$entry\]]
+}
 for {set way 0} {$way < 4} {incr way} {
     dict set port_nets b2_reserved_n\[$way\] [inverted_output b2_reserved\[$way\]]
     dict set port_nets reserved_next\[$way\] [data_net [lindex $reserved_flops $way]]
     dict set port_nets b2_hit_n\[$way\] [inverted_output b2_hit\[$way\]]
+    dict set port_nets b2_tag_corrected_n\[$way\] [inverted_output b2_tag_corrected\[$way\]]
     dict set port_nets b1_hit\[$way\] [data_net [register_bit b2_hit\[$way\]]]
 }
 foreach {port direction} $patch_ports {
@@ -431,9 +374,14 @@ close $channel
 set reserved_pins [get_pins [lmap flop $reserved_flops { expr {"[plain_name $flop]/D"} }]]
 report_checks -to $reserved_pins -path_delay max -fields {fanout cap slew} -digits 1 >> $paths_file
 set reserved_before [get_property [lindex [find_timing_paths -to $reserved_pins -path_delay max] 0] slack]
-report_checks -through [get_nets [$mark getName]] -path_delay max -fields {fanout cap slew} -digits 1 >> $paths_file
-set mark_before [get_property [lindex [find_timing_paths -through [get_nets [$mark getName]] -path_delay max] 0] slack]
 set hold_before [worst_slack -min]
+
+# Setup slack at every net that the patch reads, before and after, so that a tap's
+# load on an existing path shows
+set tapped_before [dict create]
+dict for {port net} $port_nets {
+    dict set tapped_before $port [get_property [driving_pin $net] slack_max]
+}
 
 # Room beside the tag column: from 1 to 16 um east of it, over its height
 set tag_box ""
@@ -558,9 +506,12 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 
+set original_nets $port_nets
+
 # Taps
-# An input whose driver stands far from the cells that read it is taken through a
-# buffer beside that driver, so that the long wire to the room loads only the buffer.
+# An input whose driver stands far from the cells that read it, and whose paths have
+# less than 250 ps of setup slack, is taken through a buffer beside that driver, so that
+# the long wire to the room loads only the buffer.
 set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set taps {}
 dict for {port net} $port_nets {
@@ -570,6 +521,7 @@ dict for {port net} $port_nets {
     lassign [$source getLocation] sx sy
     lassign [mean_place $readers] rx ry
     if {abs($sx - $rx) + abs($sy - $ry) < 12 * $dbu} continue
+    if {[get_property [driving_pin $net] slack_max] > 250} continue
     lappend taps $port $net $sx $sy
 }
 # Fill cells give way: for each new cell the nearest run of abutting fill cells in one
@@ -626,22 +578,7 @@ proc take_room {width x y box} {
 # Edit
 global_route -start_incremental
 
-# The park term stands beside the enable's gate
-set valid_parked [odb::dbNet_create $block late_change_valid]
-set term [odb::dbInst_create $block $term_master late_change_park_term]
-lassign [$mark_gate getLocation] mx my
-lassign [take_room [$term_master getWidth] $mx $my [around $mx $my 6]] x y orient taken
-$term setOrient $orient
-$term setLocation $x $y
-$term setPlacementStatus PLACED
-lassign [inputs_of $term] first second
-$first connect $valid_net
-$second connect $park_copy
-[output_of $term] connect $valid_parked
-$valid_pin disconnect
-$valid_pin connect $valid_parked
-set touched [list $valid_net $park_copy $valid_parked]
-note [format "park term: %s at %.1f %.1f um, %d fill cells taken out for it" [$term_master getName] {*}[location $term] $taken]
+set touched {}
 
 # The flops of b2_reserved take their data from the patch, which reads the old data nets
 for {set way 0} {$way < 4} {incr way} {
@@ -675,8 +612,8 @@ foreach candidate $leaves {
 note [format "clock of the %d new flops: %s, driven at %.1f um from their mean place" \
           [llength $flop_places] [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
 
-set added 1
-set fill_taken $taken
+set added 0
+set fill_taken 0
 set tap_index 0
 foreach {port net sx sy} $taps {
     set tap [odb::dbInst_create $block $tap_master late_change_tap_$tap_index]
@@ -767,11 +704,19 @@ report_checks -to [get_pins -of_objects [get_cells u_wait_ways.*] -filter "direc
     -fields {fanout cap slew} -digits 1 >> $paths_file
 report_checks -to [get_pins -of_objects [get_cells u_wait_ways.*] -filter "direction == input"] -path_delay min \
     -fields {fanout cap slew} -digits 1 >> $paths_file
-report_checks -through [get_nets [$mark getName]] -path_delay max -fields {fanout cap slew} -digits 1 >> $paths_file
+set worst_drop 0.0
+set dropped {}
+dict for {port before} $tapped_before {
+    set after [get_property [driving_pin [dict get $original_nets $port]] slack_max]
+    set drop [expr {$before - $after}]
+    if {$drop > $worst_drop} { set worst_drop $drop; set worst_port $port }
+    if {$drop > 10} { lappend dropped [format "%s %.1f to %.1f" $port $before $after] }
+}
+note [format "corner %s, setup slack at the %d nets that the patch reads: largest drop %.1f ps%s" $corner \
+          [dict size $tapped_before] $worst_drop [expr {$worst_drop > 0 ? " ($worst_port)" : ""}]]
+if {[llength $dropped]} { note "nets that lost more than 10 ps: [join $dropped {, }]" }
 set reserved_after [get_property [lindex [find_timing_paths -to $reserved_pins -path_delay max] 0] slack]
-set mark_after [get_property [lindex [find_timing_paths -through [get_nets [$mark getName]] -path_delay max] 0] slack]
 note [format "corner %s, setup slack into b2_reserved: %.1f ps before, %.1f ps after" $corner $reserved_before $reserved_after]
-note [format "corner %s, setup slack through the enable: %.1f ps before, %.1f ps after" $corner $mark_before $mark_after]
 note [format "corner %s, worst setup slack: %.1f ps before, %.1f ps after" $corner $worst_before [worst_slack -max]]
 note [format "corner %s, worst hold slack: %.1f ps before, %.1f ps after" $corner $hold_before [worst_slack -min]]
 

@@ -19,6 +19,12 @@ module dir_bank_eco_patch
   input  logic [1:0]      b2_op_n,
   input  logic [3:0]      b2_hit_n,
   input  logic [3:0]      b2_reserved_n,
+  input  logic [3:0]      b2_tag_corrected_n,
+  input  logic [7:0]      b2_match_n,
+  input  logic [7:0]      miss_valid_n,
+  input  logic            replay_active_n,
+  input  logic [2:0]      replay_entry_n,
+  input  logic [1:0]      replay_way_n,
   input  logic [1:0]      queue_count_n,
   input  logic [2:1][5:0] queue_set_n,
   input  logic [3:0]      reserved_next,
@@ -28,7 +34,9 @@ module dir_bank_eco_patch
   logic [3:0] barred;
 
   // A tag macro is enabled without a write only for a request's read
-  bank_wait_ways u_wait_ways (
+  bank_wait_ways #(
+    .ENTRIES(8)
+  ) u_wait_ways (
     .clk             (clk),
     .rst_n           (!reset_n_n),
     .park            (park),
@@ -42,6 +50,11 @@ module dir_bank_eco_patch
     .b2_op           (~b2_op_n),
     .b2_hit          (~b2_hit_n),
     .b2_reserved     (~b2_reserved_n),
+    .b2_tag_corrected(~b2_tag_corrected_n),
+    .b2_pending      (~b2_match_n & ~miss_valid_n),
+    .replay_active   (!replay_active_n),
+    .replay_entry    (~replay_entry_n),
+    .replay_way      (~replay_way_n),
     .queue_count     (~queue_count_n),
     .queue_set       (~queue_set_n),
     .barred          (barred)
