@@ -232,7 +232,7 @@ Late change to victim choice, RTL and testbench (patch -p1 from the repository r
      issue_request = '0;
 --- a/rtl/bank_wait_ways.sv
 +++ b/rtl/bank_wait_ways.sv
-@@ -0,0 +1,173 @@
+@@ -0,0 +1,175 @@
 +// Ways of the lines that parked updates are waiting for. A request from the
 +// input that is parked in the tag stage or at issue reaches the decision
 +// stage's registers one or two cycles after its park, while the stage is
@@ -337,14 +337,15 @@ Late change to victim choice, RTL and testbench (patch -p1 from the repository r
 +
 +  // Kept ways move with the queue. A capture comes only while the decision
 +  // stage is empty, so it never meets a retire. A fill comes last, because a
-+  // capture of the same cycle was looked up before the fill was written.
++  // capture of the same cycle was looked up before the fill was written, and
++  // it ends the wait for its miss entry, which a later miss may take again.
 +  assign retire = b2_request_valid && !park && b2_from == FROM_RETRY;
 +
 +  always_ff @(posedge clk) begin
 +    if (retire) begin
 +      kept_valid[1] <= kept_valid[2] || filled[2];
 +      kept_way[1] <= filled[2] ? replay_way : kept_way[2];
-+      kept_pending[1] <= kept_pending[2];
++      kept_pending[1] <= kept_pending[2] && !filled[2];
 +      kept_entry[1] <= kept_entry[2];
 +    end else begin
 +      for (int e = 1; e <= 2; e++) begin
@@ -357,6 +358,7 @@ Late change to victim choice, RTL and testbench (patch -p1 from the repository r
 +        if (filled[e]) begin
 +          kept_valid[e] <= 1'b1;
 +          kept_way[e] <= replay_way;
++          kept_pending[e] <= 1'b0;
 +        end
 +      end
 +    end
