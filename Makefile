@@ -33,7 +33,7 @@ signoff: bank-all top-all
 	  python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_BUILD)/final/dir_top.gds || status=1; \
 	  $(MAKE) -k scan-shift-top top-ir flat-timing idle-power || status=1; \
-	  $(MAKE) -k eco-frozen eco-frozen-netlist eco-sim bank-eco-all || status=1; \
+	  $(MAKE) -k eco-frozen eco-frozen-netlist eco-sim status-dirty bank-eco-all || status=1; \
 	  $(MAKE) eco-source && signoff run signoff/dir_bank_eco.toml $(call record_if_new,dir_bank-eco) || status=1; \
 	  $(MAKE) top-eco-all || status=1; \
 	  python3 flow/top/power_sources.py $(TOP_ECO_BUILD)/2_3_pdn.def signoff/dir_top_eco.toml --check || status=1; \

@@ -356,3 +356,93 @@ bank flow of commit ea6f61d (release 1.0) and their sign-off runs.
      - None; the budgets keep their margins at the new distances (the
        reader's worst case, 376 ps against 550 ps).
      - The top's sign-off slack, and flat timing at SS in both modes.
+
+Review of the late change
+-------------------------
+
+The skip in victim choice (Etesian-DIR specification, "Late change") changed
+the bank's architecture after sign-off, so it got the same review: one
+reader with no part in it, given only the requirements, the changed sections
+of the specification and the interface, the RTL change and the ECO's timing
+paths at SS. The reader worked the cases cycle by cycle in a simulation of
+the bank of their own, with simple models of the macros and the top, against
+both the frozen and the changed RTL: every way barred, a reset in mid-park at
+seven points, the update bypass, replays mixed with retries, the gated clock,
+hints and queues without updates. Those cases showed no deadlock, lost or
+duplicated response or wrong data. Six findings came back. The runs in the
+last column are those of the run record "Late change to victim choice".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - 1
+     - A retry entry took its way once, from the update's tag-stage hit. An
+       update of E parked while E was still being fetched kept no way, E's
+       fill landed during the park, and the retried request evicted E, which
+       the update then fetched again. The same happened when the update's
+       tag was being corrected.
+     - high
+     - The entry also keeps the pending miss entry and takes its way when
+       that entry's fill replays, and keeps the way of a corrected tag. The
+       first version of this fix never let go of the miss entry, so a later
+       miss that reused it moved the kept way; the entry now lets go at the
+       fill.
+     - No directed test. The collide runs at seeds 4 to 400 with the
+       reference model's unchanged-write check failed on the first version
+       (seeds 50, 234, 260 and 386) and pass on the patch (397 of 397).
+   * - 2
+     - An update of X that the bank accepted after the park, and still held
+       in its request buffer, is not covered: the retried request evicted X
+       and the update fetched X again. The interface said that every
+       request behind the parked one kept its line.
+     - high
+     - Scope stated: the skip covers the updates parked with the request,
+       which are the ones the pipeline has looked up. Covering the buffer
+       would need its lines compared with the set's four tags. The
+       interface and the specification now say so.
+     - Not tested in the repository; the reader's case and a scratch test of
+       the testbench showed one read of X (fetched 1) and no write.
+   * - 3
+     - The specification claimed that the release 1.1 term keeps the dirty
+       bit exact, but an update answered with status 2 for an uncorrectable
+       tag in another way still marks its line, which is then written back
+       unchanged.
+     - medium
+     - Claim removed. The fault is an erratum of both releases
+       (specification, "Errata") and an open item (``status_dirty``).
+     - ``+test=status_dirty`` fails on the frozen and the patched RTL with
+       one unchanged write a bank (``make status-dirty``).
+   * - 4
+     - The skip taps the tag compare that forms the data macros' address,
+       and the issue term that enables the tag macros, and the ECO's report
+       showed neither those paths nor hold at FF.
+     - medium
+     - The ECO reports the setup slack at every net that the patch reads
+       before and after, buffers each far tap with less than 250 ps of
+       slack beside its driver, and the bank's sign-off times every path
+       at SS and FF.
+     - ECO report and the ECO'd bank's sign-off (setup and hold at SS and
+       FF).
+   * - 5
+     - The term on the dirty mark was said to stay from release 1.1, but
+       the patch is against the frozen RTL, which never had it, so it was a
+       new cell on the dirty path (worst slack there 172.5 to 155.0 ps).
+     - low
+     - With findings 1 and 2 settled, the term is not needed (a parked
+       update either heads the queue or has its way barred), and the patch
+       no longer has it.
+     - Collide runs at seeds 4 to 400 without the term: 397 of 397 pass.
+   * - 6
+     - The specification gave the wrong reason why miss-table chains need
+       no skip: a chain's way is reserved only until its fill, not until its
+       replays are done.
+     - low
+     - Reason corrected: after the fill, the chain's replays are issued
+       ahead of every retried or new request.
+     - Reading of the RTL (``bank_miss_table``, issue priority).

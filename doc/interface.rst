@@ -309,34 +309,41 @@ Update waiting behind a writeback
 
 A request that finds its line being evicted, or a miss that lacks the victim
 credit, waits in its bank until the victim has left. Later requests to that
-bank wait behind it and keep their order. One of them may be an update of a
-line X of the same set that is present and clean. If the waiting request then
-misses and evicts X, X must not be written to memory unless an update of X was
-performed before. The bank drops X, and the waiting update misses and fetches
-X again. X holds the update from then on and is written back when it is
-evicted later.
+bank wait behind it and keep their order. The two that the bank had already
+issued behind it wait with it, and one of them may be an update of a line X
+of the same set, present or being fetched. While that update waits, X is
+never chosen as a victim: the waiting request, and any request retried ahead
+of the update, evicts another way. The update then hits X, and X holds the
+update and is written back when it is evicted later. If every other way of
+the set is reserved by a miss, the waiting request waits until one of those
+misses has been filled and evicts that way.
+
+An update that the bank accepted later and still holds in its request buffer
+is not covered. X may then be evicted by the waiting request, and the update
+fetches X again (fetched 1). X is written to memory only if an update of X was
+performed before.
 
 Take bank 0 with A, B, X and D in the four ways of a set, B dirty and least
-recently used, and X the older line of the other pair. A lookup of a new line
-C, a lookup of B and an update of X are accepted in three consecutive cycles.
-C evicts B, the lookup of B waits until B has left and then evicts X, and the
-update of X fetches X again. The memory channel shows these commands in this
-order:
+recently used, and A and D clean. A lookup of a new line C, a lookup of B and
+an update of X are accepted in three consecutive cycles. C evicts B, the
+lookup of B waits until B has left and then evicts A or D, and the update of X
+hits. The memory channel shows these commands in this order:
 
 =====  ========  ==============================
-Order  Required  Banks as signed off
+Order  Required  Frozen banks
 =====  ========  ==============================
 1      read C    read C
 2      write B   write B
 3      read B    read B
-4      read X    write X, with X unchanged
+4                write X, with X unchanged
 5                read X
 =====  ========  ==============================
 
-All three responses have fetched 1 in both. The banks as signed off count the
-waiting update as performed and write X back before they fetch it again, so
-they do not meet this rule until the late change (Etesian-DIR specification,
-"Late change") is in their layout.
+There is no command for X at all. The responses of C and B have fetched 1,
+and the update of X has fetched 0. The frozen banks evict X for the lookup of
+B, write it back before it was updated, and fetch it again for the update.
+The banks with the late change in their layout (Etesian-DIR specification,
+"Late change") meet the rule.
 
 Ports of dir_bank
 -----------------

@@ -2018,27 +2018,97 @@ Late change
 
 After the first sign-off, victim choice is to skip also a way whose line
 still has updates chained behind a queued writeback. It lands as an ECO in
-each bank beside the tag macros, using the spare cells placed there, with the
-outline, the pins and the macro placement kept. The changed instances must
-stay under 3% of the bank's.
+each bank, beside the tag macros, with the outline, the pins and the macro
+placement kept. The changed instances must stay under 3% of the bank's.
 
-The case behind it is this. A request that meets a stopped way parks, and the
-requests behind it in the pipeline park with it. An update of a clean line X
-of the same set that is in the tag stage at that park has already marked X
-dirty there, although it has not been performed. When the parked request
-then misses and its victim choice takes X's way, X is read out and written
-to memory unchanged, and the update fetches X again. The Etesian-DIR
+In this design an update waits behind a queued writeback in one way. A
+request that meets a stopped way (its line's dirty victim is still being
+written out) parks, and the requests behind it in the tag stage and at issue
+park with it, in the retry queue, until the victim has left. One of them can
+be an update of a line X of the same set, present or still being fetched.
+When the parked request is retried and misses, its victim choice must not
+take X's way. Other parks (no credit, a closed miss entry, a tag being
+rewritten) hold the queue in the same way, and the skip applies to them too.
+The miss table holds no further case. Requests chained on a miss entry wait
+for that entry's own line, whose way is reserved until its fill, and after
+the fill the entry's replays are issued ahead of every retried or new
+request, so no victim choice can take that way before they are done.
+
+Requests that the bank accepted after the park and still holds in its request
+buffer are not parked, and the skip does not cover them. An update of X
+among them can find X evicted by the retried request and fetch it again (one
+read of X, and a write only if X had been updated before). Covering them
+would need the buffered lines compared with the four tags of the set, which
+is the cost that the skip was designed to avoid.
+
+Take bank 0 with A, B, X and D in the four ways of a set, B dirty and least
+recently used. A lookup of C evicts B, a lookup of B and an update of X follow
+in the next two cycles and park behind B's writeback. Once B has left, the
+lookup of B misses and evicts A or D by the LRU of the ways that are left, the
+update of X hits, and X is written back only when it is evicted later. The
 interface ("Update waiting behind a writeback") gives the order at the ports.
 
-The change makes the choice of X's way harmless rather than barring it: an
-update marks its line dirty only if no park takes it out in the same cycle
-(``mark_dirty`` gets ``&& !park``). X is then dropped clean, with no write,
-and the update that waited marks it when it passes the tag stage again. This
-takes two gates beside the tag column. Barring the way outright would need
-the lines of the parked requests compared with the four tags of the set in
-the decision stage, about 300 gates and a longer path into victim choice,
-and would save only the one read of X. The ECO, its test and its sign-off
-are recorded in the run record "Late change to victim choice".
+The skip uses what the pipeline already knows. The update's own tag-stage
+result names X's way, so each retry entry behind the head keeps a way rather
+than its line being compared with the set's four tags (``bank_wait_ways``):
+
+* A request from the input that parks in the tag stage reaches the decision
+  stage's registers one cycle later, and one parked at issue two cycles
+  later, while that stage is empty. If it is an update, its retry entry keeps
+  the unreserved way that it hits, else the way whose tag is being corrected,
+  which may hold its line. If its line is still being fetched, the entry keeps
+  the miss entry and takes that entry's way when its fill replays. Entry 0 is
+  the request being retried, so only entries 1 and 2 keep a way, and a
+  capture in the cycle in which the head is back in the tag stage is passed
+  on directly.
+* When a retried request is in the tag stage, the ways kept by the entries
+  behind it whose set matches its own are barred. The barred ways, less any
+  way it hits, join ``b2_reserved`` at its data input, so the decision stage
+  treats them as reserved for victim choice and decides hits as before.
+* Input requests are never barred, because no queued request is ever behind
+  one, and chain replays never allocate.
+
+When every way of the set is reserved or barred, the request parks, as it
+already did when all four ways were reserved, and is retried on the next fill
+with its replays, returned credit, victim leaving or rewritten tag. It cannot
+wait on an update that waits behind it. Only entries 1 and 2 bar, each at most
+one way, so a set with no open way has at least two ways reserved by the miss
+table, and those entries are completed by fills and replays, which are issued
+ahead of the retry queue and never wait on it. A hint is dropped there, as
+anywhere else that it would wait.
+
+Release 1.1 added a term to the dirty mark instead (``mark_dirty`` got ``&&
+!park``), so that a parked update marked nothing and X was dropped clean and
+fetched again. With the skip that term is not needed, and the patch does not
+have it. A tag-stage update that a park takes out is then either the head of
+the queue or an entry whose way is barred, so its line stays until it passes
+the tag stage again and marks it for real, and an early mark can no longer
+be written back unchanged. The early mark still matters in one other case,
+the erratum below.
+
+The ECO adds the skip's logic as a synthesized netlist of 171 cells, 17 of
+them registers, in the fill space beside the tag column. Each input whose
+driver stands far from there and whose paths have less than 250 ps of setup
+slack is taken through a buffer beside that driver, and the four gates that
+join the barred ways to ``b2_reserved``'s data inputs stand beside those
+flops, so that no tight path gets a long wire. The new registers share one
+leaf of the bank's gated clock and are not on a scan chain. The ECO, its
+test and its sign-off are recorded in the run record "Late change to victim
+choice".
+
+Errata
+------
+
+The banks of both releases have one known fault, which the late change does
+not mend. An update answered with status 2 because another way of its set
+has an uncorrectable tag is not performed, as "ECC on entries and tags"
+requires, but the tag stage has already marked its own line dirty. That line
+is later written back with its data unchanged. The data stay correct, but a
+write goes to memory that the interface does not allow. ``+test=status_dirty``
+shows one such write in each bank, on the frozen RTL and on the RTL with the
+late change, and the miss is listed in the open items (``status_dirty``). A
+fix would hold the mark until the decision stage, or gate it with the tag
+stage's uncorrectable flags, both on the path into the dirty bits.
 
 Targets
 -------

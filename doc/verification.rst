@@ -531,8 +531,8 @@ backpressure and ecc runs and in the ring answer time check:
   own cycle, and the ring answer time catches a wrong step of the handshake's
   wait counter.
 
-Six survivors are left, and none is seen at the ports in any run. Two are
-proved equivalent, and the other four stand in ``signoff/pending`` with their
+Six survivors are left, and none is seen at the ports in any run. Three are
+proved equivalent, and the other three stand in ``signoff/pending`` with their
 reasons:
 
 * Bank 28, bit 1 of the bypass that clears a valid bit in the bank's tag
@@ -542,7 +542,7 @@ reasons:
   equivalent to the golden bank at the bank's ports by ``make
   mutant-proofs``, which Yosys solves. The first proof shows by one-step
   induction, under the bank's port rules (Etesian-DIR interface, "Ports of
-  dir_bank"), 161 invariants of the golden bank. Among them, a request behind
+  dir_bank"), 169 invariants of the golden bank. Among them, a request behind
   a bypassed clear of way 1 finds that way reserved or meets an uncorrectable
   tag, and the from-chain arm is never taken. The tag macros keep the words
   of one set, which can be any set, so these facts hold in every set, while
@@ -560,9 +560,17 @@ reasons:
   Registers that no reset sets are taken as equal in both copies
   when reset ends, and the sign-off's mutation check still counts both as
   survivors.
-* Bank 22, the reset value of a miss entry's victim-issued flag. The flag is
-  read only while the entry's victim is pending and is cleared by the
-  allocation that makes it pending, so it cannot reach a port.
+* Bank 22, the reset value of a miss entry's victim-issued flag stuck at 1,
+  is proved equivalent at the bank's ports by ``make mutant-proofs`` in the
+  same way, except that the two copies are compared from power-up, because
+  the change shows only in reset. The mutant's flag may read 1 where the
+  golden bank's reads 0 until the entry's first allocation, and a further
+  invariant shows that such an entry never has a pending victim, so the flag
+  is never read there. On the RTL of commit 25ab3ab the proof took 178
+  seconds (the first two 200 and 149 seconds and the invariants 112 seconds,
+  on a machine shared with other runs), and its self-test fails when the
+  allocation keeps the flag, and when the mutant's flag must equal the golden
+  one. The first two proofs still start when reset ends.
 * Top 17, 91 and 101: bank 3's wake, the memory channel's busy term and
   bank 2's victim term in its busy flag, each stuck at 1. They only hold a
   clock gate open (bank 3's, the line buffer's and bank 2's). ``make
@@ -588,17 +596,40 @@ The late change
 ---------------
 
 The late change's test is part of the patch in ``eco/`` (Etesian-DIR
-interface, "Update waiting behind a writeback"): ``+test=late_change`` builds
-the case in every bank, with a lookup and with an update of the line that
-waits for its writeback, and counts the memory writes of the clean line
-itself. The patched bench also runs it inside the review run, since the run
-list is at the sign-off's twelve. ``make eco-frozen`` and ``make
-eco-frozen-netlist`` require it to fail on the frozen RTL and on the frozen
-routed netlists, with the expected lines only, and ``make eco-sim`` and ``make
-bank-eco-netlist`` run it and the whole run list on the patched RTL and on the
-ECO'd netlist, where they pass. The sign-off of the ECO'd bank and of the top
-rebuilt on it run the patched bench (run record "Late change to victim
-choice").
+interface, "Update waiting behind a writeback"). ``+test=late_change`` builds
+the interface's case in every bank, with a lookup and with an update of B,
+and checks the memory commands of the case's lines in order (read C, write B,
+read B and nothing for X), that the update of X has fetched 0 and that X keeps
+the update. A second case closes every other way: B's way is stopped, X's
+way is barred, and the two others are held by misses of E and F whose reads
+the memory holds back. The request to B must send no read until E is
+released and must then take E's way, so a later lookup of E misses. It runs
+in bank 0 with a lookup of B and in bank 3 with an update of B. The patched
+bench also runs the test inside the review run, since the run list is at
+the sign-off's twelve.
+
+The reference model's clean-write check now counts only the updates that can
+have been performed on the copy being written, so in random runs it fails a
+victim write whose data equal memory's while an update of that line is
+unanswered. On the frozen RTL 212 of the collide seeds 4 to 400 fail with it;
+with only the release 1.1 dirty-mark term added to the frozen RTL, all 212
+pass. It does not check reads: at the ports a clean X dropped and fetched
+again looks the same as an eviction by a request ahead of the update, which
+P8 expects, so only the directed test checks that X is not read.
+
+``make eco-frozen`` and ``make eco-frozen-netlist`` require the test to fail
+on the frozen RTL and on the frozen routed netlists, with the expected lines
+only, and ``make eco-sim`` and ``make bank-eco-netlist`` run it and the whole
+run list on the patched RTL and on the ECO'd netlist, where they pass. The
+sign-off of the ECO'd bank and of the top rebuilt on it run the patched bench
+(run record "Late change to victim choice").
+
+``+test=status_dirty`` is the erratum of the released banks (Etesian-DIR
+specification, "Errata"): an update of a clean line X answered with status 2
+for an uncorrectable tag in another way, then X evicted. It expects no write
+of X and fails on the frozen and on the patched RTL with one write a bank. It
+is not in the run list, and ``make status-dirty`` reports it as the listed
+miss ``status_dirty``, failing if it passes or fails in another way.
 
 What is not checked
 -------------------
