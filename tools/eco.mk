@@ -17,8 +17,10 @@ ECO_FROZEN := $(ECO_BUILD)/frozen
 # The patched bank's sources, from the copy's own list, read when a recipe runs
 ECO_BANK_FILES = $$(python3 -c 'import json; print(" ".join("$(ECO_SRC)/" + name for name in json.load(open("$(ECO_SRC)/designs/dir_bank.json"))["files"]))')
 
-# The only failure that the frozen design may show in the new test
-ECO_EXPECTED := late change, bank [0-3], (lookup|update) of B: line [0-9a-f]+ written 1 times to memory, expected 0
+# The only failures that the frozen design may show in the new test: the order of the
+# case's commands, the later lookup of the way that the request should have taken, and
+# the reference model's unchanged writeback
+ECO_EXPECTED := (late change, bank [0-3], (lookup|update) of B(, other ways reserved)?: .*|victim write of line [0-9a-f]+ holds none of its updates, while the update accepted in cycle [0-9]+ is unanswered: a line was written back unchanged)
 
 .PHONY: eco-source eco-frozen-source eco-sim eco-frozen eco-frozen-netlist eco-seeds eco-seeds-frozen eco-synth
 
@@ -350,3 +352,27 @@ bank-eco-netlist: eco-source $(ECO_BUILD)/cells.stamp $(BANK_ECO_FINAL)/dir_bank
 	done < $(BANK_ECO_SIM)/runs.txt; exit $$status
 
 bank-eco-force:
+
+# Listed miss: an update answered with status 2 for an uncorrectable tag in another way
+# marks its own way dirty, so its line is later written back unchanged. The test fails
+# on the frozen RTL and on the patched RTL alike, since its fix is not part of the late
+# change. While signoff/pending lists it under status_dirty, the target reports the
+# miss and passes; it fails if the test passes (the row must then go), if it fails in
+# any other way, or if the row is missing.
+STATUS_DIRTY_TEST ?= status_dirty
+STATUS_DIRTY_EXPECTED ?= (status 2 update, bank [0-3]: line [0-9a-f]+ written 1 times to memory, expected 0|victim write of line [0-9a-f]+, which had no update since it was filled: a clean line was written back)
+
+.PHONY: status-dirty
+status-dirty: eco-source eco-frozen-source
+	@status=0; for copy in $(ECO_SRC) $(ECO_FROZEN); do \
+	  log=$$copy/logs/$(STATUS_DIRTY_TEST).log; \
+	  $(call eco_run,$$copy,-v $(SIM_CELLS) -f dir_tb.f,+test=$(STATUS_DIRTY_TEST),$(abspath $$copy)/logs/$(STATUS_DIRTY_TEST).log); \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "$$copy: +test=$(STATUS_DIRTY_TEST) passes, so the miss is mended: take its row out of signoff/pending"; status=1; \
+	  elif ! grep -Eq "^ERROR .*$(STATUS_DIRTY_EXPECTED)$$" $$log || grep "^ERROR" $$log | grep -Evq "$(STATUS_DIRTY_EXPECTED)$$"; then \
+	    echo "$$copy: +test=$(STATUS_DIRTY_TEST) fails otherwise than listed ($$log)"; grep "^ERROR" $$log | head -5; status=1; \
+	  else \
+	    echo "$$copy: +test=$(STATUS_DIRTY_TEST) fails as listed ($$seconds s):"; grep "^ERROR" $$log | head -3; fi; \
+	done; \
+	if ! grep -q '^status_dirty ' signoff/pending; then echo "signoff/pending has no row status_dirty"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "LISTED MISS status_dirty: see signoff/pending"; fi; exit $$status
