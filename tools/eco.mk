@@ -56,10 +56,12 @@ endef
 eco-source:
 	$(call eco_copy,$(ECO_SRC))
 
-# The patched bench with the RTL as it is in the repository
+# The patched bench with the RTL and its file lists as they are in the repository
 eco-frozen-source:
 	$(call eco_copy,$(ECO_FROZEN))
-	rm -rf $(ECO_FROZEN)/rtl && cp -r $(ECO_FROZEN_RTL) $(ECO_FROZEN)/rtl
+	rm -rf $(ECO_FROZEN)/rtl $(ECO_FROZEN)/designs && cp -r $(ECO_FROZEN_RTL) $(ECO_FROZEN)/rtl && cp -r designs $(ECO_FROZEN)/designs
+	cd $(ECO_FROZEN) && python3 -c 'import json, sys; d = json.load(open("designs/dir_top.json")); b = d["bench"]; \
+	  print("\n".join(["+incdir+" + i for i in b["inc"]] + d["files"] + b["files"]))' > dir_tb.f
 
 # The new test, then every run of the design's list, on the patched copy
 eco-sim: eco-source
