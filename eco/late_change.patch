@@ -549,7 +549,7 @@ Late change to victim choice, RTL and testbench (patch -p1 from the repository r
 +  `include "late_change.svh"
 --- a/tb/late_change.svh
 +++ b/tb/late_change.svh
-@@ -0,0 +1,187 @@
+@@ -0,0 +1,378 @@
 +// Directed test of the late change to victim choice, included in dir_tb
 +
 +  // Commands of the followed lines, then the fetched flag of the update of X
@@ -727,6 +727,188 @@ Late change to victim choice, RTL and testbench (patch -p1 from the repository r
 +    expect_lookup(what, "E", serial, 1);
 +  endtask
 +
++  // Commands of the followed lines, then the fetched flags of the named requests
++  function automatic string late_trace_of(int serials[$], string names[$]);
++    string text;
++
++    text = "";
++    foreach (memory.trace[i])
++      text = {text, memory.trace[i], ", "};
++    foreach (serials[i]) begin
++      if (i > 0)
++        text = {text, ", "};
++      if (result_fetched.exists(serials[i]))
++        text = {text, $sformatf("%s fetched %0d", names[i], result_fetched[serials[i]])};
++      else
++        text = {text, names[i], " unanswered"};
++    end
++    return text;
++  endfunction
++
++  // An update of E waits behind the request to B while E is still being fetched, so
++  // its retry entry keeps E's miss entry and takes E's way 0 once E's fill has been
++  // replayed. Misses to E, F and G hold ways 0, 3 and 2 and C holds B's way, so when
++  // E's fill ends, way 0 is the only way that the bar keeps closed. The request to B
++  // then waits for G's fill and evicts G.
++  task automatic late_change_filled(int bank);
++    logic [31:0] b;
++    logic [31:0] c;
++    logic [31:0] e;
++    logic [31:0] f;
++    logic [31:0] g;
++    logic [21:0] value;
++    int lookup_e;
++    int request_b;
++    int update_e;
++    int serial;
++    longint start;
++    string what;
++    string expected;
++    string actual;
++
++    case_start();
++    set_full(4'b0010, 1, bank);
++    b = case_ways[1];
++    c = case_line(bank);
++    e = case_line(bank);
++    f = case_line(bank);
++    g = case_line(bank);
++    what = $sformatf("late change, bank %0d, update filled while parked", bank);
++    memory.trace.delete();
++    late_follow(case_ways[0], "A");
++    late_follow(b, "B");
++    late_follow(case_ways[2], "X");
++    late_follow(case_ways[3], "D");
++    late_follow(c, "C");
++    late_follow(e, "E");
++    late_follow(f, "F");
++    late_follow(g, "G");
++    memory.hold(line_of(c));
++    memory.hold(line_of(e));
++    memory.hold(line_of(f));
++    memory.hold(line_of(g));
++
++    // E to A's way, F to D's, G to X's
++    wait_answered(lookup(b | 32'd14));
++    wait_answered(lookup(case_ways[2] | 32'd14));
++    lookup_e = lookup(e, 1);
++    wait_read(e);
++    wait_answered(lookup(b | 32'd14));
++    void'(lookup(f, 1));
++    wait_read(f);
++    wait_answered(lookup(b | 32'd14));
++    void'(lookup(g, 1));
++    wait_read(g);
++
++    value = random_value();
++    void'(lookup(c, 1));
++    request_b = lookup(b | 32'd6, 1);
++    update_e = offer(OP_UPDATE, e | 32'd3, value, 1);
++    wait_accepted();
++
++    start = cycle;
++    while (writes_of(line_of(b)) == 0 && cycle - start < 3000)
++      step();
++    step(200);
++
++    // E's fill and replay while its update waits
++    memory.trace.push_back("release E");
++    memory.release_line(line_of(e));
++    wait_answered(lookup_e);
++    step(200);
++    memory.trace.push_back("release G");
++    memory.release_line(line_of(g));
++    wait_answered(request_b);
++    wait_answered(update_e);
++    memory.release_line(line_of(c));
++    memory.release_line(line_of(f));
++    drain(20000, 4);
++    expected = "read E, read F, read G, read C, write B, release E, release G, read B, lookup of B fetched 1, update of E fetched 0";
++    actual = late_trace_of('{request_b, update_e}, '{"lookup of B", "update of E"});
++    if (actual != expected)
++      fail($sformatf("%s: %s, expected %s", what, actual, expected));
++    memory.follow.delete();
++
++    // E keeps the update, G gave its way to B
++    serial = lookup(e | 32'd3);
++    drain(20000, 4);
++    expect_entry(what, "E", serial, 0, value);
++    serial = lookup(g);
++    drain(20000, 4);
++    expect_lookup(what, "G", serial, 1);
++  endtask
++
++  // Two updates wait behind the request to B, in retry entries 1 and 2, for lines in
++  // two ways of the set. The request to B must evict the line in the third open way.
++  // The first update is of A (way 0, least recently used) or of D (way 3), the
++  // second of X (way 2), so each entry's bar is needed by one of the two forms.
++  task automatic late_change_two(int bank, bit first_d);
++    logic [31:0] b;
++    logic [31:0] c;
++    logic [31:0] first;
++    logic [31:0] x;
++    logic [21:0] first_value;
++    logic [21:0] x_value;
++    int request_b;
++    int update_first;
++    int update_x;
++    int serial;
++    string first_name;
++    string other_name;
++    string what;
++    string expected;
++    string actual;
++
++    case_start();
++    set_full(4'b0010, 1, bank);
++    b = case_ways[1];
++    x = case_ways[2];
++    first = first_d ? case_ways[3] : case_ways[0];
++    first_name = first_d ? "D" : "A";
++    other_name = first_d ? "A" : "D";
++    c = case_line(bank);
++    what = $sformatf("late change, bank %0d, two parked updates of %s and X", bank, first_name);
++    memory.trace.delete();
++    late_follow(case_ways[0], "A");
++    late_follow(b, "B");
++    late_follow(x, "X");
++    late_follow(case_ways[3], "D");
++    late_follow(c, "C");
++
++    // C's fill is held so that the tree still points at A when B retries. The request
++    // to B comes once B's victim read has left the issue slot, so that the update of X
++    // is at issue when it parks.
++    memory.hold(line_of(c));
++    first_value = random_value();
++    x_value = random_value();
++    void'(lookup(c, 1));
++    request_b = lookup(b | 32'd6, 4);
++    update_first = offer(OP_UPDATE, first | 32'd3, first_value, 1);
++    update_x = offer(OP_UPDATE, x | 32'd3, x_value, 1);
++    wait_accepted();
++    wait_answered(request_b);
++    wait_answered(update_first);
++    wait_answered(update_x);
++    memory.release_line(line_of(c));
++    drain(20000, 4);
++    expected = $sformatf("read C, write B, read B, lookup of B fetched 1, update of %s fetched 0, update of X fetched 0", first_name);
++    actual = late_trace_of('{request_b, update_first, update_x}, '{"lookup of B", {"update of ", first_name}, "update of X"});
++    if (actual != expected)
++      fail($sformatf("%s: %s, expected %s", what, actual, expected));
++    memory.follow.delete();
++
++    // Both lines keep their updates, and the third line was evicted
++    serial = lookup(first | 32'd3);
++    drain(20000, 4);
++    expect_entry(what, first_name, serial, 0, first_value);
++    serial = lookup(x | 32'd3);
++    drain(20000, 4);
++    expect_entry(what, "X", serial, 0, x_value);
++    serial = lookup(first_d ? case_ways[0] : case_ways[3]);
++    drain(20000, 4);
++    expect_lookup(what, other_name, serial, 1);
++  endtask
++
 +  task automatic late_change();
 +    note("TEST late change: update of a clean line parked behind a request to a dirty victim, in every bank");
 +    for (int bank = 0; bank < 4; bank++)
@@ -736,4 +918,13 @@ Late change to victim choice, RTL and testbench (patch -p1 from the repository r
 +    note("TEST late change: the same with the two other ways reserved by outstanding fills");
 +    late_change_closed(0, 1'b0);
 +    late_change_closed(3, 1'b1);
++
++    note("TEST late change: an update whose line is filled while it waits");
++    late_change_filled(1);
++    late_change_filled(2);
++
++    note("TEST late change: two updates waiting for lines in different ways");
++    for (int bank = 1; bank < 3; bank++)
++      for (int first_d = 0; first_d < 2; first_d++)
++        late_change_two(bank, first_d);
 +  endtask
