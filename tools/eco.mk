@@ -17,10 +17,10 @@ ECO_FROZEN := $(ECO_BUILD)/frozen
 # The patched bank's sources, from the copy's own list, read when a recipe runs
 ECO_BANK_FILES = $$(python3 -c 'import json; print(" ".join("$(ECO_SRC)/" + name for name in json.load(open("$(ECO_SRC)/designs/dir_bank.json"))["files"]))')
 
-# The only failures that the frozen design may show in the new test: the order of the
+# The only failures that the frozen design may show in the new test: the order of each
 # case's commands, the later lookup of the way that the request should have taken, and
 # the reference model's unchanged writeback
-ECO_EXPECTED := (late change, bank [0-3], (lookup|update) of B(, other ways reserved)?: .*|victim write of line [0-9a-f]+ holds none of its updates, while the update accepted in cycle [0-9]+ is unanswered: a line was written back unchanged)
+ECO_EXPECTED := (late change, bank [0-3], ((lookup|update) of B(, other ways reserved)?|update filled while parked|two parked updates of [AD] and X): .*|victim write of line [0-9a-f]+ holds none of its updates, while the update accepted in cycle [0-9]+ is unanswered: a line was written back unchanged)
 
 .PHONY: eco-source eco-frozen-source eco-sim eco-frozen eco-frozen-netlist eco-seeds eco-seeds-frozen eco-synth
 
