@@ -6,7 +6,8 @@
 # and routes only the nets that the edits touched:
 #   * slew and capacitance: repair_design;
 #   * registers' clock pins over 55 ps at TT (sign-off's limit is 60): the leaf buffer
-#     that drives them is swapped for the next larger one;
+#     that drives them is swapped for the next larger one, and pins that still miss
+#     behind the largest move to a new buffer beside them;
 #   * setup and hold: repair_timing with small margins.
 # It runs once a mode: first on the functional constraints from the routed database,
 # then on the shift constraints from that result. The shift constraints count port
@@ -130,6 +131,44 @@ for {set round 0} {$round < 4} {incr round} {
   if {$stepped == 0} break
 }
 
+# Register pins that still miss behind a leaf buffer of the largest size sit at the end
+# of a long leaf wire: they move to a new buffer beside them, which the leaf drives
+set split_leaves 0
+set groups [dict create]
+foreach miss [clock_pin_misses $reports/${stage}_clock_pins_split.rpt] {
+  set pin [lindex $miss 0]
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  if {[get_property [get_cells -of_objects $driver] ref_name] ne [lindex $clock_sizes end]} continue
+  dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+}
+dict for {leaf_name pins} $groups {
+  set leaf [$block findNet $leaf_name]
+  set terms {}
+  set xs 0
+  set ys 0
+  foreach pin $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set term [[$block findInst $inst_name] findITerm $term_name]
+    lassign [[$term getInst] getLocation] x y
+    incr xs $x
+    incr ys $y
+    lappend terms $term
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_sizes 2]] ${leaf_name}_split]
+  $buffer setLocation [expr {$xs / [llength $terms]}] [expr {$ys / [llength $terms]}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${leaf_name}_split]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $branch
+  foreach term $terms {
+    $term disconnect
+    $term connect $branch
+  }
+  incr split_leaves
+  puts "eco: [llength $terms] pins of $leaf_name moved to [$buffer getName]"
+}
+
 repair_timing -setup -setup_margin 0
 
 # Flat timing counts the ports from the mean clock arrival over the registers of both
@@ -180,7 +219,7 @@ foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [llength $touched] new or resized cells ($resized steps of clock buffers), [dict size $nets] nets to route again"
+puts "eco: [llength $touched] new or resized cells ($resized steps of clock buffers, $split_leaves leaves split), [dict size $nets] nets to route again"
 global_route -end_incremental
 
 detailed_route -output_drc $reports/${stage}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
