@@ -31,7 +31,7 @@ File                                 Content
 ``top/dir_top.v``                    the routed top netlist, banks as ``dir_bank`` instances
 ``*/dir_*_{ss,tt,ff}.spef``          parasitics of each level, OpenROAD's extraction
 ``*/dir_*_{func,shift}.sdc``         standalone constraints of each level and mode
-``figures.csv``, ``runs/``           hit latency and idle power, and the run records behind them
+``figures.csv``, ``reports/``        hit latency and idle power of the design in the set, and the reports of this build they come from
 ===================================  ==========================================================
 
 Each SPEF holds one level's own nets only. For flat timing, read the top's
@@ -395,8 +395,12 @@ the ECO'd banks alike.
        whole hierarchy
      - each of the 3,693 merged n-wells on one of 17,307 tap cells (release 1.1, both tops)
 
-Two more rows (``mutant_victim_issued`` and ``mutant_gate_enables``) list
-four of the six mutants that survive the sign-off's mutation check, with the
-reason that each cannot be seen at the ports; the other two are proved
-equivalent at the bank's ports by ``make mutant-proofs`` (Etesian-DIR
-verification, "Mutation check").
+The row ``mutant_gate_enables`` lists three of the six mutants that survive
+the sign-off's mutation check, with the reason that each cannot be seen at
+the ports; the other three are proved equivalent at the bank's ports by
+``make mutant-proofs`` (Etesian-DIR verification, "Mutation check"). The row
+``status_dirty`` is a known fault of the banks of both releases (Etesian-DIR
+specification, "Errata"): an update answered with status 2 for an
+uncorrectable tag in another way marks its line dirty, and the line is later
+written back unchanged. The data stay correct; only a needless write reaches
+memory.

@@ -2086,7 +2086,7 @@ the tag stage again and marks it for real, and an early mark can no longer
 be written back unchanged. The early mark still matters in one other case,
 the erratum below.
 
-The ECO adds the skip's logic as a synthesized netlist of 171 cells, 17 of
+The ECO adds the skip's logic as a synthesized netlist of 166 cells, 17 of
 them registers, in the fill space beside the tag column. Each input whose
 driver stands far from there and whose paths have less than 250 ps of setup
 slack is taken through a buffer beside that driver, and the four gates that

@@ -604,7 +604,15 @@ the update. A second case closes every other way: B's way is stopped, X's
 way is barred, and the two others are held by misses of E and F whose reads
 the memory holds back. The request to B must send no read until E is
 released and must then take E's way, so a later lookup of E misses. It runs
-in bank 0 with a lookup of B and in bank 3 with an update of B. The patched
+in bank 0 with a lookup of B and in bank 3 with an update of B. Two more
+cases run in banks 1 and 2. In the first, an update of E is parked while E is
+still being fetched, and E's fill and replay land during the park, so only
+the way taken at the fill protects E (E stands in way 0, where a wrong way
+bit shows). In the second, two updates wait in retry entries 1 and 2 for
+lines in different ways, so that each entry's own way must survive the
+other's. The two cases were written for two survivors of the ECO'd bank's
+mutation check in ``bank_wait_ways`` (a fill's way bit stuck at 1, and the
+kept ways shifted in every cycle), and fail on RTL copies with each. The patched
 bench also runs the test inside the review run, since the run list is at
 the sign-off's twelve.
 

@@ -1,16 +1,126 @@
 Late change to victim choice
 ============================
 
-The late change (Etesian-DIR specification, "Late change") is about a line
-whose update still waits behind a queued writeback when victim choice takes
-its way. We found the case in the frozen RTL with random collide runs and
-then wrote it as a directed test. The RTL and test change is
-``eco/late_change.patch``, which ``tools/eco.mk`` applies to a copy of the
-sources, so the frozen database still rebuilds from the sources as they are.
-The routed bank takes the change as a layout ECO on its spare gates.
+The late change (Etesian-DIR specification, "Late change") makes victim
+choice skip a way whose line still has an update waiting behind a queued
+writeback. The RTL and test change is ``eco/late_change.patch``, which
+``tools/eco.mk`` applies to a copy of the sources, so the frozen database
+still rebuilds from the sources as they are. The routed bank takes the change
+as a layout ECO. Release 1.2 carries the skip. Release 1.1 carried a smaller
+change that made the choice harmless instead; it is kept below as superseded.
+
+Release 1.2: the skip
+---------------------
+
+The patch adds ``bank_wait_ways``: retry entries 1 and 2 keep the way that
+their update was waiting for, and a retried request's barred ways join
+``b2_reserved`` at its data input (specification, "Late change"). It drops the
+release 1.1 term on the dirty mark. A fresh synthesis of the patched bank
+(``make eco-synth``) gives 22,633 cells with 5,495 flops, against 22,669 and
+5,478 for the frozen RTL.
+
+Its review (design review, "Review of the late change") found that an update
+whose line was filled, or whose tag was corrected, during the park kept no
+way. The fix keeps the pending miss entry and takes its way at the fill. Its
+first version never let go of the miss entry: the new unchanged-write check
+of the reference model then failed collide seeds 50, 234, 260 and 386, where a
+later miss reused the entry, moved the kept way and let the line be written
+back unchanged. The entry now lets go at the fill.
+
+==================================  ========================  ========================
+Run (simulator, one thread a run)   Frozen RTL                Patched RTL
+==================================  ========================  ========================
+``+test=late_change``               fails, 22 errors          passes
+run list (12 runs)                  not rerun                 all pass
+collide, seeds 4 to 400             212 of 397 fail           0 of 397 fail
+``+test=status_dirty``              fails, 8 errors           fails, 8 errors (listed)
+==================================  ========================  ========================
+
+The patched column is one sweep of 411 runs, seven at a time, in 4.3 minutes.
+``make eco-frozen`` and ``make eco-frozen-netlist`` see the new test fail on
+the frozen RTL and on the frozen routed netlists of both levels with the
+expected lines only, and ``make bank-eco-netlist`` runs it and the run list on
+the routed top with the ECO'd bank in all four places, where all pass.
+
+Layout ECO
+^^^^^^^^^^
+
+``flow/bank/eco.tcl`` works on a copy of the frozen, routed bank. The skip's
+logic is synthesized alone (``flow/bank/eco_patch.sv``, whose inputs are the
+registers' inverted outputs, since every flop of the bank has only QN) and
+turned into a cell list by ``flow/bank/eco_patch.py``. The script finds park
+by its structure, as in release 1.1, and every other input by register name.
+It places each new cell in a run of fill cells that it takes out, legal by
+construction, and routes only the nets whose pins changed. Fill goes back
+into the leftover gaps.
+
+The first placement put every cell in the room beside the tag column and
+joined the barred ways to the flops' outputs. The flow's report at SS then
+read -37.4 ps (worst setup, from 153.1), on this path::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+     9   14.0  109.1  158.1  387.7 v b2_hit[0]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+     6    5.6  104.7   91.6  479.4 ^ late_change__086_/Y (INVx1_ASAP7_75t_R)
+     5   10.5   91.2   88.7  568.0 ^ late_change__087_/Y (OA21x2_ASAP7_75t_R)
+     ...
+                            1427.9   data arrival time
+                             -37.4   slack (VIOLATED)
+
+Every path that read ``b2_reserved`` now went about 45 um west to the room
+and back through an inverter and an OA21, and the copy of park that the
+patch read carried the same long wire. Three changes followed, in one run: the
+hit exclusion moved to the tag stage and the barred ways into
+``b2_reserved``'s data input, so the decision stage reads its flops as
+before; the four gates at that input stand beside those flops; and every
+input whose driver stands far away and whose paths have less than 250 ps of
+slack is taken through a buffer beside its driver. The worst setup slack then
+read 147.3 ps. The sign-off's timing later showed the two registers of the
+park capture on different clock leaves with 7.6 ps of hold at FF, so the new
+registers now share the leaf nearest them.
+
+The ECO of the release's patch, from ``build/bank_eco/reports/6_eco.txt``:
+
+* 166 cells of the skip, 17 of them registers, and 34 buffers at taps; 232
+  fill cells taken out and 442 instances added in all (the new cells and
+  the fill that closes the gaps); 275 nets routed again, with no violation
+  left.
+* ``tests/eco_changes.py``: 678 changed instances, 2.534% of the bank's
+  26,752 on signal nets, against the limit of 3% (``make bank-eco-changes``;
+  a copy with one component in 25 moved fails with 13.2%, and so does the
+  frozen DEF given as its own ECO).
+* The abstract is byte for byte the frozen one (``make bank-eco-views``).
+* The ECO'd netlist is proved equal to the patched RTL in 12 s, and the
+  frozen netlist is proved not equal, with a trace, in 127 s
+  (``make bank-eco-equiv``, ``make bank-eco-equiv-frozen``).
+
+======  ===================  ======  =====
+Corner  Figure (flow, ps)    Frozen  ECO
+======  ===================  ======  =====
+SS      worst setup slack     153.1  148.2
+SS      worst hold slack       19.9   20.0
+FF      worst setup slack     407.0  407.0
+FF      worst hold slack       13.7   10.9
+======  ===================  ======  =====
+
+The worst setup path at SS now runs through the copy of park that the patch
+reads through its buffer (148.3 ps, 175.3 before).
+
+Sign-off
+^^^^^^^^
+
+SIGNOFF_PLACEHOLDER
+
+Release 1.1: the dirty mark (superseded)
+----------------------------------------
+
+Release 1.1 did not skip the way. It kept the frozen victim choice and added
+``&& !park`` to the dirty mark, so that X was dropped clean and fetched
+again (one read of X). That met the interface's rule as it was then written,
+but not the requirement as stated, which the release 1.2 patch replaces. The
+record of that change follows as it was.
 
 The case
---------
+^^^^^^^^
 
 A miss evicts dirty line B. A lookup of B one cycle behind the miss hits the
 stopped way and is parked, and an update of the clean line X one cycle behind
@@ -46,7 +156,7 @@ them) it fails in all eight cases with the same lines::
    BENCH FAIL (8 errors)
 
 The RTL change
---------------
+^^^^^^^^^^^^^^
 
 An update now marks its line dirty only when no park takes it out in the same
 cycle. The tag stage's mark enable gets the term ``!park``, so the parked
@@ -69,7 +179,7 @@ gives 22,538 cells, against 22,669 in the bank's own synthesis of the frozen
 RTL, because synthesis restructures the logic around the term.
 
 Results
--------
+^^^^^^^
 
 ==================================  ========================  ========================
 Run                                 Frozen                    Patched
@@ -89,7 +199,7 @@ run also pass in the two-state build with the options of ``make
 sim-twostate``.
 
 Layout ECO
-----------
+^^^^^^^^^^
 
 The change is made on a copy of the frozen, routed bank (``make bank-eco``,
 ``flow/bank/eco.tcl``), with two spare gates of the cluster beside the tag
@@ -191,7 +301,7 @@ frozen bank) and hold slack 13.7 ps. A run with ``--only design,bench``
 passed too.
 
 Sign-off
---------
+^^^^^^^^
 
 In the run of ``make signoff`` for release 1.1 (commit feb9bcc) the ECO'd
 bank gave SIGNOFF PASS with 29 checks, the frozen table's seven items among
@@ -232,7 +342,7 @@ Two faults stood between release 1.0 and that result:
   frozen DEF given as the ECO).
 
 Open
-----
+^^^^
 
 * The run list has twelve entries, the sign-off's maximum, so the case also
   runs inside the review run; it is described in the Etesian-DIR
