@@ -15,8 +15,11 @@ MESSAGE_RULES := FIX_VICTIM_CHOICE FIX_CLEAN_VICTIM FIX_EVICTING_LINE \
 PIPELINE_RULES := FIX_B4_BYPASS FIX_PENDING_AHEAD FIX_VICTIM_CHOICE FIX_PARK \
 	FIX_SCOREBOARD FIX_VICTIM_BUFFER FIX_DISPLACED_WORD FIX_CLEAN_VICTIM \
 	FIX_UPDATE_IN_FLIGHT FIX_EVICTING_LINE FIX_CREDIT_RETRY \
-	FIX_FILL_CLOSES_CHAIN FIX_REPLAYS_GO_ON
+	FIX_FILL_CLOSES_CHAIN FIX_REPLAYS_GO_ON FIX_SKIP_WAITING
 FAULT_RULES := FIX_ENTRY_CHECK FIX_TAG_CHECK
+
+# A variant listed here must fail on the property named, not only somewhere
+MODEL_EXPECT_pipeline-FIX_SKIP_WAITING := no line is evicted while an update of it waits behind a parked request
 
 MODEL_RUNS := messages pipeline pipeline_faults
 MESSAGE_VARIANTS := $(addprefix $(MODEL_BUILD)/variants/messages-,$(MESSAGE_RULES))
@@ -85,5 +88,7 @@ $(MODEL_BUILD)/variants/%.fail: $(MODEL_BUILD)/variants/%.verifier
 	@if $< > $(MODEL_BUILD)/variants/$*.log 2>&1; then \
 		echo "$*: no counterexample, so the rule is not needed at this size" >&2; exit 1; fi
 	grep -q 'error(s) found' $(MODEL_BUILD)/variants/$*.log
-	grep -A 2 'error trace for the error' $(MODEL_BUILD)/variants/$*.log | tail -n 1 | sed 's/^[[:space:]]*//' > $@
+	grep -A 2 'error trace for the error' $(MODEL_BUILD)/variants/$*.log | tail -n 1 | sed 's/^[[:space:]]*//' > $@.tmp
+	$(if $(MODEL_EXPECT_$*),@grep -qF '"$(MODEL_EXPECT_$*)"' $@.tmp || { echo "$*: $$(cat $@.tmp) instead of \"$(MODEL_EXPECT_$*)\"" >&2; rm -f $@.tmp; exit 1; })
+	mv $@.tmp $@
 	@echo "$*: $$(cat $@)"

@@ -34,6 +34,7 @@ const
   FIX_TAG_CHECK: true;
   FIX_FILL_CLOSES_CHAIN: true;
   FIX_REPLAYS_GO_ON: true;
+  FIX_SKIP_WAITING: true;
 
   -- pipeline stages, by the register that holds the op during the cycle
   B0: 0;
@@ -160,12 +161,19 @@ type
     retryEnabled: boolean;
     fill: FillRegister;
 
+    -- A request stays in the retry queue from its park until it leaves the
+    -- decision stage without parking, though the model issues it from retry.
+    queued: array [Id] of boolean;
+
     -- pipeline and credits
     pipe: array [StageIndex] of Stage;
     fillCredits: 0..FILL_CREDITS;
     victimCredits: 0..VICTIM_CREDITS;
     victimReturns: 0..VICTIM_CREDITS;
     finished: boolean;
+
+    -- set when a victim is a line that a queued update waits for
+    evictedWaiting: boolean;
   end;
 
 var
@@ -324,7 +332,27 @@ end;
 
 -- Victim choice
 
-function ChooseWay(var b: Bank; var chosen: Way): boolean;
+-- Is an update of the line queued behind the request?
+function UpdateQueued(var b: Bank; id: Id; l: Line): boolean;
+begin
+  return exists j: Id do
+           j != id & b.queued[j] & b.req[j].live & b.req[j].op = Update & b.req[j].line = l
+         end;
+end;
+
+-- A request from the retry queue leaves alone the lines that the queued
+-- updates behind it wait for.
+function Barred(var b: Bank; id: Id; w: Way): boolean;
+begin
+  return FIX_SKIP_WAITING & b.queued[id] & b.valid[w] & UpdateQueued(b, id, b.tag[w]);
+end;
+
+function Open(var b: Bank; id: Id; w: Way): boolean;
+begin
+  return !Reserved(b, w) & !Barred(b, id, w);
+end;
+
+function ChooseWay(var b: Bank; id: Id; var chosen: Way): boolean;
 begin
   for w: Way do
     if !b.valid[w] & (!FIX_VICTIM_CHOICE | !Reserved(b, w)) then
@@ -332,11 +360,11 @@ begin
       return true;
     end;
   end;
-  if !Reserved(b, b.lru) then
+  if Open(b, id, b.lru) then
     chosen := b.lru;
     return true;
   end;
-  if !Reserved(b, Other(b.lru)) then
+  if Open(b, id, Other(b.lru)) then
     chosen := Other(b.lru);
     return true;
   end;
@@ -547,7 +575,7 @@ begin
         park := true;
       end;
     else
-      found := ChooseWay(c, w);
+      found := ChooseWay(c, id, w);
       dirtyVictim := found & c.valid[w]
                      & (c.dirty[w] | (FIX_UPDATE_IN_FLIGHT & UpdateToWay(c, w, tagHit, tagWay)));
       found := found & c.fillCredits > 0 & !(dirtyVictim & c.victimCredits = 0);
@@ -580,6 +608,9 @@ begin
           b.miss[e].chain[0] := id;
         end;
         b.fillCredits := b.fillCredits - 1;
+        if c.valid[w] & UpdateQueued(c, id, c.tag[w]) then
+          b.evictedWaiting := true;
+        end;
         if dirtyVictim then
           b.victimCredits := b.victimCredits - 1;
           b.evicting[w] := true;
@@ -595,6 +626,9 @@ begin
     if park & !FIX_PARK then
       park := false;
       holdData := true;
+    end;
+    if !park & !holdData then
+      b.queued[id] := false;
     end;
   elsif s.valid & s.kind = Fill then
     b.miss[s.entry].state := Replaying;
@@ -707,6 +741,11 @@ begin
     end;
     b.retryCount := c.retryCount + flushCount;
     b.retryEnabled := false;
+    for i: 0..2 do
+      if i < flushCount then
+        b.queued[flushed[i]] := true;
+      end;
+    end;
   end;
 
   -- hold at B0 for the scoreboard, a victim's updates or a full DATA stage
@@ -987,6 +1026,9 @@ startstate "cache content"
   end;
   bank.retryCount := 0;
   bank.retryEnabled := false;
+  for i: Id do
+    bank.queued[i] := false;
+  end;
   bank.fill.valid := false;
   bank.fill.started := false;
 
@@ -997,6 +1039,7 @@ startstate "cache content"
   bank.victimCredits := VICTIM_CREDITS;
   bank.victimReturns := 0;
   bank.finished := false;
+  bank.evictedWaiting := false;
 end;
 end;
 
@@ -1093,3 +1136,8 @@ invariant "no update is lost when the bank is idle"
   | forall l: Line do
       (bank.lost[l] | bank.committed[l] = bank.latest[l]) & Stored(l)
     end;
+
+-- The victim choice of a request from the retry queue leaves alone every
+-- line that an update queued behind it waits for.
+invariant "no line is evicted while an update of it waits behind a parked request"
+  !bank.evictedWaiting;
