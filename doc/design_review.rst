@@ -15,7 +15,7 @@ bench check of the top's sign-off configuration, which ran all eleven runs
 in the simulator on the RTL of commit 4664a81, or, for finding 10, in the
 top's global route after placement on the second bank abstract. The
 protocol models have run since: ``make model`` finds no error in either
-model, and each of the 22 variants with one rule switched off finds a
+model, and each of the 23 variants with one rule switched off finds a
 counterexample (Etesian-DIR specification, "Protocol models"). Where a row
 names ``make model``, "passed" therefore also means that the variant
 without the row's fix failed. The models also cover findings 5 and 6 and

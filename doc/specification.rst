@@ -1833,17 +1833,34 @@ measured this on the 15-core machine:
 ====================  ===========  ===========  ========
 Run                   States       Rules fired  Time
 ====================  ===========  ===========  ========
-message model         5,594,180    23,120,171   153 s
-pipeline model        6,016,283    12,620,747   70 s
-fault run             1,214,389    2,188,882    13 s
+message model         5,594,180    23,120,171   182 s
+pipeline model        6,414,449    13,429,091   105 s
+fault run             1,268,381    2,276,978    17 s
 ====================  ===========  ===========  ========
 
 Generating and compiling the three verifiers adds about 40 s each, and the
 whole target took about 6 minutes. The pipeline model at four requests and
 the fault run at three were stopped after 600 s with tens of millions of
 states explored and the queue still growing, so both were cut to the sizes
-above. Every one of the 22 variants found its counterexample, in about 21
-minutes for all of them.
+above. Every one of the 23 variants found its counterexample. The figures
+are from the run with the late change, on a machine that other jobs loaded
+heavily; the whole target with its variants took 34 minutes there. Before
+the change the pipeline model explored 6,016,283 states in 89 s on the same
+machine.
+
+The pipeline model includes the late change to victim choice. A request
+counts as queued from its park until it leaves the decision stage without
+parking. A queued request does not choose a way whose line an update queued
+behind it waits for, and it parks when no other way is open. An added
+invariant requires that no victim, written back or dropped, is such a line.
+The model bars lines rather than the ways that retry entries 1 and 2 keep, so
+it does not check that the kept ways cover every waiting line. A scratch
+copy that kept ways as the first version of the patch did broke the invariant
+in two cases, an update whose own tag was being corrected and an update whose
+line was filled during the park, which the patch now covers ("Late change").
+With three requests the queue never holds two requests behind the one being
+retried, so barring by the last entry and a set with every way barred are not
+reached in the model.
 
 Choices made in the models
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2001,6 +2018,12 @@ trace of the same length.
      - A lookup parks on a full chain while the first replay is behind it.
        The replay is flushed and answered after the second.
      - "Retry queue" (new)
+     - 16
+   * - pipeline model, skip waiting
+     - A lookup of B parks on its stopped way and an update of clean X is
+       flushed behind it. When B has left, the retried lookup evicts X while
+       the update of X still waits.
+     - "Late change"
      - 16
    * - fault run, entry check
      - An update corrects only its own entry and writes the neighbour's

@@ -338,7 +338,10 @@ Protocol model cases
 --------------------
 
 The models run prints one ``TEST`` line for each counterexample of the
-message model (M1 to M7) and the pipeline model (P1 to P15). Every case but
+message model (M1 to M7) and the pipeline model (P1 to P15). The pipeline
+model's counterexample of the late change (a retried lookup evicts clean X
+while the update of X waits) is the first case of ``+test=late_change`` in the
+patch, since the frozen design fails it (see "The late change"). Every case but
 P15's first part starts with a core reset, so the cache is empty, and its
 lines are new lines of set 5 of bank 0. A full set is made by four lookups,
 which fill ways 0 to 3 in order, updates of entry 0 of the lines that must be
