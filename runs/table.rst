@@ -44,6 +44,14 @@ top run 17, ECO on         dir_top   release 1.1     +61.2     0        +9.5    
 OpenROAD extraction                  sign-off
 top run 17 on the ECO'd    dir_top   release 1.1     +49.4     0        +9.5      (as run 16)      0      sign-off OPEN on the tool rows
 bank                                 sign-off                                                             only; flat FF hold +7.5 ps
+bank ECO run 2, skip,      dir_bank  ECO, flow       -37.4     n/a      +20.1     (incremental)    0      patch beside the tag column,
+first placement                      report                                                               barring on b2_reserved's outputs
+bank ECO run 3, skip       dir_bank  ECO, full       +165.1    0        +10.9     (incremental)    0      678 of 26,752 instances changed
+                                     sign-off                                                             (2.53%), 17 new registers
+top run 18 on bank ECO     dir_top   sign-off        +34.3     0        +8.7      (as run 17)      0      clocks FAIL: 87.2 ps at TT on one
+run 3                                                                                                     line-buffer flop (limit 60)
+top run 19 on bank ECO     dir_top   release 1.2     @T19_SETUP@  0     @T19_HOLD@   (as run 17)   0      leaf split in the ECO stage
+run 3                                sign-off
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
 Placement rows come from each level's placed-timing report
@@ -64,4 +72,10 @@ floorplan (run records "Bank floorplan at 1.6:1", "Top floorplan at 1.6:1",
 "Top back end" and "Late change to victim choice"); top run 16 is the
 release 1.0 run of ``make signoff`` and top run 17 that of release 1.1
 (``runs/make_signoff.rst``). Run 17 differs from run 16 only in the ECO
-stages, which judge slews on OpenROAD's extraction.
+stages, which judge slews on OpenROAD's extraction. Bank ECO runs 2 and 3
+carry the late change of release 1.2 (the skip) on bank run 7, in the working
+folder; top runs 18 and 19 are the top rebuilt on bank ECO run 3, run 18 in
+the working folder and run 19 in the release 1.2 run, after the top's ECO
+stage learned to split a leaf whose register pins still missed behind its
+largest buffer. The frozen levels of release 1.2 are bank run 7 and top run
+17 again, built anew from the same sources.

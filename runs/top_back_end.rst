@@ -583,3 +583,29 @@ On the ECO'd top the layout tool's extraction gives +29.6 ps setup at SS,
 and OpenROAD's extraction of the same DEF +47.4 ps, nearer the sign-off's
 +49.4 ps; hold is the same with either. The written SPEFs (``final/``, the
 hand-off set and flat timing) are still the layout tool's.
+
+Runs 18 and 19: the top on the bank with the skip
+-------------------------------------------------
+
+Release 1.2's bank ECO (run record "Late change to victim choice") rewrote
+the bank's timing views, so the top was rebuilt on them with the same
+scripts (``make top-eco-all``). Run 18, in the working folder, came out with
+226 um2 more of the top's own cells than run 17 on the release 1.1 ECO, setup
++34.3 ps and hold +8.7 ps in its sign-off, and failed one check there::
+
+   FAIL  clocks       14 of 16 items passed, 1168 s
+           fail slew/func/TT: 87.2 ps (at most 60), u_line_buffer.fill_credit[1]$_DFF_P_/CLK; 2 of 9336 pins over
+
+The leaf ``clknet_leaf_28_core_clk`` carries a line-buffer SRAM, which the
+tree builder leaves out and the clock tree stage hangs on the nearest leaf,
+and two line-buffer flops, and runs 124 um from its BUFx16f. The ECO stage's
+report showed the two flop pins over its 55 ps at TT (83.5 and 73.1 ps), but
+its only remedy was a larger leaf buffer, and the BUFx16f is the largest of
+its list. The stage now moves register pins that still miss behind the
+largest buffer to a new BUFx8 beside them, driven by the leaf. On run 19 it
+split that one leaf, and its report showed no register pin over 55 ps; a
+partial sign-off of the working folder's top (clocks, slack, electrical)
+then passed all three, setup +34.3 ps and hold +8.7 ps. On the frozen top no
+pin misses behind a largest buffer, and its final DEF is the same byte for
+byte. Run 19's full sign-off is that of the release 1.2 run (run record
+"make signoff from a clean checkout").
