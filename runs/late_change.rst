@@ -108,7 +108,24 @@ reads through its buffer (148.3 ps, 175.3 before).
 Sign-off
 ^^^^^^^^
 
-SIGNOFF_PLACEHOLDER
+In the working folder the ECO'd bank gave SIGNOFF PASS with 29 checks
+(``signoff run signoff/dir_bank_eco.toml``): setup +165.1 ps, hold +10.9 ps,
+45.48 mW, the frozen table's seven items with the 17 new registers excepted
+from the clock tree item, and a mutation check that passed with four
+survivors, two of them in ``bank_wait_ways`` (a fill's way bit stuck at 1,
+and the kept ways shifted in every cycle). The two cases added to the test
+for them fail on RTL copies with each change. A partial run before the
+registers shared one clock leaf had shown 7.6 ps of hold at FF on the path
+between the two park-capture registers, and one before their names were
+escaped had found their pins without parasitics.
+
+The top rebuilt on this bank (top run 18) failed the clock slew check at TT
+on one leaf, which the top's ECO stage now splits (run record "Top back
+end"). Flat timing on that top, with the ECO'd bank in its four places, gave
++21.4 ps setup at SS and +8.8 ps hold at FF in ``func`` on the layout tool's
+extraction, and +33.7 and +8.8 ps on OpenROAD's; its idle power is 3.3% of
+full load (1.105 against 33.435 mW). The sign-off of both levels in the
+release 1.2 run is recorded in "make signoff from a clean checkout".
 
 Release 1.1: the dirty mark (superseded)
 ----------------------------------------

@@ -1,8 +1,19 @@
-make signoff from a clean checkout: releases 1.1 and 1.0
-========================================================
+make signoff from a clean checkout: releases 1.2, 1.1 and 1.0
+==============================================================
 
-Release 1.1
+Release 1.2
 -----------
+
+@R12@
+
+Release 1.1 (superseded)
+------------------------
+
+Release 1.1 is superseded by release 1.2, because its late change was not
+the one that the requirements state: it kept the frozen victim choice and
+only stopped the waiting update's line from being written back unchanged,
+where victim choice must skip that line's way (run record "Late change to
+victim choice").
 
 Release 1.1 is commit ``feb9bcc``. We cloned the repository at that commit
 into an empty folder and ran ``make signoff`` once with an empty HOME and an
