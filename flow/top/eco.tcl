@@ -132,7 +132,8 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Register pins that still miss behind a leaf buffer of the largest size sit at the end
-# of a long leaf wire: they move to a new buffer beside them, which the leaf drives
+# of a long leaf wire: they move to a new buffer beside them, which the leaf drives. The
+# buffer and its net take different names, since a netlist cannot give both one name.
 set split_leaves 0
 set groups [dict create]
 foreach miss [clock_pin_misses $reports/${stage}_clock_pins_split.rpt] {
@@ -154,10 +155,10 @@ dict for {leaf_name pins} $groups {
     incr ys $y
     lappend terms $term
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_sizes 2]] ${leaf_name}_split]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_sizes 2]] clkbuf_split_$split_leaves]
   $buffer setLocation [expr {$xs / [llength $terms]}] [expr {$ys / [llength $terms]}]
   $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block ${leaf_name}_split]
+  set branch [odb::dbNet_create $block clknet_split_$split_leaves]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $leaf
   [$buffer findITerm Y] connect $branch
