@@ -46,7 +46,7 @@ extraction that the sign-off runs and that the top's ECO stage judges slews
 on. On the frozen bank and top the hand-off's files and the sign-off's are
 the same line for line, but for the date. The layout tool's own extraction,
 which the layout flow writes beside each final database, disagrees on long
-nets, so it is not handed off. On the top with the late change (release 1.1)
+nets, so it is not handed off. On the top with release 1.1's late change
 it read one 4 kOhm net into a bank input at 276 ps of slew where the sign-off
 read 322 ps, and it gave +29.6 ps of setup slack at SS where OpenROAD's
 extraction of the same DEF gave +47.4 ps (the sign-off read +49.4 ps). Worst
@@ -190,9 +190,9 @@ add.
 Level        Share    Measured                              Run
 ===========  =======  ====================================  ================================
 bank         1.0%     0.56% VDD, 0.57% VSS (estimate)       bank run 7, full sign-off
-top          2.0%     1.32% VDD, 1.58% VSS at the via       top run 17 on the ECO'd bank,
-                      stacks on the banks, at most 1.13%    ``make top-eco-ir`` (release 1.1)
-                      at the top's own cells (estimate)
+top          2.0%     1.32% VDD, 1.58% VSS at the via       top run 19 on the ECO'd bank,
+                      stacks on the banks, at most 1.09%    ``make top-eco-ir`` (release 1.2
+                      at the top's own cells (estimate)     run)
 ===========  =======  ====================================  ================================
 
 The bank's share is measured from its M5 pins, with each SRAM macro drawing
@@ -205,7 +205,7 @@ section "Runs 15 and 16: the 1.6:1 floorplan").
 Power         mW                  Run
 ============  ==================  ==========================================
 one bank      45.5 (estimate)     bank run 7, full sign-off
-whole block   196.1 (estimate)    top run 17 on the ECO'd bank, full sign-off
+whole block   196.5 (estimate)    top run 19 on the ECO'd bank, full sign-off (working folder)
 ============  ==================  ==========================================
 
 Both power figures include the SRAM macros' typical-only power and are
@@ -240,24 +240,24 @@ FF where a macro is near. Flat timing across both levels (``make
 flat-timing``) reads both netlists and both levels' parasitics and is the
 check on the model. It runs twice, on the hand-off's extraction of both
 levels and on the layout tool's extraction of the top (with the sign-off's
-of the bank), and a miss in either fails it. On the frozen top, rebuilt in
-the working folder after release 1.1, the two gave:
+of the bank), and a miss in either fails it. On the frozen top (release 1.2
+run) and on the top with the late change (top run 19, working folder) the
+two gave:
 
-=====  ======  ==========================  ==========================
-Mode   Corner  Hand-off's extraction,      Layout tool's extraction,
-               setup / hold (ps)           setup / hold (ps)
-=====  ======  ==========================  ==========================
-func   SS      +56.5 / +31.0               +41.4 / +31.4
-func   FF      +394.4 / +9.5               +394.8 / +9.8
-shift  SS      +5,139.1 / +31.0            +5,124.8 / +31.4
-shift  FF      +5,561.4 / +9.5             +5,555.5 / +9.8
-=====  ======  ==========================  ==========================
+=====  ======  =====================  =====================  =====================  =====================
+Mode   Corner  Frozen, hand-off's     Frozen, layout tool's  Late change, hand-off  Late change, layout
+               extraction (ps)        extraction (ps)        extraction (ps)        tool's (ps)
+=====  ======  =====================  =====================  =====================  =====================
+func   SS      +56.5 / +31.0          +41.4 / +31.4          +33.7 / +34.0          +21.4 / +31.5
+func   FF      +394.4 / +9.5          +394.8 / +9.8          +377.6 / +8.8          +377.9 / +8.8
+shift  SS      +5,139.1 / +31.0       +5,124.8 / +31.4       +5,147.1 / +34.0       +5,131.7 / +31.5
+shift  FF      +5,561.4 / +9.5        +5,555.5 / +9.8        +5,562.0 / +8.8        +5,555.8 / +8.8
+=====  ======  =====================  =====================  =====================  =====================
 
-The layout tool's figures are those of release 1.1 on the frozen banks. On
-the top with the late change, the layout tool's extraction gave +29.6 ps
-setup at SS and +7.5 ps hold at FF in both modes (top run 17 on the ECO'd
-bank, release 1.1; run record "Flat timing across both levels"). That top
-has not yet been timed flat on the hand-off's extraction.
+Each cell gives setup / hold. The frozen figures equal those of release 1.1.
+On the top with the late change the layout tool's extraction reads 12.3 ps
+less setup at SS than the hand-off's; the worst hold at FF is the same with
+either.
 
 Bank port budgets
 -----------------
@@ -333,8 +333,9 @@ Chains     Clock          Flops
 
 The shift runs on the routed netlists found 5,478 scan flops in each bank and
 31,234 in the whole block, every one of them on a chain (bank run 7 and top
-run 17, with and without the late change, release 1.1; run record "make
-signoff from a clean checkout").
+runs 17 and 19, release 1.2 run; run record "make signoff from a clean
+checkout"). The 17 registers that the late change adds to each bank are not
+on a chain.
 
 To shift, hold both resets high, set ``test_mode`` and ``scan_en`` to 1, and
 run both clocks at 100 MHz. Drive ``scan_in`` after a ``core_clk`` rising edge and sample
@@ -350,20 +351,22 @@ Hit latency and idle power
 ==========================================  ===========  =================================================
 Figure                                      Value        Run
 ==========================================  ===========  =================================================
-hit latency, request accepted to response   9 cycles     top run 17 on the ECO'd bank, full sign-off bench
-idle power against full load                3.4%         ``make idle-power-eco``, top run 17 on the ECO'd bank
-idle standard-cell power                    1.120 mW     same
-full-load standard-cell power               32.998 mW    same
+hit latency, request accepted to response   9 cycles     top run 19 on the ECO'd bank, full sign-off bench
+idle power against full load                3.3%         ``make idle-power-eco``, top run 19 on the ECO'd bank
+idle standard-cell power                    1.110 mW     same
+full-load standard-cell power               33.440 mW    same
 ==========================================  ===========  =================================================
 
 The hit latency is that of a lookup or update whose line is present, with no
 other request to its bank around it, against a bound of 10 cycles. Idle
 power is the standard-cell power of both levels at TT with the clocks running
 and no request for 2,000 cycles, against at most 15% of the power under the
-sustained workload. The macros are left out of both windows. All four
-figures are from the release 1.1 run. The hand-off's ``figures.csv`` takes
-them from the run records as committed at the release commit, which named
-top run 16 on the frozen banks (9 cycles, 3.5%, 1.175 and 33.210 mW).
+sustained workload. The macros are left out of both windows. The four
+figures are from the working folder's build of top run 19 (commit
+7e63cb1), and the hand-off's ``figures.csv`` takes them from that build's
+own reports, the sign-off's of the top on the ECO'd banks and the idle-power
+run's, each refused unless it read the handed-off files. On the frozen banks
+the release 1.2 run gave 9 cycles and 3.5% (1.175 and 33.210 mW).
 
 Open items
 ----------
@@ -384,16 +387,16 @@ the ECO'd banks alike.
    * - ``dir_top*:ir``
      - sign-off draws each bank's whole current at one node, at the mean place
        of the bank's supply-pin shapes, and reads 3.89% (VDD) and 3.82% (VSS)
-       there, at most 0.91% and 1.25% elsewhere (release 1.1, both tops)
+       there, at most 0.91% and 1.25% elsewhere (release 1.2 run and working folder, both tops)
      - ``make top-ir``, each bank's current spread over the via stacks on its
        straps
-     - 1.32% VDD and 1.58% VSS against 2.0% (release 1.1, both tops, estimate)
+     - 1.32% VDD and 1.58% VSS against 2.0% (release 1.2 run and working folder, both tops, estimate)
    * - ``dir_top*:lvs``
      - the wells item counts the n-wells inside the bank's GDS but not its tap
-       cells, and flags 1,536 (release 1.1, both tops)
+       cells, and flags 1,536 (release 1.2 run and working folder, both tops)
      - ``tests/check_wells.py`` on the flat GDS, against the tap cells of the
        whole hierarchy
-     - each of the 3,693 merged n-wells on one of 17,307 tap cells (release 1.1, both tops)
+     - each of the 3,693 merged n-wells on one of 17,307 tap cells (release 1.2 run and working folder, both tops)
 
 The row ``mutant_gate_enables`` lists three of the six mutants that survive
 the sign-off's mutation check, with the reason that each cannot be seen at

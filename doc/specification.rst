@@ -2137,10 +2137,11 @@ Targets
 -------
 
 Each measured figure names the run that gave it. "Release run" is ``make
-signoff`` from a clean checkout of commit feb9bcc, release 1.1 (run record
+signoff`` from a clean checkout of commit 0e802b6, release 1.2 (run record
 "make signoff from a clean checkout"); bank run 7 and top run 17 are its
-frozen levels, and the late change's levels are the bank's ECO and the top
-rebuilt on it.
+frozen levels, and bank ECO run 3 its bank with the late change. "Working
+folder" is the top rebuilt on that bank with commit 7e63cb1 (top run 19),
+whose sign-off in the release run ended in an error of its netlist's names.
 
 .. list-table::
    :header-rows: 1
@@ -2155,16 +2156,19 @@ rebuilt on it.
      - slack 0 or more at SS, 0.63 V, 100 C, 35 ps uncertainty, OCV
      -
      - sign-off timing, flat timing script
-     - bank +168.1 ps, bank ECO +131.3 ps, top +61.2 ps, top with the late
-       change +49.4 ps (sign-off); flat +41.4 ps, with the late change
-       +29.6 ps, in ``func`` at SS (release run)
+     - bank +168.1 ps, bank ECO +165.1 ps, top +61.2 ps (sign-off, release
+       run), top with the late change +34.3 ps (sign-off, working
+       folder); flat +41.4 ps (release run), with the late change +21.4 ps
+       (working folder), in ``func`` at SS on the layout tool's extraction,
+       +56.5 and +33.7 ps on OpenROAD's
    * - hold in ``func`` and ``shift``, as above
      - slack 0 or more at SS and FF, 10 ps uncertainty
      -
      - sign-off timing, flat timing script
-     - bank and bank ECO +13.7 ps, top +9.5 ps with and without the late
-       change (sign-off); flat +9.8 ps at FF in both modes, +7.5 ps with the
-       late change (release run)
+     - bank +13.7 ps, bank ECO +10.9 ps, top +9.5 ps (sign-off, release
+       run), top with the late change +8.7 ps (sign-off, working folder);
+       flat +9.8 ps at FF in both modes (release run), +8.8 ps with the late
+       change (working folder)
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
      - one per cycle
@@ -2197,7 +2201,7 @@ rebuilt on it.
      - at most 32% of cells
      -
      - ``tests/targets.py``
-     - 0.2% of 146,164 cells, four banks and the top (145,093 with the late
+     - 0.2% of 146,164 cells, four banks and the top (148,124 with the late
        change; release run)
    * - static IR drop per rail
      - 3% (1.0% bank, 2.0% top)
@@ -2210,20 +2214,20 @@ rebuilt on it.
      - at most 15%
      -
      - ``make idle-power``
-     - 3.5% (1.175 mW idle against 33.210 mW), 3.4% with the late change
-       (1.120 against 32.998 mW), release run
+     - 3.5% (1.175 mW idle against 33.210 mW), release run; 3.3% with the
+       late change (1.110 against 33.440 mW), working folder
    * - cells
      - 24,000 a bank and 23,000 at the top, planned (see "Sizes of the top's
        storage")
      -
      - synthesis
-     - 22,669 a bank (22,538 for the ECO's) and 22,596 at the top, synthesis
+     - 22,669 a bank (22,621 for the patched RTL) and 22,596 at the top, synthesis
        before scan and repair
    * - ECO changed instances
      - under 3% of the bank's
      -
      - ``tests/eco_changes.py``
-     - 3 of 26,752 (0.011%), release run
+     - 678 of 26,752 (2.534%), release run
 
 With four request credits per bank the throughput fell one request in 1,000
 cycles short of the target. In the workload run a bank that serves victims,

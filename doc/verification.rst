@@ -615,7 +615,11 @@ bit shows). In the second, two updates wait in retry entries 1 and 2 for
 lines in different ways, so that each entry's own way must survive the
 other's. The two cases were written for two survivors of the ECO'd bank's
 mutation check in ``bank_wait_ways`` (a fill's way bit stuck at 1, and the
-kept ways shifted in every cycle), and fail on RTL copies with each. The patched
+kept ways shifted in every cycle), and fail on RTL copies with each. In the release 1.2 run survivor 28 of
+the ECO'd bank's draw was killed, but the draw of the bank left the shifted
+ways (102) and the top's draw two more in the same shift (kept_pending and
+kept_valid taken over from entry 2); they stand in ``signoff/pending`` as
+``mutant_wait_ways``. The patched
 bench also runs the test inside the review run, since the run list is at
 the sign-off's twelve.
 

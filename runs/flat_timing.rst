@@ -47,3 +47,29 @@ tool's own extraction written by the top's flow, not the sign-off command's.
 On the ECO'd top that extraction gives +29.6 ps setup at SS where OpenROAD's
 extraction of the same DEF gives +47.4 ps (top alone, bank as its timing
 model; working folder at commit feb9bcc); hold is the same with either.
+
+Release 1.2: both extractions
+-----------------------------
+
+Flat timing now runs twice: on the layout tool's extraction of the top (with
+the sign-off's of the bank), as above, and on OpenROAD's extraction of both
+levels, which is the hand-off's and equals the sign-off's but for its date.
+A miss in either fails the target. In ps, setup / hold:
+
+=====  ======  =====================  =====================  =====================  =====================
+Mode   Corner  Frozen, OpenROAD's     Frozen, layout tool's  Late change,           Late change, layout
+                                                             OpenROAD's             tool's
+=====  ======  =====================  =====================  =====================  =====================
+func   SS      +56.5 / +31.0          +41.4 / +31.4          +33.7 / +34.0          +21.4 / +31.5
+func   FF      +394.4 / +9.5          +394.8 / +9.8          +377.6 / +8.8          +377.9 / +8.8
+shift  SS      +5,139.1 / +31.0       +5,124.8 / +31.4       +5,147.1 / +34.0       +5,131.7 / +31.5
+shift  FF      +5,561.4 / +9.5        +5,555.5 / +9.8        +5,562.0 / +8.8        +5,555.8 / +8.8
+=====  ======  =====================  =====================  =====================  =====================
+
+The frozen columns are the release 1.2 run's (commit 0e802b6) and equal
+release 1.1's on the layout tool's extraction. The late change's columns are
+top run 19 on bank ECO run 3: the release run gave them on the top whose
+split clock leaf had one name for cell and net, and the working folder gave
+the same figures on the top with the names mended. The skip's ECO costs
+20.0 ps of setup at SS on the layout tool's extraction and 22.8 ps on
+OpenROAD's, and 1.0 ps of hold at FF.

@@ -124,8 +124,18 @@ on one leaf, which the top's ECO stage now splits (run record "Top back
 end"). Flat timing on that top, with the ECO'd bank in its four places, gave
 +21.4 ps setup at SS and +8.8 ps hold at FF in ``func`` on the layout tool's
 extraction, and +33.7 and +8.8 ps on OpenROAD's; its idle power is 3.3% of
-full load (1.105 against 33.435 mW). The sign-off of both levels in the
-release 1.2 run is recorded in "make signoff from a clean checkout".
+full load (1.105 against 33.435 mW).
+
+In the release 1.2 run (commit 0e802b6) the ECO repeated to the instance:
+678 changed instances, equal to the patched RTL in 12 s, the frozen netlist
+not equal in 127 s, and SIGNOFF PASS with 28 checks, setup +165.1 ps and hold
++10.9 ps (``runs/signoff_dir_bank_eco.txt``). The top rebuilt on it there
+failed its sign-off on the split leaf's names (run record "make signoff from
+a clean checkout"); with the names mended, the working folder's top on the
+same bank is recorded there and in ``runs/signoff_dir_top_eco.txt``. Its
+flat timing and idle power, the same in both, are +21.4 / +8.8 ps (layout
+tool's extraction) and +33.7 / +8.8 ps (OpenROAD's), and 3.3% (1.110 against
+33.440 mW).
 
 Release 1.1: the dirty mark (superseded)
 ----------------------------------------

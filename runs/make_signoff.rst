@@ -4,7 +4,83 @@ make signoff from a clean checkout: releases 1.2, 1.1 and 1.0
 Release 1.2
 -----------
 
-@R12@
+Release 1.2 is commit ``0e802b6``. We cloned the repository at that commit
+into an empty folder and ran ``make signoff`` once with an empty HOME and an
+empty ``build/``. It took 161.8 minutes on eight layout threads, on a
+machine that other runs shared for its first hour, and exited with make's
+error status 2 at its end. It rebuilt both levels from the RTL to GDS and ran every
+step of release 1.1, the late change now being the skip in victim choice,
+with three mutant proofs, flat timing on both extractions and the listed
+miss ``status_dirty`` added.
+
+Every step passed but one: the sign-off of the top rebuilt on the ECO'd bank.
+That top's ECO stage had split one clock leaf (run record "Top back end",
+runs 18 and 19), and named the new buffer and its net alike. Every netlist
+reader of the sign-off then stopped on a cell and a signal of one name (rtl,
+structure, crossings, equiv, power and gatesim ended in ERROR), and the SPEF
+lost that net's parasitics. Commit ``7e63cb1`` gives the two different
+names. The top rebuilt with it in the working folder is recorded below; the
+release has not been run again on that commit, which takes about two and a
+half hours.
+
+=======================================  ==================================================
+Step (release 1.2 run)                   Result
+=======================================  ==================================================
+Bank sign-off (bank run 7)               SIGNOFF PASS, 28 checks, record matches
+Top sign-off (top run 17)                SIGNOFF OPEN, 27 checks pass (record matches); ir
+                                         and lvs open on their ``tool:`` rows
+Reset check, root gates, ring phase,     pass, each also failing on its bad input
+scan shift, floorplan and outline
+Mutant proofs and their self-test        MUTANT PROOFS PASS (three proofs), MUTANT PROOFS
+                                         SELFTEST PASS (five bad inputs fail)
+Targets, wells, top scan shift           pass: die 54.8%, top's own 50.1%, 8.2 and 8.0 um,
+                                         SLVT 0.2%; 0 of 3,693 n-wells untapped; 31,234
+                                         flops
+Top IR drop, banks' current spread       1.32% VDD, 1.58% VSS (limit 2%)
+Flat timing, layout tool's / OpenROAD's  func SS +41.4 / +56.5 ps setup, FF +9.8 / +9.5 ps
+extraction                               hold; shift SS +5,124.8 / +5,139.1, FF +9.8 / +9.5
+Idle power                               3.5% of full load (1.175 / 33.210 mW)
+Late change, new test on frozen design   fails on the RTL and on both netlists, with the
+                                         expected lines only
+Late change, patched RTL                 new test and 12 runs pass
+Listed miss ``status_dirty``             fails as listed on the frozen and the patched RTL
+ECO on the frozen bank                   678 of 26,752 instances changed (2.534%); the
+                                         count fails on a DEF with many cells moved and on
+                                         the frozen DEF; abstract unchanged; proved equal to
+                                         the patched RTL (12 s), the frozen netlist proved
+                                         not equal (127 s); new test and 12 runs pass on
+                                         its netlist
+ECO'd bank sign-off                      SIGNOFF PASS, 28 checks, frozen 7 of 7; setup
+                                         +165.1 ps, hold +10.9 ps; its record rows written
+                                         by this run
+Top on the ECO'd bank (top run 19)       sign-off FAIL: ERROR in six netlist readers and
+                                         parasitics missing on one net, from the split
+                                         leaf's names (above)
+Its scripts                              targets (die 55.1%, top's own 50.7%), wells (0 of
+                                         3,693), scan shift (31,234 flops), IR 1.32% /
+                                         1.58%, flat timing func SS +21.4 / +33.7 ps setup,
+                                         FF +8.8 / +8.8 ps hold, shift SS +5,131.7 /
+                                         +5,147.1, FF +8.8 / +8.8; idle power 3.3%
+                                         (1.110 / 33.440 mW): all pass. The hand-off
+                                         set stopped, since it takes its figures from
+                                         that top's sign-off report, which the failed
+                                         run did not write
+=======================================  ==================================================
+
+The frozen levels' figures are those of release 1.1 to the digit, since
+their sources did not change and the flow repeats exactly. The ``lock``
+check had nothing to compare in the clone's folder and was marked not
+applicable there.
+
+The top with commit ``7e63cb1``, rebuilt in the working folder on the same
+ECO'd bank, gave SIGNOFF OPEN with 27 checks passed and only ir and lvs open
+on their ``tool:`` rows (3.89% / 3.82% at a bank's single current node, 1,536
+n-wells inside the banks' GDS), setup +34.3 ps, hold +8.7 ps, 196.5 mW, clocks
+16 of 16 (``runs/signoff_dir_top_eco.txt``). Its scripts gave the same
+figures as the release run's above. Its hand-off set was built from it
+(``make handoff``), with ``figures.csv`` taken from that sign-off's report and
+the idle-power run.
+
 
 Release 1.1 (superseded)
 ------------------------

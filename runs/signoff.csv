@@ -15,6 +15,22 @@ dir_bank,setup_slack_ns,0.168122
 dir_bank,synth_cells,22669
 dir_bank,timed_endpoints,24128
 dir_bank,wire_length_um,349414
+dir_bank-eco,bench_accepted_per_kcycle,1000
+dir_bank-eco,bench_hit_latency_cycles,9
+dir_bank-eco,bench_idle_end_ns,5741
+dir_bank-eco,bench_idle_start_ns,3241
+dir_bank-eco,cell_area_um2,4182.55
+dir_bank-eco,core_area_um2,17966.1
+dir_bank-eco,die_area_um2,18051.2
+dir_bank-eco,excepted_endpoints,0
+dir_bank-eco,exceptions,4
+dir_bank-eco,hold_slack_ns,0.010904
+dir_bank-eco,period_ns,1.25
+dir_bank-eco,power_mw,45.4829
+dir_bank-eco,setup_slack_ns,0.165145
+dir_bank-eco,synth_cells,22621
+dir_bank-eco,timed_endpoints,24162
+dir_bank-eco,wire_length_um,353140
 dir_top,bench_accepted_per_kcycle,1000
 dir_top,bench_hit_latency_cycles,9
 dir_top,bench_idle_end_ns,5741
@@ -33,3 +49,21 @@ dir_top,setup_slack_ns,0.061292
 dir_top,synth_cells,22596
 dir_top,timed_endpoints,42368
 dir_top,wire_length_um,848023
+dir_top-eco,bench_accepted_per_kcycle,1000
+dir_top-eco,bench_hit_latency_cycles,9
+dir_top-eco,bench_idle_end_ns,5741
+dir_top-eco,bench_idle_start_ns,3241
+dir_top-eco,cell_area_um2,6671.36
+dir_top-eco,core_area_um2,91282.1
+dir_top-eco,die_area_um2,91490.5
+dir_top-eco,die_aspect_ratio,1.62802
+dir_top-eco,excepted_endpoints,748
+dir_top-eco,exceptions,20
+dir_top-eco,hold_slack_ns,0.008674
+dir_top-eco,max_delays_ns,11.25
+dir_top-eco,period_ns,1.25
+dir_top-eco,power_mw,196.467
+dir_top-eco,setup_slack_ns,0.034279
+dir_top-eco,synth_cells,22596
+dir_top-eco,timed_endpoints,42368
+dir_top-eco,wire_length_um,845866

@@ -50,8 +50,8 @@ bank ECO run 3, skip       dir_bank  ECO, full       +165.1    0        +10.9   
                                      sign-off                                                             (2.53%), 17 new registers
 top run 18 on bank ECO     dir_top   sign-off        +34.3     0        +8.7      (as run 17)      0      clocks FAIL: 87.2 ps at TT on one
 run 3                                                                                                     line-buffer flop (limit 60)
-top run 19 on bank ECO     dir_top   release 1.2     @T19_SETUP@  0     @T19_HOLD@   (as run 17)   0      leaf split in the ECO stage
-run 3                                sign-off
+top run 19 on bank ECO     dir_top   working folder  +34.3     0        +8.7      (as run 17)      0      leaf split in the ECO stage; OPEN
+run 3                                sign-off                                                             on the tool rows only
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
 Placement rows come from each level's placed-timing report
