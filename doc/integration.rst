@@ -22,7 +22,7 @@ the SHA-256 of every file and the database or run that it came from.
 File                                 Content
 ===================================  ==========================================================
 ``bank/dir_bank.lef``                the bank's abstract, with its supply straps as pins
-``bank/dir_bank_{ss,tt,ff}.lib``     the bank's timing model at each corner
+``bank/dir_bank_{ss,tt,ff}.lib``     the bank's timing model at each corner, timed on the bank's SPEF in the set
 ``bank/dir_bank_budgets.csv``        the bank's port budgets, a row for each port and mode
 ``bank/dir_bank.v``                  the routed bank netlist
 ``bank/dir_bank.gds``                the bank's GDS
@@ -51,6 +51,15 @@ it read one 4 kOhm net into a bank input at 276 ps of slew where the sign-off
 read 322 ps, and it gave +29.6 ps of setup slack at SS where OpenROAD's
 extraction of the same DEF gave +47.4 ps (the sign-off read +49.4 ps). Worst
 hold was the same with either (+29.3 ps at SS, +9.6 ps at FF).
+
+The bank's timing models in the set are written from the routed database
+with the bank's SPEF of the set read in place of an extraction, so the models
+and the parasitics handed off rest on the same extraction. The flow's own
+models, which the top was built and signed off with, rest on the layout
+tool's extraction. ``reports/views_difference.txt`` compares the two arc by
+arc at every corner. Their largest difference is 18.1 ps at SS, on the setup
+arc of ``fill_credit``, and at the ports with the least setup or hold margin
+they differ by 5.6 ps at most.
 
 The SDC files are the project's constraints as the layout tool reads them on
 the final layout at SS, TT and FF, written back out. They source no file and
