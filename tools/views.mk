@@ -27,6 +27,7 @@ handoff_bank_sdc_shift := constraints/dir_bank_shift.sdc
 handoff_top_sdc_func := constraints/dir_top.sdc
 handoff_top_sdc_shift := constraints/dir_top_shift.sdc
 handoff_bank_libs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_bank_views)/dir_bank_$(corner).lib)
+handoff_bank_models := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/dir_bank_$(corner).lib)
 handoff_bank_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/dir_bank_$(corner).spef)
 handoff_top_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/dir_top_$(corner).spef)
 
@@ -47,7 +48,7 @@ handoff_items := \
   $(addprefix $(HANDOFF_TOP)/,dir_top.gds dir_top_flat.gds dir_top.v \
     $(foreach mode,$(HANDOFF_MODES),dir_top_$(mode).sdc)) \
   $(handoff_top_spefs) \
-  $(HANDOFF)/figures.csv $(addprefix $(HANDOFF)/reports/,$(handoff_reports))
+  $(HANDOFF)/figures.csv $(addprefix $(HANDOFF)/reports/,$(handoff_reports) views_difference.txt)
 
 .PHONY: handoff handoff-sdc-check
 handoff: $(HANDOFF)/MANIFEST
@@ -98,9 +99,6 @@ endef
 $(HANDOFF_BANK)/dir_bank.lef: $(handoff_bank_views)/dir_bank_ss.lib $(handoff_bank_views)/dir_bank.lef
 	$(handoff_copy)
 
-$(HANDOFF_BANK)/dir_bank_%.lib: $(handoff_bank_views)/dir_bank_%.lib
-	$(handoff_copy)
-
 $(HANDOFF_BANK)/dir_bank.v: $(handoff_bank_db) $(BANK_ECO_BUILD)/final/dir_bank.v
 	$(handoff_copy)
 
@@ -130,6 +128,25 @@ $(handoff_bank_spefs) &: $(handoff_bank_db) $(handoff_bank_def) flow/handoff/par
 $(handoff_top_spefs) &: $(handoff_top_gds) $(handoff_top_def) $(handoff_bank_views)/dir_bank.lef flow/handoff/parasitics.tcl
 	$(call handoff_extract,$(HANDOFF_LOGS)/top_spef.log,LEVEL=top DEF=$(handoff_top_def) \
 	  BANK_LEF=$(handoff_bank_views)/dir_bank.lef,$(handoff_top_spefs))
+
+# Timing models of the bank on the hand-off's SPEF of each corner, one corner a session,
+# so that the models and the parasitics handed off rest on the same extraction. The
+# session's copy of the constraints goes to logs/ with the model, which is then copied.
+handoff_views := $(HANDOFF_LOGS)/views
+
+$(HANDOFF_BANK)/dir_bank_%.lib: $(handoff_bank_db) $(HANDOFF_BANK)/dir_bank_%.spef $(BANK_SDC) \
+                                 flow/bank/views.tcl flow/bank/libraries.tcl
+	@mkdir -p $(@D) $(handoff_views)
+	@rm -f $(handoff_views)/dir_bank_$*.lib
+	@echo "laypnr flow/bank/views.tcl on $(word 2,$^) > $(HANDOFF_LOGS)/bank_views_$*.log"
+	@start=$$(date +%s); \
+	  PLATFORM_DIR=$(HANDOFF_PLATFORM) FLOW_DIR=flow/bank SDC_FILE=$(BANK_SDC) BANK_VT='$(BANK_VT)' \
+	  CORNER=$(shell echo $* | tr a-z A-Z) RESULTS_DIR=$(patsubst %/,%,$(dir $(handoff_bank_db))) \
+	  VIEW_SOURCE=$(basename $(notdir $(handoff_bank_db))) VIEWS_DIR=$(handoff_views) VIEW_SPEF=$(word 2,$^) \
+	  $(LAYPNR) -threads $(HANDOFF_THREADS) -no_init -exit flow/bank/views.tcl > $(HANDOFF_LOGS)/bank_views_$*.log 2>&1; \
+	  status=$$?; echo "run time $$(( $$(date +%s) - start )) s" >> $(HANDOFF_LOGS)/bank_views_$*.log; \
+	  tail -n 4 $(HANDOFF_LOGS)/bank_views_$*.log; exit $$status
+	cp $(handoff_views)/dir_bank_$*.lib $@
 
 # Standalone constraints, one mode a session at every corner. The written file is read
 # back in a session of its own, and both sessions must report the same slack.
@@ -169,6 +186,15 @@ $(HANDOFF_BANK)/dir_bank_budgets.csv: $(HANDOFF_BANK)/dir_bank.lef \
                                        flow/handoff/budgets.py
 	python3 flow/handoff/budgets.py $< $@ $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_BANK)/dir_bank_$(mode).sdc)
 
+# The set's models against the flow's, which the top was signed off with
+$(HANDOFF)/reports/views_difference.txt: $(handoff_bank_models) $(handoff_bank_libs) $(HANDOFF_BANK)/dir_bank_budgets.csv \
+                                          $(HANDOFF_BANK)/dir_bank_func.sdc flow/handoff/compare_views.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/compare_views.py --flow $(handoff_bank_views) --handoff $(HANDOFF_BANK) \
+	  --budgets $(HANDOFF_BANK)/dir_bank_budgets.csv --sdc $(HANDOFF_BANK)/dir_bank_func.sdc \
+	  --corners '$(HANDOFF_CORNERS)' $@.new
+	@mv $@.new $@
+
 # Hit latency and idle power of the design in the set, from the reports of the top's
 # sign-off and of the idle-power run, each of which must have read the set's own files
 $(HANDOFF)/figures.csv: $(HANDOFF_SIGNOFF)/report.json $(POWER_ECO_BUILD)/inputs.sha256 \
@@ -207,7 +233,7 @@ $(HANDOFF)/MANIFEST: $(handoff_items)
 	  { printf 'file\tsha256\torigin\n'; \
 	    row bank/dir_bank.lef "copy of $(handoff_bank_views)/dir_bank.lef, written from $$bank_db"; \
 	    $(foreach corner,$(HANDOFF_CORNERS),row bank/dir_bank_$(corner).lib \
-	      "copy of $(handoff_bank_views)/dir_bank_$(corner).lib, written from $$bank_db";) \
+	      "laypnr flow/bank/views.tcl at $(corner) on $$bank_db, timed on bank/dir_bank_$(corner).spef (sha256 $$(short $(HANDOFF_BANK)/dir_bank_$(corner).spef))";) \
 	    row bank/dir_bank.v "copy of $(BANK_ECO_BUILD)/final/dir_bank.v, beside $$bank_db"; \
 	    row bank/dir_bank.gds "copy of $(BANK_ECO_BUILD)/final/dir_bank.gds, streamed from $$bank_def"; \
 	    $(foreach corner,$(HANDOFF_CORNERS),row bank/dir_bank_$(corner).spef \
@@ -222,6 +248,7 @@ $(HANDOFF)/MANIFEST: $(handoff_items)
 	      "extracted from $$top_def by $$(extractor top/dir_top_$(corner).spef) $$rules";) \
 	    $(foreach mode,$(HANDOFF_MODES),row top/dir_top_$(mode).sdc \
 	      "$(handoff_top_sdc_$(mode)) read on $$top_def and written out by flow/handoff/constraints.tcl";) \
+	    row reports/views_difference.txt "flow/handoff/compare_views.py on the bank's models of $(HANDOFF_CORNERS) against those of $(handoff_bank_views), with bank/dir_bank_budgets.csv"; \
 	    row figures.csv "flow/handoff/figures.py on the reports of this build (copied into reports/), each figure with its report"; \
 	    row reports/signoff.json "copy of $(HANDOFF_SIGNOFF)/report.json, the sign-off run on $$top_def"; \
 	    row reports/power_inputs.sha256 "copy of $(POWER_ECO_BUILD)/inputs.sha256, the files that the idle-power run read"; \
