@@ -68,8 +68,8 @@
       "+test=review",
       "+test=collide +seed=1",
       "+test=collide +seed=2",
-      "+test=collide +seed=3",
-      "+test=models"
+      "+test=models",
+      "+test=late_change"
     ]
   },
   "spec": "doc/specification.rst",

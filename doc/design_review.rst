@@ -393,9 +393,11 @@ last column are those of the run record "Late change to victim choice".
        first version of this fix never let go of the miss entry, so a later
        miss that reused it moved the kept way; the entry now lets go at the
        fill.
-     - No directed test. The collide runs at seeds 4 to 400 with the
-       reference model's unchanged-write check failed on the first version
-       (seeds 50, 234, 260 and 386) and pass on the patch (397 of 397).
+     - ``+test=late_change``, case "update filled while parked" (banks 1
+       and 2), fails on the frozen RTL and passes on the patch. The collide
+       runs at seeds 4 to 400 with the reference model's unchanged-write
+       check failed on the first version (seeds 50, 234, 260 and 386) and
+       pass on the patch (397 of 397).
    * - 2
      - An update of X that the bank accepted after the park, and still held
        in its request buffer, is not covered: the retried request evicted X
@@ -406,8 +408,10 @@ last column are those of the run record "Late change to victim choice".
        which are the ones the pipeline has looked up. Covering the buffer
        would need its lines compared with the set's four tags. The
        interface and the specification now say so.
-     - Not tested in the repository; the reader's case and a scratch test of
-       the testbench showed one read of X (fetched 1) and no write.
+     - ``+test=late_change``, case "update of X buffered during the park"
+       (every bank, X clean and dirty): one read of X, fetched 1, and a
+       write of X only when X was dirty. It passes on the patch and on the
+       frozen RTL.
    * - 3
      - The specification claimed that the release 1.1 term keeps the dirty
        bit exact, but an update answered with status 2 for an uncorrectable

@@ -615,13 +615,40 @@ bit shows). In the second, two updates wait in retry entries 1 and 2 for
 lines in different ways, so that each entry's own way must survive the
 other's. The two cases were written for two survivors of the ECO'd bank's
 mutation check in ``bank_wait_ways`` (a fill's way bit stuck at 1, and the
-kept ways shifted in every cycle), and fail on RTL copies with each. In the release 1.2 run survivor 28 of
-the ECO'd bank's draw was killed, but the draw of the bank left the shifted
-ways (102) and the top's draw two more in the same shift (kept_pending and
-kept_valid taken over from entry 2); they stand in ``signoff/pending`` as
-``mutant_wait_ways``. The patched
-bench also runs the test inside the review run, since the run list is at
-the sign-off's twelve.
+kept ways shifted in every cycle), and fail on RTL copies with each.
+
+A fifth case hands a kept way from entry 2 to entry 1. Misses to E, F and G
+hold three ways with their reads held back and C takes B's way. A lookup of
+B, a lookup of a new line H and an update of E then park together, so the
+update is entry 2 and keeps E's miss entry. G's fill lets the request to B
+evict G and leave the queue, and the lookup of H parks again at the head
+with the update in entry 1. E's fill is released before G's, so that entry 2
+takes E's way and hands it over, or after it, so that entry 1 takes the way
+itself. H must not take E's way while B, C and F are held, and takes F's way
+once F is filled. The case runs in every bank with both orders and with E in
+way 0 and in way 3, so a kept way stuck at any value is seen. It was written
+for three survivors of the release 1.2 run in the same shift: the ECO'd
+bank's 102 (the kept way shifted in every cycle) and the top's 4 and 28
+(kept_pending and kept_valid taken over from entry 2 with a term inverted,
+in banks 1 and 3). RTL copies with each fail it, and the copy with 102 fails
+the first case as well. They stay in ``signoff/pending`` as
+``mutant_wait_ways`` until the sign-off's draws are run on this bench.
+
+The last case is the update that the skip does not cover (Etesian-DIR
+interface, "Update waiting behind a writeback"). Eight misses to other sets
+of the bank hold every miss entry with their reads, so a miss to Y in the
+case's set parks, and an update of X accepted 8 cycles later waits in the
+request buffer. After 100 cycles one read is released, Y evicts X, which is
+least recently used, and the update fetches X again. The case checks one
+read of X, a write of X only when an earlier update made X dirty (and ahead
+of the read), fetched 1 for the update, and that X then holds the update. It
+runs in every bank with X clean and dirty, and passes on the frozen RTL too,
+because the frozen banks behave the same way there.
+
+The sign-off configurations of the ECO'd bank and of the top on it run the
+test as a run of its own (``+test=late_change``). The sign-off allows twelve
+runs, so their lists leave out the third collide seed of the frozen levels'
+lists, which ``make eco-sim`` still runs with the other eleven.
 
 The reference model's clean-write check now counts only the updates that can
 have been performed on the copy being written, so in random runs it fails a
@@ -634,7 +661,10 @@ P8 expects, so only the directed test checks that X is not read.
 
 ``make eco-frozen`` and ``make eco-frozen-netlist`` require the test to fail
 on the frozen RTL and on the frozen routed netlists, with the expected lines
-only, and ``make eco-sim`` and ``make bank-eco-netlist`` run it and the whole
+only. There the bench stops at its limit of 25 errors in the case of an update
+filled while parked, so the later cases are not reached. Run alone on the
+frozen RTL, the handover case fails in every bank and the buffered case
+passes. ``make eco-sim`` and ``make bank-eco-netlist`` run it and the whole
 run list on the patched RTL and on the ECO'd netlist, where they pass. The
 sign-off of the ECO'd bank and of the top rebuilt on it run the patched bench
 (run record "Late change to victim choice").

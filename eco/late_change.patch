@@ -533,15 +533,7 @@ Late change to victim choice, RTL and testbench (patch -p1 from the repository r
    // ---------------------------------------------------------------------------
    // Victim choice, check code and flow
    // ---------------------------------------------------------------------------
-@@ -1813,6 +1850,7 @@
-     case_2();
-     case_3();
-     stopped_victim_match();
-+    late_change();
-     fill_beside_victim(1'b0);
-     case_4(0);
-     case_5();
-@@ -2485,3 +2523,5 @@
+@@ -2485,3 +2522,5 @@
      model_p14();
      set_memory(20, 40);
    endtask
@@ -549,7 +541,7 @@ Late change to victim choice, RTL and testbench (patch -p1 from the repository r
 +  `include "late_change.svh"
 --- a/tb/late_change.svh
 +++ b/tb/late_change.svh
-@@ -0,0 +1,378 @@
+@@ -0,0 +1,582 @@
 +// Directed test of the late change to victim choice, included in dir_tb
 +
 +  // Commands of the followed lines, then the fetched flag of the update of X
@@ -909,6 +901,199 @@ Late change to victim choice, RTL and testbench (patch -p1 from the repository r
 +    expect_lookup(what, other_name, serial, 1);
 +  endtask
 +
++  // An update of X accepted after a park waits in the request buffer, so nothing bars
++  // X's way. Eight misses to other sets hold every miss entry and fill credit with their
++  // reads, so a miss to Y parks until one of them is released, which we do only once the
++  // update has waited 100 cycles. Y then evicts X, the least recently used line, and the
++  // update fetches X once. X is written back only when an update made it dirty before.
++  task automatic late_change_buffered(int bank, bit x_dirty);
++    logic [31:0] x;
++    logic [31:0] y;
++    logic [31:0] others[$];
++    logic [21:0] value;
++    int request_y;
++    int update_x;
++    int serial;
++    int x_reads;
++    int x_writes;
++    string what;
++    string actual;
++
++    case_start();
++    set_full(x_dirty ? 4'b0100 : 4'b0000, 2, bank);
++    x = case_ways[2];
++    y = case_line(bank);
++    what = $sformatf("late change, bank %0d, update of %s X buffered during the park", bank, x_dirty ? "dirty" : "clean");
++    memory.trace.delete();
++    late_follow(case_ways[0], "A");
++    late_follow(case_ways[1], "B");
++    late_follow(x, "X");
++    late_follow(case_ways[3], "D");
++    late_follow(y, "Y");
++
++    // Every miss entry taken
++    for (int i = 0; i < 8; i++) begin
++      others.push_back(fresh_address(bank, CASE_SET + 1 + i));
++      memory.hold(line_of(others[i]));
++      void'(lookup(others[i], 1));
++    end
++    foreach (others[i])
++      wait_read(others[i]);
++    step(20);
++
++    value = random_value();
++    x_reads = reads_of(line_of(x));
++    x_writes = writes_of(line_of(x));
++    request_y = lookup(y, 1);
++    update_x = offer(OP_UPDATE, x | 32'd3, value, 8);
++    wait_accepted();
++    step(100);
++    if (reads_of(line_of(y)) != 0)
++      fail($sformatf("%s: Y was read before a miss entry was free", what));
++
++    // One fill frees an entry and ends the park
++    memory.trace.push_back("release");
++    memory.release_line(line_of(others[0]));
++    wait_answered(request_y);
++    wait_answered(update_x);
++    foreach (others[i])
++      memory.release_line(line_of(others[i]));
++    drain(20000, 4);
++    actual = late_trace_of('{request_y, update_x}, '{"lookup of Y", "update of X"});
++    if (reads_of(line_of(x)) - x_reads != 1 || writes_of(line_of(x)) - x_writes != int'(x_dirty) ||
++        !result_fetched.exists(update_x) || result_fetched[update_x] != 1)
++      fail($sformatf("%s: %s, expected X read once and written %0d times, and the update fetched 1",
++                     what, actual, int'(x_dirty)));
++    if (x_dirty)
++      expect_write_first(what, x);
++    memory.follow.delete();
++
++    // X holds the update
++    serial = lookup(x | 32'd3);
++    drain(20000, 4);
++    expect_entry(what, "X", serial, 0, value);
++  endtask
++
++  // A lookup of B, a lookup of a new line H and an update of E park together while E is
++  // still being fetched, so the update is entry 2 and keeps E's miss entry. Misses to E,
++  // F and G hold ways 0, 3 and 2 (E and F swapped for way 3) and C holds B's way. G's
++  // fill lets the request to B evict G and leave the queue, and H parks again as the
++  // head with the update in entry 1. E's fill comes before that, so that entry 2 hands
++  // its way over, or after it, so that entry 1 takes the way itself. H must not take
++  // E's way while B, C and F are held, and takes F's way once F is filled.
++  task automatic late_change_handover(int bank, bit fill_late, bit e_way3);
++    logic [31:0] b;
++    logic [31:0] c;
++    logic [31:0] e;
++    logic [31:0] f;
++    logic [31:0] g;
++    logic [31:0] h;
++    logic [31:0] first;
++    logic [31:0] second;
++    logic [21:0] value;
++    int request_b;
++    int lookup_h;
++    int update_e;
++    int serial;
++    longint start;
++    string what;
++    string expected;
++    string actual;
++
++    case_start();
++    set_full(4'b0010, 1, bank);
++    b = case_ways[1];
++    c = case_line(bank);
++    first = case_line(bank);
++    second = case_line(bank);
++    g = case_line(bank);
++    h = case_line(bank);
++    e = e_way3 ? second : first;
++    f = e_way3 ? first : second;
++    what = $sformatf("late change, bank %0d, update of E in way %0d filled %s the head retires", bank,
++                     e_way3 ? 3 : 0, fill_late ? "after" : "before");
++    memory.trace.delete();
++    late_follow(case_ways[0], "A");
++    late_follow(b, "B");
++    late_follow(case_ways[2], "X");
++    late_follow(case_ways[3], "D");
++    late_follow(c, "C");
++    late_follow(e, "E");
++    late_follow(f, "F");
++    late_follow(g, "G");
++    late_follow(h, "H");
++    memory.hold(line_of(c));
++    memory.hold(line_of(e));
++    memory.hold(line_of(f));
++    memory.hold(line_of(g));
++
++    // First miss to A's way, second to D's, G to X's
++    wait_answered(lookup(b | 32'd14));
++    wait_answered(lookup(case_ways[2] | 32'd14));
++    void'(lookup(first, 1));
++    wait_read(first);
++    wait_answered(lookup(b | 32'd14));
++    void'(lookup(second, 1));
++    wait_read(second);
++    wait_answered(lookup(b | 32'd14));
++    void'(lookup(g, 1));
++    wait_read(g);
++
++    // As in the case of two parked updates, the third request is at issue at the park
++    value = random_value();
++    void'(lookup(c, 1));
++    request_b = lookup(b | 32'd6, 4);
++    lookup_h = lookup(h, 1);
++    update_e = offer(OP_UPDATE, e | 32'd3, value, 1);
++    wait_accepted();
++    start = cycle;
++    while (writes_of(line_of(b)) == 0 && cycle - start < 3000)
++      step();
++    step(200);
++
++    // B's read is held, so that its way stays reserved to the end
++    memory.hold(line_of(b));
++
++    // E's fill before or after G's, which lets the request to B go
++    if (!fill_late) begin
++      memory.trace.push_back("release E");
++      memory.release_line(line_of(e));
++      step(200);
++    end
++    memory.trace.push_back("release G");
++    memory.release_line(line_of(g));
++    step(200);
++    if (fill_late) begin
++      memory.trace.push_back("release E");
++      memory.release_line(line_of(e));
++      step(200);
++    end
++
++    // Only F's fill opens a way for H
++    memory.trace.push_back("release F");
++    memory.release_line(line_of(f));
++    wait_answered(lookup_h);
++    wait_answered(update_e);
++    memory.release_line(line_of(b));
++    memory.release_line(line_of(c));
++    drain(20000, 4);
++    expected = {"read ", e_way3 ? "F, read E" : "E, read F", ", read G, read C, write B, ",
++                fill_late ? "release G, read B, release E" : "release E, release G, read B",
++                ", release F, read H, lookup of H fetched 1, update of E fetched 0"};
++    actual = late_trace_of('{lookup_h, update_e}, '{"lookup of H", "update of E"});
++    if (actual != expected)
++      fail($sformatf("%s: %s, expected %s", what, actual, expected));
++    memory.follow.delete();
++
++    // E keeps the update, F gave its way to H
++    serial = lookup(e | 32'd3);
++    drain(20000, 4);
++    expect_entry(what, "E", serial, 0, value);
++    serial = lookup(f);
++    drain(20000, 4);
++    expect_lookup(what, "F", serial, 1);
++  endtask
++
 +  task automatic late_change();
 +    note("TEST late change: update of a clean line parked behind a request to a dirty victim, in every bank");
 +    for (int bank = 0; bank < 4; bank++)
@@ -927,4 +1112,15 @@ Late change to victim choice, RTL and testbench (patch -p1 from the repository r
 +    for (int bank = 1; bank < 3; bank++)
 +      for (int first_d = 0; first_d < 2; first_d++)
 +        late_change_two(bank, first_d);
++
++    note("TEST late change: entry 2 takes E's way at its fill and hands it to entry 1 when the head retires");
++    for (int bank = 0; bank < 4; bank++)
++      for (int fill_late = 0; fill_late < 2; fill_late++)
++        for (int e_way3 = 0; e_way3 < 2; e_way3++)
++          late_change_handover(bank, fill_late, e_way3);
++
++    note("TEST late change: an update accepted during the park and still buffered when it ends");
++    for (int bank = 0; bank < 4; bank++)
++      for (int x_dirty = 0; x_dirty < 2; x_dirty++)
++        late_change_buffered(bank, x_dirty);
 +  endtask
