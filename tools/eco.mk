@@ -20,7 +20,7 @@ ECO_BANK_FILES = $$(python3 -c 'import json; print(" ".join("$(ECO_SRC)/" + name
 # The only failures that the frozen design may show in the new test: the order of each
 # case's commands, the later lookup of the way that the request should have taken, and
 # the reference model's unchanged writeback
-ECO_EXPECTED := (late change, bank [0-3], ((lookup|update) of B(, other ways reserved)?|update filled while parked|two parked updates of [AD] and X): .*|victim write of line [0-9a-f]+ holds none of its updates, while the update accepted in cycle [0-9]+ is unanswered: a line was written back unchanged)
+ECO_EXPECTED := (late change, bank [0-3], ((lookup|update) of B(, other ways reserved)?|update filled while parked|two parked updates of [AD] and X|update of E in way [03] filled (before|after) the head retires): .*|victim write of line [0-9a-f]+ holds none of its updates, while the update accepted in cycle [0-9]+ is unanswered: a line was written back unchanged)
 
 .PHONY: eco-source eco-frozen-source eco-sim eco-frozen eco-frozen-netlist eco-seeds eco-seeds-frozen eco-synth
 
