@@ -344,7 +344,7 @@ The shift runs on the routed netlists found 5,478 scan flops in each bank and
 31,234 in the whole block, every one of them on a chain (bank run 7 and top
 runs 17 and 19, release 1.2 run; run record "make signoff from a clean
 checkout"). The 17 registers that the late change adds to each bank are not
-on a chain.
+on a chain (see below).
 
 To shift, hold both resets high, set ``test_mode`` and ``scan_en`` to 1, and
 run both clocks at 100 MHz. Drive ``scan_in`` after a ``core_clk`` rising edge and sample
@@ -353,6 +353,48 @@ every chain of the routed top with random data and reports each chain's length
 and polarity. It must fail with ``scan_en`` held low, and does (run record
 "The flow's own checks, each seen to fail"). No capture patterns are
 delivered.
+
+Registers of the late change outside the chains
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The layout ECO of the late change added 17 plain flops (``DFFHQNx1``) to each
+bank, all in ``u_wait_ways``, so the ECO'd top holds 68 flops that no chain
+reaches. Stitching them would have changed the frozen chains, so they were
+left out. The test engineer should model them as non-scan sequential cells.
+
+================================  ====  ==========  =========================================
+Registers (each bank)             Bits  Reset       Content
+================================  ====  ==========  =========================================
+``park_tag``, ``park_issue``,     3     bank reset  a park in the tag stage or at issue in the
+``park_issue_late``                                 last cycle, and the latter one cycle later
+``kept_valid``                    2     none        retry entries 1 and 2 keep a way
+``kept_way``                      4     none        that way, 2 bits an entry
+``kept_pending``                  2     none        the entry waits for a miss entry's fill
+``kept_entry``                    6     none        that miss entry, 3 bits an entry
+================================  ====  ==========  =========================================
+
+They sit on the bank's gated root clock, which ``test_mode`` holds open, so
+they are clocked in every shift and capture cycle. With both resets held high
+during shift they load their functional inputs, which are decoded from the
+pipeline and retry-queue flops being shifted. At the end of a load their
+state is therefore a function of the last shift cycles of the pattern and is
+not set by the pattern directly, and the 14 bits without a reset start
+unknown after power-up. In capture they load as in operation.
+
+Their outputs reach scan flops only through the bar of kept ways, which joins
+the data input of ``b2_reserved`` (4 scan flops a bank), and only while the
+tag stage holds a retried request (``b1_from`` is retry) with a queued entry
+behind it in the same set. An ATPG run that treats the 68 flops as unknown
+should either hold that condition off in capture or mask ``b2_reserved`` in
+the patterns that enable it. Faults on the logic that only feeds the 17
+flops need two capture cycles to be seen.
+
+The cost is bounded by the size of the skip logic: 166 cells a bank (the 17
+flops included, and not the 34 tap buffers, which sit on existing nets),
+with 638 of the bank's 118,574 cell pins, so at most 0.54% of the bank's
+stuck-at fault sites (counted on the ECO'd bank's final netlist,
+``build/bank_eco/final/dir_bank.v``, against the frozen one). No ATPG was run,
+so the coverage actually lost is not measured.
 
 Hit latency and idle power
 --------------------------
