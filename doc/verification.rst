@@ -631,8 +631,15 @@ for three survivors of the release 1.2 run in the same shift: the ECO'd
 bank's 102 (the kept way shifted in every cycle) and the top's 4 and 28
 (kept_pending and kept_valid taken over from entry 2 with a term inverted,
 in banks 1 and 3). RTL copies with each fail it, and the copy with 102 fails
-the first case as well. They stay in ``signoff/pending`` as
-``mutant_wait_ways`` until the sign-off's draws are run on this bench.
+the first case as well. In the sign-off's own draws, which changed only
+kept_way of entry 2 for 102, the earlier cases reached none of the three.
+None of them retires the head while entry 2 holds a way, and for 102 we
+take it that each bar they need is read through the bypass in the cycle of
+its capture, which leaves the stuck register unread (not traced). With
+the new case in its own run, the sign-off's function checks on both ECO'd
+levels (run on the working folder before the release run, with the same
+draws) catch all three in ``test=late_change``, and no mutant of
+``bank_wait_ways`` survives.
 
 The last case is the update that the skip does not cover (Etesian-DIR
 interface, "Update waiting behind a writeback"). Eight misses to other sets

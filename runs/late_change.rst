@@ -373,7 +373,9 @@ Open
 
 * The run list has twelve entries, the sign-off's maximum, so the case also
   runs inside the review run; it is described in the Etesian-DIR
-  verification ("The late change").
+  verification ("The late change"). For the release 1.2 run that follows
+  0e802b6, the ECO'd levels' lists run ``+test=late_change`` in place of the
+  third collide seed, and the review run no longer calls it.
 * An update answered with status 2 for an uncorrectable tag in another way of
   its set also marks its own way dirty without being performed. The same
   unchanged write can follow, and neither the bench nor this change covers it.
