@@ -57,9 +57,11 @@ with the bank's SPEF of the set read in place of an extraction, so the models
 and the parasitics handed off rest on the same extraction. The flow's own
 models, which the top was built and signed off with, rest on the layout
 tool's extraction. ``reports/views_difference.txt`` compares the two arc by
-arc at every corner. Their largest difference is 18.1 ps at SS, on the setup
-arc of ``fill_credit``, and at the ports with the least setup or hold margin
-they differ by 5.6 ps at most.
+arc at every corner. In the release 1.2 run their largest difference was
+18.1 ps at SS, on the setup arc of ``fill_credit``, and at the five ports
+with the least setup and the five with the least hold margin they differed
+by at most 5.6 ps at SS, 9.3 ps at TT (setup of ``fill_beat``) and 7.6 ps at
+FF. The set's models are the faster by 1 to 5 ps on average.
 
 The SDC files are the project's constraints as the layout tool reads them on
 the final layout at SS, TT and FF, written back out. They source no file and
@@ -214,7 +216,7 @@ section "Runs 15 and 16: the 1.6:1 floorplan").
 Power         mW                  Run
 ============  ==================  ==========================================
 one bank      45.5 (estimate)     bank run 7, full sign-off
-whole block   196.5 (estimate)    top run 19 on the ECO'd bank, full sign-off (working folder)
+whole block   196.5 (estimate)    top run 19 on the ECO'd bank, full sign-off (release 1.2 run)
 ============  ==================  ==========================================
 
 Both power figures include the SRAM macros' typical-only power and are
@@ -250,7 +252,7 @@ flat-timing``) reads both netlists and both levels' parasitics and is the
 check on the model. It runs twice, on the hand-off's extraction of both
 levels and on the layout tool's extraction of the top (with the sign-off's
 of the bank), and a miss in either fails it. On the frozen top (release 1.2
-run) and on the top with the late change (top run 19, working folder) the
+run) and on the top with the late change (top run 19, same run) the
 two gave:
 
 =====  ======  =====================  =====================  =====================  =====================
@@ -413,9 +415,8 @@ other request to its bank around it, against a bound of 10 cycles. Idle
 power is the standard-cell power of both levels at TT with the clocks running
 and no request for 2,000 cycles, against at most 15% of the power under the
 sustained workload. The macros are left out of both windows. The four
-figures are from the working folder's build of top run 19 (commit
-7e63cb1), and the hand-off's ``figures.csv`` takes them from that build's
-own reports, the sign-off's of the top on the ECO'd banks and the idle-power
+figures are from top run 19 in the release 1.2 run (commit f903d66),
+and the hand-off's ``figures.csv`` takes them from that run's own reports, the sign-off's of the top on the ECO'd banks and the idle-power
 run's, each refused unless it read the handed-off files. On the frozen banks
 the release 1.2 run gave 9 cycles and 3.5% (1.175 and 33.210 mW).
 
@@ -438,16 +439,16 @@ the ECO'd banks alike.
    * - ``dir_top*:ir``
      - sign-off draws each bank's whole current at one node, at the mean place
        of the bank's supply-pin shapes, and reads 3.89% (VDD) and 3.82% (VSS)
-       there, at most 0.91% and 1.25% elsewhere (release 1.2 run and working folder, both tops)
+       there, at most 0.91% and 1.25% elsewhere (0.89% and 1.25% on the ECO'd top; release 1.2 run, both tops)
      - ``make top-ir``, each bank's current spread over the via stacks on its
        straps
-     - 1.32% VDD and 1.58% VSS against 2.0% (release 1.2 run and working folder, both tops, estimate)
+     - 1.32% VDD and 1.58% VSS against 2.0% (release 1.2 run, both tops, estimate)
    * - ``dir_top*:lvs``
      - the wells item counts the n-wells inside the bank's GDS but not its tap
-       cells, and flags 1,536 (release 1.2 run and working folder, both tops)
+       cells, and flags 1,536 (release 1.2 run, both tops)
      - ``tests/check_wells.py`` on the flat GDS, against the tap cells of the
        whole hierarchy
-     - each of the 3,693 merged n-wells on one of 17,307 tap cells (release 1.2 run and working folder, both tops)
+     - each of the 3,693 merged n-wells on one of 17,307 tap cells (release 1.2 run, both tops)
 
 The row ``mutant_gate_enables`` lists three of the six mutants that survive
 the sign-off's mutation check, with the reason that each cannot be seen at

@@ -2137,11 +2137,10 @@ Targets
 -------
 
 Each measured figure names the run that gave it. "Release run" is ``make
-signoff`` from a clean checkout of commit 0e802b6, release 1.2 (run record
+signoff`` from a clean checkout of commit f903d66, release 1.2 (run record
 "make signoff from a clean checkout"); bank run 7 and top run 17 are its
-frozen levels, and bank ECO run 3 its bank with the late change. "Working
-folder" is the top rebuilt on that bank with commit 7e63cb1 (top run 19),
-whose sign-off in the release run ended in an error of its netlist's names.
+frozen levels, bank ECO run 3 its bank with the late change, and top run 19
+the top rebuilt on that bank.
 
 .. list-table::
    :header-rows: 1
@@ -2157,18 +2156,18 @@ whose sign-off in the release run ended in an error of its netlist's names.
      -
      - sign-off timing, flat timing script
      - bank +168.1 ps, bank ECO +165.1 ps, top +61.2 ps (sign-off, release
-       run), top with the late change +34.3 ps (sign-off, working
-       folder); flat +41.4 ps (release run), with the late change +21.4 ps
-       (working folder), in ``func`` at SS on the layout tool's extraction,
+       run), top with the late change +34.3 ps (sign-off, release
+       run); flat +41.4 ps (release run), with the late change +21.4 ps
+       (release run), in ``func`` at SS on the layout tool's extraction,
        +56.5 and +33.7 ps on OpenROAD's
    * - hold in ``func`` and ``shift``, as above
      - slack 0 or more at SS and FF, 10 ps uncertainty
      -
      - sign-off timing, flat timing script
      - bank +13.7 ps, bank ECO +10.9 ps, top +9.5 ps (sign-off, release
-       run), top with the late change +8.7 ps (sign-off, working folder);
+       run), top with the late change +8.7 ps (sign-off, release run);
        flat +9.8 ps at FF in both modes (release run), +8.8 ps with the late
-       change (working folder)
+       change (release run)
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
      - one per cycle
@@ -2215,7 +2214,7 @@ whose sign-off in the release run ended in an error of its netlist's names.
      -
      - ``make idle-power``
      - 3.5% (1.175 mW idle against 33.210 mW), release run; 3.3% with the
-       late change (1.110 against 33.440 mW), working folder
+       late change (1.110 against 33.440 mW), release run
    * - cells
      - 24,000 a bank and 23,000 at the top, planned (see "Sizes of the top's
        storage")

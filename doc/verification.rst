@@ -637,9 +637,9 @@ None of them retires the head while entry 2 holds a way, and for 102 we
 take it that each bar they need is read through the bypass in the cycle of
 its capture, which leaves the stuck register unread (not traced). With
 the new case in its own run, the sign-off's function checks on both ECO'd
-levels (run on the working folder before the release run, with the same
-draws) catch all three in ``test=late_change``, and no mutant of
-``bank_wait_ways`` survives.
+levels catch all three in ``test=late_change``, and no mutant of
+``bank_wait_ways`` survives. This was seen first in the working folder and
+then in the release 1.2 run (commit f903d66), whose draws are the same.
 
 The last case is the update that the skip does not cover (Etesian-DIR
 interface, "Update waiting behind a writeback"). Eight misses to other sets

@@ -66,10 +66,10 @@ shift  SS      +5,139.1 / +31.0       +5,124.8 / +31.4       +5,147.1 / +34.0   
 shift  FF      +5,561.4 / +9.5        +5,555.5 / +9.8        +5,562.0 / +8.8        +5,555.8 / +8.8
 =====  ======  =====================  =====================  =====================  =====================
 
-The frozen columns are the release 1.2 run's (commit 0e802b6) and equal
+The frozen columns are the release 1.2 run's (commit f903d66) and equal
 release 1.1's on the layout tool's extraction. The late change's columns are
-top run 19 on bank ECO run 3: the release run gave them on the top whose
-split clock leaf had one name for cell and net, and the working folder gave
-the same figures on the top with the names mended. The skip's ECO costs
+top run 19 on bank ECO run 3 in the same run. The first attempt (commit
+0e802b6) gave the same figures on the top whose split clock leaf had one name
+for cell and net. The skip's ECO costs
 20.0 ps of setup at SS on the layout tool's extraction and 22.8 ps on
 OpenROAD's, and 1.0 ps of hold at FF.

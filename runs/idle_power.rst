@@ -35,8 +35,9 @@ workload's report given as the idle one, and failed at 100%, as it must.
 Not covered: other seeds, and the idle power of the ring domain on its own.
 
 Release 1.2: the frozen top gave 3.5% again (1.175 against 33.210 mW, release
-1.2 run, commit 0e802b6). The top on the bank with the skip (top run 19,
-working folder) gave 3.3%, 1.110 mW idle against 33.440 mW. The power run now
+1.2 run, commit f903d66, as in the first attempt on 0e802b6). The top on the
+bank with the skip (top run 19, same run) gave 3.3%, 1.110 mW idle against
+33.440 mW. The power run now
 keeps the hashes of the netlists, parasitics and constraints it read
 (``inputs.sha256``) and its ratio line, from which the hand-off's
 ``figures.csv`` takes the figure.

@@ -137,6 +137,24 @@ flat timing and idle power, the same in both, are +21.4 / +8.8 ps (layout
 tool's extraction) and +33.7 / +8.8 ps (OpenROAD's), and 3.3% (1.110 against
 33.440 mW).
 
+The release 1.2 run on commit f903d66 repeated the ECO and its figures to the
+digit and signed off the top on the ECO'd bank as well: SIGNOFF PASS for the
+bank (30 checks, the lock and record checks now compared) and SIGNOFF OPEN on
+the two ``tool:`` rows only for the top (28 checks, setup +34.3 ps, hold
++8.7 ps, 196.5 mW). Its ECO'd benches run ``+test=late_change`` as a run of
+its own, with a case that hands a kept way from entry 2 to entry 1 and one
+for an update left in the request buffer. The three survivors of the first
+attempt in ``bank_wait_ways`` (bank 102, top 4 and 28) were caught in that
+run, and the draws left no other survivor there.
+
+===========================================  ================  =================
+Mutants of ``bank_wait_ways``                First attempt     Release 1.2 run
+===========================================  ================  =================
+bank 102, kept way of entry 2 never loaded    survived          caught
+top 4, kept_pending's shift term inverted     survived          caught
+top 28, kept_valid's shift inverted           survived          caught
+===========================================  ================  =================
+
 Release 1.1: the dirty mark (superseded)
 ----------------------------------------
 

@@ -4,7 +4,87 @@ make signoff from a clean checkout: releases 1.2, 1.1 and 1.0
 Release 1.2
 -----------
 
-Release 1.2 is commit ``0e802b6``. We cloned the repository at that commit
+Release 1.2 is commit ``f903d66``. We cloned the repository at that commit
+into an empty folder beside the working one and ran ``make signoff`` once
+with an empty HOME and an empty ``build/``. It took 159.3 minutes on eight
+layout threads, with nothing else running on the machine, and exited 0. It
+rebuilt both levels from the RTL to GDS, ran the full sign-off of each level
+and every script of the project, and built the hand-off set. The clone sits
+where the sign-off finds the lock, so the ``lock`` check passed at every
+level this time.
+
+Against the first attempt (below), the commit adds the mended names of the
+top's split clock leaf, the late-change test as a run of its own in the ECO'd
+levels' benches with two more cases, the hand-off's bank models timed on the
+set's own SPEF, and notes for integration. No RTL changed, and the frozen and
+ECO'd levels gave the same figures as before to the digit. Every level's
+record check compared its figures with ``runs/signoff.csv`` and passed.
+
+=======================================  ==================================================
+Step (release 1.2 run, ``f903d66``)      Result
+=======================================  ==================================================
+Bank sign-off (bank run 7)               SIGNOFF PASS, 29 checks, record matches
+Top sign-off (top run 17)                SIGNOFF OPEN, 28 checks pass (record matches); ir
+                                         and lvs open on their ``tool:`` rows
+Reset check, root gates, ring phase,     pass, each also failing on its bad input
+scan shift, floorplan and outline
+Mutant proofs and their self-test        MUTANT PROOFS PASS (three proofs), MUTANT PROOFS
+                                         SELFTEST PASS (five bad inputs fail)
+Targets, wells, top scan shift           pass: die 54.8%, top's own 50.1%, 8.2 and 8.0 um,
+                                         SLVT 0.2% of 146,164 cells; 0 of 3,693 n-wells
+                                         untapped; 31,234 flops
+Top IR drop, banks' current spread       1.32% VDD, 1.58% VSS (limit 2%)
+Flat timing, layout tool's / OpenROAD's  func SS +41.4 / +56.5 ps setup, FF +9.8 / +9.5 ps
+extraction                               hold; shift SS +5,124.8 / +5,139.1, FF +9.8 / +9.5
+Idle power                               3.5% of full load (1.175 / 33.210 mW)
+Late change, new test on frozen design   fails on the RTL and on both netlists, with the
+                                         expected lines only
+Late change, patched RTL                 new test and 12 runs pass
+Listed miss ``status_dirty``             fails as listed on the frozen and the patched RTL
+ECO on the frozen bank                   678 of 26,752 instances changed (2.534%); the
+                                         count fails on a DEF with many cells moved and on
+                                         the frozen DEF; abstract unchanged; proved equal to
+                                         the patched RTL (13 s), the frozen netlist proved
+                                         not equal (107 s); new test and 12 runs pass on
+                                         its netlist
+ECO'd bank sign-off                      SIGNOFF PASS, 30 checks, frozen 7 of 7, record
+                                         matches; setup +165.1 ps, hold +10.9 ps; mutants
+                                         28 of 30 and 20 of 20, none surviving in
+                                         ``bank_wait_ways``
+Top on the ECO'd bank (top run 19)       SIGNOFF OPEN, 28 checks pass (record matches); ir
+                                         and lvs open on their ``tool:`` rows; setup
+                                         +34.3 ps, hold +8.7 ps, 196.5 mW; no mutant
+                                         surviving in ``bank_wait_ways``
+Its scripts                              targets (die 55.1%, top's own 50.7%, SLVT 0.2% of
+                                         148,124 cells), wells (0 of 3,693), scan shift
+                                         (31,234 flops), IR 1.32% / 1.58%, flat timing
+                                         func SS +21.4 / +33.7 ps setup, FF +8.8 / +8.8 ps
+                                         hold, shift SS +5,131.7 / +5,147.1, FF +8.8 /
+                                         +8.8; idle power 3.3% (1.110 / 33.440 mW): all
+                                         pass
+Hand-off set                             27 files in the manifest; bank models on the
+                                         set's SPEF, 18.1 ps at most from the flow's
+                                         models (SS, setup of ``fill_credit``);
+                                         ``figures.csv`` from this run's reports (9
+                                         cycles, 3.3%)
+=======================================  ==================================================
+
+The two ``tool:`` rows were checked again on this run's reports. The ir
+check read 3.89% (VDD) and 3.82% (VSS) at the single node of ``u_bank2`` on
+both tops, while every other node stayed within 0.91% and 1.25% on the frozen
+top and 0.89% and 1.25% on the ECO'd one (from the check's voltage files).
+The lvs wells item listed 1,536 n-wells without a tap inside the banks on both
+tops, and ``tests/check_wells.py`` found every one of the 3,693 merged n-wells
+on a tap.
+
+The survivors of the top's draw on the ECO'd banks are 18, 91, 102 and 103:
+the three gate-enable mutants of the frozen top under new numbers, and the
+chain park proved equivalent by ``make mutant-proofs`` (frozen top 102).
+
+Release 1.2, first attempt (commit 0e802b6, failed)
+----------------------------------------------------
+
+The first release run was on commit ``0e802b6``. We cloned the repository at that commit
 into an empty folder and ran ``make signoff`` once with an empty HOME and an
 empty ``build/``. It took 161.8 minutes on eight layout threads, on a
 machine that other runs shared for its first hour, and exited with make's
@@ -19,9 +99,7 @@ runs 18 and 19), and named the new buffer and its net alike. Every netlist
 reader of the sign-off then stopped on a cell and a signal of one name (rtl,
 structure, crossings, equiv, power and gatesim ended in ERROR), and the SPEF
 lost that net's parasitics. Commit ``7e63cb1`` gives the two different
-names. The top rebuilt with it in the working folder is recorded below; the
-release has not been run again on that commit, which takes about two and a
-half hours.
+names, and the release was run again on the final commit (above).
 
 =======================================  ==================================================
 Step (release 1.2 run)                   Result

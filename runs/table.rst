@@ -50,7 +50,7 @@ bank ECO run 3, skip       dir_bank  ECO, full       +165.1    0        +10.9   
                                      sign-off                                                             (2.53%), 17 new registers
 top run 18 on bank ECO     dir_top   sign-off        +34.3     0        +8.7      (as run 17)      0      clocks FAIL: 87.2 ps at TT on one
 run 3                                                                                                     line-buffer flop (limit 60)
-top run 19 on bank ECO     dir_top   working folder  +34.3     0        +8.7      (as run 17)      0      leaf split in the ECO stage; OPEN
+top run 19 on bank ECO     dir_top   release 1.2     +34.3     0        +8.7      (as run 17)      0      leaf split in the ECO stage; OPEN
 run 3                                sign-off                                                             on the tool rows only
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
@@ -75,7 +75,7 @@ release 1.0 run of ``make signoff`` and top run 17 that of release 1.1
 stages, which judge slews on OpenROAD's extraction. Bank ECO runs 2 and 3
 carry the late change of release 1.2 (the skip) on bank run 7, in the working
 folder; top runs 18 and 19 are the top rebuilt on bank ECO run 3, run 18 in
-the working folder and run 19 in the release 1.2 run, after the top's ECO
+the working folder and run 19 in the release 1.2 runs, after the top's ECO
 stage learned to split a leaf whose register pins still missed behind its
 largest buffer. The frozen levels of release 1.2 are bank run 7 and top run
 17 again, built anew from the same sources.
