@@ -25,14 +25,18 @@ ECO_EXPECTED := (late change, bank [0-3], ((lookup|update) of B(, other ways res
 .PHONY: eco-source eco-frozen-source eco-sim eco-frozen eco-frozen-netlist eco-seeds eco-seeds-frozen eco-synth
 
 # $(call eco_copy,folder): the working sources with the patch applied. A hunk that does
-# not apply exactly stops the target.
+# not apply exactly stops the target. The copy is made beside the folder and replaces it
+# only when its content differs, because a sign-off may be reading the folder meanwhile.
 define eco_copy
-	@rm -rf $(1) && mkdir -p $(1)/logs
-	cp -r $(ECO_SOURCES) $(1)/
-	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(1) -i $(abspath $(ECO_PATCH))
-	cd $(1) && python3 -c 'import json, sys; d = json.load(open("designs/dir_top.json")); b = d["bench"]; \
+	@rm -rf $(1).new && mkdir -p $(1).new/logs
+	cp -r $(ECO_SOURCES) $(1).new/
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(1).new -i $(abspath $(ECO_PATCH))
+	cd $(1).new && python3 -c 'import json, sys; d = json.load(open("designs/dir_top.json")); b = d["bench"]; \
 	  print("\n".join(["+incdir+" + i for i in b["inc"]] + d["files"] + b["files"]))' > dir_tb.f
-	cd $(1) && python3 -c 'import json; print("\n".join(json.load(open("designs/dir_top.json"))["bench"]["plusargs"]))' > runs.txt
+	cd $(1).new && python3 -c 'import json; print("\n".join(json.load(open("designs/dir_top.json"))["bench"]["plusargs"]))' > runs.txt
+	@if [ -d $(1) ] && diff -rq -x logs $(1).new $(1) > /dev/null; then \
+	  rm -rf $(1).new; mkdir -p $(1)/logs; echo "$(1): unchanged"; \
+	else rm -rf $(1) && mv $(1).new $(1); fi
 endef
 
 # $(call eco_run,folder,file list,plusargs,log): one run from inside the copy, timed
@@ -356,25 +360,32 @@ bank-eco-netlist: eco-source $(ECO_BUILD)/cells.stamp $(BANK_ECO_FINAL)/dir_bank
 bank-eco-force:
 
 # Listed miss: an update answered with status 2 for an uncorrectable tag in another way
-# marks its own way dirty, so its line is later written back unchanged. The test fails
-# on the frozen RTL and on the patched RTL alike, since its fix is not part of the late
-# change. While signoff/pending lists it under status_dirty, the target reports the
-# miss and passes; it fails if the test passes (the row must then go), if it fails in
-# any other way, or if the row is missing.
+# marks its own way dirty, so its line is later written back unchanged. The frozen RTL
+# and release 1.2's (the late change) have it, and release 1.3's fix mends it. While
+# signoff/pending lists it under status_dirty for the two older levels, the target
+# reports the miss and passes if the test fails as listed on both of them and passes on
+# the release 1.3 copy. It fails if an older copy passes (the row must then change), if
+# any copy fails in another way, or if the row is missing.
 STATUS_DIRTY_TEST ?= status_dirty
 STATUS_DIRTY_EXPECTED ?= (status 2 update, bank [0-3]: line [0-9a-f]+ written 1 times to memory, expected 0|victim write of line [0-9a-f]+, which had no update since it was filled: a clean line was written back)
 
 .PHONY: status-dirty
-status-dirty: eco-source eco-frozen-source
+status-dirty: eco-source eco-frozen-source eco2-source
 	@status=0; for copy in $(ECO_SRC) $(ECO_FROZEN); do \
-	  log=$$copy/logs/$(STATUS_DIRTY_TEST).log; \
-	  $(call eco_run,$$copy,-v $(SIM_CELLS) -f dir_tb.f,+test=$(STATUS_DIRTY_TEST),$(abspath $$copy)/logs/$(STATUS_DIRTY_TEST).log); \
+	  log=$$(cd $$copy && pwd)/logs/$(STATUS_DIRTY_TEST).log; \
+	  $(call eco_run,$$copy,-v $(SIM_CELLS) -f dir_tb.f,+test=$(STATUS_DIRTY_TEST),$$log); \
 	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	    echo "$$copy: +test=$(STATUS_DIRTY_TEST) passes, so the miss is mended: take its row out of signoff/pending"; status=1; \
+	    echo "$$copy: +test=$(STATUS_DIRTY_TEST) passes, so the miss is mended at this level: change its row in signoff/pending"; status=1; \
 	  elif ! grep -Eq "^ERROR .*$(STATUS_DIRTY_EXPECTED)$$" $$log || grep "^ERROR" $$log | grep -Evq "$(STATUS_DIRTY_EXPECTED)$$"; then \
 	    echo "$$copy: +test=$(STATUS_DIRTY_TEST) fails otherwise than listed ($$log)"; grep "^ERROR" $$log | head -5; status=1; \
 	  else \
 	    echo "$$copy: +test=$(STATUS_DIRTY_TEST) fails as listed ($$seconds s):"; grep "^ERROR" $$log | head -3; fi; \
 	done; \
+	log=$$(cd $(ECO2_SRC) && pwd)/logs/$(STATUS_DIRTY_TEST).log; \
+	$(call eco_run,$(ECO2_SRC),-v $(SIM_CELLS) -f dir_tb.f,+test=$(STATUS_DIRTY_TEST),$$log); \
+	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	  echo "$(ECO2_SRC): +test=$(STATUS_DIRTY_TEST) passes with the fix ($$seconds s)"; \
+	else \
+	  echo "$(ECO2_SRC): +test=$(STATUS_DIRTY_TEST) fails with the fix ($$log)"; grep "^ERROR" $$log | head -5; tail -n 1 $$log; status=1; fi; \
 	if ! grep -q '^status_dirty ' signoff/pending; then echo "signoff/pending has no row status_dirty"; status=1; fi; \
-	if [ $$status = 0 ]; then echo "LISTED MISS status_dirty: see signoff/pending"; fi; exit $$status
+	if [ $$status = 0 ]; then echo "LISTED MISS status_dirty in the frozen RTL and release 1.2, mended in release 1.3: see signoff/pending"; fi; exit $$status

@@ -34,9 +34,3 @@ idle-power-eco: top-eco-all
 scan-shift-top-eco: top-eco-all
 	$(MAKE) SCAN_TOP_NETLIST=$(TOP_ECO_BUILD)/final/dir_top.v SCAN_BANK_NETLIST=$(BANK_ECO_BUILD)/final/dir_bank.v \
 	  SIM_BUILD=build/sim_eco scan-shift-top
-
-# The hand-off set reads the ECO'd top's files, so they are built first. The files get no
-# rule of their own here, since the top's stages, run with TOP_BUILD pointing at this
-# folder, would then call this target again. The count of the ECO's changed instances
-# comes first too: it fails on a bank database that is not the ECO of the frozen one.
-handoff: top-eco-all bank-eco-changes

@@ -1,11 +1,12 @@
-# Hand-off to chip integration: both levels with the late change, collected and derived
-# into HANDOFF with a manifest of each file's hash and origin (laypnr, openroad, klayout)
+# Hand-off to chip integration: both levels with the late change and the status-2 fix,
+# collected and derived into HANDOFF with a manifest of each file's hash and origin
+# (laypnr, openroad, klayout)
 
-BANK_ECO_BUILD ?= build/bank_eco
-TOP_ECO_BUILD ?= build/top_eco
-POWER_ECO_BUILD ?= build/power_eco
+BANK_ECO2_BUILD ?= build/bank_eco2
+TOP_ECO2_BUILD ?= build/top_eco2
+POWER_ECO2_BUILD ?= build/power_eco2
 HANDOFF ?= build/handoff
-HANDOFF_SIGNOFF ?= build/signoff/dir_top-eco
+HANDOFF_SIGNOFF ?= build/signoff/dir_top-eco2
 HANDOFF_THREADS ?= 4
 HANDOFF_PLATFORM ?= $(BANK_PLATFORM)
 LAYPNR ?= laypnr
@@ -17,16 +18,19 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-handoff_bank_db := $(BANK_ECO_BUILD)/final/dir_bank.odb
-handoff_bank_def := $(BANK_ECO_BUILD)/final/dir_bank.def
-handoff_bank_views := $(BANK_ECO_BUILD)/views
-handoff_top_gds := $(TOP_ECO_BUILD)/final/dir_top.gds
-handoff_top_def := $(TOP_ECO_BUILD)/final/dir_top.def
+handoff_bank_final := $(BANK_ECO2_BUILD)/final
+handoff_bank_db := $(handoff_bank_final)/dir_bank.odb
+handoff_bank_def := $(handoff_bank_final)/dir_bank.def
+handoff_bank_views := $(BANK_ECO2_BUILD)/views
+handoff_layout_views := $(BANK_ECO2_BUILD)/layout_views
+handoff_top_final := $(TOP_ECO2_BUILD)/final
+handoff_top_gds := $(handoff_top_final)/dir_top.gds
+handoff_top_def := $(handoff_top_final)/dir_top.def
+handoff_power := $(POWER_ECO2_BUILD)
 handoff_bank_sdc_func := constraints/dir_bank.sdc
 handoff_bank_sdc_shift := constraints/dir_bank_shift.sdc
 handoff_top_sdc_func := constraints/dir_top.sdc
 handoff_top_sdc_shift := constraints/dir_top_shift.sdc
-handoff_bank_libs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_bank_views)/dir_bank_$(corner).lib)
 handoff_bank_models := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/dir_bank_$(corner).lib)
 handoff_bank_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/dir_bank_$(corner).spef)
 handoff_top_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/dir_top_$(corner).spef)
@@ -37,8 +41,8 @@ handoff_reports := signoff.json power_inputs.sha256 $(handoff_power_reports)
 
 handoff_bank_env = PLATFORM_DIR=$(HANDOFF_PLATFORM) LEVEL=bank DEF=$(handoff_bank_def) BANK_VT='$(BANK_VT)'
 handoff_top_env = PLATFORM_DIR=$(HANDOFF_PLATFORM) LEVEL=top DEF=$(handoff_top_def) \
-  BANK_LEF=$(handoff_bank_views)/dir_bank.lef BANK_LIB=$(handoff_bank_views)/dir_bank_ss.lib \
-  BANK_TYPICAL_LIB=$(handoff_bank_views)/dir_bank_tt.lib BANK_FAST_LIB=$(handoff_bank_views)/dir_bank_ff.lib
+  BANK_LEF=$(HANDOFF_BANK)/dir_bank.lef BANK_LIB=$(HANDOFF_BANK)/dir_bank_ss.lib \
+  BANK_TYPICAL_LIB=$(HANDOFF_BANK)/dir_bank_tt.lib BANK_FAST_LIB=$(HANDOFF_BANK)/dir_bank_ff.lib
 
 handoff_items := \
   $(addprefix $(HANDOFF_BANK)/,dir_bank.lef dir_bank.v dir_bank.gds dir_bank_budgets.csv \
@@ -95,17 +99,24 @@ define handoff_copy
 	cp $(lastword $^) $@
 endef
 
-# Views, layouts and netlists as built
-$(HANDOFF_BANK)/dir_bank.lef: $(handoff_bank_views)/dir_bank_ss.lib $(handoff_bank_views)/dir_bank.lef
+# Views, layouts and netlists as built. The bank's models and their SPEF are those that
+# the top was built and signed off with (tools/bank_views_eco2.mk), all of one extraction.
+$(HANDOFF_BANK)/dir_bank.lef: $(handoff_bank_views)/dir_bank.lef
 	$(handoff_copy)
 
-$(HANDOFF_BANK)/dir_bank.v: $(handoff_bank_db) $(BANK_ECO_BUILD)/final/dir_bank.v
+$(HANDOFF_BANK)/dir_bank_%.lib: $(handoff_bank_views)/dir_bank_%.lib
 	$(handoff_copy)
 
-$(HANDOFF_BANK)/dir_bank.gds: $(BANK_ECO_BUILD)/final/dir_bank.gds
+$(HANDOFF_BANK)/dir_bank_%.spef: $(handoff_bank_views)/dir_bank_%.spef
 	$(handoff_copy)
 
-$(HANDOFF_TOP)/dir_top.v: $(handoff_top_gds) $(TOP_ECO_BUILD)/final/dir_top.v
+$(HANDOFF_BANK)/dir_bank.v: $(handoff_bank_db) $(handoff_bank_final)/dir_bank.v
+	$(handoff_copy)
+
+$(HANDOFF_BANK)/dir_bank.gds: $(handoff_bank_final)/dir_bank.gds
+	$(handoff_copy)
+
+$(HANDOFF_TOP)/dir_top.v: $(handoff_top_gds) $(handoff_top_final)/dir_top.v
 	$(handoff_copy)
 
 $(HANDOFF_TOP)/dir_top_flat.gds: $(handoff_top_gds)
@@ -113,40 +124,18 @@ $(HANDOFF_TOP)/dir_top_flat.gds: $(handoff_top_gds)
 
 # The top's own GDS, with dir_bank left empty for the bank's GDS, once the merged bank
 # is found to be that bank
-$(HANDOFF_TOP)/dir_top.gds: $(handoff_top_gds) $(BANK_ECO_BUILD)/final/dir_bank.gds flow/handoff/top_gds.py
+$(HANDOFF_TOP)/dir_top.gds: $(handoff_top_gds) $(handoff_bank_final)/dir_bank.gds flow/handoff/top_gds.py
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@echo "klayout top_gds.py > $(HANDOFF_LOGS)/top_gds.log"
 	@FLAT=$< BANK=$(word 2,$^) GDS=$@ klayout -zz -r flow/handoff/top_gds.py > $(HANDOFF_LOGS)/top_gds.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF_LOGS)/top_gds.log; exit $$status
 
-# Parasitics, openroad's extraction, which agrees with the sign-off's where laypnr's own
-# does not. The platform has one set of extraction rules, so a level's session writes the
-# same extraction into the file of each corner.
-$(handoff_bank_spefs) &: $(handoff_bank_db) $(handoff_bank_def) flow/handoff/parasitics.tcl
-	$(call handoff_extract,$(HANDOFF_LOGS)/bank_spef.log,LEVEL=bank DEF=$(handoff_bank_def),$(handoff_bank_spefs))
-
-$(handoff_top_spefs) &: $(handoff_top_gds) $(handoff_top_def) $(handoff_bank_views)/dir_bank.lef flow/handoff/parasitics.tcl
+# The top's parasitics, openroad's extraction as the bank's, which agrees with the
+# sign-off's where laypnr's own does not. The platform has one set of extraction rules, so
+# the session writes the same extraction into the file of each corner.
+$(handoff_top_spefs) &: $(handoff_top_gds) $(handoff_top_def) $(HANDOFF_BANK)/dir_bank.lef flow/handoff/parasitics.tcl
 	$(call handoff_extract,$(HANDOFF_LOGS)/top_spef.log,LEVEL=top DEF=$(handoff_top_def) \
-	  BANK_LEF=$(handoff_bank_views)/dir_bank.lef,$(handoff_top_spefs))
-
-# Timing models of the bank on the hand-off's SPEF of each corner, one corner a session,
-# so that the models and the parasitics handed off rest on the same extraction. The
-# session's copy of the constraints goes to logs/ with the model, which is then copied.
-handoff_views := $(HANDOFF_LOGS)/views
-
-$(HANDOFF_BANK)/dir_bank_%.lib: $(handoff_bank_db) $(HANDOFF_BANK)/dir_bank_%.spef $(BANK_SDC) \
-                                 flow/bank/views.tcl flow/bank/libraries.tcl
-	@mkdir -p $(@D) $(handoff_views)
-	@rm -f $(handoff_views)/dir_bank_$*.lib
-	@echo "laypnr flow/bank/views.tcl on $(word 2,$^) > $(HANDOFF_LOGS)/bank_views_$*.log"
-	@start=$$(date +%s); \
-	  PLATFORM_DIR=$(HANDOFF_PLATFORM) FLOW_DIR=flow/bank SDC_FILE=$(BANK_SDC) BANK_VT='$(BANK_VT)' \
-	  CORNER=$(shell echo $* | tr a-z A-Z) RESULTS_DIR=$(patsubst %/,%,$(dir $(handoff_bank_db))) \
-	  VIEW_SOURCE=$(basename $(notdir $(handoff_bank_db))) VIEWS_DIR=$(handoff_views) VIEW_SPEF=$(word 2,$^) \
-	  $(LAYPNR) -threads $(HANDOFF_THREADS) -no_init -exit flow/bank/views.tcl > $(HANDOFF_LOGS)/bank_views_$*.log 2>&1; \
-	  status=$$?; echo "run time $$(( $$(date +%s) - start )) s" >> $(HANDOFF_LOGS)/bank_views_$*.log; \
-	  tail -n 4 $(HANDOFF_LOGS)/bank_views_$*.log; exit $$status
-	cp $(handoff_views)/dir_bank_$*.lib $@
+	  BANK_LEF=$(HANDOFF_BANK)/dir_bank.lef,$(handoff_top_spefs))
 
 # Standalone constraints, one mode a session at every corner. The written file is read
 # back in a session of its own, and both sessions must report the same slack.
@@ -162,7 +151,7 @@ $(HANDOFF_BANK)/dir_bank_%.sdc: $(handoff_bank_spefs) $(handoff_bank_sdc_func) $
 	@head -n 3 $(HANDOFF_LOGS)/bank_$*_read.txt
 	@mv $@.new $@
 
-$(HANDOFF_TOP)/dir_top_%.sdc: $(handoff_top_spefs) $(handoff_bank_libs) $(handoff_top_sdc_func) $(handoff_top_sdc_shift) \
+$(HANDOFF_TOP)/dir_top_%.sdc: $(handoff_top_spefs) $(handoff_bank_models) $(HANDOFF_BANK)/dir_bank.lef $(handoff_top_sdc_func) $(handoff_top_sdc_shift) \
                                flow/handoff/design.tcl flow/handoff/constraints.tcl flow/top/corners.tcl
 	$(call handoff_laypnr,constraints.tcl,$(HANDOFF_LOGS)/top_$*.log,$(handoff_top_env) \
 	  SPEF_STEM=$(HANDOFF_TOP)/dir_top SIGNOFF_MODE=$* SDC=$(handoff_top_sdc_$*) \
@@ -186,32 +175,41 @@ $(HANDOFF_BANK)/dir_bank_budgets.csv: $(HANDOFF_BANK)/dir_bank.lef \
                                        flow/handoff/budgets.py
 	python3 flow/handoff/budgets.py $< $@ $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_BANK)/dir_bank_$(mode).sdc)
 
-# The set's models against the flow's, which the top was signed off with
-$(HANDOFF)/reports/views_difference.txt: $(handoff_bank_models) $(handoff_bank_libs) $(HANDOFF_BANK)/dir_bank_budgets.csv \
+# For information, the set's models against those that laypnr writes from its own
+# extraction of the same database, the kind that the top of the late change was built on
+handoff_layout_libs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_layout_views)/dir_bank_$(corner).lib)
+
+$(HANDOFF)/reports/views_difference.txt: $(handoff_bank_models) $(handoff_layout_libs) $(HANDOFF_BANK)/dir_bank_budgets.csv \
                                           $(HANDOFF_BANK)/dir_bank_func.sdc flow/handoff/compare_views.py
 	@mkdir -p $(@D)
-	python3 flow/handoff/compare_views.py --flow $(handoff_bank_views) --handoff $(HANDOFF_BANK) \
+	python3 flow/handoff/compare_views.py --flow $(handoff_layout_views) --handoff $(HANDOFF_BANK) \
 	  --budgets $(HANDOFF_BANK)/dir_bank_budgets.csv --sdc $(HANDOFF_BANK)/dir_bank_func.sdc \
 	  --corners '$(HANDOFF_CORNERS)' $@.new
 	@mv $@.new $@
 
 # Hit latency and idle power of the design in the set, from the reports of the top's
 # sign-off and of the idle-power run, each of which must have read the set's own files
-$(HANDOFF)/figures.csv: $(HANDOFF_SIGNOFF)/report.json $(POWER_ECO_BUILD)/inputs.sha256 \
-                        $(addprefix $(POWER_ECO_BUILD)/,$(handoff_power_reports)) \
+$(HANDOFF)/figures.csv: $(HANDOFF_SIGNOFF)/report.json $(handoff_power)/inputs.sha256 \
+                        $(addprefix $(handoff_power)/,$(handoff_power_reports)) \
                         $(HANDOFF_TOP)/dir_top.v $(HANDOFF_BANK)/dir_bank.v flow/handoff/figures.py
 	@mkdir -p $(@D)
 	python3 flow/handoff/figures.py $@.new --signoff $(HANDOFF_SIGNOFF)/report.json --def $(handoff_top_def) \
-	  --power $(POWER_ECO_BUILD) --netlists $(HANDOFF_TOP)/dir_top.v $(HANDOFF_BANK)/dir_bank.v
+	  --power $(handoff_power) --netlists $(HANDOFF_TOP)/dir_top.v $(HANDOFF_BANK)/dir_bank.v
 	@mv $@.new $@
 
-$(HANDOFF)/reports/signoff.json: $(HANDOFF_SIGNOFF)/report.json
+# The top's sign-off must have read the set's bank models, abstract and GDS
+$(HANDOFF)/reports/signoff.json: $(HANDOFF_SIGNOFF)/report.json $(handoff_bank_models) $(HANDOFF_BANK)/dir_bank.lef \
+                                  $(HANDOFF_BANK)/dir_bank.gds
+	@for file in $(wordlist 2,$(words $^),$^); do \
+	  grep -q "\"$$(sha256sum $$file | cut -d' ' -f1)\"" $< || { echo "$<: the sign-off did not read $$file"; exit 1; }; done
+	@echo "$<: the sign-off read the set's bank models, abstract and GDS"
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/reports/power_inputs.sha256: $(handoff_power)/inputs.sha256
 	$(handoff_copy)
 
-$(HANDOFF)/reports/power_inputs.sha256: $(POWER_ECO_BUILD)/inputs.sha256
-	$(handoff_copy)
-
-$(HANDOFF)/reports/%.txt: $(POWER_ECO_BUILD)/%.txt
+$(HANDOFF)/reports/%.txt: $(handoff_power)/%.txt
 	$(handoff_copy)
 
 # Manifest: every file with its hash and origin. A file in the folder that the list
@@ -233,26 +231,26 @@ $(HANDOFF)/MANIFEST: $(handoff_items)
 	  { printf 'file\tsha256\torigin\n'; \
 	    row bank/dir_bank.lef "copy of $(handoff_bank_views)/dir_bank.lef, written from $$bank_db"; \
 	    $(foreach corner,$(HANDOFF_CORNERS),row bank/dir_bank_$(corner).lib \
-	      "laypnr flow/bank/views.tcl at $(corner) on $$bank_db, timed on bank/dir_bank_$(corner).spef (sha256 $$(short $(HANDOFF_BANK)/dir_bank_$(corner).spef))";) \
-	    row bank/dir_bank.v "copy of $(BANK_ECO_BUILD)/final/dir_bank.v, beside $$bank_db"; \
-	    row bank/dir_bank.gds "copy of $(BANK_ECO_BUILD)/final/dir_bank.gds, streamed from $$bank_def"; \
+	      "copy of $(handoff_bank_views)/dir_bank_$(corner).lib, the model that the top was built and signed off with, written by laypnr flow/bank/views.tcl at $(corner) on $$bank_db, timed on bank/dir_bank_$(corner).spef (sha256 $$(short $(HANDOFF_BANK)/dir_bank_$(corner).spef))";) \
+	    row bank/dir_bank.v "copy of $(handoff_bank_final)/dir_bank.v, beside $$bank_db"; \
+	    row bank/dir_bank.gds "copy of $(handoff_bank_final)/dir_bank.gds, streamed from $$bank_def"; \
 	    $(foreach corner,$(HANDOFF_CORNERS),row bank/dir_bank_$(corner).spef \
-	      "extracted from $$bank_def by $$(extractor bank/dir_bank_$(corner).spef) $$rules";) \
+	      "copy of $(handoff_bank_views)/dir_bank_$(corner).spef, extracted from $$bank_def by $$(extractor bank/dir_bank_$(corner).spef) $$rules";) \
 	    $(foreach mode,$(HANDOFF_MODES),row bank/dir_bank_$(mode).sdc \
 	      "$(handoff_bank_sdc_$(mode)) read on $$bank_def and written out by flow/handoff/constraints.tcl";) \
 	    row bank/dir_bank_budgets.csv "flow/handoff/budgets.py on bank/dir_bank.lef and the bank's SDC of each mode"; \
 	    row top/dir_top.gds "$$top_gds with dir_bank emptied by flow/handoff/top_gds.py"; \
 	    row top/dir_top_flat.gds "copy of $$top_gds, streamed from $$top_def, its bank checked against bank/dir_bank.gds by flow/handoff/top_gds.py"; \
-	    row top/dir_top.v "copy of $(TOP_ECO_BUILD)/final/dir_top.v, beside $$top_def"; \
+	    row top/dir_top.v "copy of $(handoff_top_final)/dir_top.v, beside $$top_def"; \
 	    $(foreach corner,$(HANDOFF_CORNERS),row top/dir_top_$(corner).spef \
 	      "extracted from $$top_def by $$(extractor top/dir_top_$(corner).spef) $$rules";) \
 	    $(foreach mode,$(HANDOFF_MODES),row top/dir_top_$(mode).sdc \
 	      "$(handoff_top_sdc_$(mode)) read on $$top_def and written out by flow/handoff/constraints.tcl";) \
-	    row reports/views_difference.txt "flow/handoff/compare_views.py on the bank's models of $(HANDOFF_CORNERS) against those of $(handoff_bank_views), with bank/dir_bank_budgets.csv"; \
+	    row reports/views_difference.txt "flow/handoff/compare_views.py on the bank's models of $(HANDOFF_CORNERS) against those that laypnr flow/bank/views.tcl writes from its own extraction of $$bank_db ($(handoff_layout_views)), for information, with bank/dir_bank_budgets.csv"; \
 	    row figures.csv "flow/handoff/figures.py on the reports of this build (copied into reports/), each figure with its report"; \
-	    row reports/signoff.json "copy of $(HANDOFF_SIGNOFF)/report.json, the sign-off run on $$top_def"; \
-	    row reports/power_inputs.sha256 "copy of $(POWER_ECO_BUILD)/inputs.sha256, the files that the idle-power run read"; \
-	    $(foreach report,$(handoff_power_reports),row reports/$(report) "copy of $(POWER_ECO_BUILD)/$(report), of the idle-power run";) \
+	    row reports/signoff.json "copy of $(HANDOFF_SIGNOFF)/report.json, the sign-off run on $$top_def, which read bank/dir_bank.lef, bank/dir_bank.gds and the bank's models of $(HANDOFF_CORNERS)"; \
+	    row reports/power_inputs.sha256 "copy of $(handoff_power)/inputs.sha256, the files that the idle-power run read"; \
+	    $(foreach report,$(handoff_power_reports),row reports/$(report) "copy of $(handoff_power)/$(report), of the idle-power run";) \
 	  } > $@.new
 	@listed=$$(tail -n +2 $@.new | cut -f1 | sort); \
 	  present=$$(cd $(HANDOFF) && find . -type f ! -path './logs/*' ! -name 'MANIFEST*' | sed 's|^\./||' | sort); \
