@@ -20,28 +20,108 @@ views: handoff
 # run is held to them by the sign-off's record check.
 record_if_new = $$(grep -q '^$(1),' runs/signoff.csv || echo --record)
 
-# Every level from a clean checkout to GDS, the late change included, then the full
-# sign-off of each, one at a time (a bank's run must pass before a top's can count it),
-# and the project's own scripts, the proofs of the bank's surviving mutants included. A failing step does not stop the ones after it; the
-# target fails at the end.
-signoff: bank-all top-all
-	@status=0; \
-	  signoff run signoff/dir_bank.toml $(call record_if_new,dir_bank) || status=1; \
-	  $(MAKE) -k reset-check gate-idle scan-shift ring-phase check-outline mutant-proofs mutant-proofs-selftest || status=1; \
-	  python3 flow/top/power_sources.py $(TOP_BUILD)/2_3_pdn.def signoff/dir_top.toml --check || status=1; \
-	  signoff run signoff/dir_top.toml $(call record_if_new,dir_top) || status=1; \
+# Every level from a clean checkout to GDS, both ECOs included, then the full sign-off of
+# each level and the project's own scripts, the proofs of the bank's surviving mutants
+# included. Two lanes run side by side under make -j2: the sign-off runs, one at a time and
+# a bank's ahead of its top's (a top's run reads its bank's), and the builds and scripts,
+# one at a time. Each step writes its log and exit status to $(SIGNOFF_STEPS) and never
+# stops the others; the target fails at the end if any step failed.
+SIGNOFF_STEPS ?= build/signoff_steps
+SIGNOFF_LANES := -j2
+
+# $(call signoff_step,name,commands)
+define signoff_step
+	@mkdir -p $(SIGNOFF_STEPS)
+	@echo "$$(date +%H:%M:%S) $(1) started"
+	@start=$$(date +%s); ( $(2) ) > $(SIGNOFF_STEPS)/$(1).log 2>&1; status=$$?; \
+	  echo $$status > $(SIGNOFF_STEPS)/$(1).status; \
+	  echo "$$(date +%H:%M:%S) $(1) exit $$status after $$(( ($$(date +%s) - start) / 60 )) min"; \
+	  grep -h '^SIGNOFF ' $(SIGNOFF_STEPS)/$(1).log || true
+endef
+
+SIGNOFF_BUILD_STEPS := build-bank build-top scripts-bank build-eco build-top-eco build-eco2 build-top-eco2 \
+  scripts-top scripts-top-eco scripts-top-eco2 handoff-set
+SIGNOFF_RUN_STEPS := signoff-dir_bank signoff-dir_top signoff-dir_bank-eco signoff-dir_top-eco \
+  signoff-dir_bank-eco2 signoff-dir_top-eco2
+.PHONY: signoff-steps $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS)
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS)
+	@$(MAKE) --no-print-directory $(SIGNOFF_LANES) signoff-steps
+	@status=0; for step in $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS); do \
+	  code=$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null || echo "not run"); \
+	  printf '%-24s %s\n' $$step "$$code"; [ "$$code" = 0 ] || status=1; done; \
+	  if [ $$status -ne 0 ]; then echo "make signoff: some steps failed, see $(SIGNOFF_STEPS)"; \
+	    for step in $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS); do \
+	      [ "$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null)" = 0 ] || tail -n 15 $(SIGNOFF_STEPS)/$$step.log; done; fi; \
+	  exit $$status
+
+signoff-steps: signoff-dir_top-eco2 handoff-set
+
+# Builds and scripts, in this order
+build-bank:
+	$(call signoff_step,$@,$(MAKE) bank-all)
+
+build-top: build-bank
+	$(call signoff_step,$@,$(MAKE) top-all)
+
+scripts-bank: build-top
+	$(call signoff_step,$@,$(MAKE) -k reset-check gate-idle scan-shift ring-phase check-outline mutant-proofs mutant-proofs-selftest)
+
+build-eco: scripts-bank
+	$(call signoff_step,$@,$(MAKE) -k eco-frozen eco-frozen-netlist eco-sim status-dirty bank-eco-all && $(MAKE) eco-source)
+
+build-top-eco: build-eco
+	$(call signoff_step,$@,$(MAKE) top-eco-all)
+
+build-eco2: build-top-eco
+	$(call signoff_step,$@,$(MAKE) -k eco2-sim eco2-previous eco2-previous-netlist eco2-mutants bank-eco2-all eco2-netlist && $(MAKE) eco2-source bank-eco2-views)
+
+build-top-eco2: build-eco2
+	$(call signoff_step,$@,$(MAKE) top-eco2-all)
+
+scripts-top: build-top-eco2 signoff-dir_top
+	$(call signoff_step,$@,status=0; \
 	  python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_BUILD)/final/dir_top.gds || status=1; \
-	  $(MAKE) -k scan-shift-top top-ir flat-timing idle-power || status=1; \
-	  $(MAKE) -k eco-frozen eco-frozen-netlist eco-sim status-dirty bank-eco-all || status=1; \
-	  $(MAKE) eco-source && signoff run signoff/dir_bank_eco.toml $(call record_if_new,dir_bank-eco) || status=1; \
-	  $(MAKE) top-eco-all || status=1; \
-	  python3 flow/top/power_sources.py $(TOP_ECO_BUILD)/2_3_pdn.def signoff/dir_top_eco.toml --check || status=1; \
-	  signoff run signoff/dir_top_eco.toml $(call record_if_new,dir_top-eco) || status=1; \
+	  $(MAKE) -k scan-shift-top top-ir flat-timing idle-power || status=1; exit $$status)
+
+scripts-top-eco: scripts-top signoff-dir_top-eco
+	$(call signoff_step,$@,status=0; \
 	  python3 tests/targets.py $(BANK_ECO_BUILD)/final/dir_bank.def $(TOP_ECO_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_ECO_BUILD)/final/dir_top.gds || status=1; \
-	  $(MAKE) -k scan-shift-top-eco top-eco-ir flat-timing-eco idle-power-eco handoff || status=1; \
-	  if [ $$status -ne 0 ]; then echo "make signoff: some steps failed, see above"; fi; exit $$status
+	  $(MAKE) -k scan-shift-top-eco top-eco-ir flat-timing-eco idle-power-eco || status=1; exit $$status)
+
+scripts-top-eco2: scripts-top-eco signoff-dir_top-eco2
+	$(call signoff_step,$@,status=0; \
+	  python3 tests/targets.py $(BANK_ECO2_BUILD)/final/dir_bank.def $(TOP_ECO2_BUILD)/final/dir_top.def || status=1; \
+	  $(PYTHON_EXE) tests/check_wells.py $(TOP_ECO2_BUILD)/final/dir_top.gds || status=1; \
+	  $(MAKE) -k scan-shift-bank-eco2 scan-shift-top-eco2 top-eco2-ir flat-timing-eco2 idle-power-eco2 || status=1; exit $$status)
+
+handoff-set: scripts-top-eco2
+	$(call signoff_step,$@,$(MAKE) handoff)
+
+# Sign-off runs, in this order; a configuration's first full run records its figures
+signoff-dir_bank: build-bank
+	$(call signoff_step,$@,signoff run signoff/dir_bank.toml $(call record_if_new,dir_bank))
+
+signoff-dir_top: build-top signoff-dir_bank
+	$(call signoff_step,$@,python3 flow/top/power_sources.py $(TOP_BUILD)/2_3_pdn.def signoff/dir_top.toml --check && \
+	  signoff run signoff/dir_top.toml $(call record_if_new,dir_top))
+
+signoff-dir_bank-eco: build-eco signoff-dir_top
+	$(call signoff_step,$@,signoff run signoff/dir_bank_eco.toml $(call record_if_new,dir_bank-eco))
+
+signoff-dir_top-eco: build-top-eco signoff-dir_bank-eco
+	$(call signoff_step,$@,python3 flow/top/power_sources.py $(TOP_ECO_BUILD)/2_3_pdn.def signoff/dir_top_eco.toml --check && \
+	  signoff run signoff/dir_top_eco.toml $(call record_if_new,dir_top-eco))
+
+signoff-dir_bank-eco2: build-eco2 signoff-dir_top-eco
+	$(call signoff_step,$@,signoff run signoff/dir_bank_eco2.toml $(call record_if_new,dir_bank-eco2))
+
+signoff-dir_top-eco2: build-top-eco2 signoff-dir_bank-eco2
+	$(call signoff_step,$@,python3 flow/top/power_sources.py $(TOP_ECO2_BUILD)/2_3_pdn.def signoff/dir_top_eco2.toml --check && \
+	  signoff run signoff/dir_top_eco2.toml $(call record_if_new,dir_top-eco2))
 
 signoff-bank: bank-all reset-check scan-shift
 	signoff run signoff/dir_bank.toml
@@ -58,4 +138,6 @@ test ci:
 	.ci/run
 
 clean:
-	rm -rf build/bank build/top build/sim build/ci build/signoff build/bank_eco build/top_eco build/eco_late build/handoff
+	rm -rf build/bank build/top build/sim build/ci build/signoff build/bank_eco build/top_eco build/eco_late build/handoff \
+	  build/flat build/flat_eco build/power build/power_eco build/sim_eco build/eco_status build/bank_eco2 build/top_eco2 \
+	  build/flat_eco2 build/power_eco2 build/sim_eco2 build/signoff_steps

@@ -450,3 +450,114 @@ last column are those of the run record "Late change to victim choice".
      - Reason corrected: after the fill, the chain's replays are issued
        ahead of every retried or new request.
      - Reading of the RTL (``bank_miss_table``, issue priority).
+
+Review of the status-2 fix
+--------------------------
+
+The fix of the erratum (Etesian-DIR specification, "Status-2 dirty-marking
+fix") got the same kind of review. One reader with no part in it was given
+only the specification, the interface and the change (the RTL diff and the
+changed text of both documents, in the first version, which gated the tag
+stage's mark with the uncorrectable flags) and worked the cases on paper,
+cycle by cycle: the update's stages with a bad tag in another way, a status-2
+update beside updates of the same line one and two cycles apart, beside a
+fill into the same set, a tag correction, a victim choice and the replays of
+a chain. No simulation was run for the review itself. Nine findings came
+back. Two of the high ones rested on what the flags are and when the decision
+stage reads them, which the documents did not say, and the RTL answers them.
+The third medium finding, and the timing of the first version, led to the
+fix that was built: the mark moved to the decision stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - 1
+     - If the uncorrectable flags counted invalid ways, a bad word left in a
+       way after its invalidation (or after power-up) would hold back the
+       mark of a later update that is performed, and the update would be
+       lost.
+     - high
+     - No fault: the flags count valid ways only (``b1_tag_uncorrectable``
+       is qualified by the valid bit), which the specification now says.
+       With the mark in the decision stage it is set by ``answer`` alone.
+     - Equivalence of the ECO'd bank with the patched RTL; every run of the
+       sign-off's bench.
+   * - 2
+     - The bad way is invalidated at the edge that ends the tag stage of the
+       update behind. If the decision stage judged that update on the new
+       valid bits, it would be performed but unmarked.
+     - high
+     - No fault: the decision stage acts on the flags registered from the
+       tag stage, so the update behind is answered with status 2 too. The
+       specification now says so, among the outcomes that must not change.
+     - ``+test=status_dirty``, update one cycle behind the status-2 update
+       (every bank).
+   * - 3
+     - An update marked on a pass that parked (a correctable tag elsewhere in
+       the set, or a park ahead of it) could be answered with status 2 on its
+       retry, after a fill with fault injection 2 brought an uncorrectable tag
+       into the set, and its line was written back unchanged.
+     - medium
+     - The mark moved to the decision stage and is set only for an update
+       that is performed (``answer``), with a bypass into the tag stage's
+       read of its set for the request behind.
+     - ``+test=status_dirty``, mark across a park (every bank); fails on
+       release 1.2's RTL.
+   * - 4
+     - The left-over case of a tag whose single error makes it read equal
+       to the request's tag was described inexactly, missing from the Errata
+       and reachable at will with fault injection 1.
+     - medium
+     - Mended by the same move: a line is marked only by a performed update.
+       The Errata and the specification describe it as one of the three
+       cases that release 1.3 mends.
+     - ``+test=status_dirty``, tag alias under fault injection 1 (every
+       bank); fails on release 1.2's RTL.
+   * - 5
+     - "A line that was dirty stays dirty and is written back once" is wrong
+       when the uncorrectable tag is in the line's own way, which drops the
+       line.
+     - medium
+     - Both documents now say "when the uncorrectable tag is in another
+       way".
+     - ``+test=status_dirty``, dirty line beside the status-2 update: one
+       write with the earlier update's data.
+   * - 6
+     - Stale text: the tag check "only registered", the models' choice
+       "equivalent to marking it in the tag stage", the late change's "one
+       other case", the dropped-chain argument, "replay" for a retry, the RTL
+       comment.
+     - low
+     - Each corrected for the decision-stage mark.
+     - Reading of the documents.
+   * - 7
+     - The pipeline model was not run again, and no result of the new test
+       was given.
+     - medium
+     - ``make model`` was run on this release's sources and passes. The
+       model already marks on the performed update ("Choices made in the
+       models"). The test results are in the run record.
+     - ``make model``; run record "Status-2 dirty-marking fix".
+   * - 8
+     - No slack was given for the new path from the tag check into the dirty
+       bits.
+     - low
+     - That path missed setup at SS by 264 ps in the first layout ECO,
+       which is why the mark moved. The ECO now reports the slack into the
+       dirty bits and into ``b2_line_dirty`` at SS and FF, and the ECO's
+       changed cells do not touch the compare's path to the data macros.
+     - ECO report and the bank's sign-off (setup and hold at SS and FF).
+   * - 9
+     - The documents did not say that a status-2 update is never a bypass
+       source for the request behind it.
+     - low
+     - Stated in "Modify and output stages" (an update answered with status
+       2 writes no word).
+     - ``+test=status_dirty``, lookup and neighbour update right after a
+       status-2 update.

@@ -202,6 +202,33 @@ way left in the set, when a fill or victim credit is lacking, when its set
 holds a tag with an error (the tag is not rewritten for a hint), when hints are
 disabled in CONTROL, or when op is 3.
 
+Update answered with status 2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An update that is answered with status 2 is not performed, and it does not
+change whether its line is dirty, on that pass or on an earlier one that
+parked. When the uncorrectable tag is in another way, a line that was clean
+stays clean and is dropped on eviction without a write, and a line that was
+dirty stays dirty and is written back once, with the data of the updates
+performed before. Other updates of the set, before and after, mark their
+lines as usual. Likewise, a line is written back only if an update of it was
+performed, also when a correctable tag error made another request's tag
+compare equal to its own.
+
+Take bank 0 with a clean line X in way 1 of a set and a valid way 2 whose tag
+has become uncorrectable. An update of X is answered with status 2 and entry
+zero, and way 2 is invalidated. X is then evicted by misses to the set. The
+memory channel shows:
+
+=====  ========  =====================================
+Order  Required  Banks of releases 1.2 and earlier
+=====  ========  =====================================
+1                write X, with X unchanged
+=====  ========  =====================================
+
+No command for X is required. The banks of release 1.3 (Etesian-DIR
+specification, "Status-2 dirty-marking fix") meet the rule.
+
 Memory channel
 --------------
 
@@ -301,7 +328,9 @@ Uncorrectable tag of a valid way  The way is invalidated and its line dropped, d
                                   is being fetched keeps its place in that line's chain instead.
                                   If the replay of a chain finds such a tag, every chained request
                                   may be answered with status 2, or normally after a new fetch;
-                                  the order is free. Tags of invalid ways are not checked.
+                                  the order is free. Tags of invalid ways are not checked. An
+                                  update answered with status 2 leaves its line's dirty mark as
+                                  it was (see "Update answered with status 2").
 ================================  ===============================================================
 
 Update waiting behind a writeback

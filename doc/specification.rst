@@ -172,11 +172,13 @@ and that macro's chip enable is the match itself. Nothing else sits in this
 path. The tag check of all four words runs beside the compare and is only
 registered.
 
-An update that matches a way marks the line dirty at the end of this cycle,
-so that a victim judged in the next cycle already sees it. The stage also
-reads the valid, dirty and LRU bits of its set as they will be after this
-edge's writes, and the reserved and stopped ways of the set, so that the
-decision stage needs no second look-up.
+Until release 1.2, an update that matched a way marked the line dirty at the
+end of this cycle. From release 1.3 the decision stage marks it, once the
+update is performed (see "Status-2 dirty-marking fix"). Either way a victim
+judged in the next cycle already sees the mark. The stage also reads the
+valid, dirty and LRU bits of its set as they will be after this edge's
+writes, the decision stage's dirty mark included, and the reserved and
+stopped ways of the set, so that the decision stage needs no second look-up.
 
 Decision stage
 ^^^^^^^^^^^^^^
@@ -197,7 +199,8 @@ uncorrectable tag in a valid way, line pending (no replay)      those ways are i
 a valid way of the set holds a correctable tag                  parked, corrected tag rewritten (hint dropped
                                                                 without a rewrite)
 match on a way stopped for a dirty victim                       parked until the victim leaves
-match on an unreserved way                                      hit, goes on to the modify stage (hint dropped)
+match on an unreserved way                                      hit, goes on to the modify stage (hint dropped);
+                                                                an update marks its line dirty (release 1.3)
 match on a reserved way, or no match                            treated as a miss, rules below
 replay without a hit                                            parked (not expected to happen)
 line pending, entry still waiting, chain below four             chained (hint dropped)
@@ -234,7 +237,9 @@ update answers the entry as it was, encodes {4'b0000, new state, presence,
 owner} into its half of the word, and keeps the other half as selected. The
 neighbour is therefore written back corrected when it had a single error,
 and with its stored bits unchanged when it was uncorrectable. Answers with
-status 2 from the decision stage carry entry zero and change nothing.
+status 2 from the decision stage carry entry zero and change nothing. An
+update so answered writes no word, so it is never a source for the ranks
+above.
 
 The output stage drives ``rsp_valid`` and ``rsp_data`` in the format of the
 Etesian-DIR interface (section "Ports of dir_bank"). The fetched flag is 1
@@ -1893,7 +1898,9 @@ where the difference does not matter:
   decision stage and allocates itself.
 * The model sets the dirty bit when an update's word enters the write
   buffer, and judges a victim dirty when an update of it is in any stage
-  from the tag stage on. This is equivalent to marking it in the tag stage.
+  from the tag stage on, without a tag error. This is equivalent to the
+  decision stage's mark of release 1.3 with its bypass, and not to the tag
+  stage's mark of the earlier releases ("Errata").
 * In the model the fill writes its tag at the end of its issue cycle and
   replays may issue directly behind it. The bank's empty cycle after a fill
   is stricter and keeps the same order.
@@ -2105,9 +2112,8 @@ Release 1.1 added a term to the dirty mark instead (``mark_dirty`` got ``&&
 fetched again. With the skip that term is not needed, and the patch does not
 have it. A tag-stage update that a park takes out is then either the head of
 the queue or an entry whose way is barred, so its line stays until it passes
-the tag stage again and marks it for real, and an early mark can no longer
-be written back unchanged. The early mark still matters in one other case,
-the erratum below.
+the tag stage again. An early mark is still written back unchanged when that
+later pass is not performed, which is the erratum below.
 
 The ECO adds the skip's logic as a synthesized netlist of 166 cells, 17 of
 them registers, in the fill space beside the tag column. Each input whose
@@ -2115,23 +2121,102 @@ driver stands far from there and whose paths have less than 250 ps of setup
 slack is taken through a buffer beside that driver, and the four gates that
 join the barred ways to ``b2_reserved``'s data inputs stand beside those
 flops, so that no tight path gets a long wire. The new registers share one
-leaf of the bank's gated clock and are not on a scan chain. The ECO, its
-test and its sign-off are recorded in the run record "Late change to victim
-choice".
+leaf of the bank's gated clock and are not on a scan chain in release 1.2.
+Release 1.3 puts them on one. The ECO, its test and its sign-off are recorded
+in the run record "Late change to victim choice".
+
+Status-2 dirty-marking fix
+--------------------------
+
+Release 1.3 mends the erratum below with a second ECO on the bank of release
+1.2, and puts the late change's registers on the scan chains in the same
+step. As for the late change, the outline, the pins and the macros stay, and
+the changed instances must stay under 3% of the bank's, counted against
+release 1.2's bank.
+
+An update that is answered with status 2 leaves its line's dirty mark as it
+was, and its line gets no write-back from it. More generally, a line is
+marked only by an update that is performed. The mark is therefore decided in
+the decision stage, on the update's outcome:
+
+.. code-block:: systemverilog
+
+   mark_dirty = answer && b2_request.op == OP_UPDATE   // dirty[b2 set][hit_way]
+
+``answer`` is the decision table's hit row. It comes from the stage's own
+registers (the registered tag flags, ``b2_hit``, the reserved and stopped
+ways, the dropped-chain flag), so it settles early in the cycle, and the
+flags that the tag stage could not have in time are there. We first gated
+the tag stage's mark with the uncorrectable flags instead, but the flags come
+out of the tag check late in the cycle and about 280 ps of set and way decode
+follow the mark into the 256 dirty bits, so that path missed setup at SS by
+264 ps. In the decision stage the same decode runs from registered inputs.
+
+A victim judged in the next cycle must still see the mark. The request behind
+is then in the tag stage, reading the bits of its set as they will be after
+this edge, and the decision stage's mark is bypassed into that read when the
+sets match, as fills and LRU updates are. A fill's clear and a mark never
+meet on one way, since a performed update hits an unreserved way and a fill
+writes a reserved one.
+
+These outcomes must not change:
+
+* When the uncorrectable tag is in another way, a line that is dirty before
+  the status-2 update keeps its mark and is written back once, with the data
+  of the updates performed before. (An uncorrectable tag in the line's own
+  way drops the line, dirty or not, as "ECC on entries and tags" says.)
+* A status-0 update still marks its line, in the same set and in the same
+  cycles. Once the bad way is invalidated, the next update of the set hits,
+  marks its line and is written back once on eviction. An update one cycle
+  behind the status-2 update reads the tags before the bad way is
+  invalidated and is answered with status 2 too.
+* An update that finds a bad tag while its own line is pending chains or
+  parks, and marks its line when it is replayed after the fill.
+* An update parked for a correctable tag, or behind another park, marks its
+  line on the retry that performs it. With the late change its way cannot be
+  chosen as a victim meanwhile.
+
+Marking on the outcome also mends two cases of the same kind that the review
+of this change found. An update marked on a pass that parked could be
+answered with status 2 on its retry, when a fill with fault injection 2 had
+brought an uncorrectable tag into the set meanwhile. And a correctable tag
+could make the compare match the wrong line, because the compare uses the
+tags as read: with fault injection 1 a filled tag reads with one bit
+inverted, so an update of the line with that tag in the same set matched the
+filled line's way, marked it, parked for the rewrite and then went
+elsewhere, and the filled line was later written back unchanged.
+
+The late change's 17 registers (``u_wait_ways``) become scan flops in the
+same ECO. They are swapped for SDFH flops of the same drive and spliced into
+the bank's ``core_clk`` chain whose flops lie nearest, between two
+neighbouring flops of that chain, in the order their placement gives. The
+chain stays under 1,200 flops and in one clock domain. After the ECO only the
+reset synchronizers stay off the chains.
+
+The pipeline model ("Pipeline model") sets a dirty bit when an update is
+performed, and judges a victim dirty while an update of it without a tag
+error is in the tag stage or later. That is the fixed mark, so the model
+needed no change. It was run again on this release's sources (``make
+model``) and passes (5,594,180, 6,414,449 and 1,268,381 states in the
+message, pipeline and fault runs). It does not model the tag stage's early
+mark of the earlier releases, fault injection, or errors that appear after
+the start, so the fix is checked by ``+test=status_dirty`` with its
+neighbouring cases and by equivalence of the ECO'd bank with the patched RTL.
 
 Errata
 ------
 
-The banks of both releases have one known fault, which the late change does
-not mend. An update answered with status 2 because another way of its set
-has an uncorrectable tag is not performed, as "ECC on entries and tags"
-requires, but the tag stage has already marked its own line dirty. That line
-is later written back with its data unchanged. The data stay correct, but a
-write goes to memory that the interface does not allow. ``+test=status_dirty``
+The banks of the frozen design and of releases 1.0 to 1.2 have one known
+fault, which the late change does not mend. The tag stage marks an update's
+line dirty on a pass on which the update may not be performed, and the line
+is then written back with its data unchanged. The data stay correct, but a
+write goes to memory that the interface does not allow. It happens when the
+update is answered with status 2 because another way of its set has an
+uncorrectable tag, which "ECC on entries and tags" says changes nothing, and
+in the two further cases of "Status-2 dirty-marking fix". ``+test=status_dirty``
 shows one such write in each bank, on the frozen RTL and on the RTL with the
-late change, and the miss is listed in the open items (``status_dirty``). A
-fix would hold the mark until the decision stage, or gate it with the tag
-stage's uncorrectable flags, both on the path into the dirty bits.
+late change, and the miss is listed in the open items (``status_dirty``) for
+those levels. Release 1.3 mends all three cases.
 
 Targets
 -------
