@@ -1,10 +1,10 @@
-# The steps that CI runs, in order: function with coverage, the bank's flow through placement,
+# The steps that CI runs, in order: function with coverage (release 1.3's bank too), the bank's flow through placement,
 # equivalence of its placed netlist, early sign-off of both levels, floorplan targets
 
 CHECK_OUT := build/ci
 CHECK_BAD := $(CHECK_OUT)/bad_input
 
-.PHONY: check check-tools check-function check-function-bank check-function-top check-gates check-flow check-equiv check-early check-floorplan
+.PHONY: check check-tools check-function check-function-bank check-function-top check-function-eco2 check-gates check-flow check-equiv check-early check-floorplan
 
 check: check-tools check-function check-gates check-flow check-equiv check-early check-floorplan
 	@echo "CHECK PASS"
@@ -13,9 +13,10 @@ check-tools:
 	@for tool in gatesyn laypnr eqcheck poppy signoff verilator openroad yosys; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# Testbench, line and branch coverage and mutants on the RTL, bank and top side by side
+# Testbench, line and branch coverage and mutants on the RTL, bank and top side by side,
+# and the bank of release 1.3 (both patches, the status-2 test in its bench)
 check-function:
-	$(MAKE) -j2 check-function-bank check-function-top
+	$(MAKE) -j3 check-function-bank check-function-top check-function-eco2
 
 check-function-bank:
 	@mkdir -p $(CHECK_OUT)
@@ -26,6 +27,12 @@ check-function-top:
 	@mkdir -p $(CHECK_OUT)
 	signoff run signoff/dir_top.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/top_function > $(CHECK_OUT)/top_function.log 2>&1; \
 	  status=$$?; cat $(CHECK_OUT)/top_function.log; exit $$status
+
+check-function-eco2:
+	@mkdir -p $(CHECK_OUT)
+	$(MAKE) eco2-source > $(CHECK_OUT)/eco2_source.log 2>&1 || { cat $(CHECK_OUT)/eco2_source.log; exit 1; }
+	signoff run signoff/dir_bank_eco2.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bank_eco2_function > $(CHECK_OUT)/bank_eco2_function.log 2>&1; \
+	  status=$$?; cat $(CHECK_OUT)/bank_eco2_function.log; exit $$status
 
 # Root clock gates closed while the design is idle, on the RTL
 check-gates:
