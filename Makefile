@@ -28,6 +28,8 @@ record_if_new = $$(grep -q '^$(1),' runs/signoff.csv || echo --record)
 # stops the others; the target fails at the end if any step failed.
 SIGNOFF_STEPS ?= build/signoff_steps
 SIGNOFF_LANES := -j2
+# Cores of each sign-off run, which shares the machine with the other lane
+SIGNOFF_JOBS ?= 8
 
 # $(call signoff_step,name,commands)
 define signoff_step
@@ -103,25 +105,25 @@ handoff-set: scripts-top-eco2
 
 # Sign-off runs, in this order; a configuration's first full run records its figures
 signoff-dir_bank: build-bank
-	$(call signoff_step,$@,signoff run signoff/dir_bank.toml $(call record_if_new,dir_bank))
+	$(call signoff_step,$@,signoff run signoff/dir_bank.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_bank))
 
 signoff-dir_top: build-top signoff-dir_bank
 	$(call signoff_step,$@,python3 flow/top/power_sources.py $(TOP_BUILD)/2_3_pdn.def signoff/dir_top.toml --check && \
-	  signoff run signoff/dir_top.toml $(call record_if_new,dir_top))
+	  signoff run signoff/dir_top.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_top))
 
 signoff-dir_bank-eco: build-eco signoff-dir_top
-	$(call signoff_step,$@,signoff run signoff/dir_bank_eco.toml $(call record_if_new,dir_bank-eco))
+	$(call signoff_step,$@,signoff run signoff/dir_bank_eco.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_bank-eco))
 
 signoff-dir_top-eco: build-top-eco signoff-dir_bank-eco
 	$(call signoff_step,$@,python3 flow/top/power_sources.py $(TOP_ECO_BUILD)/2_3_pdn.def signoff/dir_top_eco.toml --check && \
-	  signoff run signoff/dir_top_eco.toml $(call record_if_new,dir_top-eco))
+	  signoff run signoff/dir_top_eco.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_top-eco))
 
 signoff-dir_bank-eco2: build-eco2 signoff-dir_top-eco
-	$(call signoff_step,$@,signoff run signoff/dir_bank_eco2.toml $(call record_if_new,dir_bank-eco2))
+	$(call signoff_step,$@,signoff run signoff/dir_bank_eco2.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_bank-eco2))
 
 signoff-dir_top-eco2: build-top-eco2 signoff-dir_bank-eco2
 	$(call signoff_step,$@,python3 flow/top/power_sources.py $(TOP_ECO2_BUILD)/2_3_pdn.def signoff/dir_top_eco2.toml --check && \
-	  signoff run signoff/dir_top_eco2.toml $(call record_if_new,dir_top-eco2))
+	  signoff run signoff/dir_top_eco2.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_top-eco2))
 
 signoff-bank: bank-all reset-check scan-shift
 	signoff run signoff/dir_bank.toml

@@ -676,12 +676,70 @@ run list on the patched RTL and on the ECO'd netlist, where they pass. The
 sign-off of the ECO'd bank and of the top rebuilt on it run the patched bench
 (run record "Late change to victim choice").
 
-``+test=status_dirty`` is the erratum of the released banks (Etesian-DIR
-specification, "Errata"): an update of a clean line X answered with status 2
-for an uncorrectable tag in another way, then X evicted. It expects no write
-of X and fails on the frozen and on the patched RTL with one write a bank. It
-is not in the run list, and ``make status-dirty`` reports it as the listed
-miss ``status_dirty``, failing if it passes or fails in another way.
+The status-2 fix
+----------------
+
+``+test=status_dirty`` covers the erratum of the earlier banks and its fix
+in release 1.3 (Etesian-DIR specification, "Status-2 dirty-marking fix").
+It comes with the second patch, which also raises the bench's error limit
+from 25 to 50 so that every bank is judged on release 1.2, and it is one of
+the twelve runs of both release 1.3 benches. Every case runs in every bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Case
+     - What it does and checks
+     - Release 1.2
+   * - clean line
+     - Update of clean X beside a double-error tag in another way: status 2, entry zero, X never written.
+     - fails, X written once
+   * - dirty line
+     - X updated first, then the status-2 update and updates of other sets in the next cycles: X written once with the first update's data.
+     - passes
+   * - after the bad way
+     - Status-2 update, then an update of X two cycles later, a lookup and a neighbour update: status 0, forwarded data, X written once.
+     - passes
+   * - one cycle behind
+     - Two updates of X one cycle apart: both status 2, X never written.
+     - fails, X written once
+   * - two cycles behind
+     - The second update is performed: X written once with its data.
+     - passes
+   * - mark across a park
+     - Update of X parked behind a full chain while a fill with fault injection 2 brings a bad tag into the set: status 2 on its retry, X never written.
+     - fails, X written once
+   * - tag alias
+     - Fault injection 1: T filled, an update of T with tag bit 0 inverted matches T's way as read, parks for the rewrite and misses: T never written.
+     - fails, T written once
+   * - bypass, same set
+     - Update of X, then a miss of the set one cycle behind whose victim can only be X's way: X written back once with the update's data.
+     - passes
+   * - bypass, other set
+     - The same with the update in the next set: X dropped clean, the updated line written once.
+     - passes
+
+The reference model holds a line's expected status-2 answers
+(``expect_set_fault``), so a dirty line keeps its data through them. On
+release 1.2's RTL and routed netlists the test fails with 32 errors, 8 a
+failing case (``make eco2-previous``, ``make eco2-previous-netlist``), and the
+targets fail on any other error or count. ``make eco2-sim`` runs it, the
+late-change test and the whole run list on the patched RTL, and ``make
+eco2-netlist`` on the ECO'd bank's netlist in each bank of the routed top.
+``make eco2-mutants`` makes seven mutants of the changed lines (the mark
+without ``answer`` or without the op test, the set or way taken from the tag
+stage, the bypass removed or without its set compare, the dirty write
+addressed by the tag stage's set), and the test kills each. Two of them are
+killed by one case only (the bypass cases). ``make status-dirty`` keeps the
+listed miss ``status_dirty`` for the frozen and release 1.2 levels: the test
+must fail as listed there and pass on release 1.3.
+
+A mark cannot be seen at the ports until its line is evicted, so the cases
+end by evicting the set and count the writes. A second mark on a dirty line
+cannot be seen at all. The park in the park case was confirmed only by a
+probe in a scratch copy of the RTL, and on release 1.2 the timing cases fail
+whatever the timing, since every status-2 update marks its line there.
 
 What is not checked
 -------------------
