@@ -31,6 +31,22 @@ dir_bank-eco,setup_slack_ns,0.165145
 dir_bank-eco,synth_cells,22621
 dir_bank-eco,timed_endpoints,24162
 dir_bank-eco,wire_length_um,353140
+dir_bank-eco2,bench_accepted_per_kcycle,1000
+dir_bank-eco2,bench_hit_latency_cycles,9
+dir_bank-eco2,bench_idle_end_ns,5741
+dir_bank-eco2,bench_idle_start_ns,3241
+dir_bank-eco2,cell_area_um2,4193.62
+dir_bank-eco2,core_area_um2,17966.1
+dir_bank-eco2,die_area_um2,18051.2
+dir_bank-eco2,excepted_endpoints,0
+dir_bank-eco2,exceptions,4
+dir_bank-eco2,hold_slack_ns,0.010968
+dir_bank-eco2,period_ns,1.25
+dir_bank-eco2,power_mw,45.4979
+dir_bank-eco2,setup_slack_ns,0.160032
+dir_bank-eco2,synth_cells,22559
+dir_bank-eco2,timed_endpoints,24196
+dir_bank-eco2,wire_length_um,354793
 dir_top,bench_accepted_per_kcycle,1000
 dir_top,bench_hit_latency_cycles,9
 dir_top,bench_idle_end_ns,5741
