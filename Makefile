@@ -30,6 +30,10 @@ SIGNOFF_STEPS ?= build/signoff_steps
 SIGNOFF_LANES := -j2
 # Cores of each sign-off run, which shares the machine with the other lane
 SIGNOFF_JOBS ?= 8
+# Each step's own make runs its targets one after another. Without -j1 it would take a
+# free job slot of the lanes and run them side by side, although some read what others
+# build or share a source copy.
+STEP_MAKE = $(MAKE) -j1
 
 # $(call signoff_step,name,commands)
 define signoff_step
@@ -62,46 +66,46 @@ signoff-steps: signoff-dir_top-eco2 handoff-set
 
 # Builds and scripts, in this order
 build-bank:
-	$(call signoff_step,$@,$(MAKE) bank-all)
+	$(call signoff_step,$@,$(STEP_MAKE) bank-all)
 
 build-top: build-bank
-	$(call signoff_step,$@,$(MAKE) top-all)
+	$(call signoff_step,$@,$(STEP_MAKE) top-all)
 
 scripts-bank: build-top
-	$(call signoff_step,$@,$(MAKE) -k reset-check gate-idle scan-shift ring-phase check-outline mutant-proofs mutant-proofs-selftest)
+	$(call signoff_step,$@,$(STEP_MAKE) -k reset-check gate-idle scan-shift ring-phase check-outline mutant-proofs mutant-proofs-selftest)
 
 build-eco: scripts-bank
-	$(call signoff_step,$@,$(MAKE) -k eco-frozen eco-frozen-netlist eco-sim status-dirty bank-eco-all && $(MAKE) eco-source)
+	$(call signoff_step,$@,$(STEP_MAKE) -k eco-frozen eco-frozen-netlist eco-sim status-dirty bank-eco-all && $(STEP_MAKE) eco-source)
 
 build-top-eco: build-eco
-	$(call signoff_step,$@,$(MAKE) top-eco-all)
+	$(call signoff_step,$@,$(STEP_MAKE) top-eco-all)
 
 build-eco2: build-top-eco
-	$(call signoff_step,$@,$(MAKE) -k eco2-sim eco2-previous eco2-previous-netlist eco2-mutants bank-eco2-all eco2-netlist && $(MAKE) eco2-source bank-eco2-views)
+	$(call signoff_step,$@,$(STEP_MAKE) -k eco2-sim eco2-previous eco2-previous-netlist eco2-mutants bank-eco2-all eco2-netlist && $(STEP_MAKE) eco2-source bank-eco2-views)
 
 build-top-eco2: build-eco2
-	$(call signoff_step,$@,$(MAKE) top-eco2-all)
+	$(call signoff_step,$@,$(STEP_MAKE) top-eco2-all)
 
 scripts-top: build-top-eco2 signoff-dir_top
 	$(call signoff_step,$@,status=0; \
 	  python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_BUILD)/final/dir_top.gds || status=1; \
-	  $(MAKE) -k scan-shift-top top-ir flat-timing idle-power || status=1; exit $$status)
+	  $(STEP_MAKE) -k scan-shift-top top-ir flat-timing idle-power || status=1; exit $$status)
 
 scripts-top-eco: scripts-top signoff-dir_top-eco
 	$(call signoff_step,$@,status=0; \
 	  python3 tests/targets.py $(BANK_ECO_BUILD)/final/dir_bank.def $(TOP_ECO_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_ECO_BUILD)/final/dir_top.gds || status=1; \
-	  $(MAKE) -k scan-shift-top-eco top-eco-ir flat-timing-eco idle-power-eco || status=1; exit $$status)
+	  $(STEP_MAKE) -k scan-shift-top-eco top-eco-ir flat-timing-eco idle-power-eco || status=1; exit $$status)
 
 scripts-top-eco2: scripts-top-eco signoff-dir_top-eco2
 	$(call signoff_step,$@,status=0; \
 	  python3 tests/targets.py $(BANK_ECO2_BUILD)/final/dir_bank.def $(TOP_ECO2_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_ECO2_BUILD)/final/dir_top.gds || status=1; \
-	  $(MAKE) -k scan-shift-bank-eco2 scan-shift-top-eco2 top-eco2-ir flat-timing-eco2 idle-power-eco2 || status=1; exit $$status)
+	  $(STEP_MAKE) -k scan-shift-bank-eco2 scan-shift-top-eco2 top-eco2-ir flat-timing-eco2 idle-power-eco2 || status=1; exit $$status)
 
 handoff-set: scripts-top-eco2
-	$(call signoff_step,$@,$(MAKE) handoff)
+	$(call signoff_step,$@,$(STEP_MAKE) handoff)
 
 # Sign-off runs, in this order; a configuration's first full run records its figures
 signoff-dir_bank: build-bank
