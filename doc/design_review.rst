@@ -527,7 +527,7 @@ fix that was built: the mark moved to the decision stage.
      - Both documents now say "when the uncorrectable tag is in another
        way".
      - ``+test=status_dirty``, dirty line beside the status-2 update: one
-       write with the earlier update's data.
+       write with the earlier update's data (every bank).
    * - 6
      - Stale text: the tag check "only registered", the models' choice
        "equivalent to marking it in the tag stage", the late change's "one
@@ -559,5 +559,6 @@ fix that was built: the mark moved to the decision stage.
      - low
      - Stated in "Modify and output stages" (an update answered with status
        2 writes no word).
-     - ``+test=status_dirty``, lookup and neighbour update right after a
-       status-2 update.
+     - Reading of the RTL: the modify stage takes an update as a write only
+       when it is answered (``b3_update``). No directed case puts a lookup
+       right behind a status-2 update.

@@ -7,22 +7,24 @@ placed R0 in the north row (``u_bank0`` west, ``u_bank1`` east) and MX in the
 south row (``u_bank2``, ``u_bank3``), with the tracker logic and the ring node
 in a west strip and the line buffer and memory channel in an east strip
 (Etesian-DIR specification, "Die and partitions"). It runs on ``core_clk`` at
-800 MHz and ``ring_clk`` at 100 MHz. These notes give what the chip's
-integration needs beside the views themselves. Ports, formats and protocols
-are in the Etesian-DIR interface.
+800 MHz and ``ring_clk`` at 100 MHz. The views handed off are those of
+release 1.3, whose banks carry the late change and the status-2 fix
+(Etesian-DIR specification, "Late change" and "Status-2 dirty-marking fix").
+These notes give what the chip's integration needs beside the views
+themselves. Ports, formats and protocols are in the Etesian-DIR interface.
 
 Hand-off set
 ------------
 
-``make handoff`` collects the views of both levels with the late change
-applied into ``build/handoff``, and writes ``build/handoff/MANIFEST`` with
+``make handoff`` collects the views of both levels of release 1.3 into
+``build/handoff``, and writes ``build/handoff/MANIFEST`` with
 the SHA-256 of every file and the database or run that it came from.
 
 ===================================  ==========================================================
 File                                 Content
 ===================================  ==========================================================
 ``bank/dir_bank.lef``                the bank's abstract, with its supply straps as pins
-``bank/dir_bank_{ss,tt,ff}.lib``     the bank's timing model at each corner, timed on the bank's SPEF in the set
+``bank/dir_bank_{ss,tt,ff}.lib``     the bank's timing model at each corner, timed on the bank's SPEF in the set, which the top was built and signed off on
 ``bank/dir_bank_budgets.csv``        the bank's port budgets, a row for each port and mode
 ``bank/dir_bank.v``                  the routed bank netlist
 ``bank/dir_bank.gds``                the bank's GDS
@@ -53,15 +55,13 @@ extraction of the same DEF gave +47.4 ps (the sign-off read +49.4 ps). Worst
 hold was the same with either (+29.3 ps at SS, +9.6 ps at FF).
 
 The bank's timing models in the set are written from the routed database
-with the bank's SPEF of the set read in place of an extraction, so the models
-and the parasitics handed off rest on the same extraction. The flow's own
-models, which the top was built and signed off with, rest on the layout
-tool's extraction. ``reports/views_difference.txt`` compares the two arc by
-arc at every corner. In the release 1.2 run their largest difference was
-18.1 ps at SS, on the setup arc of ``fill_credit``, and at the five ports
-with the least setup and the five with the least hold margin they differed
-by at most 5.6 ps at SS, 9.3 ps at TT (setup of ``fill_beat``) and 7.6 ps at
-FF. The set's models are the faster by 1 to 5 ps on average.
+with the bank's SPEF of the set read in place of an extraction, one corner a
+session. From release 1.3 they are also the models that the top is built and
+signed off on, so the bank's Liberty, its SPEF and the top's sign-off rest on
+one extraction (OpenROAD's). ``reports/views_difference.txt`` compares them,
+for information, with models of the same routed bank timed on the layout
+tool's own extraction, which the top of release 1.2 was built on.
+Its figures for release 1.3 come from the release run's hand-off set, which had not been built when this was written.
 
 The SDC files are the project's constraints as the layout tool reads them on
 the final layout at SS, TT and FF, written back out. They source no file and
@@ -201,9 +201,9 @@ add.
 Level        Share    Measured                              Run
 ===========  =======  ====================================  ================================
 bank         1.0%     0.56% VDD, 0.57% VSS (estimate)       bank run 7, full sign-off
-top          2.0%     1.32% VDD, 1.58% VSS at the via       top run 19 on the ECO'd bank,
-                      stacks on the banks, at most 1.09%    ``make top-eco-ir`` (release 1.2
-                      at the top's own cells (estimate)     run)
+top          2.0%     1.33% VDD, 1.58% VSS at the via       top run 20 on release 1.3's
+                      stacks on the banks, at most 0.99%    banks, ``make top-eco2-ir``
+                      at the top's own cells (estimate)     (release 1.3 run)
 ===========  =======  ====================================  ================================
 
 The bank's share is measured from its M5 pins, with each SRAM macro drawing
@@ -215,8 +215,8 @@ section "Runs 15 and 16: the 1.6:1 floorplan").
 ============  ==================  ==========================================
 Power         mW                  Run
 ============  ==================  ==========================================
-one bank      45.5 (estimate)     bank run 7, full sign-off
-whole block   196.5 (estimate)    top run 19 on the ECO'd bank, full sign-off (release 1.2 run)
+one bank      45.5 (estimate)     bank ECO2 run 2, full sign-off (release 1.3 run)
+whole block   196.5 (estimate)    top run 19 on release 1.2's banks, full sign-off (release 1.2 run); the 1.3 run's figure was still to come
 ============  ==================  ==========================================
 
 Both power figures include the SRAM macros' typical-only power and are
@@ -249,26 +249,25 @@ The model leaves out:
 Because of the last two, timing through the model is an estimate at SS and
 FF where a macro is near. Flat timing across both levels (``make
 flat-timing``) reads both netlists and both levels' parasitics and is the
-check on the model. It runs twice, on the hand-off's extraction of both
-levels and on the layout tool's extraction of the top (with the sign-off's
-of the bank), and a miss in either fails it. On the frozen top (release 1.2
-run) and on the top with the late change (top run 19, same run) the
-two gave:
+check on the model. It runs twice, on OpenROAD's extraction of both levels
+(the hand-off's) and on the layout tool's extraction of the top with the
+bank's hand-off SPEF, and a miss in either fails it. On the top of release
+1.3 (top run 20, release 1.3 run) the two gave, beside the top of release
+1.2 (top run 19, release 1.2 run):
 
-=====  ======  =====================  =====================  =====================  =====================
-Mode   Corner  Frozen, hand-off's     Frozen, layout tool's  Late change, hand-off  Late change, layout
-               extraction (ps)        extraction (ps)        extraction (ps)        tool's (ps)
-=====  ======  =====================  =====================  =====================  =====================
-func   SS      +56.5 / +31.0          +41.4 / +31.4          +33.7 / +34.0          +21.4 / +31.5
-func   FF      +394.4 / +9.5          +394.8 / +9.8          +377.6 / +8.8          +377.9 / +8.8
-shift  SS      +5,139.1 / +31.0       +5,124.8 / +31.4       +5,147.1 / +34.0       +5,131.7 / +31.5
-shift  FF      +5,561.4 / +9.5        +5,555.5 / +9.8        +5,562.0 / +8.8        +5,555.8 / +8.8
-=====  ======  =====================  =====================  =====================  =====================
+=====  ======  =======================  =======================  =======================  =======================
+Mode   Corner  Release 1.3, OpenROAD's  Release 1.3, layout      Release 1.2, OpenROAD's  Release 1.2, layout
+               extraction (ps)          tool's (ps)              extraction (ps)          tool's (ps)
+=====  ======  =======================  =======================  =======================  =======================
+func   SS      +96.6 / +33.2            +82.3 / +33.6            +33.7 / +34.0            +21.4 / +31.5
+func   FF      +405.5 / +10.6           +406.2 / +10.6           +377.6 / +8.8            +377.9 / +8.8
+shift  SS      +5,109.1 / +33.2         +5,093.0 / +33.6         +5,147.1 / +34.0         +5,131.7 / +31.5
+shift  FF      +5,545.6 / +10.6         +5,538.9 / +10.6         +5,562.0 / +8.8          +5,555.8 / +8.8
+=====  ======  =======================  =======================  =======================  =======================
 
-Each cell gives setup / hold. The frozen figures equal those of release 1.1.
-On the top with the late change the layout tool's extraction reads 12.3 ps
-less setup at SS than the hand-off's; the worst hold at FF is the same with
-either.
+Each cell gives setup / hold. On the frozen top the release 1.2 run gave
++56.5 / +31.0 ps at SS and +394.4 / +9.5 ps at FF in ``func`` on OpenROAD's
+extraction.
 
 Bank port budgets
 -----------------
@@ -332,7 +331,8 @@ Scan
 
 Scan uses mux-D flops (SDFH), which have only an inverted output, so a chain
 may invert its data. There are 44 chains, each in one clock domain and at most
-1,200 flops long. Reset synchronizers stay off the chains.
+1,200 flops long. Every flop of the banks is on a chain, and only the top's
+synchronizers stay off (see below).
 
 =========  =============  ============================================
 Chains     Clock          Flops
@@ -342,11 +342,11 @@ Chains     Clock          Flops
 43         ``ring_clk``   the ring node
 =========  =============  ============================================
 
-The shift runs on the routed netlists found 5,478 scan flops in each bank and
-31,234 in the whole block, every one of them on a chain (bank run 7 and top
-runs 17 and 19, release 1.2 run; run record "make signoff from a clean
-checkout"). The 17 registers that the late change adds to each bank are not
-on a chain (see below).
+The shift runs on the routed netlists found 5,495 scan flops in each bank and
+31,302 in the whole block, every one of them on a chain (bank ECO2 run 2 and
+top run 20, release 1.3 run; run record "Status-2 dirty-marking fix"). Chain
+1 of each bank, which took the late change's 17 registers in release 1.3,
+holds 702 flops, and the longest of the top's chains holds 838 (chains 40 and 41).
 
 To shift, hold both resets high, set ``test_mode`` and ``scan_en`` to 1, and
 run both clocks at 100 MHz. Drive ``scan_in`` after a ``core_clk`` rising edge and sample
@@ -356,47 +356,41 @@ and polarity. It must fail with ``scan_en`` held low, and does (run record
 "The flow's own checks, each seen to fail"). No capture patterns are
 delivered.
 
-Registers of the late change outside the chains
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Flops outside the chains
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-The layout ECO of the late change added 17 plain flops (``DFFHQNx1``) to each
-bank, all in ``u_wait_ways``, so the ECO'd top holds 68 flops that no chain
-reaches. Stitching them would have changed the frozen chains, so they were
-left out. The test engineer should model them as non-scan sequential cells.
+In release 1.2 the late change's 17 registers in each bank (68 on the top)
+were plain flops on no chain. Release 1.3 swaps them for scan flops and
+stitches them into chain 1 of each bank, in the order their placement gives,
+so no flop of a bank is left off. The top keeps 14 plain flops, all
+synchronizer stages, which the scan swap leaves alone by name:
 
-================================  ====  ==========  =========================================
-Registers (each bank)             Bits  Reset       Content
-================================  ====  ==========  =========================================
-``park_tag``, ``park_issue``,     3     bank reset  a park in the tag stage or at issue in the
-``park_issue_late``                                 last cycle, and the latter one cycle later
-``kept_valid``                    2     none        retry entries 1 and 2 keep a way
-``kept_way``                      4     none        that way, 2 bits an entry
-``kept_pending``                  2     none        the entry waits for a miss entry's fill
-``kept_entry``                    6     none        that miss entry, 3 bits an entry
-================================  ====  ==========  =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 16 36
 
-They sit on the bank's gated root clock, which ``test_mode`` holds open, so
-they are clocked in every shift and capture cycle. With both resets held high
-during shift they load their functional inputs, which are decoded from the
-pipeline and retry-queue flops being shifted. At the end of a load their
-state is therefore a function of the last shift cycles of the pattern and is
-not set by the pattern directly, and the 14 bits without a reset start
-unknown after power-up. In capture they load as in operation.
+   * - Flops
+     - Count
+     - Clock
+     - Why off the chains
+   * - ``u_reset.u_sync``, ``u_ring_node.u_core_reset``,
+       ``u_ring_node.u_ring_reset``
+     - 6
+     - both
+     - reset synchronizers, with an asynchronous reset, for which the
+       library has no scan flop
+   * - ``u_registers.u_request_sync``, ``u_registers.u_known_up_sync``,
+       ``u_ring_node.u_acknowledge_sync``, ``u_ring_node.u_core_running_sync``
+     - 8
+     - ``core_clk`` and ``ring_clk``
+     - stages of the register handshake's synchronizers, kept plain so that
+       each stage feeds only the next one and no chain can end on a first
+       stage
 
-Their outputs reach scan flops only through the bar of kept ways, which joins
-the data input of ``b2_reserved`` (4 scan flops a bank), and only while the
-tag stage holds a retried request (``b1_from`` is retry) with a queued entry
-behind it in the same set. An ATPG run that treats the 68 flops as unknown
-should either hold that condition off in capture or mask ``b2_reserved`` in
-the patterns that enable it. Faults on the logic that only feeds the 17
-flops need two capture cycles to be seen.
-
-The cost is bounded by the size of the skip logic: 166 cells a bank (the 17
-flops included, and not the 34 tap buffers, which sit on existing nets),
-with 638 of the bank's 118,574 cell pins, so at most 0.54% of the bank's
-stuck-at fault sites (counted on the ECO'd bank's final netlist,
-``build/bank_eco/final/dir_bank.v``, against the frozen one). No ATPG was run,
-so the coverage actually lost is not measured.
+ATPG should treat these 14 as non-scan cells. The reset synchronizers are
+held by both resets being high in shift, and the handshake synchronizers
+take their inputs from the other clock domain, so in capture they load
+values that the pattern does not set.
 
 Hit latency and idle power
 --------------------------
@@ -404,10 +398,10 @@ Hit latency and idle power
 ==========================================  ===========  =================================================
 Figure                                      Value        Run
 ==========================================  ===========  =================================================
-hit latency, request accepted to response   9 cycles     top run 19 on the ECO'd bank, full sign-off bench
-idle power against full load                3.3%         ``make idle-power-eco``, top run 19 on the ECO'd bank
-idle standard-cell power                    1.110 mW     same
-full-load standard-cell power               33.440 mW    same
+hit latency, request accepted to response   9 cycles     top run 20 on release 1.3's banks, full sign-off bench
+idle power against full load                3.6%         ``make idle-power-eco2``, top run 20
+idle standard-cell power                    1.194 mW     same
+full-load standard-cell power               33.552 mW    same
 ==========================================  ===========  =================================================
 
 The hit latency is that of a lookup or update whose line is present, with no
@@ -415,19 +409,20 @@ other request to its bank around it, against a bound of 10 cycles. Idle
 power is the standard-cell power of both levels at TT with the clocks running
 and no request for 2,000 cycles, against at most 15% of the power under the
 sustained workload. The macros are left out of both windows. The four
-figures are from top run 19 in the release 1.2 run (commit f903d66),
-and the hand-off's ``figures.csv`` takes them from that run's own reports, the sign-off's of the top on the ECO'd banks and the idle-power
-run's, each refused unless it read the handed-off files. On the frozen banks
-the release 1.2 run gave 9 cycles and 3.5% (1.175 and 33.210 mW).
+figures are from top run 20 in the release 1.3 run (commit 38a5e9c), and
+the hand-off's ``figures.csv`` takes them from that run's own reports, the
+sign-off's of the top on release 1.3's banks and the idle-power run's, each
+refused unless it read the handed-off files. In the release 1.2 run the top
+on the late change's banks gave 9 cycles and 3.3% (1.110 and 33.440 mW), and
+the frozen top 3.5%.
 
 Open items
 ----------
 
-Open items stand in ``signoff/pending``, one row each. Two
-rows mark limits of the sign-off command with a hardened bank (reasons
-starting with ``tool:``), and each has a check of the project's own in its
-place. They hold for the top on the frozen banks and for the top rebuilt on
-the ECO'd banks alike.
+Open items stand in ``signoff/pending``, one row each. Two rows mark limits
+of the sign-off command with a hardened bank (reasons starting with
+``tool:``), and each has a check of the project's own in its place. They
+hold for every top, release 1.3's included.
 
 .. list-table::
    :header-rows: 1
@@ -438,24 +433,25 @@ the ECO'd banks alike.
      - Result
    * - ``dir_top*:ir``
      - sign-off draws each bank's whole current at one node, at the mean place
-       of the bank's supply-pin shapes, and reads 3.89% (VDD) and 3.82% (VSS)
-       there, at most 0.91% and 1.25% elsewhere (0.89% and 1.25% on the ECO'd top; release 1.2 run, both tops)
-     - ``make top-ir``, each bank's current spread over the via stacks on its
-       straps
-     - 1.32% VDD and 1.58% VSS against 2.0% (release 1.2 run, both tops, estimate)
+       of the bank's supply-pin shapes, and reads 3.89% (VDD) and 3.82% (VSS) on the frozen top (1.3 run) there, and at
+       most 0.91% and 1.25% (release 1.2 run; the top of 1.3 was still to be run) elsewhere
+     - ``make top-eco2-ir``, each bank's current spread over the via stacks
+       on its straps
+     - 1.33% VDD and 1.58% VSS against 2.0% (top run 20, release 1.3 run,
+       estimate)
    * - ``dir_top*:lvs``
      - the wells item counts the n-wells inside the bank's GDS but not its tap
-       cells, and flags 1,536 (release 1.2 run, both tops)
+       cells, and flags 1,536 on the frozen top (1.3 run)
      - ``tests/check_wells.py`` on the flat GDS, against the tap cells of the
        whole hierarchy
-     - each of the 3,693 merged n-wells on one of 17,307 tap cells (release 1.2 run, both tops)
+     - each of the 3,693 merged n-wells on one of 17,307 tap cells (top run
+       20, release 1.3 run)
 
-The row ``mutant_gate_enables`` lists three of the six mutants that survive
-the sign-off's mutation check, with the reason that each cannot be seen at
-the ports; the other three are proved equivalent at the bank's ports by
+The row ``mutant_gate_enables`` lists three of the mutants that survive the
+sign-off's mutation check on every top, with the reason that each cannot be
+seen at the ports; the others are proved equivalent at the bank's ports by
 ``make mutant-proofs`` (Etesian-DIR verification, "Mutation check"). The row
-``status_dirty`` is a known fault of the banks of both releases (Etesian-DIR
-specification, "Errata"): an update answered with status 2 for an
-uncorrectable tag in another way marks its line dirty, and the line is later
-written back unchanged. The data stay correct; only a needless write reaches
-memory.
+``status_dirty`` is the fault of the earlier banks that release 1.3 mends
+(Etesian-DIR specification, "Errata"), kept open for the frozen and release
+1.2 levels only. Banks of those releases write some lines back unchanged;
+the data stay correct, and only a needless write reaches memory.

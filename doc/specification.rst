@@ -2222,10 +2222,11 @@ Targets
 -------
 
 Each measured figure names the run that gave it. "Release run" is ``make
-signoff`` from a clean checkout of commit f903d66, release 1.2 (run record
+signoff`` from a clean checkout of commit 38a5e9c, release 1.3 (run record
 "make signoff from a clean checkout"); bank run 7 and top run 17 are its
-frozen levels, bank ECO run 3 its bank with the late change, and top run 19
-the top rebuilt on that bank.
+frozen levels, bank ECO run 3 and top run 19 the levels with the late
+change, and bank ECO2 run 2 and top run 20 those with both changes, which
+are handed off.
 
 .. list-table::
    :header-rows: 1
@@ -2240,19 +2241,18 @@ the top rebuilt on that bank.
      - slack 0 or more at SS, 0.63 V, 100 C, 35 ps uncertainty, OCV
      -
      - sign-off timing, flat timing script
-     - bank +168.1 ps, bank ECO +165.1 ps, top +61.2 ps (sign-off, release
-       run), top with the late change +34.3 ps (sign-off, release
-       run); flat +41.4 ps (release run), with the late change +21.4 ps
-       (release run), in ``func`` at SS on the layout tool's extraction,
-       +56.5 and +33.7 ps on OpenROAD's
+     - release 1.3: bank +160.0 ps, top +104.6 ps (sign-off, release run),
+       flat +82.3 ps on the layout tool's extraction and +96.6 ps on
+       OpenROAD's, in ``func`` at SS (release run); frozen and release 1.2
+       levels: banks +168.1 and +165.1 ps, tops +61.2 and +34.3 ps (sign-off,
+       release run)
    * - hold in ``func`` and ``shift``, as above
      - slack 0 or more at SS and FF, 10 ps uncertainty
      -
      - sign-off timing, flat timing script
-     - bank +13.7 ps, bank ECO +10.9 ps, top +9.5 ps (sign-off, release
-       run), top with the late change +8.7 ps (sign-off, release run);
-       flat +9.8 ps at FF in both modes (release run), +8.8 ps with the late
-       change (release run)
+     - release 1.3: bank +11.0 ps, top +10.8 ps (sign-off, release run),
+       flat +10.6 ps at FF in both modes (release run); frozen and release 1.2
+       levels: banks +13.7 and +10.9 ps, tops +9.5 and +8.7 ps
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
      - one per cycle
@@ -2267,9 +2267,9 @@ the top rebuilt on that bank.
      - 54%
      - 53.9% on 157.680 x 114.480 um
      - floorplan check
-     - 53.9% at the floorplan (floorplan check in CI), 56.1% routed; the
-       top's own area 50.1% and the die 54.8% (``tests/targets.py``, release
-       run)
+     - 53.9% at the floorplan (floorplan check in CI), 56.3% routed with
+       both changes; the top's own area 49.9% and the die 55.0%
+       (``tests/targets.py``, release run, top run 20)
    * - channels between partitions
      - at most 12 um
      - 8 um
@@ -2285,33 +2285,34 @@ the top rebuilt on that bank.
      - at most 32% of cells
      -
      - ``tests/targets.py``
-     - 0.2% of 146,164 cells, four banks and the top (148,124 with the late
-       change; release run)
+     - 0.2% of 146,696 cells, four banks and the top (top run 20, release
+       run)
    * - static IR drop per rail
      - 3% (1.0% bank, 2.0% top)
      -
      - sign-off power grid, ``make top-ir``
-     - bank 0.56% VDD, 0.57% VSS (sign-off); top 1.32% VDD, 1.58% VSS at
-       the banks' supply connections (``make top-ir``); the sign-off's own
-       top figure is open on a ``tool:`` row
+     - bank at most 0.57% (sign-off, bank ECO2 run 2); top 1.33% VDD, 1.58% VSS at
+       the banks' supply connections (``make top-eco2-ir``, release run); the
+       sign-off's own top figure is open on a ``tool:`` row
    * - idle power against full load
      - at most 15%
      -
      - ``make idle-power``
-     - 3.5% (1.175 mW idle against 33.210 mW), release run; 3.3% with the
-       late change (1.110 against 33.440 mW), release run
+     - 3.6% (1.194 mW idle against 33.552 mW), top run 20, release run; the
+       frozen top 3.5% and the top with the late change 3.3%
    * - cells
      - 24,000 a bank and 23,000 at the top, planned (see "Sizes of the top's
        storage")
      -
      - synthesis
-     - 22,669 a bank (22,621 for the patched RTL) and 22,596 at the top, synthesis
-       before scan and repair
+     - 22,669 a bank (22,621 with the late change, 22,571 with both) and
+       22,596 at the top, synthesis before scan and repair
    * - ECO changed instances
      - under 3% of the bank's
      -
      - ``tests/eco_changes.py``
-     - 678 of 26,752 (2.534%), release run
+     - late change 678 of 26,752 (2.534%); status-2 fix 550 of 26,952
+       (2.041%), against release 1.2's bank (release run)
 
 With four request credits per bank the throughput fell one request in 1,000
 cycles short of the target. In the workload run a bank that serves victims,

@@ -1,5 +1,32 @@
-make signoff from a clean checkout: releases 1.2, 1.1 and 1.0
-==============================================================
+make signoff from a clean checkout: releases 1.3, 1.2, 1.1 and 1.0
+===================================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``38a5e9c``. We cloned the repository at that commit
+into an empty folder beside the working one and started ``make signoff`` at
+03:02 with an empty HOME and an empty ``build/``. It now runs six levels: the
+frozen design, release 1.2 (the late change) and release 1.3 (both changes),
+each rebuilt from the RTL to GDS and signed off in full. The sign-offs run
+one at a time on eight cores in one lane, and the builds and the project's
+scripts in another beside them.
+
+When this was written the run had rebuilt every level from the RTL to GDS, with no step failing, and the frozen bank had passed sign-off (29 checks) and the frozen top was open on the two ``tool:`` rows only (28 checks), both records matching those of release 1.2. The sign-offs of the release 1.2 and 1.3 levels, the tops' scripts and the hand-off set were still to come, and their results follow in this record when the run ends.
+
+Release 1.3, first attempt (commit 505a06e, stopped)
+----------------------------------------------------
+
+The first run was on commit ``505a06e`` and was stopped at 03:02, 49 minutes
+in. Its frozen bank had passed sign-off (29 checks, record matches), every
+build up to the top on release 1.2's banks had passed, and one step had
+failed: the simulation of release 1.3's bank netlist in the routed top
+(``eco2-netlist``) found no netlist. The step's own make had taken a free job
+slot of the two lanes and started that simulation beside the ECO that writes
+the netlist. Other steps give make several targets in the same way, some of
+which share a source copy. Commit ``38a5e9c`` runs each step's make with
+``-j1``, and the run was started again from a clean checkout.
+
 
 Release 1.2
 -----------

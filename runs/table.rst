@@ -52,6 +52,12 @@ top run 18 on bank ECO     dir_top   sign-off        +34.3     0        +8.7    
 run 3                                                                                                     line-buffer flop (limit 60)
 top run 19 on bank ECO     dir_top   release 1.2     +34.3     0        +8.7      (as run 17)      0      leaf split in the ECO stage; OPEN
 run 3                                sign-off                                                             on the tool rows only
+bank ECO2 run 1, mark      dir_bank  ECO, flow       -264.4    -53,763  +10.9 FF  (incremental)    0      one OR5 on the tag stage's mark:
+gated at the tag stage               report                                                               124 of 26,952 changed (0.46%)
+bank ECO2 run 2, mark in   dir_bank  ECO, full       +160.0    0        +11.0     (incremental)    0      550 of 26,952 instances changed
+the decision stage                   sign-off                                                             (2.04%), 17 registers on scan
+top run 20 on bank ECO2    dir_top   release 1.3     n/a       0        n/a       (rebuilt)        0      bank views on OpenROAD's
+run 2                                sign-off                                                             extraction; OPEN on tool rows
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
 Placement rows come from each level's placed-timing report
@@ -78,4 +84,9 @@ folder; top runs 18 and 19 are the top rebuilt on bank ECO run 3, run 18 in
 the working folder and run 19 in the release 1.2 runs, after the top's ECO
 stage learned to split a leaf whose register pins still missed behind its
 largest buffer. The frozen levels of release 1.2 are bank run 7 and top run
-17 again, built anew from the same sources.
+17 again, built anew from the same sources. Bank ECO2 runs 1 and 2 carry
+release 1.3's status-2 fix on bank ECO run 3 (run record "Status-2
+dirty-marking fix"): run 1 gated the tag stage's mark and missed setup in
+the flow's report, and run 2, with the mark in the decision stage, was signed
+off in the working folder and again in the release 1.3 run, which also built
+top run 20 on it and built the frozen and release 1.2 levels anew.
