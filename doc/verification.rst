@@ -585,6 +585,18 @@ reasons:
   sign-off's mutation check runs only the bench, so the three still survive
   there.
 
+Release 1.3's levels draw other numbers. In the bank's draw (bank ECO2 run
+2) the only survivor is 25, the same victim-issued reset value as bank 22.
+The top's draw on those banks (``--only`` run of the function checks on
+commit 38a5e9c's sources) leaves 18, 91 and 102, the three gate-enable
+mutants above, and 103, the chain park of the frozen draw's top 102. ``make
+mutant-proofs PROOF_DESIGN=designs/dir_bank_eco2.json`` proves both, and the
+bypass survivor, on release 1.3's RTL as well (in the working folder: the
+invariants in 421 s, the three mutants in 140, 82 and 86 s on two threads).
+``make signoff`` runs the proofs on the frozen RTL only. No
+survivor lies in the logic that release 1.3 changes, whose own mutants
+``make eco2-mutants`` makes (see "The status-2 fix").
+
 The ring handshake check is kept out of the bench for the same reason, and
 the mutation check does not run it either. It was tried on two RTL copies in
 the four runs of ``make ring-phase``, at the default offset. In the first the

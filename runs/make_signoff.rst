@@ -12,7 +12,7 @@ each rebuilt from the RTL to GDS and signed off in full. The sign-offs run
 one at a time on eight cores in one lane, and the builds and the project's
 scripts in another beside them.
 
-When this was written the run had rebuilt every level from the RTL to GDS, with no step failing, and the frozen bank had passed sign-off (29 checks) and the frozen top was open on the two ``tool:`` rows only (28 checks), both records matching those of release 1.2. The sign-offs of the release 1.2 and 1.3 levels, the tops' scripts and the hand-off set were still to come, and their results follow in this record when the run ends.
+When this was written the run had rebuilt every level from the RTL to GDS with no step failing. The frozen bank and both ECO'd banks had passed sign-off (29, 30 and 30 checks), and the frozen top and the top on release 1.2's banks were open on the two ``tool:`` rows only (28 checks each), every record matching: the frozen and release 1.2 levels gave release 1.2's figures to the digit, and release 1.3's bank those of its first sign-off in the working folder (setup +160.0 ps, hold +11.0 ps, 45.50 mW). The scripts of both older tops had passed. The sign-off of the top on release 1.3's banks, started at 05:51, that top's scripts and the hand-off set were still to come.
 
 Release 1.3, first attempt (commit 505a06e, stopped)
 ----------------------------------------------------
