@@ -61,7 +61,7 @@ signed off on, so the bank's Liberty, its SPEF and the top's sign-off rest on
 one extraction (OpenROAD's). ``reports/views_difference.txt`` compares them,
 for information, with models of the same routed bank timed on the layout
 tool's own extraction, which the top of release 1.2 was built on.
-Its figures for release 1.3 come from the release run's hand-off set, which had not been built when this was written.
+In the release 1.3 run the two differed by at most 18.1 ps at SS (the setup arc of ``fill_credit``), 11.9 ps at TT and 8.6 ps at FF (``rsp_data[29]``'s clock to output), the set's models being the faster.
 
 The SDC files are the project's constraints as the layout tool reads them on
 the final layout at SS, TT and FF, written back out. They source no file and
@@ -202,8 +202,8 @@ Level        Share    Measured                              Run
 ===========  =======  ====================================  ================================
 bank         1.0%     0.56% VDD, 0.57% VSS (estimate)       bank run 7, full sign-off
 top          2.0%     1.33% VDD, 1.58% VSS at the via       top run 20 on release 1.3's
-                      stacks on the banks, at most 0.99%    banks, ``make top-eco2-ir``
-                      at the top's own cells (estimate)     (working folder)
+                      stacks on the banks, at most 1.10%    banks, ``make top-eco2-ir``
+                      at the top's own cells (estimate)     (release 1.3 run)
 ===========  =======  ====================================  ================================
 
 The bank's share is measured from its M5 pins, with each SRAM macro drawing
@@ -216,7 +216,7 @@ section "Runs 15 and 16: the 1.6:1 floorplan").
 Power         mW                  Run
 ============  ==================  ==========================================
 one bank      45.5 (estimate)     bank ECO2 run 2, full sign-off (release 1.3 run)
-whole block   196.5 (estimate)    top run 19 on release 1.2's banks, full sign-off (1.3 run); the top of 1.3 was still being run
+whole block   196.5 (estimate)    top run 20 on release 1.3's banks, full sign-off (release 1.3 run)
 ============  ==================  ==========================================
 
 Both power figures include the SRAM macros' typical-only power and are
@@ -252,7 +252,7 @@ flat-timing``) reads both netlists and both levels' parasitics and is the
 check on the model. It runs twice, on OpenROAD's extraction of both levels
 (the hand-off's) and on the layout tool's extraction of the top with the
 bank's hand-off SPEF, and a miss in either fails it. On the top of release
-1.3 (top run 20, working folder) the two gave, beside the top of release
+1.3 (top run 20, release 1.3 run) the two gave, beside the top of release
 1.2 (top run 19, release 1.2 run):
 
 =====  ======  =======================  =======================  =======================  =======================
@@ -344,7 +344,7 @@ Chains     Clock          Flops
 
 The shift runs on the routed netlists found 5,495 scan flops in each bank and
 31,302 in the whole block, every one of them on a chain (bank ECO2 run 2 and
-top run 20, working folder; run record "Status-2 dirty-marking fix"). Chain
+top run 20, release 1.3 run; run record "Status-2 dirty-marking fix"). Chain
 1 of each bank, which took the late change's 17 registers in release 1.3,
 holds 702 flops, and the longest of the top's chains holds 838 (chains 40 and 41).
 
@@ -409,7 +409,7 @@ other request to its bank around it, against a bound of 10 cycles. Idle
 power is the standard-cell power of both levels at TT with the clocks running
 and no request for 2,000 cycles, against at most 15% of the power under the
 sustained workload. The macros are left out of both windows. The four
-figures are from top run 20 in the working folder (sources of commit 38a5e9c), and
+figures are from top run 20 in the release 1.3 run (commit 38a5e9c), and
 the hand-off's ``figures.csv`` takes them from that run's own reports, the
 sign-off's of the top on release 1.3's banks and the idle-power run's, each
 refused unless it read the handed-off files. In the release 1.2 run the top
@@ -433,19 +433,19 @@ hold for every top, release 1.3's included.
      - Result
    * - ``dir_top*:ir``
      - sign-off draws each bank's whole current at one node, at the mean place
-       of the bank's supply-pin shapes, and reads 3.89% (VDD) and 3.82% (VSS) on the frozen top (1.3 run) there, and at
-       most 0.89% and 1.25% on the top of release 1.2 (1.3 run; the top of 1.3 was still being run) elsewhere
+       of the bank's supply-pin shapes, and reads 3.89% (VDD) and 3.82% (VSS) there, and at
+       most 0.90% and 1.25% elsewhere (top run 20, release 1.3 run; 0.91% and 0.89% on VDD on the other two tops)
      - ``make top-eco2-ir``, each bank's current spread over the via stacks
        on its straps
-     - 1.33% VDD and 1.58% VSS against 2.0% (top run 20, working folder,
+     - 1.33% VDD and 1.58% VSS against 2.0% (top run 20, release 1.3 run,
        estimate)
    * - ``dir_top*:lvs``
      - the wells item counts the n-wells inside the bank's GDS but not its tap
-       cells, and flags 1,536 on the frozen top and on the top of release 1.2 (1.3 run)
+       cells, and flags 1,536 (top run 20, release 1.3 run, and the same on the other two tops)
      - ``tests/check_wells.py`` on the flat GDS, against the tap cells of the
        whole hierarchy
      - each of the 3,693 merged n-wells on one of 17,307 tap cells (top run
-       20, working folder)
+       20, release 1.3 run)
 
 The row ``mutant_gate_enables`` lists three of the mutants that survive the
 sign-off's mutation check on every top, with the reason that each cannot be

@@ -2241,19 +2241,17 @@ are handed off.
      - slack 0 or more at SS, 0.63 V, 100 C, 35 ps uncertainty, OCV
      -
      - sign-off timing, flat timing script
-     - release 1.3: bank +160.0 ps (sign-off, release run), top +104.6 ps
-       (sign-off's slack check, working folder), flat +82.3 ps on the layout
-       tool's extraction and +96.6 ps on OpenROAD's, in ``func`` at SS
-       (working folder); frozen and release 1.2
+     - release 1.3: bank +160.0 ps, top +104.6 ps (sign-off, release run),
+       flat +82.3 ps on the layout tool's extraction and +96.6 ps on
+       OpenROAD's, in ``func`` at SS (release run); frozen and release 1.2
        levels: banks +168.1 and +165.1 ps, tops +61.2 and +34.3 ps (sign-off,
        release run)
    * - hold in ``func`` and ``shift``, as above
      - slack 0 or more at SS and FF, 10 ps uncertainty
      -
      - sign-off timing, flat timing script
-     - release 1.3: bank +11.0 ps (sign-off, release run), top +10.8 ps
-       (sign-off's slack check, working folder), flat +10.6 ps at FF in both
-       modes (working folder); frozen and release 1.2
+     - release 1.3: bank +11.0 ps, top +10.8 ps (sign-off, release run),
+       flat +10.6 ps at FF in both modes (release run); frozen and release 1.2
        levels: banks +13.7 and +10.9 ps, tops +9.5 and +8.7 ps
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
@@ -2271,7 +2269,7 @@ are handed off.
      - floorplan check
      - 53.9% at the floorplan (floorplan check in CI), 56.3% routed with
        both changes; the top's own area 49.9% and the die 55.0%
-       (``tests/targets.py``, working folder, top run 20)
+       (``tests/targets.py``, release run, top run 20)
    * - channels between partitions
      - at most 12 um
      - 8 um
@@ -2287,20 +2285,20 @@ are handed off.
      - at most 32% of cells
      -
      - ``tests/targets.py``
-     - 0.2% of 146,696 cells, four banks and the top (top run 20, working
-       folder)
+     - 0.2% of 146,696 cells, four banks and the top (top run 20, release
+       run)
    * - static IR drop per rail
      - 3% (1.0% bank, 2.0% top)
      -
      - sign-off power grid, ``make top-ir``
      - bank at most 0.57% (sign-off, bank ECO2 run 2); top 1.33% VDD, 1.58% VSS at
-       the banks' supply connections (``make top-eco2-ir``, working folder); the
+       the banks' supply connections (``make top-eco2-ir``, release run); the
        sign-off's own top figure is open on a ``tool:`` row
    * - idle power against full load
      - at most 15%
      -
      - ``make idle-power``
-     - 3.6% (1.194 mW idle against 33.552 mW), top run 20, working folder; the
+     - 3.6% (1.194 mW idle against 33.552 mW), top run 20, release run; the
        frozen top 3.5% and the top with the late change 3.3%
    * - cells
      - 24,000 a bank and 23,000 at the top, planned (see "Sizes of the top's

@@ -12,7 +12,74 @@ each rebuilt from the RTL to GDS and signed off in full. The sign-offs run
 one at a time on eight cores in one lane, and the builds and the project's
 scripts in another beside them.
 
-When this was written the run had rebuilt every level from the RTL to GDS with no step failing. The frozen bank and both ECO'd banks had passed sign-off (29, 30 and 30 checks), and the frozen top and the top on release 1.2's banks were open on the two ``tool:`` rows only (28 checks each), every record matching: the frozen and release 1.2 levels gave release 1.2's figures to the digit, and release 1.3's bank those of its first sign-off in the working folder (setup +160.0 ps, hold +11.0 ps, 45.50 mW). The scripts of both older tops had passed. The sign-off of the top on release 1.3's banks, started at 05:51, that top's scripts and the hand-off set were still to come.
+It exited 0 after 226.2 minutes. The two lanes shared the machine with a
+CI run of the same commit for about 18 minutes, which slowed the frozen top's
+sign-off (49 minutes). Every level's record check compared its figures with
+``runs/signoff.csv`` and passed, except release 1.3's top, whose first full
+run wrote its rows. The frozen and release 1.2 levels gave release 1.2's
+figures to the digit, and release 1.3's bank those of its first sign-off in
+the working folder. Later commits change only records, documents, a
+``tools/`` excerpt and the figures quoted in the open items' reasons.
+
+=======================================  ==================================================
+Step (release 1.3 run, ``38a5e9c``)      Result
+=======================================  ==================================================
+Bank sign-off (bank run 7)               SIGNOFF PASS, 29 checks, record matches
+Top sign-off (top run 17)                SIGNOFF OPEN, 28 checks pass (record matches); ir
+                                         and lvs open on their ``tool:`` rows
+Reset check, root gates, ring phase,     pass, each also failing on its bad input; mutant
+scan shift, outline, mutant proofs       proofs and their self-test pass
+Frozen top's scripts                     targets, wells, scan shift (31,234 flops), IR
+                                         1.32% / 1.58%, flat timing, idle power 3.5%: pass
+Late change: tests, listed miss, ECO     as in release 1.2: the new test fails on the
+                                         frozen design and passes on the patch and its
+                                         netlist, 678 instances changed (2.534%), proved
+                                         equal; ``status_dirty`` fails as listed on the
+                                         frozen and release 1.2 RTL and passes on 1.3's
+ECO'd bank sign-off (bank ECO run 3)     SIGNOFF PASS, 30 checks, +165.1 / +10.9 ps,
+                                         record matches
+Top on it (top run 19)                   SIGNOFF OPEN, 28 checks pass (record matches);
+                                         +34.3 / +8.7 ps, 196.5 mW; its scripts pass
+Status-2 fix: tests                      ``+test=status_dirty`` fails on release 1.2's RTL
+                                         and netlists with the 32 listed errors, passes
+                                         with the run list on the patched RTL and on the
+                                         ECO'd netlist; 7 of 7 mutants killed
+Second ECO on release 1.2's bank         550 of 26,952 instances changed (2.041%), 1,169
+                                         since the frozen bank; abstract unchanged; proved
+                                         equal to the patched RTL (11 s); release 1.2's
+                                         netlist not proved equal, and differs only in the
+                                         dirty bits
+Bank with both changes (bank ECO2        SIGNOFF PASS, 30 checks, frozen 7 of 7, record
+run 2)                                   matches; +160.0 / +11.0 ps, 45.50 mW; mutants
+                                         29 of 30 (survivor 25, the victim-issued reset)
+                                         and 20 of 20
+Top on it (top run 20)                   SIGNOFF OPEN, 27 checks pass, its record rows
+                                         written; ir and lvs open on their ``tool:``
+                                         rows; +104.6 / +10.8 ps, 196.5 mW; survivors
+                                         18, 91, 102 and 103
+Its scripts                              bank scan shift (5,495 flops, chain 1 702), top
+                                         scan shift (31,302 flops), targets (die 55.0%,
+                                         top's own 49.9%, SLVT 0.2% of 146,696 cells),
+                                         wells (0 of 3,693), IR 1.33% / 1.58%, flat timing
+                                         func SS +82.3 / +96.6 ps setup, FF +10.6 / +10.6
+                                         ps hold, shift SS +5,093.0 / +5,109.1, idle power
+                                         3.6% (1.194 / 33.552 mW): all pass
+Hand-off set                             27 files in the manifest; the bank's models are
+                                         the ones the top was built and signed off on;
+                                         against models of the same bank on the layout
+                                         tool's extraction at most 18.1 ps (SS, setup of
+                                         ``fill_credit``); ``figures.csv`` from this
+                                         run's reports (9 cycles, 3.6%)
+=======================================  ==================================================
+
+The two ``tool:`` rows were checked again on this run's reports. The ir
+check read 3.89% (VDD) and 3.82% (VSS) at the single node of ``u_bank2`` on
+all three tops, while every other node stayed within 0.91% and 1.25% on the
+frozen top, 0.89% and 1.25% on the top of release 1.2 and 0.90% and 1.25% on
+the top of release 1.3 (from the check's voltage files). The lvs wells item
+listed 1,536 n-wells without a tap inside the banks on all three tops, and
+``tests/check_wells.py`` found every one of the 3,693 merged n-wells on a
+tap.
 
 Release 1.3, first attempt (commit 505a06e, stopped)
 ----------------------------------------------------

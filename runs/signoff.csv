@@ -83,3 +83,21 @@ dir_top-eco,setup_slack_ns,0.034279
 dir_top-eco,synth_cells,22596
 dir_top-eco,timed_endpoints,42368
 dir_top-eco,wire_length_um,845866
+dir_top-eco2,bench_accepted_per_kcycle,1000
+dir_top-eco2,bench_hit_latency_cycles,9
+dir_top-eco2,bench_idle_end_ns,5741
+dir_top-eco2,bench_idle_start_ns,3241
+dir_top-eco2,cell_area_um2,6518.7
+dir_top-eco2,core_area_um2,91282.1
+dir_top-eco2,die_area_um2,91490.5
+dir_top-eco2,die_aspect_ratio,1.62802
+dir_top-eco2,excepted_endpoints,748
+dir_top-eco2,exceptions,20
+dir_top-eco2,hold_slack_ns,0.010753
+dir_top-eco2,max_delays_ns,11.25
+dir_top-eco2,period_ns,1.25
+dir_top-eco2,power_mw,196.527
+dir_top-eco2,setup_slack_ns,0.10458
+dir_top-eco2,synth_cells,22596
+dir_top-eco2,timed_endpoints,42368
+dir_top-eco2,wire_length_um,842607

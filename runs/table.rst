@@ -56,7 +56,7 @@ bank ECO2 run 1, mark      dir_bank  ECO, flow       -264.4    -53,763  +10.9 FF
 gated at the tag stage               report                                                               124 of 26,952 changed (0.46%)
 bank ECO2 run 2, mark in   dir_bank  ECO, full       +160.0    0        +11.0     (incremental)    0      550 of 26,952 instances changed
 the decision stage                   sign-off                                                             (2.04%), 17 registers on scan
-top run 20 on bank ECO2    dir_top   release 1.3     n/a       0        n/a       (rebuilt)        0      bank views on OpenROAD's
+top run 20 on bank ECO2    dir_top   release 1.3     +104.6    0        +10.8     (rebuilt)        0      bank views on OpenROAD's
 run 2                                sign-off                                                             extraction; OPEN on tool rows
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
