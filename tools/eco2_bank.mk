@@ -125,13 +125,16 @@ bank-eco2-timing: $(bank_eco2_timing_reports)
 	  done; done
 
 # Changed instances against release 1.2's bank under the limit, and at least one, with the
-# total since the frozen bank beside them. A copy of the ECO's DEF with one component in
-# 25 moved by a site must fail, and so must the start DEF in the ECO's place.
+# total since the frozen bank beside them. The total is printed for information, with no
+# limit, but still fails the target when its DEFs cannot be read. A copy of the ECO's DEF
+# with one component in 25 moved by a site must fail, and so must the start DEF in the
+# ECO's place.
 bank-eco2-changes: $(BANK_ECO2_FINAL)/dir_bank.def $(BANK_ECO2_FROZEN)/final/dir_bank.def
 	@mkdir -p $(BANK_ECO2_REPORTS)
 	@python3 tests/eco_changes.py $(BANK_ECO2_FROZEN)/final/dir_bank.def $(BANK_ECO2_FINAL)/dir_bank.def \
 	  > $(BANK_ECO2_REPORTS)/6_eco2_changes.txt; status=$$?; cat $(BANK_ECO2_REPORTS)/6_eco2_changes.txt; \
-	  python3 tests/eco_changes.py $(BANK_ECO2_BASE) $(BANK_ECO2_FINAL)/dir_bank.def > $(BANK_ECO2_REPORTS)/6_eco2_changes_total.txt; \
+	  python3 tests/eco_changes.py --inform $(BANK_ECO2_BASE) $(BANK_ECO2_FINAL)/dir_bank.def \
+	    > $(BANK_ECO2_REPORTS)/6_eco2_changes_total.txt || status=1; \
 	  echo "since the frozen bank ($(BANK_ECO2_BASE)): $$(tail -n 1 $(BANK_ECO2_REPORTS)/6_eco2_changes_total.txt)"; exit $$status
 	@mkdir -p $(BANK_ECO2_BUILD)/bad_input
 	@awk '/^COMPONENTS /{ inside = 1 } /^END COMPONENTS/{ inside = 0 } \

@@ -26,7 +26,7 @@ endef
 
 # Cases of the status-2 test that must each fail in every bank on release 1.2, with one
 # unchanged writeback, and the model's line on that write, which names no case
-ECO2_FAILING_CASES ?= status 2 update;status 2 update one cycle behind another;update parked, then answered with status 2;update of an aliased tag
+ECO2_FAILING_CASES ?= status 2 update;status 2 update one cycle behind another;lookup one cycle behind a status 2 update;lookup two cycles behind a status 2 update;update parked, then answered with status 2;update of an aliased tag
 ECO2_EXPECTED ?= (($(subst ;,|,$(ECO2_FAILING_CASES))), bank [0-3]: line [0-9a-f]+ written 1 times to memory, expected 0|victim write of line [0-9a-f]+, which had no update since it was filled: a clean line was written back)
 
 # $(call eco2_expect_failure,log,what): the status-2 test must fail in each listed case
@@ -102,8 +102,9 @@ eco2-netlist: eco2-source $(ECO_BUILD)/cells.stamp
 # Mutants of the fix, each of which the status-2 test must kill. Each gives its file, an
 # address that picks the line and a sed command for that line. A mutant that does not
 # change exactly one line, the addressed one, or whose copy's test does not start, fails
-# the target.
-ECO2_MUTANTS ?= unanswered any_op tag_set_mark tag_way_mark no_bypass any_set_bypass tag_set_write
+# the target. The last one lies outside the fix: the modify stage takes an update
+# answered with status 2 as a write, which the fix relies on never happening.
+ECO2_MUTANTS ?= unanswered any_op tag_set_mark tag_way_mark no_bypass any_set_bypass tag_set_write error_write
 ECO2_MUTANT_unanswered ?= dir_bank.sv \.mark_dirty( s/(answer && /(b2_request_valid \&\& /
 ECO2_MUTANT_any_op ?= dir_bank.sv \.mark_dirty( s/(answer && b2_request\.op == OP_UPDATE)/(answer)/
 ECO2_MUTANT_tag_set_mark ?= dir_bank.sv \.mark_set s/(b2_request\.set)/(b1_request.set)/
@@ -111,6 +112,7 @@ ECO2_MUTANT_tag_way_mark ?= dir_bank.sv \.mark_way s/(hit_way)/(b1_hit_way)/
 ECO2_MUTANT_no_bypass ?= bank_line_state.sv next_dirty\[mark_way\] s/= 1.b1;/= next_dirty[mark_way];/
 ECO2_MUTANT_any_set_bypass ?= bank_line_state.sv if.(mark_dirty.&& s/(mark_dirty && mark_set == tag_set)/(mark_dirty)/
 ECO2_MUTANT_tag_set_write ?= bank_line_state.sv dirty\[mark_set\] s/dirty\[mark_set\]/dirty[tag_set]/
+ECO2_MUTANT_error_write ?= dir_bank.sv b3_update.<=.answer s/<= answer && /<= (answer || answer_error) \&\& /
 
 eco2-mutants: eco2-source
 	@rm -rf $(ECO2_BUILD)/mutants && mkdir -p $(ECO2_BUILD)/mutants
@@ -130,7 +132,7 @@ eco2-mutants: eco2-source
 	  else \
 	    echo "mutant $$name: killed, $$(grep -c '^ERROR' $$log) errors ($$seconds s), first: $$(grep -m 1 '^ERROR' $$log | sed 's/^[^:]*: //')"; fi; \
 	done < $(ECO2_BUILD)/mutants/scripts.txt; \
-	echo "$$survivors of $(words $(ECO2_MUTANTS)) mutants of the fix survive or did not run"; [ $$survivors = 0 ]
+	echo "$$survivors of $(words $(ECO2_MUTANTS)) mutants survive or did not run"; [ $$survivors = 0 ]
 
 # Random collide runs on the copy; ECO2_SEEDS can shorten the list
 ECO2_SEEDS ?= $(shell seq 4 400)
