@@ -559,6 +559,8 @@ fix that was built: the mark moved to the decision stage.
      - low
      - Stated in "Modify and output stages" (an update answered with status
        2 writes no word).
-     - Reading of the RTL: the modify stage takes an update as a write only
-       when it is answered (``b3_update``). No directed case puts a lookup
-       right behind a status-2 update.
+     - ``+test=status_dirty``, lookups one and two cycles behind the
+       status-2 update (every bank): the first is answered with status 2
+       too, so the output stage's rank is never reached, and the second and
+       a later read-back find the entry unchanged. ``make eco2-mutants``
+       kills a copy in which the modify stage takes the update as a write.

@@ -719,6 +719,12 @@ the twelve runs of both release 1.3 benches. Every case runs in every bank:
    * - two cycles behind
      - The second update is performed: X written once with its data.
      - passes
+   * - lookup one cycle behind
+     - Lookup of the entry one cycle behind the status-2 update: status 2 and entry zero too, then a read-back of the entry as it was, X never written.
+     - fails, X written once
+   * - lookup two cycles behind
+     - The lookup hits and reads the entry as it was, and so does the read-back. X never written.
+     - fails, X written once
    * - mark across a park
      - Update of X parked behind a full chain while a fill with fault injection 2 brings a bad tag into the set: status 2 on its retry, X never written.
      - fails, X written once
@@ -734,18 +740,27 @@ the twelve runs of both release 1.3 benches. Every case runs in every bank:
 
 The reference model holds a line's expected status-2 answers
 (``expect_set_fault``), so a dirty line keeps its data through them. On
-release 1.2's RTL and routed netlists the test fails with 32 errors, 8 a
-failing case (``make eco2-previous``, ``make eco2-previous-netlist``), and the
-targets fail on any other error or count. ``make eco2-sim`` runs it, the
+release 1.2's RTL the test fails with 48 errors, 8 a failing case (``make
+eco2-previous``), and the target fails on any other error or count. ``make
+eco2-previous-netlist`` holds release 1.2's routed netlists to the same list.
+It failed as listed with the 32 errors of the four older cases and has not
+been run since the two lookup cases were added. ``make eco2-sim`` runs the test, the
 late-change test and the whole run list on the patched RTL, and ``make
 eco2-netlist`` on the ECO'd bank's netlist in each bank of the routed top.
 ``make eco2-mutants`` makes seven mutants of the changed lines (the mark
 without ``answer`` or without the op test, the set or way taken from the tag
 stage, the bypass removed or without its set compare, the dirty write
 addressed by the tag stage's set), and the test kills each. Two of them are
-killed by one case only (the bypass cases). ``make status-dirty`` keeps the
-listed miss ``status_dirty`` for the frozen and release 1.2 levels: the test
-must fail as listed there and pass on release 1.3.
+killed by one case only (the bypass cases). An eighth mutant lets the modify
+stage take an update answered with status 2 as a write (``b3_update``). It
+changes X's word in the write buffer and the macro, so the lookup cases fail,
+and so do three update cases (dirty line, after the bad way, two cycles
+behind) in their answers and write-backs. A copy in which only the output
+stage's rank forwards such an update passes the test, since the request one
+cycle behind meets the same bad tag and is answered with status 2. ``make
+status-dirty`` keeps the listed miss ``status_dirty`` for the frozen and
+release 1.2 levels: the test must fail as listed there and pass on release
+1.3.
 
 A mark cannot be seen at the ports until its line is evicted, so the cases
 end by evicting the set and count the writes. A second mark on a dirty line

@@ -127,7 +127,7 @@ Status-2 dirty-marking fix, RTL and testbench (patch -p1 from the repository roo
        $finish;
 --- a/tb/dir_tb_tests.svh
 +++ b/tb/dir_tb_tests.svh
-@@ -728,40 +728,336 @@
+@@ -728,40 +728,390 @@
      end
    endtask
  
@@ -154,9 +154,17 @@ Status-2 dirty-marking fix, RTL and testbench (patch -p1 from the repository roo
 +    ring_write(REG_CONTROL, 32'd1);
 +  endtask
 +
-+  function automatic void expect_status_2(string what, string name, int serial);
++  function automatic void expect_status_2(string what, string name, int serial, string request = "update");
 +    if (!result_status.exists(serial) || result_status[serial] != 2 || result_entry[serial] != '0)
-+      fail($sformatf("%s: the update of %s was not answered with status 2 and entry zero", what, name));
++      fail($sformatf("%s: the %s of %s was not answered with status 2 and entry zero", what, request, name));
++  endfunction
++
++  function automatic void expect_unchanged(string what, string name, int serial, int status, entry_t entry);
++    if (!result_status.exists(serial))
++      fail($sformatf("%s: the lookup of %s has no answer", what, name));
++    else if (result_status[serial] != status || result_entry[serial] != entry)
++      fail($sformatf("%s: the lookup of %s answered with status %0d entry %h, expected status %0d entry %h as before the status 2 update",
++                     what, name, result_status[serial], result_entry[serial], status, entry));
 +  endfunction
 +
 +  // Four misses replace every line of a set
@@ -332,6 +340,50 @@ Status-2 dirty-marking fix, RTL and testbench (patch -p1 from the repository roo
 +      expect_entry({what, ", after eviction"}, "X", serial, 1, value);
 +  endtask
 +
++  // A lookup of entry 3 of clean X one or two cycles behind the status-2 update of that
++  // entry. One cycle behind, the lookup reads the tags before the bad way is invalidated,
++  // so it is answered with status 2 too. Two cycles behind, it hits and must read the
++  // entry as it was, because an update answered with status 2 writes no word and leaves
++  // none in the write buffer to forward. X is read back once more and is dropped clean
++  // on eviction.
++  task automatic status_dirty_lookup(int bank, int gap);
++    logic [31:0] x;
++    entry_t original;
++    int status;
++    int first;
++    int read;
++    string what;
++
++    case_start();
++    if (gap == 1)
++      what = $sformatf("lookup one cycle behind a status 2 update, bank %0d", bank);
++    else
++      what = $sformatf("lookup two cycles behind a status 2 update, bank %0d", bank);
++    status_dirty_ways(bank, x);
++    bad_tag_fill(bank);
++
++    model.peek(x | 32'd3, original, status);
++    model.expect_set_fault(line_of(x));
++    if (gap == 1)
++      model.expect_set_fault(line_of(x));
++    first = update(x | 32'd3, 1, 0);
++    read = lookup(x | 32'd3, gap, 0);
++    drain(20000, 4);
++    expect_status_2(what, "X", first);
++    if (gap == 1)
++      expect_status_2(what, "X", read, "lookup");
++    else
++      expect_unchanged(what, "X", read, status, original);
++
++    read = lookup(x | 32'd3, 1, 0);
++    drain(20000, 4);
++    expect_unchanged({what, ", read back"}, "X", read, status, original);
++    evict_lines(bank, CASE_SET);
++    expect_writes(what, x, 0);
++    void'(lookup(x | 32'd3, 1, 1));
++    drain(20000, 4);
++  endtask
++
 +  // The update of X parks behind a lookup of P, whose chain is full, and waits in the
 +  // retry queue until P's fill. Before that, a hint of B, fetched ahead of them, lands
 +  // in way 3 of X's set with a double error in its tag, so the pass of the update that
@@ -482,6 +534,8 @@ Status-2 dirty-marking fix, RTL and testbench (patch -p1 from the repository roo
 +      status_dirty_after(bank);
 +      status_dirty_behind(bank, 1);
 +      status_dirty_behind(bank, 2);
++      status_dirty_lookup(bank, 1);
++      status_dirty_lookup(bank, 2);
 +      status_dirty_parked(bank);
 +      status_dirty_alias(bank);
 +      status_dirty_bypass(bank, 1'b0);
@@ -489,7 +543,7 @@ Status-2 dirty-marking fix, RTL and testbench (patch -p1 from the repository roo
      end
    endtask
  
-@@ -1960,11 +2256,11 @@
+@@ -1960,11 +2310,11 @@
    // the most recently used. An update of the victim then leaves it the only choice.
    logic [31:0] case_reserved[$];
  

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Count the instances that an ECO changed between two DEFs of the bank.
 
-Usage: eco_changes.py FROZEN.def ECO.def [--limit PERCENT]
+Usage: eco_changes.py FROZEN.def ECO.def [--limit PERCENT | --inform]
 
 An instance counts once, however many ways it changed. The bank's instances are
 those on at least one signal net of the frozen DEF, so fill, decap and tap cells
 are left out of that figure, but any change to them still counts. Exits 1 when
 the changed instances reach the limit, when no instance changed, or a DEF cannot
-be read.
+be read. With --inform the count is printed as an INFO line without a limit,
+and only a DEF that cannot be read or an ECO that changed nothing fails.
 """
 
 import argparse
@@ -76,12 +77,16 @@ def main():
     parser = argparse.ArgumentParser(usage=__doc__.splitlines()[2].removeprefix("Usage: "))
     parser.add_argument("frozen")
     parser.add_argument("eco")
-    parser.add_argument("--limit", type=float, default=LIMIT_PCT)
+    judged = parser.add_mutually_exclusive_group()
+    judged.add_argument("--limit", type=float, default=LIMIT_PCT)
+    judged.add_argument("--inform", action="store_true")
     arguments = parser.parse_args()
 
     frozen = read_def(arguments.frozen)
     eco = read_def(arguments.eco)
     bank = sum(1 for cell in frozen.values() if cell["pins"])
+    if not bank:
+        raise ValueError(f"no instance of {arguments.frozen} is on a signal net")
 
     changes = {kind: [] for kind in ("added", "removed", "moved", "resized", "reconnected")}
     for name in sorted(set(frozen) | set(eco)):
@@ -119,6 +124,9 @@ def main():
     if not changed:
         print(f"FAIL no instance changed: {arguments.eco} is not an ECO of {arguments.frozen}")
         return 1
+    if arguments.inform:
+        print(f"INFO {len(changed)} changed instances, {share:.3f}% of the bank's, no limit applied")
+        return 0
     verdict = "PASS" if share < arguments.limit else "FAIL"
     print(f"{verdict} {len(changed)} changed instances, {share:.3f}% of the bank's, limit {arguments.limit:g}%")
     return 0 if verdict == "PASS" else 1
