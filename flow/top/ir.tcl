@@ -44,13 +44,23 @@ dict for {layer ohms} $sheet { [$tech findLayer $layer] setResistance $ohms }
 puts "ir: sheet and cut resistances $sheet"
 
 # Bank power from its sign-off record
+# A level whose first full sign-off has not yet recorded the bank's power is given the
+# figure in BANK_POWER_MW, and the log says so.
+set record dir_bank
+if {[info exists ::env(BANK_RECORD)]} { set record $::env(BANK_RECORD) }
 set bank_mw ""
-set channel [open runs/signoff.csv]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^dir_bank,power_mw,([0-9.]+)} $line -> value]} { set bank_mw $value }
+if {[info exists ::env(BANK_POWER_MW)]} {
+  set bank_mw $::env(BANK_POWER_MW)
+  if {![string is double -strict $bank_mw] || $bank_mw <= 0} { error "ir: BANK_POWER_MW '$bank_mw' is not a power in mW" }
+  puts "ir: bank power $bank_mw mW from BANK_POWER_MW, not from the $record row of runs/signoff.csv"
+} else {
+  set channel [open runs/signoff.csv]
+  while {[gets $channel line] >= 0} {
+    if {[regexp "^$record,power_mw,(\[0-9.\]+)" $line -> value]} { set bank_mw $value }
+  }
+  close $channel
+  if {$bank_mw eq ""} { error "ir: no $record power_mw in runs/signoff.csv" }
 }
-close $channel
-if {$bank_mw eq ""} { error "ir: no dir_bank power_mw in runs/signoff.csv" }
 
 # Bump points of one net from the sign-off configuration's generated block
 proc bump_points {toml net} {
@@ -117,13 +127,15 @@ foreach bank [$block getInsts] {
 }
 
 # Solve each net
+set limits signoff/dir_top.limits.toml
+if {[info exists ::env(TOP_LIMITS_FILE)]} { set limits $::env(TOP_LIMITS_FILE) }
 set limit ""
-set channel [open signoff/dir_top.limits.toml]
+set channel [open $limits]
 while {[gets $channel line] >= 0} {
   if {[regexp {^ir_drop_pct\s*=\s*([0-9.]+)} $line -> value]} { set limit $value }
 }
 close $channel
-if {$limit eq ""} { error "ir: no ir_drop_pct in signoff/dir_top.limits.toml" }
+if {$limit eq ""} { error "ir: no ir_drop_pct in $limits" }
 
 file delete $reports/7_ir.txt
 set summary [open $reports/7_ir_report.txt w]

@@ -1,0 +1,1 @@
+../bank/gds.py

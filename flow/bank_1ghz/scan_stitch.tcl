@@ -1,0 +1,1 @@
+../bank/scan_stitch.tcl

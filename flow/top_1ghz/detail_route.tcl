@@ -1,0 +1,1 @@
+../top/detail_route.tcl

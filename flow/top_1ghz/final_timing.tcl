@@ -1,0 +1,1 @@
+../top/final_timing.tcl

@@ -1,0 +1,1 @@
+../top/groute_trial.tcl

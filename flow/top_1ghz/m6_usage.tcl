@@ -1,0 +1,1 @@
+../top/m6_usage.tcl

@@ -1,0 +1,1 @@
+../top/merge_gds.py

@@ -1,0 +1,1 @@
+../top/power_sources.py
