@@ -1,12 +1,14 @@
-# The steps that CI runs, in order: function with coverage (release 1.3's bank too), the bank's flow through placement,
-# equivalence of its placed netlist, early sign-off of both levels, floorplan targets
+# The steps that CI runs, in order: function with coverage (release 1.3's bank and the 1 GHz grade's top too), the
+# bank's flow through placement, equivalence of its placed netlist, early sign-off of both levels of both grades,
+# floorplan targets
 
 CHECK_OUT := build/ci
 CHECK_BAD := $(CHECK_OUT)/bad_input
 
-.PHONY: check check-tools check-function check-function-bank check-function-top check-function-eco2 check-gates check-flow check-equiv check-early check-floorplan
+.PHONY: check check-tools check-function check-function-bank check-function-top check-function-eco2 check-function-1ghz \
+  check-gates check-flow check-equiv check-early check-early-1ghz check-floorplan
 
-check: check-tools check-function check-gates check-flow check-equiv check-early check-floorplan
+check: check-tools check-function check-gates check-flow check-equiv check-early check-early-1ghz check-floorplan
 	@echo "CHECK PASS"
 
 check-tools:
@@ -14,9 +16,10 @@ check-tools:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # Testbench, line and branch coverage and mutants on the RTL, bank and top side by side,
-# and the bank of release 1.3 (both patches, the status-2 test in its bench)
+# the bank of release 1.3 (both patches, the status-2 test in its bench) and the top of the 1 GHz grade, whose
+# RTL has the grade's patch on top, with the bench at 1.0 ns
 check-function:
-	$(MAKE) -j3 check-function-bank check-function-top check-function-eco2
+	$(MAKE) -j4 check-function-bank check-function-top check-function-eco2 check-function-1ghz
 
 check-function-bank:
 	@mkdir -p $(CHECK_OUT)
@@ -33,6 +36,12 @@ check-function-eco2:
 	$(MAKE) eco2-source > $(CHECK_OUT)/eco2_source.log 2>&1 || { cat $(CHECK_OUT)/eco2_source.log; exit 1; }
 	signoff run signoff/dir_bank_eco2.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bank_eco2_function > $(CHECK_OUT)/bank_eco2_function.log 2>&1; \
 	  status=$$?; cat $(CHECK_OUT)/bank_eco2_function.log; exit $$status
+
+check-function-1ghz:
+	@mkdir -p $(CHECK_OUT)
+	$(MAKE) g1-source > $(CHECK_OUT)/g1_source.log 2>&1 || { cat $(CHECK_OUT)/g1_source.log; exit 1; }
+	signoff run signoff/dir_top_1ghz.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/top_1ghz_function > $(CHECK_OUT)/top_1ghz_function.log 2>&1; \
+	  status=$$?; cat $(CHECK_OUT)/top_1ghz_function.log; exit $$status
 
 # Root clock gates closed while the design is idle, on the RTL
 check-gates:
@@ -52,6 +61,12 @@ check-early: check-flow
 	$(MAKE) top-synth
 	signoff run signoff/dir_bank.toml --early $(BANK_BUILD)/3_place.def --out $(CHECK_OUT)/bank_early
 	signoff run signoff/dir_top.toml --early $(TOP_BUILD)/synth/dir_top.v --out $(CHECK_OUT)/top_early
+
+# The 1 GHz grade: the bank's flow through placement, then early sign-off of both levels
+check-early-1ghz: check-function
+	$(MAKE) bank-1ghz-place top-1ghz-synth
+	signoff run signoff/dir_bank_1ghz.toml --early $(G1_BANK_BUILD)/3_place.def --out $(CHECK_OUT)/bank_1ghz_early
+	signoff run signoff/dir_top_1ghz.toml --early $(G1_TOP_BUILD)/synth/dir_top.v --out $(CHECK_OUT)/top_1ghz_early
 
 # The floorplan check must pass on the placed bank and fail on a copy with a turned tag
 # macro and a tracker pin moved to the east edge

@@ -18,6 +18,8 @@ $(error BANK_BUILD is the ECO's folder $(BANK_BUILD): the bank's stages would ov
 endif
 
 BANK_FLOW := flow/bank
+# Scripts that a grade's own flow folder wraps, hashed into the floorplan and placement stamps
+BANK_FLOW_EXTRA ?=
 BANK_SYNTH := $(BANK_BUILD)/synth
 BANK_LOGS := $(BANK_BUILD)/logs
 BANK_REPORTS := $(BANK_BUILD)/reports
@@ -79,14 +81,14 @@ $(BANK_SYNTH)/dir_bank.v: $(BANK_SYNTH)/synth.stamp
 
 # Floorplan, scan flops and power grid
 $(BANK_BUILD)/floorplan.stamp: $(BANK_SYNTH)/dir_bank.v bank-force
-	$(call bank_stamp,$(BANK_SYNTH)/dir_bank.v $(BANK_SDC) $(addprefix $(BANK_FLOW)/,libraries.tcl floorplan.tcl scan_swap.tcl pdn.tcl),$(BANK_VT) $(BANK_PLATFORM) $(shell $(LAYPNR) -version))
+	$(call bank_stamp,$(BANK_SYNTH)/dir_bank.v $(BANK_SDC) $(addprefix $(BANK_FLOW)/,libraries.tcl floorplan.tcl scan_swap.tcl pdn.tcl) $(BANK_FLOW_EXTRA),$(BANK_VT) $(BANK_PLATFORM) $(shell $(LAYPNR) -version))
 
 $(BANK_BUILD)/2_floorplan.odb: $(BANK_BUILD)/floorplan.stamp
 	$(call bank_laypnr,$(BANK_FLOW)/floorplan.tcl,$(BANK_LOGS)/2_floorplan.log)
 
 # Placement and scan chains
 $(BANK_BUILD)/place.stamp: $(BANK_BUILD)/2_floorplan.odb bank-force
-	$(call bank_stamp,$(BANK_BUILD)/2_floorplan.odb $(BANK_SDC) $(addprefix $(BANK_FLOW)/,libraries.tcl place.tcl scan_stitch.tcl) flow/common/spares.tcl,$(BANK_VT))
+	$(call bank_stamp,$(BANK_BUILD)/2_floorplan.odb $(BANK_SDC) $(addprefix $(BANK_FLOW)/,libraries.tcl place.tcl scan_stitch.tcl) flow/common/spares.tcl $(BANK_FLOW_EXTRA),$(BANK_VT))
 
 $(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/place.stamp
 	$(call bank_laypnr,$(BANK_FLOW)/place.tcl,$(BANK_LOGS)/3_place.log)

@@ -35,8 +35,10 @@ TOP_ECO_CORNERS ?= SS TT FF
 
 top_env = PLATFORM_DIR=$(TOP_PLATFORM) RESULTS_DIR=$(TOP_BUILD) NETLIST=$(TOP_SYNTH)/dir_top_layout.v \
           SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) BANK_FAST_LIB=$(TOP_BANK_FAST_LIB)
-top_views = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_FLOW)/slow_corner.tcl
-top_corner_views = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) $(TOP_FLOW)/corners.tcl
+# Scripts that a grade's own flow folder sources beside its copies of these two
+TOP_FLOW_EXTRA ?=
+top_views = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_FLOW)/slow_corner.tcl $(TOP_FLOW_EXTRA)
+top_corner_views = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) $(TOP_FLOW)/corners.tcl $(TOP_FLOW_EXTRA)
 
 # $(call top_stamp,files,settings): rewrite the target only if the hash of both changed
 define top_stamp
@@ -181,13 +183,18 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_eco.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl ECO_START=5_2_route ECO_STAGE=6_eco ECO_SPEF=$(TOP_BUILD)/5_2_route_rcx.spef)
 
 # The same ECO under the shift constraints, which writes the final database
+# A grade may name a last stage (TOP_TRIM) that runs on the shift ECO's result, in the
+# functional mode at SS and FF, and writes the final database in its place.
+TOP_TRIM ?=
 $(TOP_BUILD)/eco_shift.stamp: $(TOP_BUILD)/6_eco.odb top-force
-	$(call top_stamp,$(TOP_BUILD)/6_eco.odb $(TOP_SHIFT_SDC) $(top_corner_views) $(TOP_BANK_TYPICAL_LIB) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl tools/top_route_hook.tcl,$(TOP_ECO_CORNERS) $(TOP_PLATFORM))
+	$(call top_stamp,$(TOP_BUILD)/6_eco.odb $(TOP_SHIFT_SDC) $(top_corner_views) $(TOP_BANK_TYPICAL_LIB) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl tools/top_route_hook.tcl $(TOP_TRIM),$(TOP_ECO_CORNERS) $(TOP_PLATFORM))
 
 $(TOP_FINAL)/dir_top.odb: $(TOP_BUILD)/eco_shift.stamp
 	@mkdir -p $(TOP_FINAL)
 	$(call top_extract,6_eco)
 	$(call top_laypnr,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/6_1_eco_shift.log,CORNERS='$(TOP_ECO_CORNERS)' BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) ROUTE_HOOK=tools/top_route_hook.tcl SDC_FILE=$(TOP_SHIFT_SDC) ECO_START=6_eco ECO_STAGE=6_1_eco_shift ECO_FINAL=1 ECO_SPEF=$(TOP_BUILD)/6_eco_rcx.spef)
+	$(if $(TOP_TRIM),$(call top_extract,6_1_eco_shift))
+	$(if $(TOP_TRIM),$(call top_laypnr,$(TOP_TRIM),$(TOP_LOGS)/6_2_trim.log,CORNERS='SS FF' ROUTE_HOOK=tools/top_route_hook.tcl ECO_START=6_1_eco_shift ECO_SPEF=$(TOP_BUILD)/6_1_eco_shift_rcx.spef))
 
 $(TOP_BUILD)/6_1_eco_shift.odb: $(TOP_FINAL)/dir_top.odb
 
@@ -214,8 +221,15 @@ $(TOP_FINAL)/dir_top.gds: $(TOP_BUILD)/gds.stamp
 .PHONY: top-ir
 top-ir: $(TOP_REPORTS)/7_ir.txt
 
-$(TOP_REPORTS)/7_ir.txt: $(TOP_FINAL)/dir_top.odb $(TOP_FLOW)/ir.tcl signoff/dir_top.toml signoff/dir_top.limits.toml runs/signoff.csv
-	$(call top_laypnr,$(TOP_FLOW)/ir.tcl,$(TOP_LOGS)/7_ir.log,CORNERS=TT BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) SOURCES=signoff/dir_top.toml)
+TOP_SIGNOFF ?= signoff/dir_top.toml
+TOP_LIMITS ?= signoff/dir_top.limits.toml
+# The bank's power comes from its row of runs/signoff.csv. A level without a row yet can
+# name the figure in TOP_BANK_POWER_MW instead.
+TOP_BANK_RECORD ?= dir_bank
+TOP_BANK_POWER_MW ?=
+$(TOP_REPORTS)/7_ir.txt: $(TOP_FINAL)/dir_top.odb $(TOP_FLOW)/ir.tcl $(TOP_SIGNOFF) $(TOP_LIMITS) runs/signoff.csv
+	$(call top_laypnr,$(TOP_FLOW)/ir.tcl,$(TOP_LOGS)/7_ir.log,CORNERS=TT BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) SOURCES=$(TOP_SIGNOFF) \
+	  TOP_LIMITS_FILE=$(TOP_LIMITS) BANK_RECORD=$(TOP_BANK_RECORD) $(if $(TOP_BANK_POWER_MW),BANK_POWER_MW=$(TOP_BANK_POWER_MW)))
 
 # Sign-off of the routed top without the decks, function and power
 top-partial: $(TOP_FINAL)/dir_top.odb
@@ -243,8 +257,10 @@ FLAT_BUILD ?= build/flat
 FLAT_BANK_SPEF ?= build/signoff/dir_bank/parasitics
 FLAT_BANK_NETLIST ?= $(BANK_BUILD)/final/dir_bank.v
 FLAT_BANK_DEF ?= $(FLAT_BANK_NETLIST:.v=.def)
+FLAT_SDC ?= constraints/dir_top.sdc
+FLAT_SHIFT_SDC ?= constraints/dir_top_shift.sdc
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
-flat_inputs := $(TOP_FINAL)/dir_top.v $(FLAT_BANK_NETLIST) flow/flat/timing.tcl constraints/dir_top.sdc constraints/dir_top_shift.sdc
+flat_inputs := $(TOP_FINAL)/dir_top.v $(FLAT_BANK_NETLIST) flow/flat/timing.tcl $(FLAT_SDC) $(FLAT_SHIFT_SDC)
 
 .PHONY: flat-timing
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).txt $(FLAT_BUILD)/rcx/$(run).txt)
@@ -260,8 +276,8 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).txt $(FLAT_BUILD)/r
 define flat_session
 	@mkdir -p $(@D)
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2 | tr a-z A-Z); \
-	  lower=$$(echo $$corner | tr A-Z a-z); sdc=constraints/dir_top.sdc; \
-	  if [ $$mode = shift ]; then sdc=constraints/dir_top_shift.sdc; fi; \
+	  lower=$$(echo $$corner | tr A-Z a-z); sdc=$(FLAT_SDC); \
+	  if [ $$mode = shift ]; then sdc=$(FLAT_SHIFT_SDC); fi; \
 	  echo "laypnr flow/flat/timing.tcl, $$mode at $$corner > $(@D)/$*.log"; \
 	  start=$$(date +%s); \
 	  PLATFORM_DIR=$(TOP_PLATFORM) CORNER=$$corner MODE=$$mode SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner \

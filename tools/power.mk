@@ -7,6 +7,7 @@ SIM_BUILD ?= build/sim
 POWER_BANK_SPEF ?= build/signoff/dir_bank/parasitics/TT.spef
 POWER_BANK_NETLIST ?= $(BANK_BUILD)/final/dir_bank.v
 POWER_TOP_SPEF ?= $(TOP_FINAL)/dir_top_ss.spef
+POWER_SDC ?= constraints/dir_top.sdc
 power_cells = $(addprefix -v ,$(wildcard $(SIM_BUILD)/scan/cells/*.v))
 power_sim = $(POPPY) sim -nospecify -initreg random:1 --threads $(SIM_THREADS) $(power_cells) \
   -f $(POWER_BUILD)/files.f --top power_window_tb --seed 1 +period_ns=$(SIM_PERIOD)
@@ -17,7 +18,7 @@ power_sim = $(POPPY) sim -nospecify -initreg random:1 --threads $(SIM_THREADS) $
 idle-power: $(SIM_BUILD)/scan/cells.stamp $(TOP_FINAL)/dir_top.v $(POWER_BANK_NETLIST)
 	@mkdir -p $(POWER_BUILD)
 	@rm -f $(addprefix $(POWER_BUILD)/,idle_ratio.txt workload_power.txt idle_power.txt)
-	sha256sum $(TOP_FINAL)/dir_top.v $(POWER_BANK_NETLIST) $(POWER_TOP_SPEF) $(POWER_BANK_SPEF) constraints/dir_top.sdc \
+	sha256sum $(TOP_FINAL)/dir_top.v $(POWER_BANK_NETLIST) $(POWER_TOP_SPEF) $(POWER_BANK_SPEF) $(POWER_SDC) \
 	  > $(POWER_BUILD)/inputs.sha256
 	printf '%s\n' +incdir+tb $(POWER_BANK_NETLIST) $(TOP_FINAL)/dir_top.v sim/fakeram7_64x28.sv \
 	  sim/fakeram_256x64.sv sim/fakeram7_64x256.sv model/dir_ref_pkg.sv tb/dir_tb.sv tests/power_window_tb.sv \
@@ -40,7 +41,7 @@ idle-power: $(SIM_BUILD)/scan/cells.stamp $(TOP_FINAL)/dir_top.v $(POWER_BANK_NE
 	    > $(POWER_BUILD)/idle.log 2>&1
 	@for window in workload idle; do \
 	  PLATFORM_DIR=$(TOP_PLATFORM) BANK_NETLIST=$(POWER_BANK_NETLIST) TOP_NETLIST=$(TOP_FINAL)/dir_top.v \
-	  SDC=constraints/dir_top.sdc TOP_SPEF=$(POWER_TOP_SPEF) BANK_SPEF=$(POWER_BANK_SPEF) \
+	  SDC=$(POWER_SDC) TOP_SPEF=$(POWER_TOP_SPEF) BANK_SPEF=$(POWER_BANK_SPEF) \
 	  VCD=$(POWER_BUILD)/$$window.vcd VCD_SCOPE=power_window_tb/bench/dut REPORT=$(POWER_BUILD)/$${window}_power.txt \
 	  $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit flow/flat/power.tcl > $(POWER_BUILD)/$${window}_power.log 2>&1 \
 	  || { echo "power of the $$window window failed: $(POWER_BUILD)/$${window}_power.log"; exit 1; }; done

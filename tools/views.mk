@@ -18,18 +18,27 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-handoff_bank_final := $(BANK_ECO2_BUILD)/final
+# Another release's set names its own levels, views, power run and constraints here
+HANDOFF_BANK_BUILD ?= $(BANK_ECO2_BUILD)
+HANDOFF_BANK_VIEWS ?= $(HANDOFF_BANK_BUILD)/views
+HANDOFF_LAYOUT_VIEWS ?= $(HANDOFF_BANK_BUILD)/layout_views
+HANDOFF_TOP_BUILD ?= $(TOP_ECO2_BUILD)
+HANDOFF_POWER ?= $(POWER_ECO2_BUILD)
+HANDOFF_BANK_SDC ?= constraints/dir_bank.sdc
+HANDOFF_TOP_SDC ?= constraints/dir_top.sdc
+
+handoff_bank_final := $(HANDOFF_BANK_BUILD)/final
 handoff_bank_db := $(handoff_bank_final)/dir_bank.odb
 handoff_bank_def := $(handoff_bank_final)/dir_bank.def
-handoff_bank_views := $(BANK_ECO2_BUILD)/views
-handoff_layout_views := $(BANK_ECO2_BUILD)/layout_views
-handoff_top_final := $(TOP_ECO2_BUILD)/final
+handoff_bank_views := $(HANDOFF_BANK_VIEWS)
+handoff_layout_views := $(HANDOFF_LAYOUT_VIEWS)
+handoff_top_final := $(HANDOFF_TOP_BUILD)/final
 handoff_top_gds := $(handoff_top_final)/dir_top.gds
 handoff_top_def := $(handoff_top_final)/dir_top.def
-handoff_power := $(POWER_ECO2_BUILD)
-handoff_bank_sdc_func := constraints/dir_bank.sdc
+handoff_power := $(HANDOFF_POWER)
+handoff_bank_sdc_func := $(HANDOFF_BANK_SDC)
 handoff_bank_sdc_shift := constraints/dir_bank_shift.sdc
-handoff_top_sdc_func := constraints/dir_top.sdc
+handoff_top_sdc_func := $(HANDOFF_TOP_SDC)
 handoff_top_sdc_shift := constraints/dir_top_shift.sdc
 handoff_bank_models := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/dir_bank_$(corner).lib)
 handoff_bank_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/dir_bank_$(corner).spef)
