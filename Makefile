@@ -20,16 +20,18 @@ views: handoff
 # run is held to them by the sign-off's record check.
 record_if_new = $$(grep -q '^$(1),' runs/signoff.csv || echo --record)
 
-# Every level from a clean checkout to GDS, both ECOs included, then the full sign-off of
-# each level and the project's own scripts, the proofs of the bank's surviving mutants
-# included. Two lanes run side by side under make -j2: the sign-off runs, one at a time and
-# a bank's ahead of its top's (a top's run reads its bank's), and the builds and scripts,
-# one at a time. Each step writes its log and exit status to $(SIGNOFF_STEPS) and never
-# stops the others; the target fails at the end if any step failed.
+# Every level of both grades from a clean checkout to GDS, both ECOs included, then the
+# full sign-off of each level and the project's own scripts, the proofs of the bank's
+# surviving mutants included. Three lanes run side by side under make -j3: the 800 MHz
+# sign-off runs, one at a time and a bank's ahead of its top's (a top's run reads its
+# bank's); the 1 GHz grade's two sign-off runs likewise; and the builds and scripts, one at
+# a time, the grade's builds early so that its lane starts soon. Each step writes its log
+# and exit status to $(SIGNOFF_STEPS) and never stops the others; the target fails at the
+# end if any step failed.
 SIGNOFF_STEPS ?= build/signoff_steps
-SIGNOFF_LANES := -j2
-# Cores of each sign-off run, which shares the machine with the other lane
-SIGNOFF_JOBS ?= 8
+SIGNOFF_LANES := -j3
+# Cores of each sign-off run, which shares the machine with the other two lanes
+SIGNOFF_JOBS ?= 6
 # Each step's own make runs its targets one after another. Without -j1 it would take a
 # free job slot of the lanes and run them side by side, although some read what others
 # build or share a source copy.
@@ -45,10 +47,11 @@ define signoff_step
 	  grep -h '^SIGNOFF ' $(SIGNOFF_STEPS)/$(1).log || true
 endef
 
-SIGNOFF_BUILD_STEPS := build-bank build-top scripts-bank build-eco build-top-eco build-eco2 build-top-eco2 \
-  scripts-top scripts-top-eco scripts-top-eco2 handoff-set
+SIGNOFF_BUILD_STEPS := build-bank build-bank-1ghz build-top build-top-1ghz scripts-bank scripts-bank-1ghz \
+  build-eco build-top-eco build-eco2 build-top-eco2 scripts-top-1ghz scripts-top scripts-top-eco scripts-top-eco2 \
+  handoff-set handoff-set-1ghz
 SIGNOFF_RUN_STEPS := signoff-dir_bank signoff-dir_top signoff-dir_bank-eco signoff-dir_top-eco \
-  signoff-dir_bank-eco2 signoff-dir_top-eco2
+  signoff-dir_bank-eco2 signoff-dir_top-eco2 signoff-dir_bank_1ghz signoff-dir_top_1ghz
 .PHONY: signoff-steps $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS)
 
 signoff:
@@ -62,19 +65,28 @@ signoff:
 	      [ "$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null)" = 0 ] || tail -n 15 $(SIGNOFF_STEPS)/$$step.log; done; fi; \
 	  exit $$status
 
-signoff-steps: signoff-dir_top-eco2 handoff-set
+signoff-steps: signoff-dir_top-eco2 signoff-dir_top_1ghz handoff-set-1ghz
 
 # Builds and scripts, in this order
 build-bank:
 	$(call signoff_step,$@,$(STEP_MAKE) bank-all)
 
-build-top: build-bank
+build-bank-1ghz: build-bank
+	$(call signoff_step,$@,$(STEP_MAKE) bank-1ghz-all && $(STEP_MAKE) bank-1ghz-views)
+
+build-top: build-bank-1ghz
 	$(call signoff_step,$@,$(STEP_MAKE) top-all)
 
-scripts-bank: build-top
+build-top-1ghz: build-top
+	$(call signoff_step,$@,$(STEP_MAKE) -k g1-sim g1-seeds g1-mutants g1-queue-check g1-merge-compare top-1ghz-all)
+
+scripts-bank: build-top-1ghz
 	$(call signoff_step,$@,$(STEP_MAKE) -k reset-check gate-idle scan-shift ring-phase check-outline mutant-proofs mutant-proofs-selftest)
 
-build-eco: scripts-bank
+scripts-bank-1ghz: scripts-bank
+	$(call signoff_step,$@,$(STEP_MAKE) scripts-bank-1ghz)
+
+build-eco: scripts-bank-1ghz
 	$(call signoff_step,$@,$(STEP_MAKE) -k eco-frozen eco-frozen-netlist eco-sim status-dirty bank-eco-all && $(STEP_MAKE) eco-source)
 
 build-top-eco: build-eco
@@ -86,7 +98,10 @@ build-eco2: build-top-eco
 build-top-eco2: build-eco2
 	$(call signoff_step,$@,$(STEP_MAKE) top-eco2-all)
 
-scripts-top: build-top-eco2 signoff-dir_top
+scripts-top-1ghz: build-top-eco2
+	$(call signoff_step,$@,$(STEP_MAKE) scripts-top-1ghz)
+
+scripts-top: scripts-top-1ghz signoff-dir_top
 	$(call signoff_step,$@,status=0; \
 	  python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_BUILD)/final/dir_top.gds || status=1; \
@@ -106,6 +121,9 @@ scripts-top-eco2: scripts-top-eco signoff-dir_top-eco2
 
 handoff-set: scripts-top-eco2
 	$(call signoff_step,$@,$(STEP_MAKE) handoff)
+
+handoff-set-1ghz: handoff-set signoff-dir_top_1ghz
+	$(call signoff_step,$@,$(STEP_MAKE) handoff-1ghz)
 
 # Sign-off runs, in this order; a configuration's first full run records its figures
 signoff-dir_bank: build-bank
@@ -129,6 +147,14 @@ signoff-dir_top-eco2: build-top-eco2 signoff-dir_bank-eco2
 	$(call signoff_step,$@,python3 flow/top/power_sources.py $(TOP_ECO2_BUILD)/2_3_pdn.def signoff/dir_top_eco2.toml --check && \
 	  signoff run signoff/dir_top_eco2.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_top-eco2))
 
+# The 1 GHz grade's lane
+signoff-dir_bank_1ghz: build-bank-1ghz
+	$(call signoff_step,$@,signoff run signoff/dir_bank_1ghz.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_bank_1ghz))
+
+signoff-dir_top_1ghz: build-top-1ghz signoff-dir_bank_1ghz
+	$(call signoff_step,$@,python3 flow/top/power_sources.py $(G1_TOP_BUILD)/2_3_pdn.def signoff/dir_top_1ghz.toml --check && \
+	  signoff run signoff/dir_top_1ghz.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_top_1ghz))
+
 signoff-bank: bank-all reset-check scan-shift
 	signoff run signoff/dir_bank.toml
 
@@ -146,4 +172,5 @@ test ci:
 clean:
 	rm -rf build/bank build/top build/sim build/ci build/signoff build/bank_eco build/top_eco build/eco_late build/handoff \
 	  build/flat build/flat_eco build/power build/power_eco build/sim_eco build/eco_status build/bank_eco2 build/top_eco2 \
-	  build/flat_eco2 build/power_eco2 build/sim_eco2 build/signoff_steps
+	  build/flat_eco2 build/power_eco2 build/sim_eco2 build/signoff_steps build/bank_1ghz build/top_1ghz \
+	  build/grade_1ghz build/flat_1ghz build/power_1ghz build/sim_1ghz build/handoff_1ghz
