@@ -47,6 +47,22 @@ dir_bank-eco2,setup_slack_ns,0.160032
 dir_bank-eco2,synth_cells,22559
 dir_bank-eco2,timed_endpoints,24196
 dir_bank-eco2,wire_length_um,354793
+dir_bank_1ghz,bench_accepted_per_kcycle,1000
+dir_bank_1ghz,bench_hit_latency_cycles,9
+dir_bank_1ghz,bench_idle_end_ns,4567
+dir_bank_1ghz,bench_idle_start_ns,2567
+dir_bank_1ghz,cell_area_um2,4214.61
+dir_bank_1ghz,core_area_um2,17966.1
+dir_bank_1ghz,die_area_um2,18051.2
+dir_bank_1ghz,excepted_endpoints,0
+dir_bank_1ghz,exceptions,4
+dir_bank_1ghz,hold_slack_ns,0.007328
+dir_bank_1ghz,period_ns,1
+dir_bank_1ghz,power_mw,55.8715
+dir_bank_1ghz,setup_slack_ns,0.011837
+dir_bank_1ghz,synth_cells,23592
+dir_bank_1ghz,timed_endpoints,24196
+dir_bank_1ghz,wire_length_um,347123
 dir_top,bench_accepted_per_kcycle,1000
 dir_top,bench_hit_latency_cycles,9
 dir_top,bench_idle_end_ns,5741

@@ -31,7 +31,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# Port budgets of the bank at 1 GHz (derived in the specification, Speed grade at 1 GHz)
+# Port budgets of the bank at 1 GHz (derived in the specification, Speed grade at 1 GHz).
+# The shift mode keeps the 800 MHz bank's constraints, whose budgets are smaller.
 [[timing.port]]
 name = "*"
 input_ns = [0.03, 0.30]
@@ -41,18 +42,22 @@ load_ff = 10
 
 [[timing.port]]
 name = ["fill_valid", "fill_beat", "fill_entry*", "fill_data*", "fill_credit", "victim_credit"]
+modes = ["func"]
 input_ns = [0.03, 0.70]
 
 [[timing.port]]
 name = ["fetch_valid", "fetch_data*", "fill_done", "victim_valid", "victim_beat", "victim_line*", "victim_data*"]
+modes = ["func"]
 output_ns = [-0.02, 0.61]
 
 [[timing.port]]
 name = ["req_credit", "rsp_valid", "rsp_data*"]
+modes = ["func"]
 output_ns = [-0.02, 0.57]
 
 [[timing.port]]
 name = ["core_rst_n", "wake"]
+modes = ["func"]
 input_ns = [0.03, 0.35]
 
 [[timing.port]]
