@@ -117,3 +117,21 @@ dir_top-eco2,setup_slack_ns,0.10458
 dir_top-eco2,synth_cells,22596
 dir_top-eco2,timed_endpoints,42368
 dir_top-eco2,wire_length_um,842607
+dir_top_1ghz,bench_accepted_per_kcycle,1000
+dir_top_1ghz,bench_hit_latency_cycles,9
+dir_top_1ghz,bench_idle_end_ns,4567
+dir_top_1ghz,bench_idle_start_ns,2567
+dir_top_1ghz,cell_area_um2,6525.12
+dir_top_1ghz,core_area_um2,91282.1
+dir_top_1ghz,die_area_um2,91490.5
+dir_top_1ghz,die_aspect_ratio,1.62802
+dir_top_1ghz,excepted_endpoints,748
+dir_top_1ghz,exceptions,20
+dir_top_1ghz,hold_slack_ns,0.009508
+dir_top_1ghz,max_delays_ns,11
+dir_top_1ghz,period_ns,1
+dir_top_1ghz,power_mw,241.238
+dir_top_1ghz,setup_slack_ns,0.010984
+dir_top_1ghz,synth_cells,22539
+dir_top_1ghz,timed_endpoints,42368
+dir_top_1ghz,wire_length_um,852478
