@@ -18,7 +18,11 @@ check-tools:
 # Testbench, line and branch coverage and mutants on the RTL, bank and top side by side,
 # the bank of release 1.3 (both patches, the status-2 test in its bench) and the top of the 1 GHz grade, whose
 # RTL has the grade's patch on top, with the bench at 1.0 ns
+# The source copies are made first, one after the other: both function checks below read
+# them, and two makes of one copy side by side would write into the same folder.
 check-function:
+	@mkdir -p $(CHECK_OUT)
+	$(MAKE) g1-source > $(CHECK_OUT)/sources.log 2>&1 || { cat $(CHECK_OUT)/sources.log; exit 1; }
 	$(MAKE) -j4 check-function-bank check-function-top check-function-eco2 check-function-1ghz
 
 check-function-bank:
@@ -33,13 +37,11 @@ check-function-top:
 
 check-function-eco2:
 	@mkdir -p $(CHECK_OUT)
-	$(MAKE) eco2-source > $(CHECK_OUT)/eco2_source.log 2>&1 || { cat $(CHECK_OUT)/eco2_source.log; exit 1; }
 	signoff run signoff/dir_bank_eco2.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bank_eco2_function > $(CHECK_OUT)/bank_eco2_function.log 2>&1; \
 	  status=$$?; cat $(CHECK_OUT)/bank_eco2_function.log; exit $$status
 
 check-function-1ghz:
 	@mkdir -p $(CHECK_OUT)
-	$(MAKE) g1-source > $(CHECK_OUT)/g1_source.log 2>&1 || { cat $(CHECK_OUT)/g1_source.log; exit 1; }
 	signoff run signoff/dir_top_1ghz.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/top_1ghz_function > $(CHECK_OUT)/top_1ghz_function.log 2>&1; \
 	  status=$$?; cat $(CHECK_OUT)/top_1ghz_function.log; exit $$status
 

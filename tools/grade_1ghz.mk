@@ -49,6 +49,9 @@ g1_top_vars = TOP_BUILD=$(G1_TOP_BUILD) TOP_SDC=$(G1_TOP_SDC) TOP_FLOW=flow/top_
 bank-1ghz-%: g1-source
 	$(MAKE) $(g1_bank_vars) bank-$*
 
-# The top's stages on the 1 GHz bank's views
+# The top's stages on the 1 GHz bank's views; synthesis reads the bank as a black box only
+top-1ghz-synth: g1-source
+	$(MAKE) $(g1_top_vars) top-synth
+
 top-1ghz-%: g1-source bank-1ghz-views
 	$(MAKE) $(g1_top_vars) top-$*
