@@ -48,7 +48,7 @@ define signoff_step
 endef
 
 SIGNOFF_BUILD_STEPS := build-bank build-bank-1ghz build-top build-top-1ghz scripts-bank scripts-bank-1ghz \
-  build-eco build-top-eco build-eco2 build-top-eco2 scripts-top-1ghz scripts-top scripts-top-eco scripts-top-eco2 \
+  build-eco build-top-eco build-eco2 build-top-eco2 scripts-1ghz-top scripts-top scripts-top-eco scripts-top-eco2 \
   handoff-set handoff-set-1ghz
 SIGNOFF_RUN_STEPS := signoff-dir_bank signoff-dir_top signoff-dir_bank-eco signoff-dir_top-eco \
   signoff-dir_bank-eco2 signoff-dir_top-eco2 signoff-dir_bank_1ghz signoff-dir_top_1ghz
@@ -83,10 +83,10 @@ build-top-1ghz: build-top
 scripts-bank: build-top-1ghz
 	$(call signoff_step,$@,$(STEP_MAKE) -k reset-check gate-idle scan-shift ring-phase check-outline mutant-proofs mutant-proofs-selftest)
 
-scripts-bank-1ghz: scripts-bank
+scripts-1ghz-bank: scripts-bank
 	$(call signoff_step,$@,$(STEP_MAKE) scripts-bank-1ghz)
 
-build-eco: scripts-bank-1ghz
+build-eco: scripts-1ghz-bank
 	$(call signoff_step,$@,$(STEP_MAKE) -k eco-frozen eco-frozen-netlist eco-sim status-dirty bank-eco-all && $(STEP_MAKE) eco-source)
 
 build-top-eco: build-eco
@@ -98,10 +98,10 @@ build-eco2: build-top-eco
 build-top-eco2: build-eco2
 	$(call signoff_step,$@,$(STEP_MAKE) top-eco2-all)
 
-scripts-top-1ghz: build-top-eco2
+scripts-1ghz-top: build-top-eco2
 	$(call signoff_step,$@,$(STEP_MAKE) scripts-top-1ghz)
 
-scripts-top: scripts-top-1ghz signoff-dir_top
+scripts-top: scripts-1ghz-top signoff-dir_top
 	$(call signoff_step,$@,status=0; \
 	  python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_BUILD)/final/dir_top.gds || status=1; \
