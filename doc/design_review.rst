@@ -564,3 +564,88 @@ fix that was built: the mark moved to the decision stage.
        too, so the output stage's rank is never reached, and the second and
        a later read-back find the entry unchanged. ``make eco2-mutants``
        kills a copy in which the modify stage takes the update as a write.
+
+Review of the 1 GHz merge-queue change
+--------------------------------------
+
+The 1 GHz grade's one RTL change (Etesian-DIR specification, "Merge queue
+entries written on every response") got the same review as the ECOs. One
+reader was given only the specification, the interface and the patch, and
+worked these cases on paper, cycle by cycle, with the count, both pointers,
+push, pop, write and the entry written in each cycle: a response that goes
+straight to T2 with its queue empty, one queued while the merge is busy, one
+arriving in the cycle its queue pops, a tracker stall until the bank has used
+all eight response credits and its release, two banks responding in the same
+cycle, and the steering and fetch queues, whose write is their push. In each
+the ports and every value read from a queue were the same as before. No
+simulation was run for the review itself. Eight findings came back, none of
+them a functional fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by, result
+   * - 1
+     - The claim that nothing at the ports changes rests on the cases
+       worked by hand.
+     - none
+     - Compare the ports of both versions cycle by cycle.
+     - ``make g1-merge-compare``: release 1.3's merge and the grade's side
+       by side, same random inputs with the banks' credits modelled, every
+       output in every cycle, 8 seeds of 200,000 cycles: equal. Five bad
+       copies of the change each differ within 19 cycles.
+   * - 2
+     - The queue's new rules (a push comes with a write, a write at full
+       only with a pop) are a comment, not a check.
+     - low
+     - Check the rules in the whole design, in every cycle.
+     - ``make g1-queue-check``: all twelve queues of the top watched in the
+       workload, back-pressure and collide runs at 1.0 ns: clean; five bad
+       copies each break their rule. The RTL keeps no assertions, as
+       before.
+   * - 3
+     - Another user of the queue with ``write`` left open would lose its
+       data.
+     - high if such a user exists
+     - Connect ``write`` in every instance.
+     - The queue has three users (merge, steering, memory channel), all
+       connected by name in the patch; the whole bench passes at 1.0 ns
+       (``make g1-sim``).
+   * - 4
+     - Every response now clocks one 43-bit entry, not only a queued one.
+     - low
+     - None needed; measure it.
+     - Idle power of the 1 GHz top, run record "Speed grade at 1 GHz".
+   * - 5
+     - The specification still described the entry gates as opened by a
+       push.
+     - low
+     - Describe the grade's write in its own section, since the 800 MHz
+       part keeps the push.
+     - Specification, "Speed grade at 1 GHz".
+   * - 6
+     - The T2 and T3 data gates also take ``trk_rsp_ready`` in their enable
+       and are not changed.
+     - medium
+     - Read their paths at 1.0 ns.
+     - They met setup in the routed top, sign-off and flat timing at SS
+       (run record "Speed grade at 1 GHz").
+   * - 7
+     - ``rsp_valid`` now drives the eight entry gates of its queue directly,
+       on a net from a bank output.
+     - low
+     - Read the slews and the paths from ``rsp_valid`` at 1.0 ns.
+     - Sign-off electrical and timing checks of the 1 GHz top.
+   * - 8
+     - A register-matched equivalence check of the merge against release
+       1.3 cannot pass, since unread entries hold other values.
+     - low
+     - Check the grade's netlist against the grade's RTL only, and cover
+       the merge by the port comparison.
+     - Sign-off equivalence of both 1 GHz levels against the grade's RTL;
+       finding 1.

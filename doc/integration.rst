@@ -416,13 +416,53 @@ refused unless it read the handed-off files. In the release 1.2 run the top
 on the late change's banks gave 9 cycles and 3.3% (1.110 and 33.440 mW), and
 the frozen top 3.5%.
 
+The 1 GHz grade
+---------------
+
+The 1 GHz grade hands off the same kinds of files for its own two levels,
+built by ``make handoff-1ghz`` into ``build/handoff_1ghz`` beside the 800 MHz
+set, with ``core_clk`` at 1.0 ns in both SDCs. The bank's abstract is the
+same file as release 1.3's (the same SHA-256 in both manifests), so the two
+grades' banks stand in the same top floorplan. The bank's models, its SPEF and the
+top's sign-off rest on one extraction, as for release 1.3. The pins,
+clocks, resets, scan chains and the flops outside them are as above.
+
+The bank's port budgets at 1 GHz come from the flat paths (Etesian-DIR
+specification, "Speed grade at 1 GHz"). Minimums are as at 800 MHz, and shift
+mode keeps the 800 MHz bank's budgets.
+
+==================  ==========  ===========  ===========
+Group               Edge        Input max    Output max
+                                (ps)         (ps)
+==================  ==========  ===========  ===========
+tracker             west, M4    300          570
+line buffer         east, M4    700          610
+reset               south, M5   350
+wake                south, M5   400
+register ring       south, M5   450
+test, func          south, M5   300          300
+==================  ==========  ===========  ===========
+
+The top is timed against the bank's models, not against these budgets, and
+it takes the time that the bank leaves. On the grade's final levels the top
+used 59 ps more than its share on the tracker inputs, 133 ps on the tracker
+outputs and 36 ps on the line-buffer outputs, while the bank stayed within
+its share everywhere and every flat path met. A bank built again to the full
+budgets would leave the top those paths to close again, so a new bank must be
+timed flat with the top before it replaces this one.
+
+The top's own IR check with the grade's bank power (55.9 mW) reads 1.25% on
+VDD and 1.62% on VSS at the banks' supply connections, with twice release
+1.3's via stacks over the banks. The sign-off's own figure has the same
+single-node fault as on the 800 MHz tops (see below).
+
 Open items
 ----------
 
 Open items stand in ``signoff/pending``, one row each. Two rows mark limits
 of the sign-off command with a hardened bank (reasons starting with
 ``tool:``), and each has a check of the project's own in its place. They
-hold for every top, release 1.3's included.
+hold for every top, release 1.3's and the 1 GHz grade's included.
 
 .. list-table::
    :header-rows: 1

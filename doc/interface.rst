@@ -17,7 +17,7 @@ Ports of dir_top
 ====================  =====  =====  ==========  ================================================
 Port                  Dir    Bits   Clock       Use
 ====================  =====  =====  ==========  ================================================
-core_clk              in     1                  core clock, 800 MHz
+core_clk              in     1                  core clock, 800 MHz (1 GHz in the 1 GHz grade)
 core_rst_n            in     1      async       core reset, active low
 ring_clk              in     1                  register ring clock, 100 MHz, asynchronous
 ring_rst_n            in     1      async       ring reset, active low
@@ -431,3 +431,15 @@ both beats are in.
 A bank never sends a fetch for a line in the cycle in which, or before, it
 sends that line as a victim, and the top compares each fetch with every victim
 that it has taken, so a fetch never overtakes a victim of the same line.
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade (``dir_top_1ghz`` on ``dir_bank_1ghz``) runs ``core_clk`` at
+1.0 ns and has the same ports, formats, credits and orders as above, with the
+same cycle counts: a hit is answered in cycle 9. Its one RTL change, inside
+the top's response merge, changes nothing that can be seen at a port. The
+top's port delays are those of the 800 MHz part, so the neighbours keep the
+same time outside (450 ps for ``trk_``, 650 ps for ``mem_``, 4 ns for
+``ring_``, 500 ps for the reset, scan and test ports), and the top keeps the
+rest of the shorter cycle.

@@ -2203,6 +2203,233 @@ mark of the earlier releases, fault injection, or errors that appear after
 the start, so the fix is checked by ``+test=status_dirty`` with its
 neighbouring cases and by equivalence of the ECO'd bank with the patched RTL.
 
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade is release 1.3's function (the late change and the status-2
+fix included) laid out anew with ``core_clk`` at 1.0 ns, as two levels of
+their own: ``dir_bank_1ghz`` and ``dir_top_1ghz``, the top on four copies of
+the bank. Everything else of this specification holds for it unchanged: the
+ports and their cycle counts, ``ring_clk`` at 100 MHz, scan shift at 100 MHz,
+the outlines (the bank on release 1.3's 157.680 x 114.480 um, the die on
+release 1.3's 385.938 x 237.060 um), the top's port delays (they are the
+neighbours' logic and wires, which a faster core does not shorten), the IR
+split, the idle bound, the SLVT share and ``MISS_ENTRIES`` 8. The 800 MHz
+levels stay as released and build from their own unchanged sources. The
+grade's RTL is release 1.3's with one patch of its own, described below, and
+its layout runs the 800 MHz scripts with a few settings of its own
+(``flow/bank_1ghz``, ``flow/top_1ghz``).
+
+Budgets at 1.0 ns
+^^^^^^^^^^^^^^^^^
+
+The macros have typical views only, and the constraints derate their delays
+by 10% either way, so every budget that a macro bounds counts the tag read
+as 240 ps (218 ps in the view) and the data macro's setup as 50 ps.
+
+==========================================  ========  ========
+Item                                        800 MHz   1 GHz
+==========================================  ========  ========
+period less setup uncertainty               1,215 ps  965 ps
+tag compare, encode, mux and wires          925 ps    675 ps
+cycle 5 (word select, two ECC checks)       975 ps    725 ps
+``trk_`` ports, 450 ps outside              765 ps    515 ps
+``mem_`` ports, 650 ps outside              565 ps    315 ps
+==========================================  ========  ========
+
+The ``trk_`` and ``mem_`` rows are what the top keeps inside, less the
+flop's own timing. The bank's tag compare and cycle 5 met their budgets with
+release 1.3's RTL and cells: the bank's worst setup path at SS after routing
+was not a macro path but the fill capture gate's enable (below).
+
+Bank port budgets
+^^^^^^^^^^^^^^^^^
+
+At 1.0 ns the budgets of "Bank port budgets" no longer fit, and we derive
+them again from the flat paths. We first built both levels with budgets
+scaled from the 800 MHz ones, then timed the routed top with the routed bank
+in its four places (``make bank-ports-1ghz``, flat, ``func`` at SS, OpenROAD's
+extraction of both levels) and split the flat path with the least slack
+through each group of bank pins at the pin. Both parts count from the mean
+clock arrival, so top, bank and slack add up to 965 ps. The new budget lies
+between what the top used and what the bank needs, with the slack shared
+where it is small.
+
+================  =========  =========  ========  ======================  =====================
+Group             Top (ps)   Bank (ps)  Slack     First budget            1 GHz budget
+================  =========  =========  ========  ======================  =====================
+tracker in        264.6      455.7      244.7     300                     300
+tracker out       562.3      385.4      17.3      300                     570
+line buffer in    648.6      146.3      170.1     400                     700
+line buffer out   595.6      341.0      28.4      400                     610
+``core_rst_n``    325.6      159.1      480.3     300                     350
+``wake``          352.0      381.9      231.1     250                     400
+``tag_inject``    285.9      132.6      546.5     450                     450
+scan and test                                     300                     300
+================  =========  =========  ========  ======================  =====================
+
+Two groups differ most from 800 MHz. The bank's responses (``rsp_valid``,
+``rsp_data``) enter the merge's round robin and its 43-bit multiplexer in the
+cycle of their arrival, so the top needs most of the cycle after the bank's
+output register. And the line buffer's beats cross the east banks on M6 to
+the west column's east pins, about 200 um, so the top takes 650 ps of the
+fill inputs and the bank keeps 265 ps, in which its fill capture gates (the
+enables are ``fill_valid`` and ``fill_beat``) must close. With the first
+budgets every pin still met timing flat, but the top used more than its share
+on five groups and the bank's own run could not have told. After the bank was
+built again on the new budgets, the split on the final levels was
+within the bank's share on every group, while the top took more than its share on three of them (tracker in by 59 ps, tracker out by 133 ps, line buffer out by 36 ps) where the bank left the time, since the top is timed against the bank's models and not its budgets. Every flat path meets (run record "Speed grade at 1 GHz").
+
+Cells
+^^^^^
+
+Synthesis maps for 1.0 ns with the same threshold order as at 800 MHz: LVT
+first, which also gives every flop, then RVT, then SLVT for the late paths.
+With the final port budgets the bank has 23,592 cells, 3.5% of them SLVT,
+and 3,433.6 um2 of cells, 1.8% more than the 800 MHz synthesis of the same RTL
+(22,559 cells, 175 SLVT). The top has 22,539 cells, 2.9% SLVT, and 0.5% more
+area than at 800 MHz. The bank's cells fill release 1.3's outline at 54.3%.
+The derivation in "Bank outline" would make the bank one or two 0.432 um
+columns wider, so the 1 GHz floorplan holds the outline instead, as long as
+the cells stay within 53 to 55%.
+
+At 800 MHz the top's layout repairs were barred from SLVT. At 1 GHz they may
+take SLVT logic cells, while flops, latches and clock gates stay LVT or RVT.
+With LVT alone the top's placement missed setup at SS by 91 ps, on the merge
+paths from the banks' ``rsp_valid``, and with SLVT it met at placement.
+The share of SLVT over both levels is 5.6% of 151,075 cells (``tests/targets.py`` on the final levels), against the limit of 32%.
+SLVT's leakage does not bind here: the idle figure is set by the clock that
+still runs (3.6%, 1.542 mW against 42.555 mW at full load, on the final top).
+
+Merge queue entries written on every response
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This is the grade's only RTL change (``grade/1ghz.patch``, applied after
+release 1.3's two patches). In release 1.3 each entry of a bank's overflow
+queue in the merge has its own clock gate, enabled by the queue's push at the
+write pointer. The push depends on the grant, and the grant on
+``trk_rsp_ready`` (450 ps outside) and the round robin over all four banks,
+so at 1.0 ns the enables reached the gates' latches too late, whose clock
+leads the registers' mean by about 180 ps and whose setup at SS is 85 ps.
+The routed top missed setup there by 119 ps with LVT repairs and by 36 ps with
+SLVT.
+
+The queue now has a write input apart from push. A write loads the entry at
+the write pointer, and push and pop move the pointers and the count as
+before. The merge writes every response that arrives from its bank
+(``write = rsp_valid[bank]``), and push still decides whether the pointer
+moves past it. The entry gates then depend only on the bank's ``rsp_valid``
+and the queue's own pointer. A response that goes straight to T2 writes the
+entry at the write pointer without a push, which happens only while its queue
+is empty, so the copy lies past the count, is never read, and is written again
+by the next response. The steering and fetch queues write on their push, as
+before. Nothing at the ports changes, and the interface is the same. Under
+load one 43-bit entry is clocked for every response instead of every queued
+one, which costs some power under load, which was not measured apart from the rest, and nothing while idle.
+
+The pipeline model ("Pipeline model") covers the bank only and keeps the
+merge as an abstract list bounded by the response credits, so it needed no
+new run. The change was reviewed ("Review of the 1 GHz merge-queue change" in
+the design review) and is checked by the bench at 1.0 ns, a watch of the
+queue rules in the whole design, a comparison of the two merges' outputs in
+every cycle, and mutants of the changed lines (Verification, "The 1 GHz
+grade").
+
+Layout
+^^^^^^
+
+The bank keeps release 1.3's floorplan, pins, macros and grid. One step was
+added: the timing-driven placement took the buffer off one input port
+(``fill_data[63]``), and the placement now puts a buffer back on every input
+that lost its own.
+
+The top keeps release 1.3's floorplan and adds two things:
+
+* Twice the via stacks where its M7 straps land on the banks' M5 straps
+  (every 2.7 um along a strap instead of 5.4 um). At 1 GHz a bank draws
+  55.9 mW (its sign-off) (45.5 mW at 800 MHz). With release 1.3's grid the top's own IR
+  check read 1.65% on VDD and 1.95% on VSS at the banks' supply connections (the first routed 1 GHz top, 55.7 mW a bank), and with the denser stacks 1.25% and 1.62% (the final top, 55.9 mW a bank), within
+  the top's 2.0%.
+* A last setup stage on the routed database (``flow/top_1ghz/trim.tcl``).
+  Hold is repaired after the tree, at global route and in both ECO passes, on
+  the clock tree of each moment, and the ECO's larger leaf buffers later move
+  some registers' clocks earlier. Buffers put in before then stand on paths
+  that keep tens of ps of hold at FF and miss setup at SS: the memory
+  channel's read data (650 ps outside) missed by up to 72 ps behind nine of
+  them. The stage takes out, on each path under 10 ps of setup slack, the
+  hold buffer that leaves the most hold at FF, while 20 ps of hold remain
+  there (more than the shift pass's 18 ps on core inputs), repairs setup with
+  10 ps of margin and routes only the touched nets, in up to three rounds.
+
+Macro power and IR drop
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each macro is taken as active every cycle, so its power scales with the
+clock: 2.5 mW a 256x64 or 64x256 macro and 0.625 mW a 64x28.
+
+=========  ===================================  ==========  ==========
+Level      Macros                               Power (mW)  At 0.7 V
+=========  ===================================  ==========  ==========
+bank       8 x 2.5 mW + 4 x 0.625 mW            22.5        32.1 mA
+top        2 x 2.5 mW                           5           7.1 mA
+die        4 x 22.5 + 5                         95          135.7 mA
+=========  ===================================  ==========  ==========
+
+Standard-cell power scales the same way, so the bank's 45.5 mW was expected
+to become about 57 mW, and the top's own drop on VSS (1.58% at 800 MHz) about
+2.0%, at its limit before any SLVT swap. The bank's own drop stays within its
+1.0% (0.68% on VDD and 0.69% on VSS in its sign-off).
+
+Targets of the 1 GHz grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each figure is from the working folder (run record "Speed grade at 1 GHz"):
+the levels' first full sign-offs and the grade's scripts on the same build.
+``make signoff`` of all eight levels from a clean checkout has not yet been
+run on these sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - Target
+     - Limit
+     - Measured
+   * - setup, each level and flat
+     - 0 or more at SS, 35 ps uncertainty, OCV
+     - bank +11.8 ps, top +11.0 ps (sign-offs); flat +11.4 ps on the layout
+       tool's extraction and +14.8 ps on OpenROAD's, ``func`` at SS
+   * - hold, each level and flat
+     - 0 or more at SS and FF, 10 ps uncertainty
+     - bank +7.3 ps, top +9.5 ps (sign-offs); flat +7.3 ps at FF in both
+       modes
+   * - throughput and hit latency
+     - 1,000 per 1,000 cycles; at most 10 cycles
+     - 1,000 and 9 cycles, bench at 1.0 ns in both sign-offs
+   * - outlines
+     - bank at most 18,600 um2; die at most 94,000 um2, 1.5 to 1.7
+     - release 1.3's: 18,051 um2 at 54.3% (floorplan); 91,490 um2 at 1.628:1
+   * - channels
+     - at most 12 um
+     - 8.208 and 8.040 um
+   * - SLVT share
+     - at most 32% of cells
+     - 5.6% of 151,075
+   * - static IR drop
+     - 1.0% bank, 2.0% top
+     - bank 0.69% (sign-off); top 1.25% VDD, 1.62% VSS (``make
+       top-1ghz-ir``); the sign-off's own top figure is open on its
+       ``tool:`` row
+   * - idle power against full load
+     - at most 15%
+     - 3.6% (1.542 mW against 42.555 mW)
+   * - scan
+     - every flop but the synchronizers
+     - 5,495 flops a bank, 31,302 in all, every chain shifted
+   * - cells
+     - at most 48,000 a bank and 34,000 at the top
+     - 23,592 and 22,539 (synthesis)
+
 Errata
 ------
 

@@ -768,6 +768,51 @@ cannot be seen at all. The park in the park case was confirmed only by a
 probe in a scratch copy of the RTL, and on release 1.2 the timing cases fail
 whatever the timing, since every status-2 update marks its line there.
 
+The 1 GHz grade
+---------------
+
+The grade runs the released bench unchanged, with ``+period_ns=1.0``; its
+sign-offs add that to every run, and the bench, gate simulation, coverage
+and mutation checks of both 1 GHz levels run on the grade's sources (release
+1.3's RTL with ``grade/1ghz.patch``). The patch changes only the merge queues
+(Etesian-DIR specification, "Merge queue entries written on every
+response"), and four targets check it besides the sign-offs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Target
+     - What it runs and checks
+     - Bad inputs
+   * - ``make g1-sim``
+     - Every run of the grade's list at 1.0 ns (twelve, the late-change and
+       status-2 tests among them, which it runs once more first); each must
+       end in BENCH PASS.
+       ``make g1-seeds`` adds collide seeds 4 to 100.
+     - (the bench's own)
+   * - ``make g1-queue-check``
+     - ``tests/merge_queue_check_tb.sv`` wraps the bench and watches all
+       twelve queues of the top in every cycle after reset: no push without
+       a write, no write at full without a pop, no pop from an empty queue,
+       in the merge no response left unpushed while its queue holds entries,
+       and the count in step with the pointers. Runs: workload,
+       back-pressure (fills all four merge queues) and collide seed 3.
+     - five copies of the change, each breaking one rule; each must fire
+   * - ``make g1-merge-compare``
+     - ``tests/merge_compare_tb.sv`` runs release 1.3's merge (renamed at
+       run time from the ECO copy) and the grade's side by side on the same
+       random inputs, with each bank's eight response credits modelled and
+       stalls of up to about 1,000 cycles, and compares every output in every
+       cycle. 8 seeds of 200,000 cycles.
+     - five copies; each must differ, and the copy that writes on push only
+       (release 1.3's behaviour) must agree
+   * - ``make g1-mutants``
+     - Nine mutants of the changed lines, run with the workload, back-pressure
+       and collide seed 4 at 1.0 ns.
+     - eight must be killed; ``pushed_only`` is release 1.3's behaviour and
+       must survive
+
 What is not checked
 -------------------
 
@@ -798,6 +843,12 @@ What is not checked
   and ``scan_out`` is not read. The data of a ring write's response, ring
   requests with a nonzero status field, and fault injection value 3 are not
   checked.
+* The merge comparison is random simulation, not a proof, keeps
+  ``test_mode`` at 0, and compares the data in every cycle only because both
+  versions start from unknown values. Every bad copy it caught differed in
+  ``trk_rsp_data``; a difference in the control outputs was never provoked.
+* Only the back-pressure run fills all four merge queues, so the rule on
+  writes at full rests mostly on it.
 * That ``trk_req_ready``, ``trk_rsp_valid`` and ``ring_out_valid`` come from
   flops cannot be seen at the ports.
 * P6 and the first form of P9 do not end as the pipeline model expects. The

@@ -58,6 +58,24 @@ bank ECO2 run 2, mark in   dir_bank  ECO, full       +160.0    0        +11.0   
 the decision stage                   sign-off                                                             (2.04%), 17 registers on scan
 top run 20 on bank ECO2    dir_top   release 1.3     +104.6    0        +10.8     (rebuilt)        0      bank views on OpenROAD's
 run 2                                sign-off                                                             extraction; OPEN on tool rows
+1 GHz bank run 1, release  dir_bank  placement       +35.0     0        n/a       (not read)       n/a    157.680 x 114.480 um held, 54.1%;
+1.3's RTL, first budgets   1ghz                                                                           22,827 synth cells
+1 GHz bank run 1           dir_bank  routed          +57.3     0        +7.6 FF   251 short        0      sign-off PASS but for the missing
+                           1ghz                                                                           record (+66.3 / +7.5 ps)
+1 GHz top run 1, LVT       dir_top   placement       -90.7     -1,803   n/a       (not read)       n/a    merge's round robin from
+repairs                    1ghz                                                                           u_bank2/rsp_valid
+1 GHz top run 1, LVT       dir_top   routed          -119.0    -4,860   +10.0 FF  1,502 short      0      entry gates from trk_rsp_ready;
+repairs                    1ghz                                                                           flat -106.6 / -93.8 ps
+1 GHz top run 2, SLVT in   dir_top   placement,      +0.1,     -14,419  +10.1 FF  (not read)       0      read data behind spare hold
+repairs                    1ghz      routed          -72.1                                                buffers
+1 GHz top run 3, grade     dir_top   placement,      +5.6,     -61.2    +10.3 FF  (not read)       0      last stage, first version; +3.9
+RTL patch                  1ghz      routed          -13.8                                                with its rounds
+1 GHz top run 4, via       dir_top   placement,      +24.1,    0        +8.1 FF   (not kept)       0      bank views on one extraction;
+stacks x2                  1ghz      routed          +11.4                                                flat +10.9 / +17.3 ps
+1 GHz bank run 2, budgets  dir_bank  routed,         +11.8     0        +7.3      212 short        0      SIGNOFF PASS, record written;
+from the flat split        1ghz      sign-off                                                             23,592 synth cells, 55.9 mW
+1 GHz top run 5 on bank    dir_top   routed,         +11.0     0        +9.5      631 short        0      OPEN on the tool rows only, record
+run 2                      1ghz      sign-off
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
 Placement rows come from each level's placed-timing report
@@ -90,3 +108,10 @@ dirty-marking fix"): run 1 gated the tag stage's mark and missed setup in
 the flow's report, and run 2, with the mark in the decision stage, was signed
 off in the working folder and again in the release 1.3 run, which also built
 top run 20 on it and built the frozen and release 1.2 levels anew.
+
+The 1 GHz rows are the grade's levels in the working folder (run record
+"Speed grade at 1 GHz"); "1ghz" in the level column stands for
+``dir_bank_1ghz`` and ``dir_top_1ghz``. Top runs 2 to 4 were built in folders
+of their own beside run 1 and are not signed off; their routed figures are
+the top's own timing on the layout tool's extraction after the last stage.
+Top run 5 and bank run 2 are the levels' first full sign-offs.
