@@ -97,7 +97,10 @@ Changed instances
 moved, resized or reconnected, fill cells included, against release 1.2's
 bank, and gives the total since the frozen bank beside it. The 3% limit
 applies to each ECO. The total across both is given for information, and the
-count's own line for it reads FAIL against 3%, which judges nothing here.
+count's own line for it read FAIL against 3% in this run and in the release
+1.3 run, although it judges nothing. From commit ``cbf1386`` the line is
+printed as information (``--inform``), and fails only when the DEFs cannot
+be read or nothing changed.
 
 ==========================  ========  ========  =====  =======  ===========  =================
 Against                     Added     Removed   Moved  Resized  Reconnected  Changed instances
@@ -130,9 +133,14 @@ Run                                 Release 1.2 (RTL, netlist)    Release 1.3 (R
 list, collide seed 2 included
 collide, seeds 4 to 103             not rerun                     0 of 100 fail (RTL)
 seven mutants of the changed lines  not applicable                all killed (RTL)
+an eighth, the status-2 update     not applicable                killed (RTL, from commit
+taken as a write                                                  ``cbf1386``)
 ==================================  ============================  ============================
 
-The netlist column of release 1.3 is ``make eco2-netlist``: the routed top's
+From commit ``cbf1386`` the test has two more cases in every bank, lookups
+one and two cycles behind the status-2 update, and release 1.2's RTL fails
+it with 48 errors (``make eco2-previous``); its netlists have not been run
+with them. The netlist column of release 1.3 is ``make eco2-netlist``: the routed top's
 netlist with the ECO'd bank in all four places, 14 runs, all pass. A sweep of
 seeds 4 to 400 ran only on the first version of the fix (the flags at the
 tag stage), where 0 of 397 failed; on the final RTL seeds 4 to 103 were run.
