@@ -133,7 +133,7 @@ Run                                 Release 1.2 (RTL, netlist)    Release 1.3 (R
 list, collide seed 2 included
 collide, seeds 4 to 103             not rerun                     0 of 100 fail (RTL)
 seven mutants of the changed lines  not applicable                all killed (RTL)
-an eighth, the status-2 update     not applicable                killed (RTL, from commit
+an eighth, the status-2 update      not applicable                killed (RTL, from commit
 taken as a write                                                  ``cbf1386``)
 ==================================  ============================  ============================
 
