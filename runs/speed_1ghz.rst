@@ -222,6 +222,23 @@ are the causes of the two ``tool:`` rows, whose reasons now give these
 figures. The 1 GHz top's first sign-off run (before its record) gave the same
 27 checks and figures.
 
+Rebuilt from a clean clone
+--------------------------
+
+To see that the grade rebuilds from committed files, we cloned commit
+``885b4c7`` (the grade's sources as in ``4ea0aa7``) into an empty folder and,
+with an empty HOME, ran ``make bank-1ghz-all bank-1ghz-views``, ``make -k
+g1-sim g1-seeds g1-mutants g1-queue-check g1-merge-compare``, ``make
+top-1ghz-all`` and both sign-offs, in 50 minutes on eight threads. The
+bank's final DEF was the same file as the working folder's, the top's last
+stage gave the same rounds to the digit (+11.4 ps at SS), every check of the
+grade's RTL passed, and both sign-offs compared their figures with
+``runs/signoff.csv``: ``dir_bank_1ghz`` SIGNOFF PASS (record 18 of 18) and
+``dir_top_1ghz`` SIGNOFF OPEN on the two ``tool:`` rows only (record 20 of
+20). This is not ``make signoff``: the 800 MHz levels, the grade's scripts
+and its hand-off set were not run there, and the lock check had no lock to
+compare with outside the working folder.
+
 What failed or was not run
 --------------------------
 
@@ -235,4 +252,4 @@ What failed or was not run
   netlists with their extraction, so the baseline's flat figure is from the
   first routed top.
 * ``make signoff`` of all eight levels from a clean checkout has not been run
-  with these sources.
+  with these sources; its new step graph was only read with ``make -n``.
