@@ -67,9 +67,9 @@
       "+test=ecc",
       "+test=review",
       "+test=collide +seed=1",
+      "+test=collide +seed=2",
       "+test=models",
-      "+test=late_change",
-      "+test=status_dirty"
+      "+test=changes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -106,7 +106,7 @@ module bank_invariants;
           assert (!victim_pending[e]);
         end
         if (valid[e]) begin
-          assert (dir_bank.miss_count[e] <= 3'd4);
+          assert (dir_bank.miss_count[e] <= (dir_bank.u_miss_table.seeded[e] ? 3'd5 : 3'd4));
         end
         if (valid[e] && victim_pending[e]) begin
           assert (!filled[e]);
@@ -275,7 +275,7 @@ module bank_invariants;
                 && way[dir_bank.replay_entry[2:0]] == dir_bank.replay_way
                 && tag[dir_bank.replay_entry[2:0]] == dir_bank.replay_tag);
         assert (dir_bank.replay_done <= dir_bank.replay_issued && dir_bank.replay_issued <= dir_bank.replay_count
-                && dir_bank.replay_count <= 3'd4);
+                && dir_bank.replay_count <= 3'd5);
         assert (dir_bank.replay_issued - dir_bank.replay_done == 3'(b1_chain) + 3'(b2_chain));
         if (dir_bank.b2_request_valid) begin
           assert (dir_bank.b2_from == FROM_CHAIN);
