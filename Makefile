@@ -13,21 +13,21 @@ all: views
 include $(wildcard tools/*.mk)
 -include model/model.mk
 
-# Hand-off views of both levels, with the late change applied (tools/views.mk)
+# Hand-off views of both levels (tools/views.mk)
 views: handoff
 
 # A configuration's first full run writes its figures to runs/signoff.csv; every later
 # run is held to them by the sign-off's record check.
 record_if_new = $$(grep -q '^$(1),' runs/signoff.csv || echo --record)
 
-# Every level of both grades from a clean checkout to GDS, both ECOs included, then the
-# full sign-off of each level and the project's own scripts, the proofs of the bank's
-# surviving mutants included. Three lanes run side by side under make -j3: the 800 MHz
-# sign-off runs, one at a time and a bank's ahead of its top's (a top's run reads its
-# bank's); the 1 GHz grade's two sign-off runs likewise; and the builds and scripts, one at
-# a time, the grade's builds early so that its lane starts soon. Each step writes its log
-# and exit status to $(SIGNOFF_STEPS) and never stops the others; the target fails at the
-# end if any step failed.
+# Every level of both grades from a clean checkout to GDS, then the full sign-off of each
+# level and the project's own scripts, the proofs of the bank's surviving mutants
+# included. Three lanes run side by side under make -j3: the 800 MHz sign-off runs, a
+# bank's ahead of its top's (a top's run reads its bank's); the 1 GHz grade's two
+# sign-off runs likewise; and the builds and scripts, one at a time, the grade's builds
+# early so that its lane starts soon. Each step writes its log and exit status to
+# $(SIGNOFF_STEPS) and never stops the others; the target fails at the end if any step
+# failed.
 SIGNOFF_STEPS ?= build/signoff_steps
 SIGNOFF_LANES := -j3
 # Cores of each sign-off run, which shares the machine with the other two lanes
@@ -47,11 +47,9 @@ define signoff_step
 	  grep -h '^SIGNOFF ' $(SIGNOFF_STEPS)/$(1).log || true
 endef
 
-SIGNOFF_BUILD_STEPS := build-bank build-bank-1ghz build-top build-top-1ghz scripts-bank scripts-bank-1ghz \
-  build-eco build-top-eco build-eco2 build-top-eco2 scripts-1ghz-top scripts-top scripts-top-eco scripts-top-eco2 \
-  handoff-set handoff-set-1ghz
-SIGNOFF_RUN_STEPS := signoff-dir_bank signoff-dir_top signoff-dir_bank-eco signoff-dir_top-eco \
-  signoff-dir_bank-eco2 signoff-dir_top-eco2 signoff-dir_bank_1ghz signoff-dir_top_1ghz
+SIGNOFF_BUILD_STEPS := build-bank build-bank-1ghz build-top build-top-1ghz scripts-bank scripts-1ghz-bank \
+  scripts-1ghz-top scripts-top handoff-set handoff-set-1ghz
+SIGNOFF_RUN_STEPS := signoff-dir_bank signoff-dir_top signoff-dir_bank_1ghz signoff-dir_top_1ghz
 .PHONY: signoff-steps $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS)
 
 signoff:
@@ -65,11 +63,12 @@ signoff:
 	      [ "$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null)" = 0 ] || tail -n 15 $(SIGNOFF_STEPS)/$$step.log; done; fi; \
 	  exit $$status
 
-signoff-steps: signoff-dir_top-eco2 signoff-dir_top_1ghz handoff-set-1ghz
+signoff-steps: signoff-dir_top signoff-dir_top_1ghz handoff-set-1ghz
 
-# Builds and scripts, in this order
+# Builds and scripts, in this order. The top scripts read the bank's power from its
+# record, and the hand-off sets read the top's sign-off report, so they wait for those runs.
 build-bank:
-	$(call signoff_step,$@,$(STEP_MAKE) bank-all)
+	$(call signoff_step,$@,$(STEP_MAKE) bank-all bank-rcx-views)
 
 build-bank-1ghz: build-bank
 	$(call signoff_step,$@,$(STEP_MAKE) bank-1ghz-all && $(STEP_MAKE) bank-1ghz-views)
@@ -81,45 +80,22 @@ build-top-1ghz: build-top
 	$(call signoff_step,$@,$(STEP_MAKE) -k g1-sim g1-seeds g1-mutants g1-queue-check g1-merge-compare top-1ghz-all)
 
 scripts-bank: build-top-1ghz
-	$(call signoff_step,$@,$(STEP_MAKE) -k reset-check gate-idle scan-shift ring-phase check-outline mutant-proofs mutant-proofs-selftest)
+	$(call signoff_step,$@,$(STEP_MAKE) -k source-sim source-previous reset-check gate-idle scan-shift ring-phase \
+	  check-outline mutant-proofs mutant-proofs-selftest)
 
 scripts-1ghz-bank: scripts-bank
 	$(call signoff_step,$@,$(STEP_MAKE) scripts-bank-1ghz)
 
-build-eco: scripts-1ghz-bank
-	$(call signoff_step,$@,$(STEP_MAKE) -k eco-frozen eco-frozen-netlist eco-sim status-dirty bank-eco-all && $(STEP_MAKE) eco-source)
-
-build-top-eco: build-eco
-	$(call signoff_step,$@,$(STEP_MAKE) top-eco-all)
-
-build-eco2: build-top-eco
-	$(call signoff_step,$@,$(STEP_MAKE) -k eco2-sim eco2-previous eco2-previous-netlist eco2-mutants bank-eco2-all eco2-netlist && $(STEP_MAKE) eco2-source bank-eco2-views)
-
-build-top-eco2: build-eco2
-	$(call signoff_step,$@,$(STEP_MAKE) top-eco2-all)
-
-scripts-1ghz-top: build-top-eco2
+scripts-1ghz-top: scripts-1ghz-bank signoff-dir_bank_1ghz
 	$(call signoff_step,$@,$(STEP_MAKE) scripts-top-1ghz)
 
-scripts-top: scripts-1ghz-top signoff-dir_top
+scripts-top: scripts-1ghz-top signoff-dir_bank
 	$(call signoff_step,$@,status=0; \
 	  python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def || status=1; \
 	  $(PYTHON_EXE) tests/check_wells.py $(TOP_BUILD)/final/dir_top.gds || status=1; \
-	  $(STEP_MAKE) -k scan-shift-top top-ir flat-timing idle-power || status=1; exit $$status)
+	  $(STEP_MAKE) -k scan-shift-top top-ir flat-timing idle-power reset-arcs || status=1; exit $$status)
 
-scripts-top-eco: scripts-top signoff-dir_top-eco
-	$(call signoff_step,$@,status=0; \
-	  python3 tests/targets.py $(BANK_ECO_BUILD)/final/dir_bank.def $(TOP_ECO_BUILD)/final/dir_top.def || status=1; \
-	  $(PYTHON_EXE) tests/check_wells.py $(TOP_ECO_BUILD)/final/dir_top.gds || status=1; \
-	  $(STEP_MAKE) -k scan-shift-top-eco top-eco-ir flat-timing-eco idle-power-eco || status=1; exit $$status)
-
-scripts-top-eco2: scripts-top-eco signoff-dir_top-eco2
-	$(call signoff_step,$@,status=0; \
-	  python3 tests/targets.py $(BANK_ECO2_BUILD)/final/dir_bank.def $(TOP_ECO2_BUILD)/final/dir_top.def || status=1; \
-	  $(PYTHON_EXE) tests/check_wells.py $(TOP_ECO2_BUILD)/final/dir_top.gds || status=1; \
-	  $(STEP_MAKE) -k scan-shift-bank-eco2 scan-shift-top-eco2 top-eco2-ir flat-timing-eco2 idle-power-eco2 || status=1; exit $$status)
-
-handoff-set: scripts-top-eco2
+handoff-set: scripts-top signoff-dir_top
 	$(call signoff_step,$@,$(STEP_MAKE) handoff)
 
 handoff-set-1ghz: handoff-set signoff-dir_top_1ghz
@@ -132,20 +108,6 @@ signoff-dir_bank: build-bank
 signoff-dir_top: build-top signoff-dir_bank
 	$(call signoff_step,$@,python3 flow/top/power_sources.py $(TOP_BUILD)/2_3_pdn.def signoff/dir_top.toml --check && \
 	  signoff run signoff/dir_top.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_top))
-
-signoff-dir_bank-eco: build-eco signoff-dir_top
-	$(call signoff_step,$@,signoff run signoff/dir_bank_eco.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_bank-eco))
-
-signoff-dir_top-eco: build-top-eco signoff-dir_bank-eco
-	$(call signoff_step,$@,python3 flow/top/power_sources.py $(TOP_ECO_BUILD)/2_3_pdn.def signoff/dir_top_eco.toml --check && \
-	  signoff run signoff/dir_top_eco.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_top-eco))
-
-signoff-dir_bank-eco2: build-eco2 signoff-dir_top-eco
-	$(call signoff_step,$@,signoff run signoff/dir_bank_eco2.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_bank-eco2))
-
-signoff-dir_top-eco2: build-top-eco2 signoff-dir_bank-eco2
-	$(call signoff_step,$@,python3 flow/top/power_sources.py $(TOP_ECO2_BUILD)/2_3_pdn.def signoff/dir_top_eco2.toml --check && \
-	  signoff run signoff/dir_top_eco2.toml -j $(SIGNOFF_JOBS) $(call record_if_new,dir_top-eco2))
 
 # The 1 GHz grade's lane
 signoff-dir_bank_1ghz: build-bank-1ghz
@@ -163,14 +125,13 @@ signoff-top: top-all
 	signoff run signoff/dir_top.toml
 	python3 tests/targets.py $(BANK_BUILD)/final/dir_bank.def $(TOP_BUILD)/final/dir_top.def
 	$(PYTHON_EXE) tests/check_wells.py $(TOP_BUILD)/final/dir_top.gds
-	$(MAKE) scan-shift-top top-ir flat-timing idle-power
+	$(MAKE) scan-shift-top top-ir flat-timing idle-power reset-arcs
 
 # The test command that CI runs
 test ci:
 	.ci/run
 
 clean:
-	rm -rf build/bank build/top build/sim build/ci build/signoff build/bank_eco build/top_eco build/eco_late build/handoff \
-	  build/flat build/flat_eco build/power build/power_eco build/sim_eco build/eco_status build/bank_eco2 build/top_eco2 \
-	  build/flat_eco2 build/power_eco2 build/sim_eco2 build/signoff_steps build/bank_1ghz build/top_1ghz \
-	  build/grade_1ghz build/flat_1ghz build/power_1ghz build/sim_1ghz build/handoff_1ghz
+	rm -rf build/source build/bank build/top build/sim build/ci build/signoff build/handoff build/flat build/power \
+	  build/proofs build/signoff_steps build/bank_1ghz build/top_1ghz build/grade_1ghz build/g1rtl build/flat_1ghz \
+	  build/power_1ghz build/sim_1ghz build/handoff_1ghz

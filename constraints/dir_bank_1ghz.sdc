@@ -63,10 +63,15 @@ set_output_delay {*}$outside -min -20 $west_outputs
 
 # line-buffer side, east edge: beats to and from the east strip, up to 200 um over the
 # east banks
-set east_inputs [get_ports {fill_valid fill_beat fill_entry[*] fill_data[*] fill_credit victim_credit}]
+set east_inputs [get_ports {fill_entry[*] fill_data[*] fill_credit victim_credit}]
 set east_outputs [get_ports {fetch_valid fetch_data[*] fill_done victim_valid victim_beat victim_line[*] victim_data[*]}]
 set_input_delay {*}$outside -max 700 $east_inputs
 set_input_delay {*}$outside -min 30 $east_inputs
+# fill_valid and fill_beat enable the fill registers' clock gates, whose clock leads the
+# registers' mean by about 160 ps, so the bank keeps 50 ps more of these two.
+set fill_enables [get_ports {fill_valid fill_beat}]
+set_input_delay {*}$outside -max 650 $fill_enables
+set_input_delay {*}$outside -min 30 $fill_enables
 set_output_delay {*}$outside -max 610 $east_outputs
 set_output_delay {*}$outside -min -20 $east_outputs
 

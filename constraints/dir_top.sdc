@@ -81,9 +81,18 @@ set_output_delay {*}$ring -max 4000 [get_ports "scan_out\[$ring_bit\]"]
 set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_bit\]"]
 
 # Reset paths
-# Both resets are asserted asynchronously and reach only reset synchronizers (core_rst_n
-# one in each domain), so their paths are bounded to one period of the faster clock they
-# meet and the removal side is left to the synchronizers.
+# Both resets are asserted asynchronously, and the bounds below time each port to its
+# reset synchronizers (core_rst_n has one in each domain) within one period of the
+# faster clock it meets. The removal side is left to the synchronizers. From there the
+# assertion goes on through the synchronizer flops' asynchronous clear. The core
+# domain's functional reset is the AND of the hold flop and its synchronizer's output,
+# so it reaches every core flop's synchronous reset and the top's clock-gate enables,
+# and the ring synchronizer's output takes ring_in_ready low. The timer follows a clear
+# to the flop's output only when told to, which neither the layout nor the sign-off
+# does. make reset-arcs times ring_rst_n to ring_in_ready under its bound with those
+# arcs on. The core side's paths stay untimed: a flop that the assertion reaches after
+# the first edge takes the reset at a later one, because the functional reset stays low
+# while core_rst_n does.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]

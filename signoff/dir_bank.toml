@@ -1,6 +1,6 @@
 # dir_bank: sign-off configuration of the bank partition
 include = "signoff/dir_bank.limits.toml"
-design = "designs/dir_bank.json"
+design = "designs/dir_bank_800mhz.json"
 
 [files]
 synth = "build/bank/synth/dir_bank.v"

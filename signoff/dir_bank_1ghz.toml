@@ -41,9 +41,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = ["fill_valid", "fill_beat", "fill_entry*", "fill_data*", "fill_credit", "victim_credit"]
+name = ["fill_entry*", "fill_data*", "fill_credit", "victim_credit"]
 modes = ["func"]
 input_ns = [0.03, 0.70]
+
+[[timing.port]]
+name = ["fill_valid", "fill_beat"]
+modes = ["func"]
+input_ns = [0.03, 0.65]
 
 [[timing.port]]
 name = ["fetch_valid", "fetch_data*", "fill_done", "victim_valid", "victim_beat", "victim_line*", "victim_data*"]

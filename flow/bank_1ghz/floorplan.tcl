@@ -1,12 +1,12 @@
 # Floorplan of the 1 GHz bank: the 800 MHz bank's on that bank's outline
 #
 # The 800 MHz script derives the outline from the cell area at 54%. The 1 GHz netlist's
-# cells come out slightly larger, which would make the bank one 0.432 um step wider and
-# the top's die with it. We hold the outline at 157.680 x 114.480 um instead, so that the
+# cells come out slightly larger, which would make the bank wider and the top's die with
+# it. We hold the outline at the 800 MHz bank's 160.704 x 114.480 um instead, so that the
 # bank stands in the 800 MHz top floorplan, as long as the cells fill it at 53 to 55%
 # (Etesian-DIR specification, Speed grade at 1 GHz). Everything else is that script's.
 
-set ::bank_outline {157.680 114.480}
+set ::bank_outline {160.704 114.480}
 set ::bank_utilization_window {0.53 0.55}
 
 rename initialize_floorplan initialize_floorplan_derived

@@ -11,9 +11,10 @@
 #
 # reorder_scan_chains report_file
 
-# Buffers and the inverter pairs that timing repair puts in
+# Buffers and the inverter pairs that timing repair puts in. Synthesis may also invert a
+# flop's QN with a clock inverter (CKINVDC), which then serves the scan link too.
 proc scan_is_buffer {inst} {
-  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 proc scan_is_flop {inst} {
@@ -49,7 +50,7 @@ proc scan_predecessor {flop} {
     if {![scan_is_buffer $inst]} {
       error "scan_reorder: [$flop getName]/SI is driven through [$inst getName], not a buffer or inverter"
     }
-    if {[string match INV* [[$inst getMaster] getName]]} { incr inversions }
+    if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} { incr inversions }
     set net [[$inst findITerm A] getNet]
   }
   error "scan_reorder: no start found behind [$flop getName]/SI"
@@ -118,7 +119,7 @@ proc scan_source {net} {
     if {$driver eq "NULL"} { return "undriven" }
     set inst [$driver getInst]
     if {![scan_is_buffer $inst]} { return "[$inst getName]/[[$driver getMTerm] getName] $inversions" }
-    if {[string match INV* [[$inst getMaster] getName]]} { incr inversions }
+    if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} { incr inversions }
     set net [[$inst findITerm A] getNet]
   }
   return "too deep"
