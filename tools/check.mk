@@ -1,11 +1,10 @@
-# The steps that CI runs, in order: function with coverage (release 1.3's bank and the 1 GHz grade's top too), the
-# bank's flow through placement, equivalence of its placed netlist, early sign-off of both levels of both grades,
-# floorplan targets
+# The steps that CI runs, in order: function with coverage (the 1 GHz grade's top too), the bank's flow through
+# placement, equivalence of its placed netlist, early sign-off of both levels of both grades, floorplan targets
 
 CHECK_OUT := build/ci
 CHECK_BAD := $(CHECK_OUT)/bad_input
 
-.PHONY: check check-tools check-function check-function-bank check-function-top check-function-eco2 check-function-1ghz \
+.PHONY: check check-tools check-function check-function-bank check-function-top check-function-1ghz \
   check-gates check-flow check-equiv check-early check-early-1ghz check-floorplan
 
 check: check-tools check-function check-gates check-flow check-equiv check-early check-early-1ghz check-floorplan
@@ -16,14 +15,13 @@ check-tools:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # Testbench, line and branch coverage and mutants on the RTL, bank and top side by side,
-# the bank of release 1.3 (both patches, the status-2 test in its bench) and the top of the 1 GHz grade, whose
-# RTL has the grade's patch on top, with the bench at 1.0 ns
+# and the top of the 1 GHz grade, whose RTL has the grade's patch on top, with the bench at 1.0 ns
 # The source copies are made first, one after the other: both function checks below read
 # them, and two makes of one copy side by side would write into the same folder.
 check-function:
 	@mkdir -p $(CHECK_OUT)
 	$(MAKE) g1-source > $(CHECK_OUT)/sources.log 2>&1 || { cat $(CHECK_OUT)/sources.log; exit 1; }
-	$(MAKE) -j4 check-function-bank check-function-top check-function-eco2 check-function-1ghz
+	$(MAKE) -j3 check-function-bank check-function-top check-function-1ghz
 
 check-function-bank:
 	@mkdir -p $(CHECK_OUT)
@@ -34,11 +32,6 @@ check-function-top:
 	@mkdir -p $(CHECK_OUT)
 	signoff run signoff/dir_top.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/top_function > $(CHECK_OUT)/top_function.log 2>&1; \
 	  status=$$?; cat $(CHECK_OUT)/top_function.log; exit $$status
-
-check-function-eco2:
-	@mkdir -p $(CHECK_OUT)
-	signoff run signoff/dir_bank_eco2.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bank_eco2_function > $(CHECK_OUT)/bank_eco2_function.log 2>&1; \
-	  status=$$?; cat $(CHECK_OUT)/bank_eco2_function.log; exit $$status
 
 check-function-1ghz:
 	@mkdir -p $(CHECK_OUT)

@@ -5,17 +5,14 @@ BANK_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 BANK_THREADS ?= 8
 BANK_VT ?= L R SL
 BANK_SDC ?= constraints/dir_bank.sdc
-BANK_RTL ?= rtl/bank_pkg.sv $(filter-out rtl/bank_pkg.sv,$(sort $(wildcard rtl/bank_*.sv))) rtl/dir_bank.sv \
-            rtl/sram_tag.sv rtl/sram_data.sv rtl/clock_gate.sv
+# The bank's files in the patched copy of tools/source.mk, listed by name: the copy may not
+# exist yet when this is read
+bank_modules := bank_pkg bank_ecc_decode bank_ecc_encode bank_line_state bank_miss_table bank_req_buffer \
+  bank_retry_queue bank_wait_ways bank_write_buffer dir_bank sram_tag sram_data clock_gate
+BANK_RTL ?= $(foreach module,$(bank_modules),$(SOURCE_SRC)/rtl/$(module).sv)
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
-
-# The ECO's folder holds the signed-off bank with the late change laid in; the bank's own
-# stages must never write there
-ifeq ($(abspath $(BANK_BUILD)),$(abspath $(or $(BANK_ECO_BUILD),build/bank_eco)))
-$(error BANK_BUILD is the ECO's folder $(BANK_BUILD): the bank's stages would overwrite the ECO'd database)
-endif
 
 BANK_FLOW := flow/bank
 # Scripts that a grade's own flow folder wraps, hashed into the floorplan and placement stamps
@@ -67,7 +64,7 @@ bank-views: $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/dir_bank_$(corner).li
 bank-pictures: $(BANK_REPORTS)/2_floorplan.png $(BANK_REPORTS)/3_place.png $(BANK_REPORTS)/4_cts.png $(BANK_REPORTS)/6_final.png
 
 # Synthesis
-$(BANK_SYNTH)/synth.stamp: bank-force
+$(BANK_SYNTH)/synth.stamp: source bank-force
 	$(call bank_stamp,$(BANK_RTL) tools/synth.tcl $(BANK_SDC),$(BANK_VT) $(BANK_PLATFORM) $(shell $(GATESYN) --version))
 
 $(BANK_SYNTH)/dir_bank.v: $(BANK_SYNTH)/synth.stamp
@@ -113,6 +110,9 @@ $(BANK_BUILD)/route.stamp: $(BANK_BUILD)/4_cts.odb bank-force
 
 $(BANK_FINAL)/dir_bank.odb: $(BANK_BUILD)/route.stamp
 	$(call bank_laypnr,$(BANK_FLOW)/route.tcl,$(BANK_LOGS)/5_route.log,CORNERS='$(BANK_REPAIR_CORNERS)')
+
+$(BANK_FINAL)/dir_bank.def $(BANK_FINAL)/dir_bank.v: $(BANK_FINAL)/dir_bank.odb
+	@test -f $@
 
 # Routed timing in functional mode, one corner a session
 $(BANK_BUILD)/report.stamp: $(BANK_FINAL)/dir_bank.odb bank-force

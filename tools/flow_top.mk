@@ -11,15 +11,17 @@ TOP_THREADS ?= 8
 TOP_VT ?= L R SL
 TOP_SDC ?= constraints/dir_top.sdc
 TOP_SHIFT_SDC ?= constraints/dir_top_shift.sdc
-TOP_RTL ?= rtl/bank_pkg.sv rtl/dir_top.sv $(sort $(wildcard rtl/top_*.sv)) rtl/clock_gate.sv \
-           rtl/sram_line.sv $(sort $(wildcard rtl/sync_*.sv))
+# The top's files in the patched copy of tools/source.mk
+top_modules := bank_pkg dir_top top_counter top_fifo top_line_buffer top_mem_channel top_merge top_registers \
+  top_reset top_ring_node top_steer clock_gate sram_line sync_bit sync_reset
+TOP_RTL ?= $(foreach module,$(top_modules),$(SOURCE_SRC)/rtl/$(module).sv)
 # The bank is a black box, read only for its ports
-TOP_BANK_RTL ?= rtl/dir_bank.sv $(filter-out rtl/bank_pkg.sv,$(sort $(wildcard rtl/bank_*.sv))) \
-                rtl/sram_tag.sv rtl/sram_data.sv
-TOP_BANK_LEF ?= build/bank/views/dir_bank.lef
-TOP_BANK_LIB ?= build/bank/views/dir_bank_ss.lib
-TOP_BANK_FAST_LIB ?= build/bank/views/dir_bank_ff.lib
-TOP_BANK_TYPICAL_LIB ?= build/bank/views/dir_bank_tt.lib
+TOP_BANK_RTL ?= $(filter-out $(SOURCE_SRC)/rtl/bank_pkg.sv $(SOURCE_SRC)/rtl/clock_gate.sv,$(BANK_RTL))
+# The bank's views on the extraction of its hand-off SPEF (tools/flow_bank_views.mk)
+TOP_BANK_LEF ?= build/bank/views_rcx/dir_bank.lef
+TOP_BANK_LIB ?= build/bank/views_rcx/dir_bank_ss.lib
+TOP_BANK_FAST_LIB ?= build/bank/views_rcx/dir_bank_ff.lib
+TOP_BANK_TYPICAL_LIB ?= build/bank/views_rcx/dir_bank_tt.lib
 TOP_BANK_GDS ?= build/bank/final/dir_bank.gds
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -73,7 +75,7 @@ top-final-timing: $(TOP_REPORTS)/6_timing_ss.txt $(TOP_REPORTS)/6_timing_ff.txt
 top-pictures: $(TOP_REPORTS)/2_1_floorplan.png $(TOP_REPORTS)/3_2_place.png $(TOP_REPORTS)/6_1_eco_shift.png
 
 # Synthesis
-$(TOP_SYNTH)/synth.stamp: top-force
+$(TOP_SYNTH)/synth.stamp: source top-force
 	$(call top_stamp,$(TOP_RTL) $(TOP_BANK_RTL) tools/synth.tcl $(TOP_SDC),$(TOP_VT) $(TOP_PLATFORM) $(shell $(GATESYN) --version))
 
 $(TOP_SYNTH)/dir_top.v: $(TOP_SYNTH)/synth.stamp
@@ -231,6 +233,21 @@ $(TOP_REPORTS)/7_ir.txt: $(TOP_FINAL)/dir_top.odb $(TOP_FLOW)/ir.tcl $(TOP_SIGNO
 	$(call top_laypnr,$(TOP_FLOW)/ir.tcl,$(TOP_LOGS)/7_ir.log,CORNERS=TT BANK_TYPICAL_LIB=$(TOP_BANK_TYPICAL_LIB) SOURCES=$(TOP_SIGNOFF) \
 	  TOP_LIMITS_FILE=$(TOP_LIMITS) BANK_RECORD=$(TOP_BANK_RECORD) $(if $(TOP_BANK_POWER_MW),BANK_POWER_MW=$(TOP_BANK_POWER_MW)))
 
+# ring_rst_n to ring_in_ready through the ring synchronizer's clear, at SS on the final
+# timing's extraction (flow/top/reset_arcs.tcl); the same run with those arcs left off,
+# as the layout and the sign-off time them, must find no path and fail
+.PHONY: reset-arcs
+reset-arcs: $(TOP_REPORTS)/6_timing_ss.txt flow/top/reset_arcs.tcl
+	@echo "laypnr flow/top/reset_arcs.tcl > $(TOP_LOGS)/7_reset_arcs.log"
+	@$(top_env) CORNERS=SS $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit flow/top/reset_arcs.tcl \
+	  > $(TOP_LOGS)/7_reset_arcs.log 2>&1; status=$$?; grep -h "^RESET ARCS" $(TOP_LOGS)/7_reset_arcs.log; \
+	  grep -q "^RESET ARCS PASS" $(TOP_LOGS)/7_reset_arcs.log && exit $$status; exit 1
+	@$(top_env) CORNERS=SS RESET_ARCS=0 $(LAYPNR) -threads $(TOP_THREADS) -no_init -exit flow/top/reset_arcs.tcl \
+	  > $(TOP_LOGS)/7_reset_arcs_off.log 2>&1; \
+	  if grep -q "^RESET ARCS FAIL: no timed path" $(TOP_LOGS)/7_reset_arcs_off.log; then \
+	    echo "with the clear arcs off the check finds no path and fails, as it must"; \
+	  else echo "the check did not fail with the clear arcs off"; grep -h "^RESET ARCS" $(TOP_LOGS)/7_reset_arcs_off.log; exit 1; fi
+
 # Sign-off of the routed top without the decks, function and power
 top-partial: $(TOP_FINAL)/dir_top.odb
 	signoff run signoff/dir_top.toml --only slack,electrical,clocks,placement,routing,grid --out $(TOP_BUILD)/so_partial
@@ -252,7 +269,7 @@ top-force:
 # one session each. It runs once on laypnr's extraction of the top (with FLAT_BANK_SPEF
 # for the bank) and once, in rcx/, on openroad's extraction of both levels, which is
 # the hand-off's and agrees with the sign-off's. The bank's DEF is the one beside the
-# netlist that is named, so that flat-timing-eco extracts the ECO'd bank.
+# netlist that is named, so that a grade's flat timing extracts its own bank.
 FLAT_BUILD ?= build/flat
 FLAT_BANK_SPEF ?= build/signoff/dir_bank/parasitics
 FLAT_BANK_NETLIST ?= $(BANK_BUILD)/final/dir_bank.v

@@ -1,30 +1,22 @@
 # The 1 GHz speed grade (release 1.4): dir_bank_1ghz and dir_top_1ghz, built by the rules of
 # tools/flow_bank.mk and tools/flow_top.mk (gatesyn and laypnr) into folders of their own,
-# from release 1.3's sources (the late change's and the status-2 fix's patches applied, in
-# the copy of tools/eco2.mk) and the grade's constraints. The 800 MHz levels are untouched.
+# from the patched sources of tools/source.mk with the grade's own patch on top, and the
+# grade's constraints.
 
 G1_BANK_BUILD ?= build/bank_1ghz
 G1_TOP_BUILD ?= build/top_1ghz
 G1_BANK_SDC ?= constraints/dir_bank_1ghz.sdc
 G1_TOP_SDC ?= constraints/dir_top_1ghz.sdc
 
-# The grade's sources: release 1.3's copy with the grade's own RTL patch on top. The copy
-# is replaced only when its content differs, as the ECO copies are.
+# The grade's sources: the 800 MHz copy with the grade's own RTL patch on top. The copy is
+# replaced only when its content differs.
 G1_BUILD ?= build/grade_1ghz
 G1_PATCH ?= grade/1ghz.patch
 G1_SRC := $(G1_BUILD)/src
 
 .PHONY: g1-source
-g1-source: eco2-source
-	@rm -rf $(G1_SRC).new && mkdir -p $(G1_SRC).new
-	cp -r $(addprefix $(ECO2_SRC)/,$(ECO2_SOURCES)) $(G1_SRC).new/
-	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -s -d $(G1_SRC).new -i $(abspath $(G1_PATCH))
-	cd $(G1_SRC).new && python3 -c 'import json; d = json.load(open("designs/dir_top.json")); b = d["bench"]; \
-	  print("\n".join(["+incdir+" + i for i in b["inc"]] + d["files"] + b["files"]))' > dir_tb.f
-	cd $(G1_SRC).new && python3 -c 'import json; print("\n".join(json.load(open("designs/dir_top.json"))["bench"]["plusargs"]))' > runs.txt
-	@if [ -d $(G1_SRC) ] && diff -rq -x logs $(G1_SRC).new $(G1_SRC) > /dev/null; then \
-	  rm -rf $(G1_SRC).new; mkdir -p $(G1_SRC)/logs; echo "$(G1_SRC): unchanged"; \
-	else rm -rf $(G1_SRC) && mv $(G1_SRC).new $(G1_SRC) && mkdir -p $(G1_SRC)/logs; fi
+g1-source: source
+	$(call source_copy,$(G1_SRC),$(G1_PATCH),$(SOURCE_SRC)/)
 
 # The bank's sources in the grade's copy, in the order of the 800 MHz bank's list
 g1_bank_rtl = $(G1_SRC)/rtl/bank_pkg.sv $(filter-out $(G1_SRC)/rtl/bank_pkg.sv,$(sort $(wildcard $(G1_SRC)/rtl/bank_*.sv))) \

@@ -4,7 +4,7 @@
 # stages: run make bank-1ghz-all and top-1ghz-all first.
 
 G1_RCX_VIEWS ?= $(G1_BANK_BUILD)/views_rcx
-G1_LAYOUT_VIEWS ?= $(G1_BANK_BUILD)/layout_views
+G1_LAYOUT_VIEWS ?= $(G1_BANK_BUILD)/views
 G1_FLAT_BUILD ?= build/flat_1ghz
 G1_POWER_BUILD ?= build/power_1ghz
 G1_SIM_BUILD ?= build/sim_1ghz
@@ -16,64 +16,22 @@ G1_BANK_POWER_REPORT ?=
 
 g1_bank_final := $(G1_BANK_BUILD)/final
 g1_top_final := $(G1_TOP_BUILD)/final
-g1_rcx_corners := ss tt ff
-g1_rcx_spefs := $(foreach corner,$(g1_rcx_corners),$(G1_RCX_VIEWS)/dir_bank_$(corner).spef)
-g1_rcx_libs := $(foreach corner,$(g1_rcx_corners),$(G1_RCX_VIEWS)/dir_bank_$(corner).lib)
 
 # The top's stage rules apply to the grade's folder in these sub-makes. -o keeps its final
 # database as it is, whatever the stamps behind it say.
 g1_top_as_built = $(g1_top_vars) -o $(g1_top_final)/dir_top.odb
 
-.PHONY: bank-1ghz-views g1-views-force flat-timing-1ghz idle-power-1ghz top-1ghz-ir scan-shift-bank-1ghz \
-  scan-shift-top-1ghz reset-check-1ghz targets-1ghz wells-1ghz handoff-1ghz scripts-bank-1ghz scripts-top-1ghz \
+.PHONY: bank-1ghz-views flat-timing-1ghz idle-power-1ghz top-1ghz-ir scan-shift-bank-1ghz \
+  scan-shift-top-1ghz reset-check-1ghz reset-arcs-1ghz targets-1ghz wells-1ghz handoff-1ghz scripts-bank-1ghz scripts-top-1ghz \
   bank-ports-1ghz
 
-# Bank views on one openroad extraction
-# These rules stand apart from tools/bank_views_eco2.mk, whose folder must not be pointed
-# at the grade's bank: BANK_ECO2_BUILD also names the output of the ECO rules of
-# tools/eco2_bank.mk, which would then lay release 1.2's bank into build/bank_1ghz/final.
-# Its session macro is reused, with its folders set for these targets only.
-bank-1ghz-views: $(g1_rcx_libs) $(G1_RCX_VIEWS)/dir_bank.lef
-
-$(G1_RCX_VIEWS)/% $(G1_LAYOUT_VIEWS)/%: bank_eco2_final = $(g1_bank_final)
-$(G1_RCX_VIEWS)/% $(G1_LAYOUT_VIEWS)/%: bank_eco2_logs = $(G1_BANK_BUILD)/logs
-$(G1_RCX_VIEWS)/% $(G1_LAYOUT_VIEWS)/%: BANK_SDC = $(G1_BANK_SDC)
-
-$(G1_BANK_BUILD)/views_rcx_spef.stamp: $(g1_bank_final)/dir_bank.def g1-views-force
-	$(call bank_eco_stamp,$< flow/handoff/parasitics.tcl $(BANK_PLATFORM)/setRC.tcl $(BANK_PLATFORM)/rcx_patterns.rules,$(shell $(OPENROAD) -version))
-
-$(g1_rcx_spefs) &: $(G1_BANK_BUILD)/views_rcx_spef.stamp
-	@mkdir -p $(G1_RCX_VIEWS) $(G1_BANK_BUILD)/logs
-	@rm -f $(g1_rcx_spefs)
-	@echo "openroad flow/handoff/parasitics.tcl > $(G1_BANK_BUILD)/logs/7_views_rcx_spef.log"
-	@start=$$(date +%s); \
-	  PLATFORM_DIR=$(BANK_PLATFORM) LEVEL=bank DEF=$(g1_bank_final)/dir_bank.def SPEF='$(g1_rcx_spefs)' \
-	  $(OPENROAD) -threads $(BANK_ECO2_THREADS) -no_init -exit flow/handoff/parasitics.tcl > $(G1_BANK_BUILD)/logs/7_views_rcx_spef.log 2>&1; \
-	  status=$$?; echo "run time $$(( $$(date +%s) - start )) s" >> $(G1_BANK_BUILD)/logs/7_views_rcx_spef.log; \
-	  grep -E '^parasitics: |Error' $(G1_BANK_BUILD)/logs/7_views_rcx_spef.log; \
-	  if [ $$status != 0 ]; then rm -f $(g1_rcx_spefs); fi; exit $$status
-
-$(G1_BANK_BUILD)/views_rcx_model.stamp: $(g1_bank_final)/dir_bank.odb g1-views-force
-	$(call bank_eco_stamp,$< $(G1_BANK_SDC) flow/bank/libraries.tcl flow/bank/views.tcl,$(BANK_VT) $(BANK_PLATFORM) $(shell $(LAYPNR) -version))
-
-$(G1_RCX_VIEWS)/dir_bank_%.lib: $(G1_BANK_BUILD)/views_rcx_model.stamp $(G1_RCX_VIEWS)/dir_bank_%.spef
-	$(call bank_eco2_view,$*,$(G1_RCX_VIEWS),$(G1_BANK_BUILD)/logs/7_views_rcx_$*.log,$(G1_RCX_VIEWS)/dir_bank_$*.spef)
-
-# Abstract, and laypnr's own models for the hand-off's comparison
-$(G1_LAYOUT_VIEWS)/dir_bank_%.lib: $(G1_BANK_BUILD)/views_rcx_model.stamp
-	$(call bank_eco2_view,$*,$(G1_LAYOUT_VIEWS),$(G1_BANK_BUILD)/logs/7_layout_views_$*.log)
-
-# The grade's bank is laid out anew, so unlike the ECO's its abstract has no frozen one
-# to equal. The top is floorplanned on whatever this session writes.
-$(G1_RCX_VIEWS)/dir_bank.lef: $(G1_LAYOUT_VIEWS)/dir_bank_ss.lib
-	cp $(G1_LAYOUT_VIEWS)/dir_bank.lef $@
-
-g1-views-force:
+# Bank views on one openroad extraction (tools/flow_bank_views.mk), in the grade's folder
+bank-1ghz-views: bank-1ghz-rcx-views
 
 # Flat timing
 # The laypnr runs take the bank's SPEF of the views above, named by corner as the flat
 # rules want it.
-flat-timing-1ghz: $(G1_RCX_VIEWS)/dir_bank_ss.spef $(G1_RCX_VIEWS)/dir_bank_ff.spef
+flat-timing-1ghz: bank-1ghz-views
 	@mkdir -p $(G1_FLAT_BUILD)/bank_spef
 	@for corner in ss ff; do \
 	  ln -sfn $(abspath $(G1_RCX_VIEWS))/dir_bank_$$corner.spef $(G1_FLAT_BUILD)/bank_spef/$$(echo $$corner | tr a-z A-Z).spef; done
@@ -94,9 +52,9 @@ bank-ports-1ghz: flat-timing-1ghz
 	  cat $(G1_FLAT_BUILD)/bank_ports.txt; else tail -n 5 $(G1_FLAT_BUILD)/bank_ports.log; fi; exit $$status
 
 # Idle power
-# The bench is the project's (tb/, model/), as it is for release 1.3's netlists. The
-# copy's bench adds the tests of the bank's two changes, which these runs do not use.
-idle-power-1ghz: $(G1_RCX_VIEWS)/dir_bank_tt.spef
+# The bench is the project's (tb/, model/), as it is for the 800 MHz netlists. The
+# copy's bench adds the tests of the later changes, which these runs do not use.
+idle-power-1ghz: bank-1ghz-views
 	$(MAKE) $(g1_top_as_built) POWER_BANK_NETLIST=$(g1_bank_netlist) POWER_BUILD=$(G1_POWER_BUILD) \
 	  POWER_BANK_SPEF=$(G1_RCX_VIEWS)/dir_bank_tt.spef POWER_SDC=$(G1_TOP_SDC) SIM_BUILD=$(G1_SIM_BUILD) \
 	  SIM_PERIOD=$(G1_CORE_PERIOD) idle-power
@@ -138,6 +96,10 @@ $(G1_SIM_BUILD)/dir_top.json: $(G1_SRC)/designs/dir_top.json
 reset-check-1ghz: $(G1_SIM_BUILD)/dir_top.json
 	$(MAKE) SIM_DESIGN=$< SIM_BUILD=$(G1_SIM_BUILD) reset-check
 
+# Ring reset to ring_in_ready through the synchronizer's clear
+reset-arcs-1ghz:
+	$(MAKE) $(g1_top_as_built) reset-arcs
+
 # Targets and wells
 targets-1ghz: $(g1_bank_final)/dir_bank.def $(g1_top_final)/dir_top.def
 	python3 tests/targets.py $^
@@ -146,8 +108,6 @@ wells-1ghz: $(g1_top_final)/dir_top.gds
 	$(PYTHON_EXE) tests/check_wells.py $<
 
 # Hand-off set
-# Only the set's files are made: the handoff target itself would first build release
-# 1.3's levels (tools/top_eco2.mk).
 g1_handoff_vars = HANDOFF=$(G1_HANDOFF) HANDOFF_SIGNOFF=$(G1_HANDOFF_SIGNOFF) HANDOFF_BANK_BUILD=$(G1_BANK_BUILD) \
   HANDOFF_BANK_VIEWS=$(G1_RCX_VIEWS) HANDOFF_LAYOUT_VIEWS=$(G1_LAYOUT_VIEWS) HANDOFF_TOP_BUILD=$(G1_TOP_BUILD) \
   HANDOFF_POWER=$(G1_POWER_BUILD) HANDOFF_BANK_SDC=$(G1_BANK_SDC) HANDOFF_TOP_SDC=$(G1_TOP_SDC)
@@ -160,4 +120,4 @@ scripts-bank-1ghz:
 	$(MAKE) -j1 -k scan-shift-bank-1ghz
 
 scripts-top-1ghz:
-	$(MAKE) -j1 -k targets-1ghz wells-1ghz scan-shift-top-1ghz top-1ghz-ir flat-timing-1ghz bank-ports-1ghz idle-power-1ghz reset-check-1ghz
+	$(MAKE) -j1 -k targets-1ghz wells-1ghz scan-shift-top-1ghz top-1ghz-ir flat-timing-1ghz bank-ports-1ghz idle-power-1ghz reset-check-1ghz reset-arcs-1ghz

@@ -1,6 +1,6 @@
 # The 1 GHz grade's copy in poppy at the grade's period: the copy's list with both
 # directed tests, random collide seeds, mutants of the grade's RTL change, the queues'
-# port rules and the merge against release 1.3's
+# port rules and the merge against the 800 MHz one
 
 G1_PERIOD ?= 1.0
 G1_THREADS ?= 3
@@ -9,23 +9,23 @@ G1_MUTANT_BUILD ?= build/g1rtl/mutants
 
 .PHONY: g1-sim g1-seeds g1-mutants
 
-# poppy's simulation and build threads both stay at G1_THREADS, whatever ECO_THREADS
-# or SIM_PERIOD the command line gives. eco_run passes ECO_THREADS to --threads, and
-# --build-threads rides along in it because eco_seeds takes no options of its own.
-g1-sim g1-seeds g1-mutants: override ECO_THREADS = $(G1_THREADS) --build-threads $(G1_THREADS)
+# poppy's simulation and build threads both stay at G1_THREADS, whatever SRC_THREADS
+# or SIM_PERIOD the command line gives. src_run passes SRC_THREADS to --threads, and
+# --build-threads rides along in it because src_seeds takes no options of its own.
+g1-sim g1-seeds g1-mutants: override SRC_THREADS = $(G1_THREADS) --build-threads $(G1_THREADS)
 g1-sim g1-seeds g1-mutants: override SIM_PERIOD = $(G1_PERIOD)
 
 g1-sim: g1-source
 	@{ cat $(G1_SRC)/runs.txt; echo "+test=status_dirty"; echo "+test=late_change"; } > $(G1_SRC)/logs/runs.txt
-	$(call eco2_runs,$(G1_SRC),-v $(SIM_CELLS) -f dir_tb.f,$(G1_SRC)/logs/runs.txt,$(G1_SRC)/logs)
+	$(call src_runs,$(G1_SRC),-v $(SIM_CELLS) -f dir_tb.f,$(G1_SRC)/logs/runs.txt,$(G1_SRC)/logs)
 	@echo "g1-sim: $$(wc -l < $(G1_SRC)/logs/runs.txt) runs pass at +period_ns=$(G1_PERIOD)"
 
-g1-seeds: ECO_SEEDS = $(strip $(G1_SEEDS))
+g1-seeds: SRC_SEEDS = $(strip $(G1_SEEDS))
 g1-seeds: g1-source
-	$(call eco_seeds,$(G1_SRC))
+	$(call src_seeds,$(G1_SRC))
 
 # Mutants of the grade's change, each in a copy of its own. Each gives its file, an
-# address that picks the line and a sed command for that line, as eco2-mutants does. A
+# address that picks the line and a sed command for that line, as earlier changes did. A
 # mutant is killed when any of the runs fails. The equivalent ones only change which
 # entry past the count is loaded, which no port can see, and must survive: one that is
 # killed means that the queue reads an entry loaded without a push.
@@ -57,7 +57,7 @@ g1-mutants: g1-source
 	    echo "mutant $$name: '$$script' does not change the line at '$$address' in $$file alone"; wrong=$$((wrong + 1)); continue; fi; \
 	  failed=""; total=0; while read -r args; do \
 	    log=$(abspath $(G1_MUTANT_BUILD))/$$name/logs/$$(echo "$$args" | tr -d '+' | tr ' ' ',').log; \
-	    $(call eco_run,$$copy,-v $(SIM_CELLS) -f dir_tb.f,$$args,$$log); \
+	    $(call src_run,$$copy,-v $(SIM_CELLS) -f dir_tb.f,$$args,$$log); \
 	    total=$$(awk -v a=$$total -v b=$$seconds 'BEGIN { printf "%.1f", a + b }'); \
 	    if ! grep -q '^BENCH ' $$log; then failed="$$failed $$args (did not run)"; \
 	    elif [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
@@ -135,8 +135,8 @@ g1-queue-check: g1-source
 	done < $(G1_QUEUE_BUILD)/bad.txt; \
 	echo "$$wrong of $(words $(G1_QUEUE_BAD)) bad copies end otherwise than listed"; [ $$wrong = 0 ]
 
-# Release 1.3's merge against the grade's, side by side in tests/merge_compare_tb.sv. Both
-# carry the same module names, so the release's files get renamed copies here. The bad
+# The 800 MHz merge against the grade's, side by side in tests/merge_compare_tb.sv. Both
+# carry the same module names, so the 800 MHz files get renamed copies here. The bad
 # copies of the grade's files must differ in the first seed, and the equivalent ones must
 # agree in every seed. One run without the bank's credit limit is only reported.
 G1_COMPARE_BUILD ?= build/g1rtl/merge_compare
@@ -157,9 +157,9 @@ endef
 g1-merge-compare: g1-source
 	@rm -rf $(G1_COMPARE_BUILD) && mkdir -p $(G1_COMPARE_BUILD)/release $(G1_COMPARE_BUILD)/logs
 	@for file in $(G1_COMPARE_FILES); do \
-	  sed -E 's/\b(top_merge|top_fifo|clock_gate)\b/\1_release/g' $(ECO2_SRC)/rtl/$$file > $(G1_COMPARE_BUILD)/release/$$file; \
+	  sed -E 's/\b(top_merge|top_fifo|clock_gate)\b/\1_release/g' $(SOURCE_SRC)/rtl/$$file > $(G1_COMPARE_BUILD)/release/$$file; \
 	  grep -q "^module $${file%.sv}_release\b" $(G1_COMPARE_BUILD)/release/$$file || { echo "no renamed module in $$file"; exit 1; }; done
-	@if cmp -s $(ECO2_SRC)/rtl/top_fifo.sv $(G1_SRC)/rtl/top_fifo.sv; then echo "release and grade have the same top_fifo"; exit 1; fi
+	@if cmp -s $(SOURCE_SRC)/rtl/top_fifo.sv $(G1_SRC)/rtl/top_fifo.sv; then echo "release and grade have the same top_fifo"; exit 1; fi
 	@status=0; for seed in $(G1_COMPARE_SEEDS); do \
 	  log=$(G1_COMPARE_BUILD)/logs/seed_$$seed.log; \
 	  $(call g1_compare_run,$(G1_SRC)/rtl,+seed=$$seed,$$log); \

@@ -4,7 +4,7 @@
 
 POWER_BUILD ?= build/power
 SIM_BUILD ?= build/sim
-POWER_BANK_SPEF ?= build/signoff/dir_bank/parasitics/TT.spef
+POWER_BANK_SPEF ?= $(BANK_BUILD)/views_rcx/dir_bank_tt.spef
 POWER_BANK_NETLIST ?= $(BANK_BUILD)/final/dir_bank.v
 POWER_TOP_SPEF ?= $(TOP_FINAL)/dir_top_ss.spef
 POWER_SDC ?= constraints/dir_top.sdc

@@ -2,7 +2,7 @@
 # bank at its ports (tests/proofs), solved by Yosys
 
 PROOF_BUILD ?= build/proofs
-PROOF_DESIGN ?= designs/dir_bank.json
+PROOF_DESIGN ?= designs/dir_bank_800mhz.json
 PROOF_THREADS ?= 4
 PROOF_PYTHON ?= python3
 PROOF_RUN = $(PROOF_PYTHON) tests/proofs/prove.py --design $(PROOF_DESIGN)
@@ -24,7 +24,7 @@ proof-tools:
 	@yosys -p 'help read_slang' > /dev/null 2>&1 || { echo "yosys lacks read_slang"; exit 1; }
 
 # The golden bank's invariants come first, because every mutant proof assumes them
-mutant-proofs: proof-tools
+mutant-proofs: proof-tools source
 	$(PROOF_RUN) invariants --build $(PROOF_BUILD)/invariants --threads $(PROOF_THREADS)
 	$(PROOF_RUN) mutant --mutant bypass_bit1 --flag $(PROOF_BYPASS_FLAG) --build $(PROOF_BUILD)/bypass_bit1
 	$(PROOF_RUN) mutant --mutant chain_park --build $(PROOF_BUILD)/chain_park
@@ -36,7 +36,7 @@ mutant-proofs: proof-tools
 # their way invalid, and each mutant proof on a mutant beside it that does matter.
 # The victim-issued survivor without its flags must fail too, which shows that
 # the comparison from power-up reaches the reset values.
-mutant-proofs-selftest: proof-tools
+mutant-proofs-selftest: proof-tools source
 	$(PROOF_RUN) invariants --mutant fill_invalid --expect-failure --build $(PROOF_BUILD)/bad_invariants \
 	  --threads $(PROOF_THREADS)
 	$(PROOF_RUN) mutant --mutant bypass_valid1 --flag $(PROOF_BYPASS_FLAG) --expect-failure \

@@ -1,7 +1,7 @@
 # Testbench runs: four-state in poppy, two-state in Verilator as sign-off builds it
 
 SIM_BUILD ?= build/sim
-SIM_DESIGN ?= designs/dir_top.json
+SIM_DESIGN ?= designs/dir_top_800mhz.json
 SIM_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 SIM_CELLS ?= $(SIM_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_SEED ?= 1
@@ -14,7 +14,7 @@ VERILATOR ?= verilator
 .PHONY: sim sim-twostate sim-%
 
 # File list and runs, both read from the design's description
-$(SIM_BUILD)/dir_tb.f: $(SIM_DESIGN)
+$(SIM_BUILD)/dir_tb.f: $(SIM_DESIGN) | source
 	@mkdir -p $(SIM_BUILD)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
 	  print("\n".join(["+incdir+" + i for i in b["inc"]] + d["files"] + b["files"]))' $< > $@
@@ -51,7 +51,7 @@ $(SIM_BUILD)/cells/ICGx1_ASAP7_75t_R.sv:
 	  '  logic open;' '  always_latch if (!CLK) open = ENA | SE;' '  assign GCLK = CLK & open;' 'endmodule' > $@
 
 $(SIM_BUILD)/verilator/dir_tb: $(SIM_BUILD)/dir_tb.f $(SIM_BUILD)/cells/ICGx1_ASAP7_75t_R.sv \
-                               $(wildcard rtl/*.sv sim/*.sv model/*.sv tb/*.sv tb/*.svh)
+                               $(wildcard $(SOURCE_SRC)/rtl/*.sv $(SOURCE_SRC)/sim/*.sv $(SOURCE_SRC)/model/*.sv $(SOURCE_SRC)/tb/*.sv $(SOURCE_SRC)/tb/*.svh)
 	$(VERILATOR) --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module dir_tb -Mdir $(SIM_BUILD)/verilator -o dir_tb \
 	  $(SIM_BUILD)/cells/ICGx1_ASAP7_75t_R.sv -f $(SIM_BUILD)/dir_tb.f

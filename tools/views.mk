@@ -1,12 +1,8 @@
-# Hand-off to chip integration: both levels with the late change and the status-2 fix,
-# collected and derived into HANDOFF with a manifest of each file's hash and origin
-# (laypnr, openroad, klayout)
+# Hand-off to chip integration: both levels, collected and derived into HANDOFF with a
+# manifest of each file's hash and origin (laypnr, openroad, klayout)
 
-BANK_ECO2_BUILD ?= build/bank_eco2
-TOP_ECO2_BUILD ?= build/top_eco2
-POWER_ECO2_BUILD ?= build/power_eco2
 HANDOFF ?= build/handoff
-HANDOFF_SIGNOFF ?= build/signoff/dir_top-eco2
+HANDOFF_SIGNOFF ?= build/signoff/dir_top
 HANDOFF_THREADS ?= 4
 HANDOFF_PLATFORM ?= $(BANK_PLATFORM)
 LAYPNR ?= laypnr
@@ -19,11 +15,11 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
 # Another release's set names its own levels, views, power run and constraints here
-HANDOFF_BANK_BUILD ?= $(BANK_ECO2_BUILD)
-HANDOFF_BANK_VIEWS ?= $(HANDOFF_BANK_BUILD)/views
-HANDOFF_LAYOUT_VIEWS ?= $(HANDOFF_BANK_BUILD)/layout_views
-HANDOFF_TOP_BUILD ?= $(TOP_ECO2_BUILD)
-HANDOFF_POWER ?= $(POWER_ECO2_BUILD)
+HANDOFF_BANK_BUILD ?= $(BANK_BUILD)
+HANDOFF_BANK_VIEWS ?= $(HANDOFF_BANK_BUILD)/views_rcx
+HANDOFF_LAYOUT_VIEWS ?= $(HANDOFF_BANK_BUILD)/views
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
+HANDOFF_POWER ?= $(POWER_BUILD)
 HANDOFF_BANK_SDC ?= constraints/dir_bank.sdc
 HANDOFF_TOP_SDC ?= constraints/dir_top.sdc
 
@@ -109,7 +105,7 @@ define handoff_copy
 endef
 
 # Views, layouts and netlists as built. The bank's models and their SPEF are those that
-# the top was built and signed off with (tools/bank_views_eco2.mk), all of one extraction.
+# the top was built and signed off with (tools/flow_bank_views.mk), all of one extraction.
 $(HANDOFF_BANK)/dir_bank.lef: $(handoff_bank_views)/dir_bank.lef
 	$(handoff_copy)
 
