@@ -391,6 +391,40 @@ Ring node and miss chain fixes, RTL and testbench (patch -p1 from the repository
          void'(lookup(full_line[b] | 32'(i), 1, 1));
      end
      while (offers.size() != 0 || presenting)
+@@ -2552,13 +2552,13 @@
+   task automatic model_p4();
+     logic [31:0] c;
+ 
+-    note("TEST P4: five lookups of an absent line in consecutive cycles, its fill after the fifth");
++    note("TEST P4: six lookups of an absent line in consecutive cycles, its fill after the sixth");
+     case_start();
+     one_way_free();
+     c = case_line();
+     memory.hold(line_of(c));
+-    for (int i = 0; i < 5; i++)
+-      void'(lookup(c, 1, i < 4 ? 1 : -1));
++    for (int i = 0; i < 6; i++)
++      void'(lookup(c, 1, i < 5 ? 1 : -1));
+     wait_accepted();
+     step(20);
+     memory.release_line(line_of(c));
+@@ -2776,7 +2776,7 @@
+   task automatic model_p13();
+     logic [31:0] c;
+ 
+-    note("TEST P13: five lookups of an absent line at gaps 2, 1, 1 and 1, read latency 1 to 14");
++    note("TEST P13: six lookups of an absent line at gaps 2, 1, 1, 1 and 1, read latency 1 to 14");
+     for (int latency = 1; latency <= 14; latency++) begin
+       case_start(latency, latency);
+       one_way_free();
+@@ -2786,6 +2786,7 @@
+       void'(lookup(c, 1));
+       void'(lookup(c, 1));
+       void'(lookup(c, 1));
++      void'(lookup(c, 1));
+       drain(20000, 4);
+       expect_reads("P13", line_of(c), 1);
+     end
 --- a/tb/ring_fixes.svh
 +++ b/tb/ring_fixes.svh
 @@ -0,0 +1,336 @@
