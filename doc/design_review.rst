@@ -649,3 +649,60 @@ them a functional fault.
        the merge by the port comparison.
      - Sign-off equivalence of both 1 GHz levels against the grade's RTL;
        finding 1.
+
+Review of the ring node and miss chain fixes
+--------------------------------------------
+
+The three fixes of release 1.4 (specification, "Register ring node" and
+"Miss table"; the patch ``eco/ring_chain.patch``) were read by one reader who
+had no part in them, with the specification, the interface, the top's
+constraints, the patch and the patched sources. The reader worked the chain
+at exactly five requests (count, write index, replay index and release), a
+request that chains in the cycle of the fill, entries allocated by a hint
+and by a miss, the park and retry of a sixth request, an ECC drop of a
+replaying chain of five, the refuse and answer paths of the ring node, the
+ring reset at every phase of ``ring_clk``, ``ring_out_valid`` at the reset
+and the new AND in test mode, and ran the bench on a copy with two added
+cases and cover lines. Every case of the miss table and of the refused
+answers came out as required. Three findings came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by, result
+   * - 1
+     - With real delays a packet can still be lost: when ``ring_rst_n``
+       falls less than the node's reset-to-ready delay plus the previous
+       node's own ready path before an edge, the previous node still reads
+       ready high there (shown with 0.2 ns of delay and the reset 0.1 ns
+       before the edge; 0.3 ns passes).
+     - medium
+     - State the window. Asserting ``ring_rst_n`` in step with
+       ``ring_clk``, as the constraints time it, closes it.
+     - Interface, "Reset", and the integration notes' reset section.
+   * - 2
+     - The timer follows a flop's asynchronous clear to its output only
+       when told to, so the path from ``ring_rst_n`` through the
+       synchronizer to ``ring_in_ready`` is not timed by the layout or the
+       sign-off, and neither are the core reset's paths behind its
+       synchronizer.
+     - medium
+     - Time the ring path with those arcs on in a check of our own, and
+       say in the constraints which paths stay untimed and why.
+     - ``make reset-arcs`` (and ``reset-arcs-1ghz``): the path meets its
+       bound, and the same run with the arcs off finds no path and fails.
+       The core side's paths stay untimed, stated in the top's SDC files
+       and the specification.
+   * - 3
+     - Text left stale: ports said to go straight to or from a flop,
+       ``ring_out_valid`` said to be low during the reset, the protocol
+       models' chain, the interface row's heading, the integration notes'
+       reset bounds, and the test plan without the new tests.
+     - low
+     - Correct each.
+     - Specification, interface, integration notes and test plan.

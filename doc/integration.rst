@@ -1,22 +1,25 @@
 Etesian-DIR integration
 =======================
 
-``dir_top`` is a hard block of 385.938 by 237.060 um in ASAP7 at 0.7 V. It
-holds four copies of the hardened bank ``dir_bank`` (157.680 by 114.480 um),
+``dir_top`` is a hard block of 391.986 by 237.060 um in ASAP7 at 0.7 V. It
+holds four copies of the hardened bank ``dir_bank`` (160.704 by 114.480 um),
 placed R0 in the north row (``u_bank0`` west, ``u_bank1`` east) and MX in the
 south row (``u_bank2``, ``u_bank3``), with the tracker logic and the ring node
 in a west strip and the line buffer and memory channel in an east strip
 (Etesian-DIR specification, "Die and partitions"). It runs on ``core_clk`` at
 800 MHz and ``ring_clk`` at 100 MHz. The views handed off are those of
-release 1.3, whose banks carry the late change and the status-2 fix
-(Etesian-DIR specification, "Late change" and "Status-2 dirty-marking fix").
+release 1.4, laid out anew from sources that carry the late change, the
+status-2 fix, data zero in refused ring answers, the ring node's ready gated
+by its reset, and a chain of five requests per miss (Etesian-DIR
+specification, "Late change", "Status-2 dirty-marking fix", "Register ring
+node" and "Miss table").
 These notes give what the chip's integration needs beside the views
 themselves. Ports, formats and protocols are in the Etesian-DIR interface.
 
 Hand-off set
 ------------
 
-``make handoff`` collects the views of both levels of release 1.3 into
+``make handoff`` collects the views of both levels of release 1.4 into
 ``build/handoff``, and writes ``build/handoff/MANIFEST`` with
 the SHA-256 of every file and the database or run that it came from.
 
@@ -153,10 +156,11 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in each domain that they reset. Functional flops reset
-synchronously, so the clocks must run while a reset is applied. The first
-``core_clk`` edge after ``core_rst_n`` falls resets every core flop, and a
-count holds the functional reset for four edges after release, so a pulse of
-any length gives at least four reset edges.
+synchronously, so the clocks must run while a reset is applied. The core
+domain's functional reset falls as soon as ``core_rst_n`` falls, and a count
+holds it for four edges after release, so a pulse of any length gives at
+least four reset edges. Each core flop takes the reset at the first edge
+that the assertion reaches in time (see below).
 
 ==============  ============================================================================
 Reset alone     What it does
@@ -169,14 +173,45 @@ Reset alone     What it does
                 tracker's and the memory controller's channel logic must be reset with it,
                 so that credits restart on both sides.
 ``ring_rst_n``  clears the ring node only. The core domain runs on and keeps its registers.
-                ``ring_in_ready`` and ``ring_out_valid`` are low while it lasts. An access
-                that the core side has taken may still be performed, and its answer is lost.
+                ``ring_in_ready`` falls with ``ring_rst_n``, through the synchronizer's
+                asynchronous clear and an AND, and stays low while the reset lasts.
+                ``ring_out_valid`` is a flop cleared at the first ring edge of the reset, so
+                it can stay high up to one ring period after ``ring_rst_n`` falls. Packets
+                that the node still holds after that edge are lost. An access that the core
+                side has taken may still be performed, and its answer is lost.
 ==============  ============================================================================
 
-The constraints bound ``core_rst_n`` to 1,250 ps and ``ring_rst_n`` to
-10,000 ps from the pin, with no hold check, because each reaches only
-synchronizers. The full sequence is in the Etesian-DIR specification,
-"Reset sequencing" and "Each reset alone".
+A packet that the previous ring node offers at the ring edge where the reset
+takes hold stays with that node when ``ring_rst_n`` falls at least this long
+before the edge: the delay from ``ring_rst_n`` to ``ring_in_ready`` (about
+0.4 ns at SS in the routed 800 MHz top) plus the previous node's own path
+from its ready input to its registers. Asserting ``ring_rst_n`` in step with
+``ring_clk``, as the constraints time it, closes this window (Etesian-DIR
+interface, "Reset").
+
+The constraints bound ``core_rst_n`` to 1,250 ps from the pin (1,000 ps at
+1 GHz) and ``ring_rst_n`` to 10,000 ps, launched from ``ring_clk`` with 4 ns
+of input delay, with no hold check, since release is left to the
+synchronizers. The bounds time each reset to its synchronizers. Beyond them
+the assertion goes on through the synchronizer flops' asynchronous clear,
+which the timer follows only when told to (OpenSTA's
+``sta_preset_clear_arcs_enabled``), and neither the layout nor the sign-off
+does:
+
+* ``ring_rst_n`` reaches the port ``ring_in_ready``. ``make reset-arcs`` times
+  that path on the routed top with the clear arcs on, against the 10 ns bound
+  less the port's 4 ns output delay, and the 800 MHz top meets it by
+  +1,187.3 ps at SS (arrival 4,812.7 ps, 4 ns of it the input delay, against
+  6,000 ps required). ``make reset-arcs-1ghz`` does the same on the 1 GHz top.
+* ``core_rst_n`` reaches every core flop's synchronous reset and the top's
+  clock-gate enables. These paths stay untimed. With the clear arcs on they
+  would miss the 1,250 ps bound by up to 732 ps (the queue counts of
+  ``u_mem_channel``), which is harmless: a flop that the assertion reaches
+  after the first edge takes the reset at a later one, because the
+  functional reset stays low for several edges after ``core_rst_n`` rises.
+
+The full sequence is in the Etesian-DIR specification, "Reset sequencing",
+"Reset timing" and "Each reset alone".
 
 Power
 -----
@@ -190,7 +225,7 @@ keeps M6 over the banks for signals.
 The top is fed from bumps with 16 um pads on its M9 mesh (1.6 um straps,
 10 um apart for each net, a strap of each net under the middle of every pad).
 VDD and VSS bumps alternate every 25 um along rows 50 um apart, starting at
-(17.969, 21.030) um, which gives 38 VDD and 37 VSS bumps on this die. For
+(8.493, 21.030) um, which gives 40 VDD and 40 VSS bumps on this die. For
 sign-off each bump is five feed points 3 um apart on the M9 strap under its
 pad.
 
@@ -359,10 +394,7 @@ delivered.
 Flops outside the chains
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-In release 1.2 the late change's 17 registers in each bank (68 on the top)
-were plain flops on no chain. Release 1.3 swaps them for scan flops and
-stitches them into chain 1 of each bank, in the order their placement gives,
-so no flop of a bank is left off. The top keeps 14 plain flops, all
+Every flop of a bank is on a chain. The top keeps 14 plain flops, all
 synchronizer stages, which the scan swap leaves alone by name:
 
 .. list-table::
@@ -421,40 +453,48 @@ The 1 GHz grade
 
 The 1 GHz grade hands off the same kinds of files for its own two levels,
 built by ``make handoff-1ghz`` into ``build/handoff_1ghz`` beside the 800 MHz
-set, with ``core_clk`` at 1.0 ns in both SDCs. The bank's abstract is the
-same file as release 1.3's (the same SHA-256 in both manifests), so the two
-grades' banks stand in the same top floorplan. The bank's models, its SPEF and the
-top's sign-off rest on one extraction, as for release 1.3. The pins,
-clocks, resets, scan chains and the flops outside them are as above.
+set, with ``core_clk`` at 1.0 ns in both SDCs. The bank holds the 800 MHz
+bank's outline (160.704 by 114.480 um), and its floorplan script places the
+same pins and macros, so the two grades' banks stand in the same top
+floorplan. The bank's models, its SPEF and the top's sign-off rest on one
+extraction, as at 800 MHz. The pins, clocks, resets, scan chains and the
+flops outside them are as above.
 
 The bank's port budgets at 1 GHz come from the flat paths (Etesian-DIR
 specification, "Speed grade at 1 GHz"). Minimums are as at 800 MHz, and shift
 mode keeps the 800 MHz bank's budgets.
 
-==================  ==========  ===========  ===========
-Group               Edge        Input max    Output max
-                                (ps)         (ps)
-==================  ==========  ===========  ===========
-tracker             west, M4    300          570
-line buffer         east, M4    700          610
-reset               south, M5   350
-wake                south, M5   400
-register ring       south, M5   450
-test, func          south, M5   300          300
-==================  ==========  ===========  ===========
+==============================  ==========  ===========  ===========
+Group                           Edge        Input max    Output max
+                                            (ps)         (ps)
+==============================  ==========  ===========  ===========
+tracker                         west, M4    300          570
+line buffer                     east, M4    700          610
+``fill_valid``, ``fill_beat``   east, M4    650
+reset                           south, M5   350
+wake                            south, M5   400
+register ring                   south, M5   450
+test, func                      south, M5   300          300
+==============================  ==========  ===========  ===========
+
+``fill_valid`` and ``fill_beat`` get 50 ps less than the other line-buffer
+inputs, because they enable the fill registers' clock gates, whose clock
+leads the registers' mean arrival by about 160 ps.
 
 The top is timed against the bank's models, not against these budgets, and
-it takes the time that the bank leaves. On the grade's final levels the top
-used 59 ps more than its share on the tracker inputs, 133 ps on the tracker
-outputs and 36 ps on the line-buffer outputs, while the bank stayed within
-its share everywhere and every flat path met. A bank built again to the full
-budgets would leave the top those paths to close again, so a new bank must be
-timed flat with the top before it replaces this one.
+it takes the time that the bank leaves. On the grade's levels of release
+1.3's function the top used 59 ps more than its share on the tracker inputs,
+133 ps on the tracker outputs and 36 ps on the line-buffer outputs, while the
+bank stayed within its share everywhere and every flat path met. A bank built
+to the full budgets leaves the top those paths to close again, so every new
+bank is timed flat with the top (``make flat-timing-1ghz`` and ``make
+bank-ports-1ghz``).
 
-The top's own IR check with the grade's bank power (55.9 mW) reads 1.25% on
-VDD and 1.62% on VSS at the banks' supply connections, with twice release
-1.3's via stacks over the banks. The sign-off's own figure has the same
-single-node fault as on the 800 MHz tops (see below).
+On release 1.3's function the top's own IR check with the grade's bank power
+(55.9 mW) read 1.25% on VDD and 1.62% on VSS at the banks' supply
+connections, with twice the 800 MHz top's via stacks over the banks. The
+sign-off's own figure has the same single-node fault as on the 800 MHz tops
+(see below).
 
 Open items
 ----------
@@ -462,7 +502,7 @@ Open items
 Open items stand in ``signoff/pending``, one row each. Two rows mark limits
 of the sign-off command with a hardened bank (reasons starting with
 ``tool:``), and each has a check of the project's own in its place. They
-hold for every top, release 1.3's and the 1 GHz grade's included.
+hold for the tops of both grades.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +519,7 @@ hold for every top, release 1.3's and the 1 GHz grade's included.
        on its straps
      - 1.33% VDD and 1.58% VSS against 2.0% (top run 20, release 1.3 run,
        estimate)
-   * - ``dir_top*:lvs``
+   * - ``dir_top*:lvs:wells``
      - the wells item counts the n-wells inside the bank's GDS but not its tap
        cells, and flags 1,536 (top run 20, release 1.3 run, and the same on the other two tops)
      - ``tests/check_wells.py`` on the flat GDS, against the tap cells of the
@@ -491,7 +531,7 @@ The row ``mutant_gate_enables`` lists three of the mutants that survive the
 sign-off's mutation check on every top, with the reason that each cannot be
 seen at the ports; the others are proved equivalent at the bank's ports by
 ``make mutant-proofs`` (Etesian-DIR verification, "Mutation check"). The row
-``status_dirty`` is the fault of the earlier banks that release 1.3 mends
-(Etesian-DIR specification, "Errata"), kept open for the frozen and release
-1.2 levels only. Banks of those releases write some lines back unchanged;
-the data stay correct, and only a needless write reaches memory.
+``status_dirty`` is the fault of the frozen and release 1.2 banks that release
+1.3 mended (Etesian-DIR specification, "Errata"). Those levels are no longer
+built. Their banks write some lines back unchanged; the data stay correct,
+and only a needless write reaches memory.

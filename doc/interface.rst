@@ -39,7 +39,8 @@ mem_rd_slot           in     6      core_clk    slot of the read command that th
 mem_rd_beat           in     1      core_clk    0 for entries 0 to 7, 1 for entries 8 to 15
 mem_rd_data           in     256    core_clk    read data
 ring_in_valid         in     1      ring_clk    packet from the previous ring node
-ring_in_ready         out    1      ring_clk    driven from a flop
+ring_in_ready         out    1      ring_clk    ready flop ANDed with the ring reset synchronizer's
+                                                output, so also a path from ring_rst_n
 ring_in_data          in     48     ring_clk    packet, format below
 ring_out_valid        out    1      ring_clk    packet to the next ring node, from a flop
 ring_out_ready        in     1      ring_clk
@@ -267,10 +268,23 @@ cycle is served normally (a miss, since the cache is empty).
 A ``ring_rst_n`` reset resets the ring node alone. An access that the core
 side has already taken when the ring reset is asserted may still be performed,
 and its answer is lost; software must not reset the ring with an access of
-this node outstanding. The core domain keeps
-running, and its registers keep their values. While the ring domain is in reset
-``ring_in_ready`` and ``ring_out_valid`` are low. A packet accepted in the first
-cycle in which ``ring_in_ready`` is high again is handled normally.
+this node outstanding. The core domain keeps running, and its registers keep
+their values. ``ring_in_ready`` falls as soon as ``ring_rst_n`` is asserted,
+without waiting for a ring edge, and stays low while the ring domain is in
+reset. The first ring edge of the reset clears the packet buffer and
+``ring_out_valid``, and the packets that the node still holds after it are
+lost. Until that edge ``ring_out_valid`` can still be high, up to one ring
+period after ``ring_rst_n`` falls. A packet accepted in the first cycle in
+which ``ring_in_ready`` is high again is handled normally.
+
+A packet that the previous node offers at the ring edge where the reset takes
+hold stays with that node when ``ring_rst_n`` falls at least this long before
+the edge: the node's delay from ``ring_rst_n`` to ``ring_in_ready`` (about 0.4
+ns at SS in the routed 800 MHz top) plus the time that the previous node needs
+from its ready input to its own registers. When ``ring_rst_n`` falls closer to
+the edge, that packet can be lost too. Asserting ``ring_rst_n`` in step with
+``ring_clk``, as the constraints time it (launched from ``ring_clk`` with at
+most 4 ns of input delay), closes this window.
 
 While the core domain is in reset, a ring request for this node is answered
 with status 1 and is not performed. A request that the node has taken when the
@@ -287,10 +301,13 @@ Same entry, back to back          Each request sees the result of every earlier 
                                   order, at any gap. Two updates both take effect in order.
 Same 64-bit word (entries 2m and  As for one entry. An update never changes its neighbour entry,
 2m+1)                             except that a correctable error in the neighbour is corrected.
-Same line, one absent             Exactly one fetch. Later requests chain behind the first and
-                                  are answered in acceptance order after the fill, with fetched 1.
-More than four requests chained   The fifth and later wait and are answered after the chained
-on one fetch                      four, in acceptance order, with fetched 0. A request that
+Same line, one absent             Exactly one fetch. The missing request and up to four later
+                                  requests are chained and answered in acceptance order after
+                                  the fill, with fetched 1.
+Chain full on one fetch           A fetch for a miss chains the missing request and four later
+                                  requests, and a fetch for a hint chains four requests. Later
+                                  requests to the line wait and are answered after the chained
+                                  ones, in acceptance order, with fetched 0. A request that
                                   waits for a response credit until after the fill also has
                                   fetched 0.
 Same set, different lines         Independent. A line that is evicted is written back if dirty.

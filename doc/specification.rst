@@ -73,9 +73,11 @@ layout of ``mem_rd_data`` and ``mem_wr_data``.
 
 A miss entry holds the line (tag and set), the reserved way, whether a
 dirty victim must leave that way first and the victim's tag, whether the
-fill has arrived, and a chain of up to four requests, each with its op, id,
-index and new entry data, in arrival order. An entry allocated by a hint
-starts with an empty chain.
+fill has arrived, and a chain of up to five requests, each with its op, id,
+index and new entry data, in arrival order. An entry allocated by a miss
+starts its chain with the missing request and takes four later ones, so the
+chain is full at five. An entry allocated by a hint starts with an empty
+chain and is full at four.
 
 Bank pipeline
 -------------
@@ -203,7 +205,7 @@ match on an unreserved way                                      hit, goes on to 
                                                                 an update marks its line dirty (release 1.3)
 match on a reserved way, or no match                            treated as a miss, rules below
 replay without a hit                                            parked (not expected to happen)
-line pending, entry still waiting, chain below four             chained (hint dropped)
+line pending, entry still waiting, chain not full               chained (hint dropped)
 line pending, entry filled or chain full                        parked until the fill and its replays end
 line absent, entry, way and credits available                   entry allocated, fetch sent
 line absent, anything lacking                                   parked
@@ -302,8 +304,9 @@ victim pending    1     a dirty victim is in this way and has not left the bank
 victim issued     1     its victim read has been issued
 victim tag        20    tag of that victim
 filled            1     the fill has been written and the chain is replaying
-count             3     requests chained, 0 to 4
-chain             4x36  op, id, index and new entry of each chained request
+seeded            1     allocated by a miss, whose request is first in the chain
+count             3     requests chained, 0 to 5
+chain             5x36  op, id, index and new entry of each chained request
 ================  ====  ===========================================================
 
 An entry reserves its way from allocation until its fill is written. A way
@@ -520,7 +523,9 @@ Sizes of the bank's tables
 Item                       Size       Reason
 =========================  =========  ==============================================
 miss entries               8 (8-16)   ``MISS_ENTRIES``
-chain per entry            4          interface, "More than four requests chained"
+chain per entry            5          interface, "Chain full on one fetch". The
+                                      missing request and four later ones, or
+                                      four after a hint.
 request buffer             6          interface. Four entries covered the credit
                                       loop through the top, but lost 2 cycles in
                                       3,000 of the sustained workload while the
@@ -540,11 +545,16 @@ flops at 8 miss entries and to 25,391 cells and 6,282 flops at 12, against
 the planned 24,000 cells (run record "First synthesis and the size of the
 miss table"). Eight entries come nearest, so ``MISS_ENTRIES`` is 8. More
 would serve little but hints, because seven misses waiting on fills already
-hold seven of the bank's eight response credits. Each entry adds about 200
-flops and 600 cells, most of them in its four chained requests. Of the flops
-at 8 entries the miss table holds about 1,600, the write buffer 690, the fill
-and victim registers 1,060, the valid, dirty and LRU bits 700, and the
-request buffer about 370.
+hold seven of the bank's eight response credits. These synthesis figures
+were taken with four chained requests per entry. The fifth chain place adds
+37 flops to each entry (its request and the seeded flag) and 36 to the
+replay buffer, 332 flops at 8 entries. With it the bank synthesizes to 23,376
+cells and 5,827 flops, against 22,559 cells and 5,495 flops with four places
+(release 1.3). An entry holds 236 flops, 180 of them in its five chained
+requests, and two match bits in the pipeline go with it. Of the flops at 8
+entries the miss table holds about 1,900, the write buffer 690, the fill and
+victim registers 1,060, the valid, dirty and LRU bits 700, and the request
+buffer about 370.
 
 Top
 ---
@@ -795,8 +805,9 @@ Register ring node
 ^^^^^^^^^^^^^^^^^^
 
 The node runs on ``ring_clk``. A one-packet buffer takes a packet from the
-ring while it is empty, and ``ring_in_ready`` is a flop that is high exactly
-then. A packet for another node, or any response, moves on to the output
+ring while it is empty. ``ring_in_ready`` is a flop that is high exactly
+then, ANDed with the output of the node's ``sync_reset`` for ``ring_rst_n``.
+A packet for another node, or any response, moves on to the output
 register unchanged. A request for this node (``RING_NODE``, default 4) is
 turned into its response inside the buffer and then moves on in the same
 way, so packets leave in the order in which they came.
@@ -815,8 +826,10 @@ A local access crosses to the core domain through a four-phase handshake:
    ring side starts no new access until its synchronized acknowledge is low.
 
 A write answers with its own write data and a read with the register's
-value. An address outside the register map answers status 2, with data zero
-for a read.
+value. An address outside the register map answers status 2. Every refused
+access, with status 1 or 2, carries data zero, writes included. The core side
+holds zero as the answer's data for an address outside the map, and the node
+clears the data field when it answers status 1 itself.
 
 The ring side follows the core domain's reset through a ``sync_reset`` of
 its own fed by ``core_rst_n`` and a ``sync_bit`` behind it
@@ -864,6 +877,16 @@ status, read data           core         ring          held while the acknowledg
 ``core_rst_n``              input        ring          ``sync_reset``, then
                                                        ``sync_bit``
 ==========================  ===========  ============  ================================
+
+The ring reset synchronizer asserts its output asynchronously, so
+``ring_in_ready`` falls as soon as ``ring_rst_n`` falls. The packet buffer
+and ``ring_out_valid`` are cleared at the first ring edge of the reset, where
+the ready flop alone would still be high, and a packet handed over at that
+edge would be dropped. With the AND such a packet stays with the previous
+node and is offered again once ``ring_in_ready`` rises after the reset,
+provided that ``ring_rst_n`` falls early enough before the edge for the low
+ready to reach the previous node. The Etesian-DIR interface ("Reset") gives
+that margin, and "Reset timing" below times the path.
 
 Registers
 ^^^^^^^^^
@@ -1051,11 +1074,12 @@ need clock edges while the reset is held.
 
 ``core_rst_n`` passes through a ``sync_reset``, and a count then holds the
 functional reset low for four more edges. The functional reset is the AND of
-the counted flop and the synchronizer's output, so the first edge after
-``core_rst_n`` falls already resets every flop, and no port takes a transfer
-after it. Every root clock gate is open while the reset is low, so the gated
-logic sees at least four reset edges however short the pulse. The sequence
-after ``core_rst_n`` rises is this:
+the counted flop and the synchronizer's output, so it falls as soon as
+``core_rst_n`` falls, without waiting for an edge, and every flop is reset at
+the first edge that the assertion reaches in time (see "Reset timing" below).
+Every root clock gate is open while the reset is low, so the gated logic sees
+at least four reset edges however short the pulse. The sequence after
+``core_rst_n`` rises is this:
 
 ====  ===============================================================
 Edge  Event
@@ -1082,7 +1106,37 @@ after a fill, a victim or a read beat has written them, and the tag check
 looks only at valid ways.
 
 ``ring_rst_n`` passes through its own ``sync_reset`` and resets only the
-ring node.
+ring node. The synchronizer's output also gates ``ring_in_ready`` (see
+"Register ring node").
+
+Reset timing
+^^^^^^^^^^^^
+
+The constraints time each reset from its pin to its synchronizers, within
+one period of the faster clock that it meets: 1,250 ps for ``core_rst_n``
+(1,000 ps at 1 GHz) and 10 ns for ``ring_rst_n``, which they launch from
+``ring_clk`` with 4 ns of input delay. Release is left to the synchronizers,
+so there is no hold check. Beyond a synchronizer the assertion goes on
+through the flop's asynchronous clear, and the timer follows a clear to the
+flop's output only when told to (OpenSTA's variable
+``sta_preset_clear_arcs_enabled``), which neither the layout nor the
+sign-off does.
+
+On the ring side that path ends at a port: ``ring_rst_n`` reaches
+``ring_in_ready`` through the synchronizer's clear, the AND and the output
+buffers. ``make reset-arcs`` times it on the routed top with the clear arcs
+on, under the 10 ns bound less the 4 ns output delay of ``ring_in_ready``
+(``make reset-arcs-1ghz`` on the 1 GHz top). On the 800 MHz top it meets the
+bound by 1,187.3 ps at SS, with an arrival of 4,812.7 ps, 4 ns of it the input
+delay, against 6,000 ps required. With the arcs off the check finds no path
+and fails, as it must.
+
+On the core side the functional reset reaches every core flop's synchronous
+reset and the top's clock-gate enables, and these paths stay untimed. Timed
+with the clear arcs on, they would miss the 1,250 ps bound by up to 732 ps,
+at the queue counts of ``u_mem_channel``. This is harmless: a flop that the
+assertion reaches after the first edge takes the reset at a later one, since
+the functional reset stays low until the sequence above ends.
 
 Each reset alone
 ^^^^^^^^^^^^^^^^
@@ -1098,8 +1152,10 @@ accepted in the first cycle of ``trk_req_ready`` is served normally, as a
 miss.
 
 A ring reset alone clears the ring node. The core domain runs on, and its
-registers keep their values. ``ring_in_ready`` and ``ring_out_valid`` are
-low during the reset. The core side of an access in progress finishes the
+registers keep their values. ``ring_in_ready`` falls with ``ring_rst_n`` and
+stays low through the reset. ``ring_out_valid`` is a flop, cleared at the
+first ring edge of the reset, so it can stay high up to one ring period after
+``ring_rst_n`` falls. The core side of an access in progress finishes the
 handshake on its own: a write that the core side had already seen is
 performed, and its answer is lost. After the reset the node raises no
 request until it has seen the acknowledge low. A packet taken in the first
@@ -1122,7 +1178,8 @@ shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open, and
 both clocks run at 100 MHz. ``scan_en`` gets its own buffer tree.
 
 The chain counts follow from the first synthesis. A bank has 5,478 flops
-at its default of 8 miss entries, about 685 a chain. The top has 9,320
+at its default of 8 miss entries, about 685 a chain, and 5,827 with five
+chain places per miss entry, about 730 a chain. The top has 9,320
 flops, nearly all in the core domain, in its response queues, victim capture
 registers, row fill registers, request and fetch queues and slot state. They
 would not fit the seven chains of 1,200 (8,400 places) that were first
@@ -1141,7 +1198,7 @@ The die holds the four banks as a 2 by 2 block, a west strip for the
 tracker logic and the ring node, and an east strip for the line buffer and
 the memory channel. The banks' outline sets almost everything else, so the
 floorplan script reads it from the bank's abstract and derives the die from
-it. The bank is 157.680 by 114.480 um (see "Bank outline").
+it. The bank is 160.704 by 114.480 um (see "Bank outline").
 
 Bank corners sit on a grid of 0.432 um in x, which is a whole number of sites
 (0.054 um) and of M5 pitches (0.048 um), so that every bank pin on M5 meets
@@ -1153,17 +1210,17 @@ the mirrored south banks.
 Part                          Width (um)  Reason
 ============================  ==========  ============================================
 west strip                    10.368      10 um on the 0.432 um grid
-``u_bank0``, ``u_bank2``      157.680     bank abstract
+``u_bank0``, ``u_bank2``      160.704     bank abstract
 vertical channel              8.208       8 um on the 0.432 um grid
-``u_bank1``, ``u_bank3``      157.680     bank abstract
+``u_bank1``, ``u_bank3``      160.704     bank abstract
 east strip                    52.0        line-buffer macro (33.25 um) and an 18.75 um channel
-die                           385.938     sum, on the site grid
+die                           391.986     sum, on the site grid
 ============================  ==========  ============================================
 
 In y the die is two bank heights and an 8 um centre channel, rounded up to
 whole rows of 0.27 um: 114.48 + 8.10 + 114.48 = 237.06 um. The banks stand
-flush with the north and south edges. The die is therefore 385.9 by 237.1
-um, 1.628:1 and 91,489 um2. Both channels stay under the 12 um limit. The
+flush with the north and south edges. The die is therefore 392.0 by 237.1
+um, 1.654:1 and 92,924 um2. Both channels stay under the 12 um limit. The
 north banks (``u_bank0`` west, ``u_bank1`` east) are placed R0 and the south
 banks (``u_bank2`` west, ``u_bank3`` east) MX. With the origin at the
 south-west corner:
@@ -1172,13 +1229,13 @@ south-west corner:
 Region                   x (um)              y (um)
 =======================  ==================  ==================
 west strip               0 to 10.4           0 to 237.1
-``u_bank2`` (MX)         10.4 to 168.0       0 to 114.5
-``u_bank0`` (R0)         10.4 to 168.0       122.6 to 237.1
-vertical channel         168.0 to 176.3      0 to 237.1
-``u_bank3`` (MX)         176.3 to 333.9      0 to 114.5
-``u_bank1`` (R0)         176.3 to 333.9      122.6 to 237.1
-horizontal channel       10.4 to 333.9       114.5 to 122.6
-east strip               333.9 to 385.9      0 to 237.1
+``u_bank2`` (MX)         10.4 to 171.1       0 to 114.5
+``u_bank0`` (R0)         10.4 to 171.1       122.6 to 237.1
+vertical channel         171.1 to 179.3      0 to 237.1
+``u_bank3`` (MX)         179.3 to 340.0      0 to 114.5
+``u_bank1`` (R0)         179.3 to 340.0      122.6 to 237.1
+horizontal channel       10.4 to 340.0       114.5 to 122.6
+east strip               340.0 to 392.0      0 to 237.1
 =======================  ==================  ==================
 
 ::
@@ -1223,8 +1280,8 @@ left only that band for the crossing and did not route at this outline (see
 The macros stand in back-to-back pairs, MY on the west and R0 on the east,
 that share one pin channel. Pair p holds macros p and p + 4, which take the
 same 64 bits of both fill beats, so each pair's fill and victim bits come
-from one stretch of the port. The four channels are (157.68 - 8 x 16.72) / 4
-= 5.98 um wide. Each carries the 2 x 139 pin wires of its pair. A pin wire
+from one stretch of the port. The four channels are (160.704 - 8 x 16.72) /
+4 = 6.74 um wide. Each carries the 2 x 139 pin wires of its pair. A pin wire
 starts on M4 inside the channel, and M4 and M6 cannot take it over a macro
 (the macro blocks M4, and the bank stops at M5), so it runs north to south on
 M3 or M5 within the channel's width. The east macro of each pair therefore
@@ -1234,8 +1291,9 @@ east macro of the pair to its west closes off at its far side. With the pair
 level, global routing lacked about 3,100 vertical tracks in the channels'
 mouths. At the height of the west macro's lower edge a channel still carries
 the west macro's 139 wires and about 106 of the east macro's, 245 in all,
-against 218 derated tracks, which is where the last shortfall of the bank's
-global route lies; detailed routing closes it.
+against about 246 derated tracks. Release 1.3's bank, with channels of 5.98
+um and 218 tracks, had the last shortfall of its global route there, and
+detailed routing closed it.
 Soft blockages keep global placement out of the channels (from the lower
 macro's edge up), where detailed placement puts the macro inputs' hold
 buffers. Rows stop 1.5 um (x) and 1.0 um (y) short of every macro.
@@ -1319,14 +1377,15 @@ M7         straps, 10.8 um pitch                            straps on the bank's
 M8, M9     mesh, 1.6 um straps, 10 um pitch per net         same mesh
 =========  ===============================================  ==========================
 
-The mesh is fed from bumps with 16 um pads. Power bumps stand on a 50 um
-grid centred on the die, with the outer ones at least 12 um inside its edge,
-and ground bumps in the middle of each square of that grid. The mesh pitch
-of 10 um puts one strap of each net under the middle of every bump. For
-sign-off each bump is five feed points 3 um apart on that M9 strap under its
-pad, with 40 power and 28 ground bumps on this die. Over the banks only via
-landings are left on M6, so nearly all of M6 there is free for the top's
-signals (see "Sizes and margins").
+The mesh is fed from bumps with 16 um pads, in rows 50 um apart. Along a
+row the pads stand every 25 um and alternate between VDD and VSS, and each
+row starts with the other net, so each rail has a pad every 50 um along a
+row. The rows are centred on the span of the M9 straps and the columns on
+the die. The mesh pitch of 10 um puts one strap of each net under the middle
+of every bump. For sign-off each bump is five feed points 3 um apart on that
+M9 strap under its pad, with 40 VDD and 40 VSS bumps on this die. Over the
+banks only via landings are left on M6, so nearly all of M6 there is free for
+the top's signals (see "Sizes and margins").
 
 Clock trunk
 ^^^^^^^^^^^
@@ -1397,7 +1456,7 @@ netlist, with every flop counted at the size of its scan twin, at 54%. It
 takes the die as the 10.368 um west strip, two banks, the 8.208 um channel and
 a 44 um east strip wide, and two banks and the 8.1 um channel high. The top's
 east strip was later widened to 52 um for its routing (see "Line buffer and
-east strip"), which puts the die at 1.628:1 rather than 1.6:1; the bank was
+east strip"), which puts the die at 1.654:1 rather than 1.6:1; the bank was
 kept, since narrower pin channels would not route. For a die
 ratio r = 1.6 the bank's width w and height h must meet 62 + 2w = r (2h + 8)
 with w h the bank's area, so 1.6 h^2 - 24.6 h - A = 0. The script snaps the
@@ -1405,17 +1464,18 @@ height to 2.16 um (an even number of rows) and rounds the width up to 0.432
 um, so that tracks, sites and rows repeat the same way in every copy of the
 bank.
 
-At 8 entries the netlist of commit 22d31de holds 3,765.8 um2 of cells with
-its flops counted as scan flops, so the bank needs (3,765.8 + 5,969.0) / 0.54
-= 18,027 um2. Then h = 114.0 um, which snaps to 114.480 um, and the width
-rounds up to 157.680 um. The bank is 157.680 by 114.480 um (18,051 um2) at
-53.9%, under the goal of 18,600 um2. Each further 100 um2 of cells adds 185
-um2 to the bank, about 1.6 um of width. The goal leaves 549 um2 of bank, or
-296 um2 of cells, for growth such as the late change. The 12-entry miss table
-would need 18,808 um2 and break the goal, which is one more reason for the
-8 entries chosen in "Sizes of the bank's tables". The first pass shaped its bank for a
-die of 1.25:1 (136.944 by 131.760 um), because its band between two rows of
-macros did not route at 1.6:1.
+At 8 entries the netlist holds 3,940.2 um2 of cells with its flops counted
+as scan flops, so the bank needs (3,940.2 + 5,969.0) / 0.54 = 18,350 um2.
+Then h = 115.1 um, which snaps to 114.480 um, and the width rounds up to
+160.704 um. The bank is 160.704 by 114.480 um (18,397 um2) at 53.9%, under
+the goal of 18,600 um2. Release 1.3's netlist, with four chain places per
+miss entry, held 3,765.8 um2 and gave 157.680 by 114.480 um. Each further
+100 um2 of cells adds 185 um2 to the bank, about 1.6 um of width. The goal
+leaves 203 um2 of bank, or about 110 um2 of cells, for growth. The 12-entry
+miss table would need 18,808 um2 and break the goal, which is one more reason
+for the 8 entries chosen in "Sizes of the bank's tables". The first pass
+shaped its bank for a die of 1.25:1 (136.944 by 131.760 um), because its band
+between two rows of macros did not route at 1.6:1.
 
 Die outline and the top's utilization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1426,14 +1486,14 @@ and its height is two banks and the channel:
 ===========  ================  ========================
 Outline      Plan (estimate)   Current bank
 ===========  ================  ========================
-bank         155 x 111 um      157.68 x 114.48 um
-die width    10 + 155 + 8      10.368 + 157.68 + 8.208
-             + 155 + 44        + 157.68 + 52.0
-             = 372 um          = 385.938 um
+bank         155 x 111 um      160.704 x 114.48 um
+die width    10 + 155 + 8      10.368 + 160.704 + 8.208
+             + 155 + 44        + 160.704 + 52.0
+             = 372 um          = 391.986 um
 die height   111 + 8 + 111     114.48 + 8.10 + 114.48
              = 230 um          = 237.06 um
-ratio        1.62              1.628
-area         85,560 um2        91,489 um2
+ratio        1.62              1.654
+area         85,560 um2        92,924 um2
 ===========  ================  ========================
 
 Die widths are rounded up to the site grid. The ratio lies inside the goal's
@@ -1442,8 +1502,8 @@ Die widths are rounded up to the site grid. The ratio lies inside the goal's
 The east strip is the line-buffer macro's width, 33.25 um, plus a channel of
 18.75 um (see "Line buffer and east strip").
 
-The four banks take 4 x 18,051 = 72,205 um2 (78.9% of the die) and the
-line-buffer macros 3,112 um2 (3.4%). The top's own rows and their
+The four banks take 4 x 18,397 = 73,590 um2 (79.2% of the die) and the
+line-buffer macros 3,112 um2 (3.3%). The top's own rows and their
 utilization are measured on the top's placement (see "Targets").
 
 M6 over the east banks
@@ -1518,7 +1578,7 @@ pin channels draw every column's words.
 With one row of macros the logic is 62 to 72 um high over the bank's whole
 width, about 2,300 tracks, and horizontal overflow vanished. The load moved
 to the pin channels instead: each carries 278 pin wires north to south, and
-a 5.98 um channel has 5.98 x (27.8 + 20.8) x 0.75 = 218 vertical tracks on
+a 6.74 um channel has 6.74 x (27.8 + 20.8) x 0.75 = 246 vertical tracks on
 M3 and M5 after the reserve. The staggered pairs give each channel a second
 exit under its west macro on M2 and M4, 10 um high, about 360 more tracks.
 The bank of commit 22d31de then lacked 114 tracks at global route after
@@ -1627,7 +1687,10 @@ Port budgets
 ^^^^^^^^^^^^
 
 The top's ports are budgeted with input and output delays that belong to the
-neighbour, and every port goes straight to or from a flop.
+neighbour, and every port but ``ring_in_ready`` goes straight to or from a
+flop. ``ring_in_ready`` is the ready flop ANDed with the ring reset
+synchronizer's output, so it also has a path from ``ring_rst_n`` through the
+synchronizer's asynchronous clear, which "Reset timing" times.
 
 ==========  ===========  =======  ==========================================
 Ports       Period (ns)  Budget   Left inside the block
@@ -1831,8 +1894,9 @@ injected errors                                 1
 Lines, data macros and the two entries of a word are symmetric, and requests
 are any mix of lookup, update and hint. Compared with the design, the models
 leave out two of the four ways, all but two of the miss entries and of the
-eight data macros, the third and fourth request of a chain, and the widths
-of the data, which is a version number per line or entry. ``make model``
+eight data macros, the third to fifth request of a chain (a hint's entry
+and a miss's have the same capacity in the models), and the widths of the
+data, which is a version number per line or entry. ``make model``
 measured this on the 15-core machine:
 
 ====================  ===========  ===========  ========
@@ -2050,6 +2114,9 @@ After the first sign-off, victim choice is to skip also a way whose line
 still has updates chained behind a queued writeback. It lands as an ECO in
 each bank, beside the tag macros, with the outline, the pins and the macro
 placement kept. The changed instances must stay under 3% of the bank's.
+Releases 1.2 and 1.3 built this change and the status-2 fix as such ECOs.
+Release 1.4 applies both to the sources and lays both grades out anew, so
+the ECO levels are no longer built.
 
 In this design an update waits behind a queued writeback in one way. A
 request that meets a stopped way (its line's dirty victim is still being
@@ -2206,18 +2273,17 @@ neighbouring cases and by equivalence of the ECO'd bank with the patched RTL.
 Speed grade at 1 GHz
 --------------------
 
-The 1 GHz grade is release 1.3's function (the late change and the status-2
-fix included) laid out anew with ``core_clk`` at 1.0 ns, as two levels of
-their own: ``dir_bank_1ghz`` and ``dir_top_1ghz``, the top on four copies of
-the bank. Everything else of this specification holds for it unchanged: the
-ports and their cycle counts, ``ring_clk`` at 100 MHz, scan shift at 100 MHz,
-the outlines (the bank on release 1.3's 157.680 x 114.480 um, the die on
-release 1.3's 385.938 x 237.060 um), the top's port delays (they are the
-neighbours' logic and wires, which a faster core does not shorten), the IR
-split, the idle bound, the SLVT share and ``MISS_ENTRIES`` 8. The 800 MHz
-levels stay as released and build from their own unchanged sources. The
-grade's RTL is release 1.3's with one patch of its own, described below, and
-its layout runs the 800 MHz scripts with a few settings of its own
+The 1 GHz grade is the same function laid out with ``core_clk`` at 1.0 ns,
+as two levels of their own: ``dir_bank_1ghz`` and ``dir_top_1ghz``, the top
+on four copies of the bank. Everything else of this specification holds for
+it unchanged: the ports and their cycle counts, ``ring_clk`` at 100 MHz, scan
+shift at 100 MHz, the outlines (the bank holds the 800 MHz bank's 160.704 x
+114.480 um, so the die is the 800 MHz die, 391.986 x 237.060 um), the top's
+port delays (they are the neighbours' logic and wires, which a faster core
+does not shorten), the IR split, the idle bound, the SLVT share and
+``MISS_ENTRIES`` 8. Both grades build from the same sources. The grade's RTL
+is the 800 MHz RTL with one patch of its own, described below, and its
+layout runs the 800 MHz scripts with a few settings of its own
 (``flow/bank_1ghz``, ``flow/top_1ghz``).
 
 Budgets at 1.0 ns
@@ -2261,6 +2327,7 @@ Group             Top (ps)   Bank (ps)  Slack     First budget            1 GHz 
 tracker in        264.6      455.7      244.7     300                     300
 tracker out       562.3      385.4      17.3      300                     570
 line buffer in    648.6      146.3      170.1     400                     700
+fill enables                                      400                     650
 line buffer out   595.6      341.0      28.4      400                     610
 ``core_rst_n``    325.6      159.1      480.3     300                     350
 ``wake``          352.0      381.9      231.1     250                     400
@@ -2272,26 +2339,33 @@ Two groups differ most from 800 MHz. The bank's responses (``rsp_valid``,
 ``rsp_data``) enter the merge's round robin and its 43-bit multiplexer in the
 cycle of their arrival, so the top needs most of the cycle after the bank's
 output register. And the line buffer's beats cross the east banks on M6 to
-the west column's east pins, about 200 um, so the top takes 650 ps of the
-fill inputs and the bank keeps 265 ps, in which its fill capture gates (the
-enables are ``fill_valid`` and ``fill_beat``) must close. With the first
-budgets every pin still met timing flat, but the top used more than its share
-on five groups and the bank's own run could not have told. After the bank was
-built again on the new budgets, the split on the final levels was
+the west column's east pins, about 200 um, so the top takes up to 700 ps of
+the fill inputs and the bank keeps 265 ps. With the first budgets every pin
+still met timing flat, but the top used more than its share on five groups
+and the bank's own run could not have told. After the bank was built again
+on the new budgets, the split on the levels of release 1.3's function was
 within the bank's share on every group, while the top took more than its share on three of them (tracker in by 59 ps, tracker out by 133 ps, line buffer out by 36 ps) where the bank left the time, since the top is timed against the bank's models and not its budgets. Every flat path meets (run record "Speed grade at 1 GHz").
+
+The fill enables (``fill_valid`` and ``fill_beat``) have a budget of their
+own, 650 ps, and the other line-buffer inputs keep 700 ps. These two enable
+the fill registers' clock gates, whose clock leads the registers' mean
+arrival by about 160 ps, so their path in the bank ends that much earlier. At
+700 ps the bank of release 1.4 missed setup on the enable of
+``u_fill_north_gate`` by 22.4 ps.
 
 Cells
 ^^^^^
 
 Synthesis maps for 1.0 ns with the same threshold order as at 800 MHz: LVT
 first, which also gives every flop, then RVT, then SLVT for the late paths.
-With the final port budgets the bank has 23,592 cells, 3.5% of them SLVT,
-and 3,433.6 um2 of cells, 1.8% more than the 800 MHz synthesis of the same RTL
-(22,559 cells, 175 SLVT). The top has 22,539 cells, 2.9% SLVT, and 0.5% more
-area than at 800 MHz. The bank's cells fill release 1.3's outline at 54.3%.
-The derivation in "Bank outline" would make the bank one or two 0.432 um
-columns wider, so the 1 GHz floorplan holds the outline instead, as long as
-the cells stay within 53 to 55%.
+On release 1.3's function, with the final port budgets, the bank had 23,592
+cells, 3.5% of them SLVT, and 3,433.6 um2 of cells, 1.8% more than the 800
+MHz synthesis of the same RTL (22,559 cells, 175 SLVT), and the top had
+22,539 cells, 2.9% SLVT, and 0.5% more area than at 800 MHz. With five chain
+places the bank synthesizes to about 24,700 cells at 1 GHz, against 23,376 at
+800 MHz, and they fill the 800 MHz bank's outline at 54.3%. The derivation
+in "Bank outline" would make the bank wider, so the 1 GHz floorplan holds the
+800 MHz bank's outline instead, as long as the cells stay within 53 to 55%.
 
 At 800 MHz the top's layout repairs were barred from SLVT. At 1 GHz they may
 take SLVT logic cells, while flops, latches and clock gates stay LVT or RVT.
@@ -2305,9 +2379,9 @@ Merge queue entries written on every response
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 This is the grade's only RTL change (``grade/1ghz.patch``, applied after
-release 1.3's two patches). In release 1.3 each entry of a bank's overflow
-queue in the merge has its own clock gate, enabled by the queue's push at the
-write pointer. The push depends on the grant, and the grant on
+the three patches of the sources). In the 800 MHz RTL each entry of a bank's
+overflow queue in the merge has its own clock gate, enabled by the queue's
+push at the write pointer. The push depends on the grant, and the grant on
 ``trk_rsp_ready`` (450 ps outside) and the round robin over all four banks,
 so at 1.0 ns the enables reached the gates' latches too late, whose clock
 leads the registers' mean by about 180 ps and whose setup at SS is 85 ps.
@@ -2338,16 +2412,16 @@ grade").
 Layout
 ^^^^^^
 
-The bank keeps release 1.3's floorplan, pins, macros and grid. One step was
-added: the timing-driven placement took the buffer off one input port
-(``fill_data[63]``), and the placement now puts a buffer back on every input
-that lost its own.
+The bank holds the 800 MHz bank's outline and has its floorplan, pins,
+macros and grid. One step was added: the timing-driven placement took the
+buffer off one input port (``fill_data[63]``), and the placement now puts a
+buffer back on every input that lost its own.
 
-The top keeps release 1.3's floorplan and adds two things:
+The top has the 800 MHz top's floorplan and adds two things:
 
 * Twice the via stacks where its M7 straps land on the banks' M5 straps
   (every 2.7 um along a strap instead of 5.4 um). At 1 GHz a bank draws
-  55.9 mW (its sign-off) (45.5 mW at 800 MHz). With release 1.3's grid the top's own IR
+  55.9 mW (its sign-off) (45.5 mW at 800 MHz). With the 800 MHz grid the top's own IR
   check read 1.65% on VDD and 1.95% on VSS at the banks' supply connections (the first routed 1 GHz top, 55.7 mW a bank), and with the denser stacks 1.25% and 1.62% (the final top, 55.9 mW a bank), within
   the top's 2.0%.
 * A last setup stage on the routed database (``flow/top_1ghz/trim.tcl``).

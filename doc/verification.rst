@@ -219,6 +219,42 @@ review.
        empty cache after a core reset, with held reads, latency sweeps and
        withheld credits
      - The rules that each model variant takes out, listed below
+   * - ring_refused
+     - Case A, with the core domain running: writes to the unlisted registers
+       0x20 and 0xFC and a read of 0x20, each answered with status 2 and data
+       zero, then SCRATCH read back as 0. Case B, with the core domain held in
+       reset: writes to SCRATCH and to 0x20 and a read of SCRATCH, each
+       answered with status 1 and data zero, then SCRATCH read back as 0 after
+       the reset. Every answer is compared as a whole packet
+     - Refused ring accesses (status 1 and 2), writes included
+   * - ring_reset_edge
+     - The bench plays the previous ring node: it offers packets that pass the
+       node (requests for node 7 and responses) and holds each until the node
+       takes it. A directed case offers one packet to the idle node with
+       ``ring_rst_n`` falling 2 ns before the edge that would take it, and the
+       packet must leave once. Then 80 ring resets at phases 0.25 ns apart over
+       two ring periods, with packets back to back and the output always
+       ready, and 160 at phases 0.125 ns apart with random output stalls and
+       reset lengths. Every packet taken leaves ``ring_out`` once and
+       unchanged, except those that a reset clears inside the node, no packet
+       is taken at a ring edge with ``ring_rst_n`` low, ``ring_in_ready`` is
+       low at every such edge, and all 241 resets are seen
+     - The ring edge where a ring reset takes hold (Etesian-DIR interface,
+       "Reset")
+   * - chain_five
+     - In every bank, with the line's read held until every request is in: a
+       miss and five more requests to one line, lookups and updates in turn
+       and back to back, of which the first five are chained (fetched 1) and
+       the sixth waits (fetched 0), and a hint and five requests, of which
+       four are chained and the fifth waits. No answer while the read is held,
+       one read of the line, answers in acceptance order with memory's
+       entries, and the updated entries read back
+     - Etesian-DIR interface, "Chain full on one fetch"
+   * - changes
+     - The late-change, status-2, ring_refused, chain_five and ring_reset_edge
+       tests one after the other, in one run
+     - The tests of the three changes in the sign-off's lists, which allow
+       twelve runs
    * - ring phase
      - The workload, core_reset, ring_reset and review runs on the RTL with the
        ring handshake check, each with the ring clock started 0 to 1.125 ns in
@@ -260,7 +296,7 @@ fault can sit in one copy only.
        requests on every miss entry, twice, all answered with fetched 1. A
        later request to the line of each of the first seven miss entries, which
        finds the line through the miss table alone. Eight requests on one
-       fetch, the first four answered with fetched 1
+       fetch, the first four checked for fetched 1
    * - Finding 3
      - Two and then five updates of new lines of one set within the fill latency,
        first in the run, then read back
@@ -401,9 +437,9 @@ every run apply, and each case adds the checks in the table.
      - One way free. Update of C, a miss to A 3 cycles later, read latency 2 to 8
      - C and A both hit afterwards
    * - P4
-     - One way free. Five lookups of C in consecutive cycles, C's read released
-       after the fifth is accepted
-     - One read of C, the first four fetched 1
+     - One way free. Six lookups of C in consecutive cycles, C's read released
+       after the sixth is accepted
+     - One read of C, the first five fetched 1
    * - P5
      - A clean and B dirty. Update of A.2m, update of B.2m, lookup of A.2m 4
        cycles later, for three macros
@@ -442,9 +478,9 @@ every run apply, and each case adds the checks in the table.
        1 to 14
      - One read of C, the lookups in order
    * - P13
-     - One way free. Lookups of C at gaps 2, 1, 1 and 1 after the first, read
-       latency 1 to 14
-     - One read of C, all five in order
+     - One way free. Lookups of C at gaps 2, 1, 1, 1 and 1 after the first,
+       read latency 1 to 14
+     - One read of C, all six in order
    * - P14
      - A single error in B.0, and a double error in B.0 of a dirty B, put in
        memory before B is fetched. Update of B.1, lookup of B.0 one cycle later
@@ -469,12 +505,14 @@ where some invalid ways start with a double error.
 Running the bench
 -----------------
 
-``make sim`` runs every entry of ``designs/dir_top.json`` in the four-state
-simulator, with memories and registers started at random values, and
-``make sim-NAME`` runs the entries of one test (``make sim-collide`` runs all
-three seeds). ``make sim-twostate`` builds the bench two-state as sign-off
-does and runs every entry. Logs go to ``build/sim``. The commands themselves
-are in ``tools/sim.mk``. ``+trace`` prints every transfer.
+``make sim`` runs every entry of the sign-off's list
+(``designs/dir_top_800mhz.json``) on the sources in ``build/source/src`` in
+the four-state simulator, with memories and registers started at random
+values, and ``make sim-NAME`` runs the entries of one test (``make
+sim-collide`` runs both seeds). ``make sim-twostate`` builds the bench
+two-state as sign-off does and runs every entry. Logs go to ``build/sim``.
+The commands themselves are in ``tools/sim.mk``. ``+trace`` prints every
+transfer.
 
 Mutation check
 --------------
@@ -593,9 +631,12 @@ mutants above, and 103, the chain park of the frozen draw's top 102. ``make
 mutant-proofs PROOF_DESIGN=designs/dir_bank_eco2.json`` proves both, and the
 bypass survivor, on release 1.3's RTL as well (in the working folder: the
 invariants in 421 s, the three mutants in 140, 82 and 86 s on two threads).
-``make signoff`` runs the proofs on the frozen RTL only. No
-survivor lies in the logic that release 1.3 changes, whose own mutants
-``make eco2-mutants`` makes (see "The status-2 fix").
+No survivor lies in the logic that release 1.3 changes, whose own mutants
+``make eco2-mutants`` makes (see "The status-2 fix"). ``make
+mutant-proofs`` now runs on release 1.4's sources (the three patches
+applied), where the invariants bound a miss entry's count by 5 when a miss
+allocated the entry and by 4 when a hint did, and the replay count by 5. It
+passes there, and ``make signoff`` runs it with its self-test.
 
 The ring handshake check is kept out of the bench for the same reason, and
 the mutation check does not run it either. It was tried on two RTL copies in
@@ -609,6 +650,14 @@ held to the counts at the request and at the answer.
 
 The late change
 ---------------
+
+Releases 1.2 and 1.3 built the late change and the status-2 fix as layout
+ECOs, with sign-off levels of their own. Release 1.4 applies both patches to
+the sources and lays the design out anew, so those levels, and the targets
+below that build or check them (``make eco-*``, ``make eco2-*``, ``make
+bank-eco-netlist``, ``make status-dirty``), are no longer built. They run at
+commit ea00a62. Both tests stay in the bench (see "Ring node and miss chain
+tests").
 
 The late change's test is part of the patch in ``eco/`` (Etesian-DIR
 interface, "Update waiting behind a writeback"). ``+test=late_change`` builds
@@ -768,14 +817,52 @@ cannot be seen at all. The park in the park case was confirmed only by a
 probe in a scratch copy of the RTL, and on release 1.2 the timing cases fail
 whatever the timing, since every status-2 update marks its line there.
 
+Ring node and miss chain tests
+------------------------------
+
+Release 1.4's patch (``eco/ring_chain.patch``, applied after the two earlier
+ones) adds ``+test=ring_refused``, ``+test=ring_reset_edge`` and
+``+test=chain_five`` to the bench (see "Runs"). The copy's list runs each of
+them alone. The sign-off's lists allow twelve runs, so they keep collide
+seeds 1 and 2 and run the five tests of the three patches in
+``+test=changes``.
+``make source-sim`` runs every run of the copy's list, and the late-change
+and status-2 tests, on the patched sources, and each must pass.
+
+``make source-previous`` runs the three tests on release 1.3's RTL (the
+first two patches) under the new bench and model. Each must fail, with its
+listed lines only and with exactly the listed count:
+
+================  =====  =============================================================
+Test              Lines  Listed failure
+================  =====  =============================================================
+ring_refused      4      the four refused writes, answered with their write data
+ring_reset_edge   50     the bench's limit, from ``ring_in_ready`` high or a packet
+                         taken at an edge with ``ring_rst_n`` low, a packet taken that
+                         never leaves ``ring_out``, packets still waiting after 400 ring
+                         edges, and the directed packet lost
+chain_five        4      the fifth request after a miss answered with fetched 0, one in
+                         each bank
+================  =====  =============================================================
+
+The reads of ring_refused and the hint cases of chain_five pass on release
+1.3.
+
+The bench runs without delays, so ring_reset_edge shows the gated ready at
+work but not the time that ``ring_rst_n`` needs before an edge (Etesian-DIR
+interface, "Reset"). ``make reset-arcs`` times that path on the routed top,
+and ``make reset-arcs-1ghz`` on the 1 GHz top, with the synchronizer's clear
+arcs on (Etesian-DIR specification, "Reset timing"). With the arcs off it
+must find no path and fail, and does.
+
 The 1 GHz grade
 ---------------
 
 The grade runs the released bench unchanged, with ``+period_ns=1.0``; its
 sign-offs add that to every run, and the bench, gate simulation, coverage
-and mutation checks of both 1 GHz levels run on the grade's sources (release
-1.3's RTL with ``grade/1ghz.patch``). The patch changes only the merge queues
-(Etesian-DIR specification, "Merge queue entries written on every
+and mutation checks of both 1 GHz levels run on the grade's sources (the
+800 MHz sources with ``grade/1ghz.patch``). The patch changes only the merge
+queues (Etesian-DIR specification, "Merge queue entries written on every
 response"), and four targets check it besides the sign-offs:
 
 .. list-table::
@@ -786,9 +873,8 @@ response"), and four targets check it besides the sign-offs:
      - What it runs and checks
      - Bad inputs
    * - ``make g1-sim``
-     - Every run of the grade's list at 1.0 ns (twelve, the late-change and
-       status-2 tests among them, which it runs once more first); each must
-       end in BENCH PASS.
+     - Every run of the copy's list at 1.0 ns, and the late-change and
+       status-2 tests; each must end in BENCH PASS.
        ``make g1-seeds`` adds collide seeds 4 to 100.
      - (the bench's own)
    * - ``make g1-queue-check``
@@ -800,18 +886,18 @@ response"), and four targets check it besides the sign-offs:
        back-pressure (fills all four merge queues) and collide seed 3.
      - five copies of the change, each breaking one rule; each must fire
    * - ``make g1-merge-compare``
-     - ``tests/merge_compare_tb.sv`` runs release 1.3's merge (renamed at
-       run time from the ECO copy) and the grade's side by side on the same
+     - ``tests/merge_compare_tb.sv`` runs the 800 MHz merge (renamed at
+       run time from the sources' copy) and the grade's side by side on the same
        random inputs, with each bank's eight response credits modelled and
        stalls of up to about 1,000 cycles, and compares every output in every
        cycle. 8 seeds of 200,000 cycles.
      - five copies; each must differ, and the copy that writes on push only
-       (release 1.3's behaviour) must agree
+       (the 800 MHz merge's behaviour) must agree
    * - ``make g1-mutants``
      - Nine mutants of the changed lines, run with the workload, back-pressure
        and collide seed 4 at 1.0 ns.
-     - eight must be killed; ``pushed_only`` is release 1.3's behaviour and
-       must survive
+     - eight must be killed; ``pushed_only`` is the 800 MHz merge's
+       behaviour and must survive
 
 What is not checked
 -------------------
@@ -840,9 +926,10 @@ What is not checked
 * A dirty line dropped for an uncorrectable tag cannot be made, because
   fault injection corrupts a tag only at a fill. The dropped lines are clean.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held off
-  and ``scan_out`` is not read. The data of a ring write's response, ring
-  requests with a nonzero status field, and fault injection value 3 are not
-  checked.
+  and ``scan_out`` is not read. The data of a ring write's response with
+  status 0, ring requests with a nonzero status field, and fault injection
+  value 3 are not checked. The refused writes of ring_refused are checked
+  with data zero.
 * The merge comparison is random simulation, not a proof, keeps
   ``test_mode`` at 0, and compares the data in every cycle only because both
   versions start from unknown values. Every bad copy it caught differed in
