@@ -13,7 +13,7 @@ LAYPNR ?= laypnr
 
 # Run alone (make -f tools/equiv.mk), it brings in the bank flow's settings and rules
 ifeq ($(words $(MAKEFILE_LIST)),1)
-include tools/flow_bank.mk
+include tools/flow_bank.mk tools/source.mk
 endif
 
 equiv_stage := $(basename $(notdir $(EQUIV_DB)))
@@ -47,7 +47,7 @@ $(EQUIV_BANK)/sources.stamp: equiv-force
 # sources or the flow's netlist change.
 $(EQUIV_INPUTS)/stages/hints.lec: $(EQUIV_BANK)/sources.stamp $(BANK_BUILD)/synth/dir_bank.v tools/synth_stages.tcl
 	@rm -f $(EQUIV_BANK)/synthesis/synth/synth.stamp
-	@$(MAKE) --no-print-directory -f tools/flow_bank.mk BANK_BUILD=$(EQUIV_BANK)/synthesis \
+	@$(MAKE) --no-print-directory -f tools/flow_bank.mk -f tools/source.mk BANK_BUILD=$(EQUIV_BANK)/synthesis \
 	  GATESYN='$(GATESYN) tools/synth_stages.tcl $(EQUIV_INPUTS)/stages' $(EQUIV_BANK)/synthesis/synth/dir_bank.v
 	@test -f $@ || { echo "synthesis wrote no stages to $(@D)"; exit 1; }
 
