@@ -2517,7 +2517,24 @@ uncorrectable tag, which "ECC on entries and tags" says changes nothing, and
 in the two further cases of "Status-2 dirty-marking fix". ``+test=status_dirty``
 shows one such write in each bank, on the frozen RTL and on the RTL with the
 late change, and the miss is listed in the open items (``status_dirty``) for
-those levels. Release 1.3 mends all three cases.
+those levels. Release 1.3 mends all three cases. Those levels are no longer
+built.
+
+Releases 1.0 to 1.3 and the first build of the 1 GHz grade have three more
+faults, which release 1.4 mends ("Register ring node", "Miss table"):
+
+* A refused ring write (status 1 or 2) answers with its write data instead of
+  data zero.
+* The ring node takes a packet at the ring edge where its own reset takes
+  hold, and the packet is lost, because ``ring_in_ready`` is still high from
+  its flop while the buffer is cleared.
+* A miss chains only three later requests, because the missing request takes
+  the first of four chain places and the entry closes at four. The fourth
+  later request waits for the fill and its replays and is answered with
+  fetched 0.
+
+``+test=ring_refused``, ``+test=ring_reset_edge`` and ``+test=chain_five``
+fail on release 1.3's RTL in exactly these cases (``make source-previous``).
 
 Targets
 -------
