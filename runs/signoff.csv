@@ -3,18 +3,18 @@ dir_bank,bench_accepted_per_kcycle,1000
 dir_bank,bench_hit_latency_cycles,9
 dir_bank,bench_idle_end_ns,5741
 dir_bank,bench_idle_start_ns,3241
-dir_bank,cell_area_um2,4160.62
-dir_bank,core_area_um2,17966.1
-dir_bank,die_area_um2,18051.2
+dir_bank,cell_area_um2,4325.62
+dir_bank,core_area_um2,18310.6
+dir_bank,die_area_um2,18397.4
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,4
-dir_bank,hold_slack_ns,0.013743
+dir_bank,hold_slack_ns,0.009836
 dir_bank,period_ns,1.25
-dir_bank,power_mw,45.4515
-dir_bank,setup_slack_ns,0.168122
-dir_bank,synth_cells,22669
-dir_bank,timed_endpoints,24128
-dir_bank,wire_length_um,349414
+dir_bank,power_mw,45.788
+dir_bank,setup_slack_ns,0.170833
+dir_bank,synth_cells,23364
+dir_bank,timed_endpoints,25524
+dir_bank,wire_length_um,350882
 dir_bank-eco,bench_accepted_per_kcycle,1000
 dir_bank-eco,bench_hit_latency_cycles,9
 dir_bank-eco,bench_idle_end_ns,5741
@@ -51,36 +51,18 @@ dir_bank_1ghz,bench_accepted_per_kcycle,1000
 dir_bank_1ghz,bench_hit_latency_cycles,9
 dir_bank_1ghz,bench_idle_end_ns,4567
 dir_bank_1ghz,bench_idle_start_ns,2567
-dir_bank_1ghz,cell_area_um2,4214.61
-dir_bank_1ghz,core_area_um2,17966.1
-dir_bank_1ghz,die_area_um2,18051.2
+dir_bank_1ghz,cell_area_um2,4442.83
+dir_bank_1ghz,core_area_um2,18310.6
+dir_bank_1ghz,die_area_um2,18397.4
 dir_bank_1ghz,excepted_endpoints,0
 dir_bank_1ghz,exceptions,4
-dir_bank_1ghz,hold_slack_ns,0.007328
+dir_bank_1ghz,hold_slack_ns,0.006644
 dir_bank_1ghz,period_ns,1
-dir_bank_1ghz,power_mw,55.8715
-dir_bank_1ghz,setup_slack_ns,0.011837
-dir_bank_1ghz,synth_cells,23592
-dir_bank_1ghz,timed_endpoints,24196
-dir_bank_1ghz,wire_length_um,347123
-dir_top,bench_accepted_per_kcycle,1000
-dir_top,bench_hit_latency_cycles,9
-dir_top,bench_idle_end_ns,5741
-dir_top,bench_idle_start_ns,3241
-dir_top,cell_area_um2,6515.73
-dir_top,core_area_um2,91282.1
-dir_top,die_area_um2,91490.5
-dir_top,die_aspect_ratio,1.62802
-dir_top,excepted_endpoints,748
-dir_top,exceptions,20
-dir_top,hold_slack_ns,0.009492
-dir_top,max_delays_ns,11.25
-dir_top,period_ns,1.25
-dir_top,power_mw,196.26
-dir_top,setup_slack_ns,0.061292
-dir_top,synth_cells,22596
-dir_top,timed_endpoints,42368
-dir_top,wire_length_um,848023
+dir_bank_1ghz,power_mw,56.1784
+dir_bank_1ghz,setup_slack_ns,0.051476
+dir_bank_1ghz,synth_cells,24819
+dir_bank_1ghz,timed_endpoints,25524
+dir_bank_1ghz,wire_length_um,361105
 dir_top-eco,bench_accepted_per_kcycle,1000
 dir_top-eco,bench_hit_latency_cycles,9
 dir_top-eco,bench_idle_end_ns,5741
@@ -117,21 +99,3 @@ dir_top-eco2,setup_slack_ns,0.10458
 dir_top-eco2,synth_cells,22596
 dir_top-eco2,timed_endpoints,42368
 dir_top-eco2,wire_length_um,842607
-dir_top_1ghz,bench_accepted_per_kcycle,1000
-dir_top_1ghz,bench_hit_latency_cycles,9
-dir_top_1ghz,bench_idle_end_ns,4567
-dir_top_1ghz,bench_idle_start_ns,2567
-dir_top_1ghz,cell_area_um2,6525.12
-dir_top_1ghz,core_area_um2,91282.1
-dir_top_1ghz,die_area_um2,91490.5
-dir_top_1ghz,die_aspect_ratio,1.62802
-dir_top_1ghz,excepted_endpoints,748
-dir_top_1ghz,exceptions,20
-dir_top_1ghz,hold_slack_ns,0.009508
-dir_top_1ghz,max_delays_ns,11
-dir_top_1ghz,period_ns,1
-dir_top_1ghz,power_mw,241.238
-dir_top_1ghz,setup_slack_ns,0.010984
-dir_top_1ghz,synth_cells,22539
-dir_top_1ghz,timed_endpoints,42368
-dir_top_1ghz,wire_length_um,852478
