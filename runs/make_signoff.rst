@@ -1,5 +1,79 @@
-make signoff from a clean checkout: releases 1.3, 1.2, 1.1 and 1.0
-===================================================================
+make signoff from a clean checkout: releases 1.4, 1.3, 1.2, 1.1 and 1.0
+========================================================================
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``9a9f800``. We cloned the repository at that commit
+into an empty folder beside the working one and started ``make signoff`` at
+07:11 with an empty HOME and an empty ``build/``. It now runs four levels,
+both levels of both grades, each laid out anew from the sources with all
+three patches; the ECO levels of releases 1.2 and 1.3 are no longer built.
+The 800 MHz sign-offs run in one lane, the 1 GHz grade's in a second, and the
+builds and scripts in a third, six cores to each sign-off.
+
+It exited 0 after 67 minutes. The machine was shared for the first few
+minutes with the working folder's sign-off of the 1 GHz top. Every step
+passed. Both banks' record checks compared their figures with the rows that
+the working folder's first full runs had written and passed, and both tops'
+runs wrote their rows, which equal the working folder's to the digit. Later
+commits change only records, documents and the two ``tools/`` manifests.
+
+=======================================  ==================================================
+Step (release 1.4 run, ``9a9f800``)      Result
+=======================================  ==================================================
+Builds                                   800 MHz bank 3 min, 1 GHz bank with its views 5
+                                         min, 800 MHz top 4 min, 1 GHz grade's tests and
+                                         top 10 min
+Bank sign-off (bank run 10)              SIGNOFF PASS, 29 checks, record matches; +170.8 /
+                                         +9.8 ps, 45.8 mW; mutants survivor 24 (the
+                                         victim-issued reset)
+Top sign-off (top run 21)                SIGNOFF OPEN, 27 checks pass, its record rows
+                                         written; ir and lvs (wells alone) open on their
+                                         ``tool:`` rows; +41.7 / +1.9 ps, 197.6 mW;
+                                         survivors 18, 91, 102 and 103
+1 GHz bank sign-off (1 GHz bank run 4)   SIGNOFF PASS, 29 checks, record matches; +51.5 /
+                                         +6.6 ps, 56.2 mW; no mutant survives
+1 GHz top sign-off (1 GHz top run 6)     SIGNOFF OPEN, 27 checks pass, its record rows
+                                         written; ir and lvs (wells alone) open; +14.6 /
+                                         +8.8 ps, 242.4 mW; survivors 18, 91, 102, 103
+The change's tests                       17 runs of the copy pass (``make source-sim``);
+                                         on release 1.3's RTL ``ring_refused`` fails with
+                                         its 4 listed lines, ``ring_reset_edge`` with 50,
+                                         ``chain_five`` with 4 (``make source-previous``)
+Reset check, root gates, ring phase,     pass, each also failing on its bad input; mutant
+scan shift, outline, mutant proofs       proofs and their self-test pass
+1 GHz grade's tests                      17 runs at 1.0 ns, 97 collide seeds, 9 mutants as
+                                         listed, queue rules (5 bad copies fail), merge
+                                         compare: pass
+800 MHz top's scripts                    targets (bank 56.0% routed, top's own 50.5%, die
+                                         54.8%, channels 8.2 and 8.0 um, SLVT 0.2% of
+                                         149,558), wells (0 of 3,693), scan shift (5,827
+                                         and 32,630 flops), IR 1.08% / 1.22%, flat timing
+                                         func SS +21.3 / +35.9 ps setup, FF +11.1 / +10.3
+                                         ps hold, idle power 3.1% (1.075 / 34.851 mW),
+                                         reset arcs +1,275.5 ps: all pass
+1 GHz top's scripts                      targets (SLVT 3.6% of 154,104), wells, scan
+                                         shift, IR 0.95% / 1.15%, flat timing func SS
+                                         +12.2 / +22.3 ps, FF hold +3.1 / +3.8 ps, bank
+                                         port split, idle power 3.5% (1.529 / 43.903
+                                         mW), reset check, reset arcs +1,463.4 ps: all
+                                         pass
+Hand-off sets                            27 files each; the 800 MHz bank's models against
+                                         those on the layout tool's extraction in
+                                         ``reports/views_difference.txt``; ``figures.csv``
+                                         from this run's reports (9 cycles, 3.1%)
+=======================================  ==================================================
+
+The two ``tool:`` rows were checked again on this run's reports. The ir
+check read 3.80% (VDD) and 3.75% (VSS) at the single node of ``u_bank2`` on
+the 800 MHz top and 3.82% and 3.73% on the 1 GHz top, while every other node
+stayed within 0.89% and 0.77%, and 1.11% and 0.96% (from the check's voltage
+files of the working folder's runs, whose figures this run repeated). The lvs
+check now keeps only its wells item open: it listed 1,564 and 1,520 n-wells
+without a tap inside the banks, every other item passed on both tops, and
+``tests/check_wells.py`` found every one of the 3,693 merged n-wells on a
+tap.
 
 Release 1.3
 -----------

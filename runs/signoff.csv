@@ -63,6 +63,24 @@ dir_bank_1ghz,setup_slack_ns,0.051476
 dir_bank_1ghz,synth_cells,24819
 dir_bank_1ghz,timed_endpoints,25524
 dir_bank_1ghz,wire_length_um,361105
+dir_top,bench_accepted_per_kcycle,1000
+dir_top,bench_hit_latency_cycles,9
+dir_top,bench_idle_end_ns,5741
+dir_top,bench_idle_start_ns,3241
+dir_top,cell_area_um2,6642.66
+dir_top,core_area_um2,92712.5
+dir_top,die_area_um2,92924.2
+dir_top,die_aspect_ratio,1.65353
+dir_top,excepted_endpoints,748
+dir_top,exceptions,20
+dir_top,hold_slack_ns,0.001852
+dir_top,max_delays_ns,11.25
+dir_top,period_ns,1.25
+dir_top,power_mw,197.606
+dir_top,setup_slack_ns,0.041692
+dir_top,synth_cells,22669
+dir_top,timed_endpoints,42368
+dir_top,wire_length_um,876237
 dir_top-eco,bench_accepted_per_kcycle,1000
 dir_top-eco,bench_hit_latency_cycles,9
 dir_top-eco,bench_idle_end_ns,5741
@@ -99,3 +117,21 @@ dir_top-eco2,setup_slack_ns,0.10458
 dir_top-eco2,synth_cells,22596
 dir_top-eco2,timed_endpoints,42368
 dir_top-eco2,wire_length_um,842607
+dir_top_1ghz,bench_accepted_per_kcycle,1000
+dir_top_1ghz,bench_hit_latency_cycles,9
+dir_top_1ghz,bench_idle_end_ns,4567
+dir_top_1ghz,bench_idle_start_ns,2567
+dir_top_1ghz,cell_area_um2,6467.89
+dir_top_1ghz,core_area_um2,92712.5
+dir_top_1ghz,die_area_um2,92924.2
+dir_top_1ghz,die_aspect_ratio,1.65353
+dir_top_1ghz,excepted_endpoints,748
+dir_top_1ghz,exceptions,20
+dir_top_1ghz,hold_slack_ns,0.008753
+dir_top_1ghz,max_delays_ns,11
+dir_top_1ghz,period_ns,1
+dir_top_1ghz,power_mw,242.417
+dir_top_1ghz,setup_slack_ns,0.014558
+dir_top_1ghz,synth_cells,22744
+dir_top_1ghz,timed_endpoints,42368
+dir_top_1ghz,wire_length_um,838666

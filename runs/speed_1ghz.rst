@@ -253,3 +253,15 @@ What failed or was not run
   first routed top.
 * ``make signoff`` of all eight levels from a clean checkout has not been run
   with these sources; its new step graph was only read with ``make -n``.
+
+Release 1.4
+-----------
+
+The figures above are the grade's first build, on release 1.3's function.
+Release 1.4 lays the grade out again on the sources with the ring node and
+miss chain fixes, on the 800 MHz bank's new outline of 160.704 by 114.480
+um, with the fill enables budgeted at 650 ps, and ``make signoff`` of commit
+``9a9f800`` built and signed off both levels with the 800 MHz part: the bank
+SIGNOFF PASS (+51.5 / +6.6 ps) and the top SIGNOFF OPEN on the two ``tool:``
+rows only (+14.6 / +8.8 ps). The run record "Ring node and miss chain fixes"
+gives the causes and figures, and ``runs/make_signoff.rst`` the run.

@@ -76,6 +76,20 @@ stacks x2                  1ghz      routed          +11.4                      
 from the flat split        1ghz      sign-off                                                             23,592 synth cells, 55.9 mW
 1 GHz top run 5 on bank    dir_top   routed,         +11.0     0        +9.5      631 short        0      OPEN on the tool rows only, record
 run 2                      1ghz      sign-off
+bank run 8, release 1.4    dir_bank  routed          n/a       n/a      n/a       (not read)       0      clock tree stage stopped: scan
+sources                                                                                                   link through a CKINVDCx20
+bank run 9, scan reorder   dir_bank  routed,         +71.1     0        +22.4     (not read)       0      fill_data[63] without its port
+takes clock inverters                sign-off                                                             buffer (electrical failed)
+bank run 10, port buffers  dir_bank  routed,         +170.8    0        +9.8      (not read)       0      160.704 x 114.480 um, 53.9%;
+restored                             sign-off                                                             23,364 synth cells, SIGNOFF PASS
+top run 21 on bank run 10  dir_top   routed,         +41.7     0        +1.9 FF   (not read)       0      die 392.0 x 237.1 um; OPEN on
+                                     sign-off                                                             the tool rows only
+1 GHz bank run 3, release  dir_bank  routed          -22.4     -22.4    +19.5     (not read)       0      u_fill_north_gate enable from
+1.4 sources                1ghz                                                                           fill_beat at 700 ps
+1 GHz bank run 4, fill     dir_bank  routed,         +51.5     0        +6.6      (not read)       0      outline of bank run 10, 54.3%;
+enables at 650 ps          1ghz      sign-off                                                             24,819 synth cells, SIGNOFF PASS
+1 GHz top run 6 on bank    dir_top   routed,         +14.6     0        +8.8 FF   (not read)       0      last stage -0.9 ps on the layout
+run 4                      1ghz      sign-off                                                             tool's extraction
 =========================  ========  ==============  ========  =======  ========  ===============  =====  ================================
 
 Placement rows come from each level's placed-timing report
@@ -115,3 +129,12 @@ The 1 GHz rows are the grade's levels in the working folder (run record
 of their own beside run 1 and are not signed off; their routed figures are
 the top's own timing on the layout tool's extraction after the last stage.
 Top run 5 and bank run 2 are the levels' first full sign-offs.
+
+Bank runs 8 to 10 and top run 21 are release 1.4's 800 MHz levels, laid out
+anew from the sources with all three patches, and 1 GHz bank runs 3 and 4
+and top run 6 the grade's on the same sources (run record "Ring node and
+miss chain fixes"). Their routed rows before sign-off are the flow's own
+reports; the sign-off rows are the working folder's first full runs, which
+the release 1.4 run repeated (``runs/make_signoff.rst``). Bank run 9's
+figures are the flow's report, before the sign-off found the missing port
+buffer.
