@@ -201,8 +201,9 @@ does:
 * ``ring_rst_n`` reaches the port ``ring_in_ready``. ``make reset-arcs`` times
   that path on the routed top with the clear arcs on, against the 10 ns bound
   less the port's 4 ns output delay, and the 800 MHz top meets it by
-  +1,187.3 ps at SS (arrival 4,812.7 ps, 4 ns of it the input delay, against
-  6,000 ps required). ``make reset-arcs-1ghz`` does the same on the 1 GHz top.
+  +1,275.5 ps at SS (arrival 4,724.5 ps, 4 ns of it the input delay and 393 ps
+  the path, against 6,000 ps required; release run). ``make reset-arcs-1ghz``
+  does the same on the 1 GHz top, which meets it by +1,463.4 ps.
 * ``core_rst_n`` reaches every core flop's synchronous reset and the top's
   clock-gate enables. These paths stay untimed. With the clear arcs on they
   would miss the 1,250 ps bound by up to 732 ps (the queue counts of
@@ -377,11 +378,10 @@ Chains     Clock          Flops
 43         ``ring_clk``   the ring node
 =========  =============  ============================================
 
-The shift runs on the routed netlists found 5,495 scan flops in each bank and
-31,302 in the whole block, every one of them on a chain (bank ECO2 run 2 and
-top run 20, release 1.3 run; run record "Status-2 dirty-marking fix"). Chain
-1 of each bank, which took the late change's 17 registers in release 1.3,
-holds 702 flops, and the longest of the top's chains holds 838 (chains 40 and 41).
+The shift runs on the routed netlists found 5,827 scan flops in each bank and
+32,630 in the whole block, every one of them on a chain (``make scan-shift``
+and ``make scan-shift-top``, release 1.4 run). A bank's chains hold 724 to
+729 flops, and the top's core chains 837 or 838.
 
 To shift, hold both resets high, set ``test_mode`` and ``scan_en`` to 1, and
 run both clocks at 100 MHz. Drive ``scan_in`` after a ``core_clk`` rising edge and sample

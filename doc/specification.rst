@@ -1127,9 +1127,10 @@ On the ring side that path ends at a port: ``ring_rst_n`` reaches
 buffers. ``make reset-arcs`` times it on the routed top with the clear arcs
 on, under the 10 ns bound less the 4 ns output delay of ``ring_in_ready``
 (``make reset-arcs-1ghz`` on the 1 GHz top). On the 800 MHz top it meets the
-bound by 1,187.3 ps at SS, with an arrival of 4,812.7 ps, 4 ns of it the input
-delay, against 6,000 ps required. With the arcs off the check finds no path
-and fails, as it must.
+bound by 1,275.5 ps at SS, with an arrival of 4,724.5 ps, 4 ns of it the input
+delay and 393 ps the path from the pin, against 6,000 ps required, and on the
+1 GHz top by 1,463.4 ps (release run). With the arcs off the check finds no
+path and fails, as it must.
 
 On the core side the functional reset reaches every core flop's synchronous
 reset and the top's clock-gate enables, and these paths stay untimed. Timed
@@ -2362,7 +2363,7 @@ On release 1.3's function, with the final port budgets, the bank had 23,592
 cells, 3.5% of them SLVT, and 3,433.6 um2 of cells, 1.8% more than the 800
 MHz synthesis of the same RTL (22,559 cells, 175 SLVT), and the top had
 22,539 cells, 2.9% SLVT, and 0.5% more area than at 800 MHz. With five chain
-places the bank synthesizes to about 24,700 cells at 1 GHz, against 23,376 at
+places the bank synthesizes to 24,652 cells at 1 GHz, against 23,376 at
 800 MHz, and they fill the 800 MHz bank's outline at 54.3%. The derivation
 in "Bank outline" would make the bank wider, so the 1 GHz floorplan holds the
 800 MHz bank's outline instead, as long as the cells stay within 53 to 55%.
@@ -2457,10 +2458,8 @@ to become about 57 mW, and the top's own drop on VSS (1.58% at 800 MHz) about
 Targets of the 1 GHz grade
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each figure is from the working folder (run record "Speed grade at 1 GHz"):
-the levels' first full sign-offs and the grade's scripts on the same build.
-``make signoff`` of all eight levels from a clean checkout has not yet been
-run on these sources.
+Each figure is from the release run (commit 9a9f800), with the scripts on the
+same build.
 
 .. list-table::
    :header-rows: 1
@@ -2471,38 +2470,39 @@ run on these sources.
      - Measured
    * - setup, each level and flat
      - 0 or more at SS, 35 ps uncertainty, OCV
-     - bank +11.8 ps, top +11.0 ps (sign-offs); flat +11.4 ps on the layout
-       tool's extraction and +14.8 ps on OpenROAD's, ``func`` at SS
+     - bank +51.5 ps, top +14.6 ps (sign-offs); flat +12.2 ps on the layout
+       tool's extraction and +22.3 ps on OpenROAD's, ``func`` at SS
    * - hold, each level and flat
      - 0 or more at SS and FF, 10 ps uncertainty
-     - bank +7.3 ps, top +9.5 ps (sign-offs); flat +7.3 ps at FF in both
-       modes
+     - bank +6.6 ps, top +8.8 ps (sign-offs); flat +3.1 ps on the layout
+       tool's extraction and +3.8 ps on OpenROAD's, at FF in both modes
    * - throughput and hit latency
      - 1,000 per 1,000 cycles; at most 10 cycles
      - 1,000 and 9 cycles, bench at 1.0 ns in both sign-offs
    * - outlines
      - bank at most 18,600 um2; die at most 94,000 um2, 1.5 to 1.7
-     - release 1.3's: 18,051 um2 at 54.3% (floorplan); 91,490 um2 at 1.628:1
+     - the 800 MHz part's: 18,397 um2 at 54.3% (floorplan); 92,924 um2 at
+       1.654:1
    * - channels
      - at most 12 um
      - 8.208 and 8.040 um
    * - SLVT share
      - at most 32% of cells
-     - 5.6% of 151,075
+     - 3.6% of 154,104
    * - static IR drop
      - 1.0% bank, 2.0% top
-     - bank 0.69% (sign-off); top 1.25% VDD, 1.62% VSS (``make
+     - bank 0.69% (sign-off); top 0.95% VDD, 1.15% VSS (``make
        top-1ghz-ir``); the sign-off's own top figure is open on its
        ``tool:`` row
    * - idle power against full load
      - at most 15%
-     - 3.6% (1.542 mW against 42.555 mW)
+     - 3.5% (1.529 mW against 43.903 mW)
    * - scan
      - every flop but the synchronizers
-     - 5,495 flops a bank, 31,302 in all, every chain shifted
+     - 5,827 flops a bank, 32,630 in all, every chain shifted
    * - cells
      - at most 48,000 a bank and 34,000 at the top
-     - 23,592 and 22,539 (synthesis)
+     - 24,819 and 22,744 (synthesis)
 
 Errata
 ------
@@ -2540,11 +2540,10 @@ Targets
 -------
 
 Each measured figure names the run that gave it. "Release run" is ``make
-signoff`` from a clean checkout of commit 38a5e9c, release 1.3 (run record
-"make signoff from a clean checkout"); bank run 7 and top run 17 are its
-frozen levels, bank ECO run 3 and top run 19 the levels with the late
-change, and bank ECO2 run 2 and top run 20 those with both changes, which
-are handed off.
+signoff`` from a clean checkout of commit 9a9f800, release 1.4 (run record
+"make signoff from a clean checkout"), whose 800 MHz levels are bank run 10
+and top run 21, laid out anew with all three changes. The 1 GHz grade's
+figures are in "Targets of the 1 GHz grade".
 
 .. list-table::
    :header-rows: 1
@@ -2559,18 +2558,16 @@ are handed off.
      - slack 0 or more at SS, 0.63 V, 100 C, 35 ps uncertainty, OCV
      -
      - sign-off timing, flat timing script
-     - release 1.3: bank +160.0 ps, top +104.6 ps (sign-off, release run),
-       flat +82.3 ps on the layout tool's extraction and +96.6 ps on
-       OpenROAD's, in ``func`` at SS (release run); frozen and release 1.2
-       levels: banks +168.1 and +165.1 ps, tops +61.2 and +34.3 ps (sign-off,
-       release run)
+     - bank +170.8 ps, top +41.7 ps (sign-off, release run), flat +21.3 ps
+       on the layout tool's extraction and +35.9 ps on OpenROAD's, in
+       ``func`` at SS (release run)
    * - hold in ``func`` and ``shift``, as above
      - slack 0 or more at SS and FF, 10 ps uncertainty
      -
      - sign-off timing, flat timing script
-     - release 1.3: bank +11.0 ps, top +10.8 ps (sign-off, release run),
-       flat +10.6 ps at FF in both modes (release run); frozen and release 1.2
-       levels: banks +13.7 and +10.9 ps, tops +9.5 and +8.7 ps
+     - bank +9.8 ps, top +1.9 ps at FF, on a path from ``scan_in[43]`` into
+       the ring node (sign-off, release run), flat +10.3 ps at FF in both
+       modes (release run)
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
      - one per cycle
@@ -2583,11 +2580,11 @@ are handed off.
      - 9 cycles, as above
    * - utilization of each bank at the floorplan
      - 54%
-     - 53.9% on 157.680 x 114.480 um
+     - 53.9% on 160.704 x 114.480 um
      - floorplan check
-     - 53.9% at the floorplan (floorplan check in CI), 56.3% routed with
-       both changes; the top's own area 49.9% and the die 55.0%
-       (``tests/targets.py``, release run, top run 20)
+     - 53.9% at the floorplan (floorplan check in CI), 56.0% routed; the
+       top's own area 50.5% and the die 54.8% (``tests/targets.py``, release
+       run)
    * - channels between partitions
      - at most 12 um
      - 8 um
@@ -2596,41 +2593,39 @@ are handed off.
    * - die outline
      - a rectangle of about 1.6:1, long west to east; die at most 94,000
        um2, width over height 1.5 to 1.7; bank at most 18,600 um2
-     - 385.938 x 237.060 um, 1.628:1
+     - 391.986 x 237.060 um, 1.654:1
      - sign-off goals
-     - die 91,490 um2 at 1.628:1, bank 18,051 um2; goals pass (release run)
+     - die 92,924 um2 at 1.654:1, bank 18,397 um2; goals pass (release run)
    * - SLVT share
      - at most 32% of cells
      -
      - ``tests/targets.py``
-     - 0.2% of 146,696 cells, four banks and the top (top run 20, release
-       run)
+     - 0.2% of 149,558 cells, four banks and the top (release run)
    * - static IR drop per rail
      - 3% (1.0% bank, 2.0% top)
      -
      - sign-off power grid, ``make top-ir``
-     - bank at most 0.57% (sign-off, bank ECO2 run 2); top 1.33% VDD, 1.58% VSS at
-       the banks' supply connections (``make top-eco2-ir``, release run); the
-       sign-off's own top figure is open on a ``tool:`` row
+     - bank at most 0.57% (sign-off); top 1.08% VDD, 1.22% VSS at the banks'
+       supply connections (``make top-ir``, release run); the sign-off's own
+       top figure is open on a ``tool:`` row
    * - idle power against full load
      - at most 15%
      -
      - ``make idle-power``
-     - 3.6% (1.194 mW idle against 33.552 mW), top run 20, release run; the
-       frozen top 3.5% and the top with the late change 3.3%
+     - 3.1% (1.075 mW idle against 34.851 mW), release run
    * - cells
      - 24,000 a bank and 23,000 at the top, planned (see "Sizes of the top's
        storage")
      -
      - synthesis
-     - 22,669 a bank (22,621 with the late change, 22,559 with both) and
-       22,596 at the top, synthesis before scan and repair
+     - 23,364 a bank and 22,669 at the top, synthesis before scan and repair
    * - ECO changed instances
      - under 3% of the bank's
      -
      - ``tests/eco_changes.py``
-     - late change 678 of 26,752 (2.534%); status-2 fix 550 of 26,952
-       (2.041%), against release 1.2's bank (release run)
+     - late change 678 of 26,752 (2.534%) and status-2 fix 550 of 26,952
+       (2.041%) in the ECOs of releases 1.2 and 1.3 (release 1.3 run); release
+       1.4 lays the bank out anew
 
 With four request credits per bank the throughput fell one request in 1,000
 cycles short of the target. In the workload run a bank that serves victims,

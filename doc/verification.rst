@@ -638,6 +638,16 @@ applied), where the invariants bound a miss entry's count by 5 when a miss
 allocated the entry and by 4 when a hint did, and the replay count by 5. It
 passes there, and ``make signoff`` runs it with its self-test.
 
+Release 1.4's draws, in the first full sign-offs of its four levels: the
+800 MHz bank leaves only 24, the victim-issued reset value again (bank 22
+above), and the 1 GHz bank none;
+both tops leave 18, 91 and 102, the three gate-enable mutants, and 103, the
+chain park (release 1.4 run; the 800 MHz top's first draw in the working
+folder left only the first three). On release 1.4's RTL copies with each of the
+three gate-enable changes the idle run passes and ``make gate-idle`` fails,
+with the gate open in all 2,000 cycles (in all four banks, 8,000 gate cycles,
+for the victim term, which a copy of the RTL changes in every bank).
+
 The ring handshake check is kept out of the bench for the same reason, and
 the mutation check does not run it either. It was tried on two RTL copies in
 the four runs of ``make ring-phase``, at the default offset. In the first the
