@@ -59,12 +59,12 @@ hold was the same with either (+29.3 ps at SS, +9.6 ps at FF).
 
 The bank's timing models in the set are written from the routed database
 with the bank's SPEF of the set read in place of an extraction, one corner a
-session. From release 1.3 they are also the models that the top is built and
-signed off on, so the bank's Liberty, its SPEF and the top's sign-off rest on
+session. They are also the models that the top is built and signed off on, so the bank's Liberty, its SPEF and the top's sign-off rest on
 one extraction (OpenROAD's). ``reports/views_difference.txt`` compares them,
 for information, with models of the same routed bank timed on the layout
-tool's own extraction, which the top of release 1.2 was built on.
-In the release 1.3 run the two differed by at most 18.1 ps at SS (the setup arc of ``fill_credit``), 11.9 ps at TT and 8.6 ps at FF (``rsp_data[29]``'s clock to output), the set's models being the faster.
+tool's own extraction. In the release 1.4 run the two differed by at most
+17.5 ps at SS, 10.0 ps at TT and 6.8 ps at FF, each on ``rsp_data[21]``'s
+clock to output, the set's models being the faster.
 
 The SDC files are the project's constraints as the layout tool reads them on
 the final layout at SS, TT and FF, written back out. They source no file and
@@ -236,10 +236,11 @@ add.
 ===========  =======  ====================================  ================================
 Level        Share    Measured                              Run
 ===========  =======  ====================================  ================================
-bank         1.0%     0.56% VDD, 0.57% VSS (estimate)       bank run 7, full sign-off
-top          2.0%     1.33% VDD, 1.58% VSS at the via       top run 20 on release 1.3's
-                      stacks on the banks, at most 1.10%    banks, ``make top-eco2-ir``
-                      at the top's own cells (estimate)     (release 1.3 run)
+bank         1.0%     0.56% VDD, 0.57% VSS (estimate)       bank run 10, full sign-off
+                                                            (release 1.4 run)
+top          2.0%     1.08% VDD, 1.22% VSS at the via       top run 21, ``make top-ir``
+                      stacks on the banks, at most 0.89%    (release 1.4 run)
+                      at the top's own cells (estimate)
 ===========  =======  ====================================  ================================
 
 The bank's share is measured from its M5 pins, with each SRAM macro drawing
@@ -251,8 +252,8 @@ section "Runs 15 and 16: the 1.6:1 floorplan").
 ============  ==================  ==========================================
 Power         mW                  Run
 ============  ==================  ==========================================
-one bank      45.5 (estimate)     bank ECO2 run 2, full sign-off (release 1.3 run)
-whole block   196.5 (estimate)    top run 20 on release 1.3's banks, full sign-off (release 1.3 run)
+one bank      45.8 (estimate)     bank run 10, full sign-off (release 1.4 run)
+whole block   197.6 (estimate)    top run 21, full sign-off (release 1.4 run)
 ============  ==================  ==========================================
 
 Both power figures include the SRAM macros' typical-only power and are
@@ -287,23 +288,20 @@ FF where a macro is near. Flat timing across both levels (``make
 flat-timing``) reads both netlists and both levels' parasitics and is the
 check on the model. It runs twice, on OpenROAD's extraction of both levels
 (the hand-off's) and on the layout tool's extraction of the top with the
-bank's hand-off SPEF, and a miss in either fails it. On the top of release
-1.3 (top run 20, release 1.3 run) the two gave, beside the top of release
-1.2 (top run 19, release 1.2 run):
+bank's hand-off SPEF, and a miss in either fails it. On top run 21 (release
+1.4 run) the two gave:
 
-=====  ======  =======================  =======================  =======================  =======================
-Mode   Corner  Release 1.3, OpenROAD's  Release 1.3, layout      Release 1.2, OpenROAD's  Release 1.2, layout
-               extraction (ps)          tool's (ps)              extraction (ps)          tool's (ps)
-=====  ======  =======================  =======================  =======================  =======================
-func   SS      +96.6 / +33.2            +82.3 / +33.6            +33.7 / +34.0            +21.4 / +31.5
-func   FF      +405.5 / +10.6           +406.2 / +10.6           +377.6 / +8.8            +377.9 / +8.8
-shift  SS      +5,109.1 / +33.2         +5,093.0 / +33.6         +5,147.1 / +34.0         +5,131.7 / +31.5
-shift  FF      +5,545.6 / +10.6         +5,538.9 / +10.6         +5,562.0 / +8.8          +5,555.8 / +8.8
-=====  ======  =======================  =======================  =======================  =======================
+=====  ======  ========================  ========================
+Mode   Corner  OpenROAD's extraction     Layout tool's (ps)
+               (ps)
+=====  ======  ========================  ========================
+func   SS      +35.9 / +32.3             +21.3 / +32.3
+func   FF      +375.8 / +10.3            +353.9 / +11.1
+shift  SS      +5,087.4 / +32.3          +5,106.8 / +32.3
+shift  FF      +5,495.9 / +10.3          +5,517.4 / +11.1
+=====  ======  ========================  ========================
 
-Each cell gives setup / hold. On the frozen top the release 1.2 run gave
-+56.5 / +31.0 ps at SS and +394.4 / +9.5 ps at FF in ``func`` on OpenROAD's
-extraction.
+Each cell gives setup / hold.
 
 Bank port budgets
 -----------------
@@ -430,10 +428,10 @@ Hit latency and idle power
 ==========================================  ===========  =================================================
 Figure                                      Value        Run
 ==========================================  ===========  =================================================
-hit latency, request accepted to response   9 cycles     top run 20 on release 1.3's banks, full sign-off bench
-idle power against full load                3.6%         ``make idle-power-eco2``, top run 20
-idle standard-cell power                    1.194 mW     same
-full-load standard-cell power               33.552 mW    same
+hit latency, request accepted to response   9 cycles     top run 21, full sign-off bench (release 1.4 run)
+idle power against full load                3.1%         ``make idle-power``, top run 21
+idle standard-cell power                    1.075 mW     same
+full-load standard-cell power               34.851 mW    same
 ==========================================  ===========  =================================================
 
 The hit latency is that of a lookup or update whose line is present, with no
@@ -441,12 +439,11 @@ other request to its bank around it, against a bound of 10 cycles. Idle
 power is the standard-cell power of both levels at TT with the clocks running
 and no request for 2,000 cycles, against at most 15% of the power under the
 sustained workload. The macros are left out of both windows. The four
-figures are from top run 20 in the release 1.3 run (commit 38a5e9c), and
+figures are from top run 21 in the release 1.4 run (commit 9a9f800), and
 the hand-off's ``figures.csv`` takes them from that run's own reports, the
-sign-off's of the top on release 1.3's banks and the idle-power run's, each
-refused unless it read the handed-off files. In the release 1.2 run the top
-on the late change's banks gave 9 cycles and 3.3% (1.110 and 33.440 mW), and
-the frozen top 3.5%.
+top's sign-off's and the idle-power run's, each refused unless it read the
+handed-off files. At 1 GHz the grade's top gives 9 cycles and 3.5% (1.529
+and 43.903 mW) in the same run.
 
 The 1 GHz grade
 ---------------
@@ -482,16 +479,17 @@ inputs, because they enable the fill registers' clock gates, whose clock
 leads the registers' mean arrival by about 160 ps.
 
 The top is timed against the bank's models, not against these budgets, and
-it takes the time that the bank leaves. On the grade's levels of release
-1.3's function the top used 59 ps more than its share on the tracker inputs,
-133 ps on the tracker outputs and 36 ps on the line-buffer outputs, while the
-bank stayed within its share everywhere and every flat path met. A bank built
+it takes the time that the bank leaves. In the release 1.4 run the flat split
+(``make bank-ports-1ghz``) read the top at 337.4 ps on the tracker inputs,
+706.1 ps on the tracker outputs and 648.8 ps on the line-buffer outputs, 37,
+136 and 39 ps over its share, while the bank stayed within its share
+everywhere and every flat path met. A bank built
 to the full budgets leaves the top those paths to close again, so every new
 bank is timed flat with the top (``make flat-timing-1ghz`` and ``make
 bank-ports-1ghz``).
 
-On release 1.3's function the top's own IR check with the grade's bank power
-(55.9 mW) read 1.25% on VDD and 1.62% on VSS at the banks' supply
+In the release 1.4 run the top's own IR check with the grade's bank power
+(56.2 mW) read 0.95% on VDD and 1.15% on VSS at the banks' supply
 connections, with twice the 800 MHz top's via stacks over the banks. The
 sign-off's own figure has the same single-node fault as on the 800 MHz tops
 (see below).
@@ -513,25 +511,23 @@ hold for the tops of both grades.
      - Result
    * - ``dir_top*:ir``
      - sign-off draws each bank's whole current at one node, at the mean place
-       of the bank's supply-pin shapes, and reads 3.89% (VDD) and 3.82% (VSS) there, and at
-       most 0.90% and 1.25% elsewhere (top run 20, release 1.3 run; 0.91% and 0.89% on VDD on the other two tops)
-     - ``make top-eco2-ir``, each bank's current spread over the via stacks
-       on its straps
-     - 1.33% VDD and 1.58% VSS against 2.0% (top run 20, release 1.3 run,
-       estimate)
+       of the bank's supply-pin shapes, and reads 3.80% (VDD) and 3.75% (VSS)
+       there on the 800 MHz top and 3.82% and 3.73% on the 1 GHz top, and at
+       most 0.89% and 0.77%, and 1.11% and 0.96%, elsewhere (release 1.4 run)
+     - ``make top-ir`` and ``make top-1ghz-ir``, each bank's current spread
+       over the via stacks on its straps
+     - 1.08% VDD and 1.22% VSS, and 0.95% and 1.15%, against 2.0% (release 1.4
+       run, estimate)
    * - ``dir_top*:lvs:wells``
      - the wells item counts the n-wells inside the bank's GDS but not its tap
-       cells, and flags 1,536 (top run 20, release 1.3 run, and the same on the other two tops)
+       cells, and flags 1,564 on the 800 MHz top and 1,520 on the 1 GHz top
+       (release 1.4 run); every other item of the check passes
      - ``tests/check_wells.py`` on the flat GDS, against the tap cells of the
        whole hierarchy
-     - each of the 3,693 merged n-wells on one of 17,307 tap cells (top run
-       20, release 1.3 run)
+     - each of the 3,693 merged n-wells on one of 17,307 tap cells, on both
+       tops (release 1.4 run)
 
 The row ``mutant_gate_enables`` lists three of the mutants that survive the
 sign-off's mutation check on every top, with the reason that each cannot be
 seen at the ports; the others are proved equivalent at the bank's ports by
-``make mutant-proofs`` (Etesian-DIR verification, "Mutation check"). The row
-``status_dirty`` is the fault of the frozen and release 1.2 banks that release
-1.3 mended (Etesian-DIR specification, "Errata"). Those levels are no longer
-built. Their banks write some lines back unchanged; the data stay correct,
-and only a needless write reaches memory.
+``make mutant-proofs`` (Etesian-DIR verification, "Mutation check").

@@ -2345,7 +2345,12 @@ the fill inputs and the bank keeps 265 ps. With the first budgets every pin
 still met timing flat, but the top used more than its share on five groups
 and the bank's own run could not have told. After the bank was built again
 on the new budgets, the split on the levels of release 1.3's function was
-within the bank's share on every group, while the top took more than its share on three of them (tracker in by 59 ps, tracker out by 133 ps, line buffer out by 36 ps) where the bank left the time, since the top is timed against the bank's models and not its budgets. Every flat path meets (run record "Speed grade at 1 GHz").
+within the bank's share on every group, while the top took more than its
+share on three of them (tracker in by 59 ps, tracker out by 133 ps, line
+buffer out by 36 ps) where the bank left the time, since the top is timed
+against the bank's models and not its budgets. On release 1.4's levels the
+split reads the same three groups 37, 136 and 39 ps over the top's share,
+and every flat path meets (release run).
 
 The fill enables (``fill_valid`` and ``fill_beat``) have a budget of their
 own, 650 ps, and the other line-buffer inputs keep 700 ps. These two enable

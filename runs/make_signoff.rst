@@ -12,8 +12,9 @@ three patches; the ECO levels of releases 1.2 and 1.3 are no longer built.
 The 800 MHz sign-offs run in one lane, the 1 GHz grade's in a second, and the
 builds and scripts in a third, six cores to each sign-off.
 
-It exited 0 after 67 minutes. The machine was shared for the first few
-minutes with the working folder's sign-off of the 1 GHz top. Every step
+It exited 0 after 67 minutes. For its first 35 minutes the machine was
+shared with the working folder's sign-off of the 1 GHz top and that top's
+scripts. Every step
 passed. Both banks' record checks compared their figures with the rows that
 the working folder's first full runs had written and passed, and both tops'
 runs wrote their rows, which equal the working folder's to the digit. Later
