@@ -206,8 +206,8 @@ does:
   does the same on the 1 GHz top, which meets it by +1,463.4 ps.
 * ``core_rst_n`` reaches every core flop's synchronous reset and the top's
   clock-gate enables. These paths stay untimed. With the clear arcs on they
-  would miss the 1,250 ps bound by up to 732 ps (the queue counts of
-  ``u_mem_channel``), which is harmless: a flop that the assertion reaches
+  would miss the 1,250 ps bound by up to 750 ps (the FETCHED counter of
+  ``u_registers``, release run), which is harmless: a flop that the assertion reaches
   after the first edge takes the reset at a later one, because the
   functional reset stays low for several edges after ``core_rst_n`` rises.
 
@@ -224,11 +224,11 @@ other pair of the bank's straps through single via stacks every 5.4 um, and
 keeps M6 over the banks for signals.
 
 The top is fed from bumps with 16 um pads on its M9 mesh (1.6 um straps,
-10 um apart for each net, a strap of each net under the middle of every pad).
+10 um apart for each net, one or two straps of each net under every pad).
 VDD and VSS bumps alternate every 25 um along rows 50 um apart, starting at
 (8.493, 21.030) um, which gives 40 VDD and 40 VSS bumps on this die. For
-sign-off each bump is five feed points 3 um apart on the M9 strap under its
-pad.
+sign-off each bump is five feed points 3 um apart on each M9 strap of its
+net under its pad.
 
 The 3% of the supply allowed per rail is split between the levels, whose drops
 add.

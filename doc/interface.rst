@@ -163,7 +163,8 @@ Address    Name             Access  Content
 =========  ===============  ======  ===============================================
 0x00       ID               RO      0x45444952
 0x04       CONTROL          RW      bit 0: hints enabled (reset 1); bits 2:1: tag
-                                    fault injection (0 none, 1 one bit, 2 or 3 two bits)
+                                    fault injection (0 none, 1 one bit, 2 or 3 two bits);
+                                    bits 31:3 read as zero
 0x08       SCRATCH          RW      32 bits, reset 0
 0x0C       RESPONSES        RO      responses sent, wraps at 2^32
 0x10       FETCHED          RO      responses with the fetched flag set
@@ -192,8 +193,8 @@ The block accepts a request every cycle while every bank's queue has room.
 Responses from different banks can leave out of order and are told apart by
 their id. Requests to one line are answered in the order in which they were
 accepted. A hit (a lookup or update whose line is present, with no other
-request to the same bank in the cycles around it) has ``trk_rsp_valid`` high in
-cycle 9.
+request to the same bank and no other bank's response in the merge in the
+cycles around it) has ``trk_rsp_valid`` high in cycle 9.
 
 A lookup returns the entry. An update writes the new state, presence and owner
 (reserved bits zero) and returns the entry as it was before. A hint fetches its
@@ -206,7 +207,8 @@ disabled in CONTROL, or when op is 3.
 Update answered with status 2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-An update that is answered with status 2 is not performed, and it does not
+An update that is answered with status 2 for an uncorrectable tag is not
+performed, and it does not
 change whether its line is dirty, on that pass or on an earlier one that
 parked. When the uncorrectable tag is in another way, a line that was clean
 stays clean and is dropped on eviction without a write, and a line that was
@@ -289,7 +291,14 @@ most 4 ns of input delay), closes this window.
 While the core domain is in reset, a ring request for this node is answered
 with status 1 and is not performed. A request that the node has taken when the
 core reset is asserted is also answered with status 1 and is not performed,
-even if the core reset ends before the answer leaves.
+even if the core reset ends before the answer leaves, unless the reset is
+asserted in the last four ``ring_clk`` cycles before the answer leaves the
+node, or while the answer waits for ``ring_out_ready``. Such an access was
+performed before the reset and is answered normally (a read carries the value
+from before the reset), and a packet on ``ring_out`` stays unchanged until it
+is taken. A request for this node that the node takes within four
+``ring_clk`` cycles after ``core_rst_n`` rises may also be answered with
+status 1.
 
 Where requests meet
 -------------------
@@ -301,7 +310,8 @@ Same entry, back to back          Each request sees the result of every earlier 
                                   order, at any gap. Two updates both take effect in order.
 Same 64-bit word (entries 2m and  As for one entry. An update never changes its neighbour entry,
 2m+1)                             except that a correctable error in the neighbour is corrected.
-Same line, one absent             Exactly one fetch. The missing request and up to four later
+Same line, one absent             One fetch, except as under "Every way of a set reserved". The
+                                  missing request and up to four later
                                   requests are chained and answered in acceptance order after
                                   the fill, with fetched 1.
 Chain full on one fetch           A fetch for a miss chains the missing request and four later
@@ -314,7 +324,12 @@ Same set, different lines         Independent. A line that is evicted is written
 Hint then request to the line     The request chains on the hint's fetch, with fetched 1.
 Full miss table                   The missing request and every younger request of that bank wait
                                   until an entry frees. Nothing is lost or reordered for a line.
-Every way of a set reserved       As a full miss table.
+                                  A request of a line whose fill completes while it waits hits,
+                                  with fetched 0.
+Every way of a set reserved       As a full miss table. The waiting miss evicts a way once it has
+                                  been filled, which may be the way of a line just fetched.
+                                  Requests of that line that waited behind the miss then fetch it
+                                  again, with fetched 1.
 No fill or victim credit          As a full miss table. The request is retried when a credit
                                   returns, whether or not a fill is outstanding.
 Line-buffer slots                 Fills and victims share 64 slots. Each bank has 8 fill slots
@@ -324,6 +339,8 @@ Fetch of a line queued as victim  The read is sent after the victim's write and 
                                   victim's data.
 Request to a line being evicted   It waits until the victim has left the bank, then misses and
                                   fetches the line after the write.
+Hint of a line being evicted      Dropped, or the line is fetched after the victim's write.
+                                  Either may happen.
 Response back-pressure            Requests keep being accepted while the banks have response
                                   credits, and then ``trk_req_ready`` falls. No response is lost.
 Command credits exhausted         Fetches and victims queue in the line buffer, and the banks park
@@ -331,12 +348,12 @@ Command credits exhausted         Fetches and victims queue in the line buffer, 
 Reset of the core domain alone    Outstanding requests are dropped without responses. The ring
                                   answers status 1 meanwhile.
 Reset of the ring domain alone    Tracker and memory traffic go on unaffected.
-Access in the first cycle after   Served normally.
-a reset ends
+Access in the first cycle after   Served normally, except as "Reset" says for the ring after a
+a reset ends                      core reset.
 Correctable entry error           Status 1, corrected data. A lookup leaves the stored word as it
                                   is, and an update writes the word back corrected.
-Uncorrectable entry error         Status 2, entry as read. An update writes its new entry and keeps
-                                  the neighbour's stored bits unchanged.
+Uncorrectable entry error         Status 2, entry as read. An update writes its new entry, and an
+                                  uncorrectable neighbour keeps its stored bits.
 Correctable tag error             The tag is rewritten corrected and the request replays. The
                                   response is ordinary.
 Uncorrectable tag of a valid way  The way is invalidated and its line dropped, dirty or not. The

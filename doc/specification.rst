@@ -847,7 +847,10 @@ the interface asks for:
   a core reset asserted in between has reached ``core_running``.
 * The answer waits two edges after the acknowledge is seen, so that a core
   reset asserted before the acknowledge was sampled ends the access with
-  status 1.
+  status 1. A reset asserted in the last four ``ring_clk`` cycles before the
+  answer leaves the node, or while the answer waits for ``ring_out_ready``,
+  is not seen: the access was performed before it and is answered normally,
+  and a packet on ``ring_out`` stays unchanged until it is taken.
 * After its own reset the core side takes no access until it has seen the
   ring side's view (``core_known_up``, the same ``core_running``) go low and
   then high with no request pending. An access that the node took before the
@@ -1134,8 +1137,8 @@ path and fails, as it must.
 
 On the core side the functional reset reaches every core flop's synchronous
 reset and the top's clock-gate enables, and these paths stay untimed. Timed
-with the clear arcs on, they would miss the 1,250 ps bound by up to 732 ps,
-at the queue counts of ``u_mem_channel``. This is harmless: a flop that the
+with the clear arcs on, they would miss the 1,250 ps bound by up to 750 ps,
+at the FETCHED counter of ``u_registers`` (release run). This is harmless: a flop that the
 assertion reaches after the first edge takes the reset at a later one, since
 the functional reset stays low until the sequence above ends.
 
@@ -1382,9 +1385,9 @@ The mesh is fed from bumps with 16 um pads, in rows 50 um apart. Along a
 row the pads stand every 25 um and alternate between VDD and VSS, and each
 row starts with the other net, so each rail has a pad every 50 um along a
 row. The rows are centred on the span of the M9 straps and the columns on
-the die. The mesh pitch of 10 um puts one strap of each net under the middle
-of every bump. For sign-off each bump is five feed points 3 um apart on that
-M9 strap under its pad, with 40 VDD and 40 VSS bumps on this die. Over the
+the die. The mesh pitch of 10 um puts one or two straps of each net under
+every bump. For sign-off each bump is five feed points 3 um apart on each M9
+strap of its net under its pad, with 40 VDD and 40 VSS bumps on this die. Over the
 banks only via landings are left on M6, so nearly all of M6 there is free for
 the top's signals (see "Sizes and margins").
 
@@ -2576,8 +2579,14 @@ figures are in "Targets of the 1 GHz grade".
    * - throughput
      - one request per cycle sustained (1,000 per 1,000 cycles)
      - one per cycle
-     - ``+test=workload``
-     - 1,000 per 1,000 cycles, bench of every sign-off of the release run
+     - ``+test=workload``: a request offered every cycle, 72% lookups and
+       updates of 384 working lines, 4% bursts to one word, 6% hints, 17%
+       requests of new stream lines, 1% reserved ops; memory latency 24 to
+       48 cycles, write credits back after 2 to 6; 3,000 cycles measured
+       (Etesian-DIR verification, "Runs")
+     - 1,000 per 1,000 cycles, bench of every sign-off of the release run;
+       about one request in ten fetches a line and one in 36 evicts a dirty
+       one
    * - hit latency without contention
      - at most 10 cycles
      - 9 cycles

@@ -147,10 +147,19 @@ review.
      - What it does
      - Covers
    * - workload
-     - 384 working lines, then a request offered in every cycle: lookups and
-       updates, bursts of updates to one 64-bit word, hints on a stream of new
-       lines, misses that evict dirty lines, a few reserved ops. The figure is
-       measured over 3,000 cycles
+     - 384 working lines (96 a bank) read in first, then a request offered in
+       every cycle, of which 48% are lookups and 24% updates of the working
+       lines, 4% bursts of two to four requests (updates and lookups) to one
+       64-bit word of a working line, 6% hints on a stream of new lines in
+       every fourth set, 13% lookups and updates of the last 12 stream lines,
+       4% requests that miss on a new stream line, and 1% reserved ops. Memory
+       reads return after 24 to 48 cycles and write credits after 2 to 6,
+       and ``trk_rsp_ready`` stays high. The figure is measured over 3,000
+       cycles after 500 cycles of traffic. In the release 1.4 run the whole
+       run accepted 3,967 requests with 724 memory reads, 384 of them the
+       working lines' first fetch, and 98 writebacks of dirty victims, so
+       about one request in ten fetches a line and one in 36 evicts a dirty
+       one
      - Throughput, power activity, ``FIGURE accepted_per_kcycle``
    * - latency
      - 64 isolated hits (lookups and updates, every bank, some after 400 idle

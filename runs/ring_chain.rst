@@ -138,7 +138,8 @@ The 1 GHz top meets it by 1,463.4 ps.
 
 ``make reset-arcs`` now runs this check on each grade's top and must fail with
 the arcs off. With the arcs on, the core reset's paths behind its synchronizer
-miss the 1,250 ps bound by up to 732 ps (``u_mem_channel``'s queue counts);
+miss the 1,250 ps bound by up to 750 ps on the release run's top (732 ps on
+the first build, at ``u_mem_channel``'s queue counts);
 they stay untimed, as the top's constraints and the specification ("Reset
 timing") say, because a flop that the assertion reaches late takes the reset
 at a later edge.
