@@ -119,3 +119,24 @@ source-previous: source-previous-copy
 	$(call source_previous_test,ring_refused)
 	$(call source_previous_test,ring_reset_edge)
 	$(call source_previous_test,chain_five)
+
+# Long workload runs on the copies of both grades, the bench patched to count accepted
+# requests in 1,000-cycle windows and to trace the banks' state at each stall. Every run
+# must pass, and the summary fails on a log that it cannot read whole.
+WINDOWS_BUILD ?= build/windows
+WINDOWS_SEEDS ?= $(shell seq 1 40)
+WINDOWS_CYCLES ?= 90000
+WINDOWS_JOBS ?= 12
+
+.PHONY: workload-windows
+workload-windows: g1-source
+	$(call source_copy,$(WINDOWS_BUILD)/800mhz,tests/workload_windows.patch,$(SOURCE_SRC)/)
+	$(call source_copy,$(WINDOWS_BUILD)/1ghz,tests/workload_windows.patch,$(G1_SRC)/)
+	@rm -f $(WINDOWS_BUILD)/800mhz/logs/seed_*.log $(WINDOWS_BUILD)/1ghz/logs/seed_*.log
+	@for seed in $(WINDOWS_SEEDS); do echo "800mhz 1.25 $$seed"; echo "1ghz 1.0 $$seed"; done | \
+	  xargs -P $(WINDOWS_JOBS) -n 3 sh -c 'cd $(WINDOWS_BUILD)/$$0 && \
+	    $(POPPY) sim -nospecify -initreg $(SIM_INIT) --threads 1 -v $(SIM_CELLS) -f dir_tb.f --top dir_tb --seed $(SIM_SEED) \
+	      +test=workload +seed=$$2 +workload_cycles=$(WINDOWS_CYCLES) +stall_trace +period_ns=$$1 > logs/seed_$$2.log 2>&1; \
+	    [ "$$(tail -n 1 logs/seed_$$2.log)" = "BENCH PASS" ] || { echo "FAIL $$0 seed $$2"; exit 1; }'
+	@python3 tests/workload_windows.py 800mhz=$(WINDOWS_BUILD)/800mhz/logs 1ghz=$(WINDOWS_BUILD)/1ghz/logs \
+	  > $(WINDOWS_BUILD)/summary.txt; status=$$?; cat $(WINDOWS_BUILD)/summary.txt; exit $$status
