@@ -2486,7 +2486,9 @@ same build.
        tool's extraction and +3.8 ps on OpenROAD's, at FF in both modes
    * - throughput and hit latency
      - 1,000 per 1,000 cycles; at most 10 cycles
-     - 1,000 and 9 cycles, bench at 1.0 ns in both sign-offs
+     - 1,000 as the mean of long runs (999.90 per 1,000, ``make
+       workload-windows``), and 1,000 and 9 cycles in the bench at 1.0 ns of
+       both sign-offs
    * - outlines
      - bank at most 18,600 um2; die at most 94,000 um2, 1.5 to 1.7
      - the 800 MHz part's: 18,397 um2 at 54.3% (floorplan); 92,924 um2 at
@@ -2584,9 +2586,11 @@ figures are in "Targets of the 1 GHz grade".
        requests of new stream lines, 1% reserved ops; memory latency 24 to
        48 cycles, write credits back after 2 to 6; 3,000 cycles measured
        (Etesian-DIR verification, "Runs")
-     - 1,000 per 1,000 cycles, bench of every sign-off of the release run;
-       about one request in ten fetches a line and one in 36 evicts a dirty
-       one
+     - 1,000 as the mean of long runs (999.89 per 1,000 over 7.2 million
+       cycles, ``make workload-windows`` on release 1.4's sources); about
+       one 3,000-cycle window in 18 falls short, the lowest at 2,969. The
+       bench of every sign-off of the release run gives 1,000, and about one
+       request in ten fetches a line
    * - hit latency without contention
      - at most 10 cycles
      - 9 cycles
@@ -2647,3 +2651,10 @@ fills and replays ahead of new requests sometimes used up its credits and the
 top's queue for it, and ``trk_req_ready`` fell for about two cycles in 3,000
 (see "Steering and per-bank queues"). With six the bench check accepts 1,000
 requests in 1,000 cycles.
+
+A single window falls short when a run of requests reaches one bank while
+that bank issues none of them. Most often the bank is replaying the requests
+chained to a fill, which go ahead of new requests, or requests that wait for
+fills hold all eight of its response credits. A sixth request that meets a
+line being fetched parks and holds the bank's younger requests until the
+fill.

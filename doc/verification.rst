@@ -155,7 +155,9 @@ review.
        4% requests that miss on a new stream line, and 1% reserved ops. Memory
        reads return after 24 to 48 cycles and write credits after 2 to 6,
        and ``trk_rsp_ready`` stays high. The figure is measured over 3,000
-       cycles after 500 cycles of traffic. In the release 1.4 run the whole
+       cycles after 500 cycles of traffic. The target is the mean of long
+       runs, and a single window can fall a few tens of requests short
+       (``make workload-windows``). In the release 1.4 run the whole
        run accepted 3,967 requests with 724 memory reads, 384 of them the
        working lines' first fetch, and 98 writebacks of dirty victims, so
        about one request in ten fetches a line and one in 36 evicts a dirty
